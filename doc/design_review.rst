@@ -1,0 +1,144 @@
+Doune-FBC design review
+=======================
+
+The architecture was reviewed against the requirements before any design work,
+by reviewers who had no part in it, working concrete cases through it. A
+second reading of the plan added the R2 cases. Each finding below gives the
+failing case, its severity, the fix that the specification now carries, and
+the test or run that covers it. A row marked open names what is still missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A transmit slot written at about R1 + 85 ns has its count in the second
+       synchronizer stage only at R3, so a rising-edge read at R3 sees the old
+       count and every sample underruns, or the latency grows to five periods.
+     - The slot is checked and read on the falling edge F(n+3), which launches
+       I toward R(n+4). The slot must be written within one RX_CLK period of
+       the receive FIFO write (specification, section Sample flow).
+     - test=workload (every sample's latency, no underrun, 170 ns),
+       test=slow (188 ns), test=phase (receive pointer crossing at its latest,
+       so the cancel path meets its deadline at the worst phase).
+   * - DR-2
+     - serious
+     - With lags outer and C in a register, each product needs four capture
+       reads: 12,160 cycles a symbol against a 9,975-cycle window at three
+       lanes.
+     - n outer with e held, lags inner, two capture reads a product, C
+       accumulated by read-modify-write in the accumulator SRAM: 6,272 cycles
+       at three lanes, 8,320 at four.
+     - The model's schedule check at LANES = 3 and 4; the estimator's RTL
+       assertion that a capture never starts into a buffer in use;
+       test=workload, whose tap updates are compared with the model.
+   * - DR-3
+     - serious
+     - The correlation peak marks the end of a symbol, not the end of its
+       prefix. Taken as the prefix end, the prefix and tail regions hold the
+       wanted signal and the taps drift to cancel it.
+     - The peak is the symbol's last sample, sym_pos 0 follows it, and the
+       capture windows are scheduled from the prediction.
+     - test=symsync (prefix at a known sample, SYMBOL_END checked), the model's
+       self-test on the specification's example, test=workload.
+   * - DR-4
+     - serious
+     - A two-flop synchronizer on the sck domain's reset eats the first two
+       bits of the first frame after RST_N.
+     - The sck domain is cleared asynchronously while RST_N is low or CS_N is
+       high and released by CS_N falling, timed as recovery.
+     - test=spi (first frame after RST_N, after a cut frame), test=rst
+       (a register access in the first cycle after RST_N), test=dp_reset.
+   * - DR-5
+     - serious
+     - While the datapath reset bit holds the lanes in reset, a coefficient
+       read waits forever and the SPI port can never clear the bit.
+     - While DP_RESET is set, a readback answers zero at once without a lane
+       request.
+     - test=dp_reset (readback while set, then after clearing).
+   * - DR-6
+     - serious
+     - Bond pads and seal ring lie outside the pad cells, so a 1,835 um die
+       leaves the core at 82% or the bond pads off the die.
+     - Die about 2,115 um square around a 1,375 um core, recomputed from
+       synthesis.
+     - The floorplan check in CI (core square, utilization, die from the pad
+       ring); signoff's placement and drc checks on the chip (open until the
+       chip is routed).
+   * - DR-7
+     - serious
+     - A lane packed into 830 x 230 um sits at 70% while the chip's own logic
+       sits near 26%, and the count by outline reads 61%.
+     - 52% is the flat figure over both levels' cells and the SRAMs, measured
+       by our own script, and each lane is sized at about 52% of its own
+       contents.
+     - The floorplan check in CI on both levels; the lane's placement run
+       record.
+   * - DR-8
+     - minor
+     - Hold at the SRAM data and mask pins needs up to 1.08 ns slow and
+       0.42 ns fast, above the plan's first figures.
+     - The larger figures, plus any early SRAM clock skew, are the hold-repair
+       target.
+     - Hold at the fast corner in each level's whole sign-off run (open until
+       the levels are routed).
+   * - DR-9
+     - minor
+     - A residual of -32,768 on I and Q makes a product of 2^31, which
+       overflows the window word.
+     - The residual clips to plus or minus 32,767.
+     - test=fullscale compared with the model; the model's assertion.
+   * - DR-10
+     - minor
+     - After reset no estimates exist for indices 0 to 3, so a cancel path
+       that waits for its estimate stalls.
+     - The estimate queue starts with zero estimates for indices 0 to 3.
+     - test=rst and test=dp_reset (samples from the new sample 0 checked).
+   * - DR-11
+     - minor
+     - A registered scan enable in the lane shifts every lane register a cycle
+       late.
+     - clk, rst_n, test_mode, scan_en and scan_in are exempt from the
+       registered-input rule.
+     - The scan shift simulation through every chain of the final netlist
+       (open until the chains are stitched in the routed netlist).
+   * - DR-12
+     - minor
+     - A bank swap between a prefix and its tail cancels them with different
+       taps.
+     - The swap waits for the symbol boundary after an update completes.
+     - test=workload compared with the model's swap timing.
+   * - R2-1
+     - serious
+     - CS_N rising cleared the request toggle with the rest of the sck domain,
+       so the core saw a second access with cleared fields.
+     - CS_N clears only the bit counter and shifter. The toggle and the held
+       command, address and data are cleared by RST_N alone.
+     - test=spi (write, CS_N high, read back, second register unchanged); an
+       assertion in the registers that no two accesses come closer than one
+       frame.
+   * - R2-2
+     - serious
+     - On real OFDM about four symbols in ten peak off the last sample, so lock
+       that needs a repeated position is released every few symbols.
+     - Acquisition accepts peaks within 2 samples, tracking accepts offsets up
+       to 8, the prediction moves only on an offset sum of 8, and lock is
+       released after four misses in a row.
+     - test=workload (LOCK held to the end on OFDM with random data), the
+       model's symbol-timing cases.
+   * - R2-3
+     - serious
+     - A swap at the symbol boundary leaves the first four prefix samples on
+       the old taps, and a common swap pulse can land between the lanes'
+       sweeps.
+     - The bank tag flips with the transmit sample at sym_pos 572, whose sweep
+       serves the first prefix sample, and travels down the lane chain with
+       the samples.
+     - test=workload compared sample by sample with the model, which swaps at
+       the same sample.

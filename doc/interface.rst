@@ -1,0 +1,267 @@
+Doune-FBC interface
+===================
+
+Doune-FBC sits between the service-side transceiver and the repeater's
+transmit chain. It receives baseband on a 12-bit DDR bus, returns the echo
+cancelled signal on a matching bus four sample periods later, and is set up
+and watched over SPI. This document gives everything seen at the pins and
+registers. The function behind them is in the specification (doc/plan.rst).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Side
+     - Direction
+     - Function
+   * - RX_D[11:0]
+     - west
+     - in
+     - received sample, I at RX_CLK rising, Q at falling; scan in on RX_D[3:0]
+   * - RX_CLK
+     - west
+     - in
+     - receive clock, 5.32 to 5.88 MHz
+   * - TX_D[11:0]
+     - east
+     - out
+     - transmit sample, I toward TX_CLK rising, Q toward falling; scan out
+       on TX_D[3:0]
+   * - TX_CLK
+     - east
+     - out
+     - RX_CLK forwarded
+   * - CLK
+     - north
+     - in
+     - core clock, 117.6 MHz
+   * - SCK, CS_N, MOSI
+     - north
+     - in
+     - SPI, mode 0, up to 10 MHz
+   * - MISO
+     - north
+     - out
+     - SPI data out, low while CS_N is high
+   * - RST_N
+     - south
+     - in
+     - asynchronous reset, active low
+   * - IRQ
+     - south
+     - out
+     - interrupt, active high, level
+   * - LOCK
+     - south
+     - out
+     - symbol timing locked
+   * - SCAN_EN, TEST_MODE
+     - south
+     - in
+     - test control, low in operation
+
+The 56-lead package has 36 signal pads and 20 supply pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads, in order (west and east from south to north, north and south from west to east)
+   * - West (15)
+     - IOVSS, RX_D[0] to RX_D[5], RX_CLK, RX_D[6] to RX_D[11], IOVDD
+   * - East (15)
+     - IOVSS, TX_D[0] to TX_D[5], TX_CLK, TX_D[6] to TX_D[11], IOVDD
+   * - North (13)
+     - IOVDD, VDD, VSS, CLK, SCK, CS_N, MOSI, MISO, IOVSS, VSS, VDD, IOVDD, IOVSS
+   * - South (13)
+     - IOVDD, VDD, VSS, RST_N, IRQ, LOCK, SCAN_EN, TEST_MODE, IOVSS, VSS, VDD, IOVDD, IOVSS
+
+Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA.
+
+Converter ports
+---------------
+
+RX_D changes 5 to 40 ns after each RX_CLK edge. I of sample n is taken at
+a rising edge and Q at the following falling edge.
+
+TX_D changes between 5 and 45 ns after each TX_CLK edge at the pins. I of
+sample n is meant for the TX_CLK rising edge exactly four RX_CLK periods after
+the rising edge that captured its I, and Q for the falling edge after that.
+The transceiver has 40 ns of setup and 5 ns of hold, with 10 pF on each pin.
+
+The first sample after reset is the one whose I arrives at the first rising
+edge of RX_CLK after the receive side leaves reset, which is the third rising
+edge after RST_N rises or after CTRL.DP_RESET is cleared. TX_D is zero before
+the first sample's I is due, for a sample that was not ready in time (an
+underrun), and while either side is in reset.
+
+RX_CLK may run from 170.0 ns (the fastest) to 188.0 ns (the slowest), and may
+wander within that range. Throughput is one sample per RX_CLK period.
+
+SPI
+---
+
+The port is SPI mode 0: SCK idles low, MOSI is sampled on SCK rising edges and
+MISO changes on falling edges. MOSI and CS_N are valid 35 ns after an SCK
+falling edge. MISO is valid 35 ns before the next rising edge. CS_N falls at
+least 15 ns before the first SCK rising edge and stays high for at least
+200 ns between frames. CS_N must be high while RST_N rises.
+
+A frame is 32 bits, most significant first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 31
+     - 1 for a read, 0 for a write
+   * - 30:24
+     - register address
+   * - 23:16
+     - ignored on MOSI, zero on MISO
+   * - 15:0
+     - write data on MOSI, read data on MISO
+
+A read is made when bit 24 has been received, and its data goes out on MISO
+in bits 15 to 0. A write is made when bit 0 has been received. A frame cut
+short by CS_N rising before its access bit makes no access, and the next frame
+starts afresh. Every complete frame makes exactly one access, and a frame cut
+short after bit 24 of a read has made its read. MISO is low outside bits 15
+to 0 of a read.
+
+Registers
+---------
+
+Registers are 16 bits. An unlisted address reads zero and ignores writes.
+Reserved bits read zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - read
+     - 0xFBC1
+     - identification
+   * - 0x01
+     - CTRL
+     - read, write
+     - 0x0003
+     - bit 0 CANCEL_EN, bit 1 ADAPT_EN, bit 2 DP_RESET
+   * - 0x02
+     - GAIN
+     - read, write
+     - 0x0100
+     - bits 11:0, gain in Q4.8
+   * - 0x03
+     - STEP
+     - read, write
+     - 0x0004
+     - bits 4:0, step size as a right shift
+   * - 0x04
+     - PEAK_MIN
+     - read, write
+     - 0x0010
+     - least peak metric, in units of 65,536
+   * - 0x05
+     - STATUS
+     - read
+     - 0x0000
+     - bit 0 LOCKED, bit 1 COEF_BUSY
+   * - 0x06
+     - IRQ_PENDING
+     - read, write one to clear
+     - 0x0000
+     - bit 0 lock gained, bit 1 lock lost, bit 2 underrun, bit 3 overrun
+   * - 0x07
+     - IRQ_ENABLE
+     - read, write
+     - 0x0000
+     - the same bits
+   * - 0x08
+     - LANES
+     - read
+     - LANES
+     - lane count
+   * - 0x09
+     - SYMBOL_END
+     - read
+     - 0x0000
+     - pred, the predicted position of a symbol's last sample, 0 to 575
+   * - 0x0A
+     - COEF_SELECT
+     - read, write
+     - 0x0000
+     - bits 6:5 lane, bits 4:0 word; a write starts a readback
+   * - 0x0B
+     - COEF_I_LOW
+     - read
+     - 0x0000
+     - w.i bits 15:0 of the last readback
+   * - 0x0C
+     - COEF_I_HIGH
+     - read
+     - 0x0000
+     - w.i bits 23:16, sign-extended
+   * - 0x0D
+     - COEF_Q_LOW
+     - read
+     - 0x0000
+     - w.q bits 15:0
+   * - 0x0E
+     - COEF_Q_HIGH
+     - read
+     - 0x0000
+     - w.q bits 23:16, sign-extended
+
+IRQ is high while any bit of IRQ_PENDING & IRQ_ENABLE is set. An event sets
+its pending bit in the cycle it is seen, and a write of one clears it. When
+both meet in one cycle the bit stays set. Lock gained and lost follow LOCK.
+Underrun is a transmit sample sent as zero because it was not ready. Overrun
+is a received sample dropped because the receive FIFO was full, which normal
+operation never reaches.
+
+Words 0 to 15 of a lane are coefficient bank 0 and words 16 to 31 bank 1, for
+taps at lags 4 + 16 lane to 19 + 16 lane. STATUS.COEF_BUSY is set from the
+COEF_SELECT write until the four COEF registers hold the new word, which takes
+under 1 us. A lane number of LANES or more, or a word number of 32 or more,
+reads as zero.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Readback and a tap update on one lane's coefficient port
+     - Served one after the other, the readback first. A readback of a word
+       that the update writes returns either the old or the new value.
+   * - COEF_SELECT written while COEF_BUSY is set
+     - The new selection replaces the old and its word is the one returned.
+   * - Readback while DP_RESET is set
+     - Answers zero at once without a lane access.
+   * - DP_RESET set during a readback
+     - The readback ends with zero.
+   * - Register write during a tap update
+     - GAIN, CTRL and STEP take effect at the next sample. A STEP write during
+       an update may apply to some taps of that update and not others.
+   * - Event and clearing write in one cycle
+     - The pending bit stays set.
+   * - Frame and RST_N
+     - RST_N ends the frame, and no access is made by it.
+   * - Transmit sample not written in time (underrun)
+     - TX_D carries zero for that sample, the underrun event is raised, and
+       later samples are sent as normal.
+   * - Receive FIFO full (overrun)
+     - The new sample is dropped and the overrun event is raised.

@@ -1,0 +1,556 @@
+Doune-FBC specification
+=======================
+
+Doune-FBC removes the feedback echo of a WiMAX on-frequency repeater. The
+service-side transceiver sends us its received baseband on a 12-bit DDR bus.
+We subtract our estimate of the repeater's own transmit signal leaking back
+into the receive antenna, apply gain, saturate, and return the result on a
+matching DDR bus. The estimate is a complex FIR over the transmitted samples,
+and its taps are learned blindly from the OFDM cyclic prefix: the wanted
+signal repeats between a prefix and its tail, so whatever differs between them
+is echo.
+
+The chip runs the 5 MHz profile (5.6 MSps, 512-point FFT, 64-sample prefix,
+576-sample symbols) from a 117.6 MHz core clock in IHP SG13G2. What is seen at
+the pins and registers is specified in the interface specification
+(doc/interface.rst). This document specifies the function inside, the
+schedules, the memories, clocking, resets, test, floorplan and power, and
+derives the main sizes and margins. The bit-accurate reference model in
+model/ is written from this document, and where the two disagree this
+document is right.
+
+Formats
+-------
+
+All samples are two's complement. "Floor" shifts are arithmetic right shifts.
+``sat_N(x)`` clips x to the range of an N-bit signed number, except where a
+range is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - Received sample rx, transmit sample t
+     - 12 + 12
+     - integer, -2048 to 2047
+   * - Coefficient w
+     - 24 + 24
+     - Q1.23 (1.0 is 2^23)
+   * - Coefficient as multiplied, w16 = w[23:8]
+     - 16 + 16
+     - Q1.15
+   * - Lane sum and echo estimate est
+     - 24 + 24
+     - 4 fractional bits
+   * - Residual r16
+     - 16 + 16
+     - 4 fractional bits, -32,767 to 32,767
+   * - Residual as captured, r12 = r16 >>> 4
+     - 12 + 12
+     - integer
+   * - Gain g
+     - 12, unsigned
+     - Q4.8 (1.0 is 256)
+   * - Step size mu
+     - 5, unsigned
+     - right shift, 0 to 31
+   * - Product p, window word
+     - 32 + 32
+     - integer
+   * - Moving sum P
+     - 38 + 38
+     - integer
+   * - Metric M
+     - 39, unsigned
+     - integer
+   * - Correlation C
+     - 32 + 32
+     - integer, saturated
+
+A complex number x has parts x.i and x.q. conj(x) negates x.q.
+
+Sample flow
+-----------
+
+Samples are numbered n = 0, 1, 2 and so on from the first one captured after
+the receive side leaves reset. The rising edges of RX_CLK from then on are
+R(0), R(1), and so on, and F(k) is the falling edge after R(k).
+
+1. Sample n has its I captured at R(n) and its Q at F(n).
+2. At R(n+1) it is written, with its index n mod 8, into the receive FIFO.
+3. The core reads the entry once the Gray-coded write pointer has crossed
+   through its two-stage synchronizer. The receive FIFO output register
+   presents I, Q and the index to the cancel path.
+4. The cancel path takes the echo estimate for index n from its queue and
+   forms the residual r16[n] and the transmit sample t[n]. It writes t[n] into
+   slot n mod 8 of the transmit FIFO, sends t[n] down the lane chain and to
+   the estimator, and sends r16[n] to symbol timing and the estimator.
+5. At F(n+3), three and a half periods after capture, the transmit interface
+   checks that slot n mod 8 holds sample n and reads it. It launches I toward
+   TX_CLK's rising edge R(n+4) and then Q toward the falling edge F(n+4).
+
+So sample n is presented at the transceiver exactly four RX_CLK periods after
+it was captured. The transmit side never waits for the core. If the slot has
+not been written by F(n+3), TX_D carries zero for that sample and the
+underrun event is raised.
+
+A rising-edge read at R(n+3) cannot work. A slot written just before R(n+2)
+has its write count in the first synchronizer stage at R(n+2) and in the
+second only at R(n+3), so the read must wait for the falling edge after it.
+
+There are 21 core cycles per sample at the nominal 5.6 MSps. RX_CLK drifts by
+up to 5% against CLK, so every per-sample schedule is built for 20 cycles, and
+for 19 between two consecutive receive FIFO reads once a cycle of
+synchronizer jitter is allowed.
+
+Cancel path
+-----------
+
+For sample n the cancel path computes, on I and Q alike:
+
+* ``r16[n] = sat(rx[n] * 16 - est[n])`` clipped to -32,767 to 32,767, where
+  est[n] is taken as zero while CANCEL_EN is clear;
+* ``t[n] = sat_12((r16[n] * g + 2048) >>> 12)``, which rounds half up;
+* ``r12[n] = r16[n] >>> 4``.
+
+The pipeline has five stages from the receive FIFO output register to the
+transmit FIFO write: estimate subtract and clip, gain multiply, round and
+clip, and the write with its slot index. The specification allows six.
+
+The estimates wait in a queue of four entries. After every datapath reset
+the queue starts with zero estimates for indices 0 to 3, whose transmit
+samples never existed, and lane 0's sum for index m + 4 is appended each time
+t[m] has been swept. The estimate for n is always in the queue before rx[n]
+arrives, because it is finished about 35 cycles after t[n-4] and rx[n] comes
+three sample periods later.
+
+Each t[n] carries a one-bit bank tag down the lane chain, which selects the
+coefficient bank of the sweep that follows its shift. The tag flips as
+described under the estimator.
+
+Canceller lanes
+---------------
+
+LANES lanes (2 to 4, set in fbc_pkg) form a chain. Lane k covers lags
+4 + 16k to 19 + 16k.
+
+Delay line
+    Sixteen registers of 12-bit I and Q, clock-gated, shift once for each
+    transmit sample. After t[m] is shifted in, tap j of lane k holds
+    t[m - 16k - j], which is lag 4 + 16k + j of sample m + 4. Its oldest
+    sample and bank tag pass to lane k+1 with the same shift. The delay line
+    is zero after reset.
+
+Sweep
+    Starting the cycle after a shift, the lane reads the 16 coefficient words
+    of the bank given by the shifted sample's tag, one per cycle, and forms
+
+    ``A.i = sum over j of (w16.i[j] * x.i[j] - w16.q[j] * x.q[j])``
+
+    ``A.q = sum over j of (w16.i[j] * x.q[j] + w16.q[j] * x.i[j])``
+
+    exactly, in 34 bits, where x[j] is tap j. Its contribution is
+    ``A >>> 11``, which has 4 fractional bits.
+
+Sum cascade
+    Lane sums run from the last lane down to lane 0. A lane adds its
+    contribution to the partial sum from the lane above and passes the total
+    down, one total for each shift. The last lane's sum input is held at zero
+    with its valid input held high. Lane 0's total is est[m + 4], which needs
+    no saturation at four lanes or fewer.
+
+Coefficient memory
+    A 64x64 SRAM holds two banks of 16 words, bank 0 in words 0 to 15 and
+    bank 1 in words 16 to 31. Word layout: bits 47:24 hold w.i and bits 23:0
+    hold w.q. Words 32 to 63 are unused.
+
+Clear
+    After each reset the lane writes zero into words 0 to 31, one per cycle,
+    before it serves its coefficient port. Until the clear is finished every
+    sum it adds is zero, so est stays zero.
+
+Coefficient port
+    The estimator is the only requester. A request is a one-cycle pulse on
+    coef_req with coef_we, coef_addr and coef_wdata, which stay steady until
+    the lane answers with a one-cycle pulse on coef_ack. A read answers with
+    the word on coef_rdata, which holds until the next answer. At most one
+    request is outstanding for each lane. The lane serves a request in a cycle
+    that no sweep needs, so an access waits at most 17 cycles and a sweep is
+    delayed by at most one cycle.
+
+A sweep takes 16 cycles and the next shift comes 19 or more cycles after the
+last one, so every lane has read its taps before they move. The remaining
+cycles of each sample period belong to the coefficient port.
+
+Every lane input other than clk, rst_n, test_mode, scan_en and scan_in goes
+straight into a register, and every output comes straight from one. Those
+five are left out because a registered scan enable would shift every lane
+register one cycle late.
+
+Symbol timing
+-------------
+
+Symbol timing finds the end of each symbol from the residual. For residual
+sample n:
+
+* ``old[n] = r16[n-512]``, read from address n mod 512 of the residual SRAM,
+  or zero for n below 512. r16[n] is then written to that address.
+* ``p[n] = r16[n] * conj(old[n])``, so ``p.i = r.i*old.i + r.q*old.q`` and
+  ``p.q = r.q*old.i - r.i*old.q``. These fit 32 bits because the residual
+  never reaches -32,768.
+* p[n-64] is read from address n mod 64 of the window SRAM, or taken as zero
+  for n below 64, and p[n] is written there.
+* ``P[n] = P[n-1] + p[n] - p[n-64]``, with P = 0 after reset.
+* ``M[n] = |P.i[n]| + |P.q[n]|``.
+
+Neither SRAM feeds the metric before it has been written since reset, so no
+unknown content reaches LOCK or IRQ.
+
+P[n] correlates the last 64 samples with the 64 that came 512 earlier, so M
+peaks when the window holds a whole tail against its prefix. The peak
+therefore marks the last sample of a symbol, and the next prefix starts right
+after it. With a prefix at 0 to 63 and its copy at 512 to 575, the peak is at
+575.
+
+On real OFDM the peak does not land on the same sample every symbol. For
+random data about four symbols in ten peak one or more samples away, because
+the sum gains or loses one random product at each edge. Lock therefore uses
+a tolerance, and the prediction moves only on an average.
+
+Let pos[n] = n mod 576. A peak is the first sample with the largest M among
+those searched, and it counts only if its M is at least PEAK_MIN * 65,536.
+The distance between two positions a and b is min(|a-b|, 576 - |a-b|).
+
+Acquisition (unlocked)
+    The search ends at each sample with pos = 575 and covers the samples since
+    the previous search ended. If the peak counts and lies within 2 of the
+    previous search's peak, an agreement is counted, otherwise the count goes
+    back to zero. A search without a peak also forgets the previous peak. At
+    the second agreement in a row, that is three consecutive peaks within 2
+    of each other, lock is declared, the prediction pred becomes this peak's
+    position, and the offset sum and the miss count are cleared.
+
+Tracking (locked)
+    The search ends at the sample whose pos is (pred + 288) mod 576, reading
+    pred before the search ends, and covers the samples since the previous
+    search ended. The peak's offset is ``((pk - pred + 288) mod 576) - 288``.
+    A hit is a peak that counts with an offset of at most 8 either way. A hit
+    clears the miss count and adds its offset to the offset sum. When the sum
+    reaches 8, pred moves one sample later, and when it reaches -8, one sample
+    earlier, and the sum is cleared. Any other result is a miss, and the
+    fourth miss in a row releases lock and restarts acquisition with no
+    previous peak.
+
+While locked, each sample n has the symbol position
+``sym_pos[n] = (pos[n] - pred - 1) mod 576``, using the state in force when
+n arrives, before its own search ends. sym_pos 0 is the first prefix sample
+and 575 the symbol's last. A prediction change shows as pred differing
+between two consecutive samples.
+
+Example: with the prefix of a symbol at samples 1,000 to 1,063, the peak is
+at 1,575 (pos 423). Once locked, pred = 423, the tracking search ends at
+pos 135, and sample 1,576 has sym_pos 0.
+
+Estimator
+---------
+
+For a symbol whose prefix is p to p+63, ``e[n] = r12[n] - r12[n+512]`` is the
+residual's prefix-to-tail mismatch and ``u_d[n] = t[n-d] - t[n+512-d]`` is the
+transmit signal's at lag d. Whatever echo remains makes e correlate with u_d,
+so the estimator forms for every lag
+
+``C[d] = sum over n = p to p+63 of e[n] * conj(u_d[n])``
+
+and steps each tap by C[d] scaled by the step size.
+
+Capture
+    Each capture word pairs t[j] with r12[j+4], the first residual it can echo
+    into. Layout: bits 47:36 t.i, 35:24 t.q, 23:12 r.i, 11:0 r.q, with t of a
+    negative index taken as zero. The word for t[n-4] and r12[n] is written
+    when sample n passes. The prefix region holds the samples n with sym_pos
+    from 577 - 16 LANES (of the previous symbol) to 63, at addresses
+    0 to 16 LANES + 62, and the tail region the samples with sym_pos from
+    513 - 16 LANES to 575 at addresses 128 to 190 + 16 LANES. At three lanes
+    that is sym_pos 529 to 63 and 465 to 575, 111 words each.
+
+    A capture starts at the sample with sym_pos 577 - 16 LANES while locked
+    with CANCEL_EN and ADAPT_EN set. It uses buffer A and B in turn, the
+    choice toggling at every start, A first after reset. It is abandoned if,
+    at any sample up to its last tail word, lock is lost, pred changes, or
+    CANCEL_EN or ADAPT_EN is clear. A capture would be skipped if its buffer
+    were still in use by the MAC, which the schedule below rules out.
+
+MAC
+    Once the last tail word is written, for k = 0 to 16 LANES - 1 (lag
+    d = 4 + k) and i = 0 to 63:
+
+    ``e = r(i + 16 LANES - 1) - r(128 + i + 16 LANES - 1)``
+
+    ``u = t(i - k + 16 LANES - 1) - t(128 + i - k + 16 LANES - 1)``
+
+    ``C[k].i += e.i*u.i + e.q*u.q`` and ``C[k].q += e.q*u.i - e.i*u.q``
+
+    where r(a) and t(a) are the fields of word a, i runs in order, each
+    product pair is exact, and each sum is clipped to 32 bits after every
+    addition. C[k] lives at word k of the accumulator SRAM, with bits 63:32
+    holding C.i. The MAC runs with i outer and k inner and holds e in a
+    register, so each product needs two capture reads and one read and one
+    write of the accumulator, which sees a word again only 16 LANES products
+    later. The first prefix sample writes without reading.
+
+Update
+    For lane l and tap j, with k = 16 l + j and w the word j of the active
+    bank: ``w_new.i = sat_24(w.i + (C[k].i >>> mu))`` and likewise for q. It
+    is written to word j of the other bank. When every tap of every lane is
+    written, a swap is pending.
+
+Swap
+    The bank tag flips with the first transmit sample n that is locked with
+    sym_pos[n] = 572 while a swap is pending. That sample's sweep serves index
+    n + 4, the first sample of the next prefix, so the whole next symbol,
+    prefix and tail, is cancelled with the new taps. The tag travels with the
+    samples down the chain, so every lane switches for the same estimate.
+
+So a symbol s captured while locked and enabled changes the taps from the
+first prefix sample of symbol s + 2 on. Taps move only while CANCEL_EN and
+ADAPT_EN are set and symbol timing is locked.
+
+Schedules and budgets
+---------------------
+
+Per sample, at 19 cycles between FIFO reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Receive pointer synchronizer and FIFO read
+     - 4
+   * - Cancel path to the transmit FIFO write
+     - 5 (at most 6)
+   * - Lane sweep after the shift
+     - 16 plus one for a coefficient access
+   * - Sum cascade, 2 cycles a lane, four lanes
+     - 8
+   * - Symbol timing, two SRAM accesses each
+     - about 10
+
+Per symbol, at three lanes (four in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - MAC, 2 x 64 x 16 LANES + 128
+     - 6,272 (8,320)
+   * - Update, two coefficient accesses a tap in idle slots
+     - about 400
+   * - Buffer free, from its last tail word to the prefix region after next
+     - 529 (513) samples, 10,051 (9,747) cycles
+   * - Update done to swap at sym_pos 572
+     - over 200 samples to spare
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Words used
+     - Contents
+   * - lane k coefficients
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 32
+     - two banks of 16 taps
+   * - residual
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512
+     - r16 of the last 512 samples, I in 31:16
+   * - product window
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 64
+     - p of the last 64 samples, p.i in 63:32
+   * - capture A, B
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2 x (63 + 16 LANES)
+     - prefix and tail regions
+   * - accumulator
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 16 LANES
+     - C for every lag
+
+Every SRAM is single-port, sits behind an fbc_sram_* wrapper with its bit
+mask open, its BIST port off and A_DLY tied high, and gives its read data in
+the cycle after the address. Every SRAM output goes straight into a register
+at its pins. The slow-corner clock-to-output is 5.15 ns (64x64), 5.26 ns
+(256x48) and 6.38 ns (512x32). With 5% derate, 0.255 ns uncertainty and the
+register's setup, the 512-word read leaves about 1.3 ns of the 8.5 ns period
+for clock skew and wire, so no SRAM is clocked later than its output
+registers. Hold at the SRAM inputs needs up to 1.08 ns at the slow corner and
+0.42 ns at the fast one on data and bit mask, 0.85 and 0.34 ns on the
+address, plus any skew that clocks an SRAM early.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - clk
+     - port CLK
+     - 8.50 ns in func, 40 ns in shift and capture
+     - core and lanes
+   * - rx_clk
+     - port RX_CLK
+     - 170.0 ns, the fastest that drift allows
+     - receive and transmit interfaces, both edges
+   * - tx_clk
+     - generated on port TX_CLK from RX_CLK
+     - as rx_clk
+     - none, forwarded
+   * - sck
+     - port SCK
+     - 100 ns (10 MHz)
+     - SPI shifter, both edges
+
+The crossings are the two FIFOs (Gray pointers, words qualified by the
+synchronized pointers), the SPI register access (a toggle with its fields
+held), the reset synchronizers, the underrun and overrun toggles, and the
+asynchronous RST_N, IRQ and LOCK.
+
+Resets
+------
+
+RST_N asserts asynchronously everywhere. It is released in the clk and rx_clk
+domains by their two-stage reset synchronizers, and in test mode it bypasses
+them.
+
+The datapath reset bit (CTRL.DP_RESET) resets the clk datapath (cancel path,
+lanes, symbol timing, estimator, the FIFOs' clk sides) and the rx_clk
+datapath (receive and transmit interfaces, the FIFOs' rx_clk sides), but not
+the registers or the SPI port. The rx_clk side is released two RX_CLK edges
+after the bit clears, so it always starts after the clk side.
+
+The sck domain has no synchronizer, since SCK runs only while CS_N is low and
+a synchronizer there would eat the first bits of a frame. Its bit counter and
+shifter are cleared while RST_N is low or CS_N is high and released by CS_N
+falling, at least 15 ns before the first SCK rising edge, which is timed as
+recovery. The request toggle and the held command, address and data are
+cleared by RST_N alone, so CS_N rising never makes a second access. CS_N must
+be high while RST_N rises.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+     - Seen at the pins
+   * - RST_N
+     - everything
+     - nothing
+     - TX_D zero, LOCK and IRQ low, MISO low
+   * - DP_RESET
+     - datapath, FIFOs, lock, taps (cleared again after release)
+     - registers, interrupt state, SPI
+     - TX_D zero, LOCK low, received samples dropped, coefficient reads
+       answer zero at once
+   * - CS_N high
+     - SPI bit counter and shifter
+     - registers, pending access, datapath
+     - MISO low
+
+While a side is in reset it accepts nothing: received samples are dropped and
+TX_D drives zero. While DP_RESET is set a coefficient read answers zero at
+once without a lane request, so the SPI port never waits on a lane in reset.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - TEST_MODE
+     - SCAN_EN
+     - Purpose
+   * - func
+     - 0
+     - 0
+     - operation
+   * - shift
+     - 1
+     - 1
+     - scan shift at 25 MHz on CLK
+   * - capture
+     - 1
+     - 0
+     - scan capture at 25 MHz on CLK
+
+In test mode a clock multiplexer puts every rx_clk, inverted rx_clk, sck and
+inverted sck register on the rising edge of clk, and RST_N bypasses each
+reset synchronizer, so the chip is one scan domain with no lockup latches.
+Scan is full, with four chains of balanced length. Chain k enters on RX_D[k]
+and leaves on TX_D[k] for k = 0 to 3, and each lane is one segment of a
+chain. Clock gates are sg13g2_slgcp_1 behind fbc_clock_gate with the test
+enable on SCAN_EN. They gate the delay lines and every register bank that
+updates once per sample or per symbol.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+   * - Receive interface
+     - fbc_rx_if
+     - rx_clk
+   * - Receive FIFO, 8 entries of 24 bits and index
+     - fbc_rx_fifo
+     - rx_clk to clk
+   * - Cancel path and estimate queue
+     - fbc_cancel
+     - clk
+   * - Transmit FIFO, 8 slots written by index
+     - fbc_tx_fifo
+     - clk to rx_clk
+   * - Transmit interface, DDR output, TX_CLK, output delay, scan-out mux
+     - fbc_tx_if
+     - rx_clk
+   * - Canceller lane, hardened, LANES copies
+     - fbc_lane
+     - clk
+   * - Symbol timing
+     - fbc_symsync
+     - clk
+   * - Estimator and coefficient port master
+     - fbc_estimator
+     - clk
+   * - SPI slave
+     - fbc_spi
+     - sck
+   * - Registers
+     - fbc_regs
+     - clk
+   * - Wrappers
+     - fbc_sram_*, fbc_clock_gate, fbc_clock_mux, fbc_sync, fbc_reset_sync,
+       fbc_pad_*, fbc_delay
+     -
+
+fbc_core holds everything inside the pad ring, and doune_fbc is the chip,
+the pads around fbc_core.

@@ -1,0 +1,97 @@
+{
+  "top": "doune_fbc",
+  "files": [
+    "rtl/fbc_pkg.sv",
+    "rtl/fbc_sram_64x64.sv",
+    "rtl/fbc_sram_256x48.sv",
+    "rtl/fbc_sram_512x32.sv",
+    "rtl/fbc_clock_gate.sv",
+    "rtl/fbc_clock_mux.sv",
+    "rtl/fbc_clock_inv.sv",
+    "rtl/fbc_sync.sv",
+    "rtl/fbc_reset_sync.sv",
+    "rtl/fbc_delay.sv",
+    "rtl/fbc_pad_in.sv",
+    "rtl/fbc_pad_out.sv",
+    "rtl/fbc_pad_supply.sv",
+    "rtl/fbc_rx_if.sv",
+    "rtl/fbc_rx_fifo.sv",
+    "rtl/fbc_cancel.sv",
+    "rtl/fbc_tx_fifo.sv",
+    "rtl/fbc_tx_if.sv",
+    "rtl/fbc_lane.sv",
+    "rtl/fbc_symsync.sv",
+    "rtl/fbc_estimator.sv",
+    "rtl/fbc_spi.sv",
+    "rtl/fbc_regs.sv",
+    "rtl/fbc_core.sv",
+    "rtl/doune_fbc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "CLK",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    },
+    {
+      "port": "RX_CLK",
+      "period_ns": 170.0,
+      "target_ns": 170.0
+    },
+    {
+      "port": "SCK",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
+  ],
+  "reset": {
+    "port": "RST_N",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fbc_tb",
+    "files": [
+      "tb/fbc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=slow",
+      "+test=phase",
+      "+test=rst",
+      "+test=dp_reset",
+      "+test=spi",
+      "+test=symsync",
+      "+test=fullscale"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fbc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "fbc_lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/doune_fbc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -233,9 +233,13 @@ Acquisition (unlocked)
     position, and the offset sum and the miss count are cleared.
 
 Tracking (locked)
-    The search ends at the sample whose pos is (pred + 288) mod 576, reading
-    pred before the search ends, and covers the samples since the previous
-    search ended. The peak's offset is ``((pk - pred + 288) mod 576) - 288``.
+    The search ends at the first sample whose pos is (pred + 288) mod 576
+    and that comes more than 288 samples after the previous search ended (or
+    lock was declared), reading pred before the search ends. It covers the
+    samples since the previous search ended. The 288-sample rule skips an end
+    that would come at once after pred moves one sample later, or soon after a
+    lock with pred past mid-symbol, which would otherwise search a window too
+    short to hold the peak and count a false miss. The peak's offset is ``((pk - pred + 288) mod 576) - 288``.
     A hit is a peak that counts with an offset of at most 8 either way. A hit
     clears the miss count and adds its offset to the offset sum. When the sum
     reaches 8, pred moves one sample later, and when it reaches -8, one sample
@@ -352,7 +356,7 @@ Per symbol, at three lanes (four in brackets):
    * - Buffer free, from its last tail word to the prefix region after next
      - 529 (513) samples, 10,051 (9,747) cycles
    * - Update done to swap at sym_pos 572
-     - over 200 samples to spare
+     - 220 (113) samples to spare
 
 Memories
 --------

@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+"""Hand-worked checks of the reference model, run as a plain script."""
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import fbc_model as fm  # noqa: E402
+
+failures = []
+
+
+def check(name, got, expected):
+    if got == expected:
+        print(f"pass  {name}")
+    else:
+        print(f"FAIL  {name}: got {got}, expected {expected}")
+        failures.append(name)
+
+
+# Lane sum of two taps
+
+def lane_two_taps():
+    # w16.i of tap 0 is 0x4001 (the low byte of w is dropped), w16.q of tap 1 is -4096
+    words = [(0x4001FF, 0), (0, -0x100000)] + [(0, 0)] * 14
+    taps = [(100, -50), (7, 3)] + [(0, 0)] * 14
+
+    # A.i = 16385*100 + 4096*3 = 1650788, A.q = -16385*50 - 4096*7 = -847922
+    check("lane sum of two taps", fm.lane_contribution(words, taps), (806, -415))
+
+
+# Cancel path rounding and clips
+
+def cancel_rounding():
+    r16, t = fm.cancel_sample((1, -1), (8, -8), 0x100, True)
+    check("half rounds up", (r16, t), ((8, -8), (1, 0)))
+
+    r16, t = fm.cancel_sample((2, -2), (8, 8), 0x100, True)
+    check("one and a half and minus two and a half", (r16, t), ((24, -40), (2, -2)))
+
+    r16, t = fm.cancel_sample((0, -2), (8, -8), 0x100, True)
+    check("r16 -24 gives -1", (r16[1], t[1]), (-24, -1))
+
+    r16, t = fm.cancel_sample((10, 10), (8, 8), 0x180, True)
+    check("gain 1.5", (r16, t), ((152, 152), (14, 14)))
+
+    r16, t = fm.cancel_sample((10, 10), (8, 8), 0x180, False)
+    check("estimate ignored while CANCEL_EN is clear", (r16, t), ((160, 160), (15, 15)))
+
+    r16, t = fm.cancel_sample((-2048, 2047), (0, -200), 0xFFF, True)
+    check("residual and transmit clips", (r16, t), ((-32767, 32767), (-2048, 2047)))
+
+
+# Full-scale residual in symbol timing
+
+def full_scale_product():
+    check("worst window word", fm.check_dr9(), 2147352578)
+    timing = fm.SymbolTiming(0x10)
+    for _ in range(600):
+        timing.step((-32767, -32767))
+    check("moving sum at full scale", timing.total, (64 * 2147352578, 0))
+
+
+# Symbol timing example of the specification
+
+def symbol_timing_example():
+    # Prefixed symbols of Gaussian noise from sample 1000, silence before.
+    # Constant-modulus samples would tie the metric next to the peak.
+    source = random.Random(2)
+    residual = [(0, 0)] * 1000
+    while len(residual) < 4200:
+        body = [(round(source.gauss(0, 4800)), round(source.gauss(0, 4800))) for _ in range(512)]
+        residual += body[-64:] + body
+    timing = fm.SymbolTiming(0x10)
+    sym_pos_at = {}
+    for n, sample in enumerate(residual[:4200]):
+        if timing.locked:
+            sym_pos_at[n] = fm.symbol_position(n, timing.pred)
+        timing.step(sample)
+
+    counted = [(record["n"], record["peak"]) for record in timing.searches if record["counts"]]
+    check("first three peaks", counted[:3], [(1727, 423), (2303, 423), (2879, 423)])
+    lock = [record["n"] for record in timing.searches if record.get("event") == "lock"]
+    check("lock declared", lock, [2879])
+    check("pred", timing.pred, 423)
+    tracking = [record["n"] for record in timing.searches if record["locked"]]
+    check("tracking search ends at pos 135", (tracking[0], tracking[0] % 576), (3591, 135))
+    check("sym_pos of sample 1576", fm.symbol_position(1576, 423), 0)
+    check("sym_pos once locked", (sym_pos_at[2880], sym_pos_at[2880 + 424]), (152, 0))
+    check("distance across the symbol end", fm.position_distance(575, 1), 2)
+
+
+# Capture regions and the MAC
+
+def capture_and_mac():
+    addresses = (fm.prefix_address(529, 3), fm.prefix_address(63, 3),
+                 fm.tail_address(465, 3), fm.tail_address(575, 3), fm.prefix_address(64, 3))
+    check("capture addresses at three lanes", addresses, (0, 110, 128, 238, None))
+
+    # Two lanes: prefix sample 0 is word 31 and its tail word 159
+    buffer = {address: (0, 0, 0, 0) for address in list(range(95)) + list(range(128, 223))}
+    buffer[31] = (3, 2, 5, 0)
+    buffer[159] = (0, 0, 1, 0)
+    buffer[30] = (-1, 0, 0, 0)
+    acc, clips = fm.correlate(buffer, 2)
+    check("MAC lags 4 and 5", (acc[0], acc[1], clips), ([12, -8], [-4, 0], 0))
+
+    check("tap update", fm.update_tap((0x7FFFF0, -5), (100, -7), 2), ((0x7FFFFF, -7), 1))
+
+
+# Per-symbol budget at three and four lanes
+
+def budgets():
+    three, four = fm.check_budgets()
+    check("budget at three lanes", (three["mac_cycles"], three["free_samples"], three["free_cycles"]),
+          (6272, 529, 10051))
+    check("budget at four lanes", (four["mac_cycles"], four["free_samples"], four["free_cycles"]),
+          (8320, 513, 9747))
+    print(f"      update done {three['done_samples']} and {four['done_samples']} samples "
+          f"after the last tail word, {three['swap_spare_samples']} and "
+          f"{four['swap_spare_samples']} to spare before the swap")
+
+
+# Closed loop from reset
+
+def first_samples():
+    model = fm.Model(lanes=3, ctrl=0x0003, gain=0x100)
+    outputs = [model.step((n, -n)) for n in range(8)]
+    check("first samples pass unchanged", outputs, [(n, -n) for n in range(8)])
+    check("estimates 0 to 3 are zero", model.est[:4], [(0, 0)] * 4)
+
+
+def main():
+    lane_two_taps()
+    cancel_rounding()
+    full_scale_product()
+    symbol_timing_example()
+    capture_and_mac()
+    budgets()
+    first_samples()
+    if failures:
+        print(f"{len(failures)} failed")
+        return 1
+    print("all passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

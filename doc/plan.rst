@@ -140,8 +140,9 @@ Delay line
     Sixteen registers of 12-bit I and Q, clock-gated, shift once for each
     transmit sample. After t[m] is shifted in, tap j of lane k holds
     t[m - 16k - j], which is lag 4 + 16k + j of sample m + 4. Its oldest
-    sample and bank tag pass to lane k+1 with the same shift. The delay line
-    is zero after reset.
+    sample passes to lane k+1 with the same shift, together with the bank tag
+    of t[m], the sample just shifted into lane 0, so that every lane sweeps
+    the same bank for one estimate. The delay line is zero after reset.
 
 Sweep
     Starting the cycle after a shift, the lane reads the 16 coefficient words
@@ -351,12 +352,13 @@ Per symbol, at three lanes (four in brackets):
      - Cycles
    * - MAC, 2 x 64 x 16 LANES + 128
      - 6,272 (8,320)
-   * - Update, two coefficient accesses a tap in idle slots
-     - about 400
+   * - Update, a read and a write of every tap in idle slots, about two
+       accesses a sample period
+     - 960 (1,280)
    * - Buffer free, from its last tail word to the prefix region after next
      - 529 (513) samples, 10,051 (9,747) cycles
    * - Update done to swap at sym_pos 572
-     - 220 (113) samples to spare
+     - 191 (66) samples to spare
 
 Memories
 --------

@@ -29,7 +29,8 @@ TRACK_STEP_SUM = 8
 SWAP_SYM_POS = 572
 
 CYCLES_PER_SAMPLE = 19
-UPDATE_CYCLES = 400
+# a read and a write of every tap, about two lane accesses a sample period
+UPDATE_CYCLES_PER_TAP = 20
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "fbc_pkg.sv"
 
@@ -74,14 +75,15 @@ def check_dr9():
 def symbol_budget(lanes):
     span = TAPS * lanes
     mac = 2 * PREFIX_LEN * span + 128
-    total = mac + UPDATE_CYCLES
+    update = UPDATE_CYCLES_PER_TAP * span
+    total = mac + update
     free_samples = 577 - span
     free_cycles = free_samples * CYCLES_PER_SAMPLE
     done_samples = math.ceil(total / CYCLES_PER_SAMPLE)
     budget = {
         "lanes": lanes,
         "mac_cycles": mac,
-        "update_cycles": UPDATE_CYCLES,
+        "update_cycles": update,
         "free_samples": free_samples,
         "free_cycles": free_cycles,
         "mac_samples": math.ceil(mac / CYCLES_PER_SAMPLE),
@@ -461,7 +463,7 @@ class Model:
         self.counts["c_sat"] += clips
         mac = 2 * PREFIX_LEN * self.span + 128
         self.buffer_busy_until[capture.buffer] = n + 1 + math.ceil(mac / CYCLES_PER_SAMPLE)
-        done = n + 1 + math.ceil((mac + UPDATE_CYCLES) / CYCLES_PER_SAMPLE)
+        done = n + 1 + math.ceil((mac + UPDATE_CYCLES_PER_TAP * TAPS * self.lanes) / CYCLES_PER_SAMPLE)
         self.updates.append((done, acc, capture))
 
     def _finish_updates(self, n):

@@ -228,7 +228,7 @@ its pending bit in the cycle it is seen, and a write of one clears it. When
 both meet in one cycle the bit stays set. Lock gained and lost follow LOCK.
 Underrun is a transmit sample sent as zero because it was not ready. Overrun
 is a received sample dropped because the receive FIFO was full, which normal
-operation never reaches.
+operation never reaches. Neither is recorded while DP_RESET is set.
 
 Words 0 to 15 of a lane are coefficient bank 0 and words 16 to 31 bank 1, for
 taps at lags 4 + 16 lane to 19 + 16 lane. STATUS.COEF_BUSY is set from the

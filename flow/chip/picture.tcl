@@ -1,0 +1,10 @@
+# Picture of a stage, read from its DEF
+
+source flow/common/kit.tcl
+foreach lef [kit_lefs $::env(CHIP_MACROS) 1] {
+  read_lef $lef
+}
+read_lef $::env(LANE_LEF)
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 1.5 $::env(PICTURE_PNG)

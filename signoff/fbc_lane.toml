@@ -29,3 +29,11 @@ hold = { scan_en = 0 }
 ports = ["scan_out"]
 stage = "layout"
 reason = "the lane's scan chain is stitched after placement"
+
+# Port budgets of the lane, 60% of the period outside (see constraints/fbc_lane.sdc)
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

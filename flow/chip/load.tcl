@@ -28,6 +28,16 @@ if {[info exists ::env(STAGE_IN)]} {
 read_sdc $::env(CHIP_SDC)
 source $kit_platform/setRC.tcl
 
+# The TX_D delay lines, clock multiplexers and reset bypasses are function,
+# not buffering, so repair must neither remove nor resize them.
+set fixed_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_dlygate*"]
+foreach pattern {*.u_mux *.u_inv *.u_bypass} {
+  foreach cell [get_cells -quiet -hierarchical $pattern] {
+    lappend fixed_cells $cell
+  }
+}
+set_dont_touch $fixed_cells
+
 # Stage output, as a database and as DEF for the open tools
 proc save_stage {name} {
   global build

@@ -1,0 +1,134 @@
+# Doune-FBC build: synthesis, the lane's layout and views, the chip through placement
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all cases synth lane lane-lef lane-views top-place ci-flow equiv equiv-lane clean FORCE
+
+BUILD := build
+STAMP := python3 flow/stamp.py
+COMMON_TCL := $(wildcard flow/common/*.tcl)
+
+all: synth lane
+
+cases:
+	python3 model/make_cases.py
+
+# Levels
+LANE := $(BUILD)/fbc_lane
+TOP := $(BUILD)/doune_fbc
+SYNTH_DIR := $(BUILD)/synth
+
+RTL_LANE := $(shell python3 flow/rtl_files.py fbc_lane)
+RTL_TOP := $(shell python3 flow/rtl_files.py doune_fbc)
+
+SDC_LANE := constraints/fbc_lane.sdc
+SDC_TOP := constraints/doune_fbc.sdc
+
+SRAM_64 := RM_IHPSG13_1P_64x64_c2_bm_bist
+MACROS_LANE := $(SRAM_64)
+MACROS_TOP := $(SRAM_64) RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Synthesis
+# A stage depends on a stamp that changes only with the content of its inputs.
+# Stamps are remade on every call, after the stages they name as order-only
+# prerequisites, so an unchanged netlist stops the chain.
+synth: $(LANE)/1_synth.v $(TOP)/1_synth.v
+
+$(SYNTH_DIR)/fbc_lane.stamp: FORCE
+	@$(STAMP) $@ $(RTL_LANE) $(SDC_LANE) $(SYNTH_SCRIPT) tools/tools.mk $(COMMON_TCL) \
+	  --text "$(SYNTH_DONT_USE)"
+
+$(LANE)/1_synth.v: $(SYNTH_DIR)/fbc_lane.stamp
+	mkdir -p $(SYNTH_DIR)/fbc_lane $(LANE)
+	$(call run_synth,fbc_lane,$(RTL_LANE),$(SDC_LANE),$(MACROS_LANE),0,,$(SYNTH_DIR)/fbc_lane,$@)
+
+$(SYNTH_DIR)/doune_fbc.stamp: FORCE
+	@$(STAMP) $@ $(RTL_TOP) $(SDC_TOP) $(SYNTH_SCRIPT) tools/tools.mk $(COMMON_TCL) \
+	  --text "$(SYNTH_DONT_USE)"
+
+# The lane is a black box here, with the ports of its RTL.
+$(TOP)/1_synth.v: $(SYNTH_DIR)/doune_fbc.stamp
+	mkdir -p $(SYNTH_DIR)/doune_fbc $(TOP)
+	$(call run_synth,doune_fbc,$(RTL_TOP),$(SDC_TOP),$(MACROS_TOP),1,fbc_lane,$(SYNTH_DIR)/doune_fbc,$@)
+
+# Lane layout
+# Each stage saves its database and a DEF, since sign-off reads DEF.
+LANE_ENV = DESIGN=fbc_lane RESULTS=$(LANE) SDC_FILE=$(SDC_LANE) MACROS='$(MACROS_LANE)'
+
+lane: lane-lef lane-views
+
+$(LANE)/2_floorplan.stamp: FORCE | $(LANE)/1_synth.v
+	@$(STAMP) $@ $(LANE)/1_synth.v $(SDC_LANE) $(COMMON_TCL) flow/lane/floorplan.tcl \
+	  flow/lane/pins.tcl flow/lane/pdn.tcl flow/lane/scan_swap.tcl
+
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp
+	mkdir -p $(LANE)/logs $(LANE)/reports
+	$(LANE_ENV) $(PNR) -log $(LANE)/logs/2_floorplan.log flow/lane/floorplan.tcl
+
+# The chip's floorplan waits for this view, so it is written from the floorplan.
+lane-lef: $(LANE)/views/fbc_lane.lef
+
+$(LANE)/views/lef.stamp: FORCE | $(LANE)/2_floorplan.odb
+	@$(STAMP) $@ $(LANE)/2_floorplan.odb flow/lane/write_lef.tcl
+
+$(LANE)/views/fbc_lane.lef: $(LANE)/views/lef.stamp
+	$(LANE_ENV) $(PNR) -log $(LANE)/logs/2_lef.log flow/lane/write_lef.tcl
+
+$(LANE)/3_1_scan.stamp: FORCE | $(LANE)/2_floorplan.odb
+	@$(STAMP) $@ $(LANE)/2_floorplan.odb $(SDC_LANE) flow/lane/scan_stitch.tcl
+
+$(LANE)/3_1_scan.odb: $(LANE)/3_1_scan.stamp
+	$(LANE_ENV) $(PNR) -log $(LANE)/logs/3_1_scan.log flow/lane/scan_stitch.tcl
+
+$(LANE)/3_place.stamp: FORCE | $(LANE)/3_1_scan.odb
+	@$(STAMP) $@ $(LANE)/3_1_scan.odb $(SDC_LANE) flow/lane/place.tcl
+
+$(LANE)/3_place.odb: $(LANE)/3_place.stamp
+	$(LANE_ENV) $(PNR) -log $(LANE)/logs/3_place.log flow/lane/place.tcl
+
+$(LANE)/3_place.v: $(LANE)/3_place.odb
+
+# Liberty of each corner, each in a session of its own, so that no corner's
+# clock-to-output leaks into another's view
+LANE_CORNERS := slow typ fast
+LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE)/views/fbc_lane_$(corner).lib)
+
+lane-views: $(LANE_LIBS)
+
+$(LANE)/views/lib.stamp: FORCE | $(LANE)/3_place.odb
+	@$(STAMP) $@ $(LANE)/3_place.odb $(SDC_LANE) flow/lane/write_lib.tcl
+
+$(LANE)/views/fbc_lane_%.lib: $(LANE)/views/lib.stamp
+	$(LANE_ENV) CORNER=$* $(PNR) -log $(LANE)/logs/4_lib_$*.log flow/lane/write_lib.tcl
+
+# Chip
+# Its stage scripts and rules live in flow/chip/ and define top-place.
+-include flow/chip/chip.mk
+
+ci-flow: lane-lef lane-views top-place
+
+# Equivalence
+# The checker refuses paths through links, so it runs in the real build folder.
+EQUIV_ROOT = $(realpath $(BUILD))/equiv
+TOP_LAST_NETLIST ?= $(TOP)/3_place.v
+LANE_NETLIST ?= $(LANE)/1_synth.v
+LIBS_TOP = $(shell tclsh flow/common/kit_libs.tcl slow '$(MACROS_TOP)' 1)
+LIBS_LANE = $(shell tclsh flow/common/kit_libs.tcl slow '$(MACROS_LANE)' 0)
+
+equiv: $(TOP_LAST_NETLIST)
+	rm -rf $(EQUIV_ROOT)/doune_fbc
+	mkdir -p $(EQUIV_ROOT)/doune_fbc
+	$(call run_equiv,$(EQUIV_ROOT)/doune_fbc,doune_fbc,$(LIBS_TOP),$(RTL_TOP) --blackbox fbc_lane,,$(realpath $(TOP_LAST_NETLIST)),$(SYNTH_DIR)/doune_fbc/stages,CLK RX_CLK SCK,SCAN_EN=0 TEST_MODE=0)
+
+equiv-lane: $(LANE_NETLIST)
+	rm -rf $(EQUIV_ROOT)/fbc_lane
+	mkdir -p $(EQUIV_ROOT)/fbc_lane
+	$(call run_equiv,$(EQUIV_ROOT)/fbc_lane,fbc_lane,$(LIBS_LANE),$(RTL_LANE),scan_out,$(realpath $(LANE_NETLIST)),$(SYNTH_DIR)/fbc_lane/stages,clk,scan_en=0)
+
+clean:
+	rm -rf $(LANE)/*.odb $(LANE)/*.def $(LANE)/*.v $(LANE)/*.stamp $(LANE)/logs $(LANE)/reports \
+	  $(LANE)/views $(TOP)/1_synth.v $(SYNTH_DIR) $(BUILD)/equiv
+
+FORCE:

@@ -77,14 +77,9 @@ place $window [down [expr {$core_w - [width $window]}] 0.48] \
 
 # Lane stack, lane 0 at the bottom, pins on the west edge
 # The lanes abut, because every lane pin is on the west edge and a channel
-# between them would carry no wire. The stack starts a channel east of the
-# residual SRAM, so that it is free to rise past that SRAM's lower edge.
+# between them would carry no wire.
 set lane_width [width [lindex $lanes 0]]
 set lane_height [height [lindex $lanes 0]]
-set lane_x [up [expr {max($lane_x, [width $residual] + $channel)}] 0.48]
-if {$lane_x + $lane_width > $core_w} {
-  error "the lanes overrun the core's east edge"
-}
 
 # South rows: capture buffers on the edge with their pins facing north,
 # the accumulator under the stack with its pins facing south
@@ -110,6 +105,17 @@ set estimator_band [expr {$accumulator_y - [height $capture_a]}]
 set symbol_band [expr {$core_h - [height $window] - $stack_y - $stack_height}]
 if {$estimator_band < $channel || $symbol_band < $channel} {
   error "bands of $estimator_band and $symbol_band um leave no room for logic"
+}
+
+# The stack starts at the west column's edge when it stays a channel below
+# the residual SRAM, and a channel east of that SRAM when it must rise past
+# its lower edge.
+if {$stack_y + $stack_height + $channel > $north_y} {
+  set lane_x [expr {max($lane_x, [width $residual] + $channel)}]
+}
+set lane_x [up $lane_x 0.48]
+if {$lane_x + $lane_width > $core_w} {
+  error "the lanes overrun the core's east edge"
 }
 place $accumulator $lane_x $accumulator_y R0
 foreach lane $lanes {

@@ -63,16 +63,16 @@ def main():
         (folder / boxes).write_text("")
 
     # Pads as logic
-    # The checker compares cells marked as pads at their pins, so a held
-    # TEST_MODE or SCAN_EN would stop at its input pad. A copy of the pad
-    # library without that mark lets the constants through to the core.
+    # The checker compares cells marked as pads (is_pad, pad_cell) at their
+    # pins, so a held TEST_MODE or SCAN_EN would stop at its input pad. A copy
+    # of the pad library without those marks lets the constants through.
     libs = []
     for lib in args.libs.split():
         text = pathlib.Path(lib).read_text()
-        if "is_pad" in text:
+        if "is_pad" in text or "pad_cell" in text:
             copy = inputs / pathlib.Path(lib).name
             copy.write_text("".join(line for line in text.splitlines(keepends=True)
-                                    if "is_pad" not in line))
+                                    if "is_pad" not in line and "pad_cell" not in line))
             lib = str(copy)
         libs.append(lib)
 

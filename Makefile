@@ -4,7 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases synth lane lane-lef lane-views top-place ci-flow equiv equiv-lane clean FORCE
+.PHONY: all cases cases-check check-floorplan synth lane lane-lef lane-views top-place ci-flow equiv equiv-lane clean FORCE
 
 BUILD := build
 STAMP := python3 flow/stamp.py
@@ -14,6 +14,15 @@ all: synth lane
 
 cases:
 	python3 model/make_cases.py
+
+# The committed cases must be what their generator makes now.
+cases-check:
+	rm -rf $(BUILD)/cases
+	python3 model/make_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r -x floorplan_bad tests/cases $(BUILD)/cases
+
+check-floorplan:
+	python3 scripts/check_floorplan.py
 
 # Levels
 LANE := $(BUILD)/fbc_lane

@@ -560,3 +560,126 @@ Units
 
 fbc_core holds everything inside the pad ring, and doune_fbc is the chip,
 the pads around fbc_core.
+
+Lane count and size
+-------------------
+
+The first synthesis at three lanes counted, without buffers, ties and pads,
+5,461 cells a lane (921 registers, its SRAM and two clock gates included) and
+20,770 for the chip without its lanes (5 SRAMs and 336 delay cells included).
+Three lanes come to about 37,150 cells and two to about 31,690, so LANES is 2,
+the nearer to the planned 31,000. It gives 32 taps, lags 4 to 35, or 5.7 us of
+echo at 5.6 MSps. At two lanes the chip's synthesis counts 21,210 cells
+without buffers, ties and pads (3,170 registers), so the design holds about
+32,130 cells and 5,012 registers flat.
+
+Floorplan
+---------
+
+The lane is hardened once and placed twice. Its outline is 950.40 x 325.08 um
+(84 rows). Its cells, counted with their scan flops, and its SRAM fill 51% of
+that core, so the stack is no denser than the rest of the chip. The SRAM lies
+along the lane's north edge with its pins facing down into the lane's logic,
+and all 260 signal pins are on the west edge on Metal3. Lane k's sample and
+sum outputs run down from its north-west corner and lane k+1's inputs run up
+from its south-west corner in the same order, so the two lanes join across a
+short vertical hop.
+
+The chip's core is sized from both levels' netlists at 52% flat utilization,
+that is the cells of the chip and of both lanes, with flops at their scan
+size, and the SRAMs, over the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Chip cells
+     - 372,992
+   * - Chip SRAMs (two 256x48, one 512x32, two 64x64)
+     - 322,398
+   * - Lane cells, two lanes
+     - 208,253
+   * - Lane SRAMs, two 64x64
+     - 100,978
+   * - Total
+     - 1,004,621
+
+At 52% that asks for a core of 1,391 um square, which the rows and tracks
+round to 1,398 um. Around it come a 50 um gap for the core ring, the 180 um
+pad cells, the 70 um bond pads and 70 um for the seal ring, so the die is
+about 2,137 um square. Fifteen pads of 80 um fit the side between the corner
+cells.
+
+Macros follow the data (core coordinates):
+
+* The west column (x 0 to 375 um) holds the receive interface beside RX_D
+  and the hub: cancel path, estimate queue, transmit FIFO storage, registers
+  and SPI.
+* The lane stack starts at x = 375 um, lane 0 at the bottom, with its pins
+  toward the hub. With two lanes the stack stays a channel below the residual
+  SRAM, so it needs no room east of that SRAM.
+* Capture A and B lie along the south edge, mirrored (MX) so their pins face
+  north into the estimator band, and the accumulator sits above them under
+  the stack with its pins facing south into the same band.
+* The residual SRAM (over the west column) and the product window (over the
+  stack) lie along the north edge with their pins facing south into the
+  symbol-timing band.
+* The east column holds the transmit interface and the TX_D delay lines
+  beside TX_D and TX_CLK.
+
+Macros keep at least 40 um between them, and soft blockages keep logic out of
+the channel mouths. The long buses, those spanning more than a third of the
+core, are listed with their stations, repeaters, layers and routed slack in
+the bus plan (doc/bus_plan.rst).
+
+Power
+-----
+
+The grid has a core ring on TopMetal1 and TopMetal2, TopMetal2 straps across
+and TopMetal1 straps up the core, Metal1 followpins, and Metal5 straps across
+each SRAM's Metal4 supply pins. The eight core supply pads on the north and
+south sides feed the ring through explicit links. The lane routes signals up
+to Metal5 and brings its supplies out on TopMetal1 straps, which the chip's
+TopMetal2 straps join. Signals at the chip use Metal1 to Metal5 and TopMetal1
+between the straps, and TopMetal2 carries power only.
+
+Static IR drop is limited to 3% of the supply per rail, and the two levels'
+drops add, so the chip keeps 2.0% (from the pads to the lane pins and its own
+cells) and each lane 1.0%.
+
+Main margins
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Margin
+   * - RX_D setup
+     - changes up to 40 ns after an edge, taken at the next edge 85 ns later
+     - 45 ns less the pad and clock insertion
+   * - RX_D hold
+     - changes no earlier than 5 ns after an edge
+     - 5 ns less the RX_CLK insertion delay to the capture registers
+   * - TX_D window at the pins
+     - 28 delay cells: 7.1 ns fast, 16.6 ns slow, plus the pad (about 4.3 ns
+       slow into 10 pF)
+     - must change 5 to 45 ns after each TX_CLK edge
+   * - MOSI and CS_N
+     - valid 35 ns after SCK falls, sampled 50 ns after it
+     - 15 ns
+   * - MISO
+     - launched on SCK falling, valid 35 ns before it rises
+     - 15 ns for the pad, tree and clock-to-output
+   * - 512x32 read
+     - 8.5 ns less 6.38 ns x 1.05, 0.255 ns uncertainty and setup
+     - about 1.3 ns for skew and wire
+   * - Cancel path
+     - receive FIFO output register to transmit FIFO write
+     - 5 of at most 6 cycles
+   * - Transmit slot deadline
+     - one RX_CLK period (20 cycles) less the pointer synchronizer and read
+       (4) and the cancel path (5)
+     - 11 cycles

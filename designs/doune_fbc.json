@@ -68,7 +68,9 @@
       "+test=dp_reset",
       "+test=spi",
       "+test=symsync",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=drift",
+      "+test=silence"
     ]
   },
   "spec": "doc/plan.rst",

@@ -55,6 +55,47 @@ differ from the reset values is run by setting CTRL.DP_RESET, writing the
 settings, and clearing DP_RESET, after which the samples are numbered from 0
 again.
 
+The cases are listed below. Settings not named are the reset values, and
+every wanted OFDM signal starts its first prefix at sample 0 unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Samples
+     - Wanted signal, echo and settings
+   * - workload
+     - 9,216
+     - OFDM, echo of gain 0.2 at lag 16 and 0.1 at lag 30, STEP 3
+   * - slow
+     - 1,500
+     - OFDM, no echo
+   * - rst
+     - 1,200
+     - OFDM, no echo
+   * - dp_reset
+     - 1,200
+     - OFDM, no echo, CTRL 0x0001 and GAIN 0x180
+   * - symsync
+     - 2,900
+     - zero, then OFDM from sample 100, no echo, CTRL 0x0000
+   * - fullscale
+     - 1,200
+     - -2048 on I and Q for 600 samples, then +2047, GAIN 0xFFF
+   * - drift
+     - 3,800
+     - OFDM with sample 1,728 sent four times, no echo
+   * - silence
+     - 2,500
+     - zero, no echo
+
+In the drift case lock is declared at sample 1,728 with pred 574. The three
+extra samples move every later symbol end three samples later, and with the
+usual wander of the peak the tracking searches give hits of +3 and +5. Their
+sum reaches 8 and pred moves to 575 at sample 3,167, which no other case
+reaches. In the silence case the metric stays
+at zero, so no peak ever counts and the model never locks.
+
 Runs
 ----
 
@@ -85,3 +126,9 @@ Runs
      - known prefix position, SYMBOL_END and LOCK checked
    * - test=fullscale
      - full-scale negative residual, compared with the model
+   * - test=drift
+     - symbol boundary moved three samples after lock, every sample and its
+       latency, LOCK, and SYMBOL_END against the model's pred after the move
+   * - test=silence
+     - RX_D at zero from RST_N with every interrupt enabled, LOCK and IRQ low
+       throughout, TX_D zero, STATUS and IRQ_PENDING zero at the end

@@ -40,6 +40,11 @@ def ofdm(seed, samples, start=0, rms=300.0):
     return [(int(i), int(q)) for i, q in zip(wave_i, wave_q)]
 
 
+def slipped(wave, at, count):
+    """Sample at repeated count more times, as a transceiver clock slip would."""
+    return wave[:at] + [wave[at]] * count + wave[at:]
+
+
 def full_scale(samples):
     """-2048 on I and Q, then +2047, each for a stretch longer than a symbol."""
     wanted = []
@@ -133,6 +138,10 @@ def cases(lanes):
     # so the workload runs at 3. Step 2 diverges on some seeds.
     workload_settings = dict(RESET_SETTINGS, step=3)
 
+    # Seed 40 locks at sample 1,728 with pred 574. Three samples slipped in
+    # there give hits of +3 and +5, so pred moves to 575 at sample 3,167.
+    drift = slipped(ofdm(40, 3800), 1728, 3)[:3800]
+
     return [
         ("workload", ofdm(31, 9216), workload_echo, workload_settings),
         ("slow", ofdm(12, 1500), [], RESET_SETTINGS),
@@ -143,6 +152,8 @@ def cases(lanes):
          {"ctrl": 0x0000, "gain": 0x100, "step": 4, "peak_min": 0x10}),
         ("fullscale", full_scale(1200), [],
          {"ctrl": 0x0003, "gain": 0xFFF, "step": 4, "peak_min": 0x10}),
+        ("drift", drift, [], RESET_SETTINGS),
+        ("silence", [(0, 0)] * 2500, [], RESET_SETTINGS),
     ]
 
 

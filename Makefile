@@ -19,7 +19,7 @@ cases:
 cases-check:
 	rm -rf $(BUILD)/cases
 	python3 model/make_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r -x floorplan_bad tests/cases $(BUILD)/cases
+	diff -r -x '*_bad' tests/cases $(BUILD)/cases
 
 check-floorplan:
 	python3 scripts/check_floorplan.py

@@ -4,7 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases cases-check check-floorplan synth lane lane-lef lane-views top-place ci-flow equiv equiv-lane clean FORCE
+.PHONY: all cases cases-check check-floorplan synth lane lane-lef lane-views lane-gds lane-signoff top-place ci-flow equiv equiv-lane clean FORCE
 
 BUILD := build
 STAMP := python3 flow/stamp.py
@@ -66,7 +66,7 @@ $(TOP)/1_synth.v: $(SYNTH_DIR)/doune_fbc.stamp
 # Each stage saves its database and a DEF, since sign-off reads DEF.
 LANE_ENV = DESIGN=fbc_lane RESULTS=$(LANE) SDC_FILE=$(SDC_LANE) MACROS='$(MACROS_LANE)'
 
-lane: lane-lef lane-views
+lane: lane-gds lane-lef lane-views
 
 $(LANE)/2_floorplan.stamp: FORCE | $(LANE)/1_synth.v
 	@$(STAMP) $@ $(LANE)/1_synth.v $(SDC_LANE) $(COMMON_TCL) flow/lane/floorplan.tcl \
@@ -75,15 +75,6 @@ $(LANE)/2_floorplan.stamp: FORCE | $(LANE)/1_synth.v
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp
 	mkdir -p $(LANE)/logs $(LANE)/reports
 	$(LANE_ENV) $(PNR) -log $(LANE)/logs/2_floorplan.log flow/lane/floorplan.tcl
-
-# The chip's floorplan waits for this view, so it is written from the floorplan.
-lane-lef: $(LANE)/views/fbc_lane.lef
-
-$(LANE)/views/lef.stamp: FORCE | $(LANE)/2_floorplan.odb
-	@$(STAMP) $@ $(LANE)/2_floorplan.odb flow/lane/write_lef.tcl
-
-$(LANE)/views/fbc_lane.lef: $(LANE)/views/lef.stamp
-	$(LANE_ENV) $(PNR) -log $(LANE)/logs/2_lef.log flow/lane/write_lef.tcl
 
 $(LANE)/3_1_scan.stamp: FORCE | $(LANE)/2_floorplan.odb
 	@$(STAMP) $@ $(LANE)/2_floorplan.odb $(SDC_LANE) flow/lane/scan_stitch.tcl
@@ -99,6 +90,45 @@ $(LANE)/3_place.odb: $(LANE)/3_place.stamp
 
 $(LANE)/3_place.v: $(LANE)/3_place.odb
 
+# Clock tree, repair at both corners, routing and fill
+$(LANE)/4_cts.stamp: FORCE | $(LANE)/3_place.odb
+	@$(STAMP) $@ $(LANE)/3_place.odb $(SDC_LANE) $(COMMON_TCL) flow/lane/read_corners.tcl flow/lane/cts.tcl
+
+$(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
+	$(LANE_ENV) $(PNR) -log $(LANE)/logs/4_cts.log flow/lane/cts.tcl
+
+$(LANE)/5_route.stamp: FORCE | $(LANE)/4_cts.odb
+	@$(STAMP) $@ $(LANE)/4_cts.odb $(SDC_LANE) $(COMMON_TCL) flow/lane/read_corners.tcl flow/lane/route.tcl
+
+$(LANE)/final.odb: $(LANE)/5_route.stamp
+	$(LANE_ENV) $(PNR) -log $(LANE)/logs/5_route.log flow/lane/route.tcl
+
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/final.odb
+
+# GDS and picture, by the open tools from the routed DEF
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+
+lane-gds: $(LANE)/final.gds $(LANE)/final.png
+
+$(LANE)/final.gds: $(LANE)/final.def flow/lane/gds.py
+	$(KLAYOUT) -zz -r flow/lane/gds.py -rd def_file=$(LANE)/final.def -rd gds_file=$@ \
+	  -rd top_name=fbc_lane -rd macro_names='$(MACROS_LANE)' > $(LANE)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(LANE)/logs/6_gds.log; exit 1; }
+
+$(LANE)/final.png: $(LANE)/final.def flow/lane/picture.tcl
+	$(LANE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+	  flow/lane/picture.tcl > $(LANE)/logs/6_png.log 2>&1 || { tail -20 $(LANE)/logs/6_png.log; exit 1; }
+
+# Views for the chip, from the routed lane
+lane-lef: $(LANE)/views/fbc_lane.lef
+
+$(LANE)/views/lef.stamp: FORCE | $(LANE)/final.odb
+	@$(STAMP) $@ $(LANE)/final.odb flow/lane/write_lef.tcl
+
+$(LANE)/views/fbc_lane.lef: $(LANE)/views/lef.stamp
+	$(LANE_ENV) $(PNR) -log $(LANE)/logs/6_lef.log flow/lane/write_lef.tcl
+
 # Liberty of each corner, each in a session of its own, so that no corner's
 # clock-to-output leaks into another's view
 LANE_CORNERS := slow typ fast
@@ -106,11 +136,15 @@ LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE)/views/fbc_lane_$(corner).l
 
 lane-views: $(LANE_LIBS)
 
-$(LANE)/views/lib.stamp: FORCE | $(LANE)/3_place.odb
-	@$(STAMP) $@ $(LANE)/3_place.odb $(SDC_LANE) flow/lane/write_lib.tcl
+$(LANE)/views/lib.stamp: FORCE | $(LANE)/final.odb
+	@$(STAMP) $@ $(LANE)/final.odb $(LANE)/final.spef $(SDC_LANE) flow/lane/write_lib.tcl
 
 $(LANE)/views/fbc_lane_%.lib: $(LANE)/views/lib.stamp
-	$(LANE_ENV) CORNER=$* $(PNR) -log $(LANE)/logs/4_lib_$*.log flow/lane/write_lib.tcl
+	$(LANE_ENV) CORNER=$* $(PNR) -log $(LANE)/logs/6_lib_$*.log flow/lane/write_lib.tcl
+
+# Sign-off of the lane, all checks; one whole run at a time on the machine
+lane-signoff: lane-gds lane-lef lane-views
+	signoff run signoff/fbc_lane.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Chip
 # Its stage scripts and rules live in flow/chip/ and define top-place.
@@ -137,7 +171,8 @@ equiv-lane: $(LANE_NETLIST)
 	$(call run_equiv,$(EQUIV_ROOT)/fbc_lane,fbc_lane,$(LIBS_LANE),$(RTL_LANE),scan_out,$(realpath $(LANE_NETLIST)),$(SYNTH_DIR)/fbc_lane/stages,clk,scan_en=0)
 
 clean:
-	rm -rf $(LANE)/*.odb $(LANE)/*.def $(LANE)/*.v $(LANE)/*.stamp $(LANE)/logs $(LANE)/reports \
+	rm -rf $(LANE)/*.odb $(LANE)/*.def $(LANE)/*.v $(LANE)/*.stamp $(LANE)/*.gds $(LANE)/*.spef $(LANE)/*.png \
+	  $(LANE)/logs $(LANE)/reports \
 	  $(LANE)/views $(TOP)/1_synth.v $(SYNTH_DIR) $(BUILD)/equiv
 
 FORCE:

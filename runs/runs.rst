@@ -68,3 +68,23 @@ figure that the stage does not give.
      -
      - 1,465,166 (synthesis, pads included)
      - place_trial.rst
+   * - lane route 1
+     - fbc_lane
+     - sign-off (FAIL)
+     - +0.740
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 115,700 (cells)
+     - fbc_lane_signoff.rst
+   * - lane route 2
+     - fbc_lane
+     - sign-off (OPEN)
+     - +0.836
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 117,731 (cells)
+     - fbc_lane_cts.rst, fbc_lane_signoff.rst

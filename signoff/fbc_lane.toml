@@ -57,3 +57,16 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The SRAM's Liberty gives each read data pin a limit of 6.4e-14 pF, far
+# below the input of any cell. Each pin drives one register at its edge.
+[[timing.macro_pin]]
+name = ["u_coef_sram.u_macro/A_DOUT*"]
+reason = "the SRAM's read data pins carry a capacitance limit of 6.4e-14 pF that no cell input meets, and each drives one register beside the macro"
+
+# test_mode is a lane port so that every level carries the same test straps.
+# The lane has no clock multiplexer or reset bypass, so nothing inside reads it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no clock multiplexer or reset bypass, so its test_mode strap reaches no cell"

@@ -8,6 +8,11 @@ source flow/common/layers.tcl
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 
+# Every port that switches gets a buffer of its own, so the chip sees one
+# known input load and drive at each lane pin. The scan output has one
+# from the stitch.
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density 0.65 -skip_io
 estimate_parasitics -placement
 

@@ -6,6 +6,11 @@ THREADS := 4
 SYNTH := gatesyn
 PNR := laypnr -no_splash -threads $(THREADS) -exit
 SIM := poppy sim
+
+# Simulator runs held to the shared thread count, and a netlist run from X
+# with no timing
+SIM_RTL_FLAGS := --threads $(THREADS)
+SIM_NETLIST_FLAGS := -nospecify --threads $(THREADS)
 EQUIV := eqcheck
 
 # Synthesis

@@ -150,6 +150,9 @@ lane-signoff: lane-gds lane-lef lane-views
 # Its stage scripts and rules live in flow/chip/ and define top-place.
 -include flow/chip/chip.mk
 
+# Own checks beside sign-off
+include scripts/checks.mk
+
 ci-flow: lane-lef lane-views top-place
 
 # Equivalence

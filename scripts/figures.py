@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+"""Targets of the chip that sign-off does not measure, each against its figure."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+from check_floorplan import (LANE_MASTER, UTILIZATION, UTILIZATION_BAND, Def, Report, Unreadable,
+                             cell_area, kit_lefs, read_lefs)
+from netlist import Cells, Flat, newest, read_verilog
+
+CLK_PERIOD_NS = 8.5
+# Sign-off holds registers on port paths beside macros to 3% of the period or
+# 500 ps of the mean arrival. Every lane port is such a register, so the bound
+# is applied here to every clk register of both levels together.
+SKEW_OF_MEAN_NS = max(0.03 * CLK_PERIOD_NS, 0.5)
+RX_CLK_INSERTION_NS = 4.0
+CANCEL_CYCLES = 6
+IR_DROP_PCT = 3.0
+RAILS = ("VDD", "VSS")
+
+REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
+CANCEL_SOURCE = re.compile(r"^u_core\.u_rx_fifo\.rd_(i|q|index|valid)\b")
+CANCEL_STAGE = re.compile(r"^u_core\.u_cancel\.")
+CANCEL_SINK = re.compile(r"^u_core\.u_tx_fifo\.slot_[iq]\b")
+
+
+class Skipped(Exception):
+    pass
+
+
+# Utilization over both levels, the cells of each lane counted flat
+def utilization(chip_path, lane_path, lane_lef):
+    masters = read_lefs(kit_lefs() + [lane_lef])
+    chip, lane = Def(chip_path), Def(lane_path)
+    lanes = sum(component["master"] == LANE_MASTER for component in chip.components.values())
+    if not lanes:
+        raise Unreadable(f"{chip_path}: no {LANE_MASTER} instance")
+    core = chip.core(masters)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    top_cells, top_srams = cell_area(chip, masters)
+    lane_cells, lane_srams = cell_area(lane, masters)
+    return 100.0 * (top_cells + top_srams + lanes * (lane_cells + lane_srams)) / core_area, lanes
+
+
+# Flat timing figures
+def read_flat(folder, mode):
+    path = os.path.join(folder, f"{mode}.txt")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    if not any(line.startswith("VERDICT") for line in lines):
+        raise Unreadable(f"{path}: the flat timing run did not finish")
+    figures = {}
+    for line in lines:
+        match = re.match(rf"FIGURE {mode}/(\S+) (\S+)$", line)
+        if match:
+            figures[match[1]] = float(match[2])
+    return figures
+
+
+def clock_figures(figures, clock, levels):
+    names = ("registers", "latency_min", "latency_late_min", "latency_max", "latency_mean")
+    found = {}
+    for level in levels:
+        for name in names:
+            key = f"{name}_{clock}_{level}"
+            if key not in figures:
+                raise Unreadable(f"flat timing gave no {key}")
+            found[(name, level)] = figures[key]
+    count = sum(found[("registers", level)] for level in levels)
+    mean = sum(found[("registers", level)] * found[("latency_mean", level)] for level in levels) / count
+    latest = max(found[("latency_max", level)] for level in levels)
+    late_earliest = min(found[("latency_late_min", level)] for level in levels)
+    earliest = min(found[("latency_min", level)] for level in levels)
+    return int(count), mean, late_earliest, latest, earliest
+
+
+# Cancel path depth in the chip's netlist
+def register_fanout(flat, cells, instance):
+    """Registers whose D input the instance's output reaches through logic alone."""
+    found, seen, stack = set(), set(), [flat.net(instance, "Q")]
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for load, pin in flat.loads.get(net, []):
+            if load == "PORT":
+                continue
+            master = flat.master[load]
+            if REGISTER.match(master):
+                if pin == "D":
+                    found.add(load)
+            elif master.startswith("sg13g2_") and not master.startswith("sg13g2_IOPad"):
+                stack += [out for name, out in flat.pins[load].items() if cells.direction(master, name) == "OUTPUT"]
+    return found
+
+
+def group_of(name):
+    """RTL register of an instance, without its bit indices."""
+    return re.sub(r"(\[\d+\])+$", "", name.split("$")[0])
+
+
+def cancel_depth(chip_path, lane_path):
+    cells = Cells()
+    lane = read_verilog(lane_path).get(LANE_MASTER)
+    chip = read_verilog(chip_path).get("doune_fbc")
+    if lane is None or chip is None:
+        raise Unreadable(f"{chip_path} or {lane_path}: no doune_fbc or {LANE_MASTER} module")
+    flat = Flat(chip, cells, {LANE_MASTER: lane})
+    sources = [name for name, master in flat.master.items() if REGISTER.match(master) and CANCEL_SOURCE.match(name)]
+    if not sources:
+        raise Unreadable(f"{chip_path}: no receive FIFO output registers")
+
+    # Register groups and the groups that each one feeds. Bits of one group
+    # feeding each other (an enable, a counter) make no stage.
+    edges, seen, frontier = {}, set(), list(sources)
+    while frontier:
+        name = frontier.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        targets = {other for other in register_fanout(flat, cells, name) if CANCEL_STAGE.match(other) or CANCEL_SINK.match(other)}
+        edges.setdefault(group_of(name), set()).update(group_of(other) for other in targets if group_of(other) != group_of(name))
+        frontier += [other for other in targets if CANCEL_STAGE.match(other)]
+
+    # Longest and shortest stage counts from each group to a slot register
+    depth, active, loops = {}, set(), []
+
+    def walk(group):
+        if group in depth:
+            return depth[group]
+        if group in active:
+            loops.append(group)
+            return None
+        active.add(group)
+        result = None
+        for other in sorted(edges.get(group, ())):
+            if CANCEL_SINK.match(other):
+                step = (1, 1, [other])
+            else:
+                below = walk(other)
+                if below is None:
+                    continue
+                step = (below[0] + 1, below[1] + 1, [other] + below[2])
+            if result is None:
+                result = step
+            else:
+                longest = step if step[0] > result[0] else result
+                result = (longest[0], min(result[1], step[1]), longest[2])
+        active.discard(group)
+        depth[group] = result
+        return result
+
+    reached = [(walk(group), group) for group in sorted({group_of(name) for name in sources})]
+    reached = [(value, group) for value, group in reached if value is not None]
+    if not reached:
+        raise Unreadable("no path from the receive FIFO output registers reaches a transmit FIFO slot")
+    worst, start = max(reached, key=lambda pair: pair[0][0])
+    path = [start] + worst[2]
+    return worst[0], min(value[1] for value, _ in reached), path, loops
+
+
+# Static IR drop of each level, by rail
+def ir_drop(path):
+    try:
+        report = json.load(open(path))
+    except (OSError, ValueError) as error:
+        raise Unreadable(f"{path}: {getattr(error, 'strerror', None) or error}")
+    drops = {}
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        rail = item.get("name", "").split("/")[-1]
+        percent = re.search(r"(-?\d+(?:\.\d+)?)\s*%", item.get("text", ""))
+        if rail in RAILS and percent:
+            drops[rail] = float(percent[1])
+    if set(drops) != set(RAILS):
+        # Without a figure for each rail the worst one stands for both.
+        worst = report.get("figures", {}).get("ir_drop_pct")
+        if worst is None:
+            raise Unreadable(f"{path}: no ir_drop_pct figure and no drop for each of {', '.join(RAILS)}")
+        for rail in RAILS:
+            drops.setdefault(rail, float(worst))
+    return drops
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--chip-floorplan", default="build/doune_fbc/2_2_scan_swap.def")
+    parser.add_argument("--lane-floorplan", default="build/fbc_lane/3_1_scan.def")
+    parser.add_argument("--chip-def", default=newest("build/doune_fbc/final.def", "build/doune_fbc/3_3_place.def"))
+    parser.add_argument("--lane-def", default=newest("build/fbc_lane/final.def", "build/fbc_lane/3_place.def"))
+    parser.add_argument("--lane-lef", default="build/fbc_lane/views/fbc_lane.lef")
+    parser.add_argument("--chip", default=newest("build/doune_fbc/final.v", "build/doune_fbc/3_3_place.v"))
+    parser.add_argument("--lane", default=newest("build/fbc_lane/final.v", "build/fbc_lane/3_place.v"))
+    parser.add_argument("--flat", default="build/checks/flat")
+    parser.add_argument("--chip-report", default="build/signoff/doune_fbc/report.json")
+    parser.add_argument("--lane-report", default="build/signoff/fbc_lane/report.json")
+    parser.add_argument("--only", choices=["utilization", "clocks", "cancel", "ir"], help="one figure alone")
+    args = parser.parse_args()
+    report = Report()
+    wanted = {args.only} if args.only else {"utilization", "clocks", "cancel", "ir"}
+
+    # Utilization
+    try:
+        if "utilization" not in wanted:
+            raise Skipped
+        start, lanes = utilization(args.chip_floorplan, args.lane_floorplan, args.lane_lef)
+        report.line(abs(start - UTILIZATION) <= UTILIZATION_BAND, "utilization_start",
+                    f"{start:.1f}% flat at the floorplan, {lanes} lanes (target {UTILIZATION:g} +- {UTILIZATION_BAND:g})")
+        end, _ = utilization(args.chip_def, args.lane_def, args.lane_lef)
+        print(f"note  flat utilization of the layouts {os.path.basename(args.chip_def)} and "
+              f"{os.path.basename(args.lane_def)} is {end:.1f}%, after buffers and the tree")
+    except (Unreadable, KeyError, ValueError) as error:
+        report.line(False, "utilization_start", f"cannot read: {error}")
+    except Skipped:
+        pass
+
+    # Clock skew and insertion delay, flat
+    try:
+        if "clocks" not in wanted:
+            raise Skipped
+        figures = read_flat(args.flat, "func")
+        count, mean, low, high, earliest = clock_figures(figures, "clk", ("top", "lane"))
+        report.line(high - mean <= SKEW_OF_MEAN_NS and mean - low <= SKEW_OF_MEAN_NS, "clk_skew",
+                    f"{count} registers of both levels from {low:.3f} to {high:.3f} ns against a mean of {mean:.3f} "
+                    f"(within {SKEW_OF_MEAN_NS:.2f} of it), skew {high - low:.3f} ns")
+        report.line(True, "clk_insertion",
+                    f"{earliest:.3f} to {high:.3f} ns at the registers of both levels (no bound beyond the skew above)")
+        count, mean, low, high, earliest = clock_figures(figures, "rx_clk", ("top",))
+        report.line(high <= RX_CLK_INSERTION_NS, "rx_clk_insertion",
+                    f"{earliest:.3f} to {high:.3f} ns at {count} registers (at most {RX_CLK_INSERTION_NS:g})")
+    except (Unreadable, KeyError, ValueError, ZeroDivisionError) as error:
+        report.line(False, "clock_tree", f"cannot read the flat timing: {error}")
+    except Skipped:
+        pass
+
+    # Cancel path
+    try:
+        if "cancel" not in wanted:
+            raise Skipped
+        longest, shortest, path, loops = cancel_depth(args.chip, args.lane)
+        ok = longest <= CANCEL_CYCLES and not loops
+        names = " > ".join(group.rsplit(".", 1)[-1] for group in path)
+        report.line(ok, "cancel_path_cycles",
+                    f"{shortest} to {longest} register stages from the receive FIFO output to a transmit FIFO slot "
+                    f"(at most {CANCEL_CYCLES}), longest {names}" + (f"; a loop through {loops[0]}" if loops else ""))
+    except (Unreadable, KeyError, ValueError) as error:
+        report.line(False, "cancel_path_cycles", f"cannot read: {error}")
+    except Skipped:
+        pass
+
+    # IR drop, the two levels added
+    try:
+        if "ir" not in wanted:
+            raise Skipped
+        chip, lane = ir_drop(args.chip_report), ir_drop(args.lane_report)
+        for rail in RAILS:
+            total = chip[rail] + lane[rail]
+            report.line(total <= IR_DROP_PCT, f"ir_drop_{rail}",
+                        f"{chip[rail]:.3f}% at the chip and {lane[rail]:.3f}% in a lane, {total:.3f}% together (at most {IR_DROP_PCT:g})")
+    except Unreadable as error:
+        report.line(False, "ir_drop", f"cannot read: {error}")
+    except Skipped:
+        pass
+
+    if args.only:
+        print(f"note  only the {args.only} figures were judged")
+    if report.failed:
+        print(f"figures: {report.failed} failed")
+        return 1
+    print("figures: all passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

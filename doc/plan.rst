@@ -115,9 +115,9 @@ For sample n the cancel path computes, on I and Q alike:
 * ``t[n] = sat_12((r16[n] * g + 2048) >>> 12)``, which rounds half up;
 * ``r12[n] = r16[n] >>> 4``.
 
-The pipeline has five stages from the receive FIFO output register to the
-transmit FIFO write: estimate subtract and clip, gain multiply, round and
-clip, and the write with its slot index. The specification allows six.
+From the receive FIFO output register to the transmit FIFO slot the path
+passes six register stages at most: estimate fetch, subtract and clip, gain
+multiply, round and clip, and the slot write. Six is the limit.
 
 The estimates wait in a queue of four entries. After every datapath reset
 the queue starts with zero estimates for indices 0 to 3, whose transmit
@@ -335,7 +335,7 @@ Per sample, at 19 cycles between FIFO reads:
    * - Receive pointer synchronizer and FIFO read
      - 4
    * - Cancel path to the transmit FIFO write
-     - 5 (at most 6)
+     - 6 (at most 6)
    * - Lane sweep after the shift
      - 16 plus one for a coefficient access
    * - Sum cascade, 2 cycles a lane, four lanes
@@ -677,9 +677,9 @@ Main margins
      - 8.5 ns less 6.38 ns x 1.05, 0.255 ns uncertainty and setup
      - about 1.3 ns for skew and wire
    * - Cancel path
-     - receive FIFO output register to transmit FIFO write
-     - 5 of at most 6 cycles
+     - receive FIFO output register to transmit FIFO slot
+     - 6 of at most 6 cycles
    * - Transmit slot deadline
      - one RX_CLK period (20 cycles) less the pointer synchronizer and read
-       (4) and the cancel path (5)
-     - 11 cycles
+       (4) and the cancel path (6)
+     - 10 cycles

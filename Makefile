@@ -179,3 +179,52 @@ clean:
 	  $(LANE)/views $(TOP)/1_synth.v $(SYNTH_DIR) $(BUILD)/equiv
 
 FORCE:
+
+# Sign-off of every level
+# Every level is rebuilt from its sources to GDS, the sign-off command runs at
+# the lane and then at the chip, and the own checks follow. Each step runs
+# even after one has failed, so that every miss is seen at once.
+.PHONY: signoff handoff readme-picture
+
+signoff:
+	@status=0; \
+	for target in lane-signoff chip-signoff own-checks; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: all levels and checks passed"; \
+	else echo "make signoff: some steps failed, see above and signoff/pending"; fi; \
+	exit $$status
+
+# Hand-off views
+# GDS, abstract and Liberty views, netlists, parasitics and the resolved
+# constraints of each mode, gathered from a finished sign-off build.
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_OUT_DIR := $(BUILD)/signoff
+
+handoff: top-final lane-gds lane-lef lane-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/doune_fbc.gds
+	cp $(TOP)/final.v $(HANDOFF)/doune_fbc.v
+	cp $(TOP)/final.def $(HANDOFF)/doune_fbc.def
+	cp $(LANE)/final.gds $(HANDOFF)/fbc_lane.gds
+	cp $(LANE)/final.v $(HANDOFF)/fbc_lane.v
+	cp $(LANE)/views/fbc_lane.lef $(LANE_LIBS) $(HANDOFF)/
+	for level in doune_fbc fbc_lane; do \
+	  for spef in $(SIGNOFF_OUT_DIR)/$$level/parasitics/*.spef; do \
+	    [ -f "$$spef" ] || { echo "no sign-off parasitics for $$level; run make signoff first"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); \
+	  done; \
+	done
+	for mode in func shift capture; do \
+	  $(LANE_ENV) HANDOFF=$(HANDOFF) SIGNOFF_MODE=$$mode $(PNR) -log $(HANDOFF)/fbc_lane_$$mode.log flow/handoff.tcl || exit 1; \
+	  DESIGN=doune_fbc RESULTS=$(TOP) SDC_FILE=$(SDC_TOP) MACROS='$(MACROS_TOP)' PADS=1 \
+	    LANE_LEF=$(LANE)/views/fbc_lane.lef LANE_LIB=$(LANE)/views/fbc_lane_slow.lib \
+	    HANDOFF=$(HANDOFF) SIGNOFF_MODE=$$mode $(PNR) -log $(HANDOFF)/doune_fbc_$$mode.log flow/handoff.tcl || exit 1; \
+	done
+	rm -f $(HANDOFF)/*.log
+	ls -l $(HANDOFF)
+
+# The README's picture is the routed chip's.
+readme-picture: $(TOP)/final.png
+	cp $< doc/layout.png

@@ -69,8 +69,8 @@ the test or run that covers it. A row marked open names what is still missing.
      - Die about 2,115 um square around a 1,375 um core, recomputed from
        synthesis.
      - The floorplan check in CI (core square, utilization, die from the pad
-       ring); signoff's placement and drc checks on the chip (open until the
-       chip is routed).
+       ring); the chip's whole sign-off run (placement, routing inside the
+       die, drc).
    * - DR-7
      - serious
      - A lane packed into 830 x 230 um sits at 70% while the chip's own logic
@@ -86,8 +86,8 @@ the test or run that covers it. A row marked open names what is still missing.
        0.42 ns fast, above the plan's first figures.
      - The larger figures, plus any early SRAM clock skew, are the hold-repair
        target.
-     - Hold at the fast corner in each level's whole sign-off run (open until
-       the levels are routed).
+     - Hold at the fast corner in each level's whole sign-off run (lane
+       +0.077 ns, chip +0.042 ns).
    * - DR-9
      - minor
      - A residual of -32,768 on I and Q makes a product of 2^31, which
@@ -107,7 +107,7 @@ the test or run that covers it. A row marked open names what is still missing.
      - clk, rst_n, test_mode, scan_en and scan_in are exempt from the
        registered-input rule.
      - The scan shift simulation through every chain of the final netlist
-       (open until the chains are stitched in the routed netlist).
+       (four chains of 1,253 flops, each holding a lane as one segment).
    * - DR-12
      - minor
      - A bank swap between a prefix and its tail cancels them with different

@@ -683,3 +683,28 @@ Main margins
      - one RX_CLK period (20 cycles) less the pointer synchronizer and read
        (4) and the cancel path (6)
      - 10 cycles
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a4a5b87a1027 ("RTL assertions are disabled while
+their unit is in reset"), after the trial placements and the first whole
+sign-off runs of both levels had called for their changes. From there on an
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit.
+
+The outline that 52% starting utilization gives, from the first whole
+sign-off run of the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - doune_fbc
+     - 2,144.52 x 2,144.52
+     - 1,398.24 x 1,398.60
+   * - fbc_lane
+     - 950.40 x 325.08
+     - 940.80 x 317.52

@@ -1,0 +1,5 @@
+# Options of the router's own, for the chip's layout stages
+
+# The tree builder spends skew on setup unless it is bounded, and the SRAM
+# hold targets leave no room for that.
+set cts_options {-max_skew 0.2}

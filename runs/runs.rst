@@ -88,3 +88,73 @@ figure that the stage does not give.
      - 0
      - 117,731 (cells)
      - fbc_lane_cts.rst, fbc_lane_signoff.rst
+   * - chip clock tree 1
+     - doune_fbc
+     - clock tree
+     - +1.19 (estimate)
+     - 0
+     - +0.10
+     -
+     -
+     -
+     - doune_fbc_cts.rst
+   * - chip route 1
+     - doune_fbc
+     - detailed route
+     - +0.75
+     - 0
+     - +0.09
+     - 112 over the adjusted capacity, none short of tracks
+     - 0
+     - 1,386,199 (design, macros included)
+     - doune_fbc_cts.rst
+   * - chip route 2
+     - doune_fbc
+     - detailed route
+     - +0.91
+     - 0
+     - +0.06
+     - 112 over the adjusted capacity, none short of tracks
+     - 0
+     - 1,385,874 (design, macros included)
+     - doune_fbc_cts.rst
+   * - chip sign-off 1
+     - doune_fbc
+     - sign-off (FAIL)
+     - +0.881
+     - 0
+     - +0.042
+     -
+     - 94 (KLayout), 0 (router)
+     - 445,564 (cells)
+     - doune_fbc_signoff.rst, doune_fbc_gds.rst
+   * - chip route 3
+     - doune_fbc
+     - detailed route
+     - +0.65
+     - 0
+     - +0.10
+     - 149 over the adjusted capacity, none short of tracks
+     - 0
+     - 1,423,258 (design, macros included)
+     - doune_fbc_signoff.rst
+   * - chip sign-off 2
+     - doune_fbc
+     - sign-off (FAIL)
+     - +0.387
+     - 0
+     - +0.079
+     -
+     - 47,157 (KLayout, stale GDS), 0 (router)
+     - 482,948 (cells)
+     - doune_fbc_signoff.rst, doune_fbc_gds.rst
+   * - chip sign-off 3
+     - doune_fbc
+     - sign-off (FAIL, drc: MnFil.h only)
+     - +0.387
+     - 0
+     - +0.079
+     -
+     - 15 (MnFil.h), 0 (router)
+     - 482,948 (cells)
+     - doune_fbc_signoff.rst

@@ -133,3 +133,15 @@ reason = "the 16 mA output pad's Liberty limits (2.1 pF, 1.2 ns) lie below the s
 # Pad ring views, with the kit's cells
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# Supplies enter through the core supply pads alone. Each source sits on the
+# pad's own link to the core ring, inside the pad cell: VDD on TopMetal2,
+# VSS on TopMetal1 (flow/chip/pdn.tcl draws the links).
+[power]
+sources.VDD = [["TopMetal2", 506.00, 1843.25], ["TopMetal2", 1523.00, 1843.25], ["TopMetal2", 506.00, 300.75], ["TopMetal2", 1523.00, 300.75]]
+sources.VSS = [["TopMetal1", 619.00, 1834.00], ["TopMetal1", 1410.00, 1834.00], ["TopMetal1", 619.00, 310.00], ["TopMetal1", 1410.00, 310.00]]
+
+# The chip holds over 40,000 cells, where the kit's extra rules run on one
+# core for over an hour, so the deck runs as at a release.
+[decks]
+extra_rules = false

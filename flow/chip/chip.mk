@@ -8,6 +8,7 @@ LANE_VIEWS ?= build/fbc_lane/views
 LANE_LEF ?= $(LANE_VIEWS)/fbc_lane.lef
 LANE_LIB ?= $(LANE_VIEWS)/fbc_lane_slow.lib
 LANE_NETLIST ?= build/fbc_lane/1_synth.v
+LANE_GDS ?= build/fbc_lane/final.gds
 OPENROAD ?= openroad
 
 # Netlist for the equivalence check, as placed and stitched
@@ -36,7 +37,7 @@ $(CHIP_BUILD)/size.tcl: $(CHIP_NETLIST) $(LANE_NETLIST) flow/chip/size_core.py
 	  $(foreach lef,$(CHIP_LEFS),--lef $(lef)) \
 	  --tcl $@ --report $(CHIP_BUILD)/size.txt
 
-$(CHIP_BUILD)/2_1_floorplan.odb: $(CHIP_BUILD)/size.tcl $(CHIP_SDC) $(LANE_LIB) \
+$(CHIP_BUILD)/2_1_floorplan.odb: $(CHIP_BUILD)/size.tcl $(CHIP_SDC) $(CHIP_BUILD)/lane_views.stamp \
     flow/chip/floorplan.tcl $(CHIP_SCRIPTS)
 	$(call chip_stage,2_1_floorplan,floorplan,)
 
@@ -65,3 +66,79 @@ $(CHIP_BUILD)/place.png: $(CHIP_BUILD)/3_3_place.odb flow/chip/picture.tcl
 	$(CHIP_ENV) PICTURE_DEF=$(CHIP_BUILD)/3_3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/chip/picture.tcl \
 	  > $(CHIP_BUILD)/place_png.log 2>&1 || { tail -20 $(CHIP_BUILD)/place_png.log; exit 1; }
+
+# Clock trees to GDS
+# Options that only the router takes live with the tools.
+CHIP_HOOKS ?= tools/chip_hooks.tcl
+CHIP_LATE_ENV = $(CHIP_ENV) CHIP_HOOKS=$(CHIP_HOOKS) CHIP_CORNERS='slow fast'
+
+# The lane's views are read as they stand, through a stamp of their content,
+# so that the chip's stages never start the lane's own rules.
+$(CHIP_BUILD)/lane_views.stamp: FORCE
+	@mkdir -p $(CHIP_BUILD)
+	@$(STAMP) $@ $(LANE_LEF) $(LANE_VIEWS)/fbc_lane_slow.lib $(LANE_VIEWS)/fbc_lane_fast.lib
+
+$(CHIP_BUILD)/lane_gds.stamp: FORCE
+	@mkdir -p $(CHIP_BUILD)
+	@$(STAMP) $@ $(LANE_GDS)
+
+define chip_late_stage
+	mkdir -p $(CHIP_BUILD)
+	$(CHIP_LATE_ENV) STAGE_IN=$(3) $(PNR) flow/chip/$(2).tcl > $(CHIP_BUILD)/$(1).log 2>&1 \
+	  || { tail -20 $(CHIP_BUILD)/$(1).log; exit 1; }
+endef
+
+.PHONY: top-cts top-route top-gds top-final chip-signoff
+top-cts: $(CHIP_BUILD)/4_cts.odb
+top-route: $(CHIP_BUILD)/final.odb
+top-gds: $(CHIP_BUILD)/final.gds
+top-final: $(CHIP_BUILD)/final.gds $(CHIP_BUILD)/final.png
+
+$(CHIP_BUILD)/4_cts.odb: $(CHIP_BUILD)/3_3_place.odb flow/chip/cts.tcl $(CHIP_HOOKS) \
+    $(CHIP_BUILD)/lane_views.stamp
+	$(call chip_late_stage,4_cts,cts,3_3_place)
+
+$(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/4_cts.odb flow/chip/route.tcl flow/common/layers.tcl
+	$(call chip_late_stage,5_route,route,4_cts)
+
+
+# GDS
+# The DEF is merged with the kit's layouts and the lane's, and the kit's
+# script adds the seal ring, as wide as the die.
+KLAYOUT ?= klayout
+KIT_KLAYOUT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 $(KLAYOUT) -n sg13g2 -zz
+
+# The GDS and the picture depend on the database, which the route stage
+# writes together with its DEF, so that make sees the DEF change.
+$(CHIP_BUILD)/6_merged.gds: $(CHIP_BUILD)/final.odb flow/chip/gds.py $(CHIP_BUILD)/lane_views.stamp \
+    $(CHIP_BUILD)/lane_gds.stamp
+	$(KLAYOUT) -zz -r flow/chip/gds.py -rd def_file=$(CHIP_BUILD)/final.def -rd gds_file=$@ \
+	  -rd lane_lef=$(LANE_LEF) -rd lane_gds=$(LANE_GDS) -rd macro_names='$(CHIP_MACROS)' \
+	  > $(CHIP_BUILD)/6_gds.log 2>&1 || { tail -20 $(CHIP_BUILD)/6_gds.log; exit 1; }
+
+$(CHIP_BUILD)/6_sealed.gds: $(CHIP_BUILD)/6_merged.gds
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP_BUILD)/final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_SCRIPTS)/sealring.py -rd input=$< -rd width=$$die -rd height=$$die \
+	  -rd output=$@ > $(CHIP_BUILD)/6_seal.log 2>&1 || { tail -20 $(CHIP_BUILD)/6_seal.log; exit 1; }
+
+# Activ and GatPoly are filled by our own script, only where no cell is.
+# The kit's script keeps them clear of drawn shapes but not of cell
+# outlines, and takes over 20 minutes here. It then fills the metals alone.
+$(CHIP_BUILD)/6_front.gds: $(CHIP_BUILD)/6_sealed.gds flow/chip/fill.py
+	$(KLAYOUT) -zz -r flow/chip/fill.py -rd input_gds=$< -rd output_gds=$@ \
+	  > $(CHIP_BUILD)/6_front.log 2>&1 || { tail -20 $(CHIP_BUILD)/6_front.log; exit 1; }
+
+$(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/6_front.gds
+	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+	  > $(CHIP_BUILD)/6_fill.log 2>&1 || { tail -20 $(CHIP_BUILD)/6_fill.log; exit 1; }
+
+# Picture for the README, about 1,000 pixels across the die
+$(CHIP_BUILD)/final.png: $(CHIP_BUILD)/final.odb flow/chip/picture.tcl
+	$(CHIP_ENV) PICTURE_DEF=$(CHIP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.2 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/chip/picture.tcl \
+	  > $(CHIP_BUILD)/final_png.log 2>&1 || { tail -20 $(CHIP_BUILD)/final_png.log; exit 1; }
+
+# Whole sign-off of the chip. Only one whole run at a time fits the machine.
+chip-signoff: top-final
+	signoff run signoff/doune_fbc.toml -j $(THREADS)

@@ -175,8 +175,11 @@ foreach first $placed {
   }
 }
 
-# Rows under the macros go, with a row's height of margin around them.
-cut_rows -halo_width_x 1.92 -halo_width_y 3.78
+# Rows under the macros go, with a row's height of margin above and below
+# and five sites beside them. The SRAMs' n-well reaches their edge and a
+# cell's n-well stands 0.24 um out of its own, so four sites would leave
+# 1.68 um of p-well between them, under the kit's 1.8 um (NW.b1).
+cut_rows -halo_width_x 2.4 -halo_width_y 3.78
 
 foreach inst $placed {
   set box [$inst getBBox]

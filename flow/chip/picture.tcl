@@ -7,4 +7,8 @@ foreach lef [kit_lefs $::env(CHIP_MACROS) 1] {
 read_lef $::env(LANE_LEF)
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 1.5 $::env(PICTURE_PNG)
+set resolution 1.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)

@@ -98,7 +98,8 @@ $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	$(LANE_ENV) $(PNR) -log $(LANE)/logs/4_cts.log flow/lane/cts.tcl
 
 $(LANE)/5_route.stamp: FORCE | $(LANE)/4_cts.odb
-	@$(STAMP) $@ $(LANE)/4_cts.odb $(SDC_LANE) $(COMMON_TCL) flow/lane/read_corners.tcl flow/lane/route.tcl
+	@$(STAMP) $@ $(LANE)/4_cts.odb $(SDC_LANE) $(COMMON_TCL) flow/lane/read_corners.tcl flow/lane/route.tcl \
+	  flow/lane/metal_fill.json
 
 $(LANE)/final.odb: $(LANE)/5_route.stamp
 	$(LANE_ENV) $(PNR) -log $(LANE)/logs/5_route.log flow/lane/route.tcl
@@ -111,12 +112,12 @@ OPENROAD ?= openroad
 
 lane-gds: $(LANE)/final.gds $(LANE)/final.png
 
-$(LANE)/final.gds: $(LANE)/final.def flow/lane/gds.py
+$(LANE)/final.gds: $(LANE)/final.odb flow/lane/gds.py
 	$(KLAYOUT) -zz -r flow/lane/gds.py -rd def_file=$(LANE)/final.def -rd gds_file=$@ \
 	  -rd top_name=fbc_lane -rd macro_names='$(MACROS_LANE)' > $(LANE)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(LANE)/logs/6_gds.log; exit 1; }
 
-$(LANE)/final.png: $(LANE)/final.def flow/lane/picture.tcl
+$(LANE)/final.png: $(LANE)/final.odb flow/lane/picture.tcl
 	$(LANE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit \
 	  flow/lane/picture.tcl > $(LANE)/logs/6_png.log 2>&1 || { tail -20 $(LANE)/logs/6_png.log; exit 1; }
 

@@ -60,9 +60,12 @@ if top_cell is None:
 
 # Cell layouts
 # The cells made from the LEF hold only pins and outlines. They are emptied
-# so that the kit's GDS fills them, while the vias that the DEF made stay.
+# so that the kit's GDS fills them, while the vias and the metal fill that
+# the DEF made stay.
 abstract = set()
 for cell in layout.each_cell():
+    if cell.name == top_name + "_DEF_FILL":
+        continue
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
         abstract.add(cell.name)

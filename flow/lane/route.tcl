@@ -45,6 +45,13 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 # Plain fill only. The decap cells break the kit's rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+
+# Metal fill on Metal2 to Metal5
+# The chip's metal fill cannot reach inside the lane, and without fill of its
+# own the lane stack left the chip's 800 um windows under the kit's 25%
+# coverage on Metal2 to Metal5. Shapes of 2 to 5 um, 0.7 um apart and 0.5 um
+# from drawn metal, keep inside the kit's filler rules (0.6 and 0.42 um).
+density_fill -rules flow/lane/metal_fill.json
 check_placement -verbose
 check_antennas -report_file $reports/5_route_antenna.rpt
 

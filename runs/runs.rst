@@ -158,3 +158,33 @@ figure that the stage does not give.
      - 15 (MnFil.h), 0 (router)
      - 482,948 (cells)
      - doune_fbc_signoff.rst
+   * - lane sign-off 3
+     - fbc_lane
+     - sign-off (PASS), after the reset-qualified assertions
+     - +0.836
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 117,731 (cells)
+     - signoff_fbc_lane.txt
+   * - make signoff, lane
+     - fbc_lane
+     - sign-off (PASS) from a clean checkout at 62b7b58, with the lane's metal fill
+     - +0.836
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 117,731 (cells)
+     - lane_fill.rst, signoff_fbc_lane.txt
+   * - make signoff, chip
+     - doune_fbc
+     - sign-off (FAIL: drc M2Fil.h and M3Fil.h in two windows, record) from a clean checkout at 62b7b58
+     - +0.227
+     - 0
+     - +0.051
+     -
+     - 4 (M2Fil.h 2, M3Fil.h 2), 0 (router)
+     - 444,797 (cells)
+     - lane_fill.rst, signoff_doune_fbc.txt

@@ -1,6 +1,6 @@
 name,figure,value
 doune_fbc,bench_msps,5.882
-doune_fbc,cell_area_um2,482948
+doune_fbc,cell_area_um2,444797
 doune_fbc,core_area_um2,1.95558e+06
 doune_fbc,die_area_um2,4.59897e+06
 doune_fbc,excepted_endpoints,5628
@@ -12,7 +12,7 @@ doune_fbc,power_mw,34.5066
 doune_fbc,setup_slack_ns,0.386982
 doune_fbc,synth_cells,22111
 doune_fbc,timed_endpoints,24295
-doune_fbc,wire_length_um,1.46835e+06
+doune_fbc,wire_length_um,1.5247e+06
 fbc_lane,bench_msps,5.882
 fbc_lane,cell_area_um2,117731
 fbc_lane,core_area_um2,298723

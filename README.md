@@ -14,6 +14,9 @@ SRAMs and 56 pads.
 
 ![The routed chip](doc/layout.png)
 
+The picture is the routed chip of the clean sign-off run, made from its DEF
+by `make readme-picture`.
+
 Status
 ------
 

@@ -40,3 +40,29 @@ With the fill, the lane's drc and lvs pass again (both levels' whole runs
 are in runs/runs.rst). Make had also kept the lane's old GDS after the
 routed database changed, because the DEF that the GDS read has no rule of
 its own; the GDS and the picture now follow the routed database.
+
+The clean run of make signoff then left two windows failing on Metal2 and
+Metal3, centred at (800, 800) and (800, 1200) um, over the chip's west
+column rather than the lanes. The chip's core now gets the same fill shapes
+after its detailed route, and its GDS keeps them (the GDS script had emptied
+the DEF's fill cell, as the lane's had). The next whole run of the chip
+passed 29 checks and left one window on Metal2 at 24.7% by our own count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window centre (um)
+     - Metal2 before
+     - Metal2 after
+     - Metal3 before
+     - Metal3 after
+   * - (800, 800)
+     - under 25% (sign-off)
+     - 27.1%
+     - under 25% (sign-off)
+     - 28.8%
+   * - (800, 1200)
+     - 19.6%
+     - 24.7%
+     - 21.0%
+     - 26.8%

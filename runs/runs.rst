@@ -188,3 +188,13 @@ figure that the stage does not give.
      - 4 (M2Fil.h 2, M3Fil.h 2), 0 (router)
      - 444,797 (cells)
      - lane_fill.rst, signoff_doune_fbc.txt
+   * - chip sign-off with core fill
+     - doune_fbc
+     - sign-off (FAIL: drc M2Fil.h in one window)
+     - +0.227
+     - 0
+     - +0.051
+     -
+     - 1 (M2Fil.h), 0 (router)
+     - 444,797 (cells)
+     - lane_fill.rst, signoff_doune_fbc.txt

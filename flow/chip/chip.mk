@@ -98,7 +98,8 @@ $(CHIP_BUILD)/4_cts.odb: $(CHIP_BUILD)/3_3_place.odb flow/chip/cts.tcl $(CHIP_HO
     $(CHIP_BUILD)/lane_views.stamp
 	$(call chip_late_stage,4_cts,cts,3_3_place)
 
-$(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/4_cts.odb flow/chip/route.tcl flow/common/layers.tcl
+$(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/4_cts.odb flow/chip/route.tcl flow/common/layers.tcl \
+    flow/lane/metal_fill.json
 	$(call chip_late_stage,5_route,route,4_cts)
 
 

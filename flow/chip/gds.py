@@ -55,9 +55,12 @@ if top_cell is None:
     sys.exit(f"{def_file} has no cell doune_fbc")
 
 # Cells from the LEF hold only pins and outlines. They are emptied so that
-# the kit's layouts and the lane's fill them, while the DEF's vias stay.
+# the kit's layouts and the lane's fill them, while the DEF's vias and metal
+# fill stay.
 abstract = set()
 for cell in layout.each_cell():
+    if cell.name == "doune_fbc_DEF_FILL":
+        continue
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
         abstract.add(cell.name)

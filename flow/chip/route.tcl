@@ -77,6 +77,12 @@ detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer Metal1 \
   -top_routing_layer TopMetal1 -verbose 1
 check_antennas -report_file $build/5_route_antennas.rpt
 
+# Metal fill on Metal2 to Metal5 in the core
+# The kit's metal fill, which runs on the GDS later, left two 800 um windows
+# over the west column under its 25% coverage on Metal2 and Metal3, so the
+# core first gets the same fill shapes as the lane.
+density_fill -rules flow/lane/metal_fill.json
+
 # Final views, saved ahead of extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def

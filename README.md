@@ -21,16 +21,14 @@ Status
 ------
 
 **Not signed off.** `make signoff` from a clean checkout (commit 62b7b58)
-gave SIGNOFF PASS for the lane, fbc_lane, and SIGNOFF FAIL for the chip,
-doune_fbc, with 28 checks passed. The chip's misses, each listed in
-signoff/pending with its figure and cause:
+gave SIGNOFF PASS for the lane, fbc_lane. The chip, doune_fbc, was then run
+again with metal fill in its core (the next commit): SIGNOFF FAIL with 29
+checks passed and one miss. The misses, each listed in signoff/pending with
+its figure and cause:
 
-* drc: the kit's 25% metal coverage rule on Metal2 and Metal3 in two 800 um
-  windows over the west column (19.6% and 21.0% by our own count), where the
-  kit's metal fill leaves wide gaps.
-* record: the chip's cell area and wire length moved by more than 2% from the
-  figures recorded in runs/signoff.csv by an earlier run; the table is
-  recorded again from the clean run.
+* drc: the kit's 25% metal coverage rule on Metal2 in one 800 um window over
+  the west column (24.7% by our own count), where the hub's dense logic
+  leaves little room for fill.
 * Our own flat timing finds every SRAM clocked 0.05 to 0.20 ns after its
   earliest output register, against the specification's rule, although every
   read path meets setup.
@@ -58,14 +56,15 @@ specification's uncertainty (setup 255 ps, hold 50 ps).
 | Starting utilization | 52%, square core | 51.7% flat; core 1,398 um square, die 2,145 um | floorplan check |
 | Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | chip 0.71%, lane 0.03%, 0.74% together | make signoff, own check (figures) |
 | Signals | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | make signoff (routing) |
-| DRC, LVS, antenna | clean | lane clean; chip LVS and antenna clean, DRC 4 coverage markers (Metal2, Metal3) | make signoff, signoff/pending |
+| DRC, LVS, antenna | clean | lane clean; chip LVS and antenna clean, DRC 1 coverage marker (Metal2) | chip run with core fill, signoff/pending |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 97.6%, branches 95.8%; 26 of 30, 14 of 20 | make signoff |
 | Cancellation | | echo power 9,005 to 603 (11.7 dB) in the workload case | reference model |
 
 The runs are listed in runs/runs.rst with a record of each, and the verdict
-lines of the clean run's sign-off at each level are kept in
+lines of the last whole sign-off at each level are kept in
 runs/signoff_fbc_lane.txt and runs/signoff_doune_fbc.txt. "make signoff" in
-this table is the run from a clean checkout at commit 62b7b58.
+this table is the run from a clean checkout at commit 62b7b58; the chip's
+timing figures are the same in its run with core fill.
 
 Layout
 ------

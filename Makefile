@@ -160,6 +160,9 @@ lane-signoff: lane-gds lane-lef lane-views
 -include flow/eco/eco.mk
 -include flow/eco/layout.mk
 
+# Three-lane derivative, built from its RTL through the chip's own stages
+-include flow/doune_fbc3/doune_fbc3.mk
+
 # Own checks beside sign-off
 include scripts/checks.mk
 

@@ -4,7 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases cases-check check-floorplan synth lane lane-lef lane-views lane-gds lane-signoff top-place ci-flow equiv equiv-lane clean FORCE
+.PHONY: all cases cases-check check-floorplan check-docs check-docs-bad synth lane lane-lef lane-views lane-gds lane-signoff top-place ci-flow equiv equiv-lane clean FORCE
 
 BUILD := build
 STAMP := python3 flow/stamp.py
@@ -23,6 +23,16 @@ cases-check:
 
 check-floorplan:
 	python3 scripts/check_floorplan.py
+
+check-docs:
+	python3 scripts/check_docs.py doc runs
+
+# A checker that cannot run also exits with 1, so the planted faults and the
+# clean README must both show in its output.
+check-docs-bad:
+	@out=$$(python3 scripts/check_docs.py tests/cases/docs_bad); status=$$?; echo "$$out"; \
+	  [ $$status -eq 1 ] && grep -q '^PASS tests/cases/docs_bad/README.rst' <<< "$$out" \
+	  && grep -q 'Undefined substitution referenced: "a-b"' <<< "$$out" && grep -q 'Malformed table' <<< "$$out"
 
 # Levels
 LANE := $(BUILD)/fbc_lane

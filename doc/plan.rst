@@ -229,7 +229,8 @@ a tolerance, and the prediction moves only on an average.
 
 Let pos[n] = n mod 576. A peak is the first sample with the largest M among
 those searched, and it counts only if its M is at least PEAK_MIN * 65,536.
-The distance between two positions a and b is min(|a-b|, 576 - |a-b|).
+The distance between two positions a and b is
+``min(abs(a - b), 576 - abs(a - b))``.
 
 Acquisition (unlocked)
     The search ends at each sample with pos = 575 and covers the samples since

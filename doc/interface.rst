@@ -423,3 +423,36 @@ Where requests meet
    * - DP_RESET set during an automatic restart
      - DP_RESET acts as usual and ends the restart and its quiet samples.
        Not tested; test=overrun sets DP_RESET after the recovery.
+
+Three-lane derivative
+---------------------
+
+doune_fbc3 has the same pins, pads, pin order, timing and register map as
+doune_fbc. What differs follows from its three lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - doune_fbc
+     - doune_fbc3
+   * - LANES register (0x08)
+     - reads 2
+     - reads 3
+   * - Readback (COEF_SELECT bits 6:5)
+     - lanes 0 and 1; lanes 2 and 3 read zero
+     - lanes 0 to 2; lane 3 reads zero
+   * - Taps and echo span
+     - 32 taps, lags 4 to 35
+     - 48 taps, lags 4 to 51 (8.6 us at 5.6 MSps)
+   * - Samples sent as zero after DP_RESET or a restart
+     - new samples 0 to 35
+     - new samples 0 to 51
+   * - Every sample exact after CLK runs again, from the sample captured
+     - 48 RX_CLK periods later
+     - 64 RX_CLK periods later
+
+In the overrun example of section Overrun, new sample 0 is still captured at
+R(k+18), and R(k+70) captures new sample 52, the first sent with its value.
+The three-lane cases of the reference model give every other figure that the
+testbench checks (test=workload, test=underrun, test=overrun).

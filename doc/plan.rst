@@ -947,3 +947,239 @@ set the ECO's targets, each a ceiling in the ECO's sign-off configuration:
 
 Setup and hold slack must stay positive in every mode and corner, and no
 constraint, exception or port budget is eased.
+
+Three-lane derivative
+---------------------
+
+doune_fbc3 is the same chip at three lanes, the arrangement that the
+requirements plan first: 48 taps, lags 4 to 51, or 8.6 us of echo at
+5.6 MSps, and eight SRAMs. Its RTL is release 1.0's with release 1.1's patch
+(the recovery after a CLK stop) and a patch of its own that sets LANES to 3.
+make applies them to a copy in the build folder, so both released parts stay
+buildable as they were. The testbench is release 1.1's, run on cases that the
+reference model writes at three lanes into tests/cases/lanes3, and the
+derivative's second patch only points the testbench there. Pads, ports, pin
+sides, clocks, modes, constraints, port budgets, latencies and the IR split
+are those of doune_fbc, and fbc_lane is the same hardened block, placed three
+times. The derivative is built from its RTL through the whole flow and signed
+off in full, under the design name doune_fbc3.
+
+Size
+~~~~
+
+The first synthesis at three lanes, with release 1.0's script and settings,
+counts 22,418 cells at the chip level (21,550 without buffers, ties and pads,
+3,200 registers) against 22,170 at two lanes. The recovery logic and the third
+lane's share of the estimator's lag counters account for the difference. With
+the lane's 5,628 cells (5,461 without buffers and ties, 921 registers) the
+design holds 39,300 cells, or 37,930 without buffers, ties and pads, and
+5,963 registers.
+
+The core is sized from these netlists as for doune_fbc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Chip cells, flops at their scan size
+     - 386,099
+   * - Chip SRAMs (two 256x48, one 512x32, two 64x64)
+     - 322,398
+   * - Lane cells, three lanes
+     - 312,380
+   * - Lane SRAMs, three 64x64
+     - 151,467
+   * - Total
+     - 1,172,344
+
+At 52% that asks for a core of 1,501.5 um square, which the rows and tracks
+round to 1,504.44 um (51.8%). With the core ring gap, pad cells, bond pads
+and seal ring around it the die is 2,250.36 um square, 5,064,120 um2 against
+the goal of at most 5,150,000 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - doune_fbc3
+     - 2,250.36 x 2,250.36
+     - 1,504.44 x 1,504.44 at (372.96, 370.44)
+   * - fbc_lane
+     - 950.40 x 325.08
+     - 940.80 x 317.52
+
+Floorplan
+~~~~~~~~~
+
+Three stacked lanes are 975.24 um tall. In a core of 1,504.44 um that leaves
+529.20 um for the product window (64.36), the symbol-timing band, the
+40 um channel under the stack, the accumulator (64.36), the estimator band
+and the capture strips (118.78), so the two logic bands share 241.7 um,
+against 461 um in doune_fbc. Stretching doune_fbc's arrangement would have
+pushed the stack 40 um east of the residual SRAM anyway, since the stack now
+rises past that SRAM's lower edge. We therefore start the stack there and use
+the room it frees at the north edge: the product window moves west, next to
+the residual SRAM and straight over the stack, so that both of symbol
+timing's SRAMs face the same corner of the hub. The two bands then get equal
+shares. A first trial with a 60 um symbol-timing band and a 180 um estimator
+band spread the metric's sums east of the window and made its comparison
+about 1,000 um long, 4.5 ns short at placement (the derivative's run record).
+
+Macros, in core coordinates (um, origin south-west):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - x
+     - y
+     - Orientation
+     - Pins face
+   * - capture A
+     - 0 to 596.48
+     - 0 to 118.78
+     - MX
+     - north, into the estimator band
+   * - capture B
+     - 636.48 to 1,232.96
+     - 0 to 118.78
+     - MX
+     - north, into the estimator band
+   * - accumulator
+     - 456.96 to 1,241.44
+     - 238.14 to 302.50
+     - R0
+     - south, into the estimator band
+   * - lanes 0, 1, 2
+     - 456.96 to 1,407.36
+     - 343.98 + 325.08 k
+     - R0
+     - west, toward the hub; each lane's SRAM lies along its north edge with
+       its pins down into the lane's own logic
+   * - residual
+     - 0 to 416.64
+     - 1,313.10 to 1,504.44
+     - R0
+     - south, into the hub column
+   * - product window
+     - 456.96 to 1,241.44
+     - 1,440.08 to 1,504.44
+     - R0
+     - south, into the symbol-timing band
+
+The estimator band is 119.4 um tall (y 118.78 to 238.14) and the
+symbol-timing band 120.9 um (y 1,319.22 to 1,440.08). The hub column
+(x 0 to 416.64) holds the receive interface beside RX_D, the cancel path and
+estimate queue, the registers and SPI, and symbol timing's search logic under
+the residual SRAM. The east column (x 1,407.36 to 1,504.44, 97 um wide)
+holds the transmit interface beside TX_D and TX_CLK.
+
+The long buses and the room they have:
+
+* Sample chain. t leaves the cancel path in the hub and enters lane 0's
+  pins on the stack's west edge, 24 bits with valid and bank. Lane k's
+  outputs meet lane k+1's inputs across the same short vertical hop as in
+  doune_fbc, so the chain needs no room outside the stack's west edge. t and
+  r also run down the hub column to the capture buffers' pins.
+* Sum cascade. Lane 2's sums pass lane 1 and lane 0 inside the lanes and
+  leave lane 0's west edge for the subtractor in the hub, 48 bits with valid,
+  about 300 um.
+* Coefficient bus. The estimator writes 48 bits of data, 5 of address and a
+  request per lane, and reads 48 bits back from each lane. It climbs the hub
+  column's east side to the three lanes' coefficient pins, at most 1,000 um
+  to lane 2.
+* Transmit side. The transmit samples cross from the hub to the east column
+  past the stack, either as t into the transmit FIFO's slots (clk) or as the
+  FIFO's read bus (a crossing held to one CLK period), whichever side the
+  placer puts the slots on. Both routes pass through the channel under the
+  stack or the symbol-timing band.
+
+The hub column is 416 um wide and carries no macro except the two SRAM
+corners, so the vertical buses have its whole width on Metal2 and Metal4.
+East-west wires past the stack have the 41.5 um channel under it and the
+120.9 um symbol-timing band, about 98 and 287 tracks on each of Metal3 and
+Metal5 (0.42 um pitch). The first placement counts 41 nets with pins on both
+sides of the stack. Soft blockages keep logic out of the four channels under
+60 um between macros.
+
+Registers at the SRAM pins and TX_D
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM read bit goes straight into a register at its pins (section
+Memories). In doune_fbc the placer was free to move these registers, and
+release 1.0 put capture A's up to 650 um away (release 1.1 brought them to
+70 um). In the derivative the flow places each of the five chip-level SRAMs'
+read registers in the rows just in front of its pins, before the first
+global placement, and fixes them. The same step places the transmit
+interface's DDR launch registers of each TX_D bit (the falling-edge and
+rising-edge registers whose XOR drives its delay line) at the core's east
+edge, level with their pad, where doune_fbc's lie about 1,000 um from it.
+The limits that the own figures hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Largest distance
+     - Expected
+   * - read registers of each chip-level SRAM, pin to register
+     - 100 um
+     - under 25 um (the rows in front of the pins)
+   * - read registers of each lane's SRAM, in the lane
+     - 100 um
+     - the lane's layout, unchanged
+   * - TX_D launch registers, pad pin to register
+     - 250 um
+     - the ring gap and the pad's depth
+
+Test
+~~~~
+
+Scan keeps four chains of balanced length, in on RX_D[3:0] and out on
+TX_D[3:0]. Chains 0, 1 and 2 each hold one lane (921 flops) as a segment,
+and chain 3 holds chip flops alone, so with 3,200 chip flops the chains are
+1,490 to 1,491 flops long.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grid is doune_fbc's, drawn by the same script over the larger core, and
+the same eight core supply pads feed it. The split is unchanged: 2.0% for the
+chip, from the pads to the lane pins and its own cells, and 1.0% inside each
+lane. The third lane adds one lane's current, about 7.5 mW of doune_fbc's
+34.3 mW on the workload (an estimate from release 1.1's power figures, to be
+replaced by the derivative's sign-off run), spread over a core 16% larger.
+doune_fbc's chip drop was 0.26%, so the derivative has room for it many times
+over.
+
+Recovery at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mechanisms of section Recovery after a CLK stop are unchanged, and the
+bound follows from the same derivation. After a restart the first
+16 LANES + 4 = 52 samples are sent as zero. New sample 52, the first one sent
+normally, is captured at most 11 + 16 LANES = 59 RX_CLK periods after CLK runs
+again. Pacing alone puts every sample on time from 25 periods. So from the
+sample captured 64 RX_CLK periods (16 LANES + 16) after CLK runs at
+117.6 MHz again, every sample leaves TX_D exactly four periods after its
+capture with the reference model's value. The read-pacing weakness covers up
+to 16 LANES + 3 = 51 samples after the last late one.
+
+Registers at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+LANES reads 3. A readback reaches lanes 0 to 2 (COEF_SELECT bits 6:5), and a
+readback of lane 3 answers zero at once, as one of a word of 32 or more does.
+Every other register and field is as in doune_fbc.
+
+Sign-off
+~~~~~~~~
+
+signoff/doune_fbc3.toml includes the locked doune_fbc3 limits (doune_fbc's
+clocks, modes, port budgets, loads, uncertainty and IR split, a cell ceiling
+of 43,000 at this level and a die of at most 5,150,000 um2) and the settings
+shared by every chip. The own checks run on the derivative as on doune_fbc,
+with the two register distances above among the figures.

@@ -4,7 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases cases-check check-floorplan check-docs check-docs-bad synth lane lane-lef lane-views lane-gds lane-signoff top-place ci-flow equiv equiv-lane clean FORCE
+.PHONY: all cases cases-check cases-check-bad check-floorplan check-docs check-docs-bad synth lane lane-lef lane-views lane-gds lane-signoff top-place ci-flow equiv equiv-lane clean FORCE
 
 BUILD := build
 STAMP := python3 flow/stamp.py
@@ -15,11 +15,30 @@ all: synth lane
 cases:
 	python3 model/make_cases.py
 
-# The committed cases must be what their generator makes now.
+# The committed cases must be what their generator makes now, at the lane
+# count of rtl/ and at the derivative's three lanes in lanes3/.
+CASES_CHECK_IN ?= tests/cases
+CASES_CHECK_OUT ?= $(BUILD)/cases
+
 cases-check:
-	rm -rf $(BUILD)/cases
-	python3 model/make_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r -x '*_bad' tests/cases $(BUILD)/cases
+	rm -rf $(CASES_CHECK_OUT)
+	python3 model/make_cases.py --out $(CASES_CHECK_OUT) > /dev/null
+	python3 model/make_cases.py --lanes 3 --out $(CASES_CHECK_OUT)/lanes3 > /dev/null
+	diff -r -x '*_bad' $(CASES_CHECK_IN) $(CASES_CHECK_OUT)
+
+# A copy of the cases with the two-lane stop_long.cfg in lanes3/ must fail
+# on that file alone.
+CASES_BAD_OUT ?= $(BUILD)/cases_bad
+
+cases-check-bad:
+	rm -rf $(CASES_BAD_OUT)
+	mkdir -p $(CASES_BAD_OUT)
+	cp -r tests/cases $(CASES_BAD_OUT)/committed
+	cp tests/cases/cases_bad/lanes3/stop_long.cfg $(CASES_BAD_OUT)/committed/lanes3/
+	@out=$$($(MAKE) -s --no-print-directory cases-check CASES_CHECK_IN=$(CASES_BAD_OUT)/committed \
+	  CASES_CHECK_OUT=$(CASES_BAD_OUT)/generated 2>&1); status=$$?; echo "$$out"; \
+	  [ $$status -ne 0 ] && [ "$$(grep -c '^diff \|^Only in' <<< "$$out")" -eq 1 ] \
+	  && grep -q '^diff .*/lanes3/stop_long.cfg ' <<< "$$out"
 
 check-floorplan:
 	python3 scripts/check_floorplan.py

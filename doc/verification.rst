@@ -452,3 +452,134 @@ Survivors that no legal stimulus reaches:
      - It changes sum_out_i in cycles where sum_out_valid is low. The cancel
        path and the next lane read the sum only with its valid, and the lane
        ports are not seen from the chip's pins.
+
+Three-lane derivative bench
+---------------------------
+
+The derivative doune_fbc3 is release 1.1's chip with LANES = 3, and it is
+verified with release 1.1's bench. `make fbc3-sources` copies rtl/ and tb/ to
+build/fbc3/src and applies eco/rtl.patch and eco/tb.patch, then the
+derivative's own two patches: doune_fbc3/rtl.patch sets LANES to 3 in
+fbc_pkg, and doune_fbc3/tb.patch makes load_case read tests/cases/lanes3/
+instead of tests/cases/. Nothing else in the bench changes, so the twelve
+runs are release 1.1's (design file designs/doune_fbc3.json).
+
+`make fbc3-cases` writes the three-lane cases with the generator's
+``--lanes 3``. They have the wanted signals, echoes, settings and stops of
+the two-lane cases, and the model runs 48 taps (lags 4 to 51). Word 7 of each
+.cfg is 3 and each .taps holds 48 words. Every part of the bench that depends
+on the lane count takes it from word 7: the taps read back (the last is lane
+2 tap 15), the time of the readbacks during the first tap update, and the
+quiet samples after a restart. The model sends 16 LANES + 4 samples as zero
+after a restart, 52 at three lanes. test=underrun and test=overrun first
+check that the case is zero from the stop to new sample 51 (check_quiet_case
+in the bench) and then compare every sample with it. New sample 52 is the
+first nonzero one in both stop cases, so a chip with two lanes' count of 36
+quiet samples fails at new sample 36, and one with 53 at new sample 52.
+Comments in the locked RTL and bench that give 36 quiet samples, or zero to
+new sample 35, describe the two-lane chip.
+
+`make cases-check` rebuilds both sets and compares them with the committed
+files, and `make cases-check-bad` shows it failing on a two-lane control file
+put in place of a three-lane one. model/test_model.py works a restart at
+three lanes by hand (taps at lags 4 and 51, 52 samples of zero) and the MAC
+at lag 51.
+
+The case figures that differ from the two-lane ones (echo power over the last
+1,152 samples, in LSB squared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Zero after the restart
+     - Echo power, three lanes
+     - Echo power, two lanes
+   * - workload
+     - no restart
+     - 9,023 to 760 (10.7 dB)
+     - 9,005 to 603 (11.7 dB)
+   * - stop_short
+     - samples 4,650 to 4,662 and new samples 0 to 51, from sample 4,663
+     - 9,020 to 5,553
+     - 9,126 to 5,085
+   * - stop_long
+     - samples 3,600 to 3,617 and new samples 0 to 51, from sample 3,618
+     - 9,584 to 7,597
+     - 9,584 to 7,570
+
+Apart from LANES and the echo power, every .cfg word is the same as at two
+lanes, so lock, pred, the swaps, the stops and the relock fall on the same
+samples (workload locked from 1,728 with 11 swaps and new taps from 3,456,
+stop_long relocked at 5,778). The generator prints these figures, and the
+runs print the echo power from the case.
+
+The results come from one run, `signoff run signoff/doune_fbc3.toml -j 4
+--only lock,design,bench,coverage,mutants` on the sources of make
+fbc3-sources at the default seed. It gave SIGNOFF PARTIAL with lock, design,
+bench, coverage and mutants passed. Every run passed, so the derivative
+needs no RTL change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Required
+   * - Bench runs
+     - 12 of 12 BENCH PASS, every sample sent checked against the case at
+       four RX_CLK periods
+     - all
+   * - FIGURE msps (test=workload)
+     - 5.882
+     - at least 5.6
+   * - Zero samples after a restart (test=underrun, test=overrun)
+     - 52, new samples 0 to 51
+     - 16 LANES + 4
+   * - Lines covered
+     - 98.78% (1,051 of 1,064)
+     - 90%
+   * - Branches covered
+     - 97.60% (406 of 416)
+     - 90%
+   * - Mutants caught, all
+     - 96.667% (29 of 30)
+     - 26 of 30
+   * - Mutants caught, control
+     - 90% (18 of 20)
+     - 14 of 20
+   * - Simulator time of the twelve runs
+     - 4.45 s
+     - under 40 s
+
+The mutant check set aside 13 draws that change only an SRAM's idle pins,
+reads that nothing uses, the order of words, or scan mode, and drew others.
+Three survived, and none can be caught through the case files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - SCAN_EN pad stuck at 0
+     - As in release 1.0. The bench holds SCAN_EN at 0, so no case reaches
+       it. The scan shift simulation of the derivative's final netlist will
+       cover it, and it has not been run yet.
+   * - '!restart' stuck at 1 in u_cancel.t_valid
+     - As in release 1.1. The sample in the cancel path as a restart begins
+       reaches the lanes, the transmit FIFO and the estimator. The 52 quiet
+       samples flush it from the 48 taps, the restart clears the transmit
+       FIFO's written count, and the estimator sees lock low. We wrote
+       three-lane stop cases (not kept) with both restarting stops moved by
+       1, 2, 3 and 5 samples and ran the mutated bench on them, and
+       test=underrun and test=overrun passed each time. The stop's timing
+       against RX_CLK is fixed in the bench.
+   * - '!update_busy' stuck at 1 in mac_start
+     - At three lanes the MAC (6,272 cycles) and the tap update (about 960)
+       end about 381 samples after the last tail word. The next capture is
+       full at least 575 samples later, and a restart or a move of pred
+       abandons the capture under way, so no capture is full while an
+       update runs.
+
+The other sign-off checks of the derivative, gate-level simulation among
+them, need its netlists and layout and were not run here.

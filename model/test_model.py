@@ -108,6 +108,15 @@ def capture_and_mac():
     acc, clips = fm.correlate(buffer, 2)
     check("MAC lags 4 and 5", (acc[0], acc[1], clips), ([12, -8], [-4, 0], 0))
 
+    # Three lanes: prefix sample 0 is word 47, and lag 51 reaches back to word 0
+    buffer = {address: (0, 0, 0, 0) for address in list(range(111)) + list(range(128, 239))}
+    buffer[47] = (0, 0, 5, 0)
+    buffer[175] = (0, 0, 1, 0)
+    buffer[0] = (3, 2, 0, 0)
+    acc, clips = fm.correlate(buffer, 3)
+    others = [word for k, word in enumerate(acc) if k != 47 and word != [0, 0]]
+    check("MAC lag 51 at three lanes", (acc[47], others, clips), ([12, -8], [], 0))
+
     check("tap update", fm.update_tap((0x7FFFF0, -5), (100, -7), 2), ((0x7FFFFF, -7), 1))
 
 
@@ -183,6 +192,22 @@ def restart_quiet_end():
           [(0, 0)] * 36 + [(100, -100)] * 4 + [(50, -50)] * 4 + [(75, -75)])
 
 
+def restart_quiet_end_three_lanes():
+    # Half taps at lags 4 and 51, the last lag of lane 2. New samples 0
+    # to 51 are zero, and the pattern after them comes 16 samples later than
+    # at two lanes. A two-lane count of 36 would send new sample 36.
+    model = fm.Model(lanes=3, ctrl=0x0001)
+    model.coef[0][0][0] = (0x400000, 0)
+    model.coef[2][0][15] = (0x400000, 0)
+    for _ in range(8):
+        model.step((100, -100))
+    model.restart()
+    quiet = model.quiet
+    after = [model.step((100, -100)) for _ in range(61)]
+    check("hand-worked samples after a restart at three lanes", (quiet, after),
+          (52, [(0, 0)] * 52 + [(100, -100)] * 4 + [(50, -50)] * 4 + [(75, -75)]))
+
+
 def release_while_acquiring():
     # A restart also forgets an agreement already counted, since the
     # samples on either side of the gap are not consecutive.
@@ -246,6 +271,7 @@ def main():
     first_samples()
     run_unchanged()
     restart_quiet_end()
+    restart_quiet_end_three_lanes()
     release_while_acquiring()
     restart_state()
     if failures:

@@ -6,7 +6,10 @@ by reviewers who had no part in it, working concrete cases through it. A
 second reading of the plan added the R2 cases. The R3 cases come from a
 review of release 1.1's recovery after a CLK stop (specification, section
 Recovery after a CLK stop), made on the requirements and the specification
-alone before the RTL patch was written. Each finding below gives the
+alone before the RTL patch was written. The R4 cases come from a review of
+the three-lane derivative doune_fbc3 (specification, section Three-lane
+derivative), made on the requirements and the specification alone before
+its layout was committed. Each finding below gives the
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. A row marked open names what is still missing.
 
@@ -250,3 +253,82 @@ the test or run that covers it. A row marked open names what is still missing.
        and the rule of own value or zero hold from the bound, and the values
        only for the stream that the core processed.
      - Not tested: the testbench checks stops, not slow stretches.
+   * - R4-1
+     - serious
+     - The interface's derivative table said that new samples 0 to 51 are
+       sent as zero after DP_RESET. DP_RESET clears both banks, so every
+       estimate is zero and a received 100 leaves as 100 at GAIN 0x0100. A
+       testbench written from the table would fail test=dp_reset on 52
+       samples.
+     - The row now covers the automatic restart alone, and the interface
+       says that DP_RESET and RST_N send no quiet samples.
+     - test=dp_reset and test=overrun on the three-lane cases (new samples 0
+       to 51 compared with the model after DP_RESET, zero after a restart).
+   * - R4-2
+     - minor
+     - The specification put the lane's sum outputs at its north-west corner
+       beside the sample outputs. The sums run down the stack, so with that
+       order lane 2's sum output and lane 1's sum input would be 650 um
+       apart, twice over.
+     - The pin order is stated by group: sample in and sum out at the
+       south-west corner, sample out and sum in at the north-west corner,
+       which is what the lane's abstract has. Each hop between lanes is then
+       under 30 um.
+     - The bus plan's sum cascade row, with its routed length, and the
+       floorplan check's lane pins.
+   * - R4-3
+     - minor
+     - The stack rises past the residual SRAM, so symbol timing's wires reach
+       its band from the hub only through the 40 um gap beside that SRAM
+       (84 tracks on each of Metal2 and Metal4), which already needs 103 of
+       them. The first layout's tightest global-route area (102%) was there,
+       and some wires went round the SRAM through the core ring's gap.
+     - The gap is 59.5 um (124 tracks a layer), which narrows the east
+       column to 77.8 um. The transmit crossing takes the channel under the
+       stack.
+     - Global route of the derivative (run record) and the bus plan rows of
+       symbol timing.
+   * - R4-4
+     - minor
+     - Symbol timing's pipeline runs from the window's pins, up to 814 um
+       east of the hub corner, to the peak search in the hub, longer than a
+       third of the core, and it was not among the long buses.
+     - Listed in the derivative's bus plan with its routed slack. It needs
+       no station at the routed slack, and a station would change the RTL
+       for a bus that closes.
+     - The bus plan of doune_fbc3 (routed slack of every symbol timing row).
+   * - R4-5
+     - minor
+     - The SRAM read and hold figures of section Memories come from the
+       fastest clock-slew entries of the Liberty tables. At 0.19 ns of clock
+       slew the 512x32 read leaves about 1.1 ns rather than 1.3, and the
+       address needs 1.02 ns of hold at the slow corner.
+     - The figures stand as estimates. The routed read slack and the hold at
+       every SRAM input come from sign-off, at the real slews.
+     - Sign-off slack of doune_fbc3 at both corners and the own figure of
+       each SRAM's read setup and input hold.
+   * - R4-6
+     - minor
+     - A word number of 32 or more cannot be written, since bit 5 of
+       COEF_SELECT is the lane field's low bit: 0x0020 reads lane 1, word 0.
+     - The clause is gone. A lane of LANES or more answers zero at once
+       without a lane request, as a readback under DP_RESET does.
+     - test=spi and test=dp_reset (readback of lane LANES and of lane 2).
+   * - R4-7
+     - minor
+     - 1,504.44 um is no whole number of 0.48 um sites, so the core cannot be
+       square to the site.
+     - The core is 1,504.32 x 1,504.44 um, as the floorplan makes it, at
+       51.8%.
+     - The floorplan check in CI (core square within one row).
+   * - R4-8
+     - minor
+     - The lane's read registers are held to 100 um, but the lane is the
+       released block and its own layout was never measured; the ECO's
+       capture A figure was also given two ways.
+     - The lane's figure is measured (260 um, word to A_DOUT[11]) and
+       stated, and it is not held to the chip's limit since the lane does
+       not change; its read path has 2.5 ns of setup slack. Release 1.1's
+       capture A figure is given once, 70 um.
+     - The own figure sram_read_registers on both levels.
+

@@ -317,8 +317,8 @@ while DP_RESET is set or a restart is under way.
 Words 0 to 15 of a lane are coefficient bank 0 and words 16 to 31 bank 1, for
 taps at lags 4 + 16 lane to 19 + 16 lane. STATUS.COEF_BUSY is set from the
 COEF_SELECT write until the four COEF registers hold the new word, which takes
-under 1 us. A lane number of LANES or more, or a word number of 32 or more,
-reads as zero.
+under 1 us. A lane number of LANES or more reads as zero at once, without a
+lane request. The lane field has two bits, so word numbers run 0 to 31.
 
 Power-up and resets
 -------------------
@@ -445,14 +445,16 @@ doune_fbc. What differs follows from its three lanes:
    * - Taps and echo span
      - 32 taps, lags 4 to 35
      - 48 taps, lags 4 to 51 (8.6 us at 5.6 MSps)
-   * - Samples sent as zero after DP_RESET or a restart
+   * - Samples sent as zero after an automatic restart
      - new samples 0 to 35
      - new samples 0 to 51
    * - Every sample exact after CLK runs again, from the sample captured
      - 48 RX_CLK periods later
      - 64 RX_CLK periods later
 
-In the overrun example of section Overrun, new sample 0 is still captured at
+DP_RESET and RST_N send no quiet samples at either lane count, since they
+clear the lanes themselves. In the overrun example of section Overrun, new
+sample 0 is still captured at
 R(k+18), and R(k+70) captures new sample 52, the first sent with its value.
 The three-lane cases of the reference model give every other figure that the
 testbench checks (test=workload, test=underrun, test=overrun).

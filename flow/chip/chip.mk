@@ -9,6 +9,10 @@ LANE_LEF ?= $(LANE_VIEWS)/fbc_lane.lef
 LANE_LIB ?= $(LANE_VIEWS)/fbc_lane_slow.lib
 LANE_NETLIST ?= build/fbc_lane/1_synth.v
 LANE_GDS ?= build/fbc_lane/final.gds
+CHIP_MACRO_PLAN ?= flow/chip/arrange.tcl
+CHIP_PIN_REGISTERS ?= 0
+CHIP_TEST_HOLD ?= 0
+CHIP_SRAM_CLOCK_LEAD ?=
 OPENROAD ?= openroad
 
 # Netlist for the equivalence check, as placed and stitched
@@ -18,7 +22,8 @@ CHIP_LEFS = $(shell echo 'source flow/common/kit.tcl; puts [kit_lefs {$(CHIP_MAC
 CHIP_SCRIPTS := flow/chip/load.tcl flow/chip/supplies.tcl flow/common/kit.tcl
 CHIP_ENV = THREADS=$(THREADS) CHIP_BUILD=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_NETLIST) \
   CHIP_SDC=$(CHIP_SDC) CHIP_MACROS='$(CHIP_MACROS)' LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
-  LANE_NETLIST=$(LANE_NETLIST)
+  LANE_NETLIST=$(LANE_NETLIST) CHIP_MACRO_PLAN=$(CHIP_MACRO_PLAN) CHIP_PIN_REGISTERS=$(CHIP_PIN_REGISTERS) \
+  CHIP_TEST_HOLD=$(CHIP_TEST_HOLD) CHIP_SRAM_CLOCK_LEAD='$(CHIP_SRAM_CLOCK_LEAD)'
 
 # stage: name of the output, script, name of the input
 define chip_stage
@@ -44,13 +49,13 @@ $(CHIP_BUILD)/2_1_floorplan.odb: $(CHIP_BUILD)/size.tcl $(CHIP_SDC) $(CHIP_BUILD
 $(CHIP_BUILD)/2_2_scan_swap.odb: $(CHIP_BUILD)/2_1_floorplan.odb flow/chip/scan_swap.tcl
 	$(call chip_stage,2_2_scan_swap,scan_swap,2_1_floorplan)
 
-$(CHIP_BUILD)/2_3_macros.odb: $(CHIP_BUILD)/2_2_scan_swap.odb flow/chip/macros.tcl
+$(CHIP_BUILD)/2_3_macros.odb: $(CHIP_BUILD)/2_2_scan_swap.odb flow/chip/macros.tcl $(CHIP_MACRO_PLAN)
 	$(call chip_stage,2_3_macros,macros,2_2_scan_swap)
 
 $(CHIP_BUILD)/2_4_pdn.odb: $(CHIP_BUILD)/2_3_macros.odb flow/chip/pdn.tcl
 	$(call chip_stage,2_4_pdn,pdn,2_3_macros)
 
-$(CHIP_BUILD)/3_1_place_first.odb: $(CHIP_BUILD)/2_4_pdn.odb flow/chip/place_first.tcl
+$(CHIP_BUILD)/3_1_place_first.odb: $(CHIP_BUILD)/2_4_pdn.odb flow/chip/place_first.tcl flow/chip/pin_registers.tcl
 	$(call chip_stage,3_1_place_first,place_first,2_4_pdn)
 
 $(CHIP_BUILD)/3_2_scan_stitch.odb: $(CHIP_BUILD)/3_1_place_first.odb flow/chip/scan_stitch.tcl

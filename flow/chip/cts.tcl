@@ -9,6 +9,9 @@ set db [ord::get_db]
 
 # SRAM clocks
 source flow/common/sram_clock.tcl
+if {$::env(CHIP_SRAM_CLOCK_LEAD) ne ""} {
+  set sram_clock_lead $::env(CHIP_SRAM_CLOCK_LEAD)
+}
 set srams {}
 foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -41,6 +44,23 @@ check_scan_enable_tree
 # of 0.1 ns keeps them met once the wires are extracted.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+
+# Hold in the scan modes
+# The stages time the functional mode, in which the SCK and RX_CLK
+# multiplexers pass their own clocks. In shift and capture every register
+# runs on clk, so the scan paths between those domains get a hold repair of
+# their own, with the same margin.
+if {$::env(CHIP_TEST_HOLD)} {
+  foreach mode {shift capture} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(CHIP_SDC)
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 0.1
+  }
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(CHIP_SDC)
+  estimate_parasitics -placement
+}
 
 detailed_placement
 check_placement

@@ -2,6 +2,10 @@
 
 source flow/chip/load.tcl
 
+if {$::env(CHIP_PIN_REGISTERS)} {
+  source flow/chip/pin_registers.tcl
+}
+
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 global_placement -skip_io -density 0.6
 

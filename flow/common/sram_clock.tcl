@@ -7,6 +7,11 @@
 
 set sram_clock_margin 0.05
 
+# A chip may also bound how far ahead an SRAM is clocked (sram_clock_lead,
+# ns). Nets within that lead and 400 um are then tried first, so that the
+# SRAM is not hung on an early trunk because the leaves beside it are full.
+set sram_clock_lead ""
+
 # Registers behind a net, through at most depth buffers or inverters
 proc sram_output_registers {net depth} {
   set registers {}
@@ -106,7 +111,7 @@ proc sram_earliest_register {name} {
 # that has room under the kit's fanout limit of 8 and arrives early enough,
 # checked again with the SRAM's pin on it
 proc sram_clocks_attach {srams} {
-  global sram_root sram_clock_margin
+  global sram_root sram_clock_margin sram_clock_lead
   set block [ord::get_db_block]
   set nets {}
   foreach net [$block getNets] {
@@ -137,8 +142,19 @@ proc sram_clocks_attach {srams} {
       lassign [[$driver getInst] getLocation] x y
       lappend candidates [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $arrival]
     }
+    set ordered [lrange [lsort -real -index 1 $candidates] 0 9]
+    if {$sram_clock_lead ne ""} {
+      set near {}
+      foreach candidate [lsort -real -index 1 $candidates] {
+        lassign $candidate net distance driver_arrival
+        if {$driver_arrival >= $earliest - $sram_clock_lead && $distance <= 400000} {
+          lappend near $candidate
+        }
+      }
+      set ordered [concat [lrange $near 0 9] $ordered]
+    }
     set placed 0
-    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 9] {
+    foreach candidate $ordered {
       lassign $candidate net distance driver_arrival
       $clock_pin connect $net
       estimate_parasitics -placement

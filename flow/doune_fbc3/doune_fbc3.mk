@@ -49,7 +49,8 @@ $(FBC3_BUILD)/1_synth.v: $(SYNTH_DIR)/doune_fbc3.stamp
 # netlist and macro arrangement. The lanes and SRAMs are found by query, so
 # the lane count comes from the netlist.
 FBC3_SETTINGS = CHIP_BUILD=$(FBC3_BUILD) CHIP_NETLIST=$(FBC3_BUILD)/1_synth.v \
-  CHIP_MACRO_PLAN=flow/doune_fbc3/arrange.tcl CHIP_PIN_REGISTERS=1
+  CHIP_MACRO_PLAN=flow/doune_fbc3/arrange.tcl CHIP_PIN_REGISTERS=1 CHIP_TEST_HOLD=1 \
+  CHIP_SRAM_CLOCK_LEAD=0.4
 fbc3_chip_make = $(MAKE) --no-print-directory $(FBC3_SETTINGS) $(1)
 
 fbc3-place: $(FBC3_BUILD)/1_synth.v

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of doune_fbc and fbc_lane, held against their placed DEFs and the flow's settings."""
+"""Floorplan and scan targets of the chip and fbc_lane, held against their placed DEFs and the flow's settings."""
 
 import argparse
 import glob
@@ -23,6 +23,8 @@ POWER_ONLY = "TopMetal2"
 
 MIRRORED_MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 LANE_MASTER = "fbc_lane"
+LANE_INDEX = re.compile(r"g_lane\\?\[(\d+)\\?\]")
+HUB = "u_core.u_cancel."
 
 # Pad order of the interface specification, west and east from south to north,
 # north and south from west to east
@@ -60,7 +62,7 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO" and len(words) == 2:
                 macro, pin = words[1], None
-                masters[macro] = {"size": None, "class": ["CORE"], "pins": {}}
+                masters[macro] = {"size": None, "class": ["CORE"], "pins": {}, "shapes": {}}
             elif words[0] == "SITE" and len(words) == 2 and macro is None:
                 site = ("SITE", words[1])
                 masters[site] = {"size": None}
@@ -74,6 +76,10 @@ def read_lefs(paths):
                 masters[macro]["pins"][pin] = words[1]
             elif macro and pin and words == ["END", pin]:
                 pin = None
+            elif macro and pin and words[0] == "RECT":
+                x0, y0, x1, y1 = map(float, words[-4:])
+                box = masters[macro]["shapes"].get(pin, (x0, y0, x1, y1))
+                masters[macro]["shapes"][pin] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
             elif words[0] == "SIZE" and len(words) >= 4 and (macro or site):
                 masters[macro or site]["size"] = (float(words[1]), float(words[3]))
     return {name: value for name, value in masters.items() if value["size"]}
@@ -192,6 +198,20 @@ class Def:
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         return x, y, x + width, y + height
+
+    def pin_at(self, name, pin, masters):
+        """Centre of a pin's shapes as placed, in um."""
+        component = self.components[name]
+        master = masters.get(component["master"])
+        if not master or not component["at"] or pin not in master.get("shapes", {}):
+            raise Unreadable(f"{self.path}: {name} ({component['master']}) has no placement or no LEF shape for {pin}")
+        x, y, orient = component["at"]
+        width, height = master["size"]
+        x0, y0, x1, y1 = master["shapes"][pin]
+        px, py = (x0 + x1) / 2, (y0 + y1) / 2
+        local = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py),
+                 "W": (height - py, px), "E": (py, width - px), "FW": (py, px), "FE": (height - py, width - px)}
+        return x + local[orient][0], y + local[orient][1]
 
 
 def cell_area(definition, masters):
@@ -381,6 +401,29 @@ def check(args, report):
     report.line(not wrong and mirrored == 2, "macro_orientation",
                 f"{mirrored} capture buffers MX, {len(macros) - mirrored} others R0" + (": " + "; ".join(wrong[:3]) if wrong else ""))
 
+    # Lane stack: unrotated, in index order from the bottom, pins toward the hub
+    stack = []
+    for name in lanes:
+        index = LANE_INDEX.search(name)
+        if not index:
+            raise Unreadable(f"{chip.path}: no lane index in {name}")
+        stack.append((int(index[1]), name.replace("\\", ""), chip.components[name]["at"]))
+    stack.sort()
+    hub = [component["at"][0] for name, component in chip.components.items()
+           if name.replace("\\", "").startswith(HUB) and component["at"]]
+    hub_x = sum(hub) / len(hub) if hub else None
+    faults = [f"{name} {at[2]}" for _, name, at in stack if at[2] != "N"]
+    faults += [f"{name} at x {at[0]:.2f}" for _, name, at in stack if abs(at[0] - stack[0][2][0]) > 0.01]
+    faults += [f"{upper} not on {lower}" for (_, lower, below), (_, upper, above) in zip(stack, stack[1:])
+               if abs(above[1] - below[1] - lane_height) > 0.01]
+    if hub_x is None:
+        faults.append(f"no {HUB.rstrip('.')} cells")
+    elif hub_x >= stack[0][2][0]:
+        faults.append(f"the hub at x {hub_x:.0f} um is not west of the lanes")
+    text = f"{len(stack)} lanes R0 stacked at x {stack[0][2][0]:.2f} um, lane 0 at the bottom, their pin edge facing the cancel path"
+    text += f" at x {hub_x:.0f} um" if hub_x is not None else ""
+    report.line(not faults, "lane_stack", text + (": " + "; ".join(faults[:3]) if faults else ""))
+
     # Pad sides and order
     ports = {name for name, pin in chip.pins.items() if pin["use"] == "SIGNAL"}
     pad_of = {}
@@ -480,18 +523,23 @@ def check(args, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chip-def", default="build/doune_fbc/3_3_place.def")
+    parser.add_argument("--chip-build", default="build/doune_fbc", help="the chip's build folder, for the DEFs not named")
+    parser.add_argument("--chip-def", help="the placed chip, 3_3_place.def of the build folder unless named")
     parser.add_argument("--lane-def", default="build/fbc_lane/3_place.def")
-    parser.add_argument("--chip-floorplan", default="build/doune_fbc/2_2_scan_swap.def",
-                        help="DEF for the starting utilization, after the scan swap and before placement buffers")
+    parser.add_argument("--chip-floorplan",
+                        help="DEF for the starting utilization, after the scan swap and before placement buffers "
+                             "(2_2_scan_swap.def of the build folder unless named)")
     parser.add_argument("--lane-floorplan", default="build/fbc_lane/3_1_scan.def")
     parser.add_argument("--chip-settings", nargs="+", default=["flow/chip/place_first.tcl", "flow/chip/place.tcl"])
     parser.add_argument("--lane-settings", nargs="+", default=["flow/common/layers.tcl"])
     parser.add_argument("--lane-lef", default="build/fbc_lane/views/fbc_lane.lef", help="the lane's abstract as the chip reads it")
     parser.add_argument("--lef", action="append", default=[], help="another LEF beside the kit's")
     args = parser.parse_args()
+    args.chip_def = args.chip_def or os.path.join(args.chip_build, "3_3_place.def")
+    args.chip_floorplan = args.chip_floorplan or os.path.join(args.chip_build, "2_2_scan_swap.def")
 
     report = Report()
+    print(f"chip {args.chip_def}, lane {args.lane_def}")
     try:
         check(args, report)
     except (Unreadable, KeyError, ValueError) as error:

@@ -1,10 +1,10 @@
 # Own checks beside sign-off: scan shift, reset X, flat timing, figures, the bus plan and the pad list
 
-.PHONY: own-checks own-checks-eco own-checks-cases scan-sim xprop-sim flat-timing figures bus-plan bus-plan-doc \
-  bus-plan-doc-eco
+.PHONY: own-checks own-checks-eco own-checks-fbc3 own-checks-cases scan-sim xprop-sim flat-timing figures bus-plan \
+  bus-plan-doc bus-plan-doc-eco bus-plan-doc-fbc3 pad-list-update-fbc3 check-floorplan-fbc3
 
-# Chip under check, 1.0's unless set otherwise (see ECO_CHECKS). The lane is
-# the same in every release.
+# Chip under check, 1.0's unless set otherwise (see ECO_CHECKS and
+# FBC3_CHECKS). The lane is the same in every release and in the derivative.
 CHECK_BUILD ?= build/doune_fbc
 CHECK_SIGNOFF ?= build/signoff/doune_fbc
 CHECK_DESIGN ?= designs/doune_fbc.json
@@ -57,6 +57,30 @@ own-checks-eco:
 	done; \
 	if [ $$status -eq 0 ]; then echo "own checks of the ECO: all passed"; else echo "own checks of the ECO: some failed"; fi; \
 	exit $$status
+
+# The three-lane derivative
+# Its RTL is the patched copy from make fbc3-sources, and its layout is checked
+# as far as it has got. It has its own bus plan and documents, and its SRAM
+# read registers and TX_D launch registers are held to their limits.
+FBC3_CHECK_BUILD ?= build/doune_fbc3
+FBC3_CHECK_SIGNOFF ?= build/signoff/doune_fbc3
+FBC3_CHECK_OUT ?= build/checks/fbc3
+FBC3_CHECKS = CHECK_BUILD=$(FBC3_CHECK_BUILD) CHECK_SIGNOFF=$(FBC3_CHECK_SIGNOFF) CHECKS=$(FBC3_CHECK_OUT) \
+  CHECK_DESIGN=designs/doune_fbc3.json BUS_PLAN=flow/doune_fbc3/bus_plan.toml \
+  BUS_PLAN_DOC=doc/bus_plan_fbc3.rst BUS_PLAN_DOC_TARGET=bus-plan-doc-fbc3 \
+  PAD_LIST=doc/pad_list_fbc3.rst PAD_LIST_TARGET=pad-list-update-fbc3 PAD_LIST_TITLE='Doune-FBC3 pad list' \
+  FIGURE_LIMITS='--sram-limit --launch-limit'
+
+own-checks-fbc3:
+	@status=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(CHECKS_MAKE) $(FBC3_CHECKS) $$target || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks of doune_fbc3: all passed"; else echo "own checks of doune_fbc3: some failed"; fi; \
+	exit $$status
+
+check-floorplan-fbc3:
+	python3 scripts/check_floorplan.py --chip-build $(FBC3_CHECK_BUILD)
 
 scan-sim:
 	mkdir -p $(CHECKS)
@@ -139,9 +163,14 @@ flat-timing: $(FLAT)/parasitics.env
 	done; \
 	if [ $$failed -eq 0 ]; then echo "flat timing: all passed"; else echo "flat timing: $$failed of 3 modes failed"; exit 1; fi
 
+# The SRAM read registers and the TX_D launch registers are only reported
+# unless FIGURE_LIMITS gives their options.
+FIGURE_LIMITS ?=
+
 figures:
 	python3 scripts/figures.py --flat $(FLAT) --chip $(CHECK_CHIP_V) --chip-def $(CHECK_CHIP_DEF) \
-	  --chip-floorplan $(CHECK_FLOORPLAN) --chip-report $(CHECK_SIGNOFF)/report.json
+	  --lane $(CHECK_LANE_V) --lane-def $(CHECK_LANE_DEF) \
+	  --chip-floorplan $(CHECK_FLOORPLAN) --chip-report $(CHECK_SIGNOFF)/report.json $(FIGURE_LIMITS)
 
 # Bus plan
 # The routed chip is held against the plan, and its released document must be
@@ -149,13 +178,14 @@ figures:
 # doc/bus_plan.rst is the ECO's, and 1.0's document is kept in runs/. Slack
 # comes from the flat timing of the same layout with sign-off's parasitics, so
 # those files must be there.
+BUS_PLAN ?= flow/chip/bus_plan.toml
 BUS_PLAN_DOC ?= runs/bus_plan_1.0.rst
 BUS_PLAN_DOC_TARGET ?= bus-plan-doc
 BUS_PLAN_PARASITICS := $(foreach folder,$(CHIP_SIGNOFF_SPEF) $(LANE_SIGNOFF_SPEF),\
   $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(folder)/$(corner).spef))
 BUS_PLAN_LANE_LEF := build/fbc_lane/views/fbc_lane.lef
 BUS_PLAN_EXTRA ?=
-BUS_PLAN_ARGS = --def $(CHECK_CHIP_DEF) --lane-lef $(BUS_PLAN_LANE_LEF) --plan flow/chip/bus_plan.toml \
+BUS_PLAN_ARGS = --def $(CHECK_CHIP_DEF) --lane-lef $(BUS_PLAN_LANE_LEF) --plan $(BUS_PLAN) \
   $(foreach plan,$(BUS_PLAN_EXTRA),--extra-plan $(plan)) --document-target $(BUS_PLAN_DOC_TARGET) \
   --slack $(FLAT)/func_net_slack.txt --parasitics $(BUS_PLAN_PARASITICS)
 
@@ -188,6 +218,12 @@ bus-plan-doc:
 bus-plan-doc-eco:
 	@$(CHECKS_MAKE) $(ECO_CHECKS) bus-plan-doc
 
+bus-plan-doc-fbc3:
+	@$(CHECKS_MAKE) $(FBC3_CHECKS) bus-plan-doc
+
+pad-list-update-fbc3:
+	@$(CHECKS_MAKE) $(FBC3_CHECKS) pad-list-update
+
 # Each check must fail on its own bad case.
 CASES := tests/cases
 own-checks-cases:
@@ -208,6 +244,11 @@ own-checks-cases:
 	  $(PNR) scripts/flat_timing.tcl; \
 	expect_failure python3 scripts/figures.py --only ir --chip-report $(CASES)/figures_bad/chip_report.json \
 	  --lane-report $(CASES)/figures_bad/lane_report.json; \
+	for figure in sram launch; do \
+	  expect_failure python3 scripts/figures.py --only $$figure --sram-limit --launch-limit \
+	    --chip $(CASES)/figures_bad/chip.v --chip-def $(CASES)/figures_bad/chip.def --lane $(CASES)/figures_bad/lane.v \
+	    --lane-def $(CASES)/figures_bad/lane.def --lane-lef $(CASES)/figures_bad/lane.lef; \
+	done; \
 	expect_failure python3 scripts/bus_plan.py --def $(CASES)/bus_plan_bad/chip.def --lane-lef $(CASES)/bus_plan_bad/lane.lef \
 	  --plan flow/chip/bus_plan.toml --slack $(CASES)/bus_plan_bad/func_net_slack.txt --output $(CHECKS)/cases/bus_plan.rst; \
 	$(CHECKS_MAKE) pad-list-bad || failed=1; \

@@ -20,21 +20,39 @@ RX_CLK_INSERTION_NS = 4.0
 CANCEL_CYCLES = 6
 IR_DROP_PCT = 3.0
 RAILS = ("VDD", "VSS")
+SRAM_READ_LIMIT_UM = 100.0
+TX_LAUNCH_LIMIT_UM = 250.0
+TX_BITS = 12
+TX_PAD = "sg13g2_IOPadOut16mA"
 
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 CANCEL_SOURCE = re.compile(r"^u_core\.u_rx_fifo\.rd_(i|q|index|valid)\b")
 CANCEL_STAGE = re.compile(r"^u_core\.u_cancel\.")
 CANCEL_SINK = re.compile(r"^u_core\.u_tx_fifo\.slot_[iq]\b")
+READ_DATA = re.compile(r"^A_DOUT\[\d+\]$")
+FLOP = re.compile(r"^sg13g2_s?df")
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_")
+INVERTER = re.compile(r"^sg13g2_inv_")
 
 
 class Skipped(Exception):
     pass
 
 
+# Layouts are large, so each is read once.
+LAYOUTS = {}
+
+
+def layout(path):
+    if path not in LAYOUTS:
+        LAYOUTS[path] = Def(path)
+    return LAYOUTS[path]
+
+
 # Utilization over both levels, the cells of each lane counted flat
 def utilization(chip_path, lane_path, lane_lef):
     masters = read_lefs(kit_lefs() + [lane_lef])
-    chip, lane = Def(chip_path), Def(lane_path)
+    chip, lane = layout(chip_path), layout(lane_path)
     lanes = sum(component["master"] == LANE_MASTER for component in chip.components.values())
     if not lanes:
         raise Unreadable(f"{chip_path}: no {LANE_MASTER} instance")
@@ -105,13 +123,24 @@ def group_of(name):
     return re.sub(r"(\[\d+\])+$", "", name.split("$")[0])
 
 
-def cancel_depth(chip_path, lane_path):
-    cells = Cells()
-    lane = read_verilog(lane_path).get(LANE_MASTER)
-    chip = read_verilog(chip_path).get("doune_fbc")
-    if lane is None or chip is None:
-        raise Unreadable(f"{chip_path} or {lane_path}: no doune_fbc or {LANE_MASTER} module")
-    flat = Flat(chip, cells, {LANE_MASTER: lane})
+# Netlists of both levels, each read once
+NETLISTS = {}
+
+
+def netlists(chip_path, lane_path, lane_lef):
+    key = (chip_path, lane_path)
+    if key not in NETLISTS:
+        cells = Cells([lane_lef])
+        lane = read_verilog(lane_path).get(LANE_MASTER)
+        chip = read_verilog(chip_path).get("doune_fbc")
+        if lane is None or chip is None:
+            raise Unreadable(f"{chip_path} or {lane_path}: no doune_fbc or {LANE_MASTER} module")
+        NETLISTS[key] = (cells, Flat(chip, cells, {LANE_MASTER: lane}), Flat(lane, cells))
+    return NETLISTS[key]
+
+
+def cancel_depth(chip_path, lane_path, lane_lef):
+    cells, flat, _ = netlists(chip_path, lane_path, lane_lef)
     sources = [name for name, master in flat.master.items() if REGISTER.match(master) and CANCEL_SOURCE.match(name)]
     if not sources:
         raise Unreadable(f"{chip_path}: no receive FIFO output registers")
@@ -165,6 +194,141 @@ def cancel_depth(chip_path, lane_path):
     return worst[0], min(value[1] for value, _ in reached), path, loops
 
 
+# Distances on the layout
+class Places:
+    """Pin positions of one level's layout, by the netlist's instance names."""
+
+    def __init__(self, path, masters):
+        self.definition = layout(path)
+        self.masters = masters
+        self.names = {name.replace("\\", ""): name for name in self.definition.components}
+
+    def pin(self, instance, pin):
+        if instance not in self.names:
+            raise Unreadable(f"{self.definition.path}: no {instance}, so the netlist belongs to another layout")
+        return self.definition.pin_at(self.names[instance], pin, self.masters)
+
+    def distance(self, first, second):
+        (x0, y0), (x1, y1) = self.pin(*first), self.pin(*second)
+        return abs(x1 - x0) + abs(y1 - y0)
+
+
+def outputs(flat, cells, instance):
+    master = flat.master[instance]
+    return [net for pin, net in flat.pins[instance].items() if net and cells.direction(master, pin) == "OUTPUT"]
+
+
+def buffered_loads(flat, cells, net):
+    """Loads that a net reaches through buffers, with their polarity: (instance, pin, inverted)."""
+    found, seen, stack = [], set(), [(net, False)]
+    while stack:
+        current, inverted = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for load, pin in flat.loads.get(current, []):
+            master = flat.master.get(load, "")
+            if BUFFER.match(master) or INVERTER.match(master):
+                flipped = inverted != bool(INVERTER.match(master))
+                stack += [(out, flipped) for out in outputs(flat, cells, load)]
+            else:
+                found.append((load, pin, inverted))
+    return found
+
+
+# SRAM read registers
+# Repair buffers with inverter pairs as well as buffers, so an inverter
+# counts as long as the register sees the data unchanged.
+def read_registers(flat, cells, places, label):
+    """Per SRAM: its label, A_DOUT pins in use and in all, faults, and the farthest (distance, pin, register)."""
+    found = []
+    srams = sorted(name for name, master in flat.master.items()
+                   if cells.masters.get(master, {}).get("class", [""])[0] == "BLOCK"
+                   and any(READ_DATA.match(pin) for pin in cells.masters[master]["pins"]))
+    for sram in srams:
+        master = flat.master[sram]
+        pins = sorted((pin for pin, way in cells.masters[master]["pins"].items() if READ_DATA.match(pin) and way == "OUTPUT"),
+                      key=lambda pin: int(re.search(r"\d+", pin)[0]))
+        if not pins:
+            raise Unreadable(f"{master} has no A_DOUT pins in its LEF")
+        used, faults, farthest = 0, [], None
+        for pin in pins:
+            net = flat.net(sram, pin)
+            loads = buffered_loads(flat, cells, net) if net else []
+            if not loads:
+                continue
+            used += 1
+            straight = [FLOP.match(flat.master.get(load, "")) and load_pin == "D" and not inverted
+                        for load, load_pin, inverted in loads]
+            registers = [load for (load, _, _), ok in zip(loads, straight) if ok]
+            others = [f"{load}/{load_pin}" + (" inverted" if inverted else "")
+                      for (load, load_pin, inverted), ok in zip(loads, straight) if not ok]
+            if others:
+                faults.append(f"{pin} reaches {others[0]}")
+            for register in registers:
+                distance = places.distance((sram, pin), (register, "D"))
+                if farthest is None or distance > farthest[0]:
+                    farthest = (distance, pin, register)
+        found.append((label(sram), used, len(pins), faults, farthest))
+    if not found:
+        raise Unreadable("no SRAM in the netlist")
+    return found
+
+
+# Transmit launch registers against their TX_D pads
+def reaches(flat, cells, instance, target):
+    """Whether a register's output reaches a pin through logic, without another register."""
+    seen, stack = set(), outputs(flat, cells, instance)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, pin in flat.loads.get(net, []):
+            if (load, pin) == target:
+                return True
+            master = flat.master.get(load, "")
+            if master.startswith("sg13g2_") and not FLOP.match(master) and not master.startswith("sg13g2_IOPad"):
+                stack += outputs(flat, cells, load)
+    return False
+
+
+def launch_registers(flat, cells, places):
+    """Registers traced to their pads, the farthest (distance, register, pad, port) and the faults."""
+    by_name = {}
+    for name in flat.master:
+        by_name.setdefault(name.split("$")[0], []).append(name)
+    farthest, faults, count = None, [], 0
+    for bit in range(TX_BITS):
+        port = f"TX_D[{bit}]"
+        pads = sorted({load for load, pin in flat.loads.get(port, []) if flat.master.get(load) == TX_PAD and pin == "pad"})
+        if len(pads) != 1:
+            faults.append(f"{len(pads)} {TX_PAD} cells on {port}")
+            continue
+        for edge in ("f", "r"):
+            registers = by_name.get(f"u_core.u_tx_if.out_{edge}[{bit}]", [])
+            if len(registers) != 1:
+                faults.append(f"{len(registers)} registers u_tx_if.out_{edge}[{bit}]")
+                continue
+            register = registers[0]
+            if not reaches(flat, cells, register, (pads[0], "c2p")):
+                faults.append(f"{register} does not reach {pads[0]}/c2p")
+                continue
+            count += 1
+            distance = places.distance((register, "Q"), (pads[0], "c2p"))
+            if farthest is None or distance > farthest[0]:
+                farthest = (distance, register, pads[0], port)
+    return count, farthest, faults
+
+
+def judged(report, limit, name, ok, text):
+    """A PASS or FAIL line where a limit was given, else a note."""
+    if limit is None:
+        print(f"note  {name:<22} {text}")
+    else:
+        report.line(ok, name, text)
+
+
 # Static IR drop of each level, by rail
 def ir_drop(path):
     try:
@@ -199,10 +363,18 @@ def main():
     parser.add_argument("--flat", default="build/checks/flat")
     parser.add_argument("--chip-report", default="build/signoff/doune_fbc/report.json")
     parser.add_argument("--lane-report", default="build/signoff/fbc_lane/report.json")
-    parser.add_argument("--only", choices=["utilization", "clocks", "cancel", "ir"], help="one figure alone")
+    parser.add_argument("--sram-limit", type=float, nargs="?", const=SRAM_READ_LIMIT_UM,
+                        help=f"judge the SRAM read registers against this distance in um ({SRAM_READ_LIMIT_UM:g} "
+                             "if none is given); without it they are a note")
+    parser.add_argument("--launch-limit", type=float, nargs="?", const=TX_LAUNCH_LIMIT_UM,
+                        help=f"judge the TX_D launch registers against this distance in um ({TX_LAUNCH_LIMIT_UM:g} "
+                             "if none is given); without it they are a note")
+    parser.add_argument("--lane-sram-limit", type=float, default=None,
+                        help="hold the lane's SRAM read registers to this distance (um) as well")
+    parser.add_argument("--only", choices=["utilization", "clocks", "cancel", "ir", "sram", "launch"], help="one figure alone")
     args = parser.parse_args()
     report = Report()
-    wanted = {args.only} if args.only else {"utilization", "clocks", "cancel", "ir"}
+    wanted = {args.only} if args.only else {"utilization", "clocks", "cancel", "ir", "sram", "launch"}
 
     # Utilization
     try:
@@ -242,7 +414,7 @@ def main():
     try:
         if "cancel" not in wanted:
             raise Skipped
-        longest, shortest, path, loops = cancel_depth(args.chip, args.lane)
+        longest, shortest, path, loops = cancel_depth(args.chip, args.lane, args.lane_lef)
         ok = longest <= CANCEL_CYCLES and not loops
         names = " > ".join(group.rsplit(".", 1)[-1] for group in path)
         report.line(ok, "cancel_path_cycles",
@@ -250,6 +422,52 @@ def main():
                     f"(at most {CANCEL_CYCLES}), longest {names}" + (f"; a loop through {loops[0]}" if loops else ""))
     except (Unreadable, KeyError, ValueError) as error:
         report.line(False, "cancel_path_cycles", f"cannot read: {error}")
+    except Skipped:
+        pass
+
+    # SRAM read registers, at the chip and in the lane
+    try:
+        if "sram" not in wanted:
+            raise Skipped
+        limit = args.sram_limit if args.sram_limit is not None else SRAM_READ_LIMIT_UM
+        cells, chip_flat, lane_flat = netlists(args.chip, args.lane, args.lane_lef)
+        # The lane is the released block and keeps its own layout, so its
+        # figure is held to a limit only when one is given for it.
+        levels = [(chip_flat, Places(args.chip_def, cells.masters), lambda name: re.sub(r"^u_core\.|\.u_macro$", "", name),
+                   args.sram_limit, limit),
+                  (lane_flat, Places(args.lane_def, cells.masters), lambda name: f"{LANE_MASTER} " + re.sub(r"\.u_macro$", "", name),
+                   args.lane_sram_limit, args.lane_sram_limit)]
+        for flat, places, label, given, bound in levels:
+            for name, used, pins, faults, farthest in read_registers(flat, cells, places, label):
+                text = f"{name}: {used} of {pins} A_DOUT pins in use"
+                if farthest:
+                    text += f", farthest register {farthest[0]:.1f} um from {farthest[1]} to the D pin of {farthest[2]}"
+                    text += f" (at most {bound:g})" if bound is not None else " (the released lane, no limit of its own)"
+                if faults:
+                    text += f"; {len(faults)} not straight into a register, first {faults[0]}"
+                ok = bool(farthest) and (bound is None or farthest[0] <= bound) and not faults
+                judged(report, given, "sram_read_registers", ok, text)
+    except (Unreadable, KeyError, ValueError) as error:
+        report.line(False, "sram_read_registers", f"cannot read: {error}")
+    except Skipped:
+        pass
+
+    # TX_D launch registers
+    try:
+        if "launch" not in wanted:
+            raise Skipped
+        limit = args.launch_limit if args.launch_limit is not None else TX_LAUNCH_LIMIT_UM
+        cells, chip_flat, _ = netlists(args.chip, args.lane, args.lane_lef)
+        count, farthest, faults = launch_registers(chip_flat, cells, Places(args.chip_def, cells.masters))
+        text = f"{count} of {2 * TX_BITS} registers out_f and out_r traced to their TX_D pads"
+        if farthest:
+            text += (f", farthest {farthest[0]:.1f} um from the Q pin of {farthest[1]} to {farthest[2]}/c2p "
+                     f"of {farthest[3]} (at most {limit:g})")
+        if faults:
+            text += f"; {len(faults)} faults, first {faults[0]}"
+        judged(report, args.launch_limit, "tx_launch_registers", bool(farthest) and farthest[0] <= limit and not faults, text)
+    except (Unreadable, KeyError, ValueError) as error:
+        report.line(False, "tx_launch_registers", f"cannot read: {error}")
     except Skipped:
         pass
 

@@ -77,12 +77,17 @@ foreach corner $corners {
 
 # Clock arrival at every register of both levels
 # A register on the falling edge sees its edge half a period later at the
-# pin, so the earlier of the two arrivals is its latency.
+# pin, so the earlier of the two arrivals is its latency. SRAM clock pins
+# are left out: each SRAM is clocked ahead of its output registers on
+# purpose, and that order is a figure of its own below.
 set lane_names {}
 foreach lane $lanes {
   lappend lane_names [get_full_name $lane]/
 }
 foreach pin [all_registers -clock_pins] {
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
   set name [get_full_name $pin]
   set level top
   foreach prefix $lane_names {

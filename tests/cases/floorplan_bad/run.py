@@ -10,20 +10,29 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-EXPECTED = ["macro_orientation", "macro_channels", "lane_pins", "chip_layers"]
+EXPECTED = ["macro_orientation", "macro_channels", "lane_stack", "lane_pins", "chip_layers"]
 
 
 def spoil_chip(text):
-    # capture B unmirrored
-    text, turned = re.subn(r"(u_capture_b\.u_macro RM_IHPSG13_1P_256x48_c2_bm_bist \+ \w+ \( -?\d+ -?\d+ \)) FS", r"\1 N", text)
+    # capture B unmirrored and 20 um west, into the channel beside capture A
+    def spoil(match):
+        return f"{match[1]}{int(match[2]) - 20000} {match[3]} ) N"
 
-    # residual SRAM 30 um east, into the channel beside the lanes
+    text, spoilt = re.subn(r"(u_capture_b\.u_macro RM_IHPSG13_1P_256x48_c2_bm_bist \+ \w+ \( )(-?\d+) (-?\d+) \) FS",
+                           spoil, text)
+    if not spoilt:
+        sys.exit("run.py: the chip DEF has no mirrored capture B to spoil")
+
+    # top lane 10 um east, out of the stack's column
+    lanes = re.findall(r"g_lane\\\[(\d+)\\\]\.u_lane fbc_lane", text)
+    if len(lanes) < 2:
+        sys.exit("run.py: the chip DEF has fewer than two lanes to spoil")
+    top = max(map(int, lanes))
+
     def shift(match):
-        return f"{match[1]}{int(match[2]) + 30000} {match[3]}"
+        return f"{match[1]}{int(match[2]) + 10000} {match[3]}"
 
-    text, moved = re.subn(r"(u_residual\.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist \+ \w+ \( )(-?\d+) (-?\d+)", shift, text)
-    if not (turned and moved):
-        sys.exit("run.py: the chip DEF has no capture B or residual SRAM to spoil")
+    text = re.sub(rf"(g_lane\\\[{top}\\\]\.u_lane fbc_lane \+ \w+ \( )(-?\d+) (-?\d+)", shift, text)
     return text
 
 
@@ -39,12 +48,15 @@ def spoil_lane(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chip-def", default=str(ROOT / "build/doune_fbc/3_3_place.def"))
-    parser.add_argument("--chip-floorplan", default=str(ROOT / "build/doune_fbc/2_2_scan_swap.def"))
+    parser.add_argument("--chip-build", default=str(ROOT / "build/doune_fbc"))
+    parser.add_argument("--chip-def")
+    parser.add_argument("--chip-floorplan")
     parser.add_argument("--lane-def", default=str(ROOT / "build/fbc_lane/3_place.def"))
     parser.add_argument("--lane-floorplan", default=str(ROOT / "build/fbc_lane/3_1_scan.def"))
     parser.add_argument("--lane-lef", default=str(ROOT / "build/fbc_lane/views/fbc_lane.lef"))
     args = parser.parse_args()
+    args.chip_def = args.chip_def or str(Path(args.chip_build, "3_3_place.def"))
+    args.chip_floorplan = args.chip_floorplan or str(Path(args.chip_build, "2_2_scan_swap.def"))
 
     with tempfile.TemporaryDirectory() as scratch:
         chip = Path(scratch, "chip.def")

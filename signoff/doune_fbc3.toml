@@ -1,10 +1,11 @@
 # Three-lane derivative: release 1.1's chip at three lanes, built in full
-include = ["signoff/doune_fbc3.limits.toml", "signoff/chip.shared.toml"]
+include = "signoff/doune_fbc3.common.toml"
 name = "doune_fbc3"
 design = "designs/doune_fbc3.json"
 patience = 3
 
-# The kit's extra DRC rules run on their own, as for doune_fbc.
+# The kit's extra DRC rules run on their own through
+# signoff/doune_fbc3_extra.toml, as for doune_fbc.
 [decks]
 extra_rules = false
 
@@ -12,16 +13,3 @@ extra_rules = false
 synth = "build/doune_fbc3/1_synth.v"
 def = "build/doune_fbc3/final.def"
 gds = "build/doune_fbc3/final.gds"
-
-# The automatic restart holds the rx_clk side in reset as DP_RESET does.
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_restart.restart"]
-modes = ["func"]
-reason = "the automatic restart asserts the rx_clk side's reset at once and is released through the rx_clk reset synchronizer, as DP_RESET is"
-
-# Supplies enter through the core supply pads alone, at each pad's own link
-# to the core ring, as for doune_fbc: VDD on TopMetal2, VSS on TopMetal1
-[power]
-sources.VDD = [["TopMetal2", 520.00, 1949.25], ["TopMetal2", 1600.00, 1949.25], ["TopMetal2", 520.00, 300.75], ["TopMetal2", 1600.00, 300.75]]
-sources.VSS = [["TopMetal1", 640.00, 1940.00], ["TopMetal1", 1480.00, 1940.00], ["TopMetal1", 640.00, 310.00], ["TopMetal1", 1480.00, 310.00]]

@@ -1,0 +1,17 @@
+# Settings of the three-lane derivative shared by its whole run and its run
+# of the kit's extra DRC rules: the locked limits, the settings of every chip,
+# the automatic restart's reset and the supply pads of its ring
+include = ["signoff/doune_fbc3.limits.toml", "signoff/chip.shared.toml"]
+
+# The automatic restart holds the rx_clk side in reset as DP_RESET does.
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_restart.restart"]
+modes = ["func"]
+reason = "the automatic restart asserts the rx_clk side's reset at once and is released through the rx_clk reset synchronizer, as DP_RESET is"
+
+# Supplies enter through the core supply pads alone, at each pad's own link
+# to the core ring, as for doune_fbc: VDD on TopMetal2, VSS on TopMetal1
+[power]
+sources.VDD = [["TopMetal2", 520.00, 1949.25], ["TopMetal2", 1600.00, 1949.25], ["TopMetal2", 520.00, 300.75], ["TopMetal2", 1600.00, 300.75]]
+sources.VSS = [["TopMetal1", 640.00, 1940.00], ["TopMetal1", 1480.00, 1940.00], ["TopMetal1", 640.00, 310.00], ["TopMetal1", 1480.00, 310.00]]

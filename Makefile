@@ -223,20 +223,22 @@ clean:
 FORCE:
 
 # Sign-off of every level
-# Every level is rebuilt from its sources to GDS, release 1.0's chip first and
-# then release 1.1's ECO on its routed database. The sign-off command runs at
-# the lane, at the 1.0 chip and at the ECO, and the own checks follow on both
-# chips. Each step runs even after one has failed, so that every miss is seen
-# at once. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+# Every level is rebuilt from its sources to GDS: release 1.0's chip, release
+# 1.1's ECO on its routed database, and the three-lane derivative of release
+# 1.2 from its own RTL. The sign-off command runs at the lane, at the 1.0
+# chip, at the ECO and at the derivative, and the own checks follow on the
+# three chips. Each step runs even after one has failed, so that every miss
+# is seen at once. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-.PHONY: signoff handoff readme-picture eco-signoff
+SIGNOFF_STEPS := lane-signoff chip-signoff eco-signoff fbc3-signoff own-checks own-checks-eco own-checks-fbc3
+.PHONY: signoff handoff readme-picture readme-picture-fbc3 eco-signoff
 
 eco-signoff: eco-final eco-sources
 	signoff run signoff/doune_fbc_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff:
 	@status=0; \
-	for target in lane-signoff chip-signoff eco-signoff own-checks own-checks-eco; do \
+	for target in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: all levels and checks passed"; \
@@ -245,13 +247,14 @@ signoff:
 
 # Release
 # The release bars on the build that make signoff left, at the lane and at
-# the chip that the release hands off, which for release 1.1 is the ECO. The
-# lane goes first, since the chip takes the lane's passing run as the proof
-# that its GDS is clean.
+# the chip of the release, which for release 1.2 is the derivative
+# (RELEASE_CHIP=doune_fbc_eco gives release 1.1's). The lane goes first, since
+# the chip takes the lane's passing run as the proof that its GDS is clean.
+RELEASE_CHIP ?= doune_fbc3
 .PHONY: release
 release:
 	signoff run signoff/fbc_lane.toml -j $(THREADS) --release
-	signoff run signoff/$(HANDOFF_CHIP).toml -j $(THREADS) --release
+	signoff run signoff/$(RELEASE_CHIP).toml -j $(THREADS) --release
 
 # Hand-off views
 # Everything is taken from a finished sign-off build, and no flow target is
@@ -265,25 +268,49 @@ SIGNOFF_OUT_DIR := $(BUILD)/signoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
 HANDOFF_RUN ?= the sign-off build in $(BUILD)
-HANDOFF_TIMING_RECORD ?= runs/handoff_timing.rst
 
 # Release 1.1 hands off the chip after its ECO. HANDOFF_CHIP=doune_fbc gives
-# release 1.0's chip.
+# release 1.0's chip and HANDOFF_CHIP=doune_fbc3 the three-lane derivative.
 HANDOFF_CHIP ?= doune_fbc_eco
 HANDOFF_TOP := $(BUILD)/$(HANDOFF_CHIP)
 HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT_DIR)/$(HANDOFF_CHIP)
+
+# Names and documents of each chip
+# Both releases are handed off under the name doune_fbc. The derivative's
+# files and libraries are named doune_fbc3 so that they cannot be mistaken
+# for a release's, and its pad list is checked against its own routed chip.
+# Its bus plan is not checked here, because its slack comes from the flat
+# timing of the own checks, which hold it to the routed chip in make signoff.
+ifeq ($(HANDOFF_CHIP),doune_fbc3)
+HANDOFF_NAME := doune_fbc3
+HANDOFF_DOCUMENTS := doc/pad_list_fbc3.rst doc/bus_plan_fbc3.rst
+HANDOFF_PAD_CHECK = $(FBC3_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
+HANDOFF_TIMING_RECORD ?= runs/handoff_timing_fbc3.rst
+HANDOFF_TIMING_TITLE := Hand-off timing of doune_fbc3
+HANDOFF_COMMAND := make handoff HANDOFF_CHIP=doune_fbc3
+else
+HANDOFF_NAME := doune_fbc
+HANDOFF_DOCUMENTS := doc/pad_list.rst
+HANDOFF_PAD_CHECK :=
+HANDOFF_TIMING_RECORD ?= runs/handoff_timing.rst
+HANDOFF_TIMING_TITLE := Hand-off timing
+HANDOFF_COMMAND := make handoff
+endif
 
 # The router writes the IO supply at the core voltage, so each chip Liberty
 # view takes it from the pad Liberty at the same core voltage and temperature.
 HANDOFF_PAD_LIBS := $(foreach corner,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(corner).lib)
 
-CHIP_HANDOFF_ENV = DESIGN=doune_fbc RESULTS=$(HANDOFF_TOP) SDC_FILE=$(SDC_TOP) MACROS='$(MACROS_TOP)' PADS=1 \
-  LANE_LEF=$(LANE)/views/fbc_lane.lef HANDOFF=$(HANDOFF)
-LANE_HANDOFF_ENV = $(LANE_ENV) HANDOFF=$(HANDOFF)
+CHIP_HANDOFF_ENV = DESIGN=doune_fbc HANDOFF_NAME=$(HANDOFF_NAME) RESULTS=$(HANDOFF_TOP) SDC_FILE=$(SDC_TOP) \
+  MACROS='$(MACROS_TOP)' PADS=1 LANE_LEF=$(LANE)/views/fbc_lane.lef HANDOFF=$(HANDOFF)
+LANE_HANDOFF_ENV = $(LANE_ENV) HANDOFF_NAME=fbc_lane HANDOFF=$(HANDOFF)
 
+# A sign-off run writes its parasitics long before its report, so the report
+# is what shows that the run has finished.
 HANDOFF_INPUTS = $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v \
   $(LANE)/final.gds $(LANE)/final.odb $(LANE)/final.v $(LANE)/views/fbc_lane.lef $(LANE_LIBS) \
+  $(HANDOFF_CHIP_SIGNOFF)/report.json $(SIGNOFF_OUT_DIR)/fbc_lane/report.json \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHIP_SIGNOFF)/parasitics/$(corner).spef \
     $(SIGNOFF_OUT_DIR)/fbc_lane/parasitics/$(corner).spef)
 
@@ -298,51 +325,61 @@ handoff:
 	for file in $(HANDOFF_INPUTS); do \
 	  [ -s $$file ] || { echo "handoff: missing $$file"; missing=1; }; \
 	done; \
-	if [ $$missing -ne 0 ]; then echo "handoff: $(BUILD) holds no finished sign-off build; run make signoff first"; exit 1; fi
-	$(MAKE) --no-print-directory pad-list
+	if [ $$missing -ne 0 ]; then echo "handoff: $(BUILD) holds no finished sign-off build of $(HANDOFF_CHIP); run make signoff first"; fi; \
+	for file in $(HANDOFF_DOCUMENTS); do \
+	  [ -s $$file ] || { echo "handoff: missing document $$file"; missing=1; }; \
+	done; \
+	exit $$missing
+	$(MAKE) --no-print-directory pad-list $(HANDOFF_PAD_CHECK)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc timing logs)
 
 # Finished files
-	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/gds/doune_fbc.gds
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/gds/$(HANDOFF_NAME).gds
 	cp $(LANE)/final.gds $(HANDOFF)/gds/fbc_lane.gds
-	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/netlist/doune_fbc.v
+	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/netlist/$(HANDOFF_NAME).v
 	cp $(LANE)/final.v $(HANDOFF)/netlist/fbc_lane.v
-	cp $(HANDOFF_TOP)/final.def $(HANDOFF)/doune_fbc.def
-	cp doc/pad_list.rst $(HANDOFF)/pad_list.rst
+	cp $(HANDOFF_TOP)/final.def $(HANDOFF)/$(HANDOFF_NAME).def
+	cp $(HANDOFF_DOCUMENTS) $(HANDOFF)/
 	cp $(LANE)/views/fbc_lane.lef $(HANDOFF)/lef/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(LANE)/views/fbc_lane_$${corner%%_*}.lib $(HANDOFF)/lib/fbc_lane_$$corner.lib; \
-	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/spef/doune_fbc_$$corner.spef; \
+	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/spef/$(HANDOFF_NAME)_$$corner.spef; \
 	  cp $(SIGNOFF_OUT_DIR)/fbc_lane/parasitics/$$corner.spef $(HANDOFF)/spef/fbc_lane_$$corner.spef; \
 	done
 
 # Chip abstract and timing models
-	@$(call handoff_session,doune_fbc_lef,$(CHIP_HANDOFF_ENV),flow/handoff_lef.tcl)
+	@$(call handoff_session,$(HANDOFF_NAME)_lef,$(CHIP_HANDOFF_ENV),flow/handoff_lef.tcl)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  short=$${corner%%_*}; \
-	  $(call handoff_session,doune_fbc_lib_$$corner,$(CHIP_HANDOFF_ENV) CORNER=$$short CORNER_NAME=$$corner \
+	  $(call handoff_session,$(HANDOFF_NAME)_lib_$$corner,$(CHIP_HANDOFF_ENV) CORNER=$$short CORNER_NAME=$$corner \
 	    LANE_LIB=$(LANE)/views/fbc_lane_$$short.lib SPEF=$(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef,flow/handoff_lib.tcl); \
-	  python3 scripts/handoff_pad_supply.py $(HANDOFF)/lib/doune_fbc_$$corner.lib $(HANDOFF_PAD_LIBS) || exit 1; \
+	  python3 scripts/handoff_pad_supply.py $(HANDOFF)/lib/$(HANDOFF_NAME)_$$corner.lib $(HANDOFF_PAD_LIBS) || exit 1; \
 	done
 
 # Constraints and timing of each mode
 	@for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_session,fbc_lane_sdc_$$mode,$(LANE_HANDOFF_ENV) SIGNOFF_MODE=$$mode,flow/handoff.tcl); \
-	  $(call handoff_session,doune_fbc_sdc_$$mode,$(CHIP_HANDOFF_ENV) SIGNOFF_MODE=$$mode LANE_LIB=$(LANE)/views/fbc_lane_slow.lib,flow/handoff.tcl); \
+	  $(call handoff_session,$(HANDOFF_NAME)_sdc_$$mode,$(CHIP_HANDOFF_ENV) SIGNOFF_MODE=$$mode LANE_LIB=$(LANE)/views/fbc_lane_slow.lib,flow/handoff.tcl); \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    short=$${corner%%_*}; \
 	    $(call handoff_session,fbc_lane_timing_$${mode}_$$corner,$(LANE_HANDOFF_ENV) SIGNOFF_MODE=$$mode CORNER=$$short \
 	      SPEF=$(SIGNOFF_OUT_DIR)/fbc_lane/parasitics/$$corner.spef TIMING_OUT=$(HANDOFF)/timing/fbc_lane_$${mode}_$$corner,flow/handoff_timing.tcl); \
-	    $(call handoff_session,doune_fbc_timing_$${mode}_$$corner,$(CHIP_HANDOFF_ENV) SIGNOFF_MODE=$$mode CORNER=$$short \
+	    $(call handoff_session,$(HANDOFF_NAME)_timing_$${mode}_$$corner,$(CHIP_HANDOFF_ENV) SIGNOFF_MODE=$$mode CORNER=$$short \
 	      LANE_LIB=$(LANE)/views/fbc_lane_$$short.lib SPEF=$(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef \
-	      TIMING_OUT=$(HANDOFF)/timing/doune_fbc_$${mode}_$$corner,flow/handoff_timing.tcl); \
+	      TIMING_OUT=$(HANDOFF)/timing/$(HANDOFF_NAME)_$${mode}_$$corner,flow/handoff_timing.tcl); \
 	  done; \
 	done
-	python3 scripts/handoff_timing.py --timing $(HANDOFF)/timing --signoff $(SIGNOFF_OUT_DIR) --chip-signoff $(HANDOFF_CHIP) \
-	  --run '$(HANDOFF_RUN)' --output $(HANDOFF_TIMING_RECORD)
+	python3 scripts/handoff_timing.py --timing $(HANDOFF)/timing --signoff $(SIGNOFF_OUT_DIR) --chip $(HANDOFF_NAME) \
+	  --chip-signoff $(HANDOFF_CHIP) --run '$(HANDOFF_RUN)' --output $(HANDOFF_TIMING_RECORD) \
+	  --title '$(HANDOFF_TIMING_TITLE)' --command '$(HANDOFF_COMMAND)'
 	@echo "handoff: views in $(HANDOFF)"; cd $(HANDOFF) && find . -type f ! -path './logs/*' | sort
 
-# The README's picture is the routed chip's that the release hands off.
+# Pictures of the routed chips, from a finished build: release 1.1's chip
+# in doc/layout.png and the derivative's, which the README shows, in
+# doc/layout_fbc3.png
 readme-picture: $(HANDOFF_TOP)/final.png
 	cp $< doc/layout.png
+
+readme-picture-fbc3: $(FBC3_BUILD)/final.png
+	cp $< doc/layout_fbc3.png

@@ -9,4 +9,4 @@ read_db $::env(RESULTS)/final.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-write_sdc $::env(HANDOFF)/sdc/$::env(DESIGN)_$::env(SIGNOFF_MODE).sdc
+write_sdc $::env(HANDOFF)/sdc/$::env(HANDOFF_NAME)_$::env(SIGNOFF_MODE).sdc

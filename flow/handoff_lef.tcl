@@ -4,4 +4,4 @@ source flow/common/read_kit.tcl
 read_lef $::env(LANE_LEF)
 read_db $::env(RESULTS)/final.odb
 
-write_abstract_lef -bloat_occupied_layers $::env(HANDOFF)/lef/doune_fbc.lef
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF)/lef/$::env(HANDOFF_NAME).lef

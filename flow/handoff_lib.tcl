@@ -15,7 +15,8 @@ set count [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
 if {$count == 0} {
   error "no set_driving_cell line found in $::env(SDC_FILE)"
 }
-set sdc $::env(HANDOFF)/logs/doune_fbc_${corner_name}_model.sdc
+set name $::env(HANDOFF_NAME)
+set sdc $::env(HANDOFF)/logs/${name}_${corner_name}_model.sdc
 set handle [open $sdc w]
 puts -nonewline $handle $text
 close $handle
@@ -24,5 +25,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 read_spef $::env(SPEF)
 
-write_timing_model -library_name doune_fbc_$corner_name -cell_name doune_fbc \
-  $::env(HANDOFF)/lib/doune_fbc_$corner_name.lib
+# The cell keeps the module's name, as the abstract, the GDS top cell, the
+# netlist and the parasitics do, so that the views link together. Only the
+# library and the file take the hand-off name (doune_fbc3 for the derivative).
+write_timing_model -library_name ${name}_$corner_name -cell_name $::env(DESIGN) \
+  $::env(HANDOFF)/lib/${name}_$corner_name.lib

@@ -73,7 +73,7 @@ close $handle
 
 # Summary
 set handle [open ${out}_summary.txt w]
-puts $handle "level $::env(DESIGN)"
+puts $handle "level $::env(HANDOFF_NAME)"
 puts $handle "mode $::env(SIGNOFF_MODE)"
 puts $handle "corner $corner"
 puts $handle "spef [file tail $::env(SPEF)]"

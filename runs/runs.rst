@@ -403,3 +403,45 @@ figure that the stage does not give.
      - 0
      - 448,641 (cells)
      - eco_1.1.rst, signoff_doune_fbc_eco.txt
+   * - derivative placement 1
+     - doune_fbc3
+     - global placement (work build), symbol band 60.4 um
+     - -4.47
+     - -4.47
+     -
+     - 837 edges
+     -
+     - 2,263,159 (core)
+     - doune_fbc3.rst
+   * - derivative placements A to D
+     - doune_fbc3
+     - global placement (work build), four arrangements
+     - -0.21 to -4.45
+     -
+     -
+     - 402 to 1,956 edges
+     -
+     - 2,263,159 (core)
+     - doune_fbc3.rst
+   * - derivative layout 1
+     - doune_fbc3
+     - sign-off (FAIL: hold in shift and capture), stack 40 um from the
+       residual SRAM, work build
+     - +0.73 (route stage)
+     - 0
+     - -0.088
+     - 0 edges short
+     - 0
+     -
+     - doune_fbc3.rst
+   * - derivative layout 2
+     - doune_fbc3
+     - sign-off (FAIL: record only, no row yet), scan-mode hold repair,
+       SRAM clock lead, 59.5 um gap, work build of 36b3b54
+     - +0.454
+     - 0
+     - +0.037
+     - 0 edges short
+     - 0
+     - 450,590 (cells)
+     - doune_fbc3.rst

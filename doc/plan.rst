@@ -969,8 +969,9 @@ Size
 
 The first synthesis at three lanes, with release 1.0's script and settings,
 counts 22,418 cells at the chip level (21,550 without buffers, ties and pads,
-3,200 registers) against 22,170 at two lanes. The recovery logic and the third
-lane's share of the estimator's lag counters account for the difference. With
+3,200 registers), against 22,170 for release 1.0 and 22,423 for release 1.1's
+patched RTL at two lanes. The recovery logic accounts for the difference, and
+the third lane changes the chip level by a few cells only. With
 the lane's 5,628 cells (5,461 without buffers and ties, 921 registers) the
 design holds 39,300 cells, or 37,930 without buffers, ties and pads, and
 5,963 registers.

@@ -563,8 +563,8 @@ Three survived, and none can be caught through the case files:
      - Reason
    * - SCAN_EN pad stuck at 0
      - As in release 1.0. The bench holds SCAN_EN at 0, so no case reaches
-       it. The scan shift simulation of the derivative's final netlist will
-       cover it, and it has not been run yet.
+       it. The scan shift simulation of the derivative's routed netlist, an
+       own check of make signoff, shifts all four chains through the pad.
    * - '!restart' stuck at 1 in u_cancel.t_valid
      - As in release 1.1. The sample in the cancel path as a restart begins
        reaches the lanes, the transmit FIFO and the estimator. The 52 quiet

@@ -766,10 +766,11 @@ The lane is hardened once and placed twice. Its outline is 950.40 x 325.08 um
 (84 rows). Its cells, counted with their scan flops, and its SRAM fill 51% of
 that core, so the stack is no denser than the rest of the chip. The SRAM lies
 along the lane's north edge with its pins facing down into the lane's logic,
-and all 260 signal pins are on the west edge on Metal3. Lane k's sample and
-sum outputs run down from its north-west corner and lane k+1's inputs run up
-from its south-west corner in the same order, so the two lanes join across a
-short vertical hop.
+and all 260 signal pins are on the west edge on Metal3. The sample outputs
+and sum inputs lie at the edge's north-west corner, and the sample inputs and
+sum outputs at its south-west corner, each group in matching order. Lane k's
+sample outputs meet lane k+1's sample inputs, and lane k+1's sum outputs
+meet lane k's sum inputs, across a short vertical hop.
 
 The chip's core is sized from both levels' netlists at 52% flat utilization,
 that is the cells of the chip and of both lanes, with flops at their scan

@@ -198,5 +198,8 @@ Unchecked or open
 
 * The residual SRAM is clocked 0.74 ns ahead of its registers, which its
   input hold repair covers (+0.138 ns at the fast corner).
-* The kit's extra DRC rules ran through signoff/doune_fbc3_extra.toml on the
-  released layout; the result is in the section Clean run.
+* The kit's extra DRC rules, which the whole run leaves out in a design of
+  over 10,000 cells, ran on their own on the released layout (signoff run
+  signoff/doune_fbc3_extra.toml --only drc, 16.6 minutes): PASS, 3 of 3
+  items, with the 746 markers where a bond pad meets its I/O cell left
+  uncounted inside those black boxes, as at doune_fbc.

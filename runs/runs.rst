@@ -445,3 +445,13 @@ figure that the stage does not give.
      - 0
      - 450,590 (cells)
      - doune_fbc3.rst
+   * - derivative extra DRC rules
+     - doune_fbc3
+     - drc with the kit's extra rules on layout 2, 16.6 minutes (PASS)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - doune_fbc3.rst

@@ -13,6 +13,20 @@ doune_fbc,setup_slack_ns,1.11389
 doune_fbc,synth_cells,22143
 doune_fbc,timed_endpoints,24304
 doune_fbc,wire_length_um,1.45889e+06
+doune_fbc3,bench_msps,5.882
+doune_fbc3,cell_area_um2,450590
+doune_fbc3,core_area_um2,2.26316e+06
+doune_fbc3,die_area_um2,5.06412e+06
+doune_fbc3,excepted_endpoints,5696
+doune_fbc3,exceptions,15
+doune_fbc3,hold_slack_ns,0.036591
+doune_fbc3,max_delays_ns,118.5
+doune_fbc3,period_ns,8.5
+doune_fbc3,power_mw,42.6223
+doune_fbc3,setup_slack_ns,0.454004
+doune_fbc3,synth_cells,22390
+doune_fbc3,timed_endpoints,24966
+doune_fbc3,wire_length_um,1.69513e+06
 doune_fbc_eco,bench_msps,5.882
 doune_fbc_eco,cell_area_um2,448641
 doune_fbc_eco,core_area_um2,1.95558e+06

@@ -203,3 +203,44 @@ Unchecked or open
   signoff/doune_fbc3_extra.toml --only drc, 16.6 minutes): PASS, 3 of 3
   items, with the 746 markers where a bond pad meets its I/O cell left
   uncounted inside those black boxes, as at doune_fbc.
+
+Clean run
+---------
+
+make signoff from a clean checkout at 632a3ba, with an empty build folder,
+four threads and SIGNOFF_ARGS=--record, took 67.8 minutes and built every
+level. The derivative's routed DEF is the work build's byte for byte
+(006cc5d52905), and doune_fbc's and the ECO's are release 1.1's (03a73e39524c
+and a700a5c6bc38)::
+
+    SIGNOFF PASS fbc_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS doune_fbc: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF OPEN doune_fbc_eco (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, faults, record
+    SIGNOFF PASS doune_fbc3: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    own checks: all passed
+    own checks of the ECO: all passed
+    own checks of doune_fbc3: all passed
+
+The derivative's own checks on that build, in short::
+
+    PASS  chain_0_shift          201 bits left TX_D[0] exactly 1490 cycles after RX_D[0]
+    PASS  func/hold/fast               WNS 0.037 ns
+    PASS  clk_skew               5569 registers of both levels from 2.073 to 2.432 ns against a mean of 2.231
+    PASS  cancel_path_cycles     5 to 6 register stages from the receive FIFO output to a transmit FIFO slot
+    PASS  tx_launch_registers    24 of 24 registers out_f and out_r traced to their TX_D pads, farthest 78.3 um
+    PASS  ir_drop_VSS            0.327% at the chip and 0.025% in a lane, 0.352% together (at most 3)
+    PASS  document               doc/bus_plan_fbc3.rst is the routed chip's
+    PASS  pad_list               doc/pad_list_fbc3.rst is what the DEF gives
+
+The floorplan check of CI, run on the same build's placed DEF, passed all 13
+items. The lock printed N/A in that clone, which has no lock beside it, so
+make release ran from a checkout of fdc0e78 (the same sources with the
+recorded figures) in the project's usual place, on the same build, in 18.8
+minutes::
+
+    SIGNOFF PASS fbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS doune_fbc3: 31 passed; not applicable: frozen, rebuilt, faults
+
+make handoff HANDOFF_CHIP=doune_fbc3 then wrote the derivative's views from
+that build (runs/handoff_timing_fbc3.rst). The verdict lines are in
+runs/signoff_doune_fbc3.txt and runs/release_1.2.txt.

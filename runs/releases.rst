@@ -39,4 +39,19 @@ in between.
        option of the router moved into tools/ with the routed DEF unchanged.
        Verdict lines in runs/signoff_doune_fbc_eco.txt and
        runs/release_1.1.txt, record in runs/eco_1.1.rst.
+   * - 1.2, the three-lane derivative doune_fbc3
+     - 632a3ba
+     - the commits after it, to the one that adds this row
+     - make signoff from a clean checkout of 632a3ba (67.8 minutes): SIGNOFF
+       PASS for fbc_lane (28 passed), doune_fbc (29 passed, release 1.0
+       rebuilt unchanged) and doune_fbc3 (29 passed), SIGNOFF OPEN for
+       doune_fbc_eco (29 passed, release 1.1's open target unchanged), every
+       own check passed on the three chips. make release on that build from
+       a checkout of fdc0e78 with the lock present: SIGNOFF PASS for
+       fbc_lane (30 passed) and doune_fbc3 (31 passed, lock and record among
+       them). make handoff HANDOFF_CHIP=doune_fbc3 from the same build. The
+       kit's extra DRC rules passed on the same layout in the work build.
+       After 632a3ba only documents and run records changed. Verdict lines
+       in runs/signoff_doune_fbc3.txt and runs/release_1.2.txt, record in
+       runs/doune_fbc3.rst.
 

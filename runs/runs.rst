@@ -455,3 +455,25 @@ figure that the stage does not give.
      - 0
      -
      - doune_fbc3.rst
+   * - make signoff, derivative (release 1.2)
+     - doune_fbc3
+     - sign-off (PASS) from a clean checkout at 632a3ba, figures recorded;
+       the lane, 1.0's chip (PASS) and the ECO (OPEN, as in 1.1) rebuilt
+       with the same DEFs, every own check passing on the three chips
+     - +0.454
+     - 0
+     - +0.037
+     - 0 edges short
+     - 0
+     - 450,590 (cells)
+     - doune_fbc3.rst, signoff_doune_fbc3.txt
+   * - make release, release 1.2
+     - fbc_lane, doune_fbc3
+     - release bars (PASS at both, lock and record among them) on that build
+     - +0.454
+     - 0
+     - +0.037
+     -
+     - 0
+     -
+     - doune_fbc3.rst, release_1.2.txt

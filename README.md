@@ -158,6 +158,8 @@ versions and steps.
 | `make cases`, `make fbc3-cases` | the test cases from the reference model, at two and three lanes |
 
 build/ should be a link to a folder outside the work tree; CI makes its own.
+The test command passed its 20 steps in 9.2 minutes on a clean clone of
+88ce7df, with an empty HOME.
 
 Documents
 ---------

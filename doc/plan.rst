@@ -1204,3 +1204,263 @@ shared by every chip. The own checks run on the derivative as on doune_fbc,
 with the register distances above among the figures: the chip's SRAMs and
 the TX_D launch registers against their limits, the lane's SRAM as a
 stated figure.
+
+Power recovery of the three-lane part
+-------------------------------------
+
+Release 1.3 is a revision of doune_fbc3 that draws at most 38.0 mW on the
+workload, against release 1.2's 42.6 mW, with each of its three lanes at
+most 6.7 mW. The function at the pins, the clocks, uncertainty, OCV, outline,
+pads, scan structure and every other target stay those of release 1.2. The
+lane that doune_fbc and its ECO place stays as released, so the revision
+places a lane of its own, fbc_lane_lp, with fbc_lane's ports, pin sides, scan
+segment, outline limit and IR share. Its RTL is a patch of the derivative's
+on the locked sources, as for the derivative itself.
+
+Breakdown of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the power check of the clean ``make signoff``
+at 632a3ba (release 1.2), on the typical corner with the activity of the
+workload run, grouped by scripts/power_breakdown.py from the check's
+instance table. The chip's figure counts each lane copy with the lane's own
+run, which takes lane 0 of the same workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - doune_fbc3 (mW)
+     - fbc_lane (mW)
+   * - total
+     - 42.62
+     - 7.49
+   * - clock network
+     - 4.57
+     - 0.99
+   * - sequential (flops and clock gates)
+     - 8.65
+     - 2.37
+   * - combinational
+     - 1.17
+     - 1.68
+   * - SRAMs
+     - 1.24
+     - 2.45
+   * - lanes, three copies
+     - 22.48
+     -
+   * - pads
+     - 4.51
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of doune_fbc3
+     - mW
+   * - three lanes
+     - 22.48
+   * - clock network (809 leaf and 255 other buffers)
+     - 4.57
+   * - pads (TX_D 3.85, TX_CLK 0.65)
+     - 4.51
+   * - estimator, without its SRAMs
+     - 4.07
+   * - cancel path and estimate queue
+     - 1.93
+   * - buffers and repair at the top
+     - 1.13
+   * - transmit FIFO and interface
+     - 0.83
+   * - registers and SPI
+     - 0.77
+   * - accumulator SRAM
+     - 0.76
+   * - symbol timing, without its SRAMs
+     - 0.70
+   * - capture A and B SRAMs
+     - 0.36
+   * - receive interface and FIFO
+     - 0.24
+   * - restart and synchronizers
+     - 0.16
+   * - product window and residual SRAMs
+     - 0.13
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of fbc_lane
+     - mW
+   * - coefficient SRAM
+     - 2.45
+   * - logic and buffers (multiplier, adders, muxes, repair)
+     - 1.68
+   * - multiplier, accumulator and sum registers
+     - 1.02
+   * - clock network
+     - 0.99
+   * - input and coefficient port registers
+     - 0.76
+   * - read word register
+     - 0.28
+   * - delay line registers
+     - 0.17
+   * - control registers and clock gates
+     - 0.14
+
+Three observations set the measures. The lanes take over half of the chip,
+and a third of each lane is its SRAM, read 16 times for every sample: about
+63 million reads a second at 39 pJ each (the kit's typical Liberty, a read
+with the macro enabled). Those reads fetch the same 16 words of the active
+bank for all 576 samples of a symbol. Second, a register that the clock
+reaches in every cycle costs 4 to 6 uW in this workload even when it holds
+its value, against 0.4 to 0.5 uW behind a clock gate that opens once per
+sample (the delay line). The lane's input and port registers take new values
+once per sample or per request and are clocked in every cycle. Third, the
+chip's own flops show the same pattern: 1,880 of its 3,200 registers are
+clocked in every cycle, mostly in the estimator, the estimate queue, the
+transmit FIFO slots and the registers.
+
+Measures
+~~~~~~~~
+
+Each measure is given with the cause that it removes, the saving that we
+expect from the figures above, and its cost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Cause
+     - Saving expected
+     - Cost
+     - Built
+   * - Coefficient cache in the lane
+     - The SRAM is read 16 times a sample for words that change once a
+       symbol.
+     - 2.1 mW a lane: the SRAM's 2.45 mW falls to about one fill of 16 reads
+       a symbol, and the cache costs about 0.35 mW (512 gated flops at about
+       0.45 uW and their multiplexer).
+     - 512 scan flops, 16 clock gates and a 32-bit 16-to-1 multiplexer, about
+       39,000 um2, so the lane's cells and SRAM fill about 69% of its
+       unchanged core instead of 56%. The lane's scan segment grows to about
+       1,450 flops. Timing gains, since a hit replaces the SRAM's 5.15 ns
+       clock-to-output with a register and four multiplexer levels.
+     - yes
+   * - Clock gates on the lane's input and port registers
+     - 176 registers (sample and sum inputs, the coefficient request and the
+       read answer) load in every cycle and change once a sample or request.
+     - 0.65 mW a lane, at about 3.7 uW a register, and part of their leaf
+       buffers.
+     - Four clock gates. The sample, sum and request enables come from the
+       lane's pins, so they use part of the 3.4 ns that the lane keeps for
+       its inputs (constraints, section Port budgets of the lane).
+     - yes
+   * - Lane datapath in idle cycles
+     - The multiplier and adders compute in the 4 cycles of every 20 without
+       a tap.
+     - Little. In those cycles the tap and coefficient registers hold, so the
+       multiplier's inputs do not move, except after a port read.
+     - Enables on the product registers.
+     - no: no cause in the figures
+   * - Lane read registers at the SRAM pins
+     - The 48-bit read bus runs up to 260 um from the SRAM's pins to its
+       registers.
+     - None once the cache is in: the bus then carries a fill and the port's
+       reads, about 50 words a symbol, instead of 16 words a sample.
+     - A new lane floorplan step.
+     - no: the cache removes the cause
+   * - Clock gates on the chip's own registers
+     - 1,880 chip registers are clocked in every cycle (estimator 889, cancel
+       path 468, transmit FIFO slots 200, registers 157).
+     - About 5 mW with their leaf buffers.
+     - A scan enable into fbc_cancel, fbc_tx_fifo and fbc_regs, some 30 gates,
+       and new RTL, verification and layout of the chip level.
+     - no: kept for a later revision, so that release 1.3 changes the lane
+       partition alone
+   * - Fuller leaf clusters in the chip's clock tree
+     - 809 leaf buffers drive 3,208 sinks, about 4 each, because the
+       clustering diameter of 60 um splits sparse registers.
+     - Up to 1.5 mW if clusters reached 8 sinks.
+     - Longer leaf wires and more skew, which the SRAM clock order and
+       hold at the SRAM pins depend on.
+     - no: the chip's tree is kept
+   * - Smaller cells where slack allows
+     - Repair and timing-driven sizing leave strong cells on paths with slack.
+     - Under 0.3 mW: buffers and repair at the top draw 1.13 mW in all.
+     - Hold and setup margins that the flow keeps.
+     - no
+
+The two lane measures give an expected lane of about 4.7 mW and a chip of
+about 20.1 + 3 x 4.7 = 34.3 mW, within both goals with a margin of about
+10%. These are estimates from release 1.2's figures. The revision's own
+sign-off runs measure them.
+
+The low-power lane
+~~~~~~~~~~~~~~~~~~
+
+fbc_lane_lp is fbc_lane with the coefficient cache and four clock gates. Its
+ports, its timing at the ports, its sweep schedule and its coefficient port's
+timing are fbc_lane's, so the chip sees no difference except in power.
+
+Cache
+    The cache holds the top 16 bits of w.i and w.q of the 16 words of one
+    bank, with a valid bit and the number of the bank that it holds. A sweep
+    whose bank is the cached one and valid is a hit: it reads the cache
+    instead of the SRAM, and the SRAM stays disabled. Any other sweep, except
+    one made during the clear, is a fill: it reads the SRAM as fbc_lane does
+    and also writes each word's top bits into the cache, and the cache
+    becomes valid for that bank at the end of the sweep. The decision is
+    made when the sweep starts and holds for all its 16 reads.
+
+Invalidation
+    The valid bit clears at reset and on any SRAM write into the cached bank,
+    the clear included. The estimator writes only the bank not in use, so in
+    normal operation the cache stays valid until the tags swap banks, and
+    one fill follows each swap. The write rule keeps the cache right should
+    a write ever reach the bank in use.
+
+Read word
+    The word register takes the cache's output on a hit and the SRAM's read
+    data otherwise, so coefficient port reads and fills are unchanged. The
+    multiplier uses the same bits as before, so a hit gives exactly the
+    products of a read.
+
+Clock gates
+    Each gate is an fbc_clock_gate with scan_en on its test enable. The
+    sample input registers open on smp_in_valid, the sum input registers on
+    sum_in_valid, the request registers on coef_req, and the read answer on
+    the cycle that loads it. The valid bits themselves stay ungated. Each
+    cache word has a gate that opens in the cycle that fills it. So every
+    lane input still goes straight into a register, and three valid inputs
+    also reach a clock gate's latch.
+
+The lane's 17-cycle shift spacing, the tap timing and the coefficient port's
+waits are unchanged, since the SRAM port is arbitrated exactly as in
+fbc_lane: a hit leaves the SRAM idle, and the coefficient port still waits
+for the end of the sweep.
+
+Restart count at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The restart's quiet count holds 16 LANES + 4 samples, which is 68 at four
+lanes and does not fit its 6 bits. The revision sizes the count from LANES,
+to the bits that 16 LANES + 4 needs (6 at two and three lanes, 7 at four),
+so the three-lane logic is unchanged. A simulation of fbc_restart with
+LANES at 4 checks that 68 samples are sent as zero after a restart.
+
+Layout of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+fbc_lane_lp is built by the lane's flow with its own settings and build
+folder, in the lane's outline of 950.40 x 325.08 um with the same pins and
+grid. The chip's floorplan, macro arrangement, grid, pin registers and
+stages are release 1.2's, with fbc_lane_lp placed three times. Power at the
+lane and the chip is estimated at placement, after the clock tree and after
+global routing, from the workload's activity, before detailed routing.
+
+Scan keeps four balanced chains. With about 1,450 flops in each lane
+segment and 3,200 chip flops, chains 0 to 2 each hold a lane and about 440
+chip flops, and chain 3 about 1,890 chip flops.

@@ -9,7 +9,11 @@ Recovery after a CLK stop), made on the requirements and the specification
 alone before the RTL patch was written. The R4 cases come from a review of
 the three-lane derivative doune_fbc3 (specification, section Three-lane
 derivative), made on the requirements and the specification alone before
-its layout was committed. Each finding below gives the
+its layout was committed. The R5 cases come from a review of release 1.3's
+power recovery (specification, section Power recovery of the three-lane
+part), made on the requirements and the specification alone before any RTL
+patch of the revision, and the R6 cases from a second such review of the
+section as R5 left it. Each finding below gives the
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. A row marked open names what is still missing.
 
@@ -331,4 +335,64 @@ the test or run that covers it. A row marked open names what is still missing.
        not change; its read path has 2.5 ns of setup slack. Release 1.1's
        capture A figure is given once, 70 um.
      - The own figure sram_read_registers on both levels.
-
+   * - R5-1
+     - serious
+     - A coefficient cache of 512 flops adds about 39,000 um2 to each lane
+       (30,500 um2 in a trial synthesis). Over the chip's fixed core the flat
+       utilization becomes about 57% (56% by the trial), against the 52% +- 2
+       that the floorplan check holds, and a 52% core would need a die of
+       5.39 mm2, over the outline goal.
+     - The cache is dropped. The lane keeps a packed copy of the
+       multiplier's 16-bit coefficients in its SRAM's spare words 32 to 47,
+       two taps a word, so a sweep makes 8 reads with no new flops. Clock
+       gates on the chip's own registers make up the margin.
+     - The floorplan check of doune_fbc3 (flat utilization at the starting
+       floorplan) in CI and make signoff; fbc_lane_lp's cell count and area
+       in its sign-off.
+   * - R5-2
+     - serious
+     - The cache's hit select, held "for all 16 reads", is one cycle off
+       from the read word's load edges. Word 15 of a hit sweep is loaded from
+       the disabled SRAM, or an update read at the first free edge is loaded
+       from the cache.
+     - Gone with the cache. The packed copy's read word loads only in the
+       cycle after an SRAM read, and the multiplier's half select travels
+       with the tap number.
+     - The twelve bench runs against the reference model (every sample at
+       the pins), on the revision's sources.
+   * - R5-3
+     - minor
+     - A multiplexer or cache fill between A_DOUT and its register puts up
+       to 17 loads on each read bit, and fbc_lane_lp has a new layout, so
+       the released lane's 260 um read registers are no longer exempt from
+       section Memories.
+     - A_DOUT drives the read word register alone, and the half select sits
+       after it. The lane's flow places the read word registers at the SRAM
+       pins, held to the chip's 100 um.
+     - The own figure sram_read_registers on fbc_lane_lp, and its sign-off
+       capacitance and slew checks.
+   * - R5-4
+     - minor
+     - With release 1.2's stitching the lane chains would grow to about
+       2,005 flops against 1,490 on chain 3.
+     - The chip's stitching takes each lane's segment length from the lane's
+       netlist. With the packed copy the lane's flops barely change.
+     - The CI chain check and the scan shift simulation through every
+       chain.
+   * - R5-5
+     - minor
+     - 16 reads a sample at 5.88 MSps are 94 million reads a second, 3.67 mW
+       at 39 pJ, not 63 million and 2.45 mW. The chip's four units add up to
+       1,714 registers, not 1,880. The chip total 20.1 + 3 x 4.7 is 34.2 mW.
+     - The specification derives the SRAM figure from the workload's enable
+       and read probabilities (73% and 71%), whose product the power check
+       prices, names the 1,714 registers of the four units among the 1,880,
+       and gives each margin on its own goal.
+     - The revision's power breakdown after sign-off.
+   * - R5-6
+     - minor
+     - The last lane's sum valid input is held high, so its sum-input gate
+       never closes, and the chip's figure counts lane 0's run for all three
+       copies.
+     - Stated, with lane 2's extra 0.18 mW.
+     - The lane's power run and the chip's power breakdown.

@@ -1311,23 +1311,26 @@ run, which takes lane 0 of the same workload.
      - 0.14
 
 Three observations set the measures. The lanes take over half of the chip,
-and a third of each lane is its SRAM, read 16 times for every sample: about
-63 million reads a second at 39 pJ each (the kit's typical Liberty, a read
-with the macro enabled). Those reads fetch the same 16 words of the active
-bank for all 576 samples of a symbol. Second, a register that the clock
-reaches in every cycle costs 4 to 6 uW in this workload even when it holds
-its value, against 0.4 to 0.5 uW behind a clock gate that opens once per
-sample (the delay line). The lane's input and port registers take new values
-once per sample or per request and are clocked in every cycle. Third, the
-chip's own flops show the same pattern: 1,880 of its 3,200 registers are
-clocked in every cycle, mostly in the estimator, the estimate queue, the
-transmit FIFO slots and the registers.
+and a third of each lane is its SRAM, which every sweep reads 16 times for
+words that change once a symbol. In the workload the SRAM is enabled in 73%
+of the cycles and reads in 71%. The power check prices the read energy of
+39 pJ (the kit's typical Liberty, a read with the macro enabled) by the
+product of those two probabilities, 0.50 of the 117.6 MHz cycles, which
+with the pins' own energy gives the 2.45 mW. Second, a register that the
+clock reaches in every cycle costs 4 to 6 uW in this workload even when it
+holds its value, against 0.4 to 0.5 uW behind a clock gate that opens once
+a sample (the delay line). The lane's input and port registers take new
+values once a sample or a request and are clocked in every cycle. Third,
+the chip's own flops show the same pattern. 1,880 of its 3,200 registers are
+clocked in every cycle, 1,714 of them in the estimator (889), the cancel path
+and estimate queue (468), the transmit FIFO (200) and the registers (157).
 
 Measures
 ~~~~~~~~
 
 Each measure is given with the cause that it removes, the saving that we
-expect from the figures above, and its cost.
+expect from the figures above, and its cost. Savings are in the power
+check's terms.
 
 .. list-table::
    :header-rows: 1
@@ -1337,27 +1340,56 @@ expect from the figures above, and its cost.
      - Saving expected
      - Cost
      - Built
-   * - Coefficient cache in the lane
-     - The SRAM is read 16 times a sample for words that change once a
-       symbol.
-     - 2.1 mW a lane: the SRAM's 2.45 mW falls to about one fill of 16 reads
-       a symbol, and the cache costs about 0.35 mW (512 gated flops at about
-       0.45 uW and their multiplexer).
-     - 512 scan flops, 16 clock gates and a 32-bit 16-to-1 multiplexer, about
-       39,000 um2, so the lane's cells and SRAM fill about 69% of its
-       unchanged core instead of 56%. The lane's scan segment grows to about
-       1,450 flops. Timing gains, since a hit replaces the SRAM's 5.15 ns
-       clock-to-output with a register and four multiplexer levels.
+   * - Packed copy of the multiplier's coefficient bits in the lane's spare
+       SRAM words
+     - The SRAM is read 16 times a sample.
+     - A sweep reads 8 words instead of 16, so both the enable and the read
+       probability halve and the SRAM's 2.45 mW falls to about 0.6 mW, a
+       saving of about 1.8 mW a lane. The physical read energy halves.
+     - No new flops. The read word grows from 48 to 64 bits, a 32-bit 2:1
+       multiplexer feeds the multiplier, each coefficient write becomes two
+       SRAM writes, and the clear covers 48 words instead of 32.
      - yes
-   * - Clock gates on the lane's input and port registers
-     - 176 registers (sample and sum inputs, the coefficient request and the
-       read answer) load in every cycle and change once a sample or request.
-     - 0.65 mW a lane, at about 3.7 uW a register, and part of their leaf
-       buffers.
-     - Four clock gates. The sample, sum and request enables come from the
+   * - Clock gates on the lane's input, port and read word registers
+     - 176 input and port registers (sample and sum inputs, the coefficient
+       request, the read answer) load in every cycle and change once a sample
+       or a request, and the read word loads in every cycle.
+     - About 0.65 mW a lane at about 3.7 uW a register, 0.1 mW on the read
+       word, and part of their leaf buffers.
+     - Five clock gates. The sample, sum and request enables come from the
        lane's pins, so they use part of the 3.4 ns that the lane keeps for
-       its inputs (constraints, section Port budgets of the lane).
+       its inputs.
      - yes
+   * - The lane's read word at its SRAM pins
+     - The 64-bit read bus would run up to 260 um from the SRAM's pins to
+       its register, as in fbc_lane, against section Memories.
+     - A little switching power on the bus, which now carries 8 words a
+       sample.
+     - A placement step in the lane's flow, as at the chip.
+     - yes
+   * - Clock gates on the chip's own registers
+     - The estimate queue and the cancel path's stages load once a sample,
+       each transmit FIFO slot once every eight samples, and the estimator's
+       update and readback registers a few times a symbol, all clocked in
+       every cycle.
+     - About 3 mW with their leaf buffers (about 820 registers at 3.7 uW).
+     - About 25 clock gates, which take the place of the registers' enable
+       multiplexers, and a scan enable into fbc_cancel and fbc_tx_fifo.
+     - yes
+   * - Coefficient cache of 512 flops in the lane
+     - As for the packed copy.
+     - About 2.1 mW a lane.
+     - About 39,000 um2 a lane, which takes the flat utilization at the
+       chip's fixed outline to 57% against the 52% +- 2 that the floorplan
+       check holds, and the lane's own to about 65%.
+     - no: it does not fit the outline at the specified utilization
+   * - Clock gates on the estimator's MAC and on SRAM read registers
+     - The MAC works in about half the cycles of a symbol.
+     - About 1 mW.
+     - Gated read registers would arrive later than their SRAM's clock, which
+       the SRAM clock order and the 0.4 ns lead bound (section Registers at
+       the SRAM pins and TX_D) constrain.
+     - no
    * - Lane datapath in idle cycles
      - The multiplier and adders compute in the 4 cycles of every 20 without
        a tap.
@@ -1365,21 +1397,6 @@ expect from the figures above, and its cost.
        multiplier's inputs do not move, except after a port read.
      - Enables on the product registers.
      - no: no cause in the figures
-   * - Lane read registers at the SRAM pins
-     - The 48-bit read bus runs up to 260 um from the SRAM's pins to its
-       registers.
-     - None once the cache is in: the bus then carries a fill and the port's
-       reads, about 50 words a symbol, instead of 16 words a sample.
-     - A new lane floorplan step.
-     - no: the cache removes the cause
-   * - Clock gates on the chip's own registers
-     - 1,880 chip registers are clocked in every cycle (estimator 889, cancel
-       path 468, transmit FIFO slots 200, registers 157).
-     - About 5 mW with their leaf buffers.
-     - A scan enable into fbc_cancel, fbc_tx_fifo and fbc_regs, some 30 gates,
-       and new RTL, verification and layout of the chip level.
-     - no: kept for a later revision, so that release 1.3 changes the lane
-       partition alone
    * - Fuller leaf clusters in the chip's clock tree
      - 809 leaf buffers drive 3,208 sinks, about 4 each, because the
        clustering diameter of 60 um splits sparse registers.
@@ -1389,58 +1406,83 @@ expect from the figures above, and its cost.
      - no: the chip's tree is kept
    * - Smaller cells where slack allows
      - Repair and timing-driven sizing leave strong cells on paths with slack.
-     - Under 0.3 mW: buffers and repair at the top draw 1.13 mW in all.
+     - Under 0.3 mW, since buffers and repair at the top draw 1.13 mW in all.
      - Hold and setup margins that the flow keeps.
      - no
 
-The two lane measures give an expected lane of about 4.7 mW and a chip of
-about 20.1 + 3 x 4.7 = 34.3 mW, within both goals with a margin of about
-10%. These are estimates from release 1.2's figures. The revision's own
-sign-off runs measure them.
+With the built measures we expect each lane at about 7.49 - 1.8 - 0.75 =
+4.9 mW, 27% under its goal of 6.7 mW, and the chip at about
+20.1 - 3.0 + 3 x 4.9 = 31.8 mW, 16% under its goal of 38.0 mW. These are
+estimates from release 1.2's figures. The chip's figure counts lane 0's run
+for every copy. Lane 2's sum valid input is held high, so its sum-input
+gate never closes and it draws about 0.18 mW more than lane 0.
 
 The low-power lane
 ~~~~~~~~~~~~~~~~~~
 
-fbc_lane_lp is fbc_lane with the coefficient cache and four clock gates. Its
-ports, its timing at the ports, its sweep schedule and its coefficient port's
-timing are fbc_lane's, so the chip sees no difference except in power.
+fbc_lane_lp is fbc_lane with a packed copy of its coefficients and five
+clock gates. Its ports, its timing at the ports, its sweep schedule and its
+coefficient port's timing are fbc_lane's, so the chip sees no difference
+except in power.
 
-Cache
-    The cache holds the top 16 bits of w.i and w.q of the 16 words of one
-    bank, with a valid bit and the number of the bank that it holds. A sweep
-    whose bank is the cached one and valid is a hit: it reads the cache
-    instead of the SRAM, and the SRAM stays disabled. Any other sweep, except
-    one made during the clear, is a fill: it reads the SRAM as fbc_lane does
-    and also writes each word's top bits into the cache, and the cache
-    becomes valid for that bank at the end of the sweep. The decision is
-    made when the sweep starts and holds for all its 16 reads.
+SRAM map
+    Words 0 to 31 hold the two banks as in fbc_lane and serve the
+    coefficient port. Words 32 to 39 hold bank 0 packed and words 40 to 47
+    bank 1: word 32 + 8 b + m holds tap 2m of bank b in bits 31:0 and tap
+    2m + 1 in bits 63:32, each as w16.i in its upper 16 bits and w16.q in its
+    lower 16. These are exactly the bits that the multiplier uses. Words 48
+    to 63 stay unused. The SRAM sits behind a wrapper that brings out the
+    bit mask.
 
-Invalidation
-    The valid bit clears at reset and on any SRAM write into the cached bank,
-    the clear included. The estimator writes only the bank not in use, so in
-    normal operation the cache stays valid until the tags swap banks, and
-    one fill follows each swap. The write rule keeps the cache right should
-    a write ever reach the bank in use.
+Sweep
+    A sweep reads the packed word of its bank on each even tap, so 8 reads
+    instead of 16, and leaves the SRAM disabled on the odd taps. The read
+    word register loads only in the cycle after an SRAM read. On an even tap
+    the multiplier takes the word's lower half, and on the odd tap after it
+    the upper half of the same word, which still holds. Each product is the
+    one that fbc_lane forms.
 
-Read word
-    The word register takes the cache's output on a hit and the SRAM's read
-    data otherwise, so coefficient port reads and fills are unchanged. The
-    multiplier uses the same bits as before, so a hit gives exactly the
-    products of a read.
+Coefficient writes
+    A port write of word j of bank b writes the full word, as in fbc_lane,
+    and then the packed half of tap j through the bit mask, in the next
+    cycle in which the SRAM is free. That is the next cycle, or the one
+    after it when a sweep reads on that cycle. Both writes are done before
+    the answer, which comes in the same cycle as in fbc_lane. The estimator
+    writes only the bank not in use, so no sweep can read a packed word that
+    is half written.
+
+Clear
+    After reset the clear writes zero into words 0 to 47, one a cycle, so it
+    lasts 48 cycles instead of 32. As before, a sweep made during the clear
+    counts as zero.
+
+Coefficient reads
+    A port read reads the full word and answers with it as fbc_lane does.
 
 Clock gates
     Each gate is an fbc_clock_gate with scan_en on its test enable. The
     sample input registers open on smp_in_valid, the sum input registers on
-    sum_in_valid, the request registers on coef_req, and the read answer on
-    the cycle that loads it. The valid bits themselves stay ungated. Each
-    cache word has a gate that opens in the cycle that fills it. So every
-    lane input still goes straight into a register, and three valid inputs
-    also reach a clock gate's latch.
+    sum_in_valid, the request registers on coef_req, the read answer in the
+    cycle that loads it, and the read word in the cycle after an SRAM read.
+    The valid bits themselves stay ungated. So every lane input still goes
+    straight into a register, and three valid inputs also reach a clock
+    gate's latch.
 
-The lane's 17-cycle shift spacing, the tap timing and the coefficient port's
-waits are unchanged, since the SRAM port is arbitrated exactly as in
-fbc_lane: a hit leaves the SRAM idle, and the coefficient port still waits
-for the end of the sweep.
+The read word register is placed at the SRAM's pins in the lane's layout,
+within the 100 um that the chip's own SRAMs keep (section Registers at the
+SRAM pins and TX_D), and the multiplexer between its halves sits after it.
+
+Clock gates in the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is an fbc_clock_gate with scan_en on its test enable, and opens in
+exactly the cycles in which its registers took new values before. The gates
+cover the estimate queue (one gate an entry, open when it is appended), each
+cancel path stage (open with the stage's valid), each transmit FIFO slot
+(open when it is written), and the estimator's update and readback
+registers (open in the update state or answer that loads them). No SRAM
+read register and no register of the estimator's MAC is gated. fbc_cancel
+and fbc_tx_fifo get a scan_en input for their gates.
 
 Restart count at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1456,11 +1498,12 @@ Layout of the revision
 
 fbc_lane_lp is built by the lane's flow with its own settings and build
 folder, in the lane's outline of 950.40 x 325.08 um with the same pins and
-grid. The chip's floorplan, macro arrangement, grid, pin registers and
-stages are release 1.2's, with fbc_lane_lp placed three times. Power at the
-lane and the chip is estimated at placement, after the clock tree and after
-global routing, from the workload's activity, before detailed routing.
+grid, and with its read word registers placed at the SRAM pins before
+global placement. The chip's floorplan, macro arrangement, grid, pin
+registers and stages are release 1.2's, with fbc_lane_lp placed three
+times. Power at the lane and the chip is estimated at placement and after
+the clock tree from the workload's activity, before detailed routing.
 
-Scan keeps four balanced chains. With about 1,450 flops in each lane
-segment and 3,200 chip flops, chains 0 to 2 each hold a lane and about 440
-chip flops, and chain 3 about 1,890 chip flops.
+Scan keeps four balanced chains. The chip's stitching takes each lane's
+segment length from fbc_lane_lp's netlist, so chains 0 to 2 each hold a
+lane and the chip flops that balance them against chain 3.

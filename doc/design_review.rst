@@ -396,3 +396,64 @@ the test or run that covers it. A row marked open names what is still missing.
        copies.
      - Stated, with lane 2's extra 0.18 mW.
      - The lane's power run and the chip's power breakdown.
+   * - R6-1
+     - serious
+     - The chip's gates were specified by their load conditions alone. A gate
+       that misses a synchronous clear by the restart keeps stale estimates
+       in the queue, and a valid bit behind its own stage's gate never loads
+       the 0 that follows a sample.
+     - Each gate opens on the OR of every condition that loaded or cleared
+       its registers in release 1.2, and valid bits, pointers and counts stay
+       ungated. A gate in front of registers with an asynchronous reset also
+       opens during reset, since the testbench's reset has no falling edge.
+     - test=dp_reset and test=overrun on the revision's sources, and a
+       comparison of each gated module beside its release 1.2 original in
+       every bench run, every output every cycle (0 mismatches; a gate
+       enable one cycle late gave 200,306).
+   * - R6-2
+     - minor
+     - The lane's SRAM accesses were not encoded. A packed write with A_REN
+       high drives the written word onto A_DOUT, where the read word would
+       load the other bank's coefficients, an active-low reading of the mask
+       writes the wrong half, and a mask decoded from the address toggles 64
+       pins on every read (about 0.5 mW).
+     - A table gives A_MEN, A_WEN, A_REN and A_BM for every access. A_REN is
+       low on every write, A_BM bit i set writes bit i, and the mask holds at
+       all ones outside packed writes.
+     - The twelve bench runs, the lane's side-by-side comparison with
+       fbc_lane, and the lane's power breakdown.
+   * - R6-3
+     - minor
+     - "The next cycle in which the SRAM is free" let a port read take an
+       odd tap of a sweep and reload the read word under the multiplier, and
+       the answer's edge was not given.
+     - Port reads and full writes keep fbc_lane's slots, only the packed
+       write may fall on an odd tap, and the answer comes at W+2 for both.
+     - The lane's assertions and the side-by-side comparison with fbc_lane.
+   * - R6-4
+     - minor
+     - The rule against gating SRAM read registers cited a bound that the
+       section it named does not give, and the lane gated its own read word.
+     - The reason is stated (a gate's 0.4 to 1.0 ns delay clocks the SRAM
+       that much ahead and costs hold repair at its inputs), the flow's
+       0.4 ns bound is named, and the lane's read word holds by an enable.
+       Section Test now says which banks stay ungated.
+     - The SRAM clock order in the flat timing check, and the lane's
+       sign-off hold at its SRAM inputs.
+   * - R6-5
+     - minor
+     - The packed copy does add 16 read word flops and a half-select bit a
+       lane, 0.73 x 0.71 is 0.52 and not 0.50, and the chip gates' 3 mW was
+       for the registers alone.
+     - Figures corrected: the SRAM falls to about 0.67 mW, a saving of
+       1.78 mW, and the chip's registers' saving is given without the leaf
+       buffers.
+     - The revision's power breakdown and the lane's register count.
+   * - R6-6
+     - minor
+     - A gate enable forced high makes its registers load every cycle, as in
+       release 1.2, which no output shows, so no test can kill that mutant.
+     - Stated: the mutant check replaces such a mutant once its proof shows
+       that, and the gates' function is their power, which the sign-off
+       power run measures.
+     - The mutant runs of fbc_lane_lp and doune_fbc3, and the power runs.

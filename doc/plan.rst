@@ -697,8 +697,9 @@ reset synchronizer, so the chip is one scan domain with no lockup latches.
 Scan is full, with four chains of balanced length. Chain k enters on RX_D[k]
 and leaves on TX_D[k] for k = 0 to 3, and each lane is one segment of a
 chain. Clock gates are sg13g2_slgcp_1 behind fbc_clock_gate with the test
-enable on SCAN_EN. They gate the delay lines and every register bank that
-updates once per sample or per symbol.
+enable on SCAN_EN. They gate the delay lines and register banks that update
+once per sample or per symbol. Release 1.3 extends them to most such banks,
+and section Power recovery of the three-lane part lists which stay ungated.
 
 Units
 -----
@@ -1315,8 +1316,8 @@ and a third of each lane is its SRAM, which every sweep reads 16 times for
 words that change once a symbol. In the workload the SRAM is enabled in 73%
 of the cycles and reads in 71%. The power check prices the read energy of
 39 pJ (the kit's typical Liberty, a read with the macro enabled) by the
-product of those two probabilities, 0.50 of the 117.6 MHz cycles, which
-with the pins' own energy gives the 2.45 mW. Second, a register that the
+product of those two probabilities, 0.52 of the 117.6 MHz cycles, which
+gives 2.38 mW, and the pins' own energy the rest of the 2.45 mW. Second, a register that the
 clock reaches in every cycle costs 4 to 6 uW in this workload even when it
 holds its value, against 0.4 to 0.5 uW behind a clock gate that opens once
 a sample (the delay line). The lane's input and port registers take new
@@ -1344,19 +1345,21 @@ check's terms.
        SRAM words
      - The SRAM is read 16 times a sample.
      - A sweep reads 8 words instead of 16, so both the enable and the read
-       probability halve and the SRAM's 2.45 mW falls to about 0.6 mW, a
-       saving of about 1.8 mW a lane. The physical read energy halves.
-     - No new flops. The read word grows from 48 to 64 bits, a 32-bit 2:1
-       multiplexer feeds the multiplier, each coefficient write becomes two
-       SRAM writes, and the clear covers 48 words instead of 32.
+       probability halve and the SRAM's 2.45 mW falls to about 0.67 mW, a
+       saving of about 1.78 mW a lane. The physical read energy halves.
+     - The read word grows from 48 to 64 bits, so 16 flops and a half-select
+       bit a lane. A 32-bit 2:1 multiplexer feeds the multiplier, the packed
+       half needs its own data multiplexer and mask drivers, each coefficient
+       write becomes two SRAM writes, and the clear covers 48 words instead
+       of 32.
      - yes
-   * - Clock gates on the lane's input, port and read word registers
+   * - Clock gates on the lane's input and port registers
      - 176 input and port registers (sample and sum inputs, the coefficient
        request, the read answer) load in every cycle and change once a sample
-       or a request, and the read word loads in every cycle.
-     - About 0.65 mW a lane at about 3.7 uW a register, 0.1 mW on the read
-       word, and part of their leaf buffers.
-     - Five clock gates. The sample, sum and request enables come from the
+       or a request.
+     - About 0.65 mW a lane at about 3.7 uW a register, and part of their
+       leaf buffers.
+     - Four clock gates. The sample, sum and request enables come from the
        lane's pins, so they use part of the 3.4 ns that the lane keeps for
        its inputs.
      - yes
@@ -1369,12 +1372,16 @@ check's terms.
      - yes
    * - Clock gates on the chip's own registers
      - The estimate queue and the cancel path's stages load once a sample,
-       each transmit FIFO slot once every eight samples, and the estimator's
-       update and readback registers a few times a symbol, all clocked in
+       each transmit FIFO slot once every eight samples, the estimator's
+       update and readback registers a few times a symbol, and the
+       registers' settings and SPI access words once a frame, all clocked in
        every cycle.
-     - About 3 mW with their leaf buffers (about 820 registers at 3.7 uW).
-     - About 25 clock gates, which take the place of the registers' enable
-       multiplexers, and a scan enable into fbc_cancel and fbc_tx_fifo.
+     - About 3.9 mW for about 1,060 registers at 3.7 uW, and part of their
+       leaf buffers.
+     - 27 clock gates, which take the place of the registers' enable
+       multiplexers (a trial synthesis of the chip level counts 2,142 cells
+       and 17,600 um2 less), and a scan enable into fbc_cancel, fbc_tx_fifo
+       and fbc_regs.
      - yes
    * - Coefficient cache of 512 flops in the lane
      - As for the packed copy.
@@ -1384,12 +1391,16 @@ check's terms.
        check holds, and the lane's own to about 65%.
      - no: it does not fit the outline at the specified utilization
    * - Clock gates on the estimator's MAC and on SRAM read registers
-     - The MAC works in about half the cycles of a symbol.
-     - About 1 mW.
-     - Gated read registers would arrive later than their SRAM's clock, which
-       the SRAM clock order and the 0.4 ns lead bound (section Registers at
-       the SRAM pins and TX_D) constrain.
-     - no
+     - The MAC works in about half the cycles of a symbol, and the lane's
+       read word loads only after a read.
+     - About 1 mW at the chip and 0.1 mW a lane.
+     - A gate delays its registers' clock by 0.4 to 1.0 ns at the slow corner,
+       so an SRAM would be clocked that much ahead of its read registers, and
+       the SRAM's inputs would need that much more hold repair, in delay
+       cells that draw power. The derivative's flow already bounds how far
+       ahead an SRAM is clocked to 0.4 ns for that reason.
+     - no: the read registers keep their clock, and the lane's read word
+       holds by an enable
    * - Lane datapath in idle cycles
      - The multiplier and adders compute in the 4 cycles of every 20 without
        a tap.
@@ -1410,9 +1421,9 @@ check's terms.
      - Hold and setup margins that the flow keeps.
      - no
 
-With the built measures we expect each lane at about 7.49 - 1.8 - 0.75 =
-4.9 mW, 27% under its goal of 6.7 mW, and the chip at about
-20.1 - 3.0 + 3 x 4.9 = 31.8 mW, 16% under its goal of 38.0 mW. These are
+With the built measures we expect each lane at about 7.49 - 1.78 - 0.65 =
+5.1 mW, 24% under its goal of 6.7 mW, and the chip at about
+20.1 - 3.9 + 3 x 5.1 = 31.5 mW, 17% under its goal of 38.0 mW. These are
 estimates from release 1.2's figures. The chip's figure counts lane 0's run
 for every copy. Lane 2's sum valid input is held high, so its sum-input
 gate never closes and it draws about 0.18 mW more than lane 0.
@@ -1420,7 +1431,7 @@ gate never closes and it draws about 0.18 mW more than lane 0.
 The low-power lane
 ~~~~~~~~~~~~~~~~~~
 
-fbc_lane_lp is fbc_lane with a packed copy of its coefficients and five
+fbc_lane_lp is fbc_lane with a packed copy of its coefficients and four
 clock gates. Its ports, its timing at the ports, its sweep schedule and its
 coefficient port's timing are fbc_lane's, so the chip sees no difference
 except in power.
@@ -1437,19 +1448,24 @@ SRAM map
 Sweep
     A sweep reads the packed word of its bank on each even tap, so 8 reads
     instead of 16, and leaves the SRAM disabled on the odd taps. The read
-    word register loads only in the cycle after an SRAM read. On an even tap
-    the multiplier takes the word's lower half, and on the odd tap after it
-    the upper half of the same word, which still holds. Each product is the
-    one that fbc_lane forms.
+    word register loads only in the cycle after an SRAM read and holds
+    otherwise, by an enable rather than a clock gate, since it is the SRAM's
+    read register. On an even tap the multiplier takes the word's lower
+    half, and on the odd tap after it the upper half of the same word, which
+    still holds. Each product is the one that fbc_lane forms. With the shift
+    registered at edge V, the reads are at V+1, V+3 to V+15 and the read
+    word loads at V+2, V+4 to V+16.
 
 Coefficient writes
-    A port write of word j of bank b writes the full word, as in fbc_lane,
-    and then the packed half of tap j through the bit mask, in the next
-    cycle in which the SRAM is free. That is the next cycle, or the one
-    after it when a sweep reads on that cycle. Both writes are done before
-    the answer, which comes in the same cycle as in fbc_lane. The estimator
-    writes only the bank not in use, so no sweep can read a packed word that
-    is half written.
+    Port reads and full writes use exactly fbc_lane's slots, never a cycle
+    of a sweep. With a request served at edge W, a port write of word j of
+    bank b writes the full word at W, as in fbc_lane, and then the packed
+    half of tap j at W+1, or at W+2 when a sweep reads at W+1. Two sweep
+    reads never come in a row, so W+2 is always free. The packed write is
+    the only access that may fall on an odd tap of a sweep. The answer
+    comes at W+2 for reads and writes alike, as in fbc_lane, so it never
+    precedes the packed write. The estimator writes only the bank not in
+    use, so no sweep can read a packed word that is half written.
 
 Clear
     After reset the clear writes zero into words 0 to 47, one a cycle, so it
@@ -1459,12 +1475,54 @@ Clear
 Coefficient reads
     A port read reads the full word and answers with it as fbc_lane does.
 
+.. list-table:: The lane's SRAM accesses
+   :header-rows: 1
+
+   * - Access
+     - Address
+     - A_MEN
+     - A_WEN
+     - A_REN
+     - A_BM
+   * - sweep read
+     - 32 + 8 b + m
+     - 1
+     - 0
+     - 1
+     - all ones
+   * - port read
+     - 16 b + j
+     - 1
+     - 0
+     - 1
+     - all ones
+   * - full write, clear
+     - 16 b + j, or 0 to 47
+     - 1
+     - 1
+     - 0
+     - all ones
+   * - packed write
+     - 32 + 8 b + j / 2
+     - 1
+     - 1
+     - 0
+     - ones on bits 31:0 for even j, 63:32 for odd j
+   * - idle
+     - held
+     - 0
+     - 0
+     - 0
+     - all ones
+
+A_BM bit i set lets a write change bit i (the kit's SRAM model). The mask
+holds at all ones outside packed writes, so its 64 pins toggle only then.
+
 Clock gates
     Each gate is an fbc_clock_gate with scan_en on its test enable. The
     sample input registers open on smp_in_valid, the sum input registers on
-    sum_in_valid, the request registers on coef_req, the read answer in the
-    cycle that loads it, and the read word in the cycle after an SRAM read.
-    The valid bits themselves stay ungated. So every lane input still goes
+    sum_in_valid, the request registers on coef_req and the read answer in
+    the cycle that loads it. The valid bits themselves stay ungated. So every lane input still goes
     straight into a register, and three valid inputs also reach a clock
     gate's latch.
 
@@ -1475,14 +1533,60 @@ SRAM pins and TX_D), and the multiplexer between its halves sits after it.
 Clock gates in the chip
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each gate is an fbc_clock_gate with scan_en on its test enable, and opens in
-exactly the cycles in which its registers took new values before. The gates
-cover the estimate queue (one gate an entry, open when it is appended), each
-cancel path stage (open with the stage's valid), each transmit FIFO slot
-(open when it is written), and the estimator's update and readback
-registers (open in the update state or answer that loads them). No SRAM
-read register and no register of the estimator's MAC is gated. fbc_cancel
-and fbc_tx_fifo get a scan_en input for their gates.
+Each gate is an fbc_clock_gate with scan_en on its test enable. It opens on
+the OR of every condition that loaded or cleared its registers in release
+1.2, synchronous clears by the restart included, so its registers take
+exactly the values they took before in every cycle. Asynchronous resets stay
+as they were. Valid bits, pointers and counts stay ungated.
+
+A gate in front of registers with an asynchronous reset also opens while
+that reset is asserted. The reset alone would clear them in silicon, but
+the testbench's reset is low from the first instant and has no falling
+edge, so a simulated register behind a closed gate would keep its start
+value. A register whose reset value is not zero (the settings registers)
+then reads wrong after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers
+     - Opens on
+   * - cancel path
+     - 4
+     - estimate queue entries, 48 bits each
+     - the entry's append, or reset
+   * - cancel path
+     - 4
+     - fetch, residual, scaled and output stages (288 bits)
+     - the previous stage's valid (the output stage also on reset)
+   * - transmit FIFO
+     - 8
+     - slots, 24 bits each
+     - the slot's write
+   * - estimator
+     - 6
+     - update weights, step, new weight, write data, request fields and
+       readback data (265 bits)
+     - the update state or answer that loads them, readback start, or reset
+   * - registers
+     - 5
+     - settings, SPI access words, readback select, coefficient word and
+       read data (142 bits)
+     - the write, access, readback or read that loads them, or reset
+
+No SRAM read register and no register of the estimator's MAC is gated, nor
+the estimator's capture word and address, which have no reset and load in
+every cycle. fbc_cancel, fbc_tx_fifo and fbc_regs get a scan_en input for
+their gates. In test mode RST_N bypasses the reset synchronizers, so it
+reaches the enables of the gates with a reset term directly, timed in the
+scan modes like its other paths.
+
+Forcing a gate's enable high makes its registers load in every cycle, as in
+release 1.2, which no output can tell apart. The mutant check replaces such
+mutants once its proof shows that, and the gates' function is their power,
+which the sign-off power run measures.
 
 Restart count at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,6 +11,10 @@ SIM := poppy sim
 # with no timing
 SIM_RTL_FLAGS := --threads $(THREADS)
 SIM_NETLIST_FLAGS := -nospecify --threads $(THREADS)
+
+# Command of an RTL bench run: top, files
+sim_rtl = $(SIM) $(SIM_RTL_FLAGS) --top $(1) $(2)
+
 EQUIV := eqcheck
 
 # Synthesis

@@ -400,8 +400,9 @@ Memories
      - C for every lag
 
 Every SRAM is single-port, sits behind an fbc_sram_* wrapper with its bit
-mask open, its BIST port off and A_DLY tied high, and gives its read data in
-the cycle after the address. Every SRAM output goes straight into a register
+mask open (in release 1.3's lane, fbc_sram_64x64_mask brings the mask out),
+its BIST port off and A_DLY tied high, and gives its read data in the cycle
+after the address. Every SRAM output goes straight into a register
 at its pins. The slow-corner clock-to-output is 5.15 ns (64x64), 5.26 ns
 (256x48) and 6.38 ns (512x32). With 5% derate, 0.255 ns uncertainty and the
 register's setup, the 512-word read leaves about 1.3 ns of the 8.5 ns period
@@ -1434,7 +1435,12 @@ The low-power lane
 fbc_lane_lp is fbc_lane with a packed copy of its coefficients and four
 clock gates. Its ports, its timing at the ports, its sweep schedule and its
 coefficient port's timing are fbc_lane's, so the chip sees no difference
-except in power.
+except in power. The one exception is the 16 cycles by which the clear is
+longer after reset. A request in them is served up to 16 cycles later, and a
+shift in them counts as zero. In the chip every lane is reset with the
+estimator and the cancel path, and the clear ends about 18 cycles before the
+first transmit sample reaches lane 0 (review R6), so nothing reaches a lane
+in those cycles.
 
 SRAM map
     Words 0 to 31 hold the two banks as in fbc_lane and serve the

@@ -436,8 +436,11 @@ the test or run that covers it. A row marked open names what is still missing.
        section it named does not give, and the lane gated its own read word.
      - The reason is stated (a gate's 0.4 to 1.0 ns delay clocks the SRAM
        that much ahead and costs hold repair at its inputs), the flow's
-       0.4 ns bound is named, and the lane's read word holds by an enable.
-       Section Test now says which banks stay ungated.
+       0.4 ns bound is named, and section Test says which banks stay
+       ungated. The lane's read word was first held by an enable, which drew
+       0.48 mW more and put logic between A_DOUT and the register, so it is
+       gated, and the lane's flow hangs the SRAM clock about 0.4 ns ahead of
+       the gated register, as the rule asks.
      - The SRAM clock order in the flat timing check, and the lane's
        sign-off hold at its SRAM inputs.
    * - R6-5

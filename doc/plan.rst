@@ -1354,15 +1354,17 @@ check's terms.
        write becomes two SRAM writes, and the clear covers 48 words instead
        of 32.
      - yes
-   * - Clock gates on the lane's input and port registers
+   * - Clock gates on the lane's input, port and read word registers
      - 176 input and port registers (sample and sum inputs, the coefficient
        request, the read answer) load in every cycle and change once a sample
-       or a request.
-     - About 0.65 mW a lane at about 3.7 uW a register, and part of their
+       or a request, and the read word holds on every odd tap.
+     - About 0.65 mW a lane at about 3.7 uW a register, about 0.5 mW on the
+       read word (measured, against a hold by an enable), and part of their
        leaf buffers.
-     - Four clock gates. The sample, sum and request enables come from the
+     - Five clock gates. The sample, sum and request enables come from the
        lane's pins, so they use part of the 3.4 ns that the lane keeps for
-       its inputs.
+       its inputs. The read word's gate delays its clock, which the lane's
+       flow takes up when it hangs the SRAM's clock ahead of that register.
      - yes
    * - The lane's read word at its SRAM pins
      - The 64-bit read bus would run up to 260 um from the SRAM's pins to
@@ -1391,17 +1393,16 @@ check's terms.
        chip's fixed outline to 57% against the 52% +- 2 that the floorplan
        check holds, and the lane's own to about 65%.
      - no: it does not fit the outline at the specified utilization
-   * - Clock gates on the estimator's MAC and on SRAM read registers
-     - The MAC works in about half the cycles of a symbol, and the lane's
-       read word loads only after a read.
-     - About 1 mW at the chip and 0.1 mW a lane.
+   * - Clock gates on the estimator's MAC and on the chip's SRAM read
+       registers
+     - The MAC works in about half the cycles of a symbol.
+     - About 1 mW.
      - A gate delays its registers' clock by 0.4 to 1.0 ns at the slow corner,
        so an SRAM would be clocked that much ahead of its read registers, and
        the SRAM's inputs would need that much more hold repair, in delay
        cells that draw power. The derivative's flow already bounds how far
        ahead an SRAM is clocked to 0.4 ns for that reason.
-     - no: the read registers keep their clock, and the lane's read word
-       holds by an enable
+     - no: the chip's read registers keep their clock
    * - Lane datapath in idle cycles
      - The multiplier and adders compute in the 4 cycles of every 20 without
        a tap.
@@ -1432,7 +1433,7 @@ gate never closes and it draws about 0.18 mW more than lane 0.
 The low-power lane
 ~~~~~~~~~~~~~~~~~~
 
-fbc_lane_lp is fbc_lane with a packed copy of its coefficients and four
+fbc_lane_lp is fbc_lane with a packed copy of its coefficients and five
 clock gates. Its ports, its timing at the ports, its sweep schedule and its
 coefficient port's timing are fbc_lane's, so the chip sees no difference
 except in power. The one exception is the 16 cycles by which the clear is
@@ -1454,9 +1455,8 @@ SRAM map
 Sweep
     A sweep reads the packed word of its bank on each even tap, so 8 reads
     instead of 16, and leaves the SRAM disabled on the odd taps. The read
-    word register loads only in the cycle after an SRAM read and holds
-    otherwise, by an enable rather than a clock gate, since it is the SRAM's
-    read register. On an even tap the multiplier takes the word's lower
+    word register loads only in the cycle after an SRAM read, behind a clock
+    gate, and holds otherwise. On an even tap the multiplier takes the word's lower
     half, and on the odd tap after it the upper half of the same word, which
     still holds. Each product is the one that fbc_lane forms. With the shift
     registered at edge V, the reads are at V+1, V+3 to V+15 and the read
@@ -1527,14 +1527,24 @@ holds at all ones outside packed writes, so its 64 pins toggle only then.
 Clock gates
     Each gate is an fbc_clock_gate with scan_en on its test enable. The
     sample input registers open on smp_in_valid, the sum input registers on
-    sum_in_valid, the request registers on coef_req and the read answer in
-    the cycle that loads it. The valid bits themselves stay ungated. So every lane input still goes
+    sum_in_valid, the request registers on coef_req, the read answer in the
+    cycle that loads it and the read word in the cycle after an SRAM read.
+    The valid bits themselves stay ungated. The shift and sum gates of
+    fbc_lane, and the answer's gate, also open during reset, as the chip's
+    do (section Clock gates in the chip). So every lane input still goes
     straight into a register, and three valid inputs also reach a clock
     gate's latch.
 
 The read word register is placed at the SRAM's pins in the lane's layout,
 within the 100 um that the chip's own SRAMs keep (section Registers at the
 SRAM pins and TX_D), and the multiplexer between its halves sits after it.
+A_DOUT drives the register's D pins alone. The lane's flow hangs the SRAM's
+clock on the tree about 0.4 ns ahead of the gated register, so the gate's
+delay adds no lead that hold repair at the SRAM inputs must pay for.
+
+A trial with the read word held by an enable instead drew 5.15 mW against
+4.67 mW with the gate, on the same flow (the lane's sign-off power check),
+and put a multiplexer between each A_DOUT pin and its register.
 
 Clock gates in the chip
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,9 +22,16 @@ sram_clocks_detach $srams
 # Tree
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
 # stay at 8. The skew bound keeps the tree builder from spending skew on
-# paths, which would move the port registers apart.
+# paths, which would move the port registers apart. The SRAM clock is hung
+# afterwards on a net that clk reaches through buffers alone, so where the
+# builder would put inverters at the top of the tree, CTS_BUFFERS names the
+# cells that it may use.
+set tree_cells {}
+if {[info exists ::env(CTS_BUFFERS)]} {
+  set tree_cells [list -buf_list $::env(CTS_BUFFERS)]
+}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none {*}$tree_cells
 
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again once the tree exists.

@@ -2,7 +2,7 @@
 
 source flow/common/read_kit.tcl
 read_verilog $::env(RESULTS)/1_synth.v
-link_design fbc_lane
+link_design $::env(DESIGN)
 read_sdc $::env(SDC_FILE)
 source $kit_platform/setRC.tcl
 
@@ -88,6 +88,9 @@ create_blockage -soft -region [list [expr {$sram_x - 10}] $mouth_bottom \
 
 source flow/lane/pins.tcl
 source flow/lane/scan_swap.tcl
+if {[info exists ::env(LANE_READ_REGISTERS)] && $::env(LANE_READ_REGISTERS)} {
+  source flow/lane/read_registers.tcl
+}
 source flow/lane/pdn.tcl
 
 # Results

@@ -13,7 +13,11 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_a
 # from the stitch.
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density 0.65 -skip_io
+set density 0.65
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set density $::env(PLACE_DENSITY)
+}
+global_placement -timing_driven -density $density -skip_io
 estimate_parasitics -placement
 
 # scan_en reaches every flop and both clock gates, so repair gives it a tree.

@@ -6,7 +6,11 @@ read_sdc $::env(SDC_FILE)
 source $kit_platform/setRC.tcl
 source flow/common/layers.tcl
 
-global_placement -density 0.65 -skip_io
+set density 0.65
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set density $::env(PLACE_DENSITY)
+}
+global_placement -density $density -skip_io
 
 # Chain order
 # The chain enters at scan_in (south-west) and leaves at scan_out (north-west).

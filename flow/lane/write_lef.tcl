@@ -6,7 +6,7 @@ read_db $::env(RESULTS)/final.odb
 # The lane routes its signals on Metal1 to Metal5, so these are closed over
 # the whole outline. On TopMetal1 it has only its supply straps, which are
 # pins, so the chip may route over the lane between them.
-set lef $::env(RESULTS)/views/fbc_lane.lef
+set lef $::env(RESULTS)/views/$::env(DESIGN).lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 set handle [open $lef]

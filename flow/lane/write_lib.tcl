@@ -10,5 +10,6 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS)/final.spef
 
-write_timing_model -library_name fbc_lane_$corner -cell_name fbc_lane \
-  $::env(RESULTS)/views/fbc_lane_$corner.lib
+set design $::env(DESIGN)
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(RESULTS)/views/${design}_$corner.lib

@@ -4,7 +4,8 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases cases-check cases-check-bad check-floorplan check-docs check-docs-bad synth lane lane-lef lane-views lane-gds lane-signoff top-place ci-flow equiv equiv-lane clean FORCE
+.PHONY: all cases cases-check cases-check-bad check-floorplan check-docs check-docs-bad synth lane lane-lef lane-views lane-gds lane-signoff \
+  lane-lp lane-lp-lef lane-lp-views lane-lp-gds lane-lp-signoff top-place ci-flow equiv equiv-lane equiv-lane-lp clean FORCE
 
 BUILD := build
 STAMP := python3 flow/stamp.py
@@ -54,12 +55,17 @@ check-docs-bad:
 	  && grep -q 'Undefined substitution referenced: "a-b"' <<< "$$out" && grep -q 'Malformed table' <<< "$$out"
 
 # Levels
+# fbc_lane_lp is the low-power lane of release 1.3. Its RTL is patched into
+# the three-lane sources by make fbc3-sources.
 LANE := $(BUILD)/fbc_lane
+LANE_LP := $(BUILD)/fbc_lane_lp
 TOP := $(BUILD)/doune_fbc
 SYNTH_DIR := $(BUILD)/synth
 
 RTL_LANE := $(shell python3 flow/rtl_files.py fbc_lane)
+RTL_LANE_LP := $(shell python3 flow/rtl_files.py fbc_lane_lp)
 RTL_TOP := $(shell python3 flow/rtl_files.py doune_fbc)
+LANE_LP_SOURCES := $(BUILD)/fbc3/src/sources.list
 
 SDC_LANE := constraints/fbc_lane.sdc
 SDC_TOP := constraints/doune_fbc.sdc
@@ -71,16 +77,9 @@ MACROS_TOP := $(SRAM_64) RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2
 # Synthesis
 # A stage depends on a stamp that changes only with the content of its inputs.
 # Stamps are remade on every call, after the stages they name as order-only
-# prerequisites, so an unchanged netlist stops the chain.
+# prerequisites, so an unchanged netlist stops the chain. The lanes' rules
+# are in the lane section.
 synth: $(LANE)/1_synth.v $(TOP)/1_synth.v
-
-$(SYNTH_DIR)/fbc_lane.stamp: FORCE
-	@$(STAMP) $@ $(RTL_LANE) $(SDC_LANE) $(SYNTH_SCRIPT) tools/tools.mk $(COMMON_TCL) \
-	  --text "$(SYNTH_DONT_USE)"
-
-$(LANE)/1_synth.v: $(SYNTH_DIR)/fbc_lane.stamp
-	mkdir -p $(SYNTH_DIR)/fbc_lane $(LANE)
-	$(call run_synth,fbc_lane,$(RTL_LANE),$(SDC_LANE),$(MACROS_LANE),0,,$(SYNTH_DIR)/fbc_lane,$@)
 
 $(SYNTH_DIR)/doune_fbc.stamp: FORCE
 	@$(STAMP) $@ $(RTL_TOP) $(SDC_TOP) $(SYNTH_SCRIPT) tools/tools.mk $(COMMON_TCL) \
@@ -91,95 +90,128 @@ $(TOP)/1_synth.v: $(SYNTH_DIR)/doune_fbc.stamp
 	mkdir -p $(SYNTH_DIR)/doune_fbc $(TOP)
 	$(call run_synth,doune_fbc,$(RTL_TOP),$(SDC_TOP),$(MACROS_TOP),1,fbc_lane,$(SYNTH_DIR)/doune_fbc,$@)
 
-# Lane layout
-# Each stage saves its database and a DEF, since sign-off reads DEF.
-LANE_ENV = DESIGN=fbc_lane RESULTS=$(LANE) SDC_FILE=$(SDC_LANE) MACROS='$(MACROS_LANE)'
-
-lane: lane-gds lane-lef lane-views
-
-$(LANE)/2_floorplan.stamp: FORCE | $(LANE)/1_synth.v
-	@$(STAMP) $@ $(LANE)/1_synth.v $(SDC_LANE) $(COMMON_TCL) flow/lane/floorplan.tcl \
-	  flow/lane/pins.tcl flow/lane/pdn.tcl flow/lane/scan_swap.tcl
-
-$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp
-	mkdir -p $(LANE)/logs $(LANE)/reports
-	$(LANE_ENV) $(PNR) -log $(LANE)/logs/2_floorplan.log flow/lane/floorplan.tcl
-
-$(LANE)/3_1_scan.stamp: FORCE | $(LANE)/2_floorplan.odb
-	@$(STAMP) $@ $(LANE)/2_floorplan.odb $(SDC_LANE) flow/lane/scan_stitch.tcl
-
-$(LANE)/3_1_scan.odb: $(LANE)/3_1_scan.stamp
-	$(LANE_ENV) $(PNR) -log $(LANE)/logs/3_1_scan.log flow/lane/scan_stitch.tcl
-
-$(LANE)/3_place.stamp: FORCE | $(LANE)/3_1_scan.odb
-	@$(STAMP) $@ $(LANE)/3_1_scan.odb $(SDC_LANE) flow/lane/place.tcl
-
-$(LANE)/3_place.odb: $(LANE)/3_place.stamp
-	$(LANE_ENV) $(PNR) -log $(LANE)/logs/3_place.log flow/lane/place.tcl
-
-$(LANE)/3_place.v: $(LANE)/3_place.odb
-
-# Clock tree, repair at both corners, routing and fill
-$(LANE)/4_cts.stamp: FORCE | $(LANE)/3_place.odb
-	@$(STAMP) $@ $(LANE)/3_place.odb $(SDC_LANE) $(COMMON_TCL) flow/lane/read_corners.tcl flow/lane/cts.tcl
-
-$(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
-	$(LANE_ENV) $(PNR) -log $(LANE)/logs/4_cts.log flow/lane/cts.tcl
-
-$(LANE)/5_route.stamp: FORCE | $(LANE)/4_cts.odb
-	@$(STAMP) $@ $(LANE)/4_cts.odb $(SDC_LANE) $(COMMON_TCL) flow/lane/read_corners.tcl flow/lane/route.tcl \
-	  flow/lane/metal_fill.json
-
-$(LANE)/final.odb: $(LANE)/5_route.stamp
-	$(LANE_ENV) $(PNR) -log $(LANE)/logs/5_route.log flow/lane/route.tcl
-
-$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/final.odb
-
-# GDS and picture, by the open tools from the routed DEF
+# Lanes
+# fbc_lane and fbc_lane_lp are built by the same rules and stage scripts,
+# each in its own folder. Each stage saves its database and a DEF, since
+# sign-off reads DEF. The GDS and picture are made by the open tools from the
+# routed DEF.
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
-lane-gds: $(LANE)/final.gds $(LANE)/final.png
+# Liberty of each corner is written in a session of its own, so that no
+# corner's clock-to-output leaks into another's view.
+LANE_CORNERS := slow typ fast
 
-$(LANE)/6_merged.gds: $(LANE)/final.odb flow/lane/gds.py
-	$(KLAYOUT) -zz -r flow/lane/gds.py -rd def_file=$(LANE)/final.def -rd gds_file=$@ \
-	  -rd top_name=fbc_lane -rd macro_names='$(MACROS_LANE)' > $(LANE)/logs/6_gds.log 2>&1 \
-	  || { tail -20 $(LANE)/logs/6_gds.log; exit 1; }
+# Settings of the low-power lane, over the scripts' defaults, which are
+# fbc_lane's. Its read word registers are placed at the SRAM pins before
+# the first global placement. At fbc_lane's placement density of 0.65 its
+# first global route left one Metal4 edge a track over, so it is placed at
+# 0.60. Its clock tree is built of buffers alone, because the tree builder
+# put inverters at the top of it, which left the SRAM clock no net of clk's
+# polarity to hang on.
+LANE_LP_SETTINGS := LANE_READ_REGISTERS=1 PLACE_DENSITY=0.60 \
+  CTS_BUFFERS='sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16'
+LANE_LP_FLOORPLAN_SCRIPTS := flow/lane/read_registers.tcl
+
+# Rules of one lane: its name, the prefix of its variables and of its targets
+define lane_flow
+$(2)_ENV = DESIGN=$(1) RESULTS=$($(2)) SDC_FILE=$(SDC_LANE) MACROS='$(MACROS_LANE)' $($(2)_SETTINGS)
+$(2)_STAMP_TEXT := $(if $($(2)_SETTINGS),--text "$($(2)_SETTINGS)")
+
+# Synthesis
+$(SYNTH_DIR)/$(1).stamp: FORCE $(if $($(2)_SOURCES),| $($(2)_SOURCES))
+	@$$(STAMP) $$@ $(RTL_$(2)) $(SDC_LANE) $(SYNTH_SCRIPT) tools/tools.mk $(COMMON_TCL) \
+	  --text "$(SYNTH_DONT_USE)"
+
+$($(2))/1_synth.v: $(SYNTH_DIR)/$(1).stamp
+	mkdir -p $(SYNTH_DIR)/$(1) $($(2))
+	$$(call run_synth,$(1),$(RTL_$(2)),$(SDC_LANE),$(MACROS_LANE),0,,$(SYNTH_DIR)/$(1),$$@)
+
+# Floorplan, scan and placement
+$(3): $(3)-gds $(3)-lef $(3)-views
+
+$($(2))/2_floorplan.stamp: FORCE | $($(2))/1_synth.v
+	@$$(STAMP) $$@ $($(2))/1_synth.v $(SDC_LANE) $(COMMON_TCL) flow/lane/floorplan.tcl \
+	  flow/lane/pins.tcl flow/lane/pdn.tcl flow/lane/scan_swap.tcl $$($(2)_FLOORPLAN_SCRIPTS) $$($(2)_STAMP_TEXT)
+
+$($(2))/2_floorplan.odb: $($(2))/2_floorplan.stamp
+	mkdir -p $($(2))/logs $($(2))/reports
+	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/2_floorplan.log flow/lane/floorplan.tcl
+
+$($(2))/3_1_scan.stamp: FORCE | $($(2))/2_floorplan.odb
+	@$$(STAMP) $$@ $($(2))/2_floorplan.odb $(SDC_LANE) flow/lane/scan_stitch.tcl $$($(2)_STAMP_TEXT)
+
+$($(2))/3_1_scan.odb: $($(2))/3_1_scan.stamp
+	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/3_1_scan.log flow/lane/scan_stitch.tcl
+
+$($(2))/3_place.stamp: FORCE | $($(2))/3_1_scan.odb
+	@$$(STAMP) $$@ $($(2))/3_1_scan.odb $(SDC_LANE) flow/lane/place.tcl $$($(2)_STAMP_TEXT)
+
+$($(2))/3_place.odb: $($(2))/3_place.stamp
+	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/3_place.log flow/lane/place.tcl
+
+$($(2))/3_place.v: $($(2))/3_place.odb
+
+# Clock tree, repair at both corners, routing and fill
+$($(2))/4_cts.stamp: FORCE | $($(2))/3_place.odb
+	@$$(STAMP) $$@ $($(2))/3_place.odb $(SDC_LANE) $(COMMON_TCL) flow/lane/read_corners.tcl flow/lane/cts.tcl \
+	  $$($(2)_STAMP_TEXT)
+
+$($(2))/4_cts.odb: $($(2))/4_cts.stamp
+	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/4_cts.log flow/lane/cts.tcl
+
+$($(2))/5_route.stamp: FORCE | $($(2))/4_cts.odb
+	@$$(STAMP) $$@ $($(2))/4_cts.odb $(SDC_LANE) $(COMMON_TCL) flow/lane/read_corners.tcl flow/lane/route.tcl \
+	  flow/lane/metal_fill.json $$($(2)_STAMP_TEXT)
+
+$($(2))/final.odb: $($(2))/5_route.stamp
+	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/5_route.log flow/lane/route.tcl
+
+$($(2))/final.def $($(2))/final.v $($(2))/final.spef: $($(2))/final.odb
+
+# GDS and picture
+$(3)-gds: $($(2))/final.gds $($(2))/final.png
+
+$($(2))/6_merged.gds: $($(2))/final.odb flow/lane/gds.py
+	$$(KLAYOUT) -zz -r flow/lane/gds.py -rd def_file=$($(2))/final.def -rd gds_file=$$@ \
+	  -rd top_name=$(1) -rd macro_names='$(MACROS_LANE)' > $($(2))/logs/6_gds.log 2>&1 \
+	  || { tail -20 $($(2))/logs/6_gds.log; exit 1; }
 
 # Metal2 and Metal3 fill in the gaps that the router's fill leaves
-$(LANE)/final.gds: $(LANE)/6_merged.gds flow/common/metal_fill.py
-	python3 flow/common/metal_fill.py --input $< --output $@ --top fbc_lane --keep-out RM_IHPSG13 \
-	  --jobs $(THREADS) > $(LANE)/logs/6_metal_fill.log 2>&1 || { tail -20 $(LANE)/logs/6_metal_fill.log; exit 1; }
+$($(2))/final.gds: $($(2))/6_merged.gds flow/common/metal_fill.py
+	python3 flow/common/metal_fill.py --input $$< --output $$@ --top $(1) --keep-out RM_IHPSG13 \
+	  --jobs $$(THREADS) > $($(2))/logs/6_metal_fill.log 2>&1 || { tail -20 $($(2))/logs/6_metal_fill.log; exit 1; }
 
-$(LANE)/final.png: $(LANE)/final.odb flow/lane/picture.tcl
-	$(LANE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit \
-	  flow/lane/picture.tcl > $(LANE)/logs/6_png.log 2>&1 || { tail -20 $(LANE)/logs/6_png.log; exit 1; }
+$($(2))/final.png: $($(2))/final.odb flow/lane/picture.tcl
+	$$($(2)_ENV) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -threads $$(THREADS) -exit \
+	  flow/lane/picture.tcl > $($(2))/logs/6_png.log 2>&1 || { tail -20 $($(2))/logs/6_png.log; exit 1; }
 
 # Views for the chip, from the routed lane
-lane-lef: $(LANE)/views/fbc_lane.lef
+$(3)-lef: $($(2))/views/$(1).lef
 
-$(LANE)/views/lef.stamp: FORCE | $(LANE)/final.odb
-	@$(STAMP) $@ $(LANE)/final.odb flow/lane/write_lef.tcl
+$($(2))/views/lef.stamp: FORCE | $($(2))/final.odb
+	@$$(STAMP) $$@ $($(2))/final.odb flow/lane/write_lef.tcl
 
-$(LANE)/views/fbc_lane.lef: $(LANE)/views/lef.stamp
-	$(LANE_ENV) $(PNR) -log $(LANE)/logs/6_lef.log flow/lane/write_lef.tcl
+$($(2))/views/$(1).lef: $($(2))/views/lef.stamp
+	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/6_lef.log flow/lane/write_lef.tcl
 
-# Liberty of each corner, each in a session of its own, so that no corner's
-# clock-to-output leaks into another's view
-LANE_CORNERS := slow typ fast
-LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE)/views/fbc_lane_$(corner).lib)
+$(2)_LIBS := $(foreach corner,$(LANE_CORNERS),$($(2))/views/$(1)_$(corner).lib)
 
-lane-views: $(LANE_LIBS)
+$(3)-views: $$($(2)_LIBS)
 
-$(LANE)/views/lib.stamp: FORCE | $(LANE)/final.odb
-	@$(STAMP) $@ $(LANE)/final.odb $(LANE)/final.spef $(SDC_LANE) flow/lane/write_lib.tcl
+$($(2))/views/lib.stamp: FORCE | $($(2))/final.odb
+	@$$(STAMP) $$@ $($(2))/final.odb $($(2))/final.spef $(SDC_LANE) flow/lane/write_lib.tcl
 
-$(LANE)/views/fbc_lane_%.lib: $(LANE)/views/lib.stamp
-	$(LANE_ENV) CORNER=$* $(PNR) -log $(LANE)/logs/6_lib_$*.log flow/lane/write_lib.tcl
+$($(2))/views/$(1)_%.lib: $($(2))/views/lib.stamp
+	$$($(2)_ENV) CORNER=$$* $$(PNR) -log $($(2))/logs/6_lib_$$*.log flow/lane/write_lib.tcl
 
-# Sign-off of the lane, all checks; one whole run at a time on the machine
-lane-signoff: lane-gds lane-lef lane-views
-	signoff run signoff/fbc_lane.toml -j $(THREADS) $(SIGNOFF_ARGS)
+# Sign-off, all checks; one whole run at a time on the machine
+$(3)-signoff: $(3)-gds $(3)-lef $(3)-views $($(2)_SOURCES)
+	signoff run signoff/$(1).toml -j $$(THREADS) $$(SIGNOFF_ARGS)
+endef
+
+$(eval $(call lane_flow,fbc_lane,LANE,lane))
+$(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 
 # Chip
 # Its stage scripts and rules live in flow/chip/ and define top-place.
@@ -195,6 +227,12 @@ lane-signoff: lane-gds lane-lef lane-views
 # Own checks beside sign-off
 include scripts/checks.mk
 
+# Restart count at four lanes
+include scripts/restart.mk
+
+# Workload power of a layout stage, before detailed routing
+include flow/power.mk
+
 ci-flow: lane-lef lane-views top-place
 
 # Equivalence
@@ -202,6 +240,7 @@ ci-flow: lane-lef lane-views top-place
 EQUIV_ROOT = $(realpath $(BUILD))/equiv
 TOP_LAST_NETLIST ?= $(TOP)/3_place.v
 LANE_NETLIST ?= $(LANE)/1_synth.v
+LANE_LP_NETLIST ?= $(LANE_LP)/1_synth.v
 LIBS_TOP = $(shell tclsh flow/common/kit_libs.tcl slow '$(MACROS_TOP)' 1)
 LIBS_LANE = $(shell tclsh flow/common/kit_libs.tcl slow '$(MACROS_LANE)' 0)
 
@@ -210,27 +249,37 @@ equiv: $(TOP_LAST_NETLIST)
 	mkdir -p $(EQUIV_ROOT)/doune_fbc
 	$(call run_equiv,$(EQUIV_ROOT)/doune_fbc,doune_fbc,$(LIBS_TOP),$(RTL_TOP) --blackbox fbc_lane,,$(realpath $(TOP_LAST_NETLIST)),$(SYNTH_DIR)/doune_fbc/stages,CLK RX_CLK SCK,SCAN_EN=0 TEST_MODE=0)
 
+# A lane, without its scan output: name, RTL, netlist
+define lane_equiv
+	rm -rf $(EQUIV_ROOT)/$(1)
+	mkdir -p $(EQUIV_ROOT)/$(1)
+	$(call run_equiv,$(EQUIV_ROOT)/$(1),$(1),$(LIBS_LANE),$(2),scan_out,$(realpath $(3)),$(SYNTH_DIR)/$(1)/stages,clk,scan_en=0)
+endef
+
 equiv-lane: $(LANE_NETLIST)
-	rm -rf $(EQUIV_ROOT)/fbc_lane
-	mkdir -p $(EQUIV_ROOT)/fbc_lane
-	$(call run_equiv,$(EQUIV_ROOT)/fbc_lane,fbc_lane,$(LIBS_LANE),$(RTL_LANE),scan_out,$(realpath $(LANE_NETLIST)),$(SYNTH_DIR)/fbc_lane/stages,clk,scan_en=0)
+	$(call lane_equiv,fbc_lane,$(RTL_LANE),$(LANE_NETLIST))
+
+equiv-lane-lp: $(LANE_LP_NETLIST)
+	$(call lane_equiv,fbc_lane_lp,$(RTL_LANE_LP),$(LANE_LP_NETLIST))
 
 clean:
-	rm -rf $(LANE)/*.odb $(LANE)/*.def $(LANE)/*.v $(LANE)/*.stamp $(LANE)/*.gds $(LANE)/*.spef $(LANE)/*.png \
-	  $(LANE)/logs $(LANE)/reports \
-	  $(LANE)/views $(TOP)/1_synth.v $(SYNTH_DIR) $(BUILD)/equiv
+	rm -rf $(foreach lane,$(LANE) $(LANE_LP),$(lane)/*.odb $(lane)/*.def $(lane)/*.v $(lane)/*.stamp $(lane)/*.gds \
+	  $(lane)/*.spef $(lane)/*.png $(lane)/logs $(lane)/reports $(lane)/views) \
+	  $(TOP)/1_synth.v $(SYNTH_DIR) $(BUILD)/equiv
 
 FORCE:
 
 # Sign-off of every level
-# Every level is rebuilt from its sources to GDS: release 1.0's chip, release
-# 1.1's ECO on its routed database, and the three-lane derivative of release
-# 1.2 from its own RTL. The sign-off command runs at the lane, at the 1.0
-# chip, at the ECO and at the derivative, and the own checks follow on the
+# Every level is rebuilt from its sources to GDS: release 1.0's chip and its
+# lane, release 1.1's ECO on its routed database, and release 1.3's
+# doune_fbc3 and its low-power lane from their own RTL. The sign-off command
+# runs at both lanes and at the three chips, the low-power lane ahead of the
+# chip that places it, and the own checks and floorplan checks follow on the
 # three chips. Each step runs even after one has failed, so that every miss
 # is seen at once. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := lane-signoff chip-signoff eco-signoff fbc3-signoff own-checks own-checks-eco own-checks-fbc3
+SIGNOFF_STEPS := lane-signoff chip-signoff eco-signoff lane-lp-signoff fbc3-signoff \
+  own-checks own-checks-eco own-checks-fbc3 check-floorplan check-floorplan-eco check-floorplan-fbc3
 .PHONY: signoff handoff readme-picture readme-picture-fbc3 eco-signoff
 
 eco-signoff: eco-final eco-sources
@@ -245,15 +294,22 @@ signoff:
 	else echo "make signoff: some steps failed, see above and signoff/pending"; fi; \
 	exit $$status
 
+# Lane of each chip: doune_fbc3 places fbc_lane_lp since release 1.3, and
+# release 1.0's chip and its ECO place fbc_lane.
+chip_lane = $(if $(filter doune_fbc3,$(1)),$(FBC3_LANE),fbc_lane)
+
 # Release
-# The release bars on the build that make signoff left, at the lane and at
-# the chip of the release, which for release 1.2 is the derivative
-# (RELEASE_CHIP=doune_fbc_eco gives release 1.1's). The lane goes first, since
-# the chip takes the lane's passing run as the proof that its GDS is clean.
+# The release bars on the build that make signoff left, at the release's lane
+# and chip. Release 1.3 is doune_fbc3 with fbc_lane_lp, and
+# RELEASE_CHIP=doune_fbc_eco gives release 1.1's with fbc_lane. Release 1.2's
+# doune_fbc3 placed fbc_lane and is built from its release commit. The lane
+# goes first, since the chip takes the lane's passing run as the proof that
+# its GDS is clean.
 RELEASE_CHIP ?= doune_fbc3
+RELEASE_LANE ?= $(call chip_lane,$(RELEASE_CHIP))
 .PHONY: release
 release:
-	signoff run signoff/fbc_lane.toml -j $(THREADS) --release
+	signoff run signoff/$(RELEASE_LANE).toml -j $(THREADS) --release
 	signoff run signoff/$(RELEASE_CHIP).toml -j $(THREADS) --release
 
 # Hand-off views
@@ -270,15 +326,22 @@ HANDOFF_MODES := func shift capture
 HANDOFF_RUN ?= the sign-off build in $(BUILD)
 
 # Release 1.1 hands off the chip after its ECO. HANDOFF_CHIP=doune_fbc gives
-# release 1.0's chip and HANDOFF_CHIP=doune_fbc3 the three-lane derivative.
+# release 1.0's chip and HANDOFF_CHIP=doune_fbc3 release 1.3's three-lane
+# part, each with the lane that it places.
 HANDOFF_CHIP ?= doune_fbc_eco
 HANDOFF_TOP := $(BUILD)/$(HANDOFF_CHIP)
 HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT_DIR)/$(HANDOFF_CHIP)
+HANDOFF_LANE := $(call chip_lane,$(HANDOFF_CHIP))
+HANDOFF_LANE_BUILD := $(BUILD)/$(HANDOFF_LANE)
+HANDOFF_LANE_SIGNOFF := $(SIGNOFF_OUT_DIR)/$(HANDOFF_LANE)
+HANDOFF_LANE_VIEWS := $(HANDOFF_LANE_BUILD)/views
+HANDOFF_LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE)_$(corner).lib)
 
 # Names and documents of each chip
-# Both releases are handed off under the name doune_fbc. The derivative's
-# files and libraries are named doune_fbc3 so that they cannot be mistaken
-# for a release's, and its pad list is checked against its own routed chip.
+# Releases 1.0 and 1.1 are handed off under the name doune_fbc. The
+# three-lane part's files and libraries are named doune_fbc3 so that they
+# cannot be mistaken for theirs, and its pad list is checked against its own
+# routed chip.
 # Its bus plan is not checked here, because its slack comes from the flat
 # timing of the own checks, which hold it to the routed chip in make signoff.
 ifeq ($(HANDOFF_CHIP),doune_fbc3)
@@ -303,16 +366,18 @@ HANDOFF_PAD_LIBS := $(foreach corner,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(corner).lib)
 
 CHIP_HANDOFF_ENV = DESIGN=doune_fbc HANDOFF_NAME=$(HANDOFF_NAME) RESULTS=$(HANDOFF_TOP) SDC_FILE=$(SDC_TOP) \
-  MACROS='$(MACROS_TOP)' PADS=1 LANE_LEF=$(LANE)/views/fbc_lane.lef HANDOFF=$(HANDOFF)
-LANE_HANDOFF_ENV = $(LANE_ENV) HANDOFF_NAME=fbc_lane HANDOFF=$(HANDOFF)
+  MACROS='$(MACROS_TOP)' PADS=1 LANE_LEF=$(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE).lef HANDOFF=$(HANDOFF)
+LANE_HANDOFF_ENV = DESIGN=$(HANDOFF_LANE) RESULTS=$(HANDOFF_LANE_BUILD) SDC_FILE=$(SDC_LANE) MACROS='$(MACROS_LANE)' \
+  HANDOFF_NAME=$(HANDOFF_LANE) HANDOFF=$(HANDOFF)
 
 # A sign-off run writes its parasitics long before its report, so the report
 # is what shows that the run has finished.
 HANDOFF_INPUTS = $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v \
-  $(LANE)/final.gds $(LANE)/final.odb $(LANE)/final.v $(LANE)/views/fbc_lane.lef $(LANE_LIBS) \
-  $(HANDOFF_CHIP_SIGNOFF)/report.json $(SIGNOFF_OUT_DIR)/fbc_lane/report.json \
+  $(HANDOFF_LANE_BUILD)/final.gds $(HANDOFF_LANE_BUILD)/final.odb $(HANDOFF_LANE_BUILD)/final.v \
+  $(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE).lef $(HANDOFF_LANE_LIBS) \
+  $(HANDOFF_CHIP_SIGNOFF)/report.json $(HANDOFF_LANE_SIGNOFF)/report.json \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHIP_SIGNOFF)/parasitics/$(corner).spef \
-    $(SIGNOFF_OUT_DIR)/fbc_lane/parasitics/$(corner).spef)
+    $(HANDOFF_LANE_SIGNOFF)/parasitics/$(corner).spef)
 
 include scripts/pads.mk
 
@@ -336,16 +401,16 @@ handoff:
 
 # Finished files
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/gds/$(HANDOFF_NAME).gds
-	cp $(LANE)/final.gds $(HANDOFF)/gds/fbc_lane.gds
+	cp $(HANDOFF_LANE_BUILD)/final.gds $(HANDOFF)/gds/$(HANDOFF_LANE).gds
 	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/netlist/$(HANDOFF_NAME).v
-	cp $(LANE)/final.v $(HANDOFF)/netlist/fbc_lane.v
+	cp $(HANDOFF_LANE_BUILD)/final.v $(HANDOFF)/netlist/$(HANDOFF_LANE).v
 	cp $(HANDOFF_TOP)/final.def $(HANDOFF)/$(HANDOFF_NAME).def
 	cp $(HANDOFF_DOCUMENTS) $(HANDOFF)/
-	cp $(LANE)/views/fbc_lane.lef $(HANDOFF)/lef/
+	cp $(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE).lef $(HANDOFF)/lef/
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(LANE)/views/fbc_lane_$${corner%%_*}.lib $(HANDOFF)/lib/fbc_lane_$$corner.lib; \
+	  cp $(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE)_$${corner%%_*}.lib $(HANDOFF)/lib/$(HANDOFF_LANE)_$$corner.lib; \
 	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/spef/$(HANDOFF_NAME)_$$corner.spef; \
-	  cp $(SIGNOFF_OUT_DIR)/fbc_lane/parasitics/$$corner.spef $(HANDOFF)/spef/fbc_lane_$$corner.spef; \
+	  cp $(HANDOFF_LANE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/spef/$(HANDOFF_LANE)_$$corner.spef; \
 	done
 
 # Chip abstract and timing models
@@ -353,25 +418,25 @@ handoff:
 	@for corner in $(HANDOFF_CORNERS); do \
 	  short=$${corner%%_*}; \
 	  $(call handoff_session,$(HANDOFF_NAME)_lib_$$corner,$(CHIP_HANDOFF_ENV) CORNER=$$short CORNER_NAME=$$corner \
-	    LANE_LIB=$(LANE)/views/fbc_lane_$$short.lib SPEF=$(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef,flow/handoff_lib.tcl); \
+	    LANE_LIB=$(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE)_$$short.lib SPEF=$(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef,flow/handoff_lib.tcl); \
 	  python3 scripts/handoff_pad_supply.py $(HANDOFF)/lib/$(HANDOFF_NAME)_$$corner.lib $(HANDOFF_PAD_LIBS) || exit 1; \
 	done
 
 # Constraints and timing of each mode
 	@for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_session,fbc_lane_sdc_$$mode,$(LANE_HANDOFF_ENV) SIGNOFF_MODE=$$mode,flow/handoff.tcl); \
-	  $(call handoff_session,$(HANDOFF_NAME)_sdc_$$mode,$(CHIP_HANDOFF_ENV) SIGNOFF_MODE=$$mode LANE_LIB=$(LANE)/views/fbc_lane_slow.lib,flow/handoff.tcl); \
+	  $(call handoff_session,$(HANDOFF_LANE)_sdc_$$mode,$(LANE_HANDOFF_ENV) SIGNOFF_MODE=$$mode,flow/handoff.tcl); \
+	  $(call handoff_session,$(HANDOFF_NAME)_sdc_$$mode,$(CHIP_HANDOFF_ENV) SIGNOFF_MODE=$$mode LANE_LIB=$(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE)_slow.lib,flow/handoff.tcl); \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    short=$${corner%%_*}; \
-	    $(call handoff_session,fbc_lane_timing_$${mode}_$$corner,$(LANE_HANDOFF_ENV) SIGNOFF_MODE=$$mode CORNER=$$short \
-	      SPEF=$(SIGNOFF_OUT_DIR)/fbc_lane/parasitics/$$corner.spef TIMING_OUT=$(HANDOFF)/timing/fbc_lane_$${mode}_$$corner,flow/handoff_timing.tcl); \
+	    $(call handoff_session,$(HANDOFF_LANE)_timing_$${mode}_$$corner,$(LANE_HANDOFF_ENV) SIGNOFF_MODE=$$mode CORNER=$$short \
+	      SPEF=$(HANDOFF_LANE_SIGNOFF)/parasitics/$$corner.spef TIMING_OUT=$(HANDOFF)/timing/$(HANDOFF_LANE)_$${mode}_$$corner,flow/handoff_timing.tcl); \
 	    $(call handoff_session,$(HANDOFF_NAME)_timing_$${mode}_$$corner,$(CHIP_HANDOFF_ENV) SIGNOFF_MODE=$$mode CORNER=$$short \
-	      LANE_LIB=$(LANE)/views/fbc_lane_$$short.lib SPEF=$(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef \
+	      LANE_LIB=$(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE)_$$short.lib SPEF=$(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef \
 	      TIMING_OUT=$(HANDOFF)/timing/$(HANDOFF_NAME)_$${mode}_$$corner,flow/handoff_timing.tcl); \
 	  done; \
 	done
 	python3 scripts/handoff_timing.py --timing $(HANDOFF)/timing --signoff $(SIGNOFF_OUT_DIR) --chip $(HANDOFF_NAME) \
-	  --chip-signoff $(HANDOFF_CHIP) --run '$(HANDOFF_RUN)' --output $(HANDOFF_TIMING_RECORD) \
+	  --chip-signoff $(HANDOFF_CHIP) --lane $(HANDOFF_LANE) --run '$(HANDOFF_RUN)' --output $(HANDOFF_TIMING_RECORD) \
 	  --title '$(HANDOFF_TIMING_TITLE)' --command '$(HANDOFF_COMMAND)'
 	@echo "handoff: views in $(HANDOFF)"; cd $(HANDOFF) && find . -type f ! -path './logs/*' | sort
 

@@ -3,6 +3,7 @@
   "files": [
     "build/fbc3/src/rtl/fbc_pkg.sv",
     "build/fbc3/src/rtl/fbc_sram_64x64.sv",
+    "build/fbc3/src/rtl/fbc_sram_64x64_mask.sv",
     "build/fbc3/src/rtl/fbc_sram_256x48.sv",
     "build/fbc3/src/rtl/fbc_sram_512x32.sv",
     "build/fbc3/src/rtl/fbc_clock_gate.sv",
@@ -19,7 +20,7 @@
     "build/fbc3/src/rtl/fbc_cancel.sv",
     "build/fbc3/src/rtl/fbc_tx_fifo.sv",
     "build/fbc3/src/rtl/fbc_tx_if.sv",
-    "build/fbc3/src/rtl/fbc_lane.sv",
+    "build/fbc3/src/rtl/fbc_lane_lp.sv",
     "build/fbc3/src/rtl/fbc_symsync.sv",
     "build/fbc3/src/rtl/fbc_estimator.sv",
     "build/fbc3/src/rtl/fbc_spi.sv",
@@ -82,7 +83,7 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "fbc_lane"
+    "fbc_lane_lp"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of the chip and fbc_lane, held against their placed DEFs and the flow's settings."""
+"""Floorplan and scan targets of a chip and its lane, held against their placed DEFs and the flow's settings."""
 
 import argparse
 import glob
@@ -214,7 +214,7 @@ class Def:
         return x + local[orient][0], y + local[orient][1]
 
 
-def cell_area(definition, masters):
+def cell_area(definition, masters, lane_master=LANE_MASTER):
     """Standard cells that carry logic, and block macros other than lanes, in um2."""
     cells = blocks = 0.0
     for name, component in definition.components.items():
@@ -225,7 +225,7 @@ def cell_area(definition, masters):
         kind = master["class"]
         if kind[0] == "CORE" and not PHYSICAL_CLASSES & set(kind[1:]):
             cells += width * height
-        elif kind[0] == "BLOCK" and component["master"] != LANE_MASTER:
+        elif kind[0] == "BLOCK" and component["master"] != lane_master:
             blocks += width * height
     return cells, blocks
 
@@ -243,7 +243,7 @@ def side_of(x, y, die):
 
 
 # Scan chains
-def follow(definition, masters, net, seen):
+def follow(definition, masters, net, seen, lane_master):
     """The chain elements that a net feeds through buffers and muxes: (kind, instance, next net)."""
     found, stack = [], [net]
     while stack:
@@ -259,7 +259,7 @@ def follow(definition, masters, net, seen):
             if SCAN_FLOP.match(master) and pin == "SCD":
                 out = definition.net_of.get((instance, "Q")) or definition.net_of.get((instance, "Q_N"))
                 found.append(("flop", instance, out))
-            elif master == LANE_MASTER and pin == "scan_in":
+            elif master == lane_master and pin == "scan_in":
                 found.append(("lane", instance, definition.net_of.get((instance, "scan_out"))))
             elif master.startswith("sg13g2_IOPadOut") and pin == "c2p":
                 found.append(("pad", instance, definition.net_of.get((instance, "pad"))))
@@ -269,12 +269,12 @@ def follow(definition, masters, net, seen):
     return found
 
 
-def trace(definition, masters, start_net, end_port, lane_length):
+def trace(definition, masters, start_net, end_port, lane_length, lane_master):
     """Flops on the chain from start_net to the port end_port, lanes counted at their own length."""
     length, net, seen, steps = 0, start_net, set(), 0
     while steps < 1_000_000:
         steps += 1
-        found = follow(definition, masters, net, seen)
+        found = follow(definition, masters, net, seen, lane_master)
         # Functional loads of the last flop may include other output pads.
         onward = [one for one in found if one[0] in ("flop", "lane")
                   or one[0] == "pad" and ("PIN", end_port) in definition.nets.get(one[2], [])]
@@ -328,29 +328,30 @@ class Report:
 
 
 def check(args, report):
+    lane_master = args.lane_master
     masters = read_lefs(kit_lefs() + [args.lane_lef] + args.lef)
-    if LANE_MASTER not in masters:
-        raise Unreadable(f"{args.lane_lef}: no {LANE_MASTER}")
+    if lane_master not in masters:
+        raise Unreadable(f"{args.lane_lef}: no {lane_master}")
     chip = Def(args.chip_def)
     lane = Def(args.lane_def)
     chip_start = Def(args.chip_floorplan) if args.chip_floorplan else chip
     lane_start = Def(args.lane_floorplan) if args.lane_floorplan else lane
     lane_width, lane_height = lane.die[2] - lane.die[0], lane.die[3] - lane.die[1]
 
-    lanes = sorted(name for name, component in chip.components.items() if component["master"] == LANE_MASTER)
+    lanes = sorted(name for name, component in chip.components.items() if component["master"] == lane_master)
     if not lanes:
-        raise Unreadable(f"{chip.path}: no {LANE_MASTER} instance")
+        raise Unreadable(f"{chip.path}: no {lane_master} instance")
 
     # Lane outline as the chip places it
-    outline = masters[LANE_MASTER]["size"]
+    outline = masters[lane_master]["size"]
     same = abs(outline[0] - lane_width) < 0.01 and abs(outline[1] - lane_height) < 0.01
     report.line(same, "lane_outline", f"chip LEF {outline[0]:g} x {outline[1]:g} um, lane DEF {lane_width:g} x {lane_height:g} um")
 
     # Flat utilization at the starting floorplan
     core = chip_start.core(masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    top_cells, top_srams = cell_area(chip_start, masters)
-    lane_cells, lane_srams = cell_area(lane_start, masters)
+    top_cells, top_srams = cell_area(chip_start, masters, lane_master)
+    lane_cells, lane_srams = cell_area(lane_start, masters, lane_master)
     flat = top_cells + top_srams + len(lanes) * (lane_cells + lane_srams)
     utilization = 100.0 * flat / core_area
     report.line(abs(utilization - UTILIZATION) <= UTILIZATION_BAND, "utilization",
@@ -380,7 +381,7 @@ def check(args, report):
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
             distance = gap(boxes[first], boxes[second])
-            stacked = {chip.components[first]["master"], chip.components[second]["master"]} == {LANE_MASTER} and distance == 0.0
+            stacked = {chip.components[first]["master"], chip.components[second]["master"]} == {lane_master} and distance == 0.0
             if stacked:
                 continue
             nearest = distance if nearest is None else min(nearest, distance)
@@ -470,7 +471,7 @@ def check(args, report):
     # Scan chains
     lane_flops = sum(bool(SCAN_FLOP.match(component["master"])) for component in lane.components.values())
     lane_plain = sum(bool(PLAIN_FLOP.match(component["master"])) for component in lane.components.values())
-    lane_length, fault = trace(lane, masters, lane.net_of.get(("PIN", "scan_in")), "scan_out", 0)
+    lane_length, fault = trace(lane, masters, lane.net_of.get(("PIN", "scan_in")), "scan_out", 0, lane_master)
     ok = fault is None and lane_length == lane_flops and lane_plain == 0
     report.line(ok, "lane_chain", f"scan_in to scan_out through {lane_length} of {lane_flops} scan flops, {lane_plain} plain flops"
                 + (f"; {fault}" if fault else ""))
@@ -484,7 +485,7 @@ def check(args, report):
             faults.append(f"chain {chain}: no input pad on RX_D[{chain}]")
             lengths.append(0)
             continue
-        length, fault = trace(chip, masters, chip.net_of[(pad, "p2c")], f"TX_D[{chain}]", lane_length)
+        length, fault = trace(chip, masters, chip.net_of[(pad, "p2c")], f"TX_D[{chain}]", lane_length, lane_master)
         lengths.append(length)
         if fault:
             faults.append(f"chain {chain}: {fault}")
@@ -533,6 +534,7 @@ def main():
     parser.add_argument("--chip-settings", nargs="+", default=["flow/chip/place_first.tcl", "flow/chip/place.tcl"])
     parser.add_argument("--lane-settings", nargs="+", default=["flow/common/layers.tcl"])
     parser.add_argument("--lane-lef", default="build/fbc_lane/views/fbc_lane.lef", help="the lane's abstract as the chip reads it")
+    parser.add_argument("--lane-master", default=LANE_MASTER, help="the lane's module, as the chip instantiates it")
     parser.add_argument("--lef", action="append", default=[], help="another LEF beside the kit's")
     args = parser.parse_args()
     args.chip_def = args.chip_def or os.path.join(args.chip_build, "3_3_place.def")

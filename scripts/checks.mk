@@ -1,11 +1,14 @@
 # Own checks beside sign-off: scan shift, reset X, flat timing, figures, the bus plan and the pad list
 
 .PHONY: own-checks own-checks-eco own-checks-fbc3 own-checks-cases scan-sim xprop-sim flat-timing figures bus-plan \
-  bus-plan-doc bus-plan-doc-eco bus-plan-doc-fbc3 pad-list-update-fbc3 check-floorplan-fbc3
+  bus-plan-doc bus-plan-doc-eco bus-plan-doc-fbc3 pad-list-update-fbc3 check-floorplan-eco check-floorplan-fbc3
 
 # Chip under check, 1.0's unless set otherwise (see ECO_CHECKS and
-# FBC3_CHECKS). The lane is the same in every release and in the derivative.
+# FBC3_CHECKS), and the lane that it places: fbc_lane in releases 1.0 and
+# 1.1, fbc_lane_lp in doune_fbc3 since release 1.3.
 CHECK_BUILD ?= build/doune_fbc
+CHECK_LANE ?= fbc_lane
+CHECK_LANE_BUILD ?= build/$(CHECK_LANE)
 CHECK_SIGNOFF ?= build/signoff/doune_fbc
 CHECK_DESIGN ?= designs/doune_fbc.json
 CHECK_FLOORPLAN ?= $(CHECK_BUILD)/2_2_scan_swap.def
@@ -21,9 +24,12 @@ CHECK_LANE_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
 # Views as far as each level has got: the final ones, else the last placed ones
 newest = $(firstword $(wildcard $(1)) $(lastword $(1)))
 CHECK_CHIP_V = $(call newest,$(foreach stage,$(CHECK_NETLIST_STAGES),$(CHECK_BUILD)/$(stage).v))
-CHECK_LANE_V = $(call newest,build/fbc_lane/final.v build/fbc_lane/3_place.v)
+CHECK_LANE_V = $(call newest,$(CHECK_LANE_BUILD)/final.v $(CHECK_LANE_BUILD)/3_place.v)
 CHECK_CHIP_DEF = $(call newest,$(foreach stage,$(CHECK_LAYOUT_STAGES),$(CHECK_BUILD)/$(stage).def))
-CHECK_LANE_DEF = $(call newest,build/fbc_lane/final.def build/fbc_lane/4_cts.def build/fbc_lane/3_place.def)
+CHECK_LANE_DEF = $(call newest,$(foreach stage,final 4_cts 3_place,$(CHECK_LANE_BUILD)/$(stage).def))
+CHECK_LANE_FLOORPLAN = $(CHECK_LANE_BUILD)/3_1_scan.def
+CHECK_LANE_LEF = $(CHECK_LANE_BUILD)/views/$(CHECK_LANE).lef
+CHECK_LANE_LIB = $(CHECK_LANE_BUILD)/views/$(CHECK_LANE)_slow.lib
 
 # Every check runs, even after one has failed.
 CHECKS_MAKE ?= $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -58,18 +64,28 @@ own-checks-eco:
 	if [ $$status -eq 0 ]; then echo "own checks of the ECO: all passed"; else echo "own checks of the ECO: some failed"; fi; \
 	exit $$status
 
+# The ECO is placed and routed in one database, so its routed chip is held to
+# the floorplan targets, against 1.0's starting floorplan and its own routing
+# layers.
+check-floorplan-eco:
+	python3 scripts/check_floorplan.py --chip-def $(ECO_CHECK_BUILD)/final.def \
+	  --chip-floorplan build/doune_fbc/2_2_scan_swap.def --chip-settings flow/eco/route.tcl
+
 # The three-lane derivative
 # Its RTL is the patched copy from make fbc3-sources, and its layout is checked
 # as far as it has got. It has its own bus plan and documents, and its SRAM
-# read registers and TX_D launch registers are held to their limits.
+# read registers and TX_D launch registers are held to their limits. Since
+# release 1.3 it places fbc_lane_lp, whose read word registers stand at the
+# SRAM pins too, so they are held to the chip's 100 um as well.
 FBC3_CHECK_BUILD ?= build/doune_fbc3
 FBC3_CHECK_SIGNOFF ?= build/signoff/doune_fbc3
 FBC3_CHECK_OUT ?= build/checks/fbc3
+FBC3_CHECK_LANE ?= fbc_lane_lp
 FBC3_CHECKS = CHECK_BUILD=$(FBC3_CHECK_BUILD) CHECK_SIGNOFF=$(FBC3_CHECK_SIGNOFF) CHECKS=$(FBC3_CHECK_OUT) \
-  CHECK_DESIGN=designs/doune_fbc3.json BUS_PLAN=flow/doune_fbc3/bus_plan.toml \
+  CHECK_LANE=$(FBC3_CHECK_LANE) CHECK_DESIGN=designs/doune_fbc3.json BUS_PLAN=flow/doune_fbc3/bus_plan.toml \
   BUS_PLAN_DOC=doc/bus_plan_fbc3.rst BUS_PLAN_DOC_TARGET=bus-plan-doc-fbc3 \
   PAD_LIST=doc/pad_list_fbc3.rst PAD_LIST_TARGET=pad-list-update-fbc3 PAD_LIST_TITLE='Doune-FBC3 pad list' \
-  FIGURE_LIMITS='--sram-limit --launch-limit'
+  FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100'
 
 own-checks-fbc3:
 	@status=0; \
@@ -79,12 +95,15 @@ own-checks-fbc3:
 	if [ $$status -eq 0 ]; then echo "own checks of doune_fbc3: all passed"; else echo "own checks of doune_fbc3: some failed"; fi; \
 	exit $$status
 
+FBC3_CHECK_LANE_BUILD = build/$(FBC3_CHECK_LANE)
 check-floorplan-fbc3:
-	python3 scripts/check_floorplan.py --chip-build $(FBC3_CHECK_BUILD)
+	python3 scripts/check_floorplan.py --chip-build $(FBC3_CHECK_BUILD) --lane-master $(FBC3_CHECK_LANE) \
+	  --lane-def $(FBC3_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC3_CHECK_LANE_BUILD)/3_1_scan.def \
+	  --lane-lef $(FBC3_CHECK_LANE_BUILD)/views/$(FBC3_CHECK_LANE).lef
 
 scan-sim:
 	mkdir -p $(CHECKS)
-	python3 scripts/scan_shift.py --chip $(CHECK_CHIP_V) --lane $(CHECK_LANE_V) \
+	python3 scripts/scan_shift.py --chip $(CHECK_CHIP_V) --lane $(CHECK_LANE_V) --lane-master $(CHECK_LANE) \
 	  --sim '$(SIM) $(SIM_NETLIST_FLAGS)' --out $(CHECKS)/scan_shift
 
 xprop-sim:
@@ -97,8 +116,8 @@ xprop-sim:
 # the flow's own extraction of the routed level, else estimates from the
 # placed database with a netlist written from it.
 CHIP_SIGNOFF_SPEF := $(CHECK_SIGNOFF)/parasitics
-LANE_SIGNOFF_SPEF := $(SIGNOFF_OUT)/fbc_lane/parasitics
-FLAT_ENV = THREADS=$(THREADS) FLAT_OUT=$(FLAT) CHIP_MACROS='$(CHECK_MACROS)'
+LANE_SIGNOFF_SPEF := $(SIGNOFF_OUT)/$(CHECK_LANE)/parasitics
+FLAT_ENV = THREADS=$(THREADS) FLAT_OUT=$(FLAT) CHIP_MACROS='$(CHECK_MACROS)' FLAT_LANE_MASTER=$(CHECK_LANE)
 
 $(FLAT)/parasitics.env: FORCE
 	mkdir -p $(FLAT)
@@ -116,7 +135,7 @@ $(FLAT)/parasitics.env: FORCE
 	  chip="chip extracted by the flow at one RC corner"; \
 	else \
 	  $(FLAT_ENV) FLAT_LEVEL=doune_fbc FLAT_DEF=$(CHECK_CHIP_DEF) FLAT_MACROS='$(CHECK_MACROS)' \
-	    LANE_LEF=build/fbc_lane/views/fbc_lane.lef LANE_LIB=build/fbc_lane/views/fbc_lane_slow.lib \
+	    LANE_LEF=$(CHECK_LANE_LEF) LANE_LIB=$(CHECK_LANE_LIB) \
 	    $(PNR) scripts/flat_parasitics.tcl > $(FLAT)/doune_fbc_parasitics.log 2>&1 \
 	    || { tail -5 $(FLAT)/doune_fbc_parasitics.log; exit 1; }; \
 	  echo "FLAT_CHIP_NETLIST=$(FLAT)/doune_fbc.v" > $@.new; \
@@ -125,23 +144,23 @@ $(FLAT)/parasitics.env: FORCE
 	  case $(CHECK_CHIP_DEF) in *3_3_place.def) echo "FLAT_PROPAGATED=0" >> $@.new;; *) echo "FLAT_PROPAGATED=1" >> $@.new;; esac; \
 	  chip="chip estimated from $(CHECK_CHIP_DEF)"; \
 	fi; \
-	if [ -f $(LANE_SIGNOFF_SPEF)/slow_1p08V_125C.spef ] && [ -f build/fbc_lane/final.v ]; then \
-	  echo "FLAT_LANE_NETLIST=build/fbc_lane/final.v" >> $@.new; \
+	if [ -f $(LANE_SIGNOFF_SPEF)/slow_1p08V_125C.spef ] && [ -f $(CHECK_LANE_BUILD)/final.v ]; then \
+	  echo "FLAT_LANE_NETLIST=$(CHECK_LANE_BUILD)/final.v" >> $@.new; \
 	  echo "FLAT_LANE_SPEF_SLOW=$(LANE_SIGNOFF_SPEF)/slow_1p08V_125C.spef" >> $@.new; \
 	  echo "FLAT_LANE_SPEF_FAST=$(LANE_SIGNOFF_SPEF)/fast_1p32V_m40C.spef" >> $@.new; \
 	  lane="lane extracted by sign-off"; \
-	elif [ -f build/fbc_lane/final.spef ] && [ -f build/fbc_lane/final.v ]; then \
-	  echo "FLAT_LANE_NETLIST=build/fbc_lane/final.v" >> $@.new; \
-	  echo "FLAT_LANE_SPEF_SLOW=build/fbc_lane/final.spef" >> $@.new; \
-	  echo "FLAT_LANE_SPEF_FAST=build/fbc_lane/final.spef" >> $@.new; \
+	elif [ -f $(CHECK_LANE_BUILD)/final.spef ] && [ -f $(CHECK_LANE_BUILD)/final.v ]; then \
+	  echo "FLAT_LANE_NETLIST=$(CHECK_LANE_BUILD)/final.v" >> $@.new; \
+	  echo "FLAT_LANE_SPEF_SLOW=$(CHECK_LANE_BUILD)/final.spef" >> $@.new; \
+	  echo "FLAT_LANE_SPEF_FAST=$(CHECK_LANE_BUILD)/final.spef" >> $@.new; \
 	  lane="lane extracted by the flow at one RC corner"; \
 	else \
-	  $(FLAT_ENV) FLAT_LEVEL=fbc_lane FLAT_DEF=$(CHECK_LANE_DEF) FLAT_MACROS='$(CHECK_LANE_MACROS)' \
-	    $(PNR) scripts/flat_parasitics.tcl > $(FLAT)/fbc_lane_parasitics.log 2>&1 \
-	    || { tail -5 $(FLAT)/fbc_lane_parasitics.log; exit 1; }; \
-	  echo "FLAT_LANE_NETLIST=$(FLAT)/fbc_lane.v" >> $@.new; \
-	  echo "FLAT_LANE_SPEF_SLOW=$(FLAT)/fbc_lane_estimated.spef" >> $@.new; \
-	  echo "FLAT_LANE_SPEF_FAST=$(FLAT)/fbc_lane_estimated.spef" >> $@.new; \
+	  $(FLAT_ENV) FLAT_LEVEL=$(CHECK_LANE) FLAT_DEF=$(CHECK_LANE_DEF) FLAT_MACROS='$(CHECK_LANE_MACROS)' \
+	    $(PNR) scripts/flat_parasitics.tcl > $(FLAT)/$(CHECK_LANE)_parasitics.log 2>&1 \
+	    || { tail -5 $(FLAT)/$(CHECK_LANE)_parasitics.log; exit 1; }; \
+	  echo "FLAT_LANE_NETLIST=$(FLAT)/$(CHECK_LANE).v" >> $@.new; \
+	  echo "FLAT_LANE_SPEF_SLOW=$(FLAT)/$(CHECK_LANE)_estimated.spef" >> $@.new; \
+	  echo "FLAT_LANE_SPEF_FAST=$(FLAT)/$(CHECK_LANE)_estimated.spef" >> $@.new; \
 	  lane="lane estimated from $(CHECK_LANE_DEF)"; \
 	fi; \
 	echo "FLAT_PARASITICS='$$chip and the $$lane'" >> $@.new; \
@@ -169,7 +188,8 @@ FIGURE_LIMITS ?=
 
 figures:
 	python3 scripts/figures.py --flat $(FLAT) --chip $(CHECK_CHIP_V) --chip-def $(CHECK_CHIP_DEF) \
-	  --lane $(CHECK_LANE_V) --lane-def $(CHECK_LANE_DEF) \
+	  --lane $(CHECK_LANE_V) --lane-def $(CHECK_LANE_DEF) --lane-floorplan $(CHECK_LANE_FLOORPLAN) \
+	  --lane-lef $(CHECK_LANE_LEF) --lane-master $(CHECK_LANE) --lane-report $(SIGNOFF_OUT)/$(CHECK_LANE)/report.json \
 	  --chip-floorplan $(CHECK_FLOORPLAN) --chip-report $(CHECK_SIGNOFF)/report.json $(FIGURE_LIMITS)
 
 # Bus plan
@@ -183,9 +203,8 @@ BUS_PLAN_DOC ?= runs/bus_plan_1.0.rst
 BUS_PLAN_DOC_TARGET ?= bus-plan-doc
 BUS_PLAN_PARASITICS := $(foreach folder,$(CHIP_SIGNOFF_SPEF) $(LANE_SIGNOFF_SPEF),\
   $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(folder)/$(corner).spef))
-BUS_PLAN_LANE_LEF := build/fbc_lane/views/fbc_lane.lef
 BUS_PLAN_EXTRA ?=
-BUS_PLAN_ARGS = --def $(CHECK_CHIP_DEF) --lane-lef $(BUS_PLAN_LANE_LEF) --plan $(BUS_PLAN) \
+BUS_PLAN_ARGS = --def $(CHECK_CHIP_DEF) --lane-lef $(CHECK_LANE_LEF) --lane-master $(CHECK_LANE) --plan $(BUS_PLAN) \
   $(foreach plan,$(BUS_PLAN_EXTRA),--extra-plan $(plan)) --document-target $(BUS_PLAN_DOC_TARGET) \
   --slack $(FLAT)/func_net_slack.txt --parasitics $(BUS_PLAN_PARASITICS)
 
@@ -251,5 +270,7 @@ own-checks-cases:
 	done; \
 	expect_failure python3 scripts/bus_plan.py --def $(CASES)/bus_plan_bad/chip.def --lane-lef $(CASES)/bus_plan_bad/lane.lef \
 	  --plan flow/chip/bus_plan.toml --slack $(CASES)/bus_plan_bad/func_net_slack.txt --output $(CHECKS)/cases/bus_plan.rst; \
+	expect_failure python3 scripts/bus_plan.py --def $(CASES)/bus_plan_bad/sync_delay.def --lane-lef $(CASES)/bus_plan_bad/lane.lef \
+	  --plan $(CASES)/bus_plan_bad/two_rows.toml --slack $(CASES)/bus_plan_bad/sync_delay_slack.txt --output $(CHECKS)/cases/bus_plan_sync.rst; \
 	$(CHECKS_MAKE) pad-list-bad || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "bad cases: every check failed on its own"; else exit 1; fi

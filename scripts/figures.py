@@ -50,16 +50,16 @@ def layout(path):
 
 
 # Utilization over both levels, the cells of each lane counted flat
-def utilization(chip_path, lane_path, lane_lef):
+def utilization(chip_path, lane_path, lane_lef, lane_master):
     masters = read_lefs(kit_lefs() + [lane_lef])
     chip, lane = layout(chip_path), layout(lane_path)
-    lanes = sum(component["master"] == LANE_MASTER for component in chip.components.values())
+    lanes = sum(component["master"] == lane_master for component in chip.components.values())
     if not lanes:
-        raise Unreadable(f"{chip_path}: no {LANE_MASTER} instance")
+        raise Unreadable(f"{chip_path}: no {lane_master} instance")
     core = chip.core(masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    top_cells, top_srams = cell_area(chip, masters)
-    lane_cells, lane_srams = cell_area(lane, masters)
+    top_cells, top_srams = cell_area(chip, masters, lane_master)
+    lane_cells, lane_srams = cell_area(lane, masters, lane_master)
     return 100.0 * (top_cells + top_srams + lanes * (lane_cells + lane_srams)) / core_area, lanes
 
 
@@ -127,20 +127,20 @@ def group_of(name):
 NETLISTS = {}
 
 
-def netlists(chip_path, lane_path, lane_lef):
+def netlists(chip_path, lane_path, lane_lef, lane_master):
     key = (chip_path, lane_path)
     if key not in NETLISTS:
         cells = Cells([lane_lef])
-        lane = read_verilog(lane_path).get(LANE_MASTER)
+        lane = read_verilog(lane_path).get(lane_master)
         chip = read_verilog(chip_path).get("doune_fbc")
         if lane is None or chip is None:
-            raise Unreadable(f"{chip_path} or {lane_path}: no doune_fbc or {LANE_MASTER} module")
-        NETLISTS[key] = (cells, Flat(chip, cells, {LANE_MASTER: lane}), Flat(lane, cells))
+            raise Unreadable(f"{chip_path} or {lane_path}: no doune_fbc or {lane_master} module")
+        NETLISTS[key] = (cells, Flat(chip, cells, {lane_master: lane}), Flat(lane, cells))
     return NETLISTS[key]
 
 
-def cancel_depth(chip_path, lane_path, lane_lef):
-    cells, flat, _ = netlists(chip_path, lane_path, lane_lef)
+def cancel_depth(chip_path, lane_path, lane_lef, lane_master):
+    cells, flat, _ = netlists(chip_path, lane_path, lane_lef, lane_master)
     sources = [name for name, master in flat.master.items() if REGISTER.match(master) and CANCEL_SOURCE.match(name)]
     if not sources:
         raise Unreadable(f"{chip_path}: no receive FIFO output registers")
@@ -358,6 +358,7 @@ def main():
     parser.add_argument("--chip-def", default=newest("build/doune_fbc/final.def", "build/doune_fbc/3_3_place.def"))
     parser.add_argument("--lane-def", default=newest("build/fbc_lane/final.def", "build/fbc_lane/3_place.def"))
     parser.add_argument("--lane-lef", default="build/fbc_lane/views/fbc_lane.lef")
+    parser.add_argument("--lane-master", default=LANE_MASTER, help="the lane's module, as the chip instantiates it")
     parser.add_argument("--chip", default=newest("build/doune_fbc/final.v", "build/doune_fbc/3_3_place.v"))
     parser.add_argument("--lane", default=newest("build/fbc_lane/final.v", "build/fbc_lane/3_place.v"))
     parser.add_argument("--flat", default="build/checks/flat")
@@ -380,10 +381,10 @@ def main():
     try:
         if "utilization" not in wanted:
             raise Skipped
-        start, lanes = utilization(args.chip_floorplan, args.lane_floorplan, args.lane_lef)
+        start, lanes = utilization(args.chip_floorplan, args.lane_floorplan, args.lane_lef, args.lane_master)
         report.line(abs(start - UTILIZATION) <= UTILIZATION_BAND, "utilization_start",
                     f"{start:.1f}% flat at the floorplan, {lanes} lanes (target {UTILIZATION:g} +- {UTILIZATION_BAND:g})")
-        end, _ = utilization(args.chip_def, args.lane_def, args.lane_lef)
+        end, _ = utilization(args.chip_def, args.lane_def, args.lane_lef, args.lane_master)
         print(f"note  flat utilization of the layouts {os.path.basename(args.chip_def)} and "
               f"{os.path.basename(args.lane_def)} is {end:.1f}%, after buffers and the tree")
     except (Unreadable, KeyError, ValueError) as error:
@@ -414,7 +415,7 @@ def main():
     try:
         if "cancel" not in wanted:
             raise Skipped
-        longest, shortest, path, loops = cancel_depth(args.chip, args.lane, args.lane_lef)
+        longest, shortest, path, loops = cancel_depth(args.chip, args.lane, args.lane_lef, args.lane_master)
         ok = longest <= CANCEL_CYCLES and not loops
         names = " > ".join(group.rsplit(".", 1)[-1] for group in path)
         report.line(ok, "cancel_path_cycles",
@@ -430,12 +431,12 @@ def main():
         if "sram" not in wanted:
             raise Skipped
         limit = args.sram_limit if args.sram_limit is not None else SRAM_READ_LIMIT_UM
-        cells, chip_flat, lane_flat = netlists(args.chip, args.lane, args.lane_lef)
+        cells, chip_flat, lane_flat = netlists(args.chip, args.lane, args.lane_lef, args.lane_master)
         # The lane is the released block and keeps its own layout, so its
         # figure is held to a limit only when one is given for it.
         levels = [(chip_flat, Places(args.chip_def, cells.masters), lambda name: re.sub(r"^u_core\.|\.u_macro$", "", name),
                    args.sram_limit, limit),
-                  (lane_flat, Places(args.lane_def, cells.masters), lambda name: f"{LANE_MASTER} " + re.sub(r"\.u_macro$", "", name),
+                  (lane_flat, Places(args.lane_def, cells.masters), lambda name: f"{args.lane_master} " + re.sub(r"\.u_macro$", "", name),
                    args.lane_sram_limit, args.lane_sram_limit)]
         for flat, places, label, given, bound in levels:
             for name, used, pins, faults, farthest in read_registers(flat, cells, places, label):
@@ -457,7 +458,7 @@ def main():
         if "launch" not in wanted:
             raise Skipped
         limit = args.launch_limit if args.launch_limit is not None else TX_LAUNCH_LIMIT_UM
-        cells, chip_flat, _ = netlists(args.chip, args.lane, args.lane_lef)
+        cells, chip_flat, _ = netlists(args.chip, args.lane, args.lane_lef, args.lane_master)
         count, farthest, faults = launch_registers(chip_flat, cells, Places(args.chip_def, cells.masters))
         text = f"{count} of {2 * TX_BITS} registers out_f and out_r traced to their TX_D pads"
         if farthest:

@@ -35,9 +35,13 @@ read_verilog $::env(FLAT_CHIP_NETLIST)
 read_verilog $::env(FLAT_LANE_NETLIST)
 link_design doune_fbc
 
-set lanes [get_cells -filter "ref_name == fbc_lane" *]
+set lane_master fbc_lane
+if {[info exists ::env(FLAT_LANE_MASTER)]} {
+  set lane_master $::env(FLAT_LANE_MASTER)
+}
+set lanes [get_cells -filter "ref_name == $lane_master" *]
 if {[llength $lanes] == 0} {
-  error "no fbc_lane instance in $::env(FLAT_CHIP_NETLIST)"
+  error "no $lane_master instance in $::env(FLAT_CHIP_NETLIST)"
 }
 
 # Parasitics, the chip's and each lane's at its instance

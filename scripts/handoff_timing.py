@@ -147,13 +147,14 @@ def main():
     parser.add_argument("--chip", default="doune_fbc", help="the chip's name in the report files")
     parser.add_argument("--chip-signoff", default="doune_fbc",
                         help="the folder under --signoff that holds the chip's sign-off run")
+    parser.add_argument("--lane", default="fbc_lane", help="the lane's name in the report files and under --signoff")
     parser.add_argument("--run", required=True, help="the run that the reports come from, as the record names it")
     parser.add_argument("--output", default="runs/handoff_timing.rst")
     parser.add_argument("--title", default="Hand-off timing")
     parser.add_argument("--command", default="make handoff", help="the command that remakes the record")
     args = parser.parse_args()
 
-    levels = [(args.chip, "Chip"), ("fbc_lane", "Lane")]
+    levels = [(args.chip, "Chip"), (args.lane, "Lane")]
     rows, excerpts, compared, failed = [], {}, 0, []
     for level, _ in levels:
         reference = signoff_figures(args.signoff, args.chip_signoff if level == args.chip else level)

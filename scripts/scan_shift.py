@@ -14,7 +14,6 @@ from netlist import Cells, Flat, newest, read_verilog
 CHAINS = 4
 PERIOD_NS = 40.0
 EXTRA_CYCLES = 200
-LANE_MASTER = "fbc_lane"
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 INVERTER = re.compile(r"^sg13g2_inv_")
@@ -23,7 +22,7 @@ MUX = re.compile(r"^sg13g2_mux2_")
 
 
 # Chain tracing
-def onward(flat, net, inverted):
+def onward(flat, net, inverted, lane_master):
     """Chain elements fed by a net through buffers, inverters and muxes: (kind, instance, next net, inverted)."""
     found, stack, seen = [], [(net, inverted)], set()
     while stack:
@@ -39,7 +38,7 @@ def onward(flat, net, inverted):
             if SCAN_FLOP.match(master) and pin == "SCD":
                 out = flat.net(instance, "Q")
                 found.append(("flop", instance, out, polarity))
-            elif master == LANE_MASTER and pin == "scan_in":
+            elif master == lane_master and pin == "scan_in":
                 found.append(("lane", instance, flat.net(instance, "scan_out"), polarity))
             elif master.startswith("sg13g2_IOPadOut") and pin == "c2p":
                 found.append(("pad", instance, flat.net(instance, "pad"), polarity))
@@ -52,11 +51,11 @@ def onward(flat, net, inverted):
     return found
 
 
-def trace(flat, start, end_port, lane):
+def trace(flat, start, end_port, lane, lane_master):
     """Length and polarity of the chain from a net to an output port, with each lane at its own length."""
     length, net, inverted, lanes = 0, start, False, []
     for _ in range(1_000_000):
-        found = onward(flat, net, inverted)
+        found = onward(flat, net, inverted, lane_master)
         # The last flop also feeds functional logic, and other pads.
         chain = [one for one in found if one[0] in ("flop", "lane")
                  or one[0] == "pad" and ("PORT", end_port) in flat.loads.get(one[2], [])]
@@ -77,19 +76,19 @@ def trace(flat, start, end_port, lane):
     return length, inverted, lanes, "the chain does not end"
 
 
-def chains(chip_path, lane_path, report):
+def chains(chip_path, lane_path, lane_master, report):
     cells = Cells()
-    lane_module = read_verilog(lane_path).get(LANE_MASTER)
+    lane_module = read_verilog(lane_path).get(lane_master)
     if lane_module is None:
-        raise Unreadable(f"{lane_path}: no module {LANE_MASTER}")
+        raise Unreadable(f"{lane_path}: no module {lane_master}")
     chip_modules = read_verilog(chip_path)
     if "doune_fbc" not in chip_modules:
         raise Unreadable(f"{chip_path}: no module doune_fbc")
     lane_flat = Flat(lane_module, cells)
-    chip_flat = Flat(chip_modules["doune_fbc"], cells, {LANE_MASTER: lane_module})
+    chip_flat = Flat(chip_modules["doune_fbc"], cells, {lane_master: lane_module})
 
     lane_flops = sum(bool(SCAN_FLOP.match(master)) for master in lane_flat.master.values())
-    length, inverted, _, fault = trace(lane_flat, "scan_in", "scan_out", (0, False))
+    length, inverted, _, fault = trace(lane_flat, "scan_in", "scan_out", (0, False), lane_master)
     report.line(fault is None and length == lane_flops, "lane_chain",
                 f"scan_in to scan_out through {length} of {lane_flops} scan flops" + (f"; {fault}" if fault else ""))
     lane = (length, inverted)
@@ -102,7 +101,7 @@ def chains(chip_path, lane_path, report):
             report.line(False, f"chain_{chain}_trace", f"no single input pad on RX_D[{chain}]")
             found.append(None)
             continue
-        length, polarity, lanes, fault = trace(chip_flat, chip_flat.net(pads[0], "p2c"), f"TX_D[{chain}]", lane)
+        length, polarity, lanes, fault = trace(chip_flat, chip_flat.net(pads[0], "p2c"), f"TX_D[{chain}]", lane, lane_master)
         report.line(fault is None and length > 0, f"chain_{chain}_trace",
                     f"RX_D[{chain}] to TX_D[{chain}] through {length} flops, {len(lanes)} lane segments"
                     + (", inverted" if polarity else "") + (f"; {fault}" if fault else ""))
@@ -116,7 +115,7 @@ def chains(chip_path, lane_path, report):
         masters = chip_flat.master
         top_flops = sum(bool(SCAN_FLOP.match(master)) for master in masters.values())
         plain = sum(bool(REGISTER.match(master)) and not SCAN_FLOP.match(master) for master in masters.values())
-        lanes = sorted(name for name, master in masters.items() if master == LANE_MASTER)
+        lanes = sorted(name for name, master in masters.items() if master == lane_master)
         on_chains = sum(length for length, _ in found) - len(chained_lanes) * lane[0]
         ok = on_chains == top_flops and sorted(chained_lanes) == lanes and plain == 0
         report.line(ok, "chip_chains",
@@ -221,6 +220,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chip", default=newest("build/doune_fbc/final.v", "build/doune_fbc/3_3_place.v"))
     parser.add_argument("--lane", default=newest("build/fbc_lane/final.v", "build/fbc_lane/3_place.v"))
+    parser.add_argument("--lane-master", default="fbc_lane", help="the lane's module, as the chip instantiates it")
     parser.add_argument("--sim", required=True, help="simulator command for a netlist from X, without its sources")
     parser.add_argument("--out", default="build/checks/scan_shift")
     parser.add_argument("--timeout", type=int, default=1200)
@@ -230,7 +230,7 @@ def main():
     report = Report()
     print(f"chip netlist {args.chip}, lane netlist {args.lane}")
     try:
-        traced = chains(args.chip, args.lane, report)
+        traced = chains(args.chip, args.lane, args.lane_master, report)
         if None in traced:
             raise Unreadable("a chain could not be traced, so nothing was simulated")
         os.makedirs(args.out, exist_ok=True)

@@ -1,5 +1,5 @@
-# Chip settings shared by every chip built around fbc_lane: macros, modes,
-# scan, crossings, pad corners and the pad ring's views
+# Settings shared by every chip: SRAMs, modes, scan, crossings, pad corners
+# and the pad ring's views. Each chip names its own lane.
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -9,12 +9,6 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "fbc_lane"
-lef = "build/fbc_lane/views/fbc_lane.lef"
-gds = "build/fbc_lane/final.gds"
-lib = { slow = "build/fbc_lane/views/fbc_lane_slow.lib", typical = "build/fbc_lane/views/fbc_lane_typ.lib", fast = "build/fbc_lane/views/fbc_lane_fast.lib" }
 
 [[mode]]
 name = "func"

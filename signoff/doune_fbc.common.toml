@@ -1,6 +1,13 @@
 # Settings of release 1.0's chip, shared by its layout and the 1.1 ECO: the
-# locked limits, the settings of every chip and the supply pads of its ring
+# locked limits, the settings of every chip, its lane and the supply pads of
+# its ring
 include = ["signoff/doune_fbc.limits.toml", "signoff/chip.shared.toml"]
+
+[[macro]]
+name = "fbc_lane"
+lef = "build/fbc_lane/views/fbc_lane.lef"
+gds = "build/fbc_lane/final.gds"
+lib = { slow = "build/fbc_lane/views/fbc_lane_slow.lib", typical = "build/fbc_lane/views/fbc_lane_typ.lib", fast = "build/fbc_lane/views/fbc_lane_fast.lib" }
 
 # Supplies enter through the core supply pads alone. Each source sits on the
 # pad's own link to the core ring, inside the pad cell: VDD on TopMetal2,

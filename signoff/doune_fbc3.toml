@@ -1,4 +1,4 @@
-# Three-lane derivative: release 1.1's chip at three lanes, built in full
+# Three-lane part: release 1.1's chip at three lanes with the low-power lane, built in full
 include = "signoff/doune_fbc3.common.toml"
 name = "doune_fbc3"
 design = "designs/doune_fbc3.json"
@@ -13,3 +13,10 @@ extra_rules = false
 synth = "build/doune_fbc3/1_synth.v"
 def = "build/doune_fbc3/final.def"
 gds = "build/doune_fbc3/final.gds"
+
+# Tap updates whose writes meet a shift in a lane, which the locked bench's
+# fixed 170 ns timing never gives (the packed write's second slot)
+[[extra_bench]]
+top = "slow_workload_tb"
+files = ["tests/bench13/slow_workload_tb.sv"]
+plusargs = ["+rx_period_ns=188 +readback_lead=-8", "+rx_period_ns=188 +readback_lead=0"]

@@ -4,15 +4,18 @@ CHIP_BUILD ?= build/doune_fbc
 CHIP_NETLIST ?= $(CHIP_BUILD)/1_synth.v
 CHIP_SDC ?= constraints/doune_fbc.sdc
 CHIP_MACROS ?= $(MACROS_TOP)
-LANE_VIEWS ?= build/fbc_lane/views
-LANE_LEF ?= $(LANE_VIEWS)/fbc_lane.lef
-LANE_LIB ?= $(LANE_VIEWS)/fbc_lane_slow.lib
-LANE_NETLIST ?= build/fbc_lane/1_synth.v
-LANE_GDS ?= build/fbc_lane/final.gds
+CHIP_LANE ?= fbc_lane
+CHIP_LANE_BUILD ?= build/$(CHIP_LANE)
+LANE_VIEWS ?= $(CHIP_LANE_BUILD)/views
+LANE_LEF ?= $(LANE_VIEWS)/$(CHIP_LANE).lef
+LANE_LIB ?= $(LANE_VIEWS)/$(CHIP_LANE)_slow.lib
+LANE_NETLIST ?= $(CHIP_LANE_BUILD)/1_synth.v
+LANE_GDS ?= $(CHIP_LANE_BUILD)/final.gds
 CHIP_MACRO_PLAN ?= flow/chip/arrange.tcl
 CHIP_PIN_REGISTERS ?= 0
 CHIP_TEST_HOLD ?= 0
 CHIP_SRAM_CLOCK_LEAD ?=
+CHIP_CORE_SIDE ?=
 OPENROAD ?= openroad
 
 # Netlist for the equivalence check, as placed and stitched
@@ -21,7 +24,7 @@ TOP_LAST_NETLIST ?= $(CHIP_BUILD)/3_3_place.v
 CHIP_LEFS = $(shell echo 'source flow/common/kit.tcl; puts [kit_lefs {$(CHIP_MACROS)} 1]' | tclsh)
 CHIP_SCRIPTS := flow/chip/load.tcl flow/chip/supplies.tcl flow/common/kit.tcl
 CHIP_ENV = THREADS=$(THREADS) CHIP_BUILD=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_NETLIST) \
-  CHIP_SDC=$(CHIP_SDC) CHIP_MACROS='$(CHIP_MACROS)' LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
+  CHIP_SDC=$(CHIP_SDC) CHIP_MACROS='$(CHIP_MACROS)' CHIP_LANE=$(CHIP_LANE) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
   LANE_NETLIST=$(LANE_NETLIST) CHIP_MACRO_PLAN=$(CHIP_MACRO_PLAN) CHIP_PIN_REGISTERS=$(CHIP_PIN_REGISTERS) \
   CHIP_TEST_HOLD=$(CHIP_TEST_HOLD) CHIP_SRAM_CLOCK_LEAD='$(CHIP_SRAM_CLOCK_LEAD)'
 
@@ -38,8 +41,8 @@ top-place: $(CHIP_BUILD)/3_3_place.odb $(CHIP_BUILD)/place.png
 
 $(CHIP_BUILD)/size.tcl: $(CHIP_NETLIST) $(LANE_NETLIST) flow/chip/size_core.py
 	mkdir -p $(CHIP_BUILD)
-	python3 flow/chip/size_core.py --chip $(CHIP_NETLIST) --lane $(LANE_NETLIST) \
-	  $(foreach lef,$(CHIP_LEFS),--lef $(lef)) \
+	python3 flow/chip/size_core.py --chip $(CHIP_NETLIST) --lane $(LANE_NETLIST) --lane-master $(CHIP_LANE) \
+	  $(foreach lef,$(CHIP_LEFS),--lef $(lef)) $(if $(CHIP_CORE_SIDE),--core-side $(CHIP_CORE_SIDE)) \
 	  --tcl $@ --report $(CHIP_BUILD)/size.txt
 
 $(CHIP_BUILD)/2_1_floorplan.odb: $(CHIP_BUILD)/size.tcl $(CHIP_SDC) $(CHIP_BUILD)/lane_views.stamp \
@@ -81,7 +84,7 @@ CHIP_LATE_ENV = $(CHIP_ENV) CHIP_HOOKS=$(CHIP_HOOKS) CHIP_CORNERS='slow fast'
 # so that the chip's stages never start the lane's own rules.
 $(CHIP_BUILD)/lane_views.stamp: FORCE
 	@mkdir -p $(CHIP_BUILD)
-	@$(STAMP) $@ $(LANE_LEF) $(LANE_VIEWS)/fbc_lane_slow.lib $(LANE_VIEWS)/fbc_lane_fast.lib
+	@$(STAMP) $@ $(LANE_LEF) $(LANE_VIEWS)/$(CHIP_LANE)_slow.lib $(LANE_VIEWS)/$(CHIP_LANE)_fast.lib
 
 $(CHIP_BUILD)/lane_gds.stamp: FORCE
 	@mkdir -p $(CHIP_BUILD)
@@ -120,7 +123,7 @@ KIT_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13
 $(CHIP_BUILD)/6_merged.gds: $(CHIP_BUILD)/final.odb flow/chip/gds.py $(CHIP_BUILD)/lane_views.stamp \
     $(CHIP_BUILD)/lane_gds.stamp
 	$(KLAYOUT) -zz -r flow/chip/gds.py -rd def_file=$(CHIP_BUILD)/final.def -rd gds_file=$@ \
-	  -rd lane_lef=$(LANE_LEF) -rd lane_gds=$(LANE_GDS) -rd macro_names='$(CHIP_MACROS)' \
+	  -rd lane_name=$(CHIP_LANE) -rd lane_lef=$(LANE_LEF) -rd lane_gds=$(LANE_GDS) -rd macro_names='$(CHIP_MACROS)' \
 	  > $(CHIP_BUILD)/6_gds.log 2>&1 || { tail -20 $(CHIP_BUILD)/6_gds.log; exit 1; }
 
 $(CHIP_BUILD)/6_sealed.gds: $(CHIP_BUILD)/6_merged.gds
@@ -141,7 +144,7 @@ $(CHIP_BUILD)/6_kit_fill.gds: $(CHIP_BUILD)/6_front.gds
 
 # Metal2 and Metal3 fill in the gaps that both fills leave. The router's
 # squares left an 800 um window over the west column at 24.7% on Metal2.
-CHIP_FILL_KEEP_OUT = fbc_lane,RM_IHPSG13,sg13g2_IOPad,sg13g2_Corner,sg13g2_Filler,bondpad
+CHIP_FILL_KEEP_OUT = $(CHIP_LANE),RM_IHPSG13,sg13g2_IOPad,sg13g2_Corner,sg13g2_Filler,bondpad
 $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/6_kit_fill.gds flow/common/metal_fill.py
 	python3 flow/common/metal_fill.py --input $< --output $@ --top doune_fbc --inside-seal \
 	  --keep-out $(CHIP_FILL_KEEP_OUT) --jobs $(THREADS) > $(CHIP_BUILD)/6_metal_fill.log 2>&1 \

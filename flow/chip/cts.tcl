@@ -70,6 +70,7 @@ check_placement
 # the gates behind its inputs or the drivers behind its outputs. A diode is
 # put beside each lane input and each gate that a lane output drives.
 set diode_master [$db findMaster sg13g2_antennanp]
+set lane_master $::env(CHIP_LANE)
 set diodes 0
 proc add_diode {net x y} {
   global block diode_master diodes
@@ -80,7 +81,7 @@ proc add_diode {net x y} {
   incr diodes
 }
 foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "fbc_lane"} {
+  if {[[$lane getMaster] getName] ne $lane_master} {
     continue
   }
   foreach iterm [$lane getITerms] {
@@ -93,7 +94,7 @@ foreach lane [$block getInsts] {
       add_diode $net [expr {[$box xMin] - 2 * [$block getDbUnitsPerMicron]}] [$box yMin]
     } else {
       foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "fbc_lane"} {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $lane_master} {
           lassign [[$load getInst] getLocation] x y
           add_diode $net $x $y
         }

@@ -18,7 +18,7 @@ def kit_view(macro, kind):
     sys.exit(f"no {kind} view of {macro}")
 
 
-# Set by klayout -rd: def_file, gds_file, lane_lef, lane_gds, macro_names
+# Set by klayout -rd: def_file, gds_file, lane_name, lane_lef, lane_gds, macro_names
 macros = macro_names.split()
 lef_names = ["sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef"]
 lefs = [os.path.join(platform, "lef", name) for name in lef_names]
@@ -72,11 +72,11 @@ for path in kit_gds:
 # cells of the same name and would draw every kit cell twice.
 lane = pya.Layout()
 lane.read(lane_gds)
-if lane.cell("fbc_lane") is None:
-    sys.exit(f"{lane_gds} has no cell fbc_lane")
+if lane.cell(lane_name) is None:
+    sys.exit(f"{lane_gds} has no cell {lane_name}")
 for cell in lane.each_cell():
     existing = layout.cell(cell.name)
-    if cell.name != "fbc_lane" and existing is not None and not existing.is_empty():
+    if cell.name != lane_name and existing is not None and not existing.is_empty():
         cell.clear()
 lane_copy = os.path.join(os.path.dirname(gds_file), "lane_for_chip.gds")
 lane.write(lane_copy)

@@ -22,7 +22,7 @@ proc find_macros {master_pattern name_pattern} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-set lanes [find_macros fbc_lane *]
+set lanes [find_macros $::env(CHIP_LANE) *]
 set residual [find_macros RM_IHPSG13_1P_512x32* *symsync*]
 set window [find_macros RM_IHPSG13_1P_64x64* *symsync*]
 set captures [find_macros RM_IHPSG13_1P_256x48* *estimator*]

@@ -144,7 +144,7 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 # Lanes, joined from TopMetal2 onto their own TopMetal1 pins
-define_pdn_grid -macro -name lane_grid -cells fbc_lane -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -macro -name lane_grid -cells $::env(CHIP_LANE) -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid lane_grid -layers {TopMetal1 TopMetal2}
 
 pdngen

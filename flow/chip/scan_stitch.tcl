@@ -37,7 +37,7 @@ if {$lane_length == 0} {
 }
 set lanes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fbc_lane" &&
+  if {[[$inst getMaster] getName] eq $::env(CHIP_LANE) &&
       [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
     lappend lanes [list $index $inst]
   }
@@ -79,6 +79,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous [pin_net [$lane findITerm scan_out] "scan_lane_out_$chain"]
     set target [expr {$target - $lane_length}]
+    if {$target < 0} {
+      error "a lane segment of $lane_length flops is longer than chain $chain's share"
+    }
     lappend segments "[$lane getName] ($lane_length)"
   }
   if {$chain == $chains - 1} {

@@ -82,9 +82,11 @@ def snap_up(value, step):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chip", required=True, help="netlist of doune_fbc")
-    parser.add_argument("--lane", required=True, help="netlist of fbc_lane")
+    parser.add_argument("--lane", required=True, help="netlist of the lane")
+    parser.add_argument("--lane-master", default="fbc_lane", help="the lane's module, as the chip instantiates it")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=0.52)
+    parser.add_argument("--core-side", type=float, help="a core side kept from an earlier release (um), in place of the sizing")
     parser.add_argument("--tcl", required=True, help="output, Tcl settings")
     parser.add_argument("--report", required=True, help="output, text")
     args = parser.parse_args()
@@ -92,11 +94,11 @@ def main():
     sizes = read_sizes(args.lef)
     chip = count_masters(args.chip)
     lane = count_masters(args.lane)
-    lanes = chip.get("fbc_lane", 0)
+    lanes = chip.get(args.lane_master, 0)
     if lanes == 0:
-        sys.exit("size_core: no fbc_lane instance in " + args.chip)
+        sys.exit(f"size_core: no {args.lane_master} instance in {args.chip}")
 
-    top_cells, top_macros, unknown = cell_area(chip, sizes, {"fbc_lane"})
+    top_cells, top_macros, unknown = cell_area(chip, sizes, {args.lane_master})
     lane_cells, lane_macros, lane_unknown = cell_area(lane, sizes, set())
     if unknown or lane_unknown:
         sys.exit("size_core: no LEF size for " + " ".join(sorted(set(unknown + lane_unknown))))
@@ -108,6 +110,11 @@ def main():
     # so that tracks and rows, which count from the die's origin, meet the
     # cells' pins.
     core_side = snap_up(core_side, ROW_HEIGHT)
+    if args.core_side:
+        if abs(args.core_side / ROW_HEIGHT - round(args.core_side / ROW_HEIGHT)) > 1e-6:
+            sys.exit(f"size_core: a core side of {args.core_side} um is no whole number of rows")
+        print(f"core side kept at {args.core_side:.2f} um, where the netlists ask for {core_side:.2f} um")
+        core_side = args.core_side
     least_die = PADS_PER_SIDE * PAD_WIDTH + 2 * (CORNER + BOND_PAD + SEAL_RING)
     offset = max(SEAL_RING + BOND_PAD + PAD_DEPTH + RING_GAP, (least_die - core_side) / 2)
     core_x = snap_up(offset, TRACK_GRID)

@@ -14,6 +14,7 @@ from check_floorplan import Def, Report, Unreadable, kit_lefs, read_lefs
 LANE_MASTER = "fbc_lane"
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 REPEATER = re.compile(r"^sg13g2_(buf|inv)_")
+HOLD_DELAY = re.compile(r"^sg13g2_dlygate4sd\d_")
 REGISTER_DATA = {"D"}
 LANE_SKIPPED = {"clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out"}
 SRAM_SKIPPED = re.compile(r"^A_(CLK|DLY|BIST)")
@@ -294,19 +295,23 @@ def tree(layout, net, output_of):
 
 
 def copies(layout, instance, sources):
-    """Whether a register takes its D straight from one of the source registers, through repeaters at most."""
+    """Source pin, cells and nets by which a register takes its D straight from one of the source
+    registers, through repeaters and hold delay cells at most, or None."""
     net = layout.definition.net_of.get((instance, "D"))
+    cells, nets = [], []
     for _ in range(100):
         driver = layout.driver.get(net)
         if driver is None:
-            return False
+            return None
+        nets.append(net)
         master = layout.master(driver[0])
         if REGISTER.match(master):
-            return driver[0] in sources
-        if not REPEATER.match(master):
-            return False
+            return (driver, cells, nets) if driver[0] in sources else None
+        if not (REPEATER.match(master) or HOLD_DELAY.match(master)):
+            return None
+        cells.append(driver[0])
         net = layout.definition.net_of.get((driver[0], "A"))
-    return False
+    return None
 
 
 def collect(layout):
@@ -316,7 +321,8 @@ def collect(layout):
 
     # Every signal from its driver through the repeaters behind it, named by the
     # RTL register, lane or SRAM bus that drives it, or else by where it ends
-    groups = defaultdict(lambda: {"bits": 0, "nets": set(), "repeaters": set(), "loads": set(), "span": 0.0})
+    groups = defaultdict(lambda: {"bits": 0, "nets": set(), "repeaters": set(), "delays": set(), "loads": set(),
+                                  "span": 0.0})
     for net, (instance, pin) in layout.driver.items():
         master = layout.master(instance)
         if REPEATER.match(master) or master.startswith(("sg13g2_IOPad", "sg13g2_tie")):
@@ -348,15 +354,38 @@ def collect(layout):
     for instance, component in layout.definition.components.items():
         if REGISTER.match(component["master"]):
             register_sets[group_of(instance)].add(instance)
-    station_of = {}
+    station_of, paths = {}, defaultdict(list)
     for name, entry in groups.items():
         sources = register_sets.get(name, set())
         if not sources:
             continue
         for target in {group_of(load) for load, pin in entry["loads"] if pin == "D" and REGISTER.match(layout.master(load))}:
-            members = register_sets[target]
-            if target != name and target in groups and all(copies(layout, member, sources) for member in members):
+            if target == name or target not in groups:
+                continue
+            members = sorted(register_sets[target])
+            found = [copies(layout, member, sources) for member in members]
+            if all(found):
                 station_of[target] = name
+                paths[name] += zip(members, found)
+
+    # Hold repair puts delay cells in front of some stations (the first stage of
+    # a synchronizer, for one). The source's tree stops at such a cell, so the
+    # nets, cells and far end of the path are added to the source here, and the
+    # group that the delay cell drives is dropped.
+    delayed = set()
+    for name, found in paths.items():
+        entry = groups[name]
+        for member, (driver, cells, nets) in found:
+            if not any(HOLD_DELAY.match(layout.master(cell)) for cell in cells):
+                continue
+            entry["nets"].update(nets)
+            entry["repeaters"].update(cell for cell in cells if REPEATER.match(layout.master(cell)))
+            entry["delays"].update(cell for cell in cells if HOLD_DELAY.match(layout.master(cell)))
+            delayed.update(nets[:-1])
+            start, end = layout.where(*driver), layout.where(member, "D")
+            entry["span"] = max(entry["span"], abs(end[0] - start[0]) + abs(end[1] - start[1]))
+    for name in [name for name, entry in groups.items() if name.startswith("into ") and entry["nets"] <= delayed]:
+        del groups[name]
     return groups, station_of
 
 
@@ -383,6 +412,7 @@ def buses(layout):
             "span": max(part["span"] for part in parts),
             "stations": stations,
             "repeaters": sum(len(part["repeaters"]) for part in parts),
+            "delays": sum(len(part["delays"]) for part in parts),
             "nets": set().union(*(part["nets"] for part in parts)),
         })
     return sorted(rows, key=lambda row: (-row["span"], row["name"]))
@@ -531,6 +561,10 @@ def text_list(names, empty="none"):
     return ", ".join(names) or empty
 
 
+def delay_text(row):
+    return f" and {row['delays']} hold delay cell{'s' if row['delays'] > 1 else ''}" if row["delays"] else ""
+
+
 def slack_text(value):
     if value is None:
         return "untimed"
@@ -583,7 +617,7 @@ def document(args, table, layout, regions, entries, rows, faults, digest):
         routed_rows.append([
             name, f"P{entries.index(row['plan']) + 1}", str(row["bits"]), f"{row['span']:.0f}", taken or "none",
             text_list([short(station) for station in row["stations"]]), wire or "unrouted",
-            f"{100 * row['layer_share']:.0f}", str(row["repeaters"]), slack_text(row["setup"]),
+            f"{100 * row['layer_share']:.0f}", f"{row['repeaters']}{delay_text(row)}", slack_text(row["setup"]),
             slack_text(row["hold"]), "; ".join(row["faults"]) or "meets the plan",
         ])
 
@@ -667,6 +701,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="definition", default="build/doune_fbc/final.def")
     parser.add_argument("--lane-lef", default="build/fbc_lane/views/fbc_lane.lef")
+    parser.add_argument("--lane-master", default="fbc_lane", help="the lane's module, as the chip instantiates it")
     parser.add_argument("--slack", default="build/checks/flat/func_net_slack.txt")
     parser.add_argument("--slack-source", default="the parasitics extracted by sign-off")
     parser.add_argument("--plan", default="flow/chip/bus_plan.toml")
@@ -677,6 +712,8 @@ def main():
     parser.add_argument("--document-target", default="bus-plan-doc",
                         help="the make target that regenerates the released document")
     args = parser.parse_args()
+    global LANE_MASTER
+    LANE_MASTER = args.lane_master
     report = Report()
     written = False
 
@@ -718,7 +755,7 @@ def main():
             row["faults"] = judge(row, row["plan"], limits)
             rows.append(row)
             summary = (f"{row['bits']} bits, {row['span']:.0f} um, stations {text_list([short(s) for s in row['stations']])}, "
-                       f"{row['repeaters']} repeaters, long run {100 * row['layer_share']:.0f}% on plan, "
+                       f"{row['repeaters']} repeaters{delay_text(row)}, long run {100 * row['layer_share']:.0f}% on plan, "
                        f"channels {100 * row['channel_share']:.0f}%, setup {slack_text(row['setup'])}, "
                        f"hold {slack_text(row['hold'])}")
             report.line(not row["faults"], name[:22], summary + "".join(f"; {fault}" for fault in row["faults"]))

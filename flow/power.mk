@@ -2,8 +2,10 @@
 # The activity comes from the level's last sign-off power check, or from the
 # file that POWER_ACTIVITY names. A chip's figure leaves its lanes out, since
 # their timing views carry no power; add each lane's own estimate to it.
-# On release 1.2's databases the estimate after the clock tree read 0.90 of
-# the lane's sign-off figure and 0.86 of the chip's own part.
+# After the clock tree the estimate read 0.91 of the sign-off figure on
+# release 1.2's fbc_lane and 0.90 on fbc_lane_lp. Activity from an earlier
+# netlist leaves renamed and newly gated registers at that netlist's
+# activity, so such an estimate cannot see a new clock gate.
 POWER_LEVEL ?= fbc_lane_lp
 POWER_STAGE ?= 3_place
 POWER_ACTIVITY ?= $(BUILD)/signoff/$(POWER_LEVEL)/activity/activity.tcl

@@ -29,11 +29,18 @@ estimate_parasitics -placement
 
 # Workload activity
 # Each line of the file gives a pin's transitions per second and its duty.
+# Register names carry the kind of flop that synthesis made of them, which a
+# clock gate in place of an enable changes, so names are compared without it.
+proc activity_key {name} {
+  regsub -all {\$_[A-Z0-9]+(_[A-Z0-9]+)*_} $name {} key
+  return $key
+}
+
 set activity [dict create]
 set file [open $::env(ACTIVITY)]
 while {[gets $file line] >= 0} {
   if {[regexp {^set "::so::activity\(([^)]+)\)" \{(\S+) (\S+)\}} $line -> name density duty]} {
-    dict set activity $name [list $density $duty]
+    dict set activity [activity_key [subst -nocommands -novariables $name]] [list $density $duty]
   }
 }
 close $file
@@ -43,7 +50,7 @@ set pins 0
 foreach {objects kind} [list [all_inputs] -input_ports [get_pins -hierarchical *] -pins] {
   foreach object $objects {
     incr pins
-    set name [string map {\\ {} / .} [get_full_name $object]]
+    set name [activity_key [string map {\\ {} / .} [get_full_name $object]]]
     if {[dict exists $activity $name]} {
       lassign [dict get $activity $name] density duty
       set_power_activity $kind $object -density [expr {$density * 1e-9}] -duty $duty

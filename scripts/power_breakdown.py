@@ -43,7 +43,7 @@ CHIP_UNITS = [
 LANE_UNITS = [
     (("tap_", "smp_out_"), "delay line"),
     (("in_", "upper_", "req", "coef_"), "input and port registers"),
-    (("word", "cache_"), "read word and coefficient cache"),
+    (("word",), "read word"),
     (("x_", "term_", "accum", "accumulate_", "contrib_", "sum_out_"), "multiplier, accumulator and sum"),
 ]
 

@@ -411,8 +411,10 @@ Three-lane derivative
 ---------------------
 
 doune_fbc3 has the same pins, pad ring order, board timing, output loads and
-test mode as doune_fbc, in a die of 2,250.36 um square. The notes above hold
-for it with these figures, from its sign-off build (runs/doune_fbc3.rst):
+test mode as doune_fbc, in a die of 2,250.36 um square. Release 1.3 places
+the low-power lane fbc_lane_lp in place of fbc_lane, with the same pins and
+outline. The notes above hold for it with these figures, from the sign-off
+build of release 1.3 (runs/power_1.3.rst; release 1.2's in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -420,15 +422,17 @@ for it with these figures, from its sign-off build (runs/doune_fbc3.rst):
    * - Item
      - doune_fbc3
    * - Power on the workload
-     - 42.6 mW, 7.5 mW in each of the three lanes and 4.5 mW in the pads
+     - 28.9 mW (42.6), 4.8 mW in each of the three lanes (7.5) and 4.5 mW in
+       the pads
    * - Static IR drop of the core supply, both levels added
-     - 0.31% on VDD and 0.35% on VSS, from the four VDD and four VSS pads
+     - 0.22% on VDD and on VSS (0.31% and 0.35%), from the four VDD and four
+       VSS pads
    * - Scan chains (flops, lane segments)
-     - 1,490 (1), 1,491 (1), 1,491 (1), 1,491 (0)
+     - 1,505 (1), 1,506 (1), 1,506 (1), 1,506 (0)
    * - Full scan load or unload at 25 MHz
-     - 1,491 cycles, 59.6 us
+     - 1,506 cycles, 60.2 us
    * - Scan modes at the tester's budgets
-     - setup +2.33 ns (slow), hold +0.037 ns (fast)
+     - setup +3.91 ns (slow), hold +0.022 ns (fast)
 
 The east side drives the same 13 outputs from the same pad cells, so its
 switching figures are those of doune_fbc. The TX_D launch registers sit
@@ -436,9 +440,11 @@ within 80 um of their pads, where doune_fbc's lie up to 1,950 um away, which
 shortens TX_D's internal path by its wire and repeaters but leaves the
 window at the pins to the 28 delay cells of each bit.
 
-``make handoff HANDOFF_CHIP=doune_fbc3`` writes the derivative's views, as
+``make handoff HANDOFF_CHIP=doune_fbc3`` writes release 1.3's views, as
 listed above, under the name doune_fbc3 (gds/doune_fbc3.gds,
-lib/doune_fbc3_CORNER.lib and so on), and adds its pad list and bus plan. The
+lib/doune_fbc3_CORNER.lib and so on), with the lane's as fbc_lane_lp
+(gds/fbc_lane_lp.gds, lef/fbc_lane_lp.lef, lib/fbc_lane_lp_CORNER.lib,
+netlist/fbc_lane_lp.v), and adds its pad list and bus plan. The
 Liberty library is named doune_fbc3_CORNER, while its cell keeps the module
 name doune_fbc, which the GDS top cell, the LEF macro, the netlist and the
 SPEF also carry. Its timing record is runs/handoff_timing_fbc3.rst.

@@ -583,3 +583,125 @@ Three survived, and none can be caught through the case files:
 
 The other sign-off checks of the derivative, gate-level simulation among
 them, need its netlists and layout and were not run here.
+
+Release 1.3 bench
+-----------------
+
+Release 1.3's doune_fbc3 is verified with the same locked bench and the same
+three-lane cases, on its own sources: make fbc3-sources now also applies the
+revision's four patches (doune_fbc3/restart.patch, lane_lp.patch,
+chip_gates.patch and reset_gates.patch). Nothing at the pins changes, so the
+twelve runs and their checks are release 1.2's. fbc_lane_lp is tested where
+it stands, in the same runs (designs/fbc_lane_lp.json, instance
+dut.u_core.g_lane[0].u_lane), and its power is lane 0's in the workload run.
+
+Besides the sign-off checks we ran two benches of our own on the revision's
+sources, kept out of the repository because they read inside the design:
+every lane ran fbc_lane_lp beside a release 1.2 fbc_lane on the same inputs
+in all twelve runs, comparing every output every cycle, and a random bench of
+one lane against fbc_lane ran 400,000 cycles from each of three seeds with
+resets, shifts 17 cycles apart, port reads and writes and sweeps during the
+clear. Both gave no mismatch. Planted faults (the halves swapped, the mask
+inverted, the read word's enable a cycle early, the sum gate on the wrong
+valid) each gave mismatches, and two more fired the lane's own assertions. In
+the workload run the lane's SRAM is enabled in 74,596 cycles against
+148,231, and reads in 74,068 against 147,943. The chip's gated modules ran
+the same way beside their release 1.2 originals, with no mismatch, and a gate
+enable one cycle late gave 200,306.
+
+Two faults were found on the way. The first trial of the chip's gates failed
+six runs, because the bench's reset is low from the first instant and a
+register behind a closed gate never saw it, so the settings registers read
+zero. The second showed only from a random start: in the lane's gate-level
+runs from seed 1, symbol timing's sum kept its start value, LOCK rose in
+test=silence and test=drift missed samples. Release 1.2's three-lane RTL
+fails the same way from that start, which its own sign-off never tried,
+since the chip's gate-level runs simulate its own logic as a netlist and the
+lane's runs used the two-lane chip. Both are fixed by letting every gate in
+front of asynchronously reset registers open during reset (specification,
+section Clock gates in the chip). From seed 5, which sign-off does not use,
+the RTL still fails at once, because the SPI shifter, which has no clock
+while CS_N is high, keeps its start value; release 1.2's RTL does the same,
+and in silicon the asynchronous reset clears it.
+
+The mutant check drew one survivor that a better test answers: the packed
+write held to its first slot (pack_pending stuck at 0), which only a tap
+update write meeting a shift shows. The locked bench's updates settle into a
+rhythm in which that never happens. The added bench
+tests/bench13/slow_workload_tb.sv runs the workload case at the slowest
+RX_CLK of 188 ns with three readbacks of lane 0 during each tap update, which
+moves an update write onto a shift, and checks all 9,216 samples at four
+periods. It is an [[extra_bench]] of both configurations, so it counts in
+work runs but not at --release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fbc_lane_lp
+     - doune_fbc3
+     - Required
+   * - Bench runs
+     - 12 of 12 BENCH PASS
+     - 12 of 12 BENCH PASS
+     - all
+   * - FIGURE msps (test=workload)
+     - 5.882
+     - 5.882
+     - at least 5.6
+   * - Lines covered
+     - 100% (200 of 200)
+     - 98.99% (1,080 of 1,091)
+     - 90%
+   * - Branches covered
+     - 96.55% (56 of 58)
+     - 97.37% (407 of 418)
+     - 90%
+   * - Mutants caught, all, with the added bench
+     - 29 of 30
+     - 29 of 30
+     - 26 of 30
+   * - Mutants caught, control, with the added bench
+     - 18 of 20
+     - 17 of 20
+     - 14 of 20
+   * - Mutants caught, locked bench alone
+     - 27 of 30, 18 of 20
+     - 28 of 30, 15 of 20
+     - 26 of 30, 14 of 20
+   * - Gate-level runs
+     - pass from seeds 1 to 3 and all ones
+     - pass from seeds 1 to 3 and all ones
+     - all
+
+The figures come from the whole sign-off runs of both levels in the work
+build (runs/power_1.3.rst), with the added bench. The locked-bench-alone row
+comes from the release bars of the clean build (runs/releases.rst), which
+leave the added bench out. The
+lane's two uncovered branches are the zero sum of a sweep made during the
+clear, as in fbc_lane. The surviving mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - fbc_lane_lp: word[61] inverted
+     - The bit flips back in every cycle in which the word holds, and the
+       upper half is used exactly one cycle after each load, so only shifts
+       closer than 17 cycles could show it.
+   * - fbc_lane_lp: sum_out_valid never reset
+     - As in release 1.0, a difference shows only while its readers are in
+       the same reset.
+   * - fbc_lane_lp: in_valid inverted in sweep_zero
+     - No shift reaches a lane during its 48-cycle clear.
+   * - fbc_lane_lp: sum_add stuck at 1 for sum_out_i
+     - It changes the sum only while its valid is low.
+   * - doune_fbc3: '!restart' stuck at 1 in t_valid, '!update_busy' stuck
+       at 1 in mac_start
+     - As in release 1.2 (section Three-lane derivative bench).
+   * - doune_fbc3: reads that nothing uses (the accumulator's and a lane's
+       read enable stuck at 1), upper_valid never reset, a start count bit
+       and a restart term of the receive FIFO's read data
+     - Each changes no output. The mutant check sets such mutants aside or
+       proves them equal where its analysis finishes.

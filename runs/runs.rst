@@ -477,3 +477,69 @@ figure that the stage does not give.
      - 0
      -
      - doune_fbc3.rst, release_1.2.txt
+   * - low-power lane, cache trial
+     - fbc_lane_lp
+     - synthesis of a 512-flop coefficient cache (bench passed), dropped for
+       the flat utilization (56% against 52% +- 2)
+     -
+     -
+     -
+     -
+     -
+     - 171,707 (synthesis)
+     - power_1.3.rst
+   * - low-power lane, read word by an enable
+     - fbc_lane_lp
+     - sign-off in a trial flow (FAIL: gate-level runs from seed 1, record),
+       5.15 mW
+     - +0.691
+     - 0
+     - +0.091
+     - 0 edges short
+     - 0
+     -
+     - power_1.3.rst
+   * - low-power lane 1
+     - fbc_lane_lp
+     - sign-off (FAIL: gate-level runs from seed 1, record), read word
+       behind a gate, 4.67 mW, work build
+     - +0.748
+     - 0
+     - +0.089
+     - 0 edges short
+     - 0
+     - 117,912 (cells)
+     - power_1.3.rst
+   * - low-power lane 2
+     - fbc_lane_lp
+     - sign-off (PASS), gates opening during reset, read registers at the
+       SRAM pins, 4.805 mW, work build of the lane sources of a61740d
+     - +0.965
+     - 0
+     - +0.074
+     - 0 edges short
+     - 0
+     - 118,558 (cells)
+     - power_1.3.rst
+   * - release 1.3 chip layout 1
+     - doune_fbc3
+     - sign-off stopped (rtl: the transmit FIFO slots gathered into one
+       memory), work build
+     - +0.76 (route stage)
+     - 0
+     - +0.10 (route stage)
+     - 0 edges short
+     -
+     -
+     - power_1.3.rst
+   * - release 1.3 chip layout 2
+     - doune_fbc3
+     - sign-off (FAIL: levels only, a lane run older than the chip's
+       sources), 28.88 mW, work build of 27b4a7d
+     - +0.980
+     - 0
+     - +0.022
+     - 0 edges short
+     - 0
+     - 435,068 (cells)
+     - power_1.3.rst

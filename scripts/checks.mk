@@ -268,6 +268,9 @@ own-checks-cases:
 	    --chip $(CASES)/figures_bad/chip.v --chip-def $(CASES)/figures_bad/chip.def --lane $(CASES)/figures_bad/lane.v \
 	    --lane-def $(CASES)/figures_bad/lane.def --lane-lef $(CASES)/figures_bad/lane.lef; \
 	done; \
+	expect_failure python3 scripts/figures.py --only sram --lane-sram-limit 100 \
+	  --chip $(CASES)/figures_bad/chip.v --chip-def $(CASES)/figures_bad/chip.def --lane $(CASES)/figures_bad/lane.v \
+	  --lane-def $(CASES)/figures_bad/lane_far.def --lane-lef $(CASES)/figures_bad/lane.lef; \
 	expect_failure python3 scripts/bus_plan.py --def $(CASES)/bus_plan_bad/chip.def --lane-lef $(CASES)/bus_plan_bad/lane.lef \
 	  --plan flow/chip/bus_plan.toml --slack $(CASES)/bus_plan_bad/func_net_slack.txt --output $(CHECKS)/cases/bus_plan.rst; \
 	expect_failure python3 scripts/bus_plan.py --def $(CASES)/bus_plan_bad/sync_delay.def --lane-lef $(CASES)/bus_plan_bad/lane.lef \

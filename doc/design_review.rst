@@ -439,8 +439,8 @@ the test or run that covers it. A row marked open names what is still missing.
        0.4 ns bound is named, and section Test says which banks stay
        ungated. The lane's read word was first held by an enable, which drew
        0.48 mW more and put logic between A_DOUT and the register, so it is
-       gated, and the lane's flow hangs the SRAM clock about 0.4 ns ahead of
-       the gated register, as the rule asks.
+       gated, and the lane's flow hangs the SRAM clock 0.24 ns ahead of the
+       gated register, within the bound.
      - The SRAM clock order in the flat timing check, and the lane's
        sign-off hold at its SRAM inputs.
    * - R6-5

@@ -1539,8 +1539,9 @@ The read word register is placed at the SRAM's pins in the lane's layout,
 within the 100 um that the chip's own SRAMs keep (section Registers at the
 SRAM pins and TX_D), and the multiplexer between its halves sits after it.
 A_DOUT drives the register's D pins alone. The lane's flow hangs the SRAM's
-clock on the tree about 0.4 ns ahead of the gated register, so the gate's
-delay adds no lead that hold repair at the SRAM inputs must pay for.
+clock on the tree ahead of the gated register by less than the chip's
+0.4 ns bound (0.24 ns in the routed lane), so the gate's delay adds no lead
+that hold repair at the SRAM inputs must pay for.
 
 A trial with the read word held by an enable instead drew 5.15 mW against
 4.67 mW with the gate, on the same flow (the lane's sign-off power check),

@@ -198,8 +198,18 @@ Figures before and after
 
 The chip's tightest hold is now capture B's data input (+0.022 ns at the
 fast corner, capture_word[9] to A_DIN[9]), where release 1.2's was capture
-A's (+0.037 ns). Setup now ends in symbol timing's cross products
-(old_raw_q[3] to low_iq[22]).
+A's (+0.037 ns). Capture A's data input now holds by +0.074 ns. Setup now
+ends in symbol timing's cross products (old_raw_q[3] to low_iq[22]).
+
+The new clock tree changes both SRAM figures that release 1.2 left open. The
+residual SRAM is clocked 0.20 ns ahead of its read registers (A_CLK at
+2.350 ns, registers from 2.549 ns), against 0.74 ns in 1.2. The tree is a
+new one, since many of its sinks now sit behind gates, and this time a net
+with room lay within the 0.4 ns bound near that SRAM. The product window is now the SRAM clocked furthest ahead,
+0.87 ns (1.686 against 2.558 ns): no net with room lay within the bound near
+it, and its inputs hold by +0.084 ns at the fast corner. The lanes' SRAMs
+lead their gated read words by 0.24 ns. These figures come from the flat
+timing of the own checks on the work build.
 
 What was not run
 ----------------

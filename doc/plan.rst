@@ -1226,7 +1226,10 @@ The figures below come from the power check of the clean ``make signoff``
 at 632a3ba (release 1.2), on the typical corner with the activity of the
 workload run, grouped by scripts/power_breakdown.py from the check's
 instance table. The chip's figure counts each lane copy with the lane's own
-run, which takes lane 0 of the same workload.
+run, which takes lane 0 of the same workload. The internal, switching and
+leakage rows split the same total another way. The hardened lanes count as
+macros at the chip, and the SRAMs row of the chip holds its five own
+SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -1237,6 +1240,15 @@ run, which takes lane 0 of the same workload.
    * - total
      - 42.62
      - 7.49
+   * - internal
+     - 12.75
+     - 5.74
+   * - switching
+     - 7.38
+     - 1.75
+   * - leakage
+     - 0.006
+     - 0.002
    * - clock network
      - 4.57
      - 0.99
@@ -1281,14 +1293,18 @@ run, which takes lane 0 of the same workload.
      - 0.76
    * - symbol timing, without its SRAMs
      - 0.70
-   * - capture A and B SRAMs
-     - 0.36
    * - receive interface and FIFO
      - 0.24
+   * - capture A SRAM
+     - 0.18
+   * - capture B SRAM
+     - 0.18
    * - restart and synchronizers
      - 0.16
-   * - product window and residual SRAMs
-     - 0.13
+   * - product window SRAM
+     - 0.08
+   * - residual SRAM
+     - 0.05
 
 .. list-table::
    :header-rows: 1

@@ -215,7 +215,8 @@ What was not run
 ----------------
 
 The kit's extra DRC rules were run on the revision's layout in the work
-build only (signoff/doune_fbc3_extra.toml). The lane's power counts lane 0
+build only (signoff/doune_fbc3_extra.toml), and passed. That run's levels
+check failed for the same stale lane run as the chip's own run there. The lane's power counts lane 0
 for every copy, and lane 2, whose sum valid input is held high, keeps its
 sum-input gate open, which the specification puts at about 0.18 mW; no run
 measures lane 2 on its own.

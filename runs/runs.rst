@@ -543,3 +543,15 @@ figure that the stage does not give.
      - 0
      - 435,068 (cells)
      - power_1.3.rst
+   * - release 1.3 extra DRC rules
+     - doune_fbc3
+     - drc with the kit's extra rules on release 1.3's layout 2 (PASS),
+       47 minutes beside other runs; the run's levels check failed as in
+       layout 2, every other check passed
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - power_1.3.rst

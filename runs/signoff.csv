@@ -14,19 +14,19 @@ doune_fbc,synth_cells,22143
 doune_fbc,timed_endpoints,24304
 doune_fbc,wire_length_um,1.45889e+06
 doune_fbc3,bench_msps,5.882
-doune_fbc3,cell_area_um2,450590
+doune_fbc3,cell_area_um2,435068
 doune_fbc3,core_area_um2,2.26316e+06
 doune_fbc3,die_area_um2,5.06412e+06
-doune_fbc3,excepted_endpoints,5696
+doune_fbc3,excepted_endpoints,5760
 doune_fbc3,exceptions,15
-doune_fbc3,hold_slack_ns,0.036591
+doune_fbc3,hold_slack_ns,0.022253
 doune_fbc3,max_delays_ns,118.5
 doune_fbc3,period_ns,8.5
-doune_fbc3,power_mw,42.6223
-doune_fbc3,setup_slack_ns,0.454004
-doune_fbc3,synth_cells,22390
-doune_fbc3,timed_endpoints,24966
-doune_fbc3,wire_length_um,1.69513e+06
+doune_fbc3,power_mw,28.8787
+doune_fbc3,setup_slack_ns,0.979893
+doune_fbc3,synth_cells,20215
+doune_fbc3,timed_endpoints,25047
+doune_fbc3,wire_length_um,1.57314e+06
 doune_fbc_eco,bench_msps,5.882
 doune_fbc_eco,cell_area_um2,448641
 doune_fbc_eco,core_area_um2,1.95558e+06
@@ -54,3 +54,16 @@ fbc_lane,setup_slack_ns,0.715655
 fbc_lane,synth_cells,5627
 fbc_lane,timed_endpoints,7863
 fbc_lane,wire_length_um,312913
+fbc_lane_lp,bench_msps,5.882
+fbc_lane_lp,cell_area_um2,118558
+fbc_lane_lp,core_area_um2,298723
+fbc_lane_lp,die_area_um2,308956
+fbc_lane_lp,excepted_endpoints,0
+fbc_lane_lp,exceptions,2
+fbc_lane_lp,hold_slack_ns,0.073698
+fbc_lane_lp,period_ns,8.5
+fbc_lane_lp,power_mw,4.80503
+fbc_lane_lp,setup_slack_ns,0.964686
+fbc_lane_lp,synth_cells,5612
+fbc_lane_lp,timed_endpoints,8250
+fbc_lane_lp,wire_length_um,348905

@@ -666,8 +666,8 @@ work runs but not at --release.
      - 17 of 20
      - 14 of 20
    * - Mutants caught, locked bench alone
-     - 27 of 30, 18 of 20
-     - 28 of 30, 15 of 20
+     - 28 of 30, 18 of 20
+     - 29 of 30, 17 of 20
      - 26 of 30, 14 of 20
    * - Gate-level runs
      - pass from seeds 1 to 3 and all ones

@@ -11,8 +11,10 @@ layouts, and the figures before and after. Unless a row names another run,
 the 1.3 figures come from the sign-off runs of the work build at commit
 27b4a7d (fbc_lane_lp SIGNOFF PASS, doune_fbc3 with every check passed except
 levels, which rejected a lane run older than the chip's sources), and the 1.2
-figures from the clean make signoff at 632a3ba. The clean run of the release
-is in runs/releases.rst.
+figures from the clean make signoff at 632a3ba. The clean make signoff of
+release 1.3 at 079c425 built the same routed DEFs of both levels and gave the
+same figures, with SIGNOFF PASS at both, and make release passed at both
+(runs/releases.rst).
 
 Breakdown and measures
 ----------------------

@@ -55,3 +55,20 @@ in between.
        in runs/signoff_doune_fbc3.txt and runs/release_1.2.txt, record in
        runs/doune_fbc3.rst.
 
+   * - 1.3, the low-power revision of doune_fbc3 (fbc_lane_lp)
+     - 079c425
+     - the commits after it, to the one that adds this row
+     - make signoff from a clean checkout of 079c425 (90.8 minutes, the
+       lock compared): SIGNOFF PASS for fbc_lane (29 passed), doune_fbc (30
+       passed), fbc_lane_lp (29 passed) and doune_fbc3 (30 passed), SIGNOFF
+       OPEN for doune_fbc_eco (30 passed, release 1.1's open target
+       unchanged), every own check and floorplan check passed on the three
+       chips. make release on that build from a checkout of e9f86ec:
+       SIGNOFF PASS for fbc_lane_lp (30 passed) and doune_fbc3 (31 passed,
+       lock and record among them), power 4.81 mW a lane and 28.9 mW at the
+       chip. make handoff HANDOFF_CHIP=doune_fbc3 from the same build. The
+       kit's extra DRC rules passed on the same layout in the work build.
+       After 079c425 only documents and run records changed. Release 1.2
+       is built from a checkout of 632a3ba. Verdict lines in
+       runs/signoff_fbc_lane_lp.txt, runs/signoff_doune_fbc3.txt and
+       runs/release_1.3.txt, record in runs/power_1.3.rst.

@@ -555,3 +555,27 @@ figure that the stage does not give.
      - 0
      -
      - power_1.3.rst
+   * - make signoff, release 1.3
+     - fbc_lane_lp, doune_fbc3
+     - sign-off (PASS at both) from a clean checkout at 079c425, figures
+       recorded; fbc_lane, 1.0's chip (PASS) and the ECO (OPEN, as in 1.1)
+       rebuilt with the same DEFs, every own check and floorplan check
+       passing on the three chips; the lane's and chip's DEFs those of the
+       work build
+     - +0.980 (chip), +0.965 (lane)
+     - 0
+     - +0.022 (chip), +0.074 (lane)
+     - 0 edges short
+     - 0
+     - 435,068 (chip cells)
+     - power_1.3.rst, signoff_doune_fbc3.txt, signoff_fbc_lane_lp.txt
+   * - make release, release 1.3
+     - fbc_lane_lp, doune_fbc3
+     - release bars (PASS at both, lock and record among them) on that build
+     - +0.980
+     - 0
+     - +0.022
+     -
+     - 0
+     -
+     - power_1.3.rst, release_1.3.txt

@@ -11,51 +11,58 @@ hardened canceller lanes of 16 taps each, and the taps are learned blindly
 from the OFDM cyclic prefix (5 MHz profile: 5.6 MSps, 512-point FFT, 64-sample
 prefix). The chip has 56 pads.
 
-The project holds two parts built around the same hardened lane, fbc_lane:
+The project holds two parts built around the canceller lane:
 
-| Part | Lanes, taps, echo span | SRAMs | Cells over both levels | Releases |
+| Part | Lanes, taps, echo span | SRAMs | Lane | Releases |
 |---|---|---|---|---|
-| doune_fbc | 2, 32, 5.7 us | 7 | about 32,000 | 1.0, and 1.1 by functional ECO (design name doune_fbc_eco) |
-| doune_fbc3 | 3, 48, 8.6 us | 8 | about 37,600 | 1.2, a derivative built in full from its RTL |
+| doune_fbc | 2, 32, 5.7 us | 7 | fbc_lane | 1.0, and 1.1 by functional ECO (design name doune_fbc_eco) |
+| doune_fbc3 | 3, 48, 8.6 us | 8 | fbc_lane_lp since 1.3 | 1.2, a derivative built in full from its RTL; 1.3, its low-power revision |
 
 ![The routed three-lane chip](doc/layout_fbc3.png)
 
-The picture is release 1.2's routed doune_fbc3, made from the DEF of the
+The picture is release 1.3's routed doune_fbc3, made from the DEF of the
 clean `make signoff` run by `make readme-picture-fbc3`. Release 1.1's chip is
 in doc/layout.png.
 
 Status
 ------
 
-**Release 1.2, the three-lane derivative doune_fbc3, is signed off.**
-`make signoff` from a clean checkout at commit 632a3ba (67.8 minutes, four
-threads, `SIGNOFF_ARGS=--record`) gave SIGNOFF PASS for fbc_lane (28 checks
-passed), for release 1.0's doune_fbc (29, rebuilt unchanged) and for
-doune_fbc3 (29), SIGNOFF OPEN for release 1.1's ECO as in 1.1 (29 passed, its
-own target nets_rerouted open), and every own check passed on all three
-chips. The lock printed N/A in that clone, which has no lock beside it. `make
-release` on that build, from a checkout of fdc0e78 where the lock was
-compared, gave SIGNOFF PASS for fbc_lane (30 passed) and doune_fbc3 (31
-passed, the lock and the record among them). `make handoff
-HANDOFF_CHIP=doune_fbc3` then wrote the derivative's views. After
-632a3ba only documents and run records changed. The routed DEFs of all three
-chips in that run are byte for byte those of the work builds and, for
-doune_fbc and the ECO, of release 1.1's run.
+**Release 1.3, the low-power revision of doune_fbc3, is signed off.** `make
+signoff` from a clean checkout at commit 079c425 (90.8 minutes, four
+threads, `SIGNOFF_ARGS=--record`, with the locked files beside the clone)
+gave SIGNOFF PASS for fbc_lane (29 checks passed), release 1.0's doune_fbc
+(30), fbc_lane_lp (29) and doune_fbc3 (30), SIGNOFF OPEN for release 1.1's
+ECO as in 1.1 (30 passed, its own target nets_rerouted open), and every own
+check and floorplan check passed on the three chips. `make release` on that
+build, from a checkout of e9f86ec, gave SIGNOFF PASS for fbc_lane_lp (30
+passed) and doune_fbc3 (31 passed, the lock and the record among them).
+`make handoff HANDOFF_CHIP=doune_fbc3` then wrote 1.3's views with
+fbc_lane_lp's. doune_fbc3 draws 28.9 mW on the workload against 42.6 mW in
+release 1.2 (goal 38.0 mW), and each fbc_lane_lp 4.81 mW against fbc_lane's
+7.49 mW (goal 6.7 mW). After 079c425 only documents and run records
+changed. The routed DEFs of fbc_lane, doune_fbc and the ECO in that run are
+byte for byte release 1.2's.
+
+**Release 1.2** is signed off as it was released. `make signoff` now builds
+1.3's doune_fbc3 in its place, and release 1.2 is built from a checkout of
+its commit 632a3ba with `make signoff` there (runs/releases.rst).
 
 **Release 1.1 stays not signed off.** It is release 1.0's routed chip with a
 functional ECO, whose own target of at most 1,000 rerouted nets is missed at
 1,086. The item stands in signoff/pending with its cause, and runs/eco_1.1.rst
 gives the three attempts. Release 1.0 stays signed off, and `make signoff`
-rebuilds and signs it off unchanged.
+rebuilds and signs off both unchanged.
 
-Release 1.1 and the derivative carry the recovery after a CLK stop: the chip returns to
-normal operation on its own, and from the sample captured 16 LANES + 16
-RX_CLK periods after CLK runs at 117.6 MHz again (48 at two lanes, 64 at
-three) every sample leaves TX_D four periods after its capture with the
-reference model's value. doune_fbc3 differs at the pins only in what its
-third lane brings (the interface specification, section Three-lane
-derivative): LANES reads 3, readback reaches lane 2, and after an automatic
-restart new samples 0 to 51 are sent as zero.
+Release 1.3 changes nothing at the pins. It places fbc_lane_lp, which keeps
+a packed copy of its multiplier's coefficients in its SRAM's spare words so
+that a sweep reads the SRAM 8 times instead of 16, and gates the clocks of
+its input and port registers, and it gates the clocks of the chip's own
+registers that held their value in most cycles (the specification, section
+Power recovery of the three-lane part). The chip recovers from a CLK stop on
+its own as in releases 1.1 and 1.2: from the sample captured 16 LANES + 16
+RX_CLK periods after CLK runs at 117.6 MHz again (64 at three lanes, 48 at
+two) every sample leaves TX_D four periods after its capture with the
+reference model's value.
 
 The IO ring's IR drop and switching noise are not signed off here; the
 integration notes estimate the east side's output switching per nH of package
@@ -68,29 +75,30 @@ Timing is the sign-off command's, with extracted parasitics, 5% OCV and the
 specification's uncertainty (setup 255 ps, hold 50 ps). Every figure comes
 from the run named in its row.
 
-doune_fbc3, release 1.2, from the clean `make signoff` at 632a3ba unless the row names another run:
+doune_fbc3, release 1.3, from the clean `make signoff` at 079c425 unless the row names another run:
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| CLK, slow corner (1.08 V, 125 C) | 8.50 ns | setup slack +0.454 ns | make signoff |
-| Hold, fast corner | no violation | +0.037 ns, every mode | make signoff |
-| Scan modes (CLK 40 ns) | met at both corners | setup +2.325 ns, hold +0.037 ns | make signoff |
+| Power on the workload | chip at most 38.0 mW, lane at most 6.7 mW | chip 28.88 mW (42.6 in 1.2), fbc_lane_lp 4.81 mW (7.49) | make signoff (goals) |
+| CLK, slow corner (1.08 V, 125 C) | 8.50 ns | setup slack +0.980 ns chip, +0.965 ns lane | make signoff |
+| Hold, fast corner | no violation | +0.022 ns chip (capture B's data input), +0.074 ns lane, every mode | make signoff |
+| Scan modes (CLK 40 ns) | met at both corners | setup +3.906 ns, hold +0.022 ns | make signoff |
 | Throughput | 5.6 MSps | 5.882 MSps at the fastest RX_CLK (170 ns) | bench run test=workload |
 | Pin-to-pin latency | 4 RX_CLK periods, every sample | 4 periods on every sample sent in all twelve runs | bench |
 | Recovery after a CLK stop | returns to normal on its own | every sample exact from new sample 52 after a restart | bench runs test=underrun, test=overrun |
 | Cancel path | at most 6 CLK cycles | 6 register stages | own check (figures) |
-| SRAM read registers at the pins | chip SRAMs within 100 um | 16 to 19 um; the lane's SRAM 260 um (released lane, stated) | own check (figures) |
+| SRAM read registers at the pins | within 100 um | chip SRAMs 16 to 19 um, the lane's 39 um | own check (figures) |
 | TX_D launch registers beside their pads | within 250 um | at most 78 um | own check (figures) |
-| SRAM clock order | no SRAM after its output registers | every SRAM 0.14 to 0.74 ns ahead | own check (flat timing) |
-| Outline | die at most 5,150,000 um2 | 5,064,120 um2 (2,250.36 um square) | make signoff (goals) |
-| Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | chip 0.33% (VSS), 0.35% with the lane | make signoff, own check (figures) |
+| SRAM clock order | no SRAM after its output registers | every SRAM 0.16 to 0.87 ns ahead | own check (flat timing) |
+| Outline | die at most 5,150,000 um2, lane at most 309,000 um2 | 5,064,120 um2, lane 308,956 um2 | make signoff (goals) |
+| Starting utilization | 52% +- 2, flat | 51.0% | own check (floorplan) |
+| Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | 0.22% with the lane (chip 0.20%, lane 0.03%) | make signoff, own check (figures) |
 | Signals | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | make signoff (routing) |
-| DRC, LVS, antenna | clean | clean; the kit's extra DRC rules clean too | make signoff; signoff/doune_fbc3_extra.toml on the same layout (work build, 16.6 minutes) |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 98.8%, branches 97.6%, mutants 29 of 30 and 18 of 20 | make signoff |
-| Power | none given | 42.6 mW on the workload, 7.5 mW in each lane | make signoff |
+| DRC, LVS, antenna | clean | clean; the kit's extra DRC rules clean too | make signoff; signoff/doune_fbc3_extra.toml on the work build |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | chip lines 99.0%, branches 97.4%, mutants 29 of 30 and 17 of 20 with the locked bench alone; lane lines 100%, branches 96.6%, mutants 28 of 30 and 18 of 20 | make release |
 | Cancellation | | echo power 9,023 to 760 (10.7 dB) in the workload case | reference model |
 
-doune_fbc, release 1.1 (the ECO), and the lane, from the clean `make signoff` at cc49932 (runs/eco_1.1.rst), which the run at 632a3ba reproduced with the same routed DEFs:
+doune_fbc, release 1.1 (the ECO), and the lane, from the clean `make signoff` at cc49932 (runs/eco_1.1.rst), which the runs at 632a3ba and 079c425 reproduced with the same routed DEFs:
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -107,33 +115,37 @@ doune_fbc, release 1.1 (the ECO), and the lane, from the clean `make signoff` at
 | Power | none given | 34.3 mW on the workload | make signoff |
 
 The runs are listed in runs/runs.rst, with a record of each that decided
-something: the derivative in runs/doune_fbc3.rst, the ECO in runs/eco_1.1.rst,
-release 1.0's closure in runs/closure.rst. runs/releases.rst names each
-release with its commit and runs, since a clone carries no tags, and the
-verdict lines of the clean and release runs are kept in runs/signoff_*.txt
-and runs/release_*.txt.
+something: the power recovery in runs/power_1.3.rst, the derivative in
+runs/doune_fbc3.rst, the ECO in runs/eco_1.1.rst, release 1.0's closure in
+runs/closure.rst. runs/releases.rst names each release with its commit and
+runs, since a clone carries no tags, and the verdict lines of the clean and
+release runs are kept in runs/signoff_*.txt and runs/release_*.txt.
 
 Layout
 ------
 
 | Level | Outline (um) | Cells | Registers | SRAMs |
 |---|---|---|---|---|
-| doune_fbc3 | die 2,250.36 square, core 1,504.32 x 1,504.44 | 21,206 logic cells (37,586 over both levels) | 3,200 | 5 |
+| doune_fbc3, release 1.3 | die 2,250.36 square, core 1,504.32 x 1,504.44 | 19,239 logic cells (35,664 over both levels) | 3,200 | 5 |
+| fbc_lane_lp, placed three times in doune_fbc3 | 950.40 x 325.08 | 5,475 | 941 | 1 |
 | doune_fbc, release 1.1 | die 2,144.52 square, core 1,398.24 x 1,398.60 | 21,107 logic cells (32,027 over both levels) | 3,191 | 5 |
-| fbc_lane, placed two or three times | 950.40 x 325.08 | 5,460 | 921 | 1 |
+| fbc_lane, placed twice in doune_fbc | 950.40 x 325.08 | 5,460 | 921 | 1 |
 
 In doune_fbc3 the three lanes stand in a stack east of the hub column with
 their pins toward it, the residual SRAM and the product window lie along the
 north edge, and the capture buffers and accumulator along the south edge
 (the specification, section Three-lane derivative). The read registers of
-the chip's SRAMs are placed at their pins, and the TX_D launch registers at
-the east edge beside their pads.
+every SRAM, the lanes' included, are placed at their pins, and the TX_D launch
+registers at the east edge beside their pads. Release 1.3 keeps release
+1.2's floorplan, macro arrangement and grid.
 
 Release 1.0's RTL was frozen at commit a4a5b87a1027. Release 1.1's changes
-are the patches in eco/, and the derivative's RTL is that RTL with both
-patches and its own, in doune_fbc3/: LANES = 3, and the testbench reading
-the three-lane cases in tests/cases/lanes3. make applies the patches to
-copies in the build folder.
+are the patches in eco/. doune_fbc3's RTL is that RTL with both patches and
+its own, in doune_fbc3/: LANES = 3 and the testbench reading the three-lane
+cases in tests/cases/lanes3 (release 1.2), then release 1.3's restart count
+sized from LANES, the low-power lane, the chip's clock gates and the gates
+that open during reset. make applies the patches to copies in the build
+folder.
 
 Building and testing
 --------------------
@@ -147,30 +159,36 @@ versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, cases, documents, sign-off's lock, design, bench, coverage and mutant checks at the lane, both chips and the ECO's patched copy, the flow through global placement of doune_fbc and doune_fbc3, equivalence, early constraint checks and the floorplan checks |
-| `make signoff` | every level from its sources to GDS (the lane, doune_fbc, the ECO on its routed database, doune_fbc3), the whole sign-off run at each, and the own checks on the three chips (`SIGNOFF_ARGS=--record` records the figures) |
-| `make release` | the release bars at the lane and at the release's chip (`RELEASE_CHIP`, doune_fbc3 for release 1.2) |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc3` for the derivative (with its bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
-| `make fbc3-sources`, `make fbc3-final` | the derivative's patched RTL and testbench in build/fbc3/src, and its layout from synthesis to GDS |
+| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at both lanes, both chips and the ECO's patched copy, the flow through global placement of doune_fbc and doune_fbc3 with the lanes' views, equivalence, early constraint checks and the floorplan checks |
+| `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO on its routed database, fbc_lane_lp, doune_fbc3), the whole sign-off run at each, and the own checks and floorplan checks on the three chips (`SIGNOFF_ARGS=--record` records the figures) |
+| `make release` | the release bars at the release's lane and chip (`RELEASE_CHIP`, doune_fbc3 with fbc_lane_lp for release 1.3; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc3` for release 1.3 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
+| `make lane-lp`, `make equiv-lane-lp` | fbc_lane_lp from its patched RTL to GDS, LEF and Liberty in build/fbc_lane_lp, and its equivalence with its RTL (`make lane`, `make equiv-lane` for fbc_lane) |
+| `make fbc3-sources`, `make fbc3-final` | doune_fbc3's patched RTL and testbench in build/fbc3/src, and its layout from synthesis to GDS |
 | `make eco-sources`, `make eco-final` | the ECO's patched RTL and testbench in build/eco/src, and the ECO from its patch to GDS |
 | `make own-checks`, `make own-checks-eco`, `make own-checks-fbc3` | scan shift and reset-X simulations, flat timing, figures, the bus plan and the pad list, on each chip |
-| `make bus-plan-doc-fbc3`, `make pad-list-update-fbc3` | regenerate the derivative's bus plan and pad list from its routed chip (`bus-plan-doc-eco`, `pad-list-update` for release 1.1's) |
+| `make restart-check` | the restart count of fbc_restart at four lanes (68 quiet samples), with `restart-check-bad` on the unsized count |
+| `make power-estimate` | the workload power of a layout stage before routing (`POWER_LEVEL`, `POWER_STAGE`), from a sign-off run's activity |
+| `make bus-plan-doc-fbc3`, `make pad-list-update-fbc3` | regenerate doune_fbc3's bus plan and pad list from its routed chip (`bus-plan-doc-eco`, `pad-list-update` for release 1.1's) |
 | `make cases`, `make fbc3-cases` | the test cases from the reference model, at two and three lanes |
 
 build/ should be a link to a folder outside the work tree; CI makes its own.
-The test command passed its 20 steps in 9.2 minutes on a clean clone of
-88ce7df, with an empty HOME.
+The test command passed its 26 steps in 15.8 minutes on a clean clone of
+02f20ec, with an empty HOME, while a sign-off run shared the machine.
+
+Release 1.2 (doune_fbc3 with fbc_lane) is rebuilt from a checkout of its
+commit 632a3ba: `make signoff` there builds it with releases 1.0 and 1.1.
 
 Documents
 ---------
 
 * doc/plan.rst: the specification, with schedules, memories, clocking,
-  resets, floorplan, power, margins, the RTL freeze, the ECO and the
-  three-lane derivative.
+  resets, floorplan, power, margins, the RTL freeze, the ECO, the
+  three-lane derivative and its power recovery.
 * doc/interface.rst: pins, SPI and registers, underrun and overrun, power-up
   and resets, enough to verify from, and what differs at three lanes.
 * doc/verification.rst: the reference model, case files, bench runs and
-  mutants at two and three lanes.
+  mutants at two and three lanes, and release 1.3's added bench.
 * doc/design_review.rst: the review findings and what covers each.
 * doc/bus_plan.rst and doc/bus_plan_fbc3.rst: the bus plans against the
   routed chips of release 1.1 and of doune_fbc3 (flow/chip/bus_plan.toml,

@@ -51,7 +51,7 @@ its commit 632a3ba with `make signoff` there (runs/releases.rst).
 functional ECO, whose own target of at most 1,000 rerouted nets is missed at
 1,086. The item stands in signoff/pending with its cause, and runs/eco_1.1.rst
 gives the three attempts. Release 1.0 stays signed off, and `make signoff`
-rebuilds and signs off both unchanged.
+rebuilds both unchanged, with SIGNOFF PASS for 1.0 and OPEN for 1.1.
 
 Release 1.3 changes nothing at the pins. It places fbc_lane_lp, which keeps
 a packed copy of its multiplier's coefficients in its SRAM's spare words so

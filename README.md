@@ -173,8 +173,8 @@ versions and steps.
 | `make cases`, `make fbc3-cases` | the test cases from the reference model, at two and three lanes |
 
 build/ should be a link to a folder outside the work tree; CI makes its own.
-The test command passed its 26 steps in 15.8 minutes on a clean clone of
-02f20ec, with an empty HOME, while a sign-off run shared the machine.
+The test command passed its 26 steps in 14.0 minutes on a clean clone of
+8fa8c0b, with an empty HOME.
 
 Release 1.2 (doune_fbc3 with fbc_lane) is rebuilt from a checkout of its
 commit 632a3ba: `make signoff` there builds it with releases 1.0 and 1.1.

@@ -1644,3 +1644,215 @@ the clock tree from the workload's activity, before detailed routing.
 Scan keeps four balanced chains. The chip's stitching takes each lane's
 segment length from fbc_lane_lp's netlist, so chains 0 to 2 each hold a
 lane and the chip flops that balance them against chain 3.
+
+Spare cells and a metal-only ECO
+--------------------------------
+
+Release 1.3's doune_fbc3 has no spare cells, so any change after its release
+needs every mask again, as release 1.1's ECO did on doune_fbc. Release 1.4 is
+doune_fbc3 revised in place with spare cells in the chip's own logic and
+nothing else changed: release 1.3's sources and function, its three
+fbc_lane_lp lanes, floorplan, macros, grid and pin registers. Release 1.5,
+design name doune_fbc3_eco, is a metal-only ECO on 1.4's routed chip that
+builds one new function from those spares and changes no cell, place or fill
+of the base layers.
+
+Output clipping interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cancel path's output stage scales the residual by GAIN, rounds and clips
+it to 12 bits. A gain set too high for the received level distorts the
+repeater's signal, and nothing at the pins of release 1.4 shows it. Release
+1.5 adds the event CLIPPED as IRQ_PENDING bit 4, enabled onto IRQ by
+IRQ_ENABLE bit 4.
+
+With s the gain-scaled residual of one half of a sample (``resid * GAIN``,
+29 bits) and ``y = floor((s + 2048) / 4096)`` its rounded value, the output
+stage clips that half when y > 2047 or y < -2048, that is, when s >= 8,386,560
+or s < -8,390,656. A half that rounds to exactly 2047 or -2048 is not
+clipped. CLIPPED is set in the cycle in which the output stage loads a sample
+bound for the transmit FIFO (t_valid rises with it) and either half of that
+sample clips. The bit is set at the same clock edge as the clipped sample's
+output register, and IRQ follows one cycle later, well before the sample
+leaves TX_D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - CLIPPED
+   * - I or Q clips, at either limit, in any sample written to the transmit FIFO
+     - set
+   * - Both halves clip in one sample
+     - set once, the same as one half
+   * - CANCEL_EN off
+     - counted as usual: the estimate is zero, and the received sample alone clips at a high gain
+   * - A sample that the transmit side later sends as zero (underrun)
+     - counted, since the output stage clipped it
+   * - DP_RESET set
+     - the cancel path is held in reset and loads no sample, so no event; a sample loaded before the reset reaches the path still counts
+   * - A restart after a CLK stop
+     - samples dropped by the restart are not loaded and do not count; the quiet samples after it have zero gain and cannot clip
+   * - RST_N
+     - clears CLIPPED and IRQ_ENABLE bit 4
+
+CLIPPED is cleared by writing one to IRQ_PENDING bit 4, as the other bits
+are. When a clip and a clearing write meet in one cycle the bit stays set, so
+a clip that continues after a clear always shows again. DP_RESET leaves both
+bits as they are, because it resets the datapath and not the registers.
+IRQ_PENDING and IRQ_ENABLE read bits 4:0, so a write of 0xFFFF to IRQ_ENABLE
+reads back 0x001F. Every other register, the pins and the sample values are
+those of release 1.4.
+
+The reference model gives each transmit sample a clip flag from the same
+arithmetic, and CLIPPED after a sample is the OR of the flags since the last
+clear. The interface document gives the register change in its section
+Release 1.5.
+
+In the RTL the output stage of fbc_cancel drives a new output, ``t_clipped``,
+from its clip comparisons, qualified by the sample being loaded. fbc_regs
+takes it as a fifth event beside the four of release 1.0: its pending bit is
+on the free-running clock as the others are, and its enable bit is on the
+settings gate with the other enables. The IRQ register and the read
+multiplexer gain bit 4. These are two new registers and the gates around
+them.
+
+Trial synthesis of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL (doune_fbc3_eco/rtl.patch on release 1.4's sources) was
+synthesized with doune_fbc3's script and settings. It gives 20,362 cells and
+3,202 registers at the chip level, against 20,243 and 3,200 for release 1.4,
+and every register of 1.4 keeps its name. Synthesis redraws far more than the
+change, though. Comparing the two netlists endpoint by endpoint, 48 bits of
+symbol timing's four multipliers come out with a different structure and
+reach a few more start points, while their function is the same, and the
+comparison copied whole multiplier cones (2,091 cells). The comparison
+therefore takes an option that treats an endpoint as unchanged when its
+word stays the same in simulation with each extra start point flipped alone.
+The equivalence check of the patched database decides, as for every endpoint
+that is equal only by simulation. With it, two endpoints change (the IRQ
+register and read data bit 4), two registers are added, and the patch is 34
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Cells
+     - Existing nets it reads
+   * - irq_pending[4] and the clip detection
+     - 1 flop, 22 gates
+     - ``scaled_i[28:22]`` and ``scaled_q[27:22]``, nets of the round and clip logic, the net of ``scaled_valid && !restart``, the IRQ_PENDING write strobe, ``access_wdata[4]``
+   * - irq_enable[4]
+     - 1 flop, 2 gates
+     - ``access_wdata[4]``, two address decodes, the settings gate's clock
+   * - irq
+     - 2 gates
+     - the pending and enable terms of bits 0 to 3
+   * - rdata[4]
+     - 6 gates
+     - the read multiplexer's nets and address decodes, ``pred[4]``
+
+By master the 32 gates are 4 a22oi, 4 nand2, 4 nand2b, 3 nor3, 2 inv,
+2 nand3, 2 nand4, 2 nor2b, 2 nor4, 2 o21ai, and one each of a21oi, and2, or2,
+buf_1 and buf_2, and the flops are scan flops with reset. One nand2 of 1.4
+is left driving nothing. A metal-only ECO cannot remove it, so it stays in
+place with its output disconnected.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare mix follows from that gate list and from the small fixes that a
+chip like this one needs after release: a missed enable or a gate in a
+decode (two-input and complex gates, multiplexers), a bit inverted or
+compared (inverters, XOR), a register added or retimed (scan flops with
+reset), a slow or long new net (buffers), and a hold miss on a new short
+path (hold delay cells). Every cluster holds the same 22 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - Use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - new register, with reset and scan
+   * - nand2_1, nor2_1, inv_1
+     - 2 each
+     - gates and polarity
+   * - nand2b_1, nor2b_1, and2_1, or2_1, nand3_1, nor3_1
+     - 1 each
+     - gates
+   * - a21oi_1, o21ai_1, a22oi_1
+     - 1 each
+     - complex gates, multiplexer terms
+   * - mux2_1, xor2_1, xnor2_1
+     - 1 each
+     - selects and compares
+   * - buf_2
+     - 1
+     - a long new net
+   * - dlygate4sd3_1
+     - 1
+     - hold on a new short path
+
+A cell of the patch that the mix lacks (nand4, nor4, buf_1 above) is built
+from the mix's cells before it is mapped: a nand4 from two nand2 and a nor2,
+a nor4 from two nor2 and a nand2, and buf_1 as buf_2.
+
+Each cluster's inputs are tied low through tie cells of at most 8 loads
+(7 for the 53 inputs), and its outputs are left open. The gates and ties are
+kept from repair, while the flops stay free of dont_touch, because the tree
+builder stops on such a flop. Their clock pins are tied, so no tree reaches
+them. There are 24 clusters, 528 spare cells and 168 ties, about 2% of the
+chip's own cells. The lanes are released partitions and get none.
+
+The clusters are placed by a scripted stage after the last global placement
+(flow/chip/spares.tcl with flow/doune_fbc3/spare_plan.tcl), and the clock
+tree stage's detailed placement legalizes them. Their centres are chosen among
+the chip's own registers: the first is the register nearest the core's
+south-west corner, and each further centre is the register farthest, in
+Manhattan distance, from every centre chosen so far. That keeps the largest
+distance from a register to its nearest cluster within twice the best that any
+choice could reach, and the stage repeats exactly on the same placement. The
+figure that sizes the clusters is the largest distance from a register of
+the chip's own logic to the nearest idle spare flop, at most 300 um. At 18
+clusters it was 322 um, at the IRQ registers of the register block, so the
+count was raised to 24. The cells of one cluster then cover the ECO's reach:
+every spare that a patch uses must be within 300 um of the centre of the pins
+it joins, which a new wire of that length on Metal2 and Metal3 meets at 8.5 ns
+with ease.
+
+The ECO's targets
+~~~~~~~~~~~~~~~~~
+
+The ECO changes no cell, place or fill of the base layers, so cells added,
+removed and moved are all zero, and the [frozen] table keeps the ports, pins,
+pin order, outline and base layers. The new wires use Metal1 to Metal3 with
+Via1 and Via2. Metal1 is needed because the tie connections that the patch
+takes off the spare inputs were routed partly on Metal1, and every new wire
+reaches the cells' Metal1 pins. Metal4 and up, and the power grid on every
+layer, are held.
+
+The ceiling on nets rerouted is derived from the patch, with what release
+1.1's derivation left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - existing nets that gain or lose a pin (the patch's touched nets)
+     - 42
+   * - new nets on spare outputs, the decomposed gates included
+     - 40
+   * - tie nets that lose the inputs taken off them, about seven in each of the four to six clusters used
+     - 40
+   * - clock leaves, scan enable and scan chain links of the two new flops
+     - 8
+   * - neighbours that the detailed router moves aside
+     - 0, since every other net is held as it was
+   * - total
+     - 130, and the ceiling is 150

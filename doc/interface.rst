@@ -458,3 +458,41 @@ sample 0 is still captured at
 R(k+18), and R(k+70) captures new sample 52, the first sent with its value.
 The three-lane cases of the reference model give every other figure that the
 testbench checks (test=workload, test=underrun, test=overrun).
+
+Release 1.5
+-----------
+
+Release 1.5 (doune_fbc3_eco) adds one interrupt event to doune_fbc3. Every
+other register, pin and sample value is that of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content in release 1.5
+   * - 0x06
+     - IRQ_PENDING
+     - read, write one to clear
+     - 0x0000
+     - bits 3:0 as before, bit 4 CLIPPED
+   * - 0x07
+     - IRQ_ENABLE
+     - read, write
+     - 0x0000
+     - the same bits, bit 4 enabling CLIPPED
+
+CLIPPED is set when the cancel path's output stage clips either half of a
+sample bound for TX_D: its gain-scaled residual s, rounded as
+``floor((s + 2048) / 4096)``, lies above 2047 or below -2048. A half that
+rounds to exactly 2047 or -2048 does not set it. Clips count whatever
+CANCEL_EN is. No sample is loaded while DP_RESET holds the datapath in reset,
+samples dropped by an automatic restart do not count, and the quiet samples
+after a restart are sent with zero gain and never clip. CLIPPED is set at the
+CLK edge that loads the clipped sample toward the transmit FIFO, and IRQ
+follows one CLK cycle later, so IRQ rises about four RX_CLK periods before
+that sample leaves TX_D. A write of one clears CLIPPED unless a clip comes in
+the same cycle. DP_RESET leaves IRQ_PENDING and IRQ_ENABLE as they are, and
+RST_N clears both. A write of 0xFFFF to IRQ_ENABLE reads back 0x001F.

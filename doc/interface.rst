@@ -492,7 +492,7 @@ CANCEL_EN is. No sample is loaded while DP_RESET holds the datapath in reset,
 samples dropped by an automatic restart do not count, and the quiet samples
 after a restart are sent with zero gain and never clip. CLIPPED is set at the
 CLK edge that loads the clipped sample toward the transmit FIFO, and IRQ
-follows one CLK cycle later, so IRQ rises about four RX_CLK periods before
+follows one CLK cycle later, so IRQ rises more than one RX_CLK period before
 that sample leaves TX_D. A write of one clears CLIPPED unless a clip comes in
 the same cycle. DP_RESET leaves IRQ_PENDING and IRQ_ENABLE as they are, and
 RST_N clears both. A write of 0xFFFF to IRQ_ENABLE reads back 0x001F.

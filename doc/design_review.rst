@@ -460,3 +460,145 @@ the test or run that covers it. A row marked open names what is still missing.
        that, and the gates' function is their power, which the sign-off
        power run measures.
      - The mutant runs of fbc_lane_lp and doune_fbc3, and the power runs.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The R7 cases come from a review of the specification's section Spare cells
+and a metal-only ECO and the interface's section Release 1.5, made on the
+requirements and those documents alone before the layout of release 1.4 was
+signed off, so each fix below is what the specification should take up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R7-1
+     - serious
+     - The decompositions invert their gates. nor2(nand2(a, b), nand2(c, d))
+       is a four-input AND and nand2(nor2(a, b), nor2(c, d)) a four-input
+       OR, so the patch's two nand4 and two nor4 would map to their
+       complements.
+     - A nand4 is or2(nand2(a, b), nand2(c, d)) and a nor4 is
+       and2(nor2(a, b), nor2(c, d)). The patch then takes 8 nand2, 4 nor2,
+       3 and2 and 3 or2, still 40 gates, and R7-2 checks these counts.
+     - Equivalence check of the 1.5 database against the patched RTL.
+   * - R7-2
+     - serious
+     - The sizing figure (distance from a register to the nearest idle spare
+       flop) shows only that one cluster is in reach. The patch takes four
+       a22oi, four nand2b and three nor3 (three and2 and three or2 after
+       R7-1), one of each per cluster. At 18 clusters the IRQ registers were
+       322 um from every spare, so farthest-first puts the 19th cluster there
+       and none of the first 18 within 300 um. The register block's share of
+       the patch may then have one cluster to draw on, and the figure still
+       passes. Its value at 24 clusters is not given.
+     - Place one cluster at the register block and one at the cancel path's
+       output stage before the farthest-first fill. Hold as an own figure of
+       1.4 the count of each spare master within 300 um of each block, at
+       least that block's share of the patch, and add clusters where it
+       falls short. State the figure at 24 clusters.
+     - The spare stage's report on 1.4's placement, and a trial mapping of
+       the 1.5 patch onto 1.4's routed database, both before 1.4 is signed
+       off.
+   * - R7-3
+     - serious
+     - CLIPPED is set at the output register's edge, so the clip path runs
+       unregistered from the stage-3 scaled registers through the round
+       logic and the spare gates to irq_pending[4]. With that flop taken from
+       the register block's cluster, the path spans the output stage to the
+       register block. The plan places neither, and the hub column allows
+       about 1,600 um. The 300 um rule bounds a spare to the centre of its
+       pins, not the length of its nets. At the slow corner 1,600 um of
+       Metal2 and Metal3 is about 0.28 pF and 3.3 kohm. A spare a22oi_1
+       drives that in about 2.7 ns with a 3.5 ns slew, over the library's
+       2.5 ns limit, and no cell can be resized.
+     - Build irq_pending[4] and its next-state gates from a cluster at the
+       output stage. Then only the IRQ_PENDING write strobe, access_wdata[4]
+       and the pending bit cross to the register block, each behind a spare
+       buf_2 where it runs over 300 um. Give the distance between the two
+       blocks from 1.4's placement.
+     - Slow-corner setup and slew of those nets in the trial ECO on 1.4's
+       routed database, then in 1.5's sign-off.
+   * - R7-4
+     - minor
+     - Hold has no means of repair. cells_added is 0, so the buffer
+       insertion of earlier releases cannot run, and each cluster has one
+       dlygate4sd3_1. The plan's own figure says that a clock gate clocks its
+       registers 0.4 to 1.0 ns late at the slow corner. If irq_enable[4],
+       behind the settings gate, takes its scan input straight from a flop
+       on the free-running clock (0.31 to 0.39 ns clock to output), hold
+       can fail by up to about 0.7 ns. One delay cell gives 0.58 to 0.66 ns.
+       The nets table has no row for repair.
+     - Stitch each new flop behind a flop on its own clock (irq_enable[4]
+       behind a settings register, irq_pending[4] behind an ungated one).
+       Fix any hold that remains with spare delay cells within 300 um only,
+       adding up to three nets each to the table. The ECO runs no repair
+       that inserts cells.
+     - Hold in every mode at both corners in 1.5's sign-off, with
+       cells_added at 0.
+   * - R7-5
+     - minor
+     - The plan names no chain, link or length for the two new flops. With
+       both on the chain nearest the register block, that chain ends two
+       flops longer than the shortest, while the chains are balanced to one
+       flop (1,490 to 1,491 in the derivative). A nearest-link rule can also
+       put a flop at a chain end, whose scan-out multiplexer is in the east
+       column over 1,000 um away. The 48 spare flops of 1.4 (46 after 1.5)
+       are scan flops in no chain, and the full-scan count and the chain
+       check are not told so.
+     - One new flop goes on each of the two shortest chains, at a link
+       between two flops of its own clock that is not a chain end, and the
+       resulting lengths are stated. The spare flops are listed by name as
+       outside the chains in the chain check and the scan shift simulation.
+     - The CI chain check on 1.4 and 1.5, and the scan shift simulation
+       through every chain of 1.5's netlist.
+   * - R7-6
+     - minor
+     - The testbench cannot see the cycle in which the core takes a write or
+       loads a sample, so the rule for a clip and a clear in one cycle cannot
+       be checked at the pins. A clear whose frame ends while clipped sample
+       n is in the cancel path (R(n+1) to R(n+2)) may leave CLIPPED set or
+       clear. The interface also promises IRQ over one RX_CLK period before
+       the sample leaves TX_D, which fails for a clipped sample sent as zero:
+       one read late after a CLK stop, or one loaded just before DP_RESET or
+       a restart. The plan counts these, but the interface does not say so.
+     - The interface gives the window in which the order of a clip and a
+       clear is free (R(n+1) to R(n+2) of the clipped sample) and the
+       outcome on each side of it. It also states that a clipped sample later
+       sent as zero still sets CLIPPED, and it gives the IRQ timing for
+       samples sent on time only.
+     - test=clip (R7-7), with clears inside and on each side of the window.
+   * - R7-7
+     - minor
+     - Neither document names a test for CLIPPED, and no testbench patch
+       stands beside rtl.patch. Nothing reads bit 4, so every mutant of the
+       new logic survives the ECO's mutant check. The limits can be reached
+       with CANCEL_EN clear. An input of 2047 at GAIN 0x100 gives 2047, and
+       -2048 gives -2048 (no clip). An input of 128 at 0xFFF gives
+       s = 8,386,560 and y = 2048, and -129 at 0xFE2 gives y = -2049 (clip).
+     - A testbench patch in eco/ adds test=clip. It runs those four inputs on
+       I and on Q, both halves in one sample, and a clear of bits 0 to 3
+       with CLIPPED set. It also checks IRQ with and without IRQ_ENABLE
+       bit 4, DP_RESET and RST_N in mid-traffic, the quiet samples after a
+       restart at GAIN 0xFFF, and the 0x001F read back after writing
+       0xFFFF.
+     - test=clip on the patched RTL and on 1.5's netlist, and the mutant run
+       of the ECO's sign-off.
+   * - R7-8
+     - minor
+     - The 528 spares are 2.6% of release 1.4's 20,243 chip cells, and 3.4%
+       with their 168 ties, not about 2%. The plan gives no area, which is
+       what the utilization target counts. A cluster of 22 cells and 7 ties
+       is about 374 um2, so 24 of them are 8,970 um2, 0.40% of the core. The
+       floorplan check in CI holds the design at global placement, and the
+       spares come after the last global placement, so CI never counts them.
+     - State the spares' area and the flat utilization after them, still
+       inside 52% +- 2, and run the floorplan check on 1.4's placement after
+       the spare stage.
+     - The floorplan check of 1.4 in make signoff.

@@ -493,6 +493,10 @@ samples dropped by an automatic restart do not count, and the quiet samples
 after a restart are sent with zero gain and never clip. CLIPPED is set at the
 CLK edge that loads the clipped sample toward the transmit FIFO, and IRQ
 follows one CLK cycle later, so IRQ rises more than one RX_CLK period before
-that sample leaves TX_D. A write of one clears CLIPPED unless a clip comes in
-the same cycle. DP_RESET leaves IRQ_PENDING and IRQ_ENABLE as they are, and
+that sample leaves TX_D, where the sample is sent at all (a late sample is
+sent as zero). A write of one clears CLIPPED unless a clip comes in the same
+cycle. The CLK cycle of a clip is not visible at the pins: it comes within
+one RX_CLK period after the sample's capture, so a clearing write that ends
+inside that period may or may not leave the bit set, and the order is free
+there. DP_RESET leaves IRQ_PENDING and IRQ_ENABLE as they are, and
 RST_N clears both. A write of 0xFFFF to IRQ_ENABLE reads back 0x001F.

@@ -1799,31 +1799,68 @@ path (hold delay cells). Every cluster holds the same 22 cells:
      - hold on a new short path
 
 A cell of the patch that the mix lacks (nand4, nor4, buf_1 above) is built
-from the mix's cells before it is mapped: a nand4 from two nand2 and a nor2,
-a nor4 from two nor2 and a nand2, and buf_1 as buf_2.
+from the mix's cells before it is mapped: a nand4 as an or2 of two nand2, a
+nor4 as an and2 of two nor2, and buf_1 as buf_2. With the nand3 and nor3 of
+the mix, the patch then needs 8 nand2, 4 nor2, 3 and2 and 3 or2 among its
+40 gates, so it draws on at least four clusters.
 
 Each cluster's inputs are tied low through tie cells of at most 8 loads
 (7 for the 53 inputs), and its outputs are left open. The gates and ties are
 kept from repair, while the flops stay free of dont_touch, because the tree
 builder stops on such a flop. Their clock pins are tied, so no tree reaches
-them. There are 24 clusters, 528 spare cells and 168 ties, about 2% of the
-chip's own cells. The lanes are released partitions and get none.
+them. There are 24 clusters, 528 spare cells and 168 ties, 2.6% of the
+chip's 20,243 synthesized cells (3.4% with the ties). They take 8,970 um2,
+0.40% of the core, so the flat utilization of 51.0% at the floorplan
+becomes 51.4% with them, within its 52% +- 2, and
+their leakage is a fraction of a microwatt. The floorplan check reads the
+placement with the spares, and its chain check leaves out the idle spare
+flops by name, as the scan shift simulation does. The lanes are released
+partitions and get none.
 
 The clusters are placed by a scripted stage after the last global placement
 (flow/chip/spares.tcl with flow/doune_fbc3/spare_plan.tcl), and the clock
 tree stage's detailed placement legalizes them. Their centres are chosen among
-the chip's own registers: the first is the register nearest the core's
-south-west corner, and each further centre is the register farthest, in
-Manhattan distance, from every centre chosen so far. That keeps the largest
-distance from a register to its nearest cluster within twice the best that any
-choice could reach, and the stage repeats exactly on the same placement. The
-figure that sizes the clusters is the largest distance from a register of
+the chip's own registers. The first two sit where status and event fixes
+land, at the register block and at the cancel path's output stage (the
+register of each group nearest the group's mean). Each further centre is the
+register farthest, in Manhattan distance, from every centre chosen so far.
+That keeps the largest distance from a register to its nearest cluster within
+twice the best that any choice could reach, and the stage repeats exactly on
+the same placement.
+
+The figure that sizes the clusters is the largest distance from a register of
 the chip's own logic to the nearest idle spare flop, at most 300 um. At 18
-clusters it was 322 um, at the IRQ registers of the register block, so the
-count was raised to 24. The cells of one cluster then cover the ECO's reach:
-every spare that a patch uses must be within 300 um of the centre of the pins
-it joins, which a new wire of that length on Metal2 and Metal3 meets at 8.5 ns
-with ease.
+clusters without the two seeded ones it was 322 um, at the IRQ registers of
+the register block, so the count was raised to 24 and the first two clusters
+were put at the register block and the output stage. The figure alone does
+not show that a patch finds enough cells of each kind, so the ECO's mapping
+checks that too: every spare that a patch uses must be within 300 um of the
+centre of the pins it joins, and the mapping fails, naming the cell, when no
+free spare of a needed kind is in reach. In the placement of release 1.4,
+three clusters lie within 300 um of the two seeded centres and five within
+400 um.
+
+Building the change from spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clip detection reads the stage-3 registers of the cancel path, and
+CLIPPED is set at the same edge as the output register, so that path has no
+register on the way to the register block. Its gates and the pending flop are
+therefore taken from the clusters at the output stage, and only
+register-driven nets (the pending bit, the enable bit) travel to the register
+block, about 470 um away, where a spare buf_2 drives a long net if the slew
+needs it. The enable bit sits behind the settings clock gate, on a leaf of
+that gate's tree, and the pending bit on a leaf of the free-running clock
+beside its neighbours of bits 0 to 3.
+
+Both new flops join scan chain 0, the shortest at 1,505 flops in release 1.4,
+so the chains read 1,507, 1,506, 1,506 and 1,506. The enable bit follows the
+pending bit in the chain, and the pair is put between two links of the chain
+in the register block, never at a chain end, so that no shift path crosses
+between a gated and a free-running leaf over a long wire. A hold miss on a new
+short path is mended with the spare delay cells of the clusters in reach (one
+each), since no cell can be added. The ECO's own timing report at the fast
+corner shows whether that was needed.
 
 The ECO's targets
 ~~~~~~~~~~~~~~~~~

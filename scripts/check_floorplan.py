@@ -489,14 +489,20 @@ def check(args, report):
         lengths.append(length)
         if fault:
             faults.append(f"chain {chain}: {fault}")
-    top_flops = sum(bool(SCAN_FLOP.match(component["master"])) for component in chip.components.values())
+    # A spare flop whose clock is still tied belongs to no chain until an ECO
+    # takes it.
+    idle_spares = {name for name in chip.components if name.startswith("spare_")
+                   and chip.net_of.get((name, "CLK"), "").startswith("spare_")}
+    top_flops = sum(bool(SCAN_FLOP.match(component["master"])) for name, component in chip.components.items()
+                    if name not in idle_spares)
     top_plain = sum(bool(PLAIN_FLOP.match(component["master"])) for component in chip.components.values())
     total = top_flops + len(lanes) * lane_flops
     spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
     ok = not faults and sum(lengths) == total and top_plain == 0 and spread <= CHAIN_SPREAD
     report.line(ok, "chip_chains",
                 f"RX_D[k] to TX_D[k] lengths {', '.join(map(str, lengths))} of {total} flops, spread {100 * spread:.1f}% "
-                f"(at most {100 * CHAIN_SPREAD:g}), {top_plain} plain flops" + (f"; {'; '.join(faults[:2])}" if faults else ""))
+                f"(at most {100 * CHAIN_SPREAD:g}), {top_plain} plain flops, {len(idle_spares)} idle spare flops left out"
+                + (f"; {'; '.join(faults[:2])}" if faults else ""))
 
     # Routing layers, settings and database
     for level, paths, top, definition in (("chip", args.chip_settings, CHIP_TOP_SIGNAL, chip), ("lane", args.lane_settings, LANE_TOP_SIGNAL, lane)):

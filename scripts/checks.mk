@@ -76,16 +76,22 @@ check-floorplan-eco:
 # as far as it has got. It has its own bus plan and documents, and its SRAM
 # read registers and TX_D launch registers are held to their limits. Since
 # release 1.3 it places fbc_lane_lp, whose read word registers stand at the
-# SRAM pins too, so they are held to the chip's 100 um as well.
+# SRAM pins too, so they are held to the chip's 100 um as well. Since
+# release 1.4 it carries spare cells, and every register of its own logic
+# must have an idle spare flop within 300 um.
 FBC3_CHECK_BUILD ?= build/doune_fbc3
 FBC3_CHECK_SIGNOFF ?= build/signoff/doune_fbc3
 FBC3_CHECK_OUT ?= build/checks/fbc3
 FBC3_CHECK_LANE ?= fbc_lane_lp
 FBC3_CHECKS = CHECK_BUILD=$(FBC3_CHECK_BUILD) CHECK_SIGNOFF=$(FBC3_CHECK_SIGNOFF) CHECKS=$(FBC3_CHECK_OUT) \
   CHECK_LANE=$(FBC3_CHECK_LANE) CHECK_DESIGN=designs/doune_fbc3.json BUS_PLAN=flow/doune_fbc3/bus_plan.toml \
-  BUS_PLAN_DOC=doc/bus_plan_fbc3.rst BUS_PLAN_DOC_TARGET=bus-plan-doc-fbc3 \
+  BUS_PLAN_DOC=$(FBC3_BUS_PLAN_DOC) BUS_PLAN_DOC_TARGET=bus-plan-doc-fbc3 \
   PAD_LIST=doc/pad_list_fbc3.rst PAD_LIST_TARGET=pad-list-update-fbc3 PAD_LIST_TITLE='Doune-FBC3 pad list' \
-  FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100'
+  FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100 --spare-limit'
+
+# Release 1.5 hands off the ECO's chip, so doc/bus_plan_fbc3.rst is the
+# ECO's, and 1.4's document is kept in runs/.
+FBC3_BUS_PLAN_DOC ?= runs/bus_plan_1.4.rst
 
 own-checks-fbc3:
 	@status=0; \
@@ -95,9 +101,51 @@ own-checks-fbc3:
 	if [ $$status -eq 0 ]; then echo "own checks of doune_fbc3: all passed"; else echo "own checks of doune_fbc3: some failed"; fi; \
 	exit $$status
 
+# The spare figure must fail on the placed chip once the spare flops of half
+# its clusters are taken out.
+SPARES_BAD := $(FBC3_CHECK_OUT)/spares_bad.def
+.PHONY: spares-figure-bad
+spares-figure-bad:
+	mkdir -p $(FBC3_CHECK_OUT)
+	grep -Ev '^ *- spare_(0[0-9]|1[01])_sdfrbpq_' $(FBC3_CHECK_BUILD)/3_4_spares.def > $(SPARES_BAD)
+	python3 scripts/figures.py --only spares --spare-limit --chip-def $(FBC3_CHECK_BUILD)/3_4_spares.def
+	@out=$$(python3 scripts/figures.py --only spares --spare-limit --chip-def $(SPARES_BAD)); status=$$?; echo "$$out"; \
+	  [ $$status -eq 1 ] && grep -q '^FAIL  spare_flop_distance' <<< "$$out"
+
+# Release 1.5, the metal-only ECO on 1.4's routed doune_fbc3
+# Its RTL is the patched copy from make eco3-sources, and only its routed
+# views are checked, against 1.4's starting floorplan. The spare flops that
+# the ECO leaves idle are held to the same limit as 1.4's.
+ECO3_CHECK_BUILD ?= build/doune_fbc3_eco
+ECO3_CHECKS = CHECK_BUILD=$(ECO3_CHECK_BUILD) CHECK_SIGNOFF=build/signoff/doune_fbc3_eco CHECKS=build/checks/eco3 \
+  CHECK_LANE=$(FBC3_CHECK_LANE) CHECK_DESIGN=designs/doune_fbc3_eco.json CHECK_FLOORPLAN=build/doune_fbc3/2_2_scan_swap.def \
+  CHECK_NETLIST_STAGES=final CHECK_LAYOUT_STAGES=final BUS_PLAN=flow/doune_fbc3/bus_plan.toml \
+  BUS_PLAN_DOC=doc/bus_plan_fbc3.rst BUS_PLAN_DOC_TARGET=bus-plan-doc-eco3 \
+  PAD_LIST=doc/pad_list_fbc3.rst PAD_LIST_TARGET=pad-list-update-fbc3 PAD_LIST_TITLE='Doune-FBC3 pad list' \
+  FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100 --spare-limit'
+
+.PHONY: own-checks-eco3 check-floorplan-eco3 bus-plan-doc-eco3
+own-checks-eco3:
+	@status=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(CHECKS_MAKE) $(ECO3_CHECKS) $$target || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks of doune_fbc3_eco: all passed"; else echo "own checks of doune_fbc3_eco: some failed"; fi; \
+	exit $$status
+
+bus-plan-doc-eco3:
+	@$(CHECKS_MAKE) $(ECO3_CHECKS) bus-plan-doc
+
 FBC3_CHECK_LANE_BUILD = build/$(FBC3_CHECK_LANE)
+check-floorplan-eco3:
+	python3 scripts/check_floorplan.py --chip-def $(ECO3_CHECK_BUILD)/final.def \
+	  --chip-floorplan build/doune_fbc3/2_2_scan_swap.def --lane-master $(FBC3_CHECK_LANE) \
+	  --lane-def $(FBC3_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC3_CHECK_LANE_BUILD)/3_1_scan.def \
+	  --lane-lef $(FBC3_CHECK_LANE_BUILD)/views/$(FBC3_CHECK_LANE).lef
+
 check-floorplan-fbc3:
-	python3 scripts/check_floorplan.py --chip-build $(FBC3_CHECK_BUILD) --lane-master $(FBC3_CHECK_LANE) \
+	python3 scripts/check_floorplan.py --chip-build $(FBC3_CHECK_BUILD) --chip-def $(FBC3_CHECK_BUILD)/3_4_spares.def \
+	  --lane-master $(FBC3_CHECK_LANE) \
 	  --lane-def $(FBC3_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC3_CHECK_LANE_BUILD)/3_1_scan.def \
 	  --lane-lef $(FBC3_CHECK_LANE_BUILD)/views/$(FBC3_CHECK_LANE).lef
 

@@ -24,6 +24,7 @@ SRAM_READ_LIMIT_UM = 100.0
 TX_LAUNCH_LIMIT_UM = 250.0
 TX_BITS = 12
 TX_PAD = "sg13g2_IOPadOut16mA"
+SPARE_FLOP_LIMIT_UM = 300.0
 
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 CANCEL_SOURCE = re.compile(r"^u_core\.u_rx_fifo\.rd_(i|q|index|valid)\b")
@@ -321,6 +322,35 @@ def launch_registers(flat, cells, places):
     return count, farthest, faults
 
 
+# Spare cells, idle ones by master, and the distance from every register of
+# the chip's own logic to the nearest idle spare flop. A spare is idle while
+# its clock or its first input is still on a tie net of its cluster.
+def spare_cells(path):
+    definition = layout(path)
+    idle, registers, flops = {}, [], []
+    for name, component in definition.components.items():
+        if component["at"] is None:
+            continue
+        x, y, _ = component["at"]
+        if name.startswith("spare_"):
+            tied = any(definition.net_of.get((name, pin), "").startswith("spare_") for pin in ("CLK", "A", "A1", "A_N", "B", "A0", "D"))
+            if component["master"].startswith("sg13g2_tie") or not tied:
+                continue
+            idle[component["master"]] = idle.get(component["master"], 0) + 1
+            if FLOP.match(component["master"]):
+                flops.append((x, y))
+        elif FLOP.match(component["master"]):
+            registers.append((name, x, y))
+    if not registers:
+        raise Unreadable(f"{path}: no register of the chip's own logic")
+    worst = (0.0, None)
+    for name, x, y in registers:
+        nearest = min((abs(x - fx) + abs(y - fy) for fx, fy in flops), default=float("inf"))
+        if nearest > worst[0]:
+            worst = (nearest, name)
+    return idle, len(registers), worst
+
+
 def judged(report, limit, name, ok, text):
     """A PASS or FAIL line where a limit was given, else a note."""
     if limit is None:
@@ -372,10 +402,14 @@ def main():
                              "if none is given); without it they are a note")
     parser.add_argument("--lane-sram-limit", type=float, default=None,
                         help="hold the lane's SRAM read registers to this distance (um) as well")
-    parser.add_argument("--only", choices=["utilization", "clocks", "cancel", "ir", "sram", "launch"], help="one figure alone")
+    parser.add_argument("--spare-limit", type=float, nargs="?", const=SPARE_FLOP_LIMIT_UM,
+                        help="hold the largest distance from a register to an idle spare flop to this limit (um), "
+                             "for a chip with spares")
+    parser.add_argument("--only", choices=["utilization", "clocks", "cancel", "ir", "sram", "launch", "spares"],
+                        help="one figure alone")
     args = parser.parse_args()
     report = Report()
-    wanted = {args.only} if args.only else {"utilization", "clocks", "cancel", "ir", "sram", "launch"}
+    wanted = {args.only} if args.only else {"utilization", "clocks", "cancel", "ir", "sram", "launch", "spares"}
 
     # Utilization
     try:
@@ -469,6 +503,21 @@ def main():
         judged(report, args.launch_limit, "tx_launch_registers", bool(farthest) and farthest[0] <= limit and not faults, text)
     except (Unreadable, KeyError, ValueError) as error:
         report.line(False, "tx_launch_registers", f"cannot read: {error}")
+    except Skipped:
+        pass
+
+    # Spare cells, judged on a chip that has a limit for them
+    try:
+        if "spares" not in wanted or args.spare_limit is None:
+            raise Skipped
+        idle, count, (distance, name) = spare_cells(args.chip_def)
+        kinds = ", ".join(f"{number} {master.replace('sg13g2_', '')}" for master, number in sorted(idle.items()))
+        flops = sum(number for master, number in idle.items() if FLOP.match(master))
+        report.line(flops > 0 and distance <= args.spare_limit, "spare_flop_distance",
+                    f"{sum(idle.values())} idle spares ({kinds}); from {count} registers the farthest idle spare flop "
+                    f"is {distance:.1f} um away, from {name} (at most {args.spare_limit:g})")
+    except (Unreadable, KeyError, ValueError) as error:
+        report.line(False, "spare_flop_distance", f"cannot read: {error}")
     except Skipped:
         pass
 

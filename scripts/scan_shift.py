@@ -113,14 +113,19 @@ def chains(chip_path, lane_path, lane_master, report):
     # lane must be on a chain, and no plain flop may remain.
     if None not in found:
         masters = chip_flat.master
-        top_flops = sum(bool(SCAN_FLOP.match(master)) for master in masters.values())
+
+        # A spare flop whose clock is still tied belongs to no chain until an
+        # ECO takes it.
+        idle_spares = {name for name in masters if name.startswith("spare_")
+                       and (chip_flat.net(name, "CLK") or "").startswith("spare_")}
+        top_flops = sum(bool(SCAN_FLOP.match(master)) for name, master in masters.items() if name not in idle_spares)
         plain = sum(bool(REGISTER.match(master)) and not SCAN_FLOP.match(master) for master in masters.values())
         lanes = sorted(name for name, master in masters.items() if master == lane_master)
         on_chains = sum(length for length, _ in found) - len(chained_lanes) * lane[0]
         ok = on_chains == top_flops and sorted(chained_lanes) == lanes and plain == 0
         report.line(ok, "chip_chains",
                     f"{on_chains} of {top_flops} scan flops of the top and {len(chained_lanes)} of {len(lanes)} lanes "
-                    f"on the {CHAINS} chains, {plain} plain flops")
+                    f"on the {CHAINS} chains, {plain} plain flops, {len(idle_spares)} idle spare flops left out")
     return found
 
 

@@ -16,6 +16,7 @@ CHIP_PIN_REGISTERS ?= 0
 CHIP_TEST_HOLD ?= 0
 CHIP_SRAM_CLOCK_LEAD ?=
 CHIP_CORE_SIDE ?=
+CHIP_SPARE_PLAN ?=
 OPENROAD ?= openroad
 
 # Netlist for the equivalence check, as placed and stitched
@@ -26,7 +27,7 @@ CHIP_SCRIPTS := flow/chip/load.tcl flow/chip/supplies.tcl flow/common/kit.tcl
 CHIP_ENV = THREADS=$(THREADS) CHIP_BUILD=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_NETLIST) \
   CHIP_SDC=$(CHIP_SDC) CHIP_MACROS='$(CHIP_MACROS)' CHIP_LANE=$(CHIP_LANE) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
   LANE_NETLIST=$(LANE_NETLIST) CHIP_MACRO_PLAN=$(CHIP_MACRO_PLAN) CHIP_PIN_REGISTERS=$(CHIP_PIN_REGISTERS) \
-  CHIP_TEST_HOLD=$(CHIP_TEST_HOLD) CHIP_SRAM_CLOCK_LEAD='$(CHIP_SRAM_CLOCK_LEAD)'
+  CHIP_TEST_HOLD=$(CHIP_TEST_HOLD) CHIP_SRAM_CLOCK_LEAD='$(CHIP_SRAM_CLOCK_LEAD)' CHIP_SPARE_PLAN=$(CHIP_SPARE_PLAN)
 
 # stage: name of the output, script, name of the input
 define chip_stage
@@ -37,7 +38,7 @@ endef
 
 .PHONY: top-place top-floorplan
 top-floorplan: $(CHIP_BUILD)/2_4_pdn.odb
-top-place: $(CHIP_BUILD)/3_3_place.odb $(CHIP_BUILD)/place.png
+top-place: $(CHIP_BUILD)/3_3_place.odb $(CHIP_BUILD)/place.png $(CHIP_BUILD)/$(CHIP_CTS_IN).odb
 
 $(CHIP_BUILD)/size.tcl: $(CHIP_NETLIST) $(LANE_NETLIST) flow/chip/size_core.py
 	mkdir -p $(CHIP_BUILD)
@@ -68,6 +69,16 @@ $(CHIP_BUILD)/3_3_place.odb: $(CHIP_BUILD)/3_2_scan_stitch.odb flow/chip/place.t
 	$(call chip_stage,3_3_place,place,3_2_scan_stitch)
 
 $(CHIP_BUILD)/3_3_place.v: $(CHIP_BUILD)/3_3_place.odb
+
+# Spare cells, where the chip has a plan for them, in clusters placed after
+# the last global placement and legalized with the clock tree's cells
+ifneq ($(CHIP_SPARE_PLAN),)
+CHIP_CTS_IN := 3_4_spares
+$(CHIP_BUILD)/3_4_spares.odb: $(CHIP_BUILD)/3_3_place.odb flow/chip/spares.tcl $(CHIP_SPARE_PLAN)
+	$(call chip_stage,3_4_spares,spares,3_3_place)
+else
+CHIP_CTS_IN := 3_3_place
+endif
 
 # The placer draws no picture, so the open tool reads the DEF.
 $(CHIP_BUILD)/place.png: $(CHIP_BUILD)/3_3_place.odb flow/chip/picture.tcl
@@ -102,9 +113,9 @@ top-route: $(CHIP_BUILD)/final.odb
 top-gds: $(CHIP_BUILD)/final.gds
 top-final: $(CHIP_BUILD)/final.gds $(CHIP_BUILD)/final.png
 
-$(CHIP_BUILD)/4_cts.odb: $(CHIP_BUILD)/3_3_place.odb flow/chip/cts.tcl flow/common/sram_clock.tcl $(CHIP_HOOKS) \
+$(CHIP_BUILD)/4_cts.odb: $(CHIP_BUILD)/$(CHIP_CTS_IN).odb flow/chip/cts.tcl flow/common/sram_clock.tcl $(CHIP_HOOKS) \
     $(CHIP_BUILD)/lane_views.stamp
-	$(call chip_late_stage,4_cts,cts,3_3_place)
+	$(call chip_late_stage,4_cts,cts,$(CHIP_CTS_IN))
 
 $(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/4_cts.odb flow/chip/route.tcl flow/common/layers.tcl \
     flow/lane/metal_fill.json

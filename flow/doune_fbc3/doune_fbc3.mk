@@ -54,13 +54,13 @@ $(FBC3_BUILD)/1_synth.v: $(SYNTH_DIR)/doune_fbc3.stamp
 
 # Layout
 # The chip's own stages run in a second make with the derivative's folder,
-# netlist, lane and macro arrangement. The lanes and SRAMs are found by
+# netlist, lane and macro arrangement, and since release 1.4 its spare plan. The lanes and SRAMs are found by
 # query, so the lane count comes from the netlist. The lane's views,
 # netlist and GDS are read from its own build folder.
 FBC3_SETTINGS = CHIP_BUILD=$(FBC3_BUILD) CHIP_NETLIST=$(FBC3_BUILD)/1_synth.v \
   CHIP_LANE=$(FBC3_LANE) CHIP_LANE_BUILD=$(FBC3_LANE_BUILD) CHIP_CORE_SIDE=$(FBC3_CORE_SIDE) \
   CHIP_MACRO_PLAN=flow/doune_fbc3/arrange.tcl CHIP_PIN_REGISTERS=1 CHIP_TEST_HOLD=1 \
-  CHIP_SRAM_CLOCK_LEAD=0.4
+  CHIP_SRAM_CLOCK_LEAD=0.4 CHIP_SPARE_PLAN=flow/doune_fbc3/spare_plan.tcl
 fbc3_chip_make = $(MAKE) --no-print-directory $(FBC3_SETTINGS) $(1)
 
 fbc3-place: $(FBC3_BUILD)/1_synth.v

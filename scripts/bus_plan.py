@@ -28,7 +28,7 @@ TILING_SHARE = 0.001
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 PLAN_FIELDS = {"buses", "source", "sink", "channels", "stations", "reason", "layers", "repeaters"}
-PLAN_OPTIONAL = {"risks"}
+PLAN_OPTIONAL = {"risks", "unmatched_reason"}
 
 
 def plain(name):
@@ -462,6 +462,12 @@ def check_entries(path, entries, risks):
         unknown = set(entry.get("risks", [])) - set(risks)
         if unknown:
             raise Unreadable(f"{path}: entry {number} names an unknown risk {sorted(unknown)}")
+        reasons = entry.get("unmatched_reason", {})
+        if not isinstance(reasons, dict) or not all(isinstance(text, str) and text.strip() for text in reasons.values()):
+            raise Unreadable(f"{path}: entry {number} has an unmatched_reason that is not a table of written reasons")
+        unknown = set(reasons) - set(entry["buses"])
+        if unknown:
+            raise Unreadable(f"{path}: entry {number} gives a reason for {sorted(unknown)}, which is not one of its buses")
         entry["patterns"] = [re.compile(pattern) for pattern in entry["buses"]]
 
 
@@ -584,7 +590,7 @@ def list_table(header, body, widths=None):
     return lines
 
 
-def document(args, table, layout, regions, entries, rows, faults, digest):
+def document(args, table, layout, regions, entries, rows, unmatched, faults, digest):
     threshold = layout.core_side / 3
     limits = table["limits"]
     west, south = layout.core[0], layout.core[1]
@@ -678,8 +684,23 @@ def document(args, table, layout, regions, entries, rows, faults, digest):
         "core in this layout stays in the plan for the next one.",
         "",
     ] + list_table(["Row", "Buses", "From and to", "Channels", "Stations", "Long-run layers", "Repeaters"],
-                   plan_rows, [4, 16, 20, 14, 26, 10, 6]) + [
-        "",
+                   plan_rows, [4, 16, 20, 14, 26, 10, 6]) + [""]
+
+    # Patterns that match nothing, where there are any
+    if unmatched:
+        unmatched_rows = [[f"P{number}", f"``{unescape(pattern)}``",
+                           " ".join(reason.split()) if reason else "none given, so the row misses the plan"]
+                          for number, pattern, reason in unmatched]
+        lines += [
+            "Patterns that match nothing",
+            "---------------------------",
+            "",
+            "Each pattern of a row must match at least one bus of the routed chip, whatever its span, or the plan "
+            "must say why it matches none. These patterns match nothing in this layout:",
+            "",
+        ] + list_table(["Row", "Pattern", "Reason"], unmatched_rows, [6, 24, 70]) + [""]
+
+    lines += [
         "Routed buses",
         "------------",
         "",
@@ -739,11 +760,14 @@ def main():
                 raise Unreadable(f"{args.plan}: unknown channel {sorted(unknown)}")
         threshold = layout.core_side / 3
 
-        rows, faults = [], []
+        rows, faults, matched = [], [], set()
         for row in buses(layout):
             name = short(row["name"])
             row["plan"] = next((entry for entry in entries
                                 if any(pattern.fullmatch(name) for pattern in entry["patterns"])), None)
+            if row["plan"] is not None:
+                number = entries.index(row["plan"]) + 1
+                matched.update((number, pattern.pattern) for pattern in row["plan"]["patterns"] if pattern.fullmatch(name))
             named = row["plan"] and row["plan"].get("risks")
             if row["span"] <= threshold and not (named and row["span"] > 0.0):
                 continue
@@ -767,9 +791,23 @@ def main():
                 report.line(False, f"P{number}", f"named risk, but no bus in the database matches {', '.join(map(unescape, entry['buses']))}")
                 faults.append(f"P{number}")
 
+        # A pattern that no bus of any span takes is stale unless the plan says why.
+        unmatched = []
+        for number, entry in enumerate(entries, 1):
+            reasons = entry.get("unmatched_reason", {})
+            for pattern in entry["buses"]:
+                if (number, pattern) in matched:
+                    continue
+                unmatched.append((number, pattern, reasons.get(pattern)))
+                if pattern in reasons:
+                    report.line(True, f"P{number}", f"{unescape(pattern)} matches no bus, for the reason that the plan gives")
+                else:
+                    report.line(False, f"P{number}", f"{unescape(pattern)} matches no bus, and the plan gives no reason")
+                    faults.append(f"P{number} {unescape(pattern)}")
+
         os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
         with open(args.output, "w") as handle:
-            handle.write(document(args, table, layout, regions, entries, rows, faults, fingerprint(args.definition)))
+            handle.write(document(args, table, layout, regions, entries, rows, unmatched, faults, fingerprint(args.definition)))
         written = True
         print(f"note  {len(rows)} buses written to {args.output}")
     except (Unreadable, KeyError, ValueError) as error:

@@ -323,5 +323,7 @@ own-checks-cases:
 	  --plan flow/chip/bus_plan.toml --slack $(CASES)/bus_plan_bad/func_net_slack.txt --output $(CHECKS)/cases/bus_plan.rst; \
 	expect_failure python3 scripts/bus_plan.py --def $(CASES)/bus_plan_bad/sync_delay.def --lane-lef $(CASES)/bus_plan_bad/lane.lef \
 	  --plan $(CASES)/bus_plan_bad/two_rows.toml --slack $(CASES)/bus_plan_bad/sync_delay_slack.txt --output $(CHECKS)/cases/bus_plan_sync.rst; \
+	expect_failure python3 scripts/bus_plan.py --def $(CASES)/bus_plan_bad/sync_delay.def --lane-lef $(CASES)/bus_plan_bad/lane.lef \
+	  --plan $(CASES)/bus_plan_bad/stale_pattern.toml --slack $(CASES)/bus_plan_bad/sync_delay_slack.txt --output $(CHECKS)/cases/bus_plan_stale.rst; \
 	$(CHECKS_MAKE) pad-list-bad || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "bad cases: every check failed on its own"; else exit 1; fi

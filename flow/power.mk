@@ -1,4 +1,4 @@
-# Workload power of a layout stage, before detailed routing
+# Workload power of a layout stage
 # The activity comes from the level's last sign-off power check, or from the
 # file that POWER_ACTIVITY names. A chip's figure leaves its lanes out, since
 # their timing views carry no power; add each lane's own estimate to it.
@@ -10,6 +10,11 @@ POWER_LEVEL ?= fbc_lane_lp
 POWER_STAGE ?= 3_place
 POWER_ACTIVITY ?= $(BUILD)/signoff/$(POWER_LEVEL)/activity/activity.tcl
 POWER_OUT := $(BUILD)/power/$(POWER_LEVEL)_$(POWER_STAGE).rpt
+
+# A SAIF activity file needs the instance whose nets are read (POWER_SCOPE),
+# and a routed stage may take extracted parasitics (POWER_SPEF).
+POWER_SCOPE ?=
+POWER_SPEF ?=
 
 ifneq ($(filter doune_fbc%,$(POWER_LEVEL)),)
 POWER_LANE ?= fbc_lane_lp
@@ -25,7 +30,45 @@ power-estimate:
 	@[ -s $(BUILD)/$(POWER_LEVEL)/$(POWER_STAGE).odb ] || { echo "power-estimate: no $(BUILD)/$(POWER_LEVEL)/$(POWER_STAGE).odb"; exit 1; }
 	mkdir -p $(dir $(POWER_OUT))
 	$(POWER_ENV) STAGE_ODB=$(BUILD)/$(POWER_LEVEL)/$(POWER_STAGE).odb ACTIVITY=$(POWER_ACTIVITY) \
-	  $(PNR) -log $(POWER_OUT:.rpt=.log) flow/power_estimate.tcl > /dev/null 2>&1 \
+	  ACTIVITY_SCOPE='$(POWER_SCOPE)' SPEF=$(POWER_SPEF) $(PNR) -log $(POWER_OUT:.rpt=.log) flow/power_estimate.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(POWER_OUT:.rpt=.log); exit 1; }
 	@grep -A 11 '^ESTIMATE' $(POWER_OUT:.rpt=.log) | tee $(POWER_OUT)
 	@grep -q '^Total ' $(POWER_OUT) || { echo "power-estimate: no total in the report"; exit 1; }
+
+# Each lane copy of doune_fbc3 from its own activity
+# Sign-off's chip figure counts the lane's own run, which samples lane 0, for
+# every copy. Here each copy's nets come from a SAIF file of the chip's
+# workload run with the lane's routed netlist in every copy, and the power is
+# taken on the lane's routed layout with sign-off's typical parasitics.
+POWER_LANES ?= 0 1 2
+POWER_LANES_ACTIVITY ?= $(BUILD)/power/workload_lanes.saif
+POWER_LANES_OUT ?= $(BUILD)/power
+POWER_CELL_MODELS = $(foreach file,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(MACROS_TOP),sg13g2_sram/verilog/$(macro).v),-v $(PDK_ROOT)/ihp-sg13g2/libs.ref/$(file))
+
+# The workload run of the chip's bench with the lane's routed netlist in
+# every copy, its activity written for the core
+.PHONY: power-lanes-activity
+power-lanes-activity: $(FBC3_SRC)/sources.list
+	@[ -s $(BUILD)/fbc_lane_lp/final.v ] || { echo "power-lanes-activity: no routed fbc_lane_lp"; exit 1; }
+	mkdir -p $(POWER_LANES_OUT)
+	{ echo +define+FUNCTIONAL; \
+	  for file in $(filter-out %/fbc_lane_lp.sv,$(FBC3_RTL)) $(FBC3_SRC)/tb/fbc_tb.sv $(BUILD)/fbc_lane_lp/final.v; do \
+	    echo $(CURDIR)/$$file; done; \
+	  for model in $(POWER_CELL_MODELS); do echo $$model; done | paste -d' ' - -; } > $(POWER_LANES_OUT)/workload_lanes.f
+	$(SIM) $(SIM_NETLIST_FLAGS) -f $(POWER_LANES_OUT)/workload_lanes.f --top fbc_tb --seed 1 +test=workload \
+	  $(call sim_activity,$(POWER_LANES_ACTIVITY),fbc_tb.dut.u_core) > $(POWER_LANES_OUT)/workload_lanes.log 2>&1 \
+	  || { tail -5 $(POWER_LANES_OUT)/workload_lanes.log; exit 1; }
+	grep -q 'BENCH PASS' $(POWER_LANES_OUT)/workload_lanes.log
+
+.PHONY: power-lanes
+power-lanes:
+	@[ -s $(POWER_LANES_ACTIVITY) ] || { echo "power-lanes: no activity in $(POWER_LANES_ACTIVITY)"; exit 1; }
+	@for lane in $(POWER_LANES); do \
+	  echo "lane $$lane"; \
+	  $(MAKE) --no-print-directory power-estimate POWER_LEVEL=fbc_lane_lp POWER_STAGE=final \
+	    POWER_ACTIVITY=$(POWER_LANES_ACTIVITY) POWER_SCOPE="u_core.g_lane[$$lane].u_lane" \
+	    POWER_SPEF=$(BUILD)/signoff/fbc_lane_lp/parasitics/typ_1p20V_25C.spef \
+	    POWER_OUT=$(POWER_LANES_OUT)/fbc_lane_lp_final_lane$$lane.rpt || exit 1; \
+	done

@@ -1,6 +1,7 @@
 # Doune-FBC build: synthesis, the lane's layout and views, the chip through placement
 
 include tools/tools.mk
+include tools/activity.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -17,14 +18,16 @@ cases:
 	python3 model/make_cases.py
 
 # The committed cases must be what their generator makes now, at the lane
-# count of rtl/ and at the derivative's three lanes in lanes3/.
+# count of rtl/, at the derivative's three lanes in lanes3/, and the clip
+# cases of release 1.5 in clip3/ from the model with its patch.
 CASES_CHECK_IN ?= tests/cases
 CASES_CHECK_OUT ?= $(BUILD)/cases
 
-cases-check:
+cases-check: $(BUILD)/eco3/model/fbc_model.py
 	rm -rf $(CASES_CHECK_OUT)
 	python3 model/make_cases.py --out $(CASES_CHECK_OUT) > /dev/null
 	python3 model/make_cases.py --lanes 3 --out $(CASES_CHECK_OUT)/lanes3 > /dev/null
+	python3 $(BUILD)/eco3/model/make_cases.py --clip --lanes 3 --out $(CASES_CHECK_OUT)/clip3 > /dev/null
 	diff -r -x '*_bad' $(CASES_CHECK_IN) $(CASES_CHECK_OUT)
 
 # A copy of the cases with the two-lane stop_long.cfg in lanes3/ must fail
@@ -224,6 +227,11 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 # Three-lane derivative, built from its RTL through the chip's own stages
 -include flow/doune_fbc3/doune_fbc3.mk
 
+# Release 1.5, the metal-only ECO on release 1.4's routed doune_fbc3
+-include flow/doune_fbc3_eco/sources.mk
+-include flow/doune_fbc3_eco/patch.mk
+-include flow/doune_fbc3_eco/route.mk
+
 # Own checks beside sign-off
 include scripts/checks.mk
 
@@ -271,19 +279,24 @@ FORCE:
 
 # Sign-off of every level
 # Every level is rebuilt from its sources to GDS: release 1.0's chip and its
-# lane, release 1.1's ECO on its routed database, and release 1.3's
-# doune_fbc3 and its low-power lane from their own RTL. The sign-off command
-# runs at both lanes and at the three chips, the low-power lane ahead of the
-# chip that places it, and the own checks and floorplan checks follow on the
-# three chips. Each step runs even after one has failed, so that every miss
+# lane, release 1.1's ECO on its routed database, release 1.4's doune_fbc3
+# with its spare cells and its low-power lane from their own RTL, and
+# release 1.5's metal-only ECO on 1.4's routed database. The sign-off command
+# runs at both lanes and at the four chips, the low-power lane ahead of the
+# chips that place it, and the own checks and floorplan checks follow on the
+# four chips. Each step runs even after one has failed, so that every miss
 # is seen at once. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := lane-signoff chip-signoff eco-signoff lane-lp-signoff fbc3-signoff \
-  own-checks own-checks-eco own-checks-fbc3 check-floorplan check-floorplan-eco check-floorplan-fbc3
-.PHONY: signoff handoff readme-picture readme-picture-fbc3 eco-signoff
+SIGNOFF_STEPS := lane-signoff chip-signoff eco-signoff lane-lp-signoff fbc3-signoff eco3-signoff \
+  own-checks own-checks-eco own-checks-fbc3 own-checks-eco3 \
+  check-floorplan check-floorplan-eco check-floorplan-fbc3 check-floorplan-eco3
+.PHONY: signoff handoff readme-picture readme-picture-fbc3 eco-signoff eco3-signoff
 
 eco-signoff: eco-final eco-sources
 	signoff run signoff/doune_fbc_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+eco3-signoff: eco3-final eco3-sources
+	signoff run signoff/doune_fbc3_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff:
 	@status=0; \
@@ -294,23 +307,25 @@ signoff:
 	else echo "make signoff: some steps failed, see above and signoff/pending"; fi; \
 	exit $$status
 
-# Lane of each chip: doune_fbc3 places fbc_lane_lp since release 1.3, and
-# release 1.0's chip and its ECO place fbc_lane.
-chip_lane = $(if $(filter doune_fbc3,$(1)),$(FBC3_LANE),fbc_lane)
+# Lane of each chip: doune_fbc3 and its ECO place fbc_lane_lp since release
+# 1.3, and release 1.0's chip and its ECO place fbc_lane.
+chip_lane = $(if $(filter doune_fbc3 doune_fbc3_eco,$(1)),$(FBC3_LANE),fbc_lane)
 
 # Release
-# The release bars on the build that make signoff left, at the release's lane
-# and chip. Release 1.3 is doune_fbc3 with fbc_lane_lp, and
-# RELEASE_CHIP=doune_fbc_eco gives release 1.1's with fbc_lane. Release 1.2's
-# doune_fbc3 placed fbc_lane and is built from its release commit. The lane
-# goes first, since the chip takes the lane's passing run as the proof that
-# its GDS is clean.
-RELEASE_CHIP ?= doune_fbc3
-RELEASE_LANE ?= $(call chip_lane,$(RELEASE_CHIP))
+# The release bars on the build that make signoff left, at the releases'
+# lane and chips. Releases 1.4 and 1.5 are doune_fbc3 with its spare cells
+# and its metal-only ECO, both with fbc_lane_lp, and
+# RELEASE_CHIP=doune_fbc_eco gives release 1.1's with fbc_lane. Releases 1.2
+# and 1.3 are built from their release commits. The lane goes first, since
+# the chips take the lane's passing run as the proof that its GDS is clean.
+RELEASE_CHIP ?= doune_fbc3 doune_fbc3_eco
+RELEASE_LANE ?= $(call chip_lane,$(firstword $(RELEASE_CHIP)))
 .PHONY: release
 release:
 	signoff run signoff/$(RELEASE_LANE).toml -j $(THREADS) --release
-	signoff run signoff/$(RELEASE_CHIP).toml -j $(THREADS) --release
+	for chip in $(RELEASE_CHIP); do \
+	  signoff run signoff/$$chip.toml -j $(THREADS) --release || exit 1; \
+	done
 
 # Hand-off views
 # Everything is taken from a finished sign-off build, and no flow target is
@@ -326,8 +341,9 @@ HANDOFF_MODES := func shift capture
 HANDOFF_RUN ?= the sign-off build in $(BUILD)
 
 # Release 1.1 hands off the chip after its ECO. HANDOFF_CHIP=doune_fbc gives
-# release 1.0's chip and HANDOFF_CHIP=doune_fbc3 release 1.3's three-lane
-# part, each with the lane that it places.
+# release 1.0's chip, HANDOFF_CHIP=doune_fbc3 release 1.4's three-lane part
+# and HANDOFF_CHIP=doune_fbc3_eco release 1.5's, each with the lane that it
+# places.
 HANDOFF_CHIP ?= doune_fbc_eco
 HANDOFF_TOP := $(BUILD)/$(HANDOFF_CHIP)
 HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT_DIR)/$(HANDOFF_CHIP)
@@ -341,16 +357,17 @@ HANDOFF_LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_VIEWS)/$(HA
 # Releases 1.0 and 1.1 are handed off under the name doune_fbc. The
 # three-lane part's files and libraries are named doune_fbc3 so that they
 # cannot be mistaken for theirs, and its pad list is checked against its own
-# routed chip.
-# Its bus plan is not checked here, because its slack comes from the flat
+# routed chip. Release 1.5, the ECO doune_fbc3_eco, is handed off under the
+# name doune_fbc3 too, with the bus plan of its own routed chip.
+# The bus plan is not checked here, because its slack comes from the flat
 # timing of the own checks, which hold it to the routed chip in make signoff.
-ifeq ($(HANDOFF_CHIP),doune_fbc3)
+ifneq ($(filter doune_fbc3 doune_fbc3_eco,$(HANDOFF_CHIP)),)
 HANDOFF_NAME := doune_fbc3
-HANDOFF_DOCUMENTS := doc/pad_list_fbc3.rst doc/bus_plan_fbc3.rst
+HANDOFF_DOCUMENTS := doc/pad_list_fbc3.rst $(if $(filter doune_fbc3_eco,$(HANDOFF_CHIP)),doc/bus_plan_fbc3.rst,runs/bus_plan_1.4.rst)
 HANDOFF_PAD_CHECK = $(FBC3_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
-HANDOFF_TIMING_RECORD ?= runs/handoff_timing_fbc3.rst
-HANDOFF_TIMING_TITLE := Hand-off timing of doune_fbc3
-HANDOFF_COMMAND := make handoff HANDOFF_CHIP=doune_fbc3
+HANDOFF_TIMING_RECORD ?= $(if $(filter doune_fbc3_eco,$(HANDOFF_CHIP)),runs/handoff_timing_fbc3.rst,runs/handoff_timing_1.4.rst)
+HANDOFF_TIMING_TITLE := Hand-off timing of $(HANDOFF_CHIP)
+HANDOFF_COMMAND := make handoff HANDOFF_CHIP=$(HANDOFF_CHIP)
 else
 HANDOFF_NAME := doune_fbc
 HANDOFF_DOCUMENTS := doc/pad_list.rst

@@ -623,9 +623,10 @@ class Matcher:
     GATES = 200
     CANDIDATES = 4
 
-    def __init__(self, start, new, seed=1):
+    def __init__(self, start, new, seed=1, loose_support=False):
         self.start = start
         self.new = new
+        self.loose_support = loose_support
         self.mask = (1 << self.WIDTH) - 1
         generator = random.Random(seed)
         words = {}
@@ -706,9 +707,35 @@ class Matcher:
             return True
         if self.prove(new_net, start_net, most=self.MOST_VARIABLES):
             return True
-        if self.new.support(new_net) != self.start.support(start_net):
-            return False
+        new_support = self.new.support(new_net)
+        start_support = self.start.support(start_net)
+        if new_support != start_support:
+            # Resynthesis may rebuild a multiplier whose bits then reach start
+            # points that cannot change them. With loose_support, such an
+            # endpoint keeps its function when flipping each extra start point
+            # alone leaves its word as it was, and the equivalence check of
+            # the patched database decides as for any endpoint equal only by
+            # simulation.
+            if not self.loose_support:
+                return False
+            if not (self.unread(self.new, self.new_values, new_net, new_support - start_support) and
+                    self.unread(self.start, self.start_values, start_net, start_support - new_support)):
+                return False
         self.simulated_only += 1
+        return True
+
+    def unread(self, design, values, root, points):
+        """Whether the root's word stays the same with each point given a new word."""
+        generator = random.Random(7)
+        order, leaves = design.window(root, lambda net: None, 10 ** 7)
+        for point in points:
+            flipped = generator.getrandbits(self.WIDTH)
+            local = {net: (flipped if variable == point else values[net]) for net, variable in leaves.items()}
+            for net in order:
+                instance, pin = design.driver[net]
+                local[net] = design.evaluate(instance, pin, local, self.mask)
+            if local[root] != values[root]:
+                return False
         return True
 
     def prove(self, new_net, start_net, condition=None, most=None):
@@ -1325,6 +1352,8 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--loose-support", action="store_true",
+                        help="an endpoint whose extra start points do not change it in simulation keeps its function")
     parser.add_argument("--no-reuse", action="store_true",
                         help="copy every changed cone back to its start points")
     args = parser.parse_args()
@@ -1336,7 +1365,7 @@ def main():
         kept = {name for name, kind in start.classes.items()
                 if kind == "boundary" and cell_class(library, start.types[name]) != "boundary"}
         routed = Design(Netlist(args.routed), library, kept=kept)
-        matcher = Matcher(start, new)
+        matcher = Matcher(start, new, loose_support=args.loose_support)
         patch = Patch(start, new, routed, matcher, args.prefix, not args.no_reuse)
         result = patch.build()
         patch.write(args.patch)

@@ -705,3 +705,76 @@ clear, as in fbc_lane. The surviving mutants:
        and a restart term of the receive FIFO's read data
      - Each changes no output. The mutant check sets such mutants aside or
        proves them equal where its analysis finishes.
+
+Release 1.5 bench
+-----------------
+
+Release 1.5 (doune_fbc3_eco) adds CLIPPED, IRQ_PENDING bit 4, with its
+enable. The model's patch (doune_fbc3_eco/model.patch) gives every transmit
+sample a clip flag for each half, from the same rounding that gives the
+sample, and tracks CLIPPED across clears. With ``--clip`` its case generator
+writes the two cases in tests/cases/clip3, each with a ``.clip`` file of one
+digit a sample (bit 1 for I, bit 0 for Q). The patched model still writes the
+locked cases of tests/cases and tests/cases/lanes3 byte for byte, which the
+cases check holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Settings
+     - What it holds
+   * - edges, 1,128 samples
+     - CTRL 0x0001, GAIN 0x110
+     - a background of 1,927 and -1,928, which round to exactly 2,047 and
+       -2,048 without clipping, then probes of 1,928 and -1,929 on I alone,
+       on Q alone and on both, and a tail of clips
+   * - cancel_off, 392 samples
+     - CTRL 0x0000, GAIN 0x180
+     - the same probes with CANCEL_EN off, where 1,365 lands exactly on
+       2,047.5, the smallest value that clips
+
+Both cases stay under two symbols, so symbol timing never locks and the taps
+stay zero. The bench's patch (doune_fbc3_eco/tb.patch) runs them from the
+fullscale run, after checking that the full-scale case leaves IRQ_PENDING at
+0x0010, so the bench keeps its twelve runs. ``+test=clipped`` runs the same
+steps alone. A monitor holds IRQ against the model's flags at every RX_CLK
+falling edge: a clipped sample n with bit 4 enabled must show on IRQ by
+F(n+2), and nothing may show before the sample enters the receive FIFO. The
+steps are:
+
+1. Reset values, 0x001F read back after 0xFFFF is written to IRQ_ENABLE, and
+   IRQ_PENDING still zero after 0xFFFF is written to it with nothing
+   pending.
+2. Each probe of the edges case, with the bit cleared before it, raises IRQ,
+   and the background never does.
+3. With IRQ_ENABLE at 0x000F, clips pend (0x0010) and IRQ stays low, and
+   setting bit 4 raises it. A clear while every sample clips still reads
+   0x0010.
+4. A clearing write moves one CLK cycle at a time across a single clip's
+   load over 28 slots. Before the load, IRQ drops for a pulse that shrinks
+   by one cycle a slot. In exactly one slot the clear meets the clip and IRQ
+   stays high, and after it IRQ falls for good.
+5. DP_RESET keeps both bits while set and after it is cleared, also when it
+   is set during a tail of clips.
+6. The cancel_off probes, with a write of 0xFFEF leaving bit 4 set.
+7. RST_N in mid-traffic clears both bits, read in the first frame after it.
+
+The spi run now expects 0x001F from IRQ_ENABLE, and the silence run enables
+all five events. On release 1.4's RTL the patched bench fails the spi and
+fullscale runs (bit 4 missing) and the clipped steps. Mutants of the patched
+RTL, each made in a scratch copy and run with ``+test=clipped``, all fail:
+Q or I ignored, a clear winning over a clip, a clip flag not tied to the
+sample's load, comparisons off by one, a comparison before rounding, the
+enable ignored or stuck, DP_RESET clearing the bit, a four-bit read, and a
+clip gated by CANCEL_EN.
+
+Not covered: a clip in a sample later sent as zero by an underrun, samples
+dropped by a restart, and a sample loaded just before DP_RESET reaches the
+cancel path. The interface leaves the outcome of the last free.
+
+The sign-off command's checks of the ECO's sources (lock, design, bench,
+coverage and mutants, work build) gave lines 98.99% and branches 97.37%,
+with none of the gaps in the new logic, and 29 of 30 and 17 of 20 mutants
+caught. It drew no mutant in the new logic, and the four survivors are those
+of release 1.3 above.

@@ -448,3 +448,27 @@ netlist/fbc_lane_lp.v), and adds its pad list and bus plan. The
 Liberty library is named doune_fbc3_CORNER, while its cell keeps the module
 name doune_fbc, which the GDS top cell, the LEF macro, the netlist and the
 SPEF also carry. Its timing record is runs/handoff_timing_fbc3.rst.
+
+Spare cells and later fixes
+---------------------------
+
+From release 1.4, doune_fbc3 carries 528 spare cells in 24 clusters over its
+own logic, with their tie cells: scan flops with reset, two- and three-input
+gates, complex gates, multiplexers, XOR and XNOR, inverters, a buffer and a
+hold delay cell in each cluster (the specification, section Spare cells and
+a metal-only ECO). Every register of the chip's own logic has an idle spare
+flop within 300 um. A fix in the chip's own logic can therefore be made in
+metal alone, as release 1.5 made CLIPPED, with the base layers (every cell,
+its place and the fill) unchanged.
+
+The three lanes are released hardened partitions and carry no spares. A
+fix inside fbc_lane_lp needs the lane's layout again, and with it every mask
+of the chip. The same holds for a fix that needs more cells of one kind than
+the clusters within reach hold, or a cell that the mix lacks and cannot be
+built from it.
+
+Release 1.5 is handed off under the name doune_fbc3, as release 1.4 is, by
+``make handoff HANDOFF_CHIP=doune_fbc3_eco``, with the bus plan of its own
+routed chip in doc/bus_plan_fbc3.rst and its timing record in
+runs/handoff_timing_fbc3.rst. Release 1.4's bus plan is kept in
+runs/bus_plan_1.4.rst.

@@ -1843,24 +1843,37 @@ three clusters lie within 300 um of the two seeded centres and five within
 Building the change from spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The netlist comparison gives the patch's new cells and the existing nets
+they join. Each new cell then takes a free spare of its master, and the
+spares of one master are shared out so that the sum of their distances to
+the cells' drivers and loads is least, after which moves and swaps that
+shorten it are kept. No spare may stand more than 300 um from the centre of
+the pins it joins. A cell of a master that the mix lacks, or that runs short
+within reach, is rebuilt exactly from the mix's cells first (four-input
+gates as above, a complex gate as two-input ones), and each rebuild is
+checked against the cell's whole truth table. The mapping fails, naming the
+cell, its master and the nearest spare, when no free spare is in reach.
+
 The clip detection reads the stage-3 registers of the cancel path, and
 CLIPPED is set at the same edge as the output register, so that path has no
-register on the way to the register block. Its gates and the pending flop are
-therefore taken from the clusters at the output stage, and only
-register-driven nets (the pending bit, the enable bit) travel to the register
-block, about 470 um away, where a spare buf_2 drives a long net if the slew
-needs it. The enable bit sits behind the settings clock gate, on a leaf of
-that gate's tree, and the pending bit on a leaf of the free-running clock
-beside its neighbours of bits 0 to 3.
+register on the way to the pending flop. Its setup is the one new path that
+can bind, and the ECO's own timing reports and sign-off give its slack. The
+enable bit sits behind the settings clock gate, on a leaf of that gate's
+tree, and the pending bit on a leaf of the free-running clock. A new flop
+takes the leaf net of the nearest register of its own clock that has room
+under the fanout limit of 8, and its scan enable and reset nets the same
+way.
 
-Both new flops join scan chain 0, the shortest at 1,505 flops in release 1.4,
-so the chains read 1,507, 1,506, 1,506 and 1,506. The enable bit follows the
-pending bit in the chain, and the pair is put between two links of the chain
-in the register block, never at a chain end, so that no shift path crosses
-between a gated and a free-running leaf over a long wire. A hold miss on a new
-short path is mended with the spare delay cells of the clusters in reach (one
-each), since no cell can be added. The ECO's own timing report at the fast
-corner shows whether that was needed.
+Each new flop, in name order, joins the shortest chain that has a link
+behind a flop of its own clock tree, never at a chain end or behind a
+synchronizer's first stage, at the link that adds the least wire. A shift
+path therefore never crosses between a gated and a free-running leaf, where
+the gate's delay would eat the hold margin. In release 1.4 the chains hold
+1,505, 1,506, 1,506 and 1,506 flops. The pending bit goes into chain 0, and
+the enable bit, which finds no register of the settings gate on chain 0,
+into chain 2 behind ``step[0]``, so the chains read 1,506, 1,506, 1,507 and
+1,506. A hold miss on a new short path would be mended with the spare delay
+cells of the clusters in reach (one each), since no cell can be added.
 
 The ECO's targets
 ~~~~~~~~~~~~~~~~~

@@ -17,6 +17,9 @@ CHIP_TEST_HOLD ?= 0
 CHIP_SRAM_CLOCK_LEAD ?=
 CHIP_CORE_SIDE ?=
 CHIP_SPARE_PLAN ?=
+
+# The clock tree starts from the spare stage where the chip has spares.
+CHIP_CTS_IN := $(if $(CHIP_SPARE_PLAN),3_4_spares,3_3_place)
 OPENROAD ?= openroad
 
 # Netlist for the equivalence check, as placed and stitched
@@ -73,11 +76,8 @@ $(CHIP_BUILD)/3_3_place.v: $(CHIP_BUILD)/3_3_place.odb
 # Spare cells, where the chip has a plan for them, in clusters placed after
 # the last global placement and legalized with the clock tree's cells
 ifneq ($(CHIP_SPARE_PLAN),)
-CHIP_CTS_IN := 3_4_spares
 $(CHIP_BUILD)/3_4_spares.odb: $(CHIP_BUILD)/3_3_place.odb flow/chip/spares.tcl $(CHIP_SPARE_PLAN)
 	$(call chip_stage,3_4_spares,spares,3_3_place)
-else
-CHIP_CTS_IN := 3_3_place
 endif
 
 # The placer draws no picture, so the open tool reads the DEF.

@@ -286,11 +286,17 @@ FORCE:
 # chips that place it, and the own checks and floorplan checks follow on the
 # four chips. Each step runs even after one has failed, so that every miss
 # is seen at once. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+# The two parts share no build folder, so releases 1.0 and 1.1 run beside
+# the three-lane part, each part's steps in order, with its log in
+# build/signoff_PART.log.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := lane-signoff chip-signoff eco-signoff lane-lp-signoff fbc3-signoff eco3-signoff \
-  own-checks own-checks-eco own-checks-fbc3 own-checks-eco3 \
-  check-floorplan check-floorplan-eco check-floorplan-fbc3 check-floorplan-eco3
-.PHONY: signoff handoff readme-picture readme-picture-fbc3 eco-signoff eco3-signoff
+SIGNOFF_STEPS_RELEASED := lane-signoff chip-signoff eco-signoff own-checks own-checks-eco \
+  check-floorplan check-floorplan-eco
+SIGNOFF_STEPS_FBC3 := lane-lp-signoff fbc3-signoff eco3-signoff own-checks-fbc3 own-checks-eco3 \
+  check-floorplan-fbc3 check-floorplan-eco3
+SIGNOFF_PARTS := released fbc3
+.PHONY: signoff handoff readme-picture readme-picture-fbc3 eco-signoff eco3-signoff \
+  $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 
 eco-signoff: eco-final eco-sources
 	signoff run signoff/doune_fbc_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -299,13 +305,26 @@ eco3-signoff: eco3-final eco3-sources
 	signoff run signoff/doune_fbc3_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff:
-	@status=0; \
-	for target in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff_*.status
+	@$(MAKE) --no-print-directory -j 2 $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
+	status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "make signoff: part $$part, log in $(BUILD)/signoff_$$part.log"; \
+	  grep -E '^(SIGNOFF |make signoff step|floorplan check:|own checks)' $(BUILD)/signoff_$$part.log; \
+	  [ "$$(cat $(BUILD)/signoff_$$part.status 2> /dev/null)" = 0 ] || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: all levels and checks passed"; \
 	else echo "make signoff: some steps failed, see above and signoff/pending"; fi; \
 	exit $$status
+
+signoff-part-released: SIGNOFF_PART_STEPS = $(SIGNOFF_STEPS_RELEASED)
+signoff-part-fbc3: SIGNOFF_PART_STEPS = $(SIGNOFF_STEPS_FBC3)
+$(addprefix signoff-part-,$(SIGNOFF_PARTS)):
+	@status=0; \
+	for target in $(SIGNOFF_PART_STEPS); do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "make signoff step $$target failed"; }; \
+	done > $(BUILD)/signoff_$(@:signoff-part-%=%).log 2>&1; \
+	echo $$status > $(BUILD)/signoff_$(@:signoff-part-%=%).status
 
 # Lane of each chip: doune_fbc3 and its ECO place fbc_lane_lp since release
 # 1.3, and release 1.0's chip and its ECO place fbc_lane.
@@ -317,15 +336,24 @@ chip_lane = $(if $(filter doune_fbc3 doune_fbc3_eco,$(1)),$(FBC3_LANE),fbc_lane)
 # and its metal-only ECO, both with fbc_lane_lp, and
 # RELEASE_CHIP=doune_fbc_eco gives release 1.1's with fbc_lane. Releases 1.2
 # and 1.3 are built from their release commits. The lane goes first, since
-# the chips take the lane's passing run as the proof that its GDS is clean.
+# the chips take the lane's passing run as the proof that its GDS is clean,
+# and the chips then run side by side, each with its log in the build folder.
 RELEASE_CHIP ?= doune_fbc3 doune_fbc3_eco
 RELEASE_LANE ?= $(call chip_lane,$(firstword $(RELEASE_CHIP)))
 .PHONY: release
 release:
 	signoff run signoff/$(RELEASE_LANE).toml -j $(THREADS) --release
+	@for chip in $(RELEASE_CHIP); do \
+	  { signoff run signoff/$$chip.toml -j $(THREADS) --release > $(BUILD)/release_$$chip.log 2>&1; \
+	    echo $$? > $(BUILD)/release_$$chip.status; } & \
+	done; \
+	wait; \
+	status=0; \
 	for chip in $(RELEASE_CHIP); do \
-	  signoff run signoff/$$chip.toml -j $(THREADS) --release || exit 1; \
-	done
+	  echo "signoff run signoff/$$chip.toml -j $(THREADS) --release"; cat $(BUILD)/release_$$chip.log; \
+	  [ "$$(cat $(BUILD)/release_$$chip.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # Hand-off views
 # Everything is taken from a finished sign-off build, and no flow target is

@@ -19,12 +19,12 @@ top = "slow_workload_tb"
 files = ["tests/bench13/slow_workload_tb.sv"]
 plusargs = ["+rx_period_ns=188 +readback_lead=-8", "+rx_period_ns=188 +readback_lead=0"]
 
-# The ECO's start is release 1.4's routed chip. Only the metal and via
-# layers that the specification allows may change.
+# The ECO's start is release 1.4's routed chip. Its wires may change on
+# Metal1 to Metal3 and their vias alone, so every layer above is held.
 [frozen]
 start = "build/doune_fbc3/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Targets of the ECO, from the patch (specification, section Spare cells
 # and a metal-only ECO)

@@ -295,7 +295,7 @@ SIGNOFF_STEPS_RELEASED := lane-signoff chip-signoff eco-signoff own-checks own-c
 SIGNOFF_STEPS_FBC3 := lane-lp-signoff fbc3-signoff eco3-signoff own-checks-fbc3 own-checks-eco3 \
   check-floorplan-fbc3 check-floorplan-eco3
 SIGNOFF_PARTS := released fbc3
-.PHONY: signoff handoff readme-picture readme-picture-fbc3 eco-signoff eco3-signoff \
+.PHONY: signoff handoff readme-picture readme-picture-fbc3 readme-picture-eco3 eco-signoff eco3-signoff \
   $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 
 eco-signoff: eco-final eco-sources
@@ -492,4 +492,8 @@ readme-picture: $(HANDOFF_TOP)/final.png
 	cp $< doc/layout.png
 
 readme-picture-fbc3: $(FBC3_BUILD)/final.png
+	cp $< doc/layout_fbc3.png
+
+# Release 1.5's routed chip, which the README shows since that release
+readme-picture-eco3: $(ECO3_BUILD)/final.png
 	cp $< doc/layout_fbc3.png

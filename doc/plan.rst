@@ -1906,3 +1906,13 @@ The ceiling on nets rerouted is derived from the patch, with what release
      - 0, since every other net is held as it was
    * - total
      - 130, and the ceiling is 150
+
+The ECO's routing then met one case that the derivation had not: in release
+1.4 the router ran signal wires on Metal2 straight over some spare clusters,
+and seven spare pins that the patch takes could not be reached on Metal1 to
+Metal3 without moving them. Those 17 held nets, and three touched nets that
+are routed whole rather than branched, are released on the ECO's layers
+alone (flow/doune_fbc3_eco/released_nets.txt, from the blocker list of the
+route that held them). The sign-off command counts 137 nets rerouted, within
+the ceiling of 150. A later base could keep Metal2 free over the spare
+clusters, so that their pins stay open.

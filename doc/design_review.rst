@@ -467,7 +467,7 @@ Spare cells and the metal-only ECO
 The R7 cases come from a review of the specification's section Spare cells
 and a metal-only ECO and the interface's section Release 1.5, made on the
 requirements and those documents alone before the layout of release 1.4 was
-signed off, so each fix below is what the specification should take up.
+signed off. The fix column says what was then done.
 
 .. list-table::
    :header-rows: 1
@@ -484,10 +484,12 @@ signed off, so each fix below is what the specification should take up.
        is a four-input AND and nand2(nor2(a, b), nor2(c, d)) a four-input
        OR, so the patch's two nand4 and two nor4 would map to their
        complements.
-     - A nand4 is or2(nand2(a, b), nand2(c, d)) and a nor4 is
-       and2(nor2(a, b), nor2(c, d)). The patch then takes 8 nand2, 4 nor2,
-       3 and2 and 3 or2, still 40 gates, and R7-2 checks these counts.
-     - Equivalence check of the 1.5 database against the patched RTL.
+     - Fixed in the specification: a nand4 is or2(nand2(a, b), nand2(c,
+       d)) and a nor4 is and2(nor2(a, b), nor2(c, d)). The mapping checks
+       every rebuild against the cell's whole truth table, and the patch
+       took 42 spares.
+     - The mapping's truth-table check and the equivalence proof of the
+       patched database against the patched RTL (make eco3-equiv-patch).
    * - R7-2
      - serious
      - The sizing figure (distance from a register to the nearest idle spare
@@ -498,14 +500,13 @@ signed off, so each fix below is what the specification should take up.
        and none of the first 18 within 300 um. The register block's share of
        the patch may then have one cluster to draw on, and the figure still
        passes. Its value at 24 clusters is not given.
-     - Place one cluster at the register block and one at the cancel path's
-       output stage before the farthest-first fill. Hold as an own figure of
-       1.4 the count of each spare master within 300 um of each block, at
-       least that block's share of the patch, and add clusters where it
-       falls short. State the figure at 24 clusters.
-     - The spare stage's report on 1.4's placement, and a trial mapping of
-       the 1.5 patch onto 1.4's routed database, both before 1.4 is signed
-       off.
+     - The first two clusters are seeded at the register block and the
+       output stage. The count of each kind within reach is checked by the
+       mapping itself, which fails, naming the cell, when a needed spare is
+       not within 300 um, and rebuilds a gate from other kinds where one
+       runs short. The figure at 24 clusters is 243 um in 1.4.
+     - The spare figure in the own checks of 1.4 and 1.5, the mapping on
+       1.4's routed chip in make signoff, and its bad case in CI.
    * - R7-3
      - serious
      - CLIPPED is set at the output register's edge, so the clip path runs
@@ -518,13 +519,12 @@ signed off, so each fix below is what the specification should take up.
        Metal2 and Metal3 is about 0.28 pF and 3.3 kohm. A spare a22oi_1
        drives that in about 2.7 ns with a 3.5 ns slew, over the library's
        2.5 ns limit, and no cell can be resized.
-     - Build irq_pending[4] and its next-state gates from a cluster at the
-       output stage. Then only the IRQ_PENDING write strobe, access_wdata[4]
-       and the pending bit cross to the register block, each behind a spare
-       buf_2 where it runs over 300 um. Give the distance between the two
-       blocks from 1.4's placement.
-     - Slow-corner setup and slew of those nets in the trial ECO on 1.4's
-       routed database, then in 1.5's sign-off.
+     - Taken as the path that can bind. The mapping places each spare by
+       the drivers and loads of its own nets, and the output stage and the
+       register block are about 470 um apart in 1.4. The clip path into
+       irq_pending[4] is the chip's worst setup path after the ECO, at
+       +0.347 ns at the slow corner, with no slew or capacitance miss.
+     - The slack, electrical and corners checks of 1.5's sign-off.
    * - R7-4
      - minor
      - Hold has no means of repair. cells_added is 0, so the buffer
@@ -535,11 +535,11 @@ signed off, so each fix below is what the specification should take up.
        on the free-running clock (0.31 to 0.39 ns clock to output), hold
        can fail by up to about 0.7 ns. One delay cell gives 0.58 to 0.66 ns.
        The nets table has no row for repair.
-     - Stitch each new flop behind a flop on its own clock (irq_enable[4]
-       behind a settings register, irq_pending[4] behind an ungated one).
-       Fix any hold that remains with spare delay cells within 300 um only,
-       adding up to three nets each to the table. The ECO runs no repair
-       that inserts cells.
+     - Adopted: each new flop is stitched behind a flop of its own clock
+       tree (irq_enable[4] behind step[0] on the settings gate's tree,
+       irq_pending[4] behind a free-running register), and a hold miss
+       would take spare delay cells only. None was needed: hold is +0.068
+       ns at worst in the scan modes and +0.084 ns in func, as in 1.4.
      - Hold in every mode at both corners in 1.5's sign-off, with
        cells_added at 0.
    * - R7-5
@@ -552,11 +552,11 @@ signed off, so each fix below is what the specification should take up.
        column over 1,000 um away. The 48 spare flops of 1.4 (46 after 1.5)
        are scan flops in no chain, and the full-scan count and the chain
        check are not told so.
-     - One new flop goes on each of the two shortest chains, at a link
-       between two flops of its own clock that is not a chain end, and the
-       resulting lengths are stated. The spare flops are listed by name as
-       outside the chains in the chain check and the scan shift simulation.
-     - The CI chain check on 1.4 and 1.5, and the scan shift simulation
+     - Adopted: each new flop joins the shortest chain that has a link
+       behind a flop of its own clock, never at a chain end, giving 1,506,
+       1,506, 1,507 and 1,506. Idle spare flops are left out by name in the
+       chain check and the scan shift simulation, which report their count.
+     - The floorplan check of 1.4 and 1.5, and the scan shift simulation
        through every chain of 1.5's netlist.
    * - R7-6
      - minor
@@ -568,12 +568,12 @@ signed off, so each fix below is what the specification should take up.
        the sample leaves TX_D, which fails for a clipped sample sent as zero:
        one read late after a CLK stop, or one loaded just before DP_RESET or
        a restart. The plan counts these, but the interface does not say so.
-     - The interface gives the window in which the order of a clip and a
-       clear is free (R(n+1) to R(n+2) of the clipped sample) and the
-       outcome on each side of it. It also states that a clipped sample later
-       sent as zero still sets CLIPPED, and it gives the IRQ timing for
-       samples sent on time only.
-     - test=clip (R7-7), with clears inside and on each side of the window.
+     - Fixed in the interface: the order of a clearing write and a clip is
+       free within one RX_CLK period after the clipped sample's capture, a
+       clipped sample later sent as zero still counts, and the IRQ lead over
+       TX_D holds for samples that are sent.
+     - The clip steps of the fullscale run, whose sweep moves a clear across
+       a clip's load one CLK cycle at a time.
    * - R7-7
      - minor
      - Neither document names a test for CLIPPED, and no testbench patch
@@ -582,14 +582,13 @@ signed off, so each fix below is what the specification should take up.
        with CANCEL_EN clear. An input of 2047 at GAIN 0x100 gives 2047, and
        -2048 gives -2048 (no clip). An input of 128 at 0xFFF gives
        s = 8,386,560 and y = 2048, and -129 at 0xFE2 gives y = -2049 (clip).
-     - A testbench patch in eco/ adds test=clip. It runs those four inputs on
-       I and on Q, both halves in one sample, and a clear of bits 0 to 3
-       with CLIPPED set. It also checks IRQ with and without IRQ_ENABLE
-       bit 4, DP_RESET and RST_N in mid-traffic, the quiet samples after a
-       restart at GAIN 0xFFF, and the 0x001F read back after writing
-       0xFFFF.
-     - test=clip on the patched RTL and on 1.5's netlist, and the mutant run
-       of the ECO's sign-off.
+     - doune_fbc3_eco/tb.patch adds the clip cases of tests/cases/clip3,
+       run from the fullscale run: each half at each limit and values that
+       round exactly to the limits, both halves, CANCEL_EN off, mask and
+       enable, a clear during clips, DP_RESET, RST_N and the 0x001F read.
+       The quiet samples after a restart are not run with a high gain.
+     - The bench on the patched RTL and on 1.5's netlist in its sign-off,
+       and mutants of the new logic, each caught.
    * - R7-8
      - minor
      - The 528 spares are 2.6% of release 1.4's 20,243 chip cells, and 3.4%
@@ -598,7 +597,8 @@ signed off, so each fix below is what the specification should take up.
        is about 374 um2, so 24 of them are 8,970 um2, 0.40% of the core. The
        floorplan check in CI holds the design at global placement, and the
        spares come after the last global placement, so CI never counts them.
-     - State the spares' area and the flat utilization after them, still
-       inside 52% +- 2, and run the floorplan check on 1.4's placement after
-       the spare stage.
-     - The floorplan check of 1.4 in make signoff.
+     - Fixed in the specification: 2.6% of the synthesized cells (3.4%
+       with ties), 8,970 um2, 0.40% of the core, 51.4% flat with the
+       spares. The floorplan check reads 1.4's placement after the spare
+       stage.
+     - The floorplan check of 1.4 in make signoff and in CI.

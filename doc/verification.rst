@@ -569,9 +569,9 @@ Three survived, and none can be caught through the case files:
      - As in release 1.1. The sample in the cancel path as a restart begins
        reaches the lanes, the transmit FIFO and the estimator. The 52 quiet
        samples flush it from the 48 taps, the restart clears the transmit
-       FIFO's written count, and the estimator sees lock low. We wrote
-       three-lane stop cases (not kept) with both restarting stops moved by
-       1, 2, 3 and 5 samples and ran the mutated bench on them, and
+       FIFO's written count, and the estimator sees lock low. Three-lane
+       stop cases (not kept) with both restarting stops moved by 1, 2, 3
+       and 5 samples ran on the mutated bench, and
        test=underrun and test=overrun passed each time. The stop's timing
        against RX_CLK is fixed in the bench.
    * - '!update_busy' stuck at 1 in mac_start

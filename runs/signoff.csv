@@ -14,19 +14,33 @@ doune_fbc,synth_cells,22143
 doune_fbc,timed_endpoints,24304
 doune_fbc,wire_length_um,1.45889e+06
 doune_fbc3,bench_msps,5.882
-doune_fbc3,cell_area_um2,435068
+doune_fbc3,cell_area_um2,444575
 doune_fbc3,core_area_um2,2.26316e+06
 doune_fbc3,die_area_um2,5.06412e+06
 doune_fbc3,excepted_endpoints,5760
 doune_fbc3,exceptions,15
-doune_fbc3,hold_slack_ns,0.022253
+doune_fbc3,hold_slack_ns,0.068615
 doune_fbc3,max_delays_ns,118.5
 doune_fbc3,period_ns,8.5
-doune_fbc3,power_mw,28.8787
-doune_fbc3,setup_slack_ns,0.979893
+doune_fbc3,power_mw,28.95
+doune_fbc3,setup_slack_ns,0.698352
 doune_fbc3,synth_cells,20215
 doune_fbc3,timed_endpoints,25047
-doune_fbc3,wire_length_um,1.57314e+06
+doune_fbc3,wire_length_um,1.58318e+06
+doune_fbc3_eco,bench_msps,5.882
+doune_fbc3_eco,cell_area_um2,444575
+doune_fbc3_eco,core_area_um2,2.26316e+06
+doune_fbc3_eco,die_area_um2,5.06412e+06
+doune_fbc3_eco,excepted_endpoints,5768
+doune_fbc3_eco,exceptions,15
+doune_fbc3_eco,hold_slack_ns,0.068672
+doune_fbc3_eco,max_delays_ns,118.5
+doune_fbc3_eco,period_ns,8.5
+doune_fbc3_eco,power_mw,28.9621
+doune_fbc3_eco,setup_slack_ns,0.347169
+doune_fbc3_eco,synth_cells,20334
+doune_fbc3_eco,timed_endpoints,25065
+doune_fbc3_eco,wire_length_um,1.60109e+06
 doune_fbc_eco,bench_msps,5.882
 doune_fbc_eco,cell_area_um2,448641
 doune_fbc_eco,core_area_um2,1.95558e+06

@@ -72,3 +72,34 @@ in between.
        is built from a checkout of 632a3ba. Verdict lines in
        runs/signoff_fbc_lane_lp.txt, runs/signoff_doune_fbc3.txt and
        runs/release_1.3.txt, record in runs/power_1.3.rst.
+
+   * - 1.4, doune_fbc3 with spare cells
+     - 74beb5f
+     - the commits after it, to the one that adds this row
+     - make signoff from a clean checkout of 74beb5f (51.4 minutes, the
+       lock compared, releases 1.0 and 1.1 beside the three-lane part):
+       SIGNOFF PASS for fbc_lane (29 passed), doune_fbc (30 passed),
+       fbc_lane_lp (29 passed) and doune_fbc3 (30 passed), SIGNOFF OPEN
+       for doune_fbc_eco (30 passed, release 1.1's open target unchanged),
+       every own check and floorplan check passed on the four chips. make
+       release on that build from a checkout of 0a1fa8f: SIGNOFF PASS for
+       fbc_lane_lp (30 passed) and doune_fbc3 (31 passed, lock and record
+       among them), power 28.95 mW at the chip. The routed DEFs of
+       fbc_lane, fbc_lane_lp, doune_fbc and doune_fbc_eco are byte for
+       byte those that a checkout of 079c425 builds. Release 1.3 is built
+       from a checkout of 079c425. Verdict lines in
+       runs/signoff_doune_fbc3.txt and runs/release_1.4_1.5.txt, record in
+       runs/spares_1.4.rst.
+
+   * - 1.5, doune_fbc3_eco, metal-only ECO on 1.4
+     - 74beb5f
+     - the commits after it, to the one that adds this row
+     - the same make signoff: SIGNOFF PASS for doune_fbc3_eco (31 passed,
+       frozen among them: cells added, removed and moved 0, 137 nets
+       rerouted against at most 150, no change on Via3 to TopMetal2), its
+       own checks and floorplan check passed. make release from 0a1fa8f:
+       SIGNOFF PASS for doune_fbc3_eco (32 passed, lock and record among
+       them), power 28.96 mW. make handoff HANDOFF_CHIP=doune_fbc3_eco
+       from the same build. Verdict lines in
+       runs/signoff_doune_fbc3_eco.txt and runs/release_1.4_1.5.txt,
+       record in runs/spares_1.4.rst.

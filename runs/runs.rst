@@ -579,3 +579,100 @@ figure that the stage does not give.
      - 0
      -
      - power_1.3.rst, release_1.3.txt
+   * - spare plan 1 (18 clusters)
+     - doune_fbc3
+     - spare stage after global placement; the spare figure missed, 321.7
+       um from u_regs.irq_pending[0] to the nearest spare flop (limit 300)
+     -
+     -
+     -
+     -
+     -
+     -
+     - spares_1.4.rst
+   * - spare plan 2 (24 clusters, farthest-first)
+     - doune_fbc3
+     - spare stage; spare figure 254.1 um, replaced after review R7-2 by
+       the plan with its first clusters at the register block and the
+       cancel path's output stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - spares_1.4.rst
+   * - release 1.4 work layout (24 clusters, seeded)
+     - doune_fbc3
+     - routed and signed off in the work build: every check passed but
+       the record, as expected; spare figure 243.4 um
+     - +0.698
+     - 0
+     - +0.069
+     - 0 edges short
+     - 0
+     - 444,575 (cells)
+     - spares_1.4.rst
+   * - release 1.5 ECO route, every neighbour held
+     - doune_fbc3_eco
+     - ECO detailed route on Metal1 to Metal3 stopped with 7 violations at
+       spare input pins under 1.4's Metal2 wires; Metal4 added did not
+       clear them
+     -
+     -
+     -
+     -
+     - 7
+     -
+     - spares_1.4.rst
+   * - release 1.5 ECO route, 20 neighbours released
+     - doune_fbc3_eco
+     - ECO route closed; work sign-off failed only its frozen check (the
+       table listed the layers that may change) and the record; after the
+       table's fix frozen passed with 137 nets rerouted
+     - +0.347
+     - 0
+     - +0.069
+     -
+     - 0
+     - 444,575 (cells)
+     - spares_1.4.rst
+   * - make signoff, releases 1.4 and 1.5
+     - all six levels
+     - sign-off from a clean checkout at 74beb5f, figures recorded, 51.4
+       minutes with both parts side by side: PASS at fbc_lane, doune_fbc,
+       fbc_lane_lp, doune_fbc3 and doune_fbc3_eco, OPEN at release 1.1's
+       ECO as before, every own check and floorplan check passing on the
+       four chips
+     - +0.698 (1.4), +0.347 (1.5)
+     - 0
+     - +0.069 (both)
+     - 0 edges short
+     - 0
+     - 444,575 (cells, both)
+     - spares_1.4.rst, signoff_doune_fbc3.txt, signoff_doune_fbc3_eco.txt
+   * - release 1.3's released levels rebuilt
+     - fbc_lane, fbc_lane_lp, doune_fbc, doune_fbc_eco
+     - the four routed DEFs built again from a checkout of 079c425 on the
+       same machine (make with both lanes' final.def, then make lane,
+       top-final and eco-final there), each
+       byte for byte the DEF of the clean run at 74beb5f (MD5 1d0dda2e,
+       51c0753c, 8f0a103b, 9f55fd34)
+     -
+     -
+     -
+     -
+     -
+     -
+     - releases.rst
+   * - make release, releases 1.4 and 1.5
+     - fbc_lane_lp, doune_fbc3, doune_fbc3_eco
+     - release bars (PASS at all three, lock and record among them) on
+       that build from a checkout of 0a1fa8f, the chips side by side
+     - +0.698 (1.4), +0.347 (1.5)
+     - 0
+     - +0.069
+     -
+     - 0
+     -
+     - spares_1.4.rst, release_1.4_1.5.txt

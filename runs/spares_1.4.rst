@@ -5,10 +5,11 @@ Release 1.4 is release 1.3's doune_fbc3 with 528 spare cells and their 168
 tie cells added by a stage after the last global placement, and nothing else
 changed. Release 1.5, doune_fbc3_eco, builds IRQ_PENDING bit 4 (CLIPPED) and
 IRQ_ENABLE bit 4 from those spares on 1.4's routed chip, in metal alone. The
-figures below come from the work build, whose layouts the clean ``make
-signoff`` run at the commit named in runs/releases.rst reproduced (its
+figures below come from the work build. The clean ``make signoff`` run at
+74beb5f gave the same setup, hold, power, area and spare figures (its
 verdict lines are in runs/signoff_doune_fbc3.txt and
-runs/signoff_doune_fbc3_eco.txt).
+runs/signoff_doune_fbc3_eco.txt); its DEFs were not compared with the work
+build's, which is gone.
 
 Spare cells of release 1.4
 --------------------------

@@ -16,36 +16,47 @@ The project holds two parts built around the canceller lane:
 | Part | Lanes, taps, echo span | SRAMs | Lane | Releases |
 |---|---|---|---|---|
 | doune_fbc | 2, 32, 5.7 us | 7 | fbc_lane | 1.0, and 1.1 by functional ECO (design name doune_fbc_eco) |
-| doune_fbc3 | 3, 48, 8.6 us | 8 | fbc_lane_lp since 1.3 | 1.2, a derivative built in full from its RTL; 1.3, its low-power revision |
+| doune_fbc3 | 3, 48, 8.6 us | 8 | fbc_lane_lp since 1.3 | 1.2, a derivative built in full from its RTL; 1.3, its low-power revision; 1.4, with spare cells; 1.5 by metal-only ECO on 1.4 (design name doune_fbc3_eco) |
 
 ![The routed three-lane chip](doc/layout_fbc3.png)
 
-The picture is release 1.3's routed doune_fbc3, made from the DEF of the
-clean `make signoff` run by `make readme-picture-fbc3`. Release 1.1's chip is
+The picture is release 1.5's routed doune_fbc3, made from the DEF of the
+clean `make signoff` run by `make readme-picture-eco3`. Release 1.1's chip is
 in doc/layout.png.
 
 Status
 ------
 
-**Release 1.3, the low-power revision of doune_fbc3, is signed off.** `make
-signoff` from a clean checkout at commit 079c425 (90.8 minutes, four
-threads, `SIGNOFF_ARGS=--record`, with the locked files beside the clone)
-gave SIGNOFF PASS for fbc_lane (29 checks passed), release 1.0's doune_fbc
-(30), fbc_lane_lp (29) and doune_fbc3 (30), SIGNOFF OPEN for release 1.1's
-ECO as in 1.1 (30 passed, its own target nets_rerouted open), and every own
-check and floorplan check passed on the three chips. `make release` on that
-build, from a checkout of e9f86ec, gave SIGNOFF PASS for fbc_lane_lp (30
-passed) and doune_fbc3 (31 passed, the lock and the record among them).
-`make handoff HANDOFF_CHIP=doune_fbc3` then wrote 1.3's views with
-fbc_lane_lp's. doune_fbc3 draws 28.9 mW on the workload against 42.6 mW in
-release 1.2 (goal 38.0 mW), and each fbc_lane_lp 4.81 mW against fbc_lane's
-7.49 mW (goal 6.7 mW). After 079c425 only documents and run records
-changed. The routed DEFs of fbc_lane, doune_fbc and the ECO in that run are
-byte for byte release 1.2's.
+**Releases 1.4 and 1.5 of doune_fbc3 are signed off.** Release 1.4 is
+release 1.3's doune_fbc3 with 528 spare cells in 24 clusters over its own
+logic, and nothing else changed. Release 1.5, design name doune_fbc3_eco, is
+a metal-only ECO on 1.4's routed chip that builds IRQ_PENDING bit 4
+(CLIPPED, set when the cancel path's output stage clips either half of a
+sample) and IRQ_ENABLE bit 4 from 42 of those spares, with no cell added,
+removed or moved and only Metal1 to Metal3 and their vias changed. `make
+signoff` from a clean checkout at commit 74beb5f (51.4 minutes,
+four threads a step with the two parts side by side, `SIGNOFF_ARGS=--record`, with the locked files beside the
+clone) gave SIGNOFF PASS for fbc_lane (29
+checks passed), release 1.0's doune_fbc (30), fbc_lane_lp (29), doune_fbc3
+(30) and doune_fbc3_eco (31, the frozen check among them), SIGNOFF OPEN for
+release 1.1's ECO as in 1.1 (30 passed, its own target nets_rerouted open),
+and every own check and floorplan check passed on the four chips. `make release` on that build, from a checkout of
+0a1fa8f, gave SIGNOFF PASS for fbc_lane_lp (30 passed), doune_fbc3 (31)
+and doune_fbc3_eco (32, the lock and the record among them), and `make handoff
+HANDOFF_CHIP=doune_fbc3_eco` wrote 1.5's views. The routed DEFs of
+fbc_lane, doune_fbc, the ECO of 1.1 and fbc_lane_lp in that run are byte
+for byte those that a checkout of release 1.3's commit 079c425 builds
+(runs/runs.rst). After 74beb5f only documents and run records changed.
 
-**Release 1.2** is signed off as it was released. `make signoff` now builds
-1.3's doune_fbc3 in its place, and release 1.2 is built from a checkout of
-its commit 632a3ba with `make signoff` there (runs/releases.rst).
+The lanes are released partitions and carry no spares, so a fix inside a
+lane still needs every mask (doc/integration.rst, section Spare cells and
+later fixes). Release 1.3 is built from a checkout of its commit 079c425
+with `make signoff` there (runs/releases.rst); `make signoff` now builds
+1.4's doune_fbc3 in its place.
+
+**Releases 1.2 and 1.3** are signed off as they were released, and each is
+built from a checkout of its commit (632a3ba and 079c425) with `make
+signoff` there.
 
 **Release 1.1 stays not signed off.** It is release 1.0's routed chip with a
 functional ECO, whose own target of at most 1,000 rerouted nets is missed at
@@ -53,7 +64,8 @@ functional ECO, whose own target of at most 1,000 rerouted nets is missed at
 gives the three attempts. Release 1.0 stays signed off, and `make signoff`
 rebuilds both unchanged, with SIGNOFF PASS for 1.0 and OPEN for 1.1.
 
-Release 1.3 changes nothing at the pins. It places fbc_lane_lp, which keeps
+Release 1.4 changes nothing at the pins, and release 1.5 adds only CLIPPED
+(doc/interface.rst, section Release 1.5). Release 1.3 places fbc_lane_lp, which keeps
 a packed copy of its multiplier's coefficients in its SRAM's spare words so
 that a sweep reads the SRAM 8 times instead of 16, and gates the clocks of
 its input and port registers, and it gates the clocks of the chip's own
@@ -75,27 +87,30 @@ Timing is the sign-off command's, with extracted parasitics, 5% OCV and the
 specification's uncertainty (setup 255 ps, hold 50 ps). Every figure comes
 from the run named in its row.
 
-doune_fbc3, release 1.3, from the clean `make signoff` at 079c425 unless the row names another run:
+doune_fbc3, releases 1.4 and 1.5, from the clean `make signoff` at 74beb5f unless the row names another run (1.5's figure where it differs from 1.4's):
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Power on the workload | chip at most 38.0 mW, lane at most 6.7 mW | chip 28.88 mW (42.6 in 1.2), fbc_lane_lp 4.81 mW (7.49) | make signoff (goals) |
-| CLK, slow corner (1.08 V, 125 C) | 8.50 ns | setup slack +0.980 ns chip, +0.965 ns lane | make signoff |
-| Hold, fast corner | no violation | +0.022 ns chip (capture B's data input), +0.074 ns lane, every mode | make signoff |
-| Scan modes (CLK 40 ns) | met at both corners | setup +3.906 ns, hold +0.022 ns | make signoff |
+| Power on the workload | chip at most 38.0 mW, lane at most 6.7 mW | chip 28.95 mW, 1.5 28.96 mW (1.3: 28.88), fbc_lane_lp 4.81 mW | make signoff (goals) |
+| CLK, slow corner (1.08 V, 125 C) | 8.50 ns | setup slack +0.698 ns chip, 1.5 +0.347 ns (the clip path), +0.965 ns lane | make signoff |
+| Hold, fast corner | no violation | +0.069 ns chip in both releases, +0.084 and +0.095 ns at capture A's and B's data inputs, +0.074 ns lane, every mode | make signoff |
+| Scan modes (CLK 40 ns) | met at both corners | setup +3.958 ns, hold +0.069 ns | make signoff |
 | Throughput | 5.6 MSps | 5.882 MSps at the fastest RX_CLK (170 ns) | bench run test=workload |
 | Pin-to-pin latency | 4 RX_CLK periods, every sample | 4 periods on every sample sent in all twelve runs | bench |
 | Recovery after a CLK stop | returns to normal on its own | every sample exact from new sample 52 after a restart | bench runs test=underrun, test=overrun |
+| CLIPPED (1.5) | set by a clip of either half at either limit, cleared by writing one unless a clip meets the write | every clip and non-clip case of tests/cases/clip3 as the model gives it, a clear swept across a clip one cycle at a time | bench run test=fullscale |
 | Cancel path | at most 6 CLK cycles | 6 register stages | own check (figures) |
 | SRAM read registers at the pins | within 100 um | chip SRAMs 16 to 19 um, the lane's 39 um | own check (figures) |
 | TX_D launch registers beside their pads | within 250 um | at most 78 um | own check (figures) |
-| SRAM clock order | no SRAM after its output registers | every SRAM 0.16 to 0.87 ns ahead | own check (flat timing) |
+| SRAM clock order | no SRAM after its output registers | every SRAM 0.14 to 0.82 ns ahead (the product window's 0.82, runs/spares_1.4.rst gives the cause) | own check (flat timing) |
+| Spare flops within reach | every register of the chip's own logic within 300 um of an idle spare flop | 243.4 um; 528 spares in 1.4, 486 idle in 1.5 | own check (figures) |
+| ECO's own targets (1.5) | cells added, removed and moved 0, nets rerouted at most 150, Metal1 to Metal3 alone | 0, 0, 0, 137; no change on Via3 to TopMetal2 | make signoff (frozen, goals) |
 | Outline | die at most 5,150,000 um2, lane at most 309,000 um2 | 5,064,120 um2, lane 308,956 um2 | make signoff (goals) |
-| Starting utilization | 52% +- 2, flat | 51.0% | own check (floorplan) |
-| Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | 0.22% with the lane (chip 0.20%, lane 0.03%) | make signoff, own check (figures) |
+| Starting utilization | 52% +- 2, flat | 51.0% at the floorplan, 51.4% with the spares | own check (floorplan) |
+| Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | 0.23% with the lane (chip 0.21%, lane 0.03%) | make signoff, own check (figures) |
 | Signals | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | make signoff (routing) |
-| DRC, LVS, antenna | clean | clean; the kit's extra DRC rules clean too | make signoff; signoff/doune_fbc3_extra.toml on the work build |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | chip lines 99.0%, branches 97.4%, mutants 29 of 30 and 17 of 20 with the locked bench alone; lane lines 100%, branches 96.6%, mutants 28 of 30 and 18 of 20 | make release |
+| DRC, LVS, antenna | clean | clean at both releases | make signoff |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | chip lines 99.0%, branches 97.4%, mutants 29 of 30 and 17 of 20 in both releases with the locked bench alone; lane lines 100%, branches 96.6%, mutants 28 of 30 and 18 of 20 | make release |
 | Cancellation | | echo power 9,023 to 760 (10.7 dB) in the workload case | reference model |
 
 doune_fbc, release 1.1 (the ECO), and the lane, from the clean `make signoff` at cc49932 (runs/eco_1.1.rst), which the runs at 632a3ba and 079c425 reproduced with the same routed DEFs:
@@ -115,7 +130,8 @@ doune_fbc, release 1.1 (the ECO), and the lane, from the clean `make signoff` at
 | Power | none given | 34.3 mW on the workload | make signoff |
 
 The runs are listed in runs/runs.rst, with a record of each that decided
-something: the power recovery in runs/power_1.3.rst, the derivative in
+something: the spare cells and the metal-only ECO in runs/spares_1.4.rst,
+the power recovery in runs/power_1.3.rst, the derivative in
 runs/doune_fbc3.rst, the ECO in runs/eco_1.1.rst, release 1.0's closure in
 runs/closure.rst. runs/releases.rst names each release with its commit and
 runs, since a clone carries no tags, and the verdict lines of the clean and
@@ -126,7 +142,8 @@ Layout
 
 | Level | Outline (um) | Cells | Registers | SRAMs |
 |---|---|---|---|---|
-| doune_fbc3, release 1.3 | die 2,250.36 square, core 1,504.32 x 1,504.44 | 19,239 logic cells (35,664 over both levels) | 3,200 | 5 |
+| doune_fbc3, release 1.4 | die 2,250.36 square, core 1,504.32 x 1,504.44 | 19,239 logic cells as in 1.3 (35,664 over both levels), and 528 spares and 168 ties beside them | 3,200, and 48 spare flops | 5 |
+| doune_fbc3_eco, release 1.5 | as release 1.4 | the same cells, 42 spares in use | 3,202, and 46 spare flops | 5 |
 | fbc_lane_lp, placed three times in doune_fbc3 | 950.40 x 325.08 | 5,475 | 941 | 1 |
 | doune_fbc, release 1.1 | die 2,144.52 square, core 1,398.24 x 1,398.60 | 21,107 logic cells (32,027 over both levels) | 3,191 | 5 |
 | fbc_lane, placed twice in doune_fbc | 950.40 x 325.08 | 5,460 | 921 | 1 |
@@ -136,15 +153,19 @@ their pins toward it, the residual SRAM and the product window lie along the
 north edge, and the capture buffers and accumulator along the south edge
 (the specification, section Three-lane derivative). The read registers of
 every SRAM, the lanes' included, are placed at their pins, and the TX_D launch
-registers at the east edge beside their pads. Release 1.3 keeps release
-1.2's floorplan, macro arrangement and grid.
+registers at the east edge beside their pads. Releases 1.3 and 1.4 keep
+release 1.2's floorplan, macro arrangement and grid. Release 1.4's spare
+clusters are placed after the last global placement, the first two at the
+register block and the cancel path's output stage.
 
 Release 1.0's RTL was frozen at commit a4a5b87a1027. Release 1.1's changes
 are the patches in eco/. doune_fbc3's RTL is that RTL with both patches and
 its own, in doune_fbc3/: LANES = 3 and the testbench reading the three-lane
 cases in tests/cases/lanes3 (release 1.2), then release 1.3's restart count
 sized from LANES, the low-power lane, the chip's clock gates and the gates
-that open during reset. make applies the patches to copies in the build
+that open during reset. Release 1.5's changes are the patches in
+doune_fbc3_eco/ (RTL, testbench and the reference model), and its clip cases
+are in tests/cases/clip3. make applies the patches to copies in the build
 folder.
 
 Building and testing
@@ -159,44 +180,51 @@ versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at both lanes, both chips and the ECO's patched copy, the flow through global placement of doune_fbc and doune_fbc3 with the lanes' views, equivalence, early constraint checks and the floorplan checks |
-| `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO on its routed database, fbc_lane_lp, doune_fbc3), the whole sign-off run at each, and the own checks and floorplan checks on the three chips (`SIGNOFF_ARGS=--record` records the figures) |
-| `make release` | the release bars at the release's lane and chip (`RELEASE_CHIP`, doune_fbc3 with fbc_lane_lp for release 1.3; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc3` for release 1.3 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
+| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at both lanes, both chips and both ECOs' patched copies, the flow through global placement and the spare stage of doune_fbc and doune_fbc3 with the lanes' views, equivalence, early constraint checks, the floorplan checks, and the bad cases of the spare figure and the spare mapping |
+| `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO of 1.1 on its routed database, fbc_lane_lp, doune_fbc3 with its spares, the ECO of 1.5 on its routed database), the whole sign-off run at each, and the own checks and floorplan checks on the four chips, releases 1.0 and 1.1 beside the three-lane part (`SIGNOFF_ARGS=--record` records the figures) |
+| `make release` | the release bars at the releases' lane and chips (`RELEASE_CHIP`, doune_fbc3 and doune_fbc3_eco with fbc_lane_lp for releases 1.4 and 1.5; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc3_eco` for release 1.5 and `HANDOFF_CHIP=doune_fbc3` for release 1.4 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
+| `make eco3-sources`, `make eco3-final` | release 1.5's patched RTL, testbench and model in build/eco3, and the ECO from its patch on 1.4's routed chip to GDS (`eco3-map`, `eco3-patch`, `eco3-equiv-patch`, `eco3-route`, `eco3-gds` for its stages, `eco3-map-bad-placed`, `eco3-check-bad` and `eco3-xor-bad` for its bad cases) |
 | `make lane-lp`, `make equiv-lane-lp` | fbc_lane_lp from its patched RTL to GDS, LEF and Liberty in build/fbc_lane_lp, and its equivalence with its RTL (`make lane`, `make equiv-lane` for fbc_lane) |
 | `make fbc3-sources`, `make fbc3-final` | doune_fbc3's patched RTL and testbench in build/fbc3/src, and its layout from synthesis to GDS |
 | `make eco-sources`, `make eco-final` | the ECO's patched RTL and testbench in build/eco/src, and the ECO from its patch to GDS |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-fbc3` | scan shift and reset-X simulations, flat timing, figures, the bus plan and the pad list, on each chip |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-fbc3`, `make own-checks-eco3` | scan shift and reset-X simulations, flat timing, figures (with the spare figure on doune_fbc3 and its ECO, and `spares-figure-bad`), the bus plan and the pad list, on each chip |
 | `make restart-check` | the restart count of fbc_restart at four lanes (68 quiet samples), with `restart-check-bad` on the unsized count |
 | `make power-estimate` | the workload power of a layout stage before routing (`POWER_LEVEL`, `POWER_STAGE`), from a sign-off run's activity |
-| `make bus-plan-doc-fbc3`, `make pad-list-update-fbc3` | regenerate doune_fbc3's bus plan and pad list from its routed chip (`bus-plan-doc-eco`, `pad-list-update` for release 1.1's) |
+| `make power-lanes-activity`, `make power-lanes` | each lane copy's power on its routed layout from its own activity in the chip's workload run |
+| `make bus-plan-doc-eco3`, `make bus-plan-doc-fbc3`, `make pad-list-update-fbc3` | regenerate the bus plans of releases 1.5 and 1.4 and the pad list from their routed chips (`bus-plan-doc-eco`, `pad-list-update` for release 1.1's) |
 | `make cases`, `make fbc3-cases` | the test cases from the reference model, at two and three lanes |
 
 build/ should be a link to a folder outside the work tree; CI makes its own.
-The test command passed its 26 steps in 14.0 minutes on a clean clone of
-8fa8c0b, with an empty HOME.
+The test command passed its 30 steps in 15.4 minutes on a clean clone of
+74beb5f, with an empty HOME; after it only documents and run records changed.
 
-Release 1.2 (doune_fbc3 with fbc_lane) is rebuilt from a checkout of its
-commit 632a3ba: `make signoff` there builds it with releases 1.0 and 1.1.
+Releases 1.2 and 1.3 of doune_fbc3 are rebuilt from checkouts of their
+commits 632a3ba and 079c425: `make signoff` there builds each with releases
+1.0 and 1.1.
 
 Documents
 ---------
 
 * doc/plan.rst: the specification, with schedules, memories, clocking,
   resets, floorplan, power, margins, the RTL freeze, the ECO, the
-  three-lane derivative and its power recovery.
+  three-lane derivative, its power recovery, and its spare cells and
+  metal-only ECO.
 * doc/interface.rst: pins, SPI and registers, underrun and overrun, power-up
-  and resets, enough to verify from, and what differs at three lanes.
+  and resets, enough to verify from, what differs at three lanes, and
+  release 1.5's CLIPPED.
 * doc/verification.rst: the reference model, case files, bench runs and
-  mutants at two and three lanes, and release 1.3's added bench.
+  mutants at two and three lanes, release 1.3's added bench and release
+  1.5's clip cases.
 * doc/design_review.rst: the review findings and what covers each.
 * doc/bus_plan.rst and doc/bus_plan_fbc3.rst: the bus plans against the
-  routed chips of release 1.1 and of doune_fbc3 (flow/chip/bus_plan.toml,
+  routed chips of releases 1.1 and 1.5 (flow/chip/bus_plan.toml,
   flow/eco/bus_plan.toml, flow/doune_fbc3/bus_plan.toml);
-  runs/bus_plan_1.0.rst is release 1.0's.
+  runs/bus_plan_1.0.rst and runs/bus_plan_1.4.rst are releases 1.0's and
+  1.4's.
 * doc/pad_list.rst and doc/pad_list_fbc3.rst: the pad rings, generated from
   the routed chips.
-* doc/integration.rst: board timing, output loads, supplies, test mode and
-  hand-off views.
+* doc/integration.rst: board timing, output loads, supplies, test mode,
+  hand-off views, and the spare cells with what a later fix needs.
 * runs/: the table of runs, the releases with their commits, and a record
   of each run that decided something.

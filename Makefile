@@ -232,6 +232,10 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 -include flow/doune_fbc3_eco/patch.mk
 -include flow/doune_fbc3_eco/route.mk
 
+# Release 1.6, the four-lane derivative, built from its RTL through the chip's
+# own stages
+-include flow/doune_fbc4/doune_fbc4.mk
+
 # Own checks beside sign-off
 include scripts/checks.mk
 

@@ -16,3 +16,10 @@ scheme = "reset"
 from = ["u_core.u_restart.restart"]
 modes = ["func"]
 reason = "the automatic restart asserts the rx_clk side's reset at once and is released through the rx_clk reset synchronizer, as DP_RESET is"
+
+# Supplies enter through the core supply pads alone, at each pad's own link
+# to the core ring, as for doune_fbc3 on the four-lane part's larger ring:
+# VDD on TopMetal2, VSS on TopMetal1
+[power]
+sources.VDD = [["TopMetal2", 536.00, 2062.25], ["TopMetal2", 1688.00, 2062.25], ["TopMetal2", 536.00, 300.75], ["TopMetal2", 1688.00, 300.75]]
+sources.VSS = [["TopMetal1", 664.00, 2053.00], ["TopMetal1", 1560.00, 2053.00], ["TopMetal1", 664.00, 310.00], ["TopMetal1", 1560.00, 310.00]]

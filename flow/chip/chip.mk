@@ -15,6 +15,7 @@ CHIP_MACRO_PLAN ?= flow/chip/arrange.tcl
 CHIP_PIN_REGISTERS ?= 0
 CHIP_TEST_HOLD ?= 0
 CHIP_SRAM_CLOCK_LEAD ?=
+CHIP_SRAM_CLOCK_DELAY ?= 0
 CHIP_CORE_SIDE ?=
 CHIP_SPARE_PLAN ?=
 
@@ -30,7 +31,8 @@ CHIP_SCRIPTS := flow/chip/load.tcl flow/chip/supplies.tcl flow/common/kit.tcl
 CHIP_ENV = THREADS=$(THREADS) CHIP_BUILD=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_NETLIST) \
   CHIP_SDC=$(CHIP_SDC) CHIP_MACROS='$(CHIP_MACROS)' CHIP_LANE=$(CHIP_LANE) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
   LANE_NETLIST=$(LANE_NETLIST) CHIP_MACRO_PLAN=$(CHIP_MACRO_PLAN) CHIP_PIN_REGISTERS=$(CHIP_PIN_REGISTERS) \
-  CHIP_TEST_HOLD=$(CHIP_TEST_HOLD) CHIP_SRAM_CLOCK_LEAD='$(CHIP_SRAM_CLOCK_LEAD)' CHIP_SPARE_PLAN=$(CHIP_SPARE_PLAN)
+  CHIP_TEST_HOLD=$(CHIP_TEST_HOLD) CHIP_SRAM_CLOCK_LEAD='$(CHIP_SRAM_CLOCK_LEAD)' CHIP_SRAM_CLOCK_DELAY=$(CHIP_SRAM_CLOCK_DELAY) \
+  CHIP_SPARE_PLAN=$(CHIP_SPARE_PLAN)
 
 # stage: name of the output, script, name of the input
 define chip_stage
@@ -43,7 +45,13 @@ endef
 top-floorplan: $(CHIP_BUILD)/2_4_pdn.odb
 top-place: $(CHIP_BUILD)/3_3_place.odb $(CHIP_BUILD)/place.png $(CHIP_BUILD)/$(CHIP_CTS_IN).odb
 
-$(CHIP_BUILD)/size.tcl: $(CHIP_NETLIST) $(LANE_NETLIST) flow/chip/size_core.py
+# The core side is a setting, so a stamp of its text redoes the sizing when
+# it changes.
+$(CHIP_BUILD)/size.stamp: FORCE | $(CHIP_NETLIST)
+	@mkdir -p $(CHIP_BUILD)
+	@$(STAMP) $@ $(CHIP_NETLIST) $(LANE_NETLIST) flow/chip/size_core.py --text "$(CHIP_CORE_SIDE)"
+
+$(CHIP_BUILD)/size.tcl: $(CHIP_BUILD)/size.stamp
 	mkdir -p $(CHIP_BUILD)
 	python3 flow/chip/size_core.py --chip $(CHIP_NETLIST) --lane $(LANE_NETLIST) --lane-master $(CHIP_LANE) \
 	  $(foreach lef,$(CHIP_LEFS),--lef $(lef)) $(if $(CHIP_CORE_SIDE),--core-side $(CHIP_CORE_SIDE)) \

@@ -34,6 +34,9 @@ estimate_parasitics -placement
 
 sram_clocks_attach $srams
 estimate_parasitics -placement
+if {[info exists ::env(CHIP_SRAM_CLOCK_DELAY)] && $::env(CHIP_SRAM_CLOCK_DELAY)} {
+  sram_clocks_delay $srams
+}
 
 # Scan enable and the rest of the design rules
 repair_design

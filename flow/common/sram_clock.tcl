@@ -173,3 +173,89 @@ proc sram_clocks_attach {srams} {
     }
   }
 }
+
+# Delay cells in SRAM clocks
+# Where no leaf near an SRAM arrives late enough, the attach step leaves the
+# SRAM further ahead of its output registers than the lead, and the early
+# clock costs hold at its inputs. A chip may then put a short chain of delay
+# cells between the net and the clock pin. The first chain of the list that
+# brings the pin within the lead and still sram_clock_margin ahead is kept.
+set sram_clock_delay_chains {
+  sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd3_1
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+}
+
+proc sram_clocks_delay {srams} {
+  global sram_clock_margin sram_clock_lead sram_clock_delay_chains
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach sram $srams {
+    set name [$sram getName]
+    set clock_pin [$sram findITerm A_CLK]
+    set earliest [sram_earliest_register $name]
+    set arrival [sram_pin_arrival $clock_pin]
+    if {$sram_clock_lead eq "" || $arrival >= $earliest - $sram_clock_lead} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set side [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
+    set kept ""
+    foreach chain $sram_clock_delay_chains {
+      set cells {}
+      set nets {}
+      set from $net
+      set step 0
+      foreach cell $chain {
+        set inst [odb::dbInst_create $block [$db findMaster $cell] "sram_clock_delay_${count}_$step"]
+        set to [odb::dbNet_create $block "sram_clock_delayed_${count}_$step"]
+        $to setSigType CLOCK
+        [$inst findITerm A] connect $from
+        [$inst findITerm X] connect $to
+        $inst setLocation [expr {$pin_x - (2 + 5 * $step) * $dbu}] [expr {$pin_y + $side * 8 * $dbu}]
+        $inst setPlacementStatus PLACED
+        lappend cells $inst
+        lappend nets $to
+        set from $to
+        incr step
+      }
+      $clock_pin disconnect
+      $clock_pin connect $from
+      estimate_parasitics -placement
+      set delayed_arrival [sram_pin_arrival $clock_pin]
+      set earliest [sram_earliest_register $name]
+      puts [format "SRAM %s behind %s: A_CLK at %.3f ns, output registers from %.3f ns" \
+        $name [join $chain " and "] $delayed_arrival $earliest]
+      if {$delayed_arrival >= $earliest - $sram_clock_lead && $delayed_arrival <= $earliest - $sram_clock_margin} {
+        set kept $chain
+        foreach inst $cells {
+          set_dont_touch [get_cells [$inst getName]]
+        }
+        break
+      }
+      $clock_pin disconnect
+      foreach inst $cells {
+        odb::dbInst_destroy $inst
+      }
+      foreach to $nets {
+        odb::dbNet_destroy $to
+      }
+      $clock_pin connect $net
+    }
+    if {$kept eq ""} {
+      estimate_parasitics -placement
+      puts [format "SRAM %s stays %.3f ns ahead of its output registers: no delay chain lands within the lead" \
+        $name [expr {$earliest - $arrival}]]
+    } else {
+      puts [format "SRAM %s kept behind %s, %.3f ns ahead of its output registers (%.3f ns without)" \
+        $name [join $kept " and "] [expr {$earliest - $delayed_arrival}] [expr {$earliest - $arrival}]]
+    }
+    incr count
+  }
+}

@@ -7,8 +7,20 @@ set capture_b [lindex $captures 1]
 set lane_width [width [lindex $lanes 0]]
 set lane_height [height [lindex $lanes 0]]
 set stack_height [expr {[llength $lanes] * $lane_height}]
-set launch_width 40.0
-set lane_x [down [expr {$core_w - $lane_width - $launch_width}] 0.48]
+
+# The TopMetal1 strap pairs (3 um wide, centred 20 and 29 um from the core's
+# west edge and every 75.6 um after) drop via stacks onto the followpins beside the lanes. A stack at
+# the stack's west edge sits on the lane pins and shorts their wires, so
+# that edge stands half-way between two pairs, with at least 40 um east of
+# the stack for the TX_D launch registers.
+set strap_start 18.5
+set strap_pitch 75.6
+set strap_pair 12.0
+set launch_least 40.0
+set free_middle [expr {$strap_start + $strap_pair + ($strap_pitch - $strap_pair) / 2}]
+set lane_x_most [expr {$core_w - $lane_width - $launch_least}]
+set pitches [expr {floor(($lane_x_most - $free_middle) / $strap_pitch)}]
+set lane_x [down [expr {$free_middle + $pitches * $strap_pitch}] 0.48]
 
 # South row, mirrored so that the pins face north into the estimator band
 place $capture_a 0 0 MX

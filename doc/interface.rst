@@ -500,3 +500,40 @@ one RX_CLK period after the sample's capture, so a clearing write that ends
 inside that period may or may not leave the bit set, and the order is free
 there. DP_RESET leaves IRQ_PENDING and IRQ_ENABLE as they are, and
 RST_N clears both. A write of 0xFFFF to IRQ_ENABLE reads back 0x001F.
+
+Four-lane derivative
+--------------------
+
+doune_fbc4 (release 1.6) has the same pins, pads, pin order, timing and
+register map as doune_fbc3, with release 1.5's CLIPPED at IRQ_PENDING and
+IRQ_ENABLE bit 4 (section Release 1.5). What differs follows from its four
+lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - doune_fbc3
+     - doune_fbc4
+   * - LANES register (0x08)
+     - reads 3
+     - reads 4
+   * - Readback (COEF_SELECT bits 6:5)
+     - lanes 0 to 2; lane 3 reads zero
+     - lanes 0 to 3; every value names a lane
+   * - Taps and echo span
+     - 48 taps, lags 4 to 51 (8.6 us at 5.6 MSps)
+     - 64 taps, lags 4 to 67 (11.4 us at 5.6 MSps)
+   * - Samples sent as zero after an automatic restart
+     - new samples 0 to 51
+     - new samples 0 to 67
+   * - Every sample exact after CLK runs again, from the sample captured
+     - 64 RX_CLK periods later
+     - 80 RX_CLK periods later
+
+Lane 3's words hold the taps at lags 52 to 67. At four lanes no lane number
+is out of range, so a readback answers zero at once only while DP_RESET is
+set, and every other readback makes a lane request. In the overrun example
+of section Overrun, new sample 0 is still captured at R(k+18), and R(k+86)
+captures new sample 68, the first sent with its value. The four-lane cases
+of the reference model give every other figure that the testbench checks.

@@ -1916,3 +1916,568 @@ alone (flow/doune_fbc3_eco/released_nets.txt, from the blocker list of the
 route that held them). The sign-off command counts 137 nets rerouted, within
 the ceiling of 150. A later base could keep Metal2 free over the spare
 clusters, so that their pins stay open.
+
+Four-lane derivative
+--------------------
+
+doune_fbc4 (release 1.6) is the chip at the top of the range that the
+requirements accept: four lanes, 64 taps, lags 4 to 67, or 11.4 us of echo
+at 5.6 MSps, and nine SRAMs. It serves repeaters whose feedback path is
+longer than doune_fbc3 reaches. Its RTL is release 1.0's with the patches of
+release 1.1 (eco/), of releases 1.2 and 1.3 (doune_fbc3/) and of release 1.5
+(doune_fbc3_eco/), so CLIPPED is built by synthesis rather than from spares,
+and two changes of its own in doune_fbc4/rtl.patch: LANES is 4, and the
+last lane's sum valid is driven as described below. make applies the series
+to a copy in the build folder (make fbc4-sources), so every released part
+stays buildable. fbc_lane_lp is placed four times exactly as released, and
+the chip's own logic carries release 1.4's spare cells. Pads, ports, pin
+sides, clocks, modes, scan chains, constraints, port budgets, latencies and
+the IR split are those of doune_fbc3. The derivative is built from its RTL
+through the whole flow and signed off in full, under the design name
+doune_fbc4.
+
+Sum valid of the last lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In doune_fbc3 the last lane's sum_in_valid is tied high. The lane's sum
+input registers sit behind a clock gate that opens on sum_in_valid, so in
+the last lane that gate never closes, and its 48 registers are clocked in
+every cycle while they hold zero. Release 1.4's lane 2 drew 0.268 mW more
+than lane 0 for that reason (sign-off's power script with each copy's own
+activity, run record of the spare cells). In doune_fbc4 the chip raises the
+last lane's sum_in_valid for one cycle per sample instead, in the cycle in
+which that lane's sweep ends, and the lane itself is unchanged.
+
+The timing follows from fbc_lane_lp. Cycles are counted from the cycle in
+which the cancel path's t_valid is high (cycle 0). Lane k sees its sample
+valid in cycle v = 2k, since each lane passes the sample on two cycles after
+it arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step in lane k
+     - Cycle
+     - Lane 3
+   * - smp_in_valid, input registers load
+     - v
+     - 6
+   * - in_valid, delay line shifts at its end
+     - v + 1
+     - 7
+   * - smp_out_valid to lane k+1
+     - v + 2
+     - 8
+   * - sweep, taps 0 to 15 (SRAM read on each even tap)
+     - v + 2 to v + 17
+     - 8 to 23
+   * - read stage (read word and tap registered)
+     - v + 3 to v + 18
+     - 9 to 24
+   * - term stage (products registered)
+     - v + 4 to v + 19
+     - 10 to 25
+   * - accumulate stage
+     - v + 5 to v + 20
+     - 11 to 26
+   * - accum_done, contribution registers load
+     - v + 21
+     - 27
+   * - contrib_pending, from
+     - v + 22
+     - 28
+
+A lane adds its contribution (sum_add) in the first cycle in which
+contrib_pending meets upper_valid, the registered sum_in_valid, and raises
+sum_out_valid in the next. With sum_in_valid tied high, upper_valid is high
+in cycle v + 22, so the last lane adds in that cycle. The chip therefore
+raises the last lane's sum_in_valid in cycle v + 21 (cycle 27), which puts
+upper_valid in cycle 28, the first cycle of contrib_pending, exactly as a
+tied input did. The lane's zero sum input is loaded at the same edge.
+
+A five-bit count in fbc_core loads 19 when a sample leaves the last lane
+(cycle 8), counts down, and the pulse is registered from a count of 2, in
+cycle 27. The next sample may leave the last lane 17 cycles later, in cycle
+25, where it reloads the count while it reads 3. One more flop (tail_late)
+keeps the pending pulse for cycle 27 in that case. A sample that leaves 18 or
+more cycles later finds the count at 2 or below and does not disturb the
+pulse. An assertion in fbc_core holds the count at 3 or below whenever a
+sample leaves, which is the lane's own 17-cycle shift rule seen at the last
+lane. The count, the flop and the pulse register are seven registers on the
+free-running clock, reset by the datapath reset with the lanes.
+
+The cascade's timing is doune_fbc3's, lane for lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - sum_add
+     - sum_out_valid
+   * - 3
+     - 28
+     - 29
+   * - 2
+     - 30
+     - 31
+   * - 1
+     - 32
+     - 33
+   * - 0
+     - 34
+     - 35
+
+A simulation of four fbc_lane_lp copies alone, outside the bench, once
+with the last sum valid tied high and once with the pulse, gave the same
+sums in the same cycles for 400 samples at spacings of 17 to 23 cycles, 35
+cycles from t_valid to lane 0's sum valid in every case. The last lane's sum
+gate opened 400 times instead of in every one of the run's 8,105 cycles. The
+saving is about release 1.4's 0.27 mW less the count's own seven registers,
+an estimate. No tied value would do, since a lane whose sum_in_valid is held
+low never adds.
+
+Schedules at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cancel path and its 6 stages are unchanged. Lane 0's sum for index
+m + 4 is valid in cycle 35 after t_valid of sample m and enters the estimate
+queue at the end of that cycle. Sample m was read from the receive FIFO in
+cycle -4, so sample m + 4 finds its estimate if it is read 40 or more cycles
+after sample m. At the fastest RX_CLK four reads are at least 79 cycles
+apart (four periods of 20 cycles less one of synchronizer jitter), and after
+a backlog, which read pacing spaces by 17 cycles (READ_GAP), at least 68.
+That leaves 39 and 28 cycles, against 43 and 32 at three lanes, whose sum is
+valid in cycle 31.
+
+Each lane must finish adding one sum before its next contribution arrives
+(the lane's sum_order assertion). Lane 0 waits longest and adds in cycle 34.
+With shifts 17 cycles apart its next accum_done comes in cycle 38, three
+cycles later. A fifth lane would move lane 0's add to cycle 38 and break
+that rule at 17-cycle spacing.
+
+After a restart the hold of 64 cycles lets every lane sum under way reach
+the queue while its pointers are held. A t_valid in the restart's first
+cycle gives its sum in cycle 35 of the hold, 28 cycles before it ends.
+
+The estimator's per-symbol work was simulated outside the bench with
+fbc_estimator and three or four fbc_lane_lp copies, locked and enabled, one
+sample every 19, 20 or 21 cycles and no other traffic, or with a
+coefficient readback every 20 samples, the most that 10 MHz SPI frames can
+ask for. The MAC and the update pass run one after the other, and the
+update's accesses wait for the lanes' free cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Three lanes
+     - Four lanes
+   * - MAC, 2 x 64 x 16 LANES + 128 cycles issued
+     - 6,272
+     - 8,320
+   * - Last tail word to the MAC's last accumulator write
+     - 6,281 cycles
+     - 8,329 cycles
+   * - Update pass, a read and a write of every tap
+     - 96 sample periods
+     - 128 sample periods (2,560 cycles at 20)
+   * - Swap pending before the sample at sym_pos 572, at 20 cycles a
+       sample
+     - 163 samples
+     - 29 samples
+   * - The same at 19 cycles a sample
+     - 147 samples
+     - 7 samples
+   * - The same at 19 cycles with a readback every 20 samples
+     - 144 samples
+     - 2 samples
+   * - The same at 21 cycles a sample
+     - 180 samples
+     - 52 samples
+
+Each coefficient access takes about one sample period. A lane serves its
+port only outside its 16-cycle sweep, which leaves 3 to 5 free cycles at
+the fastest RX_CLK, and the estimator's next access reaches the lane 6 to 8
+cycles after the last one was served, in the next free stretch. The update's
+2 x 16 LANES accesses therefore take 2 x 16 LANES sample periods. The swap
+at sym_pos 572 comes 573 samples after the last tail word, so at four lanes
+the MAC and the update use 544 of them at 20 cycles a sample and 566 at 19.
+Sustained reads 19 cycles apart cannot happen, since the fastest RX_CLK
+averages 19.99 cycles, so the margin in operation is about 29 samples less
+the readbacks. A CLK stop that read pacing recovers should cost about one
+sample more for each sample that waited, which was not simulated. The
+estimator's update_before_swap assertion checks the deadline in every bench
+run.
+
+The capture buffers have room to spare. A buffer is free once the MAC's
+last read is made, 8,329 cycles after its last tail word, and the capture
+after next starts writing it 514 sample periods after that word (sym_pos
+513 = 577 - 16 LANES of the next symbol), 9,766 cycles at 19 cycles a
+sample. A region is 64 + 16 LANES - 1 = 127 words (REGION_WORDS), so the
+prefix region is words 0 to 126 and the tail region 128 to 254, from
+TAIL_BASE, with words 127 and 255 unused. The MAC's 7-bit word offset reaches
+126. The accumulator's 64 words hold one lag each, with none spare.
+
+The sums need no saturation. A lane's contribution is at most 2^20 in
+magnitude (16 complex products of a 16-bit coefficient and a 12-bit tap,
+shifted right by 11), so four lanes stay within 2^22, inside the 24-bit
+sum.
+
+Size
+~~~~
+
+The first synthesis at four lanes, with doune_fbc3's script and settings,
+counts 20,302 cells and 3,211 registers at the chip level, against 20,243
+and 3,200 for release 1.4. The 11 new registers are CLIPPED's two, the last
+lane's seven, the seventh bit of the restart's quiet count and the fourth
+lane's coefficient request. With fbc_lane_lp's 5,475 cells and 941 registers
+four times, the design holds 42,202 cells and 6,975 registers, against
+36,668 and 6,023 for doune_fbc3 counted the same way.
+
+The core is sized from these netlists as for doune_fbc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Chip cells, flops at their scan size
+     - 369,439
+   * - Chip SRAMs (two 256x48, one 512x32, two 64x64)
+     - 322,398
+   * - Lane cells, four lanes
+     - 420,788
+   * - Lane SRAMs, four 64x64
+     - 201,957
+   * - Total
+     - 1,314,582
+
+At 52% that asks for a core of 1,590.0 um square, which the rows round to
+1,591.38 um, and a die of 2,337.30 um. No arrangement of four unrotated
+lanes fits that core (section Floorplan at four lanes), so the core is set
+to 1,617.84 um up (428 rows) and 1,617.60 um across (3,370 sites), the
+largest whole-row core at which the flat utilization is still 50% or more.
+The floorplan check holds 52% +- 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - doune_fbc4
+     - 2,363.76 x 2,363.76
+     - 1,617.60 x 1,617.84 at (372.96, 370.44)
+   * - fbc_lane_lp
+     - 950.40 x 325.08
+     - 940.80 x 317.52
+
+The flat utilization is 50.2% from the netlists and 50.6% with the spare
+cells. The die is 5,587,361 um2 against the goal of at most 5,650,000 um2,
+which would allow a side of 2,376.97 um.
+
+Floorplan at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four lanes stacked unrotated are 1,300.32 um tall. At 52% the core of
+1,591.38 um leaves 291 um of the stack's height for every other macro, and
+each 40 um channel counts. Three ways to place the two capture buffers all
+need more room than that:
+
+* A capture buffer in the hub column beside the stack's pins makes the
+  column 596.48 + 40 um wide, which leaves 4.5 um for the TX_D launch
+  column.
+* A band above and a band below the stack, each with a capture buffer and
+  its channel, need 2 x 158.78 + 1,300.32 = 1,617.88 um.
+* Both capture buffers under the stack and the two 64x64 SRAMs side by side
+  above it need 784.48 + 40 + 784.48 = 1,608.96 um across, and a core of
+  1,610.28 um at the least.
+
+Three arrangements were placed in trials from the first synthesis at a core
+of 1,617.84 um, and south also at 1,610.28 um (placement trials of the
+derivative, figures at the slow corner with placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - West
+     - South
+     - Column
+     - South, core 1,610.28
+   * - Worst slack, chip (ns)
+     - -0.532
+     - +0.478
+     - -0.137
+     - +0.313
+   * - Worst slack, cancel path (ns)
+     - +1.098
+     - +0.990
+     - +0.781
+     - +0.605
+   * - Worst slack, estimator (ns)
+     - +0.947
+     - +0.974
+     - +0.829
+     - +0.843
+   * - Worst slack, symbol timing (ns)
+     - -0.532
+     - +0.478
+     - -0.137
+     - +0.313
+   * - Worst slack, from lane sum outputs (ns)
+     - +6.248
+     - +6.630
+     - +6.414
+     - +6.595
+   * - Global route overflow
+     - 420
+     - 138
+     - 295
+     - 288
+   * - Estimator and symbol-timing bands (um)
+     - 94.4, 94.4
+     - 70.2, 64.2
+     - 100.0, 94.4
+     - 62.7, 64.2
+   * - Flat utilization, floorplan check
+     - 50.1%
+     - 50.1%
+     - 50.1%
+     - 50.5%
+
+West puts capture A in the hub column's north-west corner and capture B in
+its south-west corner, with the stack east of them. Symbol timing failed
+because the residual SRAM's logic in the hub column and the window's band
+over the stack sit apart, and the band between capture A and the residual
+SRAM was the worst congestion. Column puts the capture buffers face to face
+across a band at mid-height of the hub column, which cuts the column in two,
+so the coefficient reads grew by half and symbol timing failed too. South
+met timing with the least overflow, and its least core cost 0.165 ns and
+twice the overflow for 0.4 points of utilization. doune_fbc4 therefore uses
+south at 1,617.84 um (flow/doune_fbc4/arrange_south.tcl).
+
+Macros, in core coordinates (um, origin south-west):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - x
+     - y
+     - Orientation
+     - Pins face
+   * - capture A
+     - 0 to 596.48
+     - 0 to 118.78
+     - MX
+     - north, into the estimator band
+   * - capture B
+     - 636.48 to 1,232.96
+     - 0 to 118.78
+     - MX
+     - north, into the estimator band
+   * - lanes 0 to 3
+     - 626.88 to 1,577.28
+     - 189.00 + 325.08 k
+     - R0
+     - west, toward the hub
+   * - residual
+     - 85.44 to 502.08
+     - 1,258.74 to 1,450.08
+     - R0
+     - south, into the hub column
+   * - accumulator
+     - 0 to 784.48
+     - 1,553.48 to 1,617.84
+     - R0
+     - south, into the hub column and the symbol-timing band
+   * - product window
+     - 824.64 to 1,609.12
+     - 1,553.48 to 1,617.84
+     - R0
+     - south, into the symbol-timing band
+
+The estimator band (y 118.78 to 189.00, 70.2 um) runs the width of the core
+under the stack, and the symbol-timing band (y 1,489.32 to 1,553.48,
+64.2 um) over it. Both are wider than one and a half channels, so they keep
+no soft blockage, while the two 40 um channels between capture A and B and
+between the accumulator and the window do. The hub column (x 0 to 626.88)
+holds the receive interface beside RX_D, the cancel path at its south end
+next to lane 0, the registers and SPI, the estimator's update and port logic
+and, under the accumulator, the residual SRAM with 124.8 um to the stack and
+103.4 um to the accumulator. The launch column (x 1,577.28 to 1,617.60,
+40.3 um) holds the transmit interface beside TX_D and TX_CLK, and the
+transmit FIFO's slots sit east of capture B.
+
+The long buses and where they run in the south trial (summed half-perimeter
+wire length of each bus's bits at placement, and the placed position of
+their registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Route
+     - Wire (um)
+     - Worst slack (ns)
+   * - t and r from the cancel path
+     - The cancel path's output stage sits at the hub column's south end
+       (x 603, y 281), about 100 um from lane 0's sample inputs. t and r go
+       down into the estimator band to the capture word register in front of
+       both buffers' pins, and r climbs the hub column to symbol timing,
+       whose logic gathers east of and above the residual SRAM
+       (x 558, y 1,367).
+     - t 1,620 (27 nets), r 1,632 (32 nets)
+     - cancel path +0.990, symbol timing +0.478
+   * - Coefficient bus
+     - The estimator's port registers sit at the middle of the stack's west
+       edge (x 554, y 838), so the 53-bit write bus and the four requests
+       reach every lane's coefficient pins (117 to 207 um up each lane's
+       west edge) within about 560 um, against 1,000 um to lane 2 in
+       doune_fbc3. Each lane's 48-bit read bus returns the same way.
+     - write 4,359 (53 nets), read 15,381 (192 nets)
+     - +6.341 into the lanes' pins
+   * - Sample chain
+     - Along the stack's west edge. Lane k's sample outputs meet lane k+1's
+       inputs across a hop of 37.8 um.
+     - 2,377 (104 nets)
+     - +6.531
+   * - Sum cascade
+     - Along the stack's west edge, lane k+1's sum outputs to lane k's sum
+       inputs across 100 um. Lane 0's sums leave its south-west corner for
+       the estimate queue in the cancel path. The last lane's sum valid
+       count sits just west of lane 3's north-west corner (x 538,
+       y 1,483).
+     - 16,537 (196 nets)
+     - +6.630
+   * - Transmit side
+     - t crosses the estimator band into the transmit FIFO's slots east of
+       capture B (clk). The FIFO's read bus (rx_clk) climbs the launch
+       column to the launch registers beside each TX_D pad.
+     - 20,021 (the transmit interface's 496 input nets)
+     - +5.839
+
+The MAC runs up the hub column, from the capture read registers at the
+south edge through the differences and products to the accumulator's read
+and write at the north edge, about 1,400 um in all. Its longest hops are
+from capture B's read registers to the difference registers (about 800 um)
+and between the accumulator's pins and the sum registers (about 530 um), and
+the estimator keeps +0.974 ns at placement. The fullest global-route cells
+along the SRAMs' pin edges are at 94% (the capture buffers) to 100% (the
+other three), and the tightest cell of the core, at 138%, lies over lane 3
+at (1,269, 1,444), just under the symbol-timing band. 0.4% of the die is
+above 100%.
+
+Registers at the SRAM pins and TX_D at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow places the read registers of the five chip-level SRAMs in the rows
+in front of their pins and the TX_D launch registers beside their pads, as
+in doune_fbc3, with the same limits. fbc_lane_lp keeps its own read word
+register at its SRAM's pins (39 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Largest distance
+     - South trial
+   * - read registers of each chip-level SRAM, pin to register
+     - 100 um
+     - 19.3 um
+   * - TX_D launch registers, pad pin to register
+     - 250 um
+     - 78.1 um
+   * - every register of the chip's own logic to an idle spare flop
+     - 300 um
+     - 291.8 um
+
+No SRAM may be clocked later than its read registers, and each is clocked
+at most 0.4 ns ahead of them (CHIP_SRAM_CLOCK_LEAD in the derivative's flow
+settings), so that hold repair at its inputs adds no more than that to the
+1.08 ns (slow) and 0.42 ns (fast) that the SRAM asks for. The clock tree
+stage hangs each SRAM on a tree net that reaches it 0.05 to 0.4 ns ahead,
+and where no net near the SRAM lands in that window it puts one delay cell
+in the SRAM's clock. The product window at the north-east corner is the one
+to watch, since release 1.4's was 0.82 ns ahead. Each SRAM's lead is in the
+run record.
+
+Test at four lanes
+~~~~~~~~~~~~~~~~~~
+
+Scan keeps four chains of balanced length, in on RX_D[3:0] and out on
+TX_D[3:0]. Lane k's scan_in is RX_D[k mod 4], so each chain now holds one
+lane segment (941 flops), and the chip's 3,211 flops are shared out to
+balance them. From the synthesis counts that gives chains of 1,743 and
+1,744 flops, and the stitched lengths are in the run record. The spare
+flops stay off the chains, as in release 1.4.
+
+Spare cells at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's own logic carries release 1.4's 24 clusters of the same 22 cells
+(flow/doune_fbc4/spare_plan.tcl), placed by the same stage and rule over the
+new floorplan, with the first two at the register block and the cancel
+path's output stage. That is 528 spare cells and 168 ties, 2.6% of the
+chip's 20,302 synthesized cells (3.4% with the ties), and 8,970 um2, 0.34%
+of the core. CLIPPED is in the RTL, so the spares serve later fixes alone.
+The distance from a register to its nearest idle spare flop (section
+Registers at the SRAM pins and TX_D at four lanes) stays within 300 um
+although the core is 16% larger than release 1.4's, but only just. The lanes
+are released partitions and get none.
+
+Power and IR drop at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 drew 28.95 mW on the workload in sign-off, with each of its
+three lanes counted at the lane's own 4.805 mW. A fourth copy brings that to
+about 33.8 mW, and the chip's own additions (CLIPPED, the last lane's count
+and a clock tree over a 16% larger core) to about 34 mW, against the goal of
+38.0 mW. This is an estimate from release 1.4's sign-off figures. Sign-off
+counts every copy at the lane's figure, and with its sum gate now closing,
+the last lane draws about what lane 0 does.
+
+The grid is doune_fbc3's, drawn by the same script over the larger core and
+fed by the same eight core supply pads. The split stays 2.0% at the chip,
+from the pads to the lane pins and its own cells, and 1.0% inside each lane.
+Leaving out about 4.5 mW in the pads, the core supply carries about 24 mA
+at 1.2 V, against about 20 mA in release 1.4, and the fourth lane draws its
+4 mA through the chip's grid to its pins. Release 1.4's chip drop was
+0.21%, so scaled by the current and the longer straps it should be about
+0.27%, an estimate against 2.0%. The lane's own drop is unchanged (0.03%
+against 1.0%), since its layout and activity are.
+
+Recovery at four lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mechanisms of section Recovery after a CLK stop are unchanged. After a
+restart the first 16 LANES + 4 = 68 samples are sent as zero, which needs
+the seven-bit quiet count of section Restart count at four lanes (make
+restart-check). New sample 68, the first one sent normally, is captured at
+most 11 + 16 LANES = 75 RX_CLK periods after CLK runs again, and pacing
+alone puts every sample on time from 25 periods. So from the sample
+captured 80 RX_CLK periods (16 LANES + 16) after CLK runs at 117.6 MHz
+again, every sample leaves TX_D exactly four periods after its capture with
+the reference model's value. The read-pacing weakness covers up to
+16 LANES + 3 = 67 samples after the last late one.
+
+Registers at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+LANES reads 4. A readback reaches lanes 0 to 3 (COEF_SELECT bits 6:5).
+The lane field has two bits, so at four lanes every value names a lane that
+exists, and a readback answers zero at once only while DP_RESET is set.
+IRQ_PENDING and IRQ_ENABLE have CLIPPED at bit 4 as in release 1.5. Every
+other register and field is as in doune_fbc3.
+
+Sign-off
+~~~~~~~~
+
+signoff/doune_fbc4.toml includes the locked doune_fbc4 limits (doune_fbc3's
+clocks, modes, port budgets, loads, uncertainty and IR split, a cell ceiling
+of 42,000 at this level, a die of at most 5,650,000 um2, at most 38.0 mW on
+the workload and bench_msps of at least 5.6) and the settings shared by
+every chip. The own checks run on the derivative as on doune_fbc3, with the
+register distances above among the figures. The testbench runs on cases
+that the reference model writes at four lanes.

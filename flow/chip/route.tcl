@@ -55,10 +55,15 @@ puts [read [open $build/5_route_groute.rpt]]
 
 # Repair on the global routes
 # Extraction reads setup up to 0.3 ns worse than these routes, on the
-# multiplier paths of symbol timing, so repair aims that far above zero.
+# multiplier paths of symbol timing, so repair aims that far above zero. A
+# chip may ask for more where its detailed routes detour further.
+set route_setup_margin 0.3
+if {[info exists ::env(CHIP_ROUTE_SETUP_MARGIN)] && $::env(CHIP_ROUTE_SETUP_MARGIN) ne ""} {
+  set route_setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
+}
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt

@@ -472,3 +472,20 @@ Release 1.5 is handed off under the name doune_fbc3, as release 1.4 is, by
 routed chip in doc/bus_plan_fbc3.rst and its timing record in
 runs/handoff_timing_fbc3.rst. Release 1.4's bus plan is kept in
 runs/bus_plan_1.4.rst.
+
+Release 1.5 leaves one net with wiring but no load. Its patch moved the D
+input of ``u_core.u_regs.irq`` from the nand2 ``_34168_`` to a spare nand3
+and left ``_34168_`` in place, and the ECO could cut net ``_17572_`` back
+only on Metal1 to Metal3. The net therefore still runs from ``_34168_`` Y at
+(651.84, 1153.74) um up through Metal2 and Metal3 to 40.74 um of Metal4 on
+x = 661.92 um, frozen with its two Via3, and back down to a Metal3 end at
+(687.84, 1111.32) um over the irq flop. That is 78.4 um and about 10 fF on
+an output that changes only with the interrupt registers. A later metal
+fix could cut the open Metal3 end (25.9 um) back to its via, and only a fix
+allowed to change Via3 and Metal4 could remove the rest. Sign-off's LVS and
+antenna checks pass on release 1.5's layout with the net in place
+(runs/spares_1.4.rst, section Wiring left on _17572_).
+
+The kit's extra DRC rules, which the release runs leave out in a design of
+this size, pass on their own on release 1.4's and release 1.5's layouts
+with no rule firing (runs/extra_drc_1.4_1.5.rst).

@@ -676,3 +676,72 @@ figure that the stage does not give.
      - 0
      -
      - spares_1.4.rst, release_1.4_1.5.txt
+   * - release 1.4 and 1.5 layouts rebuilt
+     - doune_fbc3, doune_fbc3_eco
+     - make fbc3-final, make eco3-sources eco3-final in the work build of
+       d535e8d, 17.1 minutes; DEFs byte for byte the releases' (SHA-256
+       6f836f4fc97a, ceebf6786e6b), the ECO's GDS XOR passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - extra_drc_1.4_1.5.rst
+   * - release 1.4 extra DRC rules
+     - doune_fbc3
+     - drc with the kit's extra rules on release 1.4's layout, 20.1 minutes
+       on three cores (PASS, 3 of 3, no rule fired)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - extra_drc_1.4_1.5.rst
+   * - release 1.5 extra DRC rules
+     - doune_fbc3_eco
+     - drc with the kit's extra rules on release 1.5's layout, 20.0 minutes
+       on three cores (PASS, 3 of 3, no rule fired)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - extra_drc_1.4_1.5.rst
+   * - release 1.5 LVS and antenna
+     - doune_fbc3_eco
+     - sign-off --only lvs,antenna on release 1.5's layout, 7.9 minutes
+       (PASS: 0 opens, 0 shorts, 0 antenna nets, with the open wiring of
+       _17572_ in place)
+     -
+     -
+     -
+     -
+     -
+     -
+     - spares_1.4.rst
+   * - lane sign-off for the copies' power
+     - fbc_lane_lp
+     - sign-off (PASS, 30 passed), 4.805 mW, 10.4 minutes, lane of the
+       release build
+     - +0.965
+     - 0
+     - +0.074
+     -
+     - 0
+     - 118,558 (cells)
+     - spares_1.4.rst
+   * - lane copies from their own activity
+     - doune_fbc3 (three fbc_lane_lp)
+     - make power-lanes-activity and power-lanes: 4.263, 4.263 and 4.418 mW
+       on the estimate, 0.887 of sign-off's 4.805; lane 2 about +0.18 to
+       +0.20 mW at sign-off's scale; same figures on release 1.5's sources
+     -
+     -
+     -
+     -
+     -
+     -
+     - spares_1.4.rst

@@ -131,6 +131,124 @@ violation.
      - none
      - 0, 0
 
+Wiring left on _17572_
+----------------------
+
+In release 1.4 the nand2 ``_34168_`` drove the D input of
+``u_core.u_regs.irq`` through net ``_17572_``. Release 1.5 drives that
+input from ``spare_00_nand3_1_0`` (net ``eco_net_17707``), which takes the
+same two inputs and the CLIPPED term, and leaves ``_34168_`` in place with
+no load. The route plan trims ``_17572_`` back from the lost pin. It removed
+the 1.68 um Metal2 jog at the flop's D pin with its Via1 and Via2, but it
+keeps every line that ends on a via of a frozen layer, so the rest of the
+net stays as 1.4 drew it and now ends open in Metal3 above the flop. The
+route's wiring report (3_5_final_wiring.rpt) lists it as eight dead ends,
+and the final route stage only counts dead ends on touched nets (9 in all).
+The ninth is a 0.96 um Metal3 end of
+``u_core.u_symsync.offset_sum_next[1]`` at (401.76, 1082.76), left where
+the scan input of ``u_core.u_rx_fifo.wr_gray[2]`` moved to the new flop.
+
+.. list-table:: _17572_ in release 1.5 (build/doune_fbc3_eco/final.def, SHA-256 ceebf6786e6b, coordinates in um)
+   :header-rows: 1
+
+   * - Part
+     - From
+     - To
+     - Length (um)
+     - Layer frozen in 1.5
+   * - Via1_XY on _34168_ Y
+     - (651.84, 1153.74)
+     -
+     -
+     - no
+   * - Metal2
+     - (651.84, 1153.74)
+     - (651.84, 1152.06)
+     - 1.68
+     - no
+   * - Via2_YX
+     - (651.84, 1152.06)
+     -
+     -
+     - no
+   * - Metal3
+     - (651.84, 1152.06)
+     - (661.92, 1152.06)
+     - 10.08
+     - no
+   * - Via3_XY
+     - (661.92, 1152.06)
+     -
+     -
+     - yes
+   * - Metal4
+     - (661.92, 1152.06)
+     - (661.92, 1111.32)
+     - 40.74
+     - yes
+   * - Via3_XY
+     - (661.92, 1111.32)
+     -
+     -
+     - yes
+   * - Metal3, open end
+     - (661.92, 1111.32)
+     - (687.84, 1111.32)
+     - 25.92
+     - no
+   * - Whole net
+     -
+     -
+     - 78.42 (80.10 in 1.4)
+     -
+
+The driver sits in the register block at (650.88, 1152.90), beside
+``rebuffer7635``. The Metal4 runs south along x = 661.92 over the register
+block's logic (``_25500_``, ``_25503_``, ``_25504_``, ``_31248_``,
+``rebuffer3901``, ``rebuffer9971`` and the clock buffer
+``clkbuf_2_1__f__00683_``). The open end lies over ``rebuffer12603`` at
+(686.40, 1111.32), 1.68 um north of the irq flop's D pin (the flop is
+placed at (685.44, 1107.54)), and ``eco_net_17707`` crosses under it on
+Metal2 at x = 687.36 with no via between them. The flow's extraction gives
+the net 10.4 fF of wire in 1.5, against 10.8 fF in 1.4.
+
+Via3 and Metal4 are frozen in release 1.5, so the two Via3 and the 40.74 um
+of Metal4 cannot be removed. Each Via3 also needs its Metal3 landing below
+it. Within the ECO's layers two cuts would be possible:
+
+* The open Metal3 end could be cut back to the landing of the lower Via3.
+  That removes 25.9 um of the 78.4 um, about a third of the load on
+  ``_34168_``, and changes Metal3 and its fill near the cut alone.
+  ``_17572_`` is already among the 137 rerouted nets, so no target of the
+  ECO would move.
+* The Via1, the Metal2, the Via2 and the upper Metal3 could go as well, down
+  to the landing of the upper Via3. The driver is then cut off, and the
+  two Via3 with the Metal4 and both landings become metal that no cell
+  drives, a net without pins in the DEF that floats beside the register
+  block's wires.
+
+We keep the wiring as it is. It is driven, so it does not float, and it
+reaches no gate, so it carries no antenna ratio. The inputs of ``_34168_``
+come from ``_34166_`` and ``_34167_``, which combine bits 0 to 3 of
+IRQ_PENDING and IRQ_ENABLE, so the stub switches only when those registers
+change and its 10 fF costs no measurable power. Cutting off the driver
+would gain nothing and would leave 40.74 um of metal floating.
+
+Sign-off's LVS and antenna checks on release 1.5's layout find nothing on
+it (``signoff run signoff/doune_fbc3_eco.toml -j 3 --only lvs,antenna --out
+build/findings_eco3_signoff``, 7.9 minutes, on the DEF and GDS of release
+1.5, SHA-256 ceebf6786e6b and 663d11c61134):
+
+::
+
+  PASS  antenna      1 of 1 items passed, 21 s
+  PASS  lvs          25 of 25 items passed, 472 s
+  SIGNOFF PARTIAL doune_fbc3_eco (not signed off): 2 passed; not run: ...
+
+LVS compared 80,172 instances, 28,304 nets and 40 ports with 0 opens and 0
+shorts, because the stub joins only the output of ``_34168_`` in the GDS as
+in the netlist. The antenna check found 0 nets that break a rule.
+
 Timing, power and distances
 ---------------------------
 
@@ -209,96 +327,102 @@ lane's routed netlist into all three copies but samples lane 0
 (u_core.g_lane[0].u_lane) alone. The copies do not carry the same traffic.
 Lane 2 ends the sum cascade, so the chip ties its sum inputs to zero and
 holds its sum_in_valid high, and the clock gate of its sum input registers
-(upper_i and upper_q, 48 flops) never closes. The specification put that at
-about 0.18 mW.
+(``u_upper_gate``, in front of the 48 flops of upper_i and upper_q) never
+closes. The specification put that at about 0.18 mW.
 
-The chip's workload bench (test=workload, seed 1, CLK at 8.5 ns) ran on
-the chip's RTL from make fbc3-sources with fbc_lane_lp's routed netlist
-(build/fbc_lane_lp/final.v) in every copy, and the simulator wrote the
-net activity of u_core as a SAIF file. The bench passed with the lines of
-the sign-off runs (echo power 9,023 to 760, 5.882 MSps). Lane 0's nets in
-that file agree with the activity file of the lane's sign-off run: over the
-6,886 nets that a cell drives, both give a summed toggle rate of
-1.556e11 per second, and the layout estimate reads 4.2630 mW from either.
+We price each copy with our own layout power estimate.
+``make power-lanes-activity`` runs the chip's workload bench (test=workload,
+seed 1, CLK at 8.5 ns) on the chip's patched RTL with fbc_lane_lp's routed
+netlist (build/fbc_lane_lp/final.v) in every copy, and the simulator writes
+the net activity of u_core as a SAIF file. ``make power-lanes`` then takes
+each copy's nets from that file and prices them on the lane's routed layout
+(build/fbc_lane_lp/final.odb) with sign-off's typical parasitics. Both ran
+after a whole sign-off run of the lane (``signoff run
+signoff/fbc_lane_lp.toml -j 3``, 10.4 minutes, SIGNOFF PASS with 30 checks
+passed and 4.805 mW), on the lane of the release build (final.def MD5
+51c0753c). The bench passed with the lines of the sign-off runs (echo power
+9,023 to 760, 5.882 MSps).
 
-Each copy was then priced on the lane's routed layout
-(build/fbc_lane_lp/final.odb) with sign-off's typical parasitics
-(build/signoff/fbc_lane_lp/parasitics/typ_1p20V_25C.spef). The layout power
-estimate now reads a SAIF file and takes the nets of one instance of it, and
-``make power-lanes`` runs it for the three copies.
-To get the figure that sign-off's power check itself would give, the power
-script of the lane's release 1.3 sign-off run
-(build/signoff/fbc_lane_lp/power) was run again outside the project with
-each copy's activity in place of the lane 0 file. With lane 0 it returns
-the check's 4.805 mW exactly.
+The estimate and sign-off differ in how they price a flop. With sign-off's
+own activity file for lane 0 (``make power-estimate POWER_LEVEL=fbc_lane_lp
+POWER_STAGE=final`` with the same parasitics) the estimate reads 4.263 mW,
+exactly as with lane 0's nets from the SAIF file, so the measured ratio of
+the estimate to the lane's sign-off figure is 4.263 / 4.805 = 0.887. Group
+by group against sign-off's report, the estimate gives the flops 0.525 mW
+less (1.152 against 1.677 mW) and the other groups within 0.02 mW.
 
 ::
 
     lane 0
     ESTIMATE pins 25165 annotated 25165 of 7268 in the activity file
+    Sequential           1.0158e-03 1.3506e-04 6.6886e-07 1.1516e-03  27.0%
+    Clock                2.8987e-04 3.3518e-04 8.1469e-08 6.2513e-04  14.7%
     Total                2.6085e-03 1.6530e-03 1.5525e-06 4.2630e-03 100.0%
     lane 2
     ESTIMATE pins 25165 annotated 25165 of 7268 in the activity file
+    Sequential           1.1217e-03 1.3179e-04 6.6688e-07 1.2542e-03  28.4%
+    Clock                3.2439e-04 3.7689e-04 8.1114e-08 7.0136e-04  15.9%
     Total                2.7407e-03 1.6760e-03 1.5501e-06 4.4182e-03 100.0%
 
-.. list-table:: fbc_lane_lp on the workload, each copy with its own activity (mW)
+.. list-table:: fbc_lane_lp on the workload, each copy with its own activity (make power-lanes, mW)
    :header-rows: 1
 
    * - Copy
      - Layout estimate
-     - Sign-off's power script
      - Against lane 0
-     - Against sign-off's 4.805
+     - Scaled by 1 / 0.887
      - Cause
    * - u_core.g_lane[0].u_lane
      - 4.263
+     - 0
      - 4.805
-     - 0
-     - 0
      - The activity of the lane's sign-off run.
    * - u_core.g_lane[1].u_lane
      - 4.263
-     - 4.802
-     - -0.003
-     - -0.003
+     - +0.000
+     - 4.805
      - Other samples and taps, with the same schedule and gates.
    * - u_core.g_lane[2].u_lane
      - 4.418
-     - 5.073
-     - +0.268
-     - +0.268
+     - +0.155
+     - 4.980
      - The sum input gate stays open.
    * - three copies
      - 12.944
-     - 14.680
      -
-     - +0.265 on 14.415
-     -
+     - 14.590
+     - Sign-off counts 14.415.
 
-Against lane 0, lane 2's 48 upper registers draw 0.227 mW more, clocked in
-every cycle while they hold zero (4.7 uW a register, within the 4 to 6 uW
-that the specification measured for an ungated register), and the leaf
-buffers behind the open gate draw 0.073 mW more. The constant zero sums take
-0.03 mW off its logic and accumulator registers. Lane 2 stays well under
-the lane's goal of 6.7 mW. Counted by their own activity, the three copies
-draw 0.265 mW more than sign-off's chip figure holds for them, so release
-1.3's doune_fbc3 draws about 29.14 mW on the workload rather than 28.88 mW,
-against the goal of 38.0 mW.
+In the SAIF file the gated clock of lane 2's sum input registers toggles
+419,037 times in the run, as often as CLK, against 18,468 times in lane 0.
+Against lane 0 the estimate puts lane 2's flops 0.103 mW higher and its
+clock buffers (the root and six leaves behind the gate) 0.076 mW higher,
+while the constant zero sums take 0.024 mW off its logic. Scaled by the
+whole ratio, lane 2 draws about 0.175 mW more than sign-off counts for it.
+Because the estimate prices flops at 0.687 of sign-off's figure, and most
+of lane 2's extra is flop power, scaling each group by its own ratio gives
+about 0.20 mW (5.007 mW for lane 2). Either way the figure agrees with the
+specification's 0.18 mW, and lane 2 stays well under the lane's goal of
+6.7 mW. Release 1.4's doune_fbc3 therefore draws about 29.1 mW on the
+workload rather than sign-off's 28.95 mW, against the goal of 38.0 mW.
 
-The layout estimate reads 0.887 of sign-off's script on lanes 0 and 1 and
-0.871 on lane 2. With the same cell Liberty, parasitics and pin activity,
-it prices the internal power of the 941 scan flops 0.525 mW lower (about
-0.56 uW a flop), and the other cells together differ by under 0.02 mW.
-Lane 2's extra is mostly flop clock power, so the estimate shows 0.155 mW of
-it. For this reason the table gives the differences on sign-off's script.
+The same two targets with ``POWER_CHIP=doune_fbc3_eco`` run release 1.5's
+sources and give the same three figures to the fourth digit, since CLIPPED
+changes nothing in the lanes. Release 1.4's sources are release 1.3's and
+place the same lane layout, so the figures hold for 1.3 as well. The
+sign-off runs of 1.4 and 1.5 count 4.805 mW for every copy. The chip's own logic was not
+estimated here, and no sign-off check measures the copies one by one. The
+simulation is zero-delay, as sign-off's activity run is, so neither counts
+glitches.
 
-Release 1.4 places the same lane layout (final.def, final.odb and final.spef
-of fbc_lane_lp have the same checksums in the release 1.3 build and in the
-1.4 work build) and release 1.3's RTL, so these figures hold for 1.4 as
-well. Its sign-off will again count 4.805 mW for every copy.
-
-The chip's own logic of 1.4 was not estimated here, and no sign-off check
-measures the copies one by one. ``make power-lanes-activity`` writes the
-SAIF file (its simulator option is in tools/activity.mk), and it gave the
-same file byte for byte as the run above. The simulation is zero-delay, as
-sign-off's activity run is, so neither counts glitches.
+The targets take the chip as ``POWER_CHIP`` (doune_fbc3 unless given), read
+its RTL list from designs/ and its lane count from its patched package, and
+write to build/power/CHIP/. On doune_fbc3 they give the same SAIF file byte
+for byte and the same three reports as before that change. A wrong chip
+(doune_fbc, which has no patched sources) and a lane count one too high
+(lane 3 of doune_fbc3, which the SAIF file lacks) both stop with an error.
+``make power-lanes-activity power-lanes POWER_CHIP=doune_fbc4`` has not been
+run on committed sources of the four-lane derivative. It ran through on a
+copy of the work tree with the derivative's bench patch and four-lane cases
+not yet committed (BENCH PASS, four copies priced), so its figures belong
+to the derivative's own record.

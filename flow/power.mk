@@ -35,14 +35,19 @@ power-estimate:
 	@grep -A 11 '^ESTIMATE' $(POWER_OUT:.rpt=.log) | tee $(POWER_OUT)
 	@grep -q '^Total ' $(POWER_OUT) || { echo "power-estimate: no total in the report"; exit 1; }
 
-# Each lane copy of doune_fbc3 from its own activity
+# Each lane copy of a chip from its own activity
 # Sign-off's chip figure counts the lane's own run, which samples lane 0, for
 # every copy. Here each copy's nets come from a SAIF file of the chip's
 # workload run with the lane's routed netlist in every copy, and the power is
 # taken on the lane's routed layout with sign-off's typical parasitics.
-POWER_LANES ?= 0 1 2
-POWER_LANES_ACTIVITY ?= $(BUILD)/power/workload_lanes.saif
-POWER_LANES_OUT ?= $(BUILD)/power
+# POWER_CHIP is a chip of designs/ built from patched sources that places
+# fbc_lane_lp, and the lane count comes from its package unless given.
+POWER_CHIP ?= doune_fbc3
+POWER_CHIP_RTL = $(shell python3 flow/rtl_files.py $(POWER_CHIP))
+POWER_CHIP_SRC = $(patsubst %/rtl/doune_fbc.sv,%,$(filter %/rtl/doune_fbc.sv,$(POWER_CHIP_RTL)))
+POWER_LANE_COUNT ?= $(shell sed -n 's/^ *localparam int LANES = \([0-9][0-9]*\);.*/\1/p' $(POWER_CHIP_SRC)/rtl/fbc_pkg.sv 2>/dev/null)
+POWER_LANES_OUT ?= $(BUILD)/power/$(POWER_CHIP)
+POWER_LANES_ACTIVITY ?= $(POWER_LANES_OUT)/workload_lanes.saif
 POWER_CELL_MODELS = $(foreach file,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(MACROS_TOP),sg13g2_sram/verilog/$(macro).v),-v $(PDK_ROOT)/ihp-sg13g2/libs.ref/$(file))
@@ -50,11 +55,13 @@ POWER_CELL_MODELS = $(foreach file,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_st
 # The workload run of the chip's bench with the lane's routed netlist in
 # every copy, its activity written for the core
 .PHONY: power-lanes-activity
-power-lanes-activity: $(FBC3_SRC)/sources.list
+power-lanes-activity:
+	@[ -n "$(POWER_CHIP_SRC)" ] || { echo "power-lanes-activity: no patched sources of $(POWER_CHIP) in designs/$(POWER_CHIP).json"; exit 1; }
 	@[ -s $(BUILD)/fbc_lane_lp/final.v ] || { echo "power-lanes-activity: no routed fbc_lane_lp"; exit 1; }
+	$(MAKE) --no-print-directory $(POWER_CHIP_SRC)/sources.list
 	mkdir -p $(POWER_LANES_OUT)
 	{ echo +define+FUNCTIONAL; \
-	  for file in $(filter-out %/fbc_lane_lp.sv,$(FBC3_RTL)) $(FBC3_SRC)/tb/fbc_tb.sv $(BUILD)/fbc_lane_lp/final.v; do \
+	  for file in $(filter-out %/fbc_lane_lp.sv,$(POWER_CHIP_RTL)) $(POWER_CHIP_SRC)/tb/fbc_tb.sv $(BUILD)/fbc_lane_lp/final.v; do \
 	    echo $(CURDIR)/$$file; done; \
 	  for model in $(POWER_CELL_MODELS); do echo $$model; done | paste -d' ' - -; } > $(POWER_LANES_OUT)/workload_lanes.f
 	$(SIM) $(SIM_NETLIST_FLAGS) -f $(POWER_LANES_OUT)/workload_lanes.f --top fbc_tb --seed 1 +test=workload \
@@ -65,7 +72,8 @@ power-lanes-activity: $(FBC3_SRC)/sources.list
 .PHONY: power-lanes
 power-lanes:
 	@[ -s $(POWER_LANES_ACTIVITY) ] || { echo "power-lanes: no activity in $(POWER_LANES_ACTIVITY)"; exit 1; }
-	@for lane in $(POWER_LANES); do \
+	@[ -n "$(POWER_LANE_COUNT)" ] || { echo "power-lanes: no lane count of $(POWER_CHIP)"; exit 1; }
+	@for lane in $$(seq 0 $$(($(POWER_LANE_COUNT) - 1))); do \
 	  echo "lane $$lane"; \
 	  $(MAKE) --no-print-directory power-estimate POWER_LEVEL=fbc_lane_lp POWER_STAGE=final \
 	    POWER_ACTIVITY=$(POWER_LANES_ACTIVITY) POWER_SCOPE="u_core.g_lane[$$lane].u_lane" \

@@ -602,3 +602,170 @@ signed off. The fix column says what was then done.
        spares. The floorplan check reads 1.4's placement after the spare
        stage.
      - The floorplan check of 1.4 in make signoff and in CI.
+
+Four-lane derivative
+--------------------
+
+The R8 cases come from a review of the four-lane derivative doune_fbc4
+(release 1.6), made on the requirements, the specification, the interface
+and the placement trial figures alone, before its floorplan scripts were
+final. The fix column says what the specification and the interface now
+carry, by section. The design is unchanged by these findings. Area, die,
+bands, pads, the restart bound, scan balance, IR drop, the spare figure and
+the timing across the lane boundaries were recomputed and gave no case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R8-1
+     - serious
+     - Section Sign-off gives a cell ceiling of 42,000 at this level, and
+       section Size counts the design at 42,202 cells at synthesis
+       (20,302 + 4 x 5,475). Counted that way, as doune_fbc3's ceiling of
+       43,000 sat over its 39,300, the derivative is over the ceiling before
+       its 528 spares and 168 ties, a clock tree of about 1,000 buffers
+       (1,064 in release 1.2) and repair, so sign-off would report about
+       44,000. The specification does not say which count the ceiling holds,
+       and no figure is set against it.
+     - Clarified in the specification, section Sign-off of the four-lane
+       derivative. The ceiling holds the chip level alone, without its four
+       lanes, as the locked limits' own reason (twice the estimated 21,000
+       cells of that level) and the sign-off command's size check, which
+       leaves out the cells inside fbc_lane_lp, both have it. That level
+       counts 20,302 cells at first synthesis, and the routed chip's own
+       count is the sign-off run's figure, in the run record. The flat
+       count over both levels, about 42,200 at synthesis, is not what the
+       ceiling holds. The target is unchanged.
+     - The size check of doune_fbc4's sign-off, which passed on the routed
+       work layout. The final layout's count goes into the run record.
+   * - R8-2
+     - minor
+     - Section Schedules and budgets still gives the four-lane update as
+       1,280 cycles at about two accesses a sample period, 66 samples to
+       spare before the swap, and the buffer free after 513 samples
+       (9,747 cycles). A lane serves its port only outside its sweep, so
+       the update takes 128 sample periods (2,560 cycles at 20), which
+       leaves 29 samples at 20 cycles and 7 at 19, and the buffer is free
+       514 samples (9,766 cycles at 19) after its last tail word. The same
+       table gives a sweep 16 cycles plus one for a coefficient access,
+       while the last lane's sum valid pulse has no slack for a late
+       accum_done. With a readback every 20 samples (about 6 periods over
+       the update) and a CLK stop that pacing recovers during the MAC (up to
+       about 5 samples), about 17 samples remain in operation, a quarter of
+       the table's figure.
+     - Fixed in the specification, section Schedules and budgets. The update
+       takes one access a sample period, 96 (128) sample periods or 1,920
+       (2,560) cycles at 20 a sample. A buffer is free for 530 (514)
+       samples, 10,070 (9,766) cycles at 19, and the swap has 163 (29)
+       samples to spare at 20 cycles a sample, 147 (7) at 19. The sweep row
+       reads 16 cycles, since an access waits for a free cycle and never
+       delays a sweep. Section Schedules at four lanes derives the margin in
+       operation, 28.5 samples less about 6.4 for a readback every 20
+       samples and up to 5 for a stop that pacing recovers, about 17.
+     - The estimator's update_before_swap assertion in every four-lane bench
+       run, and the estimator simulation of section Schedules at four lanes
+       (29 samples at 20 cycles, 7 at 19, 2 at 19 with readbacks). Open for
+       a stop inside a MAC or an update, which no run places there.
+   * - R8-3
+     - minor
+     - At four lanes the MAC's 8,329 cycles and the update's 128 periods fit
+       the 573 samples before the swap only while a sample takes 18.7 CLK
+       cycles or more. With RX_CLK at 170 ns and CLK slowed to 105 MHz
+       (17.85 cycles a sample), reads stay 17 or more cycles apart, so there
+       is no backlog and no restart, and every sample is sent on time. The
+       update ends about 22 samples after sym_pos 572. The next MAC waits for
+       it, so the next update reads the old active bank and overwrites the
+       pending one, and the pending swap, taken a symbol later, makes active
+       a bank that this update is still writing. The taps then follow no
+       model, against the slow-CLK claim of section Recovery after a CLK
+       stop. At three lanes the same CLK leaves 125 samples.
+     - Stated as a limit of the four-lane part in the specification,
+       sections Schedules at four lanes and Recovery at four lanes. The
+       update ends before its swap only at 18.7 CLK cycles a sample or more
+       (8,329 / 445), that is with CLK at 110.1 MHz (9.08 ns) or faster at
+       the fastest RX_CLK, or about 111.7 MHz with a readback every 20
+       samples. Below it the taps stop following the model, as in this
+       case. Section Recovery after a CLK stop limits its slow-CLK statement
+       to two and three lanes, where the MAC and the update take at most 466
+       of the 573 samples at pacing's 17 cycles a sample. The interface,
+       section Four-lane derivative, says that CLK must stay close to
+       117.6 MHz.
+     - The bench's runs at the fastest RX_CLK with CLK at 8.5 ns cover
+       operation at 117.6 MHz, with the update_before_swap and
+       swap_after_update assertions. Open for a slow CLK, since no run at
+       four lanes slows CLK.
+   * - R8-4
+     - minor
+     - Section Sum valid of the last lane says that the chip raises the last
+       lane's sum_in_valid in the cycle in which that lane's sweep ends.
+       Lane 3's sweep ends in cycle v + 17 = 23, and the table and the count
+       put the pulse in cycle v + 21 = 27. A pulse in cycle 23 gives
+       upper_valid in cycle 24, four cycles before contrib_pending, so
+       lane 3 adds sample m's contribution only at the next sample's pulse.
+       By then lanes 0 to 2 have loaded their next contributions over the
+       pending ones, and every estimate is wrong.
+     - Fixed in the specification, section Sum valid of the last lane. The
+       pulse comes in the cycle of lane 3's accum_done, v + 21 = 27, when its
+       last product has been accumulated, 19 cycles after the sample leaves
+       the lane and four after the last tap of its sweep, as the table and
+       the count have it. No other sentence of the four-lane sections put it
+       at the end of the sweep, and the interface does not describe this
+       signal.
+     - The four-copy lane simulation (same sums in the same cycles with the
+       pulse as with a tied input, spacings 17 to 23), and the four-lane
+       bench with the lanes' sum_order assertion on.
+   * - R8-5
+     - minor
+     - The wire figures of the bus table cannot be those of the buses it
+       describes. The write bus has 53 nets, each reaching the same pin of
+       four lanes 975.24 um apart, so at least 51,700 um against 4,359. r
+       runs from the output stage at y 281 to symbol timing at y 1,367,
+       32 nets of at least 34,700 um against 1,632. t's 24 data bits reach
+       the slots east of x 1,233 from x 603, at least 15,100 um against
+       1,620. Three sample hops of 26 nets at 37.8 um are 2,948 um against
+       2,377 for all 104 nets. The three-lane section gave the same hops
+       under 30 um for the same lane and stacking, where this one has
+       37.8 um and 100 um. The transmit side's +5.839 ns is in none of the
+       trial figures.
+     - Fixed in the specification, section Floorplan at four lanes. The bus
+       table's caption and text say that each wire figure sums the
+       half-perimeter of only the nets that leave the bus's source (named
+       after its source register, or on the lanes' output pins), so the
+       first segment up to a repeater or branch and not the bus's whole
+       length, measured the same way in every trial so that it compares
+       them. The routed lengths are in the bus plan of doune_fbc4, generated
+       from the routed database. The trial table gains the worst slack into
+       the transmit FIFO's and interface's registers (+5.037, +5.839,
+       +6.623 and +5.687 ns). The hops follow from the abutting lanes' pin
+       positions, 15.1 to 57.1 um for the samples and 58.8 to 139.4 um for
+       the sums, in section Floorplan of the three-lane derivative too.
+     - The bus plan of doune_fbc4 from its routed database, with each bus's
+       routed length, repeaters, layers and slack. Open until it is
+       generated from the final layout.
+   * - R8-6
+     - minor
+     - The interface's section Release 1.5, on which the derivative builds,
+       puts a clip's CLK cycle within one RX_CLK period after the sample's
+       capture. Sample n enters the receive FIFO at R(n+1) and reaches the
+       output stage before R(n+2), so the clip comes one to two periods
+       after capture, and later after a CLK stop. In the interface's
+       underrun example, a clearing write whose frame ends at R(k+2), during
+       the stop, is made a few cycles after CLK runs, and sample k clips
+       about 8 cycles after CLK runs, so CLIPPED stays set where the text
+       has the clear win.
+     - Fixed in the interface, section Release 1.5. A clip of sample n
+       lands between R(n+1), the receive FIFO write, and R(n+2) in
+       operation, about 8 CLK cycles after R(n+1). After a CLK stop it comes
+       only when the core reads the sample, past R(n+2), until the recovery
+       bound. The order of a clearing write whose frame ends in that window,
+       one that ends during a stop included, is free, and the underrun
+       example is worked through. Section Four-lane derivative gives the
+       same window at four lanes, with its bound of 80 periods.
+     - The clip steps of the fullscale run in operation. Open for a clear
+       during a CLK stop, which no run makes.

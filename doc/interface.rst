@@ -495,11 +495,32 @@ CLK edge that loads the clipped sample toward the transmit FIFO, and IRQ
 follows one CLK cycle later, so IRQ rises more than one RX_CLK period before
 that sample leaves TX_D, where the sample is sent at all (a late sample is
 sent as zero). A write of one clears CLIPPED unless a clip comes in the same
-cycle. The CLK cycle of a clip is not visible at the pins: it comes within
-one RX_CLK period after the sample's capture, so a clearing write that ends
-inside that period may or may not leave the bit set, and the order is free
-there. DP_RESET leaves IRQ_PENDING and IRQ_ENABLE as they are, and
-RST_N clears both. A write of 0xFFFF to IRQ_ENABLE reads back 0x001F.
+cycle. DP_RESET leaves IRQ_PENDING and IRQ_ENABLE as they are, and RST_N
+clears both. A write of 0xFFFF to IRQ_ENABLE reads back 0x001F.
+
+The CLK cycle of a clip is not visible at the pins, so a clip and a clearing
+write are ordered only outside a window. Sample n is written into the
+receive FIFO at R(n+1). The core reads it once the write pointer has passed
+the two-stage synchronizer, and the output stage loads it four cancel path
+stages later, about 8 CLK cycles after R(n+1). In operation that is always
+before R(n+2), or the sample would be late. So the clip of sample n lands
+between R(n+1) and R(n+2), one to two RX_CLK periods after its capture. A
+clearing write whose frame ends in that window may or may not leave CLIPPED
+set, and the order is free there. A write whose frame ends before R(n+1) is
+made before the clip, and in operation one that ends after R(n+2) is made
+after it.
+
+After a CLK stop a sample that waited in the receive FIFO, or that arrived
+while the core caught up, reaches the output stage only when the core reads
+it, so its window runs from R(n+1) until then, which can be several periods
+past R(n+2). A clearing write whose frame ends during the stop is made a few
+CLK cycles after CLK runs, inside the window of every sample that waited, so
+the order is free there too. In the example of section Underrun, a clearing
+write whose frame ends at R(k+2) is made a few cycles after CLK runs, and
+sample k, if it clips, does so about 8 CLK cycles after CLK runs, so CLIPPED
+may stay set. From the recovery bound of section Underrun on, every window
+ends before R(n+2) again. Samples dropped by an automatic restart never
+clip.
 
 Four-lane derivative
 --------------------
@@ -537,3 +558,17 @@ set, and every other readback makes a lane request. In the overrun example
 of section Overrun, new sample 0 is still captured at R(k+18), and R(k+86)
 captures new sample 68, the first sent with its value. The four-lane cases
 of the reference model give every other figure that the testbench checks.
+
+The receive FIFO and the cancel path are those of release 1.5, so a clip
+lands in the same window as there (section Release 1.5), between R(n+1) and
+R(n+2) in operation and later after a CLK stop. At four lanes the windows end
+before R(n+2) again at the latest from the bound of 80 RX_CLK periods after
+CLK runs.
+
+CLK must stay close to 117.6 MHz at four lanes. Below the limit that the
+specification derives in its section Schedules at four lanes (about 110 MHz
+at the fastest RX_CLK), a tap update ends after its bank swap, and the taps
+and the sample values no longer follow the reference model. Down to about
+100 MHz this shows in no event, since no sample is late and no restart is
+made. A stop with CLK at 117.6 MHz on both sides of it is recovered as at
+three lanes.

@@ -345,7 +345,7 @@ Per sample, at 19 cycles between FIFO reads:
    * - Cancel path to the transmit FIFO write
      - 6 (at most 6)
    * - Lane sweep after the shift
-     - 16 plus one for a coefficient access
+     - 16, since a coefficient access waits for a free cycle
    * - Sum cascade, 2 cycles a lane, four lanes
      - 8
    * - Symbol timing, two SRAM accesses each
@@ -360,13 +360,13 @@ Per symbol, at three lanes (four in brackets):
      - Cycles
    * - MAC, 2 x 64 x 16 LANES + 128
      - 6,272 (8,320)
-   * - Update, a read and a write of every tap in idle slots, about two
-       accesses a sample period
-     - 960 (1,280)
+   * - Update, a read and a write of every tap in the lanes' free cycles,
+       one access a sample period
+     - 96 (128) sample periods, 1,920 (2,560) cycles at 20 a sample
    * - Buffer free, from its last tail word to the prefix region after next
-     - 529 (513) samples, 10,051 (9,747) cycles
+     - 530 (514) samples, 10,070 (9,766) cycles at 19 a sample
    * - Update done to swap at sym_pos 572
-     - 191 (66) samples to spare
+     - 163 (29) samples to spare at 20 cycles a sample, 147 (7) at 19
 
 Memories
 --------
@@ -645,15 +645,21 @@ never as another sample's. Until a restart, a transmit side that has read
 eight samples more than were written sends every sample as zero (release 1.0's
 out-of-step rule), since its count difference would otherwise wrap.
 
-With CLK running slowly rather than stopped the same holds once CLK runs at
-117.6 MHz again, with one limit. While CLK runs slowly, restarts may follow
-one another, and the samples that the core processes before each of them
-advance symbol timing's count and may start an update. How many there were
-depends on the CLK rate and phase and does not show at the pins, so after such
-a stretch the timing and the rule of own value or zero hold from the bound,
-while the values follow the reference model only for the stream that the core
-processed, which a testbench cannot know. The testbench checks stops, not
-slow stretches.
+At two and three lanes, with CLK running slowly rather than stopped, the same
+holds once CLK runs at 117.6 MHz again, with one limit. While CLK runs slowly,
+restarts may follow one another, and the samples that the core processes
+before each of them advance symbol timing's count and may start an update. How
+many there were depends on the CLK rate and phase and does not show at the
+pins, so after such a stretch the timing and the rule of own value or zero
+hold from the bound, while the values follow the reference model only for the
+stream that the core processed, which a testbench cannot know. The testbench
+checks stops, not slow stretches. At these lane counts a tap update always
+ends before its swap, because the core processes a sample in 17 CLK cycles at
+the least. At three lanes the MAC and the update then take at most
+6,281 / 17 + 96 = 466 of the 573 samples before the swap (the three-lane
+figures of section Schedules at four lanes), and fewer at two. At four lanes
+a slow CLK can make an update miss its swap, so the statement holds there
+only above the CLK limit of section Schedules at four lanes.
 
 Read pacing leaves one weakness. A sample read late is sent as zero, but its
 computed transmit value still enters the lanes and the capture buffer, as in
@@ -1094,11 +1100,12 @@ The long buses and the room they have:
   pins on the stack's west edge, 24 bits with valid and bank. The lane has
   its sample inputs and sum outputs at the south-west corner of its west
   edge and its sample outputs and sum inputs at the north-west corner, in
-  matching order, so lane k's sample outputs meet lane k+1's inputs across a
-  hop of under 30 um. t and r also run down the hub column to the capture
-  buffers' pins.
+  matching order, so lane k's sample outputs meet lane k+1's inputs across
+  vertical hops of 15.1 to 57.1 um. t and r also run down the hub column to
+  the capture buffers' pins.
 * Sum cascade. Lane 2's sums leave its south-west corner for lane 1's sum
-  inputs at its north-west corner across the same short hop, and so on down.
+  inputs at its north-west corner across vertical hops of 58.8 to 139.4 um,
+  and so on down.
   Lane 0's sums leave its south-west corner for the subtractor in the hub,
   48 bits with valid.
 * Coefficient bus. The estimator writes 48 bits of data, 5 of address and a
@@ -1945,8 +1952,11 @@ the last lane that gate never closes, and its 48 registers are clocked in
 every cycle while they hold zero. Release 1.4's lane 2 drew 0.268 mW more
 than lane 0 for that reason (sign-off's power script with each copy's own
 activity, run record of the spare cells). In doune_fbc4 the chip raises the
-last lane's sum_in_valid for one cycle per sample instead, in the cycle in
-which that lane's sweep ends, and the lane itself is unchanged.
+last lane's sum_in_valid for one cycle per sample instead, in the cycle of
+that lane's accum_done, when its last product has been accumulated and its
+contribution registers load. That is 19 cycles after the sample leaves the
+lane, and four cycles after the last tap of its sweep. The lane itself is
+unchanged.
 
 The timing follows from fbc_lane_lp. Cycles are counted from the cycle in
 which the cancel path's t_valid is high (cycle 0). Lane k sees its sample
@@ -2101,13 +2111,37 @@ the fastest RX_CLK, and the estimator's next access reaches the lane 6 to 8
 cycles after the last one was served, in the next free stretch. The update's
 2 x 16 LANES accesses therefore take 2 x 16 LANES sample periods. The swap
 at sym_pos 572 comes 573 samples after the last tail word, so at four lanes
-the MAC and the update use 544 of them at 20 cycles a sample and 566 at 19.
+the MAC and the update use 8,329 / 20 + 128 = 544.5 of them at 20 cycles a
+sample and 566.4 at 19.
+
 Sustained reads 19 cycles apart cannot happen, since the fastest RX_CLK
-averages 19.99 cycles, so the margin in operation is about 29 samples less
-the readbacks. A CLK stop that read pacing recovers should cost about one
-sample more for each sample that waited, which was not simulated. The
+averages 19.99 cycles, so we budget at 20 cycles a sample, which leaves 28.5
+samples. Two things take from that in operation. A readback every 20 samples
+takes one access slot from the update each time, about 6.4 sample periods
+over its 128 (the simulation lost 5 at 19 cycles a sample). A CLK stop that
+read pacing recovers costs about one sample for each sample that waited, up
+to 5, because the MAC and the update get no cycles while the samples wait.
+That leaves about 28.5 - 6.4 - 5 = 17 samples in operation, against 163 less
+the same costs at three lanes. The cost of a stop was not simulated. The
 estimator's update_before_swap assertion checks the deadline in every bench
 run.
+
+The deadline sets a limit on CLK that the two- and three-lane parts do not
+have. With c CLK cycles a sample period, the MAC and the update take
+8,329 / c + 128 of the 573 samples, which fits only while c is at least
+8,329 / 445 = 18.7. At the fastest RX_CLK (170 ns) the four-lane part
+therefore needs CLK at 110.1 MHz (9.08 ns) or faster, and with a readback
+every 20 samples at about 111.7 MHz (19.0 cycles a sample) or faster. The
+limit is a number of cycles a sample, so it falls in proportion with a slower
+RX_CLK. Below it the design gives no protection. Read pacing keeps up with
+RX_CLK down to 17 cycles a sample (100 MHz at 170 ns), so between about 100
+and 110 MHz no sample is late and no restart is made, while every update ends
+after its swap. The next MAC waits for that update, so the update after it
+reads the bank that is still active and overwrites the pending one, and the
+pending swap, taken at the next sym_pos 572, makes active a bank that this
+update is still writing (the estimator's swap_after_update assertion fires).
+From then on the taps no longer follow the reference model until DP_RESET or
+RST_N clears them. No bench run slows CLK.
 
 The capture buffers have room to spare. A buffer is free once the MAC's
 last read is made, 8,329 cycles after its last tail word, and the capture
@@ -2230,6 +2264,11 @@ derivative, figures at the slow corner with placement parasitics):
      - +6.630
      - +6.414
      - +6.595
+   * - Worst slack, into the transmit FIFO's and interface's registers (ns)
+     - +5.037
+     - +5.839
+     - +6.623
+     - +5.687
    * - Global route overflow
      - 420
      - 138
@@ -2310,11 +2349,18 @@ and, under the accumulator, the residual SRAM with 124.8 um to the stack and
 40.3 um) holds the transmit interface beside TX_D and TX_CLK, and the
 transmit FIFO's slots sit east of capture B.
 
-The long buses and where they run in the south trial (summed half-perimeter
-wire length of each bus's bits at placement, and the placed position of
-their registers):
+The long buses and where they run in the south trial, with the placed
+position of their registers. The wire figure is not a bus's whole length. It
+sums, at placement, the half-perimeter of only the nets that leave the bus's
+source (the nets named after its source register, or those on the lanes'
+output pins), so it covers each bit's first segment, up to its first
+repeater or branch. For the transmit side it covers the nets into the
+transmit interface's cells. Every trial was measured the same way, so the
+figures compare the trials. The routed lengths, repeaters and slack of each
+bus are in the bus plan of doune_fbc4 (doc/bus_plan_fbc4.rst), which is
+generated from the routed database.
 
-.. list-table::
+.. list-table:: Long buses of the south trial, first segment of each bit at placement
    :header-rows: 1
 
    * - Bus
@@ -2339,16 +2385,18 @@ their registers):
      - write 4,359 (53 nets), read 15,381 (192 nets)
      - +6.341 into the lanes' pins
    * - Sample chain
-     - Along the stack's west edge. Lane k's sample outputs meet lane k+1's
-       inputs across a hop of 37.8 um.
+     - Along the stack's west edge. The lanes abut, so lane k's sample
+       outputs, down from its north-west corner, meet lane k+1's inputs, up
+       from its south-west corner, across vertical hops of 15.1 to 57.1 um.
      - 2,377 (104 nets)
      - +6.531
    * - Sum cascade
      - Along the stack's west edge, lane k+1's sum outputs to lane k's sum
-       inputs across 100 um. Lane 0's sums leave its south-west corner for
-       the estimate queue in the cancel path. The last lane's sum valid
-       count sits just west of lane 3's north-west corner (x 538,
-       y 1,483).
+       inputs across vertical hops of 58.8 to 139.4 um, since these pins
+       follow the sample pins in each group. Lane 0's sums leave its
+       south-west corner for the estimate queue in the cancel path. The
+       last lane's sum valid count sits just west of lane 3's north-west
+       corner (x 538, y 1,483).
      - 16,537 (196 nets)
      - +6.630
    * - Transmit side
@@ -2462,6 +2510,19 @@ again, every sample leaves TX_D exactly four periods after its capture with
 the reference model's value. The read-pacing weakness covers up to
 16 LANES + 3 = 67 samples after the last late one.
 
+A stop that read pacing recovers costs the tap update about one sample of
+the margin of section Schedules at four lanes for each sample that waited, 5
+at most, and a stop that ends in a restart releases lock, so that a pending
+swap waits for lock again.
+
+A slow CLK is different at four lanes. The statement of section Recovery
+after a CLK stop on CLK running slowly holds here only while CLK stays at
+110.1 MHz or faster at the fastest RX_CLK (18.7 cycles a sample). Between
+that and about 100 MHz no restart is made, but each update ends after its
+swap and the taps stop following the reference model (section Schedules at
+four lanes). The four-lane part must therefore run CLK close to 117.6 MHz,
+and no run checks a slow CLK at four lanes.
+
 Registers at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2481,3 +2542,13 @@ the workload and bench_msps of at least 5.6) and the settings shared by
 every chip. The own checks run on the derivative as on doune_fbc3, with the
 register distances above among the figures. The testbench runs on cases
 that the reference model writes at four lanes.
+
+The cell ceiling holds the chip level alone, without its four lanes, which
+are macros there. The locked limits set it at twice the estimated 21,000
+cells of that level, and the sign-off command's size check counts that level
+and leaves out the cells inside fbc_lane_lp. The chip level counts 20,302
+cells at first synthesis (section Size). The routed chip adds the spare
+cells, their ties, the clock tree and repair, and its count is the sign-off
+run's figure, in the run record. The size check passed on the routed work
+layout. The flat count over both levels, about 42,200 cells at synthesis
+(20,302 + 4 x 5,475), is not what the ceiling holds.

@@ -778,3 +778,234 @@ coverage and mutants, work build) gave lines 98.99% and branches 97.37%,
 with none of the gaps in the new logic, and 29 of 30 and 17 of 20 mutants
 caught. It drew no mutant in the new logic, and the four survivors are those
 of release 1.3 above.
+
+Four-lane derivative bench
+--------------------------
+
+doune_fbc4 (release 1.6) is verified with release 1.5's bench on four-lane
+cases. `make fbc4-sources` copies rtl/ and tb/ to build/fbc4/src, applies
+the whole patch series and then the derivative's doune_fbc4/rtl.patch and
+doune_fbc4/tb.patch, and writes the model with doune_fbc4/model.patch to
+build/fbc4/model (design file designs/doune_fbc4.json). The twelve runs keep
+their names.
+
+Cases
+~~~~~
+
+`make fbc4-cases` writes tests/cases/lanes4 (the model's cases with
+``--lanes 4``) and tests/cases/clip4 (the clip cases with ``--clip --lanes
+4``) from the patched model. The model's patch changes only the case
+generator. At four lanes the MAC and the tap update take longer, so the
+update that stop_short's second stop must find under way ends at sample
+5,128, after the 5,050 samples that the case has at two and three lanes. The
+generator's own check stops there, and stop_short therefore runs to 5,250
+samples at four lanes. Every other case has the samples, echo and settings
+of the two-lane one, and the four-lane files say in their first line that
+they come from the patched generator. The patched generator still writes
+tests/cases, lanes3 and clip3 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Zero after the restart
+     - Echo power, four lanes
+     - Echo power, three lanes
+   * - workload
+     - no restart
+     - 9,004 to 817 (10.4 dB)
+     - 9,023 to 760 (10.7 dB)
+   * - stop_short
+     - samples 4,650 to 4,662 and new samples 0 to 67, from sample 4,663
+     - 8,759 to 5,533
+     - 9,020 to 5,553
+   * - stop_long
+     - samples 3,600 to 3,617 and new samples 0 to 67, from sample 3,618
+     - 9,595 to 7,869
+     - 9,584 to 7,597
+
+Lock, pred, the swaps, the stops and the relock fall on the same samples as
+at three lanes (workload locked from 1,728 with 11 swaps and new taps from
+3,456, stop_long relocked at 5,778 and swapped at 6,332). New sample 68 is
+the first nonzero one after both restarts, so a chip with three lanes' count
+of 52 quiet samples fails at new sample 52, and one with 69 at new sample 68.
+
+`make fbc4-cases-check` writes both sets again into build/fbc4_cases and
+compares them with the committed files. `make fbc4-cases-check-bad` puts
+lanes3/stop_long.cfg into a copy of lanes4 and passes only if the check then
+fails on that file and nothing else. It does, on the first line, word 7
+(LANES 3 against 4) and the echo power in words 11 and 12.
+
+Bench changes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change at four lanes, and why
+   * - every run
+     - load_case reads lanes4, and the clip cases come from clip4.
+   * - test=workload
+     - The MAC takes 8,320 cycles at four lanes, so the first tap update is
+       expected from sample 3,295 and the first swap comes at 3,453. The
+       eleven frames of the readbacks take 227 samples, and started 40
+       samples before the update, as in release 1.5, they ran past the swap
+       ("readbacks ran past the first swap"). They now start at the latest
+       sample that ends them 16 samples before the swap (3,213), and the
+       last selections and the readback still fall in the update.
+   * - test=spi
+     - At four lanes every lane number names a lane (interface
+       specification, section Four-lane derivative), so the check that lane
+       LANES answers zero at once is replaced by a readback of lane 3 word 31
+       through a lane request, which must answer zero after RST_N.
+   * - test=fullscale (and +test=clipped)
+     - three new clip steps in case stops, below.
+
+Clip steps around stops and DP_RESET
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's bench left three outcomes of the interface specification
+(section Release 1.5) untested: a clip in a sample that is later sent as
+zero, clips in samples that an automatic restart drops, and a clip in the
+last sample loaded before DP_RESET. The clip case stops (445 samples, CTRL
+0x0001, GAIN 0x110) covers all three, after release 1.5's steps in the same
+run. Its background sits at the limits that round to exactly 2,047 and
+-2,048, as in the edges case, and only IRQ_ENABLE bit 4 is set. The model
+gives the stream, with the restart, the quiet samples and a clip flag for
+every sample that is loaded, and the generator checks that every dropped
+and quiet sample would clip if it were loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What the bench does and checks
+     - Outcome
+   * - Clip in a sample sent as zero
+     - Sample 96 clips both halves. CLK stops from 30 ns before R(97) until
+       10 ns after R(99), as at the first stop of test=underrun. IRQ must be
+       low until CLK runs, samples 96 and 97 zero on TX_D and 98 to 111
+       zero or their value, and at R(112) IRQ must be high with
+       IRQ_PENDING 0x0014 (underrun and CLIPPED).
+     - passes: IRQ rose 7.5 CLK cycles after CLK ran again, and 8 of the 14
+       samples from 98 to 111 went out as zero
+   * - Clips in samples that a restart drops
+     - CLK stops across seven edges from sample 200, as at the second stop of
+       stop_short. Samples 200 to 212 (seven waiting in the receive FIFO and
+       six captured while the restart acts) and the 68 quiet samples from
+       new sample 0 at 213 would all clip. IRQ must stay low from before the
+       stop until probe sample 309 enters the receive FIFO, IRQ_PENDING must
+       read 0x0004 (underrun alone) at R(213), every sample must match the
+       model (zero to new sample 67), and the probe must raise IRQ.
+     - passes
+   * - Clip in the last sample loaded before DP_RESET
+     - Sample 405 clips and enters the receive FIFO at R(406). The write
+       that sets DP_RESET ends 10 ns after R(407), one period later, by which
+       time the sample has been loaded (interface specification, section
+       Underrun). IRQ must be low until R(406) and high after the write,
+       IRQ_PENDING must read 0x0010 while DP_RESET is set and after it is
+       cleared, and IRQ_ENABLE must keep bit 4. The first 64 samples are
+       then replayed.
+     - passes
+
+We tried each step against faults planted in scratch copies of the RTL, run
+with ``+test=clipped``. Clips ignored while a second sample waits in the
+receive FIFO pass every release 1.5 step and fail the first new step (IRQ
+low after sample 96, IRQ_PENDING 0x0004). A clip flag reported at the next
+sample's load fails the sweep of release 1.5 and the last new step, since no
+sample is loaded after sample 405. DP_RESET clearing CLIPPED, and a clip flag
+24 CLK cycles late, fail release 1.5's steps first. Removing the restart term
+from the clip event, or from the pipeline stage in front of it, passes every
+step, because at the stop timing that the bench uses no sample is in the
+cancel path when the restart begins. The interface specification does not
+say where a stop at another phase would leave a sample, so no step depends
+on it.
+
+Sign-off results
+~~~~~~~~~~~~~~~~
+
+The four-lane copy of the slow workload bench is an [[extra_bench]] of
+doune_fbc4. make fbc4-sources writes it to build/fbc4/bench from
+tests/bench13/slow_workload_tb.sv and tests/bench16/slow_workload_tb.patch,
+which make it read lanes4 and time its readbacks by the four-lane MAC. It
+runs at 188 ns with the readbacks 8 samples early. With the lane's packed
+write held to its first slot (pack_pending stuck at 0, planted in a scratch
+copy), it fails with 1,491 TX_D errors from sample 6,912 on, the first ones
+one LSB off, while all twelve main runs pass. That is why it stays listed although the default draw
+has no mutant there.
+
+The figures come from one run, `signoff run signoff/doune_fbc4.toml -j 4
+--only lock,design,bench,coverage,mutants --out build/bench4_signoff`, on
+the sources of make fbc4-sources at the default seed. It gave SIGNOFF
+PARTIAL with lock, design, bench, coverage and mutants passed, in 5 min 45 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Required
+   * - Bench runs
+     - 12 of 12 BENCH PASS, every sample sent checked against the case at
+       four RX_CLK periods
+     - all
+   * - FIGURE msps (test=workload)
+     - 5.882
+     - at least 5.6
+   * - Zero samples after a restart (test=underrun, test=overrun)
+     - 68, new samples 0 to 67
+     - 16 LANES + 4
+   * - Lines covered
+     - 99.18% (1,092 of 1,101), 99.2% by the main bench alone
+     - 90%
+   * - Branches covered
+     - 97.63% (412 of 422), 97.4% by the main bench alone
+     - 90%
+   * - Mutants caught, all
+     - 96.667% (29 of 30), the same by the main bench alone
+     - 26 of 30
+   * - Mutants caught, control
+     - 85% (17 of 20), the same by the main bench alone
+     - 14 of 20
+   * - Simulator time
+     - 7.92 s for the twelve runs, 1.16 s for the added bench
+     - under 40 s
+
+The mutant check set aside 10 draws that change only an SRAM's idle pins,
+reads that nothing uses, the order of words or scan mode, and proved three
+equal (a lane reset term of the estimator's sample load, upper_valid never
+reset, a start count bit of the transmit interface). The four survivors are
+doune_fbc3's, and none shows at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - lane 2's coefficient SRAM read enable stuck at 1
+     - A read that nothing uses. The lane loads the read word into its own
+       register only after its own reads.
+   * - '!restart' stuck at 1 in u_cancel.t_valid
+     - As at three lanes. The 68 quiet samples flush the sample from the 64
+       taps, the restart clears the transmit FIFO's written count, and the
+       estimator sees lock low. The clip event has its own restart term, and
+       the restarting stops of the bench leave no sample in the cancel path
+       when the restart begins.
+   * - '!update_busy' stuck at 1 in mac_start
+     - At four lanes the MAC (8,320 cycles) and the update (about 1,280)
+       end about 480 samples after the last tail word at 170 ns, and the
+       next capture is full at least 575 samples later. A restart or a move
+       of pred abandons the capture under way.
+   * - rd_restart stuck at 0 for the receive FIFO's rd_q
+     - The restart still clears rd_valid, and rd_q is read only with it.
+
+Uncovered are a capture abandoned in its tail region and a capture start
+that finds its buffer busy, the estimator's zero answer in a cycle without a
+readback, the lanes' zero sum during the clear, two branches of the
+registers' readback handshake (the acknowledge of a stale request, and
+DP_RESET set while COEF_BUSY is set), SCK edges after the 32nd bit of a
+frame, pred moving backwards in tracking, and the scan output multiplexer.
+None is in the logic that release 1.6 changes. The other
+sign-off checks of doune_fbc4, gate-level simulation among them, need its
+netlists and layout and were not run here.

@@ -13,3 +13,12 @@ extra_rules = false
 synth = "build/doune_fbc4/1_synth.v"
 def = "build/doune_fbc4/final.def"
 gds = "build/doune_fbc4/final.gds"
+
+# Tap updates whose writes meet a shift in a lane, which the main bench's
+# fixed 170 ns timing never gives (the packed write's second slot). It is the
+# release 1.3 bench on the four-lane cases, patched into a copy by make
+# fbc4-sources.
+[[extra_bench]]
+top = "slow_workload_tb"
+files = ["build/fbc4/bench/slow_workload_tb.sv"]
+plusargs = ["+rx_period_ns=188 +readback_lead=-8"]

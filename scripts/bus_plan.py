@@ -198,6 +198,11 @@ def channels(layout):
     capture_top = max(capture_a[3], capture_b[3])
     hub_top = min(stack[3], residual[1])
 
+    # doune_fbc4 moves the accumulator to the north edge over the stack.
+    if accumulator[1] >= stack[3]:
+        regions = north_row_channels(layout.core, lanes, stack, residual, window, accumulator, capture_a, capture_b)
+        return tiled(layout, regions)
+
     # Some pieces exist in one floorplan only: the hub column under the
     # residual SRAM when the stack ends below it, the stack's corner beside
     # that SRAM when it rises past it, and the corners east of capture B and
@@ -218,6 +223,37 @@ def channels(layout):
         "over the residual SRAM": [residual],
         "over the product window": [window],
     }
+    return tiled(layout, regions)
+
+
+def north_row_channels(core, lanes, stack, residual, window, accumulator, capture_a, capture_b):
+    """Channels of the arrangement with both capture buffers on the south edge, the accumulator and the window
+    on the north edge over the stack, and the residual SRAM in the hub column west of the stack."""
+    west, south, east, north = core
+    capture_top = max(capture_a[3], capture_b[3])
+    north_row = min(accumulator[1], window[1])
+    first, second = sorted([accumulator, window])
+
+    # The corners beside capture A, east of capture B and east of the north
+    # row are there only when those strips stop short of the core's edges.
+    return {
+        "hub column": [(west, stack[1], stack[0], residual[1]), (west, residual[1], residual[0], residual[3]),
+                       (residual[2], residual[1], stack[0], residual[3]), (west, residual[3], stack[0], north_row)],
+        "estimator band": [(west, capture_top, east, stack[1]), (west, south, capture_a[0], capture_top),
+                           (capture_b[2], south, east, capture_top)],
+        "symbol timing band": [(stack[0], stack[3], east, north_row), (second[2], north_row, east, north)],
+        "launch column": [(stack[2], stack[1], east, stack[3])],
+        "capture gap": [(capture_a[2], south, capture_b[0], capture_top)],
+        "north gap": [(first[2], north_row, second[0], north)],
+        "over the lanes": lanes,
+        "over the accumulator": [accumulator],
+        "over the capture buffers": [capture_a, capture_b],
+        "over the residual SRAM": [residual],
+        "over the product window": [window],
+    }
+
+
+def tiled(layout, regions):
     regions = {name: [box for box in boxes if min(box[2] - box[0], box[3] - box[1]) >= MIN_CHANNEL_UM]
                for name, boxes in regions.items()}
     check_tiling(layout, regions)

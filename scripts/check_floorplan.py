@@ -381,7 +381,9 @@ def check(args, report):
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
             distance = gap(boxes[first], boxes[second])
-            stacked = {chip.components[first]["master"], chip.components[second]["master"]} == {lane_master} and distance == 0.0
+            # Abutting lanes may sit a rounding error apart once their outlines are added up in floats.
+            stacked = ({chip.components[first]["master"], chip.components[second]["master"]} == {lane_master}
+                       and 0.0 <= distance < 0.5 / chip.scale)
             if stacked:
                 continue
             nearest = distance if nearest is None else min(nearest, distance)
@@ -411,17 +413,18 @@ def check(args, report):
         stack.append((int(index[1]), name.replace("\\", ""), chip.components[name]["at"]))
     stack.sort()
     hub = [component["at"][0] for name, component in chip.components.items()
-           if name.replace("\\", "").startswith(HUB) and component["at"]]
+           if name.replace("\\", "").startswith(args.hub) and component["at"]]
     hub_x = sum(hub) / len(hub) if hub else None
     faults = [f"{name} {at[2]}" for _, name, at in stack if at[2] != "N"]
     faults += [f"{name} at x {at[0]:.2f}" for _, name, at in stack if abs(at[0] - stack[0][2][0]) > 0.01]
     faults += [f"{upper} not on {lower}" for (_, lower, below), (_, upper, above) in zip(stack, stack[1:])
                if abs(above[1] - below[1] - lane_height) > 0.01]
     if hub_x is None:
-        faults.append(f"no {HUB.rstrip('.')} cells")
+        faults.append(f"no {args.hub.rstrip('.')} cells")
     elif hub_x >= stack[0][2][0]:
         faults.append(f"the hub at x {hub_x:.0f} um is not west of the lanes")
-    text = f"{len(stack)} lanes R0 stacked at x {stack[0][2][0]:.2f} um, lane 0 at the bottom, their pin edge facing the cancel path"
+    facing = "the cancel path" if args.hub == HUB else f"{args.hub}*"
+    text = f"{len(stack)} lanes R0 stacked at x {stack[0][2][0]:.2f} um, lane 0 at the bottom, their pin edge facing {facing}"
     text += f" at x {hub_x:.0f} um" if hub_x is not None else ""
     report.line(not faults, "lane_stack", text + (": " + "; ".join(faults[:3]) if faults else ""))
 
@@ -542,6 +545,8 @@ def main():
     parser.add_argument("--lane-lef", default="build/fbc_lane/views/fbc_lane.lef", help="the lane's abstract as the chip reads it")
     parser.add_argument("--lane-master", default=LANE_MASTER, help="the lane's module, as the chip instantiates it")
     parser.add_argument("--lef", action="append", default=[], help="another LEF beside the kit's")
+    parser.add_argument("--hub", default=HUB,
+                        help="name prefix of the cells that the lanes' pin edge must face, the whole cancel path unless named")
     args = parser.parse_args()
     args.chip_def = args.chip_def or os.path.join(args.chip_build, "3_3_place.def")
     args.chip_floorplan = args.chip_floorplan or os.path.join(args.chip_build, "2_2_scan_swap.def")

@@ -149,6 +149,89 @@ check-floorplan-fbc3:
 	  --lane-def $(FBC3_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC3_CHECK_LANE_BUILD)/3_1_scan.def \
 	  --lane-lef $(FBC3_CHECK_LANE_BUILD)/views/$(FBC3_CHECK_LANE).lef
 
+# Release 1.6, the four-lane derivative
+# Its RTL is the patched copy from make fbc4-sources, and its layout is
+# checked as far as it has got, with doune_fbc3's limits. The bus plan finds
+# the channels of its own macro arrangement. Its slack comes from sign-off's
+# parasitics once a whole run has written them, and from the flow's
+# extraction until then, so the documents can follow each rebuild.
+FBC4_CHECK_BUILD ?= build/doune_fbc4
+FBC4_CHECK_OUT ?= build/checks/fbc4
+FBC4_CHECK_LANE ?= fbc_lane_lp
+FBC4_CHECK_LANE_BUILD = build/$(FBC4_CHECK_LANE)
+FBC4_CHECKS = CHECK_BUILD=$(FBC4_CHECK_BUILD) CHECK_SIGNOFF=build/signoff/doune_fbc4 CHECKS=$(FBC4_CHECK_OUT) \
+  CHECK_LANE=$(FBC4_CHECK_LANE) CHECK_DESIGN=designs/doune_fbc4.json BUS_PLAN=flow/doune_fbc4/bus_plan.toml \
+  BUS_PLAN_DOC=doc/bus_plan_fbc4.rst BUS_PLAN_DOC_TARGET=bus-plan-doc-fbc4 BUS_PLAN_FLAT_PARASITICS=1 \
+  PAD_LIST=doc/pad_list_fbc4.rst PAD_LIST_TARGET=pad-list-update-fbc4 PAD_LIST_TITLE='Doune-FBC4 pad list' \
+  FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100 --spare-limit'
+
+.PHONY: own-checks-fbc4 check-floorplan-fbc4 bus-plan-doc-fbc4 pad-list-update-fbc4
+own-checks-fbc4:
+	@status=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(CHECKS_MAKE) $(FBC4_CHECKS) $$target || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks of doune_fbc4: all passed"; else echo "own checks of doune_fbc4: some failed"; fi; \
+	exit $$status
+
+# The bus plan's slack is timed again first, whatever its verdict, since every
+# rebuild moves it, so make bus-plan-doc-fbc4 pad-list-update-fbc4 rewrites
+# both documents after a rebuild.
+bus-plan-doc-fbc4:
+	-@$(CHECKS_MAKE) $(FBC4_CHECKS) flat-timing
+	@$(CHECKS_MAKE) $(FBC4_CHECKS) bus-plan-doc
+
+pad-list-update-fbc4:
+	@$(CHECKS_MAKE) $(FBC4_CHECKS) pad-list-update
+
+# The estimate queue spreads east along the estimator band under the stack,
+# so the lanes' pin edge is held against the cancel path's output stage,
+# which feeds lane 0.
+check-floorplan-fbc4:
+	python3 scripts/check_floorplan.py --chip-build $(FBC4_CHECK_BUILD) --chip-def $(FBC4_CHECK_BUILD)/3_4_spares.def \
+	  --lane-master $(FBC4_CHECK_LANE) --hub 'u_core.u_cancel.t_' \
+	  --lane-def $(FBC4_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC4_CHECK_LANE_BUILD)/3_1_scan.def \
+	  --lane-lef $(FBC4_CHECK_LANE_BUILD)/views/$(FBC4_CHECK_LANE).lef
+
+# Bad cases of the derivative's own checks
+# The bus plan must stop on two macro arrangements that its channels do not
+# tile, and on the same layout with capture B back in place it must get past
+# them. It must also stop when flat timing has not run. The floorplan check,
+# the pad list and the spare figure each fail on the derivative's own layout
+# or list spoilt.
+FBC4_BUS_CASES := tests/cases/bus_plan_fbc4_bad
+FBC4_CASES_OUT := $(FBC4_CHECK_OUT)/cases
+FBC4_BUS_CASE_ARGS = --lane-lef $(FBC4_BUS_CASES)/lane.lef --lane-master $(FBC4_CHECK_LANE) \
+  --plan flow/doune_fbc4/bus_plan.toml --slack $(FBC4_BUS_CASES)/func_net_slack.txt
+
+.PHONY: own-checks-cases-fbc4
+own-checks-cases-fbc4:
+	mkdir -p $(FBC4_CASES_OUT)
+	@failed=0; \
+	for case in no_launch_column capture_raised; do \
+	  out=$$(python3 scripts/bus_plan.py --def $(FBC4_BUS_CASES)/$$case.def $(FBC4_BUS_CASE_ARGS) \
+	    --output $(FBC4_CASES_OUT)/$$case.rst); status=$$?; \
+	  if [ $$status -eq 2 ] && grep -q 'so the macros are not arranged as the channels assume' <<< "$$out"; then \
+	    echo "PASS  bus plan stopped on $$case.def: $$(sed -n 's/.*: \([^:]*, so the macros .*\)/\1/p' <<< "$$out")"; \
+	  else echo "$$out"; echo "FAIL  bus plan on $$case.def: exit $$status, not stopped by its channels"; failed=1; fi; \
+	done; \
+	sed 's/( 1009440 390440 ) FS/( 1009440 370440 ) FS/' $(FBC4_BUS_CASES)/capture_raised.def > $(FBC4_CASES_OUT)/capture_placed.def; \
+	out=$$(python3 scripts/bus_plan.py --def $(FBC4_CASES_OUT)/capture_placed.def $(FBC4_BUS_CASE_ARGS) \
+	  --output $(FBC4_CASES_OUT)/capture_placed.rst); status=$$?; \
+	if [ $$status -le 1 ] && ! grep -q 'not arranged as the channels assume' <<< "$$out"; then \
+	  echo "PASS  bus plan took the channels of capture_raised.def with capture B on the south edge"; \
+	else echo "$$out"; echo "FAIL  bus plan did not take the channels with capture B on the south edge"; failed=1; fi; \
+	out=$$($(CHECKS_MAKE) $(FBC4_CHECKS) CHECKS=$(FBC4_CASES_OUT)/no_flat bus-plan 2>&1); status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'parasitics.env: missing' <<< "$$out"; then \
+	  echo "PASS  bus plan stopped without flat timing: $$(grep -o 'cannot finish: .*' <<< "$$out")"; \
+	else echo "$$out"; echo "FAIL  bus plan without flat timing: exit $$status"; failed=1; fi; \
+	python3 tests/cases/floorplan_fbc4_bad/run.py | tail -1; [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	$(CHECKS_MAKE) $(FBC4_CHECKS) pad-list-bad || failed=1; \
+	$(CHECKS_MAKE) spares-figure-bad FBC3_CHECK_BUILD=$(FBC4_CHECK_BUILD) FBC3_CHECK_OUT=$(FBC4_CASES_OUT) > $(FBC4_CASES_OUT)/spares.log 2>&1 \
+	  && echo "PASS  spare figure failed its bad case, the farthest idle spare flop $$(grep -o 'is [0-9.]* um away' $(FBC4_CASES_OUT)/spares.log | tail -1)" \
+	  || { cat $(FBC4_CASES_OUT)/spares.log; failed=1; }; \
+	if [ $$failed -eq 0 ]; then echo "bad cases of doune_fbc4: every check failed on its own"; else exit 1; fi
+
 scan-sim:
 	mkdir -p $(CHECKS)
 	python3 scripts/scan_shift.py --chip $(CHECK_CHIP_V) --lane $(CHECK_LANE_V) --lane-master $(CHECK_LANE) \
@@ -252,9 +335,14 @@ BUS_PLAN_DOC_TARGET ?= bus-plan-doc
 BUS_PLAN_PARASITICS := $(foreach folder,$(CHIP_SIGNOFF_SPEF) $(LANE_SIGNOFF_SPEF),\
   $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(folder)/$(corner).spef))
 BUS_PLAN_EXTRA ?=
+# A chip with BUS_PLAN_FLAT_PARASITICS set takes the parasitics that its flat
+# timing read, which the recipes load from parasitics.env. The file itself is
+# listed too, so that the plan stops when flat timing has not run.
+BUS_PLAN_FLAT_PARASITICS ?=
+FLAT_SPEF_FILES = $(FLAT)/parasitics.env $$FLAT_CHIP_SPEF_SLOW $$FLAT_CHIP_SPEF_FAST $$FLAT_LANE_SPEF_SLOW $$FLAT_LANE_SPEF_FAST
 BUS_PLAN_ARGS = --def $(CHECK_CHIP_DEF) --lane-lef $(CHECK_LANE_LEF) --lane-master $(CHECK_LANE) --plan $(BUS_PLAN) \
   $(foreach plan,$(BUS_PLAN_EXTRA),--extra-plan $(plan)) --document-target $(BUS_PLAN_DOC_TARGET) \
-  --slack $(FLAT)/func_net_slack.txt --parasitics $(BUS_PLAN_PARASITICS)
+  --slack $(FLAT)/func_net_slack.txt --parasitics $(if $(BUS_PLAN_FLAT_PARASITICS),$(FLAT_SPEF_FILES),$(BUS_PLAN_PARASITICS))
 
 bus-plan:
 	@rm -f $(CHECKS)/bus_plan.rst; \

@@ -235,6 +235,7 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 # Release 1.6, the four-lane derivative, built from its RTL through the chip's
 # own stages
 -include flow/doune_fbc4/doune_fbc4.mk
+-include flow/doune_fbc4/cases.mk
 
 # Own checks beside sign-off
 include scripts/checks.mk
@@ -284,22 +285,28 @@ FORCE:
 # Sign-off of every level
 # Every level is rebuilt from its sources to GDS: release 1.0's chip and its
 # lane, release 1.1's ECO on its routed database, release 1.4's doune_fbc3
-# with its spare cells and its low-power lane from their own RTL, and
-# release 1.5's metal-only ECO on 1.4's routed database. The sign-off command
-# runs at both lanes and at the four chips, the low-power lane ahead of the
-# chips that place it, and the own checks and floorplan checks follow on the
-# four chips. Each step runs even after one has failed, so that every miss
-# is seen at once. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
-# The two parts share no build folder, so releases 1.0 and 1.1 run beside
-# the three-lane part, each part's steps in order, with its log in
-# build/signoff_PART.log.
+# with its spare cells and its low-power lane from their own RTL, release
+# 1.5's metal-only ECO on 1.4's routed database, and release 1.6's
+# doune_fbc4 from its own RTL. The sign-off command runs at both lanes and at
+# the five chips, the low-power lane ahead of the chips that place it, and
+# the own checks and floorplan checks follow on the five chips. Each step
+# runs even after one has failed, so that every miss is seen at once.
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+# The low-power lane's views are built first, since both parts that place
+# it read them. The three parts then run side by side, each part's steps in
+# order, with its log in build/signoff_PART.log. The four-lane part waits for
+# the low-power lane's sign-off run before its own, because the chip's levels
+# check reads that run.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS_RELEASED := lane-signoff chip-signoff eco-signoff own-checks own-checks-eco \
   check-floorplan check-floorplan-eco
-SIGNOFF_STEPS_FBC3 := lane-lp-signoff fbc3-signoff eco3-signoff own-checks-fbc3 own-checks-eco3 \
+SIGNOFF_STEPS_FBC3 := lane-lp-signoff-marked fbc3-signoff eco3-signoff own-checks-fbc3 own-checks-eco3 \
   check-floorplan-fbc3 check-floorplan-eco3
-SIGNOFF_PARTS := released fbc3
-.PHONY: signoff handoff readme-picture readme-picture-fbc3 readme-picture-eco3 eco-signoff eco3-signoff \
+SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff own-checks-fbc4 \
+  check-floorplan-fbc4
+SIGNOFF_PARTS := released fbc3 fbc4
+LANE_LP_SIGNOFF_DONE := $(BUILD)/signoff_lane_lp.done
+.PHONY: signoff handoff readme-picture readme-picture-fbc3 readme-picture-eco3 readme-picture-fbc4 eco-signoff eco3-signoff \
   $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 
 eco-signoff: eco-final eco-sources
@@ -309,10 +316,13 @@ eco3-signoff: eco3-final eco3-sources
 	signoff run signoff/doune_fbc3_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff:
-	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff_*.status
-	@$(MAKE) --no-print-directory -j 2 $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff_*.status $(LANE_LP_SIGNOFF_DONE)
+	@$(MAKE) --no-print-directory lane-lp-gds lane-lp-lef lane-lp-views > $(BUILD)/signoff_lane_lp_views.log 2>&1; \
+	status=$$?; echo $$status > $(BUILD)/signoff_lane_lp_views.status; \
+	[ $$status -eq 0 ] || echo "make signoff step lane-lp views failed" >> $(BUILD)/signoff_lane_lp_views.log
+	@$(MAKE) --no-print-directory -j 3 $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
 	status=0; \
-	for part in $(SIGNOFF_PARTS); do \
+	for part in lane_lp_views $(SIGNOFF_PARTS); do \
 	  echo "make signoff: part $$part, log in $(BUILD)/signoff_$$part.log"; \
 	  grep -E '^(SIGNOFF |make signoff step|floorplan check:|own checks)' $(BUILD)/signoff_$$part.log; \
 	  [ "$$(cat $(BUILD)/signoff_$$part.status 2> /dev/null)" = 0 ] || status=1; \
@@ -321,8 +331,20 @@ signoff:
 	else echo "make signoff: some steps failed, see above and signoff/pending"; fi; \
 	exit $$status
 
+# The low-power lane's sign-off run leaves its exit status where the
+# four-lane part waits for it, for at most two hours.
+.PHONY: lane-lp-signoff-marked lane-lp-signoff-wait
+lane-lp-signoff-marked:
+	$(MAKE) --no-print-directory lane-lp-signoff; status=$$?; echo $$status > $(LANE_LP_SIGNOFF_DONE); exit $$status
+
+lane-lp-signoff-wait:
+	@for second in $$(seq 0 10 7200); do [ -s $(LANE_LP_SIGNOFF_DONE) ] && break; sleep 10; done; \
+	[ "$$(cat $(LANE_LP_SIGNOFF_DONE) 2> /dev/null)" = 0 ] \
+	  || { echo "lane-lp-signoff-wait: no passing sign-off run of fbc_lane_lp"; exit 1; }
+
 signoff-part-released: SIGNOFF_PART_STEPS = $(SIGNOFF_STEPS_RELEASED)
 signoff-part-fbc3: SIGNOFF_PART_STEPS = $(SIGNOFF_STEPS_FBC3)
+signoff-part-fbc4: SIGNOFF_PART_STEPS = $(SIGNOFF_STEPS_FBC4)
 $(addprefix signoff-part-,$(SIGNOFF_PARTS)):
 	@status=0; \
 	for target in $(SIGNOFF_PART_STEPS); do \
@@ -331,18 +353,18 @@ $(addprefix signoff-part-,$(SIGNOFF_PARTS)):
 	echo $$status > $(BUILD)/signoff_$(@:signoff-part-%=%).status
 
 # Lane of each chip: doune_fbc3 and its ECO place fbc_lane_lp since release
-# 1.3, and release 1.0's chip and its ECO place fbc_lane.
-chip_lane = $(if $(filter doune_fbc3 doune_fbc3_eco,$(1)),$(FBC3_LANE),fbc_lane)
+# 1.3, as doune_fbc4 does, and release 1.0's chip and its ECO place fbc_lane.
+chip_lane = $(if $(filter doune_fbc3 doune_fbc3_eco doune_fbc4,$(1)),$(FBC3_LANE),fbc_lane)
 
 # Release
 # The release bars on the build that make signoff left, at the releases'
-# lane and chips. Releases 1.4 and 1.5 are doune_fbc3 with its spare cells
-# and its metal-only ECO, both with fbc_lane_lp, and
-# RELEASE_CHIP=doune_fbc_eco gives release 1.1's with fbc_lane. Releases 1.2
-# and 1.3 are built from their release commits. The lane goes first, since
+# lane and chips. Release 1.6 is doune_fbc4 with fbc_lane_lp.
+# RELEASE_CHIP='doune_fbc3 doune_fbc3_eco' gives releases 1.4 and 1.5 with
+# the same lane, and RELEASE_CHIP=doune_fbc_eco release 1.1's with fbc_lane.
+# Releases 1.2 and 1.3 are built from their release commits. The lane goes first, since
 # the chips take the lane's passing run as the proof that its GDS is clean,
 # and the chips then run side by side, each with its log in the build folder.
-RELEASE_CHIP ?= doune_fbc3 doune_fbc3_eco
+RELEASE_CHIP ?= doune_fbc4
 RELEASE_LANE ?= $(call chip_lane,$(firstword $(RELEASE_CHIP)))
 .PHONY: release
 release:
@@ -374,8 +396,8 @@ HANDOFF_RUN ?= the sign-off build in $(BUILD)
 
 # Release 1.1 hands off the chip after its ECO. HANDOFF_CHIP=doune_fbc gives
 # release 1.0's chip, HANDOFF_CHIP=doune_fbc3 release 1.4's three-lane part
-# and HANDOFF_CHIP=doune_fbc3_eco release 1.5's, each with the lane that it
-# places.
+# HANDOFF_CHIP=doune_fbc3_eco release 1.5's and HANDOFF_CHIP=doune_fbc4
+# release 1.6's four-lane part, each with the lane that it places.
 HANDOFF_CHIP ?= doune_fbc_eco
 HANDOFF_TOP := $(BUILD)/$(HANDOFF_CHIP)
 HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT_DIR)/$(HANDOFF_CHIP)
@@ -393,7 +415,14 @@ HANDOFF_LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_VIEWS)/$(HA
 # name doune_fbc3 too, with the bus plan of its own routed chip.
 # The bus plan is not checked here, because its slack comes from the flat
 # timing of the own checks, which hold it to the routed chip in make signoff.
-ifneq ($(filter doune_fbc3 doune_fbc3_eco,$(HANDOFF_CHIP)),)
+ifeq ($(HANDOFF_CHIP),doune_fbc4)
+HANDOFF_NAME := doune_fbc4
+HANDOFF_DOCUMENTS := doc/pad_list_fbc4.rst doc/bus_plan_fbc4.rst
+HANDOFF_PAD_CHECK = $(FBC4_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
+HANDOFF_TIMING_RECORD ?= runs/handoff_timing_fbc4.rst
+HANDOFF_TIMING_TITLE := Hand-off timing of doune_fbc4
+HANDOFF_COMMAND := make handoff HANDOFF_CHIP=doune_fbc4
+else ifneq ($(filter doune_fbc3 doune_fbc3_eco,$(HANDOFF_CHIP)),)
 HANDOFF_NAME := doune_fbc3
 HANDOFF_DOCUMENTS := doc/pad_list_fbc3.rst $(if $(filter doune_fbc3_eco,$(HANDOFF_CHIP)),doc/bus_plan_fbc3.rst,runs/bus_plan_1.4.rst)
 HANDOFF_PAD_CHECK = $(FBC3_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
@@ -490,8 +519,8 @@ handoff:
 	@echo "handoff: views in $(HANDOFF)"; cd $(HANDOFF) && find . -type f ! -path './logs/*' | sort
 
 # Pictures of the routed chips, from a finished build: release 1.1's chip
-# in doc/layout.png and the derivative's, which the README shows, in
-# doc/layout_fbc3.png
+# in doc/layout.png, the three-lane part's in doc/layout_fbc3.png and the
+# four-lane part's, which the README shows, in doc/layout_fbc4.png
 readme-picture: $(HANDOFF_TOP)/final.png
 	cp $< doc/layout.png
 
@@ -501,3 +530,6 @@ readme-picture-fbc3: $(FBC3_BUILD)/final.png
 # Release 1.5's routed chip, which the README shows since that release
 readme-picture-eco3: $(ECO3_BUILD)/final.png
 	cp $< doc/layout_fbc3.png
+
+readme-picture-fbc4: $(FBC4_BUILD)/final.png
+	cp $< doc/layout_fbc4.png

@@ -489,3 +489,28 @@ antenna checks pass on release 1.5's layout with the net in place
 The kit's extra DRC rules, which the release runs leave out in a design of
 this size, pass on their own on release 1.4's and release 1.5's layouts
 with no rule firing (runs/extra_drc_1.4_1.5.rst).
+
+Four-lane part
+--------------
+
+doune_fbc4 (release 1.6) fits the same board as doune_fbc3. Its pads, pin
+order, timing and register map are doune_fbc3's with release 1.5's CLIPPED,
+and the LANES register reads 4. The die is 2,363.76 um square against
+2,250.36 um, so the package's cavity and bond wires must be checked for the
+larger die. Its pad list is generated from its own routed chip (Doune-FBC4
+pad list), and its bus plan from the same database (Doune-FBC4 bus plan).
+
+CLK must stay within about 6% of 117.6 MHz. At four lanes the tap update
+takes 128 sample periods and finishes before its bank swap only while CLK
+gives at least about 18.7 cycles a sample (specification, section
+Schedules at four lanes). A slower CLK raises no event, but the taps then
+go wrong.
+
+``make handoff HANDOFF_CHIP=doune_fbc4`` writes its views in the same set as
+for doune_fbc3, named doune_fbc4, with fbc_lane_lp's views beside them.
+
+The chip's own logic carries release 1.4's spare cells (528 in 24
+clusters), so a later fix in the chip's own logic can be made in metal as
+release 1.5 was. The four lanes are released fbc_lane_lp partitions with
+no spares, so a fix inside a lane still needs the lane's layout again, and
+with it every mask.

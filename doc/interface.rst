@@ -522,6 +522,15 @@ may stay set. From the recovery bound of section Underrun on, every window
 ends before R(n+2) again. Samples dropped by an automatic restart never
 clip.
 
+A restart drops every sample that waits in the receive FIFO when it begins
+and every sample captured before new sample 0, and none of them counts. A
+sample that the stop left inside the cancel path when the restart begins
+may or may not be loaded, and the order is free there. DP_RESET takes
+effect a few CLK cycles after the last SCK rising edge of its write. A
+sample written into the receive FIFO at least one RX_CLK period before that
+edge has been loaded, and its clip counts. For a sample written within that
+period the order is free, as for a clearing write.
+
 Four-lane derivative
 --------------------
 

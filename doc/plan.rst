@@ -1949,9 +1949,9 @@ Sum valid of the last lane
 In doune_fbc3 the last lane's sum_in_valid is tied high. The lane's sum
 input registers sit behind a clock gate that opens on sum_in_valid, so in
 the last lane that gate never closes, and its 48 registers are clocked in
-every cycle while they hold zero. Release 1.4's lane 2 drew 0.268 mW more
-than lane 0 for that reason (sign-off's power script with each copy's own
-activity, run record of the spare cells). In doune_fbc4 the chip raises the
+every cycle while they hold zero. Release 1.4's lane 2 drew 0.155 mW more
+than lane 0 for that reason on the project's own estimate of each copy, and
+about 0.18 to 0.20 mW at sign-off's scale (run record of the spare cells). In doune_fbc4 the chip raises the
 last lane's sum_in_valid for one cycle per sample instead, in the cycle of
 that lane's accum_done, when its last product has been accumulated and its
 contribution registers load. That is 19 cycles after the sample leaves the
@@ -2042,8 +2042,10 @@ with the last sum valid tied high and once with the pulse, gave the same
 sums in the same cycles for 400 samples at spacings of 17 to 23 cycles, 35
 cycles from t_valid to lane 0's sum valid in every case. The last lane's sum
 gate opened 400 times instead of in every one of the run's 8,105 cycles. The
-saving is about release 1.4's 0.27 mW less the count's own seven registers,
-an estimate. No tied value would do, since a lane whose sum_in_valid is held
+saving is about release 1.4's 0.18 to 0.20 mW less the count's own seven
+registers, an estimate. On the routed chip the last lane's copy draws 0.052
+mW less than lane 0's on the same estimate (run record of the four-lane
+derivative, section Power by lane). No tied value would do, since a lane whose sum_in_valid is held
 low never adds.
 
 Schedules at four lanes

@@ -376,3 +376,17 @@ estimate, because its tied sum valid held its upper-sum clock gate open in
 every cycle. In doune_fbc4 the chip raises the last lane's sum valid only in
 the cycle of its last accumulation, and lane 3 draws 0.052 mW less than
 lane 0, since it also has no lane above it to feed a sum.
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran on layout 4 (work build of a1d002f) through
+signoff/doune_fbc4_extra.toml with --only drc, in 23.9 minutes on three
+cores, and passed (3 of 3 items). As on the earlier chips, 746 markers where
+a bond pad meets its I/O cell lie inside the kit's black boxes and are not
+counted. The routed DEF of that layout is byte for byte the one of the
+clean run below (MD5 176e4ecc), so the result holds for the released
+layout. The two GDS files are the same record for record once the date
+fields of the library and structure headers are left out (one comparison
+made for this record, 9,096,624 records each), and the rules were not run
+again on the clean run's GDS.

@@ -745,3 +745,111 @@ figure that the stage does not give.
      -
      -
      - spares_1.4.rst
+   * - four-lane trial west
+     - doune_fbc4
+     - global placement and spares, capture buffers in the hub column's
+       corners, core 1,617.84 um
+     - -0.532
+     -
+     -
+     - 420
+     -
+     - 50.1% flat
+     - doune_fbc4.rst
+   * - four-lane trial south (chosen)
+     - doune_fbc4
+     - global placement and spares, capture buffers along the south edge,
+       accumulator and window along the north edge
+     - +0.478
+     -
+     -
+     - 138
+     -
+     - 50.1% flat
+     - doune_fbc4.rst
+   * - four-lane trial column
+     - doune_fbc4
+     - global placement and spares, capture buffers facing each other in
+       the hub column
+     - -0.137
+     -
+     -
+     - 295
+     -
+     - 50.1% flat
+     - doune_fbc4.rst
+   * - four-lane trial south, least core
+     - doune_fbc4
+     - global placement and spares at a 1,610.28 um core
+     - +0.313
+     -
+     -
+     - 288
+     -
+     - 50.5% flat
+     - doune_fbc4.rst
+   * - four-lane trials, residual SRAM mirrored
+     - doune_fbc4
+     - south with the residual SRAM's pins toward the accumulator's band,
+       100 and 160 um from the north row
+     - -6.736, -5.967
+     -
+     -
+     - 2,262, 877
+     -
+     -
+     - doune_fbc4.rst
+   * - four-lane layout 2
+     - doune_fbc4
+     - detailed route (70 Metal3 shorts and spacings at the lanes' pin
+       edge under a TopMetal1 strap pair, 110 antenna nets)
+     - -0.28 (route stage)
+     - -0.40
+     - +0.09
+     -
+     - 70
+     -
+     - doune_fbc4.rst
+   * - four-lane layout 3
+     - doune_fbc4
+     - GDS; sign-off timing FAIL on three symbol-timing endpoints
+     - -0.379
+     - -0.563
+     - +0.024
+     -
+     - 0
+     -
+     - doune_fbc4.rst
+   * - four-lane layout 4, work sign-off
+     - doune_fbc4
+     - GDS, work build of a1d002f; whole sign-off run: 30 passed, only the
+       record open (no committed row yet); 35.08 mW
+     - +0.546
+     - 0
+     - +0.031
+     -
+     - 0
+     - 5,587,361 (die)
+     - doune_fbc4.rst
+   * - four-lane extra DRC rules
+     - doune_fbc4
+     - drc with the kit's extra rules on layout 4, 23.9 minutes on three
+       cores (PASS, 3 of 3)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - doune_fbc4.rst
+   * - four-lane lane copies from their own activity
+     - doune_fbc4 (four fbc_lane_lp)
+     - make power-lanes-activity power-lanes POWER_CHIP=doune_fbc4: 4.260,
+       4.268, 4.248 and 4.208 mW on the estimate
+     -
+     -
+     -
+     -
+     -
+     -
+     - doune_fbc4.rst

@@ -390,3 +390,48 @@ layout. The two GDS files are the same record for record once the date
 fields of the library and structure headers are left out (one comparison
 made for this record, 9,096,624 records each), and the rules were not run
 again on the clean run's GDS.
+
+Clean run
+---------
+
+make signoff SIGNOFF_ARGS=--record ran from a clean checkout at 094c1e1 in
+64.7 minutes, with the low-power lane's views first and then the released
+parts, the three-lane part and the four-lane part side by side, four
+threads a step. Every level passed but release 1.1's ECO, which stays open
+on its own target as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS fbc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS doune_fbc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN doune_fbc_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+   SIGNOFF PASS fbc_lane_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS doune_fbc3: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS doune_fbc3_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS doune_fbc4: 30 passed; not applicable: frozen, rebuilt, faults, record
+   own checks of doune_fbc4: all passed
+   floorplan check: all passed
+   make signoff: all levels and checks passed
+
+doune_fbc4's figures are the work build's: setup +0.546 ns at the slow
+corner, hold +0.031 ns at the fast corner, scan modes +3.290 ns setup, 35.08
+mW on the workload, die 5,587,361 um2, IR drop 0.26%, 20,273 cells at
+synthesis, lines 99.2%, branches 97.6%, mutants 29 of 30 and 17 of 20. Its
+routed DEF is the work build's byte for byte (MD5 176e4ecc), and the routed
+DEFs of the released levels are those of release 1.5's clean run at 74beb5f
+(fbc_lane 1d0dda2e, doune_fbc 8f0a103b, doune_fbc_eco 9f55fd34, fbc_lane_lp
+51c0753c by MD5, doune_fbc3 6f836f4fc97a and doune_fbc3_eco ceebf6786e6b by
+SHA-256). The verdict lines are in runs/signoff_doune_fbc4.txt.
+
+What was not run or stays open
+------------------------------
+
+* The residual SRAM leads its read registers by 0.495 ns after routing,
+  over the flow's 0.4 ns (section SRAM clocks).
+* The spare figure is exactly 300.0 um on the spare stage's placement and
+  287.4 um on the routed chip, so the clusters leave no margin at placement.
+* No run was made with a slow CLK at four lanes, where the tap update would
+  end after its swap (specification, section Schedules at four lanes).
+* The route stage's own global route summary reads 1,201 overflowing edges
+  while no routing cell is above 100% and the detailed route closes clean.
+* The lanes carry no spares, so a fix inside a lane needs every mask.

@@ -103,3 +103,21 @@ in between.
        from the same build. Verdict lines in
        runs/signoff_doune_fbc3_eco.txt and runs/release_1.4_1.5.txt,
        record in runs/spares_1.4.rst.
+
+   * - 1.6, the four-lane derivative doune_fbc4
+     - 094c1e1
+     - the commits after it, to the one that adds this row
+     - make signoff from a clean checkout of 094c1e1 (64.7 minutes, figures
+       recorded): SIGNOFF PASS for fbc_lane (29 passed), doune_fbc (30),
+       fbc_lane_lp (29), doune_fbc3 (30, release 1.4), doune_fbc3_eco (31,
+       release 1.5) and doune_fbc4 (30), SIGNOFF OPEN for doune_fbc_eco as
+       before, every own check and floorplan check passed on the five
+       chips, and every released level's routed DEF byte for byte that of
+       release 1.5's run at 74beb5f. make release on that build from a
+       checkout of 91f8c62: SIGNOFF PASS for fbc_lane_lp (30 passed) and
+       doune_fbc4 (31 passed, lock and record among them), power 35.08 mW.
+       make handoff HANDOFF_CHIP=doune_fbc4 from the same build. The kit's
+       extra DRC rules passed on a layout with the same routed DEF in the
+       work build. After 094c1e1 the cases check rule of CI, documents and
+       run records changed. Verdict lines in runs/signoff_doune_fbc4.txt
+       and runs/release_1.6.txt, record in runs/doune_fbc4.rst.

@@ -853,3 +853,30 @@ figure that the stage does not give.
      -
      -
      - doune_fbc4.rst
+   * - make signoff, release 1.6
+     - all seven levels
+     - sign-off from a clean checkout at 094c1e1, figures recorded, 64.7
+       minutes with three parts side by side: PASS at fbc_lane, doune_fbc,
+       fbc_lane_lp, doune_fbc3, doune_fbc3_eco and doune_fbc4, OPEN at
+       release 1.1's ECO as before, every own check and floorplan check
+       passing on the five chips; every released level's routed DEF byte
+       for byte that of release 1.5's clean run
+     - +0.546 (1.6)
+     - 0
+     - +0.031 (1.6)
+     -
+     - 0
+     - 5,587,361 (die, 1.6)
+     - doune_fbc4.rst, signoff_doune_fbc4.txt
+   * - make release, release 1.6
+     - fbc_lane_lp, doune_fbc4
+     - release bars (PASS at both, lock and record among them) on that
+       build from a checkout of 91f8c62, about 28 minutes; make handoff
+       HANDOFF_CHIP=doune_fbc4 after it
+     - +0.546
+     - 0
+     - +0.031
+     -
+     - 0
+     -
+     - release_1.6.txt, handoff_timing_fbc4.rst

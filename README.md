@@ -11,23 +11,64 @@ hardened canceller lanes of 16 taps each, and the taps are learned blindly
 from the OFDM cyclic prefix (5 MHz profile: 5.6 MSps, 512-point FFT, 64-sample
 prefix). The chip has 56 pads.
 
-The project holds two parts built around the canceller lane:
+The project holds three parts built around the canceller lane:
 
 | Part | Lanes, taps, echo span | SRAMs | Lane | Releases |
 |---|---|---|---|---|
 | doune_fbc | 2, 32, 5.7 us | 7 | fbc_lane | 1.0, and 1.1 by functional ECO (design name doune_fbc_eco) |
 | doune_fbc3 | 3, 48, 8.6 us | 8 | fbc_lane_lp since 1.3 | 1.2, a derivative built in full from its RTL; 1.3, its low-power revision; 1.4, with spare cells; 1.5 by metal-only ECO on 1.4 (design name doune_fbc3_eco) |
+| doune_fbc4 | 4, 64, 11.4 us | 9 | fbc_lane_lp | 1.6, a derivative built in full from its RTL, with release 1.5's CLIPPED in its RTL and release 1.4's spare cells |
 
-![The routed three-lane chip](doc/layout_fbc3.png)
+![The routed four-lane chip](doc/layout_fbc4.png)
 
-The picture is release 1.5's routed doune_fbc3, made from the DEF of the
-clean `make signoff` run by `make readme-picture-eco3`. Release 1.1's chip is
-in doc/layout.png.
+The picture is release 1.6's routed doune_fbc4, made from the DEF of the
+clean `make signoff` run by `make readme-picture-fbc4`. Release 1.5's chip
+is in doc/layout_fbc3.png and release 1.1's in doc/layout.png.
 
 Status
 ------
 
-**Releases 1.4 and 1.5 of doune_fbc3 are signed off.** Release 1.4 is
+**Release 1.6, doune_fbc4, is signed off.** It is doune_fbc3's latest
+function at four lanes (64 taps, lags 4 to 67): release 1.0's RTL with the
+patches of releases 1.1 to 1.3, release 1.5's CLIPPED built into its RTL,
+LANES = 4 and its own patch in doune_fbc4/, which raises the last lane's sum
+valid only in the cycle of that lane's last accumulation, so that its input
+clock gate closes. It places fbc_lane_lp four times exactly as released,
+carries release 1.4's spare cells (528 in 24 clusters) in its own logic, and
+has nine SRAMs. Four stacked lanes leave too little height for the capture
+buffers beside a 52% core, so the core is 1,617.84 um square at 50.1% flat
+utilization, with both capture buffers along the south edge and the
+accumulator and the product window along the north edge (the
+specification, section Four-lane derivative, and runs/doune_fbc4.rst for
+the three arrangements tried). `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout at commit 094c1e1 (64.7
+minutes, the released parts and the three- and four-lane parts side by side,
+four threads a step, with the locked files beside the clone) gave SIGNOFF
+PASS for fbc_lane (29 checks passed), doune_fbc (30), fbc_lane_lp (29),
+doune_fbc3 (30), doune_fbc3_eco (31, the frozen check among them) and
+doune_fbc4 (30), SIGNOFF OPEN for release 1.1's ECO as before, and every own
+check and floorplan check passed on the five chips. The routed DEFs of
+every released level in that run are byte for byte those of release 1.5's
+run at 74beb5f (runs/runs.rst). `make release` on that build, from a checkout of
+91f8c62, gave SIGNOFF PASS for fbc_lane_lp (30 passed) and doune_fbc4 (31,
+the lock and the record among them), and `make handoff
+HANDOFF_CHIP=doune_fbc4` wrote 1.6's views (runs/release_1.6.txt,
+runs/handoff_timing_fbc4.rst). After 094c1e1 the cases check rule of CI,
+documents and run records changed.
+
+The lanes are released partitions and carry no spares, so a fix inside a
+lane still needs every mask (doc/integration.rst, sections Spare cells and
+later fixes and Four-lane part). A fix in the chip's own logic can use the
+spares in metal, as release 1.5 did on doune_fbc3.
+
+**Releases 1.4 and 1.5 of doune_fbc3 stay signed off.** `make signoff`
+builds them beside doune_fbc4 and gave SIGNOFF PASS for both in the run
+above. The kit's extra DRC rules, which were started on their layouts and
+not finished before, now pass on both (runs/extra_drc_1.4_1.5.rst), and
+release 1.5's open wiring of net _17572_ is described in
+runs/spares_1.4.rst and the integration notes.
+
+Release 1.4 is
 release 1.3's doune_fbc3 with 528 spare cells in 24 clusters over its own
 logic, and nothing else changed. Release 1.5, design name doune_fbc3_eco, is
 a metal-only ECO on 1.4's routed chip that builds IRQ_PENDING bit 4
@@ -87,6 +128,32 @@ Timing is the sign-off command's, with extracted parasitics, 5% OCV and the
 specification's uncertainty (setup 255 ps, hold 50 ps). Every figure comes
 from the run named in its row.
 
+doune_fbc4, release 1.6, from the clean `make signoff` at 094c1e1 unless the row names another run (runs/doune_fbc4.rst):
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| Power on the workload | chip at most 38.0 mW | 35.08 mW; lane copies 4.74 to 4.81 mW from their own activity, the last lane the lowest | make signoff (goals), make power-lanes (runs/doune_fbc4.rst) |
+| CLK, slow corner (1.08 V, 125 C) | 8.50 ns | setup slack +0.546 ns chip, +0.965 ns lane | make signoff |
+| Hold, fast corner | no violation | +0.031 ns chip, +0.107 and +0.083 ns at capture A's and B's data inputs, every mode | make signoff, own check (flat timing) |
+| Scan modes (CLK 40 ns) | met at both corners | setup +3.290 ns, hold +0.031 ns | make signoff |
+| Throughput | 5.6 MSps | 5.882 MSps at the fastest RX_CLK (170 ns) | bench run test=workload |
+| Pin-to-pin latency | 4 RX_CLK periods, every sample | 4 periods on every sample sent in all twelve runs | bench |
+| Recovery after a CLK stop | returns to normal on its own | 68 quiet samples, every sample exact after them | bench runs test=underrun, test=overrun |
+| CLIPPED | as release 1.5, and a clip in a sample later sent as zero counts, clips in samples a restart drops do not, a clip loaded before DP_RESET stays | every clip case of tests/cases/clip4 as the model gives it, the three new steps among them | bench run test=fullscale |
+| Cancel path | at most 6 CLK cycles | 6 register stages | own check (figures) |
+| SRAM read registers at the pins | within 100 um | chip SRAMs at most 19.3 um, the lane's 39.1 um | own check (figures) |
+| TX_D launch registers beside their pads | within 250 um | at most 78.1 um | own check (figures) |
+| SRAM clock order | no SRAM after its output registers, lead 0.4 ns in the flow | every SRAM ahead, 0.13 to 0.31 ns, the residual SRAM 0.50 ns (cause in runs/doune_fbc4.rst) | own check (flat timing) |
+| Spare flops within reach | every register of the chip's own logic within 300 um of an idle spare flop | 287.4 um routed, 300.0 um at the spare stage | own check (figures) |
+| Outline | die at most 5,650,000 um2 | 5,587,361 um2 (2,363.76 um square) | make signoff (goals) |
+| Starting utilization | 52% +- 2, flat | 50.1% at the floorplan | own check (floorplan) |
+| Cells at the chip level | at most 42,000 | 20,273 at synthesis | make signoff (size) |
+| Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | 0.26% chip, 0.28% with the lane | make signoff, own check (figures) |
+| Signals | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | make signoff (routing) |
+| DRC, LVS, antenna | clean | clean; the kit's extra DRC rules clean too | make signoff; extra rules on the work build's layout, whose DEF is the clean run's byte for byte |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.2%, branches 97.6%, mutants 29 of 30 and 17 of 20 | make signoff |
+| Cancellation | | echo power 9,004 to 817 (10.4 dB) in the four-lane workload case | reference model (make fbc4-cases) |
+
 doune_fbc3, releases 1.4 and 1.5, from the clean `make signoff` at 74beb5f unless the row names another run (1.5's figure where it differs from 1.4's):
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -142,11 +209,21 @@ Layout
 
 | Level | Outline (um) | Cells | Registers | SRAMs |
 |---|---|---|---|---|
+| doune_fbc4, release 1.6 | die 2,363.76 square, core 1,617.60 x 1,617.84 | 19,313 logic cells (20,273 at synthesis), and 528 spares and 168 ties beside them; 41,213 cells over both levels at synthesis | 3,211, and 48 spare flops | 5 |
+| fbc_lane_lp, placed four times in doune_fbc4 | 950.40 x 325.08 | 5,475 | 941 | 1 |
 | doune_fbc3, release 1.4 | die 2,250.36 square, core 1,504.32 x 1,504.44 | 19,239 logic cells as in 1.3 (35,664 over both levels), and 528 spares and 168 ties beside them | 3,200, and 48 spare flops | 5 |
 | doune_fbc3_eco, release 1.5 | as release 1.4 | the same cells, 42 spares in use | 3,202, and 46 spare flops | 5 |
 | fbc_lane_lp, placed three times in doune_fbc3 | 950.40 x 325.08 | 5,475 | 941 | 1 |
 | doune_fbc, release 1.1 | die 2,144.52 square, core 1,398.24 x 1,398.60 | 21,107 logic cells (32,027 over both levels) | 3,191 | 5 |
 | fbc_lane, placed twice in doune_fbc | 950.40 x 325.08 | 5,460 | 921 | 1 |
+
+In doune_fbc4 the four lanes stand in a stack east of the hub column with
+their pins toward it and a 76 um column for the TX_D launch registers east
+of them. Both capture buffers lie along the south edge under the estimator
+band, the accumulator and the product window along the north edge over the
+symbol-timing band, and the residual SRAM in the hub column. The stack's
+west edge stands half way between two TopMetal1 strap pairs, since a strap
+at that edge shorted the wires into the lane pins.
 
 In doune_fbc3 the three lanes stand in a stack east of the hub column with
 their pins toward it, the residual SRAM and the product window lie along the
@@ -180,24 +257,27 @@ versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at both lanes, both chips and both ECOs' patched copies, the flow through global placement and the spare stage of doune_fbc and doune_fbc3 with the lanes' views, equivalence, early constraint checks, the floorplan checks, and the bad cases of the spare figure and the spare mapping |
-| `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO of 1.1 on its routed database, fbc_lane_lp, doune_fbc3 with its spares, the ECO of 1.5 on its routed database), the whole sign-off run at each, and the own checks and floorplan checks on the four chips, releases 1.0 and 1.1 beside the three-lane part (`SIGNOFF_ARGS=--record` records the figures) |
-| `make release` | the release bars at the releases' lane and chips (`RELEASE_CHIP`, doune_fbc3 and doune_fbc3_eco with fbc_lane_lp for releases 1.4 and 1.5; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc3_eco` for release 1.5 and `HANDOFF_CHIP=doune_fbc3` for release 1.4 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
+| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at both lanes, the three chips and both ECOs' patched copies, the four-lane cases and their bad case, the flow through global placement and the spare stage of doune_fbc, doune_fbc3 and doune_fbc4 with the lanes' views, equivalence, early constraint checks, the floorplan checks, and the bad cases of the spare figure, the spare mapping and doune_fbc4's own checks |
+| `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO of 1.1 on its routed database, fbc_lane_lp, doune_fbc3 with its spares, the ECO of 1.5 on its routed database, doune_fbc4), the whole sign-off run at each, and the own checks and floorplan checks on the five chips, releases 1.0 and 1.1, the three-lane part and the four-lane part side by side (`SIGNOFF_ARGS=--record` records the figures) |
+| `make release` | the release bars at the releases' lane and chips (`RELEASE_CHIP`, doune_fbc4 with fbc_lane_lp for release 1.6; `RELEASE_CHIP='doune_fbc3 doune_fbc3_eco'` for releases 1.4 and 1.5; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc4` for release 1.6 (with fbc_lane_lp, its pad list and bus plan), `HANDOFF_CHIP=doune_fbc3_eco` for release 1.5 and `HANDOFF_CHIP=doune_fbc3` for release 1.4 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
 | `make eco3-sources`, `make eco3-final` | release 1.5's patched RTL, testbench and model in build/eco3, and the ECO from its patch on 1.4's routed chip to GDS (`eco3-map`, `eco3-patch`, `eco3-equiv-patch`, `eco3-route`, `eco3-gds` for its stages, `eco3-map-bad-placed`, `eco3-check-bad` and `eco3-xor-bad` for its bad cases) |
 | `make lane-lp`, `make equiv-lane-lp` | fbc_lane_lp from its patched RTL to GDS, LEF and Liberty in build/fbc_lane_lp, and its equivalence with its RTL (`make lane`, `make equiv-lane` for fbc_lane) |
+| `make fbc4-sources`, `make fbc4-place`, `make fbc4-final`, `make fbc4-equiv` | doune_fbc4's patched RTL, testbench and model in build/fbc4, its layout through the spare stage and to GDS, and the equivalence of its placed netlist |
 | `make fbc3-sources`, `make fbc3-final` | doune_fbc3's patched RTL and testbench in build/fbc3/src, and its layout from synthesis to GDS |
 | `make eco-sources`, `make eco-final` | the ECO's patched RTL and testbench in build/eco/src, and the ECO from its patch to GDS |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-fbc3`, `make own-checks-eco3` | scan shift and reset-X simulations, flat timing, figures (with the spare figure on doune_fbc3 and its ECO, and `spares-figure-bad`), the bus plan and the pad list, on each chip |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-fbc3`, `make own-checks-eco3`, `make own-checks-fbc4` | scan shift and reset-X simulations, flat timing, figures (with the spare figure on doune_fbc3 and its ECO, and `spares-figure-bad`), the bus plan and the pad list, on each chip |
 | `make restart-check` | the restart count of fbc_restart at four lanes (68 quiet samples), with `restart-check-bad` on the unsized count |
 | `make power-estimate` | the workload power of a layout stage before routing (`POWER_LEVEL`, `POWER_STAGE`), from a sign-off run's activity |
-| `make power-lanes-activity`, `make power-lanes` | each lane copy's power on its routed layout from its own activity in the chip's workload run |
+| `make power-lanes-activity`, `make power-lanes` | each lane copy's power on its routed layout from its own activity in the chip's workload run (`POWER_CHIP=doune_fbc4` for the four-lane part) |
 | `make bus-plan-doc-eco3`, `make bus-plan-doc-fbc3`, `make pad-list-update-fbc3` | regenerate the bus plans of releases 1.5 and 1.4 and the pad list from their routed chips (`bus-plan-doc-eco`, `pad-list-update` for release 1.1's) |
-| `make cases`, `make fbc3-cases` | the test cases from the reference model, at two and three lanes |
+| `make cases`, `make fbc3-cases`, `make fbc4-cases` | the test cases from the reference model, at two, three and four lanes |
 
 build/ should be a link to a folder outside the work tree; CI makes its own.
-The test command passed its 30 steps in 15.4 minutes on a clean clone of
-74beb5f, with an empty HOME; after it only documents and run records changed.
+The test command passed its 39 steps in 22.1 minutes on a clean clone of
+be17dfd, with an empty HOME, while the release run used eight of the
+machine's cores beside it (30 steps took 15.4 minutes at release 1.5 on a
+quiet machine); after be17dfd only documents and run records changed.
 
 Releases 1.2 and 1.3 of doune_fbc3 are rebuilt from checkouts of their
 commits 632a3ba and 079c425: `make signoff` there builds each with releases
@@ -208,15 +288,17 @@ Documents
 
 * doc/plan.rst: the specification, with schedules, memories, clocking,
   resets, floorplan, power, margins, the RTL freeze, the ECO, the
-  three-lane derivative, its power recovery, and its spare cells and
-  metal-only ECO.
+  three-lane derivative, its power recovery, its spare cells and
+  metal-only ECO, and the four-lane derivative.
 * doc/interface.rst: pins, SPI and registers, underrun and overrun, power-up
-  and resets, enough to verify from, what differs at three lanes, and
-  release 1.5's CLIPPED.
+  and resets, enough to verify from, what differs at three and four lanes,
+  and release 1.5's CLIPPED.
 * doc/verification.rst: the reference model, case files, bench runs and
-  mutants at two and three lanes, release 1.3's added bench and release
-  1.5's clip cases.
+  mutants at two, three and four lanes, release 1.3's added bench, release
+  1.5's clip cases and the four-lane part's clip steps.
 * doc/design_review.rst: the review findings and what covers each.
+* doc/bus_plan_fbc4.rst and doc/pad_list_fbc4.rst: release 1.6's bus plan
+  and pad ring, generated from its routed chip (flow/doune_fbc4/bus_plan.toml).
 * doc/bus_plan.rst and doc/bus_plan_fbc3.rst: the bus plans against the
   routed chips of releases 1.1 and 1.5 (flow/chip/bus_plan.toml,
   flow/eco/bus_plan.toml, flow/doune_fbc3/bus_plan.toml);

@@ -132,7 +132,7 @@ doune_fbc4, release 1.6, from the clean `make signoff` at 094c1e1 unless the row
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Power on the workload | chip at most 38.0 mW | 35.08 mW; lane copies 4.74 to 4.81 mW from their own activity, the last lane the lowest | make signoff (goals), make power-lanes (runs/doune_fbc4.rst) |
+| Power on the workload | chip at most 38.0 mW | 35.08 mW; lane copies 4.74 to 4.81 mW from their own activity (the project's estimate scaled by its ratio of 0.887 to sign-off), the last lane the lowest | make signoff (goals), make power-lanes (runs/doune_fbc4.rst) |
 | CLK, slow corner (1.08 V, 125 C) | 8.50 ns | setup slack +0.546 ns chip, +0.965 ns lane | make signoff |
 | Hold, fast corner | no violation | +0.031 ns chip, +0.107 and +0.083 ns at capture A's and B's data inputs, every mode | make signoff, own check (flat timing) |
 | Scan modes (CLK 40 ns) | met at both corners | setup +3.290 ns, hold +0.031 ns | make signoff |
@@ -148,7 +148,7 @@ doune_fbc4, release 1.6, from the clean `make signoff` at 094c1e1 unless the row
 | Outline | die at most 5,650,000 um2 | 5,587,361 um2 (2,363.76 um square) | make signoff (goals) |
 | Starting utilization | 52% +- 2, flat | 50.1% at the floorplan | own check (floorplan) |
 | Cells at the chip level | at most 42,000 | 20,273 at synthesis | make signoff (size) |
-| Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | 0.26% chip, 0.28% with the lane | make signoff, own check (figures) |
+| Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | 0.26% chip (sign-off), 0.28% on the worse rail with the lane (own check) | make signoff, own check (figures) |
 | Signals | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | make signoff (routing) |
 | DRC, LVS, antenna | clean | clean; the kit's extra DRC rules clean too | make signoff; extra rules on the work build's layout, whose DEF is the clean run's byte for byte |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.2%, branches 97.6%, mutants 29 of 30 and 17 of 20 | make signoff |

@@ -117,19 +117,20 @@ LANE_LP_SETTINGS := LANE_READ_REGISTERS=1 PLACE_DENSITY=0.60 \
   CTS_BUFFERS='sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16'
 LANE_LP_FLOORPLAN_SCRIPTS := flow/lane/read_registers.tcl
 
-# Rules of one lane: its name, the prefix of its variables and of its targets
+# Rules of one lane: its name, the prefix of its variables and of its targets.
+# A speed grade's lane sets its CLK period for every stage in $(2)_CLOCK.
 define lane_flow
-$(2)_ENV = DESIGN=$(1) RESULTS=$($(2)) SDC_FILE=$(SDC_LANE) MACROS='$(MACROS_LANE)' $($(2)_SETTINGS)
-$(2)_STAMP_TEXT := $(if $($(2)_SETTINGS),--text "$($(2)_SETTINGS)")
+$(2)_ENV = DESIGN=$(1) RESULTS=$($(2)) SDC_FILE=$(SDC_LANE) MACROS='$(MACROS_LANE)' $($(2)_CLOCK) $($(2)_SETTINGS)
+$(2)_STAMP_TEXT := $(if $($(2)_SETTINGS),--text "$($(2)_SETTINGS)") $(if $($(2)_CLOCK),--text "$($(2)_CLOCK)")
 
 # Synthesis
 $(SYNTH_DIR)/$(1).stamp: FORCE $(if $($(2)_SOURCES),| $($(2)_SOURCES))
 	@$$(STAMP) $$@ $(RTL_$(2)) $(SDC_LANE) $(SYNTH_SCRIPT) tools/tools.mk $(COMMON_TCL) \
-	  --text "$(SYNTH_DONT_USE)"
+	  --text "$(SYNTH_DONT_USE)" $(if $($(2)_CLOCK),--text "$($(2)_CLOCK)")
 
 $($(2))/1_synth.v: $(SYNTH_DIR)/$(1).stamp
 	mkdir -p $(SYNTH_DIR)/$(1) $($(2))
-	$$(call run_synth,$(1),$(RTL_$(2)),$(SDC_LANE),$(MACROS_LANE),0,,$(SYNTH_DIR)/$(1),$$@)
+	$($(2)_CLOCK) $$(call run_synth,$(1),$(RTL_$(2)),$(SDC_LANE),$(MACROS_LANE),0,,$(SYNTH_DIR)/$(1),$$@)
 
 # Floorplan, scan and placement
 $(3): $(3)-gds $(3)-lef $(3)-views
@@ -237,6 +238,9 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 # own stages
 -include flow/doune_fbc4/doune_fbc4.mk
 -include flow/doune_fbc4/cases.mk
+
+# Release 1.7, the four-lane part's 133.3 MHz speed grade with its own lane
+-include flow/doune_fbc4_133/doune_fbc4_133.mk
 
 # Own checks beside sign-off
 include scripts/checks.mk

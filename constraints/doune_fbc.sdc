@@ -13,10 +13,19 @@ if {$mode ni {func shift capture}} {
 set test_mode [expr {$mode ne "func"}]
 
 # clk
+# A speed grade sets its functional period in CLK_PERIOD_NS, which is 8.5 ns
+# for every other part.
+set func_period 8.5
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+  set func_period $::env(CLK_PERIOD_NS)
+}
+if {[info exists ::CLK_PERIOD_NS]} {
+  set func_period $::CLK_PERIOD_NS
+}
 if {$test_mode} {
   set clk_period 40.0
 } else {
-  set clk_period 8.5
+  set clk_period $func_period
 }
 create_clock -name clk -period $clk_period [get_ports CLK]
 

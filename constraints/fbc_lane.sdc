@@ -12,8 +12,17 @@ if {$mode ni {func shift capture}} {
 }
 
 # clk
+# A speed grade sets its functional period in CLK_PERIOD_NS, which is 8.5 ns
+# for every other lane.
+set func_period 8.5
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+  set func_period $::env(CLK_PERIOD_NS)
+}
+if {[info exists ::CLK_PERIOD_NS]} {
+  set func_period $::CLK_PERIOD_NS
+}
 if {$mode eq "func"} {
-  set period 8.5
+  set period $func_period
 } else {
   set period 40.0
 }

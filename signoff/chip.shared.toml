@@ -1,5 +1,6 @@
-# Settings shared by every chip: SRAMs, modes, scan, crossings, pad corners
-# and the pad ring's views. Each chip names its own lane.
+# Settings shared by every chip: SRAMs, scan, crossings, pad corners and the
+# pad ring's views. Each chip names its own lane, and its modes come from
+# signoff/chip.modes.toml, or from its own file where its CLK period differs.
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -9,21 +10,6 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/doune_fbc.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/doune_fbc.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/doune_fbc.sdc"]
-vars = { SIGNOFF_MODE = "capture" }
 
 [[inserted]]
 hold = { SCAN_EN = 0, TEST_MODE = 0 }

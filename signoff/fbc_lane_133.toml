@@ -107,3 +107,49 @@ files = [
   "build/fbc4/bench/slow_workload_tb.sv",
 ]
 plusargs = ["+rx_period_ns=188 +readback_lead=-8"]
+
+# The chip's bench again, every run at the 8.50 ns clock of doune_fbc4's
+# boards. The simulator takes the first +period_ns it is given, so these runs
+# keep 8.5 although the sign-off command adds the lane's 7.5 after them.
+[[extra_bench]]
+top = "fbc_tb"
+files = [
+  "build/fbc4_133/src/rtl/fbc_sram_64x64.sv",
+  "build/fbc4_133/src/rtl/fbc_sram_256x48.sv",
+  "build/fbc4_133/src/rtl/fbc_sram_512x32.sv",
+  "build/fbc4_133/src/rtl/fbc_clock_mux.sv",
+  "build/fbc4_133/src/rtl/fbc_clock_inv.sv",
+  "build/fbc4_133/src/rtl/fbc_sync.sv",
+  "build/fbc4_133/src/rtl/fbc_reset_sync.sv",
+  "build/fbc4_133/src/rtl/fbc_delay.sv",
+  "build/fbc4_133/src/rtl/fbc_pad_in.sv",
+  "build/fbc4_133/src/rtl/fbc_pad_out.sv",
+  "build/fbc4_133/src/rtl/fbc_pad_supply.sv",
+  "build/fbc4_133/src/rtl/fbc_rx_if.sv",
+  "build/fbc4_133/src/rtl/fbc_rx_fifo.sv",
+  "build/fbc4_133/src/rtl/fbc_cancel.sv",
+  "build/fbc4_133/src/rtl/fbc_tx_fifo.sv",
+  "build/fbc4_133/src/rtl/fbc_tx_if.sv",
+  "build/fbc4_133/src/rtl/fbc_symsync.sv",
+  "build/fbc4_133/src/rtl/fbc_estimator.sv",
+  "build/fbc4_133/src/rtl/fbc_spi.sv",
+  "build/fbc4_133/src/rtl/fbc_regs.sv",
+  "build/fbc4_133/src/rtl/fbc_restart.sv",
+  "build/fbc4_133/src/rtl/fbc_core.sv",
+  "build/fbc4_133/src/rtl/doune_fbc.sv",
+  "build/fbc4_133/src/tb/fbc_tb.sv",
+]
+plusargs = [
+  "+test=workload +period_ns=8.5",
+  "+test=slow +period_ns=8.5",
+  "+test=phase +period_ns=8.5",
+  "+test=rst +period_ns=8.5",
+  "+test=dp_reset +period_ns=8.5",
+  "+test=spi +period_ns=8.5",
+  "+test=symsync +period_ns=8.5",
+  "+test=fullscale +period_ns=8.5",
+  "+test=drift +period_ns=8.5",
+  "+test=silence +period_ns=8.5",
+  "+test=underrun +period_ns=8.5",
+  "+test=overrun +period_ns=8.5",
+]

@@ -301,7 +301,8 @@ FORCE:
 # it read them. The three parts then run side by side, each part's steps in
 # order, with its log in build/signoff_PART.log. The four-lane part waits for
 # the low-power lane's sign-off run before its own, because the chip's levels
-# check reads that run.
+# check reads that run. Release 1.7's speed grade builds its own lane and
+# runs that lane's sign-off before the chip's, as a fourth part.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS_RELEASED := lane-signoff chip-signoff eco-signoff own-checks own-checks-eco \
   check-floorplan check-floorplan-eco
@@ -309,9 +310,11 @@ SIGNOFF_STEPS_FBC3 := lane-lp-signoff-marked fbc3-signoff eco3-signoff own-check
   check-floorplan-fbc3 check-floorplan-eco3
 SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff own-checks-fbc4 \
   check-floorplan-fbc4
-SIGNOFF_PARTS := released fbc3 fbc4
+SIGNOFF_STEPS_FBC4_133 := lane-133 fbc4-133-final fbc4-133-sources lane-133-signoff fbc4-133-signoff \
+  own-checks-fbc4-133 check-floorplan-fbc4-133
+SIGNOFF_PARTS := released fbc3 fbc4 fbc4_133
 LANE_LP_SIGNOFF_DONE := $(BUILD)/signoff_lane_lp.done
-.PHONY: signoff handoff readme-picture readme-picture-fbc3 readme-picture-eco3 readme-picture-fbc4 eco-signoff eco3-signoff \
+.PHONY: signoff handoff readme-picture readme-picture-fbc3 readme-picture-eco3 readme-picture-fbc4 readme-picture-fbc4-133 eco-signoff eco3-signoff \
   $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 
 eco-signoff: eco-final eco-sources
@@ -325,7 +328,7 @@ signoff:
 	@$(MAKE) --no-print-directory lane-lp-gds lane-lp-lef lane-lp-views > $(BUILD)/signoff_lane_lp_views.log 2>&1; \
 	status=$$?; echo $$status > $(BUILD)/signoff_lane_lp_views.status; \
 	[ $$status -eq 0 ] || echo "make signoff step lane-lp views failed" >> $(BUILD)/signoff_lane_lp_views.log
-	@$(MAKE) --no-print-directory -j 3 $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
+	@$(MAKE) --no-print-directory -j 4 $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
 	status=0; \
 	for part in lane_lp_views $(SIGNOFF_PARTS); do \
 	  echo "make signoff: part $$part, log in $(BUILD)/signoff_$$part.log"; \
@@ -350,6 +353,7 @@ lane-lp-signoff-wait:
 signoff-part-released: SIGNOFF_PART_STEPS = $(SIGNOFF_STEPS_RELEASED)
 signoff-part-fbc3: SIGNOFF_PART_STEPS = $(SIGNOFF_STEPS_FBC3)
 signoff-part-fbc4: SIGNOFF_PART_STEPS = $(SIGNOFF_STEPS_FBC4)
+signoff-part-fbc4_133: SIGNOFF_PART_STEPS = $(SIGNOFF_STEPS_FBC4_133)
 $(addprefix signoff-part-,$(SIGNOFF_PARTS)):
 	@status=0; \
 	for target in $(SIGNOFF_PART_STEPS); do \
@@ -358,18 +362,20 @@ $(addprefix signoff-part-,$(SIGNOFF_PARTS)):
 	echo $$status > $(BUILD)/signoff_$(@:signoff-part-%=%).status
 
 # Lane of each chip: doune_fbc3 and its ECO place fbc_lane_lp since release
-# 1.3, as doune_fbc4 does, and release 1.0's chip and its ECO place fbc_lane.
-chip_lane = $(if $(filter doune_fbc3 doune_fbc3_eco doune_fbc4,$(1)),$(FBC3_LANE),fbc_lane)
+# 1.3, as doune_fbc4 does, the speed grade places its own fbc_lane_133, and
+# release 1.0's chip and its ECO place fbc_lane.
+chip_lane = $(if $(filter doune_fbc4_133,$(1)),fbc_lane_133,$(if $(filter doune_fbc3 doune_fbc3_eco doune_fbc4,$(1)),$(FBC3_LANE),fbc_lane))
 
 # Release
 # The release bars on the build that make signoff left, at the releases'
-# lane and chips. Release 1.6 is doune_fbc4 with fbc_lane_lp.
-# RELEASE_CHIP='doune_fbc3 doune_fbc3_eco' gives releases 1.4 and 1.5 with
+# lane and chips. Release 1.7 is doune_fbc4_133 with fbc_lane_133.
+# RELEASE_CHIP=doune_fbc4 gives release 1.6 with fbc_lane_lp,
+# RELEASE_CHIP='doune_fbc3 doune_fbc3_eco' releases 1.4 and 1.5 with
 # the same lane, and RELEASE_CHIP=doune_fbc_eco release 1.1's with fbc_lane.
 # Releases 1.2 and 1.3 are built from their release commits. The lane goes first, since
 # the chips take the lane's passing run as the proof that its GDS is clean,
 # and the chips then run side by side, each with its log in the build folder.
-RELEASE_CHIP ?= doune_fbc4
+RELEASE_CHIP ?= doune_fbc4_133
 RELEASE_LANE ?= $(call chip_lane,$(firstword $(RELEASE_CHIP)))
 .PHONY: release
 release:
@@ -401,8 +407,9 @@ HANDOFF_RUN ?= the sign-off build in $(BUILD)
 
 # Release 1.1 hands off the chip after its ECO. HANDOFF_CHIP=doune_fbc gives
 # release 1.0's chip, HANDOFF_CHIP=doune_fbc3 release 1.4's three-lane part
-# HANDOFF_CHIP=doune_fbc3_eco release 1.5's and HANDOFF_CHIP=doune_fbc4
-# release 1.6's four-lane part, each with the lane that it places.
+# HANDOFF_CHIP=doune_fbc3_eco release 1.5's, HANDOFF_CHIP=doune_fbc4
+# release 1.6's four-lane part and HANDOFF_CHIP=doune_fbc4_133 release
+# 1.7's speed grade, each with the lane that it places.
 HANDOFF_CHIP ?= doune_fbc_eco
 HANDOFF_TOP := $(BUILD)/$(HANDOFF_CHIP)
 HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT_DIR)/$(HANDOFF_CHIP)
@@ -420,7 +427,15 @@ HANDOFF_LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_VIEWS)/$(HA
 # name doune_fbc3 too, with the bus plan of its own routed chip.
 # The bus plan is not checked here, because its slack comes from the flat
 # timing of the own checks, which hold it to the routed chip in make signoff.
-ifeq ($(HANDOFF_CHIP),doune_fbc4)
+ifeq ($(HANDOFF_CHIP),doune_fbc4_133)
+HANDOFF_NAME := doune_fbc4_133
+HANDOFF_DOCUMENTS := doc/pad_list_fbc4_133.rst doc/bus_plan_fbc4_133.rst
+HANDOFF_PAD_CHECK = $(FBC4_133_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
+HANDOFF_TIMING_RECORD ?= runs/handoff_timing_fbc4_133.rst
+HANDOFF_TIMING_TITLE := Hand-off timing of doune_fbc4_133
+HANDOFF_COMMAND := make handoff HANDOFF_CHIP=doune_fbc4_133
+HANDOFF_CLOCK := $(FBC4_133_CLOCK)
+else ifeq ($(HANDOFF_CHIP),doune_fbc4)
 HANDOFF_NAME := doune_fbc4
 HANDOFF_DOCUMENTS := doc/pad_list_fbc4.rst doc/bus_plan_fbc4.rst
 HANDOFF_PAD_CHECK = $(FBC4_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
@@ -448,10 +463,12 @@ endif
 HANDOFF_PAD_LIBS := $(foreach corner,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(corner).lib)
 
+# A speed grade's views and reports are written at its own CLK period.
+HANDOFF_CLOCK ?=
 CHIP_HANDOFF_ENV = DESIGN=doune_fbc HANDOFF_NAME=$(HANDOFF_NAME) RESULTS=$(HANDOFF_TOP) SDC_FILE=$(SDC_TOP) \
-  MACROS='$(MACROS_TOP)' PADS=1 LANE_LEF=$(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE).lef HANDOFF=$(HANDOFF)
+  MACROS='$(MACROS_TOP)' PADS=1 LANE_LEF=$(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE).lef HANDOFF=$(HANDOFF) $(HANDOFF_CLOCK)
 LANE_HANDOFF_ENV = DESIGN=$(HANDOFF_LANE) RESULTS=$(HANDOFF_LANE_BUILD) SDC_FILE=$(SDC_LANE) MACROS='$(MACROS_LANE)' \
-  HANDOFF_NAME=$(HANDOFF_LANE) HANDOFF=$(HANDOFF)
+  HANDOFF_NAME=$(HANDOFF_LANE) HANDOFF=$(HANDOFF) $(HANDOFF_CLOCK)
 
 # A sign-off run writes its parasitics long before its report, so the report
 # is what shows that the run has finished.
@@ -538,3 +555,7 @@ readme-picture-eco3: $(ECO3_BUILD)/final.png
 
 readme-picture-fbc4: $(FBC4_BUILD)/final.png
 	cp $< doc/layout_fbc4.png
+
+# Release 1.7's speed grade, which the README shows since that release
+readme-picture-fbc4-133: $(FBC4_133_BUILD)/final.png
+	cp $< doc/layout_fbc4_133.png

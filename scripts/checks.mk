@@ -232,6 +232,44 @@ own-checks-cases-fbc4:
 	  || { cat $(FBC4_CASES_OUT)/spares.log; failed=1; }; \
 	if [ $$failed -eq 0 ]; then echo "bad cases of doune_fbc4: every check failed on its own"; else exit 1; fi
 
+# Release 1.7, the four-lane part's speed grade
+# doune_fbc4's checks and limits on the grade's own layout and lane, with
+# CLK at 7.50 ns in flat timing and in the skew bound of the figures. It has
+# its own bus plan, since its placement differs from doune_fbc4's, and its
+# own pad list, from the same ring.
+FBC4_133_CHECK_BUILD ?= build/doune_fbc4_133
+FBC4_133_CHECK_OUT ?= build/checks/fbc4_133
+FBC4_133_CHECK_LANE ?= fbc_lane_133
+FBC4_133_CHECK_LANE_BUILD = build/$(FBC4_133_CHECK_LANE)
+FBC4_133_CHECKS = CHECK_BUILD=$(FBC4_133_CHECK_BUILD) CHECK_SIGNOFF=build/signoff/doune_fbc4_133 CHECKS=$(FBC4_133_CHECK_OUT) \
+  CHECK_LANE=$(FBC4_133_CHECK_LANE) CHECK_DESIGN=designs/doune_fbc4_133.json CHECK_CLOCK=CLK_PERIOD_NS=7.5 \
+  BUS_PLAN=flow/doune_fbc4_133/bus_plan.toml \
+  BUS_PLAN_DOC=doc/bus_plan_fbc4_133.rst BUS_PLAN_DOC_TARGET=bus-plan-doc-fbc4-133 BUS_PLAN_FLAT_PARASITICS=1 \
+  PAD_LIST=doc/pad_list_fbc4_133.rst PAD_LIST_TARGET=pad-list-update-fbc4-133 PAD_LIST_TITLE='Doune-FBC4-133 pad list' \
+  FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100 --spare-limit --clk-period 7.5'
+
+.PHONY: own-checks-fbc4-133 check-floorplan-fbc4-133 bus-plan-doc-fbc4-133 pad-list-update-fbc4-133
+own-checks-fbc4-133:
+	@status=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(CHECKS_MAKE) $(FBC4_133_CHECKS) $$target || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks of doune_fbc4_133: all passed"; else echo "own checks of doune_fbc4_133: some failed"; fi; \
+	exit $$status
+
+bus-plan-doc-fbc4-133:
+	-@$(CHECKS_MAKE) $(FBC4_133_CHECKS) flat-timing
+	@$(CHECKS_MAKE) $(FBC4_133_CHECKS) bus-plan-doc
+
+pad-list-update-fbc4-133:
+	@$(CHECKS_MAKE) $(FBC4_133_CHECKS) pad-list-update
+
+check-floorplan-fbc4-133:
+	python3 scripts/check_floorplan.py --chip-build $(FBC4_133_CHECK_BUILD) --chip-def $(FBC4_133_CHECK_BUILD)/3_4_spares.def \
+	  --lane-master $(FBC4_133_CHECK_LANE) --hub 'u_core.u_cancel.t_' \
+	  --lane-def $(FBC4_133_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC4_133_CHECK_LANE_BUILD)/3_1_scan.def \
+	  --lane-lef $(FBC4_133_CHECK_LANE_BUILD)/views/$(FBC4_133_CHECK_LANE).lef
+
 scan-sim:
 	mkdir -p $(CHECKS)
 	python3 scripts/scan_shift.py --chip $(CHECK_CHIP_V) --lane $(CHECK_LANE_V) --lane-master $(CHECK_LANE) \
@@ -248,7 +286,9 @@ xprop-sim:
 # placed database with a netlist written from it.
 CHIP_SIGNOFF_SPEF := $(CHECK_SIGNOFF)/parasitics
 LANE_SIGNOFF_SPEF := $(SIGNOFF_OUT)/$(CHECK_LANE)/parasitics
-FLAT_ENV = THREADS=$(THREADS) FLAT_OUT=$(FLAT) CHIP_MACROS='$(CHECK_MACROS)' FLAT_LANE_MASTER=$(CHECK_LANE)
+# A speed grade gives its CLK period in CHECK_CLOCK, for the constraints.
+CHECK_CLOCK ?=
+FLAT_ENV = THREADS=$(THREADS) FLAT_OUT=$(FLAT) CHIP_MACROS='$(CHECK_MACROS)' FLAT_LANE_MASTER=$(CHECK_LANE) $(CHECK_CLOCK)
 
 $(FLAT)/parasitics.env: FORCE
 	mkdir -p $(FLAT)

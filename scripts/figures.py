@@ -15,7 +15,8 @@ CLK_PERIOD_NS = 8.5
 # Sign-off holds registers on port paths beside macros to 3% of the period or
 # 500 ps of the mean arrival. Every lane port is such a register, so the bound
 # is applied here to every clk register of both levels together.
-SKEW_OF_MEAN_NS = max(0.03 * CLK_PERIOD_NS, 0.5)
+SKEW_OF_MEAN_SHARE = 0.03
+SKEW_OF_MEAN_FLOOR_NS = 0.5
 RX_CLK_INSERTION_NS = 4.0
 CANCEL_CYCLES = 6
 IR_DROP_PCT = 3.0
@@ -405,6 +406,8 @@ def main():
     parser.add_argument("--spare-limit", type=float, nargs="?", const=SPARE_FLOP_LIMIT_UM,
                         help="hold the largest distance from a register to an idle spare flop to this limit (um), "
                              "for a chip with spares")
+    parser.add_argument("--clk-period", type=float, default=CLK_PERIOD_NS,
+                        help=f"functional CLK period in ns ({CLK_PERIOD_NS:g} unless a speed grade gives its own)")
     parser.add_argument("--only", choices=["utilization", "clocks", "cancel", "ir", "sram", "launch", "spares"],
                         help="one figure alone")
     args = parser.parse_args()
@@ -431,10 +434,11 @@ def main():
         if "clocks" not in wanted:
             raise Skipped
         figures = read_flat(args.flat, "func")
+        skew_of_mean = max(SKEW_OF_MEAN_SHARE * args.clk_period, SKEW_OF_MEAN_FLOOR_NS)
         count, mean, low, high, earliest = clock_figures(figures, "clk", ("top", "lane"))
-        report.line(high - mean <= SKEW_OF_MEAN_NS and mean - low <= SKEW_OF_MEAN_NS, "clk_skew",
+        report.line(high - mean <= skew_of_mean and mean - low <= skew_of_mean, "clk_skew",
                     f"{count} registers of both levels from {low:.3f} to {high:.3f} ns against a mean of {mean:.3f} "
-                    f"(within {SKEW_OF_MEAN_NS:.2f} of it), skew {high - low:.3f} ns")
+                    f"(within {skew_of_mean:.2f} of it), skew {high - low:.3f} ns")
         report.line(True, "clk_insertion",
                     f"{earliest:.3f} to {high:.3f} ns at the registers of both levels (no bound beyond the skew above)")
         count, mean, low, high, earliest = clock_figures(figures, "rx_clk", ("top",))

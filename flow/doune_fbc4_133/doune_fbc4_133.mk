@@ -88,3 +88,20 @@ fbc4-133-equiv: fbc4-133-place
 	rm -rf $(EQUIV_ROOT)/doune_fbc4_133
 	mkdir -p $(EQUIV_ROOT)/doune_fbc4_133
 	$(call run_equiv,$(EQUIV_ROOT)/doune_fbc4_133,doune_fbc,$(LIBS_TOP),$(FBC4_133_RTL) --blackbox $(FBC4_133_LANE),,$(realpath $(FBC4_133_BUILD)/3_3_place.v),$(FBC4_133_SYNTH_DIR)/stages,CLK RX_CLK SCK,SCAN_EN=0 TEST_MODE=0)
+
+# Bad case of the bench's restart check
+# At a CLK period of 7.00 ns the restart of test=overrun ends on an RX_CLK
+# rising edge, so the grade's bench must stop the run there and say so.
+FBC4_133_RESTART_BAD := $(BUILD)/checks/fbc4_133/restart_bad
+
+.PHONY: fbc4-133-restart-bad
+fbc4-133-restart-bad: fbc4-133-sources
+	mkdir -p $(FBC4_133_RESTART_BAD)
+	python3 -c "import json, sys; sys.path.insert(0, 'scripts'); from simulation import write_sources; \
+	  design = json.load(open('designs/doune_fbc4_133.json')); \
+	  write_sources('$(FBC4_133_RESTART_BAD)', 'bench', design['files'] + design['bench']['files'])"
+	@$(call sim_rtl,fbc_tb,-f $(FBC4_133_RESTART_BAD)/bench.f +test=overrun +period_ns=7.0) \
+	  > $(FBC4_133_RESTART_BAD)/run.log 2>&1; \
+	grep -E '^INFO CLK|ERROR|^BENCH' $(FBC4_133_RESTART_BAD)/run.log; \
+	grep -q 'ERROR the restart after R([0-9]*) ends .* within 20 ns of the RX_CLK edge' $(FBC4_133_RESTART_BAD)/run.log \
+	  && grep -q '^BENCH FAIL' $(FBC4_133_RESTART_BAD)/run.log

@@ -286,9 +286,12 @@ xprop-sim:
 # placed database with a netlist written from it.
 CHIP_SIGNOFF_SPEF := $(CHECK_SIGNOFF)/parasitics
 LANE_SIGNOFF_SPEF := $(SIGNOFF_OUT)/$(CHECK_LANE)/parasitics
-# A speed grade gives its CLK period in CHECK_CLOCK, for the constraints.
+# A speed grade gives its CLK period in CHECK_CLOCK, for the constraints, and
+# flat timing holds the period that they give to the design's own.
 CHECK_CLOCK ?=
-FLAT_ENV = THREADS=$(THREADS) FLAT_OUT=$(FLAT) CHIP_MACROS='$(CHECK_MACROS)' FLAT_LANE_MASTER=$(CHECK_LANE) $(CHECK_CLOCK)
+CHECK_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(CHECK_DESIGN)'))['clocks'][0]['period_ns'])")
+FLAT_ENV = THREADS=$(THREADS) FLAT_OUT=$(FLAT) CHIP_MACROS='$(CHECK_MACROS)' FLAT_LANE_MASTER=$(CHECK_LANE) \
+  FLAT_DESIGN_PERIOD=$(CHECK_PERIOD) $(CHECK_CLOCK)
 
 $(FLAT)/parasitics.env: FORCE
 	mkdir -p $(FLAT)

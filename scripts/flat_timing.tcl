@@ -67,6 +67,13 @@ puts $results "FIGURE $mode/unannotated_drivers $unannotated"
 set ::clock_tree_built $::env(FLAT_PROPAGATED)
 read_sdc constraints/doune_fbc.sdc
 
+# The constraints take CLK at 8.5 ns unless a speed grade sets its period, so
+# the period read is held to the design's own.
+set clk_period [get_property [get_clocks clk] period]
+set design_period [expr {$mode eq "func" ? $::env(FLAT_DESIGN_PERIOD) : 40.0}]
+item [expr {abs($clk_period - $design_period) < 0.001}] "clk_period" \
+  [format "CLK %.2f ns, the design's %.2f ns" $clk_period $design_period]
+
 # Setup and hold
 foreach corner $corners {
   set setup [worst_slack -max -corner $corner]

@@ -302,7 +302,9 @@ FORCE:
 # order, with its log in build/signoff_PART.log. The four-lane part waits for
 # the low-power lane's sign-off run before its own, because the chip's levels
 # check reads that run. Release 1.7's speed grade builds its own lane and
-# runs that lane's sign-off before the chip's, as a fourth part.
+# runs that lane's sign-off before the chip's, as a fourth part. Its sources
+# come first, since they also make doune_fbc4's model and slow workload
+# bench, which the four-lane part reads only after its layout.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS_RELEASED := lane-signoff chip-signoff eco-signoff own-checks own-checks-eco \
   check-floorplan check-floorplan-eco
@@ -310,7 +312,7 @@ SIGNOFF_STEPS_FBC3 := lane-lp-signoff-marked fbc3-signoff eco3-signoff own-check
   check-floorplan-fbc3 check-floorplan-eco3
 SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff own-checks-fbc4 \
   check-floorplan-fbc4
-SIGNOFF_STEPS_FBC4_133 := lane-133 fbc4-133-final fbc4-133-sources lane-133-signoff fbc4-133-signoff \
+SIGNOFF_STEPS_FBC4_133 := fbc4-133-sources lane-133 fbc4-133-final lane-133-signoff fbc4-133-signoff \
   own-checks-fbc4-133 check-floorplan-fbc4-133
 SIGNOFF_PARTS := released fbc3 fbc4 fbc4_133
 LANE_LP_SIGNOFF_DONE := $(BUILD)/signoff_lane_lp.done

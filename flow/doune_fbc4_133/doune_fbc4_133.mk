@@ -14,8 +14,9 @@ FBC4_133_PATCHES := $(FBC4_PATCHES) $(sort $(wildcard doune_fbc4_133/*.patch))
 .PHONY: fbc4-133-sources fbc4-133-synth fbc4-133-place fbc4-133-final fbc4-133-signoff fbc4-133-equiv \
   lane-133 lane-133-lef lane-133-views lane-133-gds lane-133-signoff equiv-lane-133
 
-# Patched sources
-fbc4-133-sources: $(FBC4_133_SRC)/sources.list $(FBC4_MODEL)/fbc_model.py
+# Patched sources, with doune_fbc4's model and slow workload bench, which
+# the grade's bench and sign-off runs read
+fbc4-133-sources: $(FBC4_133_SRC)/sources.list $(FBC4_MODEL)/fbc_model.py $(FBC4_SLOW_BENCH)
 
 $(FBC4_133_DIR)/sources.stamp: FORCE
 	@mkdir -p $(FBC4_133_DIR)

@@ -13,9 +13,11 @@ its layout was committed. The R5 cases come from a review of release 1.3's
 power recovery (specification, section Power recovery of the three-lane
 part), made on the requirements and the specification alone before any RTL
 patch of the revision, and the R6 cases from a second such review of the
-section as R5 left it. Each finding below gives the
-failing case, its severity, the fix that the specification now carries, and
-the test or run that covers it. A row marked open names what is still missing.
+section as R5 left it. The later reviews, of release 1.4's spare cells (R7),
+the four-lane derivative (R8) and its speed grade (R9), have sections of
+their own below. Each finding gives the failing case, its severity, the fix
+that the specification now carries, and the test or run that covers it. A
+row marked open names what is still missing.
 
 .. list-table::
    :header-rows: 1
@@ -769,3 +771,130 @@ the timing across the lane boundaries were recomputed and gave no case.
        same window at four lanes, with its bound of 80 periods.
      - The clip steps of the fullscale run in operation. Open for a clear
        during a CLK stop, which no run makes.
+
+Faster speed grade
+------------------
+
+The R9 cases come from a review of the speed grade doune_fbc4_133 (release
+1.7), made on the requirements, the specification (section Faster speed
+grade of the four-lane part) and the interface (section Faster speed grade)
+alone, after the first work build and before the grade's release. The fix
+column says what the specification, the interface and the grade's testbench
+now carry. The RTL is unchanged by these findings. The cycles a sample, the
+estimate queue, the transmit slot deadline, the tap update margins, capture
+buffer reuse, the recovery bound, the reset synchronizers, the crossing
+bounds, the lane's port budgets, power, IR drop and size were recomputed and
+gave no case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R9-1
+     - serious
+     - The interface said that the pins see the same samples at every CLK
+       from 117.6 to 133.3 MHz. In its underrun example (CLK stopped from
+       30 ns before R(k+1) until 10 ns after R(k+3)) read pacing reads the
+       waiting samples 17 cycles apart, 127.5 ns at 7.50 ns against 144.5 ns
+       at 8.50 ns. At 7.50 ns samples k+6 to k+9 reach the transmit FIFO in
+       time and go out with their values, where at 8.50 ns samples k to k+9
+       go out as zero. A testbench that expects the 8.50 ns zero set fails
+       at 7.50 ns.
+     - The claim is removed. The interface, section Faster speed grade, now
+       says that which samples go out as zero before the recovery bound
+       depends on the CLK frequency, each still as its own value or zero,
+       and gives k to k+5 at 133.3 MHz beside k to k+9 at 117.6 MHz. The
+       specification derives it from pacing's gain per sample. The
+       testbench already let samples k+2 to k+15 be zero or their own
+       value, so the fix is in the documents only.
+     - test=underrun at 7.50 ns and, in the extra bench of both levels, at
+       8.50 ns (k and k+1 zero, k+2 to k+15 zero or their value, every
+       sample from k+16 exact), and the first clip stop of test=fullscale
+       at both periods.
+   * - R9-2
+     - serious
+     - The stops of test=overrun, the seven-edge stop of test=underrun and
+       the clip case stops of test=fullscale run CLK again 10 ns after
+       their last stopped edge. At 7.50 ns the restart's hold then ends
+       1.25 ns before the third RX_CLK rising edge after that edge (R(3615)
+       in the overrun run), where at 8.50 ns it ends 65.25 ns after it. The
+       receive side left reset an edge earlier and new sample 0 came one
+       sample early (3,617, 4,662 and 212 against the cases' 3,618, 4,663
+       and 213). The three runs failed at 7.50 ns with 125, 180 and 3
+       errors, in RTL and on both netlists of the work build.
+     - The grade's testbench patch runs CLK again 40 ns after the last
+       stopped edge for every stop that ends in a restart. The same samples
+       wait, the same ones are dropped, the cases stay as they are, and the
+       hold ends 25 to 40 ns after that third edge at 7.50 ns and 91 to
+       108 ns after it at 8.50 ns. The testbench stops any run whose hold,
+       66 to 68 CLK cycles after CLK runs again, would end within 20 ns of
+       an RX_CLK rising edge. The specification derives the placement
+       (section Pins at 7.50 and 8.50 ns) and the interface states the rule
+       and the overrun example's outcome at 133.3 MHz.
+     - test=fullscale, underrun and overrun at 7.50 ns and at 8.50 ns, with
+       new sample 0 where the cases have it, in the bench, coverage and
+       mutant checks of both levels; make fbc4-133-restart-bad
+       (test=overrun at 7.00 ns must stop with the check's error, and
+       does). Open for gate-level simulation with the patch, which the next
+       whole sign-off run makes.
+   * - R9-3
+     - minor
+     - The interface gave LOCK 0.68 periods after F(L) at 170 ns, and the
+       grade the same timing at every frequency. LOCK follows R(L), where
+       the last sample of the search enters the receive FIFO, by a count of
+       CLK cycles, so at 7.50 ns it comes about 0.54 periods after F(L). A
+       check of the 8.50 ns delay would fail.
+     - The interface gives the delay as 23 to 24 CLK cycles after R(L), and
+       after F(L) at both ends of the range, with the bound of one RX_CLK
+       period unchanged. The specification says why it is a count of
+       cycles. The testbench already checked the bound, so the fix is in
+       the documents only.
+     - test=workload, symsync, drift, underrun and overrun at both periods,
+       which check LOCK against the bound and print the delay. test=symsync
+       places its STATUS read across the LOCK rise from F(L) and passes at
+       both.
+   * - R9-4
+     - minor
+     - The SRAM read table used the Liberty's first entries, at 8 ps of
+       clock slew and 0.8 fF (5.15, 5.26 and 6.38 ns). At the clock tree's
+       slew and the read registers' loads the 512x32 macro takes about
+       6.45 ns, which leaves the residual read about 0.15 ns before any
+       lead rather than 0.23 ns.
+     - The table of section Timing budgets at 7.50 ns now reads the Liberty
+       at the A_CLK slews that the routed chip's SRAMs see and at 4 to
+       10 fF, with the routed read slack of each SRAM beside it. The design
+       is unchanged, so the fix is in the documents only.
+     - The sign-off run of the work build at 0ea3b60: the residual read is
+       the chip's worst setup path at +0.216 ns, with the macro's arc at
+       the Liberty's figure, and flat timing with sign-off's parasitics
+       lists each SRAM's A_CLK ahead of its output registers. The release
+       run is still to be made.
+   * - R9-5
+     - minor
+     - The grade's table counted fbc_lane_133 146 cells above fbc_lane_lp,
+       while section Size at four lanes counts fbc_lane_lp at 5,475 cells,
+       which would make the difference 284.
+     - Both lanes are counted the same way. Synthesis's own totals, with
+       the SRAM, buffers and ties, give 5,759 and 5,613, and the
+       specification says so and gives the count of section Size at four
+       lanes beside them.
+     - Documents only, from the synthesis reports of both lanes, made with
+       the same script.
+   * - R9-6
+     - minor
+     - Both constraint files take 8.5 ns when CLK_PERIOD_NS is unset. A
+       check of our own that loaded them without it, flat timing among
+       them, would time the grade at 8.50 ns, where the residual read has
+       about 1 ns more, and pass a layout that it never timed at 7.50 ns.
+     - Flat timing holds the CLK period that the constraints give to the
+       design file's own (item func/clk_period). The sign-off
+       configurations of both levels set the period in their func mode.
+     - Flat timing on the grade's work build, which passes at 7.50 ns and
+       fails with the period left unset (CLK 8.50 ns, the design's
+       7.50 ns); the timing checks of the work build's sign-off run, which
+       took CLK at 7.50 ns in func mode.

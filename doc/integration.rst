@@ -514,3 +514,24 @@ clusters), so a later fix in the chip's own logic can be made in metal as
 release 1.5 was. The four lanes are released fbc_lane_lp partitions with
 no spares, so a fix inside a lane still needs the lane's layout again, and
 with it every mask.
+
+Faster speed grade
+------------------
+
+doune_fbc4_133 (release 1.7) is the four-lane part for a faster CLK. It
+fits doune_fbc4's board as it is, and CLK may come from doune_fbc4's
+117.6 MHz oscillator or from one of up to 133.3 MHz (interface
+specification, section Faster speed grade). The faster clock gives the tap
+update more margin. LOCK then follows its deciding sample sooner, and after
+a CLK stop fewer samples go out as zero, so board logic should not time
+either by the figures of a 117.6 MHz clock.
+
+Its four lanes are a hardened partition of their own, fbc_lane_133, with
+fbc_lane_lp's function, pins and outline, closed at 7.50 ns. Like
+fbc_lane_lp it carries no spares, so a fix inside a lane needs every mask.
+``make handoff HANDOFF_CHIP=doune_fbc4_133`` writes the grade's views under
+the name doune_fbc4_133, with fbc_lane_133's views beside them. The die,
+pads, pin order, converter and SPI timing, output loads, supplies, register
+map and test are as for doune_fbc4. The chip draws a little more power at
+the faster CLK (specification, section Faster speed grade of the four-lane
+part).

@@ -581,3 +581,73 @@ and the sample values no longer follow the reference model. Down to about
 100 MHz this shows in no event, since no sample is late and no restart is
 made. A stop with CLK at 117.6 MHz on both sides of it is recovered as at
 three lanes.
+
+Faster speed grade
+------------------
+
+doune_fbc4_133 (release 1.7) is doune_fbc4 specified for CLK at up to
+133.3 MHz. Its pins, pads, pin order, timing at the pins, register map,
+sample values and latencies are those of doune_fbc4 (section Four-lane
+derivative), and the LANES register reads 4. CLK may run at any frequency
+from 117.6 MHz to 133.3 MHz. In operation every sample leaves TX_D with the
+same value at the same time anywhere in that range. Figures that this
+document gives in CLK cycles, such as the length of an automatic restart or
+the delay from a clip to IRQ, keep their counts and take less time at a
+faster CLK. The recovery bounds of section Four-lane derivative hold when
+CLK runs again anywhere in the range. Below 117.6 MHz the grade behaves as
+doune_fbc4 does.
+
+Three outcomes at the pins depend on the CLK frequency, as the
+specification derives (section Faster speed grade of the four-lane part).
+The table gives them at both ends of the range with RX_CLK at 170 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - CLK 117.6 MHz (8.50 ns)
+     - CLK 133.3 MHz (7.50 ns)
+   * - LOCK after F(L) or F(U), measured by the testbench
+     - as in section Registers
+     - 0.54 to 0.55 periods
+   * - Samples sent as zero in the example of section Underrun
+     - k to k+9
+     - k to k+5
+   * - New sample 0 in the example of section Overrun, CLK running again
+       10 ns after R(k+12)
+     - R(k+18)
+     - R(k+17) or R(k+18)
+   * - New sample 0 in the same example with CLK running again 40 ns after
+       R(k+12)
+     - R(k+18)
+     - R(k+18)
+
+LOCK rises 23 to 24 CLK cycles after R(L), the rising edge at which sample
+L - 1 enters the receive FIFO, and falls the same count after R(U). Its delay
+after F(L) is therefore shorter at a faster CLK, while the bound of section
+Registers, within one RX_CLK period after F(L), holds at every frequency in
+the range.
+
+After a stop that read pacing recovers, the waiting samples are read faster
+at a faster CLK, so fewer of them reach the transmit FIFO too late. Which
+samples before the recovery bound go out as zero therefore depends on the
+CLK frequency, and each of them is sent as its own value or as zero. In the
+underrun example, samples k and k+1 miss their transmit FIFO deadline while
+CLK is stopped and go out as zero at any frequency, and every sample from
+k+16 on is sent with its value.
+
+An automatic restart ends its hold 66 to 68 CLK cycles after CLK runs
+again, and new sample 0 is captured on the third RX_CLK rising edge after
+that. Where the hold ends within a few ns of a rising edge, new sample 0 may
+be captured one edge earlier or later. A stop that ends a given time after
+an RX_CLK edge ends its hold at a different phase of RX_CLK at each CLK
+frequency. At 133.3 MHz the overrun example's hold ends within a few ns of
+R(k+15), which is why the table gives two edges there. The testbench
+therefore places its stops by this rule:
+
+* Every stop that ends in an automatic restart runs CLK again 40 ns after
+  its last stopped RX_CLK rising edge, and every other stop 10 ns after it.
+  The same samples wait and the same ones are dropped as with 10 ns.
+* A run stops with an error when the end of a restart's hold, reckoned at
+  the run's own CLK period, lies within 20 ns of an RX_CLK rising edge
+  (test=overrun, test=underrun and test=fullscale).

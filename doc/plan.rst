@@ -2554,3 +2554,462 @@ cells, their ties, the clock tree and repair, and its count is the sign-off
 run's figure, in the run record. The size check passed on the routed work
 layout. The flat count over both levels, about 42,200 cells at synthesis
 (20,302 + 4 x 5,475), is not what the ceiling holds.
+
+Faster speed grade of the four-lane part
+----------------------------------------
+
+doune_fbc4_133 (release 1.7) is doune_fbc4 run from a faster CLK, 7.50 ns
+(133.3 MHz) in func mode instead of 8.50 ns. The function at the pins and
+every cycle count inside are doune_fbc4's, and so are the pads, ports, clock
+names, modes, scan chains, uncertainty, OCV, IR split, spare cells and
+floorplan. The port budgets keep their share of the period. The RTL is
+doune_fbc4's series with one patch of its own (doune_fbc4_133/rtl.patch),
+which renames the lane module to fbc_lane_133. The lane can then be hardened
+again at the new period while fbc_lane_lp stays as released. fbc_lane_133
+has fbc_lane_lp's function, ports, pins, outline and flow settings, and the
+chip places it four times. The testbench and its cases are doune_fbc4's,
+with one testbench patch of the grade (doune_fbc4_133/tb.patch) that places
+the CLK stops which end in a restart (section Pins at 7.50 and 8.50 ns).
+Both levels are built from their RTL through the whole flow and signed off
+at 7.50 ns, under the design names doune_fbc4_133 and fbc_lane_133.
+doune_fbc4 (release 1.6) stays as released.
+
+The grade exists for the tap update. At four lanes the MAC and the update
+pass only just fit between a symbol's last tail word and its swap (section
+Schedules at four lanes), so doune_fbc4 has little margin in operation and
+must keep CLK close to 117.6 MHz. The update's work is counted in CLK cycles
+and its deadline in samples, so a faster CLK widens the margin with no change
+to the RTL. The per-sample schedules are built for 20 cycles and stay so,
+which leaves the extra cycles of each sample period idle.
+
+Schedules at 7.50 ns
+~~~~~~~~~~~~~~~~~~~~
+
+At the fastest RX_CLK a sample period is 170 / 7.50 = 22.7 CLK cycles, and at
+the nominal 178.6 ns it is 23.8. Consecutive receive FIFO reads then come 21
+to 24 cycles apart at the fastest RX_CLK, a cycle of synchronizer jitter
+included, while the per-sample schedules of section Schedules and budgets
+are built for 20 cycles, and for 19 between two reads. On average 2.7 cycles
+a sample are left over at the fastest RX_CLK and 3.8 at nominal. They are
+idle, except that a lane serves its coefficient port in any cycle outside
+its sweep, so its free stretch grows to 5 to 8 cycles.
+
+Every step that is counted in CLK cycles keeps its count: the cancel path's
+stages, the sum cascade, read pacing's gap and the restart's hold. In time
+they shrink by 7.50 / 8.50, and the margins that are set by the sample period
+grow. Sample m + 4 finds its estimate if it is read 40 or more cycles after
+sample m (section Schedules at four lanes). Four reads at the fastest RX_CLK
+are now at least 89 cycles apart (4 x 22.7 = 90.7, less a cycle of jitter),
+which leaves 49 cycles. After a backlog, read pacing still spaces the reads by
+17 cycles, which leaves 28 cycles at either period, so a stage added in a
+lane or in the cascade would be held to that. The transmit slot must be
+written within one RX_CLK period of the receive FIFO write, which at the
+fastest RX_CLK leaves 22.7 - 4 - 6 = 12.7 cycles (95 ns) after the pointer
+synchronizer, the read and the cancel path, against 10 cycles (85 ns) at
+8.50 ns. The recovery bound of section Recovery at four lanes was derived at
+20 cycles a sample, where read pacing gains least, so it holds when CLK runs
+at 133.3 MHz again.
+
+The estimator's MAC takes 8,329 cycles from the last tail word, and the
+update pass then makes 2 x 16 LANES = 128 coefficient accesses. At 8.50 ns
+each access takes one sample period, because the estimator's next access
+reaches the lane after its free stretch of 3 to 5 cycles has passed. The
+longer stretch at 7.50 ns can only serve an access sooner, so we keep 128
+sample periods as the bound. Both must finish within the 573 samples before
+the swap at sym_pos 572:
+
+.. list-table:: Tap update against the swap, in sample periods
+   :header-rows: 1
+
+   * - Item
+     - 8.50 ns, RX_CLK 170 ns
+     - 7.50 ns, RX_CLK 170 ns
+     - 7.50 ns, RX_CLK 178.6 ns
+   * - CLK cycles a sample
+     - 20.0
+     - 22.7
+     - 23.8
+   * - MAC, 8,329 cycles
+     - 416.5
+     - 367.5
+     - 349.8
+   * - MAC and update pass (128)
+     - 544.5
+     - 495.5
+     - 477.8
+   * - Left of the 573
+     - 28.5
+     - 77.5
+     - 95.2
+   * - Left in operation, less 6.4 for a readback every 20 samples and 5 for
+       a CLK stop that read pacing recovers
+     - 17
+     - 66
+     - 84
+
+The 8.50 ns column is that of section Schedules at four lanes, whose
+simulation of the estimator was not repeated at 7.50 ns. The estimator's
+update_before_swap assertion checks the deadline in every bench run.
+
+The grade's function and cycle counts are doune_fbc4's, so its lowest CLK for
+the update is the four-lane part's, 8,329 / (573 - 128) = 18.7 cycles a
+sample, or 110.1 MHz (9.08 ns) at the fastest RX_CLK. The per-sample
+schedules are built for 20 cycles a sample at the fastest RX_CLK, which
+8.50 ns gives exactly. The grade therefore also runs at 8.50 ns, on
+doune_fbc4's boards, with doune_fbc4's schedules and margins. Its layout is
+closed at 7.50 ns, so every setup path has 1.00 ns more at 8.50 ns, hold
+does not depend on the period, and the bounds that the constraints take from
+the period are looser there. The testbench runs at both periods.
+
+Pins at 7.50 and 8.50 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In operation the grade sends every sample with the same value at the same
+time at any CLK from 117.6 to 133.3 MHz. Three things seen at the pins hang
+on steps counted in CLK cycles, though, and move with the period. The
+interface specification (section Faster speed grade) gives what a testbench
+sees of each.
+
+LOCK
+    Sample L - 1, the last of the search, enters the receive FIFO at R(L).
+    From there the pointer synchronizer, the read, the cancel path up to
+    r16, symbol timing's 15 stages and the lock register take a fixed count
+    of CLK cycles before LOCK rises, and LOCK falls the same count after
+    R(U). Its delay after F(L) is therefore shorter at 7.50 ns, while the
+    bound of one RX_CLK period after F(L) holds at either period.
+
+Samples sent as zero after a stop
+    Read pacing reads a backlog 17 cycles apart, 127.5 ns at 7.50 ns against
+    144.5 ns at 8.50 ns. Against the fastest RX_CLK it gains 42.5 ns a
+    sample instead of 25.5 ns, so fewer of the waiting samples reach the
+    transmit FIFO after their deadline, and a stop that pacing recovers
+    sends fewer samples as zero. Which ones depends on the period. Each is
+    still sent as its own value or as zero, and a sample whose deadline
+    passes while CLK is stopped is zero at any period.
+
+Where a restart ends
+    The restart holds for 64 cycles, 480 ns at 7.50 ns against 544 ns, and
+    its hold ends 66 to 68 CLK cycles after CLK runs again. The rx_clk side
+    captures new sample 0 on the third RX_CLK rising edge after that, or an
+    edge earlier or later where the hold ends within a few ns of an edge
+    (section Recovery after a CLK stop). A stop that ends a set time after
+    an RX_CLK edge therefore ends its hold at a different phase of RX_CLK
+    at each period.
+
+Take the overrun example of the interface at the fastest RX_CLK, in which
+CLK stops 30 ns before R(k+1) and runs again 10 ns after R(k+12), 500 ns
+before R(k+15). With a CLK period of p ns the hold ends 66 p - 500 to
+68 p - 500 ns after R(k+15). That is 61 to 78 ns after it at 8.50 ns, clear
+of both edges, but from 5 ns before to 10 ns after it at 7.50 ns, where new
+sample 0 may be captured at R(k+17) instead of R(k+18). The same holds for
+every stop that ends in a restart, since its hold always ends near the
+third edge after the last stopped one.
+
+The testbench therefore runs CLK again 40 ns after the last stopped edge for
+every stop that ends in a restart (interface specification, section Faster
+speed grade). No rising edge falls in the 30 ns added, so the same samples
+wait and the same ones are dropped. The hold then ends 66 p - 470 to
+68 p - 470 ns after R(k+15), 25 to 40 ns at 7.50 ns and 91 to 108 ns at
+8.50 ns, so anywhere from 117.6 to 133.3 MHz it stays at least 25 ns clear
+of R(k+15) and 62 ns clear of R(k+16), and new sample 0 is captured at
+R(k+18). The testbench also checks this placement in every run, at the run's
+own period.
+
+Timing budgets at 7.50 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM read goes straight into a register at its pins (section Memories).
+The read path is the macro's slow-corner clock-to-output with 5% derate, the
+setup uncertainty of 0.255 ns and the register's setup, which the grade's
+timing reports give as 0.32 ns for these registers. The rest of the period
+is left for clock skew and wire. Section Memories quotes the Liberty's first
+table entries, at 8 ps of clock slew and 0.8 fF, which are too low for a
+budget at 7.50 ns. The table reads the same slow-corner Liberty at the clock
+slews that the routed chip's SRAMs see, from 0.075 ns (capture B, behind its
+delay cell) to 0.190 ns, and at 4 to 10 fF on each read data pin. The
+512x32 row is the residual SRAM's own, at 0.190 ns and the 4.0 to 6.3 fF of
+its pins. The last column is the read slack of the routed work build
+(below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock-to-output (ns)
+     - With 5% derate (ns)
+     - Left of 7.50 ns (ns)
+     - Routed read slack (ns)
+   * - 64x64 (lane coefficients, product window, accumulator)
+     - 5.19 to 5.24
+     - 5.45 to 5.50
+     - 1.42 to 1.47
+     - +1.387 to +1.437
+   * - 256x48 (capture A and B)
+     - 5.30 to 5.35
+     - 5.56 to 5.61
+     - 1.31 to 1.36
+     - +1.301 and +1.355
+   * - 512x32 (residual)
+     - 6.44 to 6.45
+     - 6.76 to 6.77
+     - 0.15 to 0.16
+     - +0.216
+
+The residual read is the tightest path of the chip, and the rule of section
+Memories that no SRAM is clocked later than its output registers now decides
+it, since the read has almost nothing left without a lead. The flow clocks
+each chip SRAM at most 0.4 ns ahead of its read registers
+(CHIP_SRAM_CLOCK_LEAD, section Registers at the SRAM pins and TX_D at four
+lanes), as in doune_fbc4. A lead adds up to its whole length to the read
+path, so it can take the residual read to about 0.55 ns at most, and it
+takes as much from the setup of the paths into the SRAM's address, data and
+enable pins, whose hold it eases. In the work
+build the clock tree stage put the five chip SRAMs 0.10 to 0.16 ns ahead
+(capture B behind one delay cell), the residual SRAM 0.12 ns ahead, and the
+lane's SRAM 0.16 ns ahead. The residual read had +0.21 ns at that stage.
+
+The sign-off run of the work build at 0ea3b60, which is not yet the release
+run, gives the routed chip +0.216 ns of setup slack at the slow corner, and
+its worst path is the residual read (u_residual to symbol timing's
+old_raw_i[15]). The macro's arc on that path is 6.772 ns with derate, at
+0.190 ns of slew on A_CLK and 6.3 fF on the data pin, as in the table.
+Flat timing of the same layout with sign-off's parasitics puts the
+residual SRAM's A_CLK 0.139 ns ahead of its first output register, and the
+other eight SRAMs 0.125 to 0.198 ns ahead of theirs. The SRAM's clock and
+the registers' clock part after a common buffer and each branch gets 5% OCV,
+so on this path the lead counts as 0.064 ns:
+7.50 - 6.772 - 0.255 - 0.321 + 0.064 = 0.216 ns.
+
+The lane's constraints give the outside 60% of the period, 4.50 ns, and keep
+3.00 ns for the lane's own wire from pin to register, its clock-to-output and
+its setup (5.1 and 3.4 ns at 8.50 ns). In the work build's routed lane, timed
+against these constraints with the flow's extraction at the slow corner, the
+inputs keep 1.68 ns of their 3.00 ns (coef_req into its request clock gate)
+and the outputs 1.61 ns (coef_rdata). The chip has the 4.50 ns less the
+other end's own share for its wire, repeaters and the skew between the
+levels.
+
+The cancel path keeps its six stages, 45 ns at 7.50 ns, and every sample
+still leaves TX_D exactly four RX_CLK periods after its capture. RX_D, TX_D
+and the SPI port are timed in their own clocks and keep their budgets. The
+bounds that the chip's constraints take from the CLK period, on RST_N and on
+every clock crossing, become 7.50 ns.
+
+Constraints and flow
+~~~~~~~~~~~~~~~~~~~~
+
+The functional CLK period is a setting. Both constraint files take it from
+CLK_PERIOD_NS, in the environment or as a Tcl variable, and use 8.5 ns when
+it is not set, so every other part keeps its constraints as released. It
+applies in func mode alone, and shift and capture stay at 40 ns. The
+grade's sign-off configurations set CLK_PERIOD_NS to 7.5 in func mode at
+both levels, while the other chips take their three modes at 8.5 ns from a
+file that they share.
+
+A check of our own that loaded the constraints without the setting would
+time the grade at 8.50 ns, where the residual read has 1 ns more, and pass a
+layout that it never timed at 7.50 ns. Flat timing across the hierarchy
+therefore holds the CLK period that the constraints give to the design
+file's own (item func/clk_period, 40 ns in the scan modes). On the grade's
+work build it passes at 7.50 ns and fails with the setting left unset
+("FAIL func/clk_period CLK 8.50 ns, the design's 7.50 ns").
+
+The grade's make include (flow/doune_fbc4_133/doune_fbc4_133.mk) builds it
+beside doune_fbc4, in build folders of its own:
+
+* make fbc4-133-sources applies doune_fbc4's series and the grade's patches
+  to a copy in the build folder.
+* make lane-133 builds fbc_lane_133 with the lane's flow and fbc_lane_lp's
+  settings (read word registers placed at the SRAM pins, placement density
+  0.60, a tree of buffers alone), with CLK_PERIOD_NS at 7.5 in synthesis and
+  in every stage.
+* make fbc4-133-synth synthesizes the chip with doune_fbc4's script and
+  settings at 7.50 ns, with the lane as a black box.
+* make fbc4-133-place and make fbc4-133-final run the chip's stages with
+  doune_fbc4's core side, south arrangement, spare plan, pin registers,
+  scan-mode hold repair, SRAM clock lead and delay chains and route setup
+  margin, and pass the period to every stage.
+* make lane-133-signoff and make fbc4-133-signoff run sign-off. make
+  equiv-lane-133 and make fbc4-133-equiv check the lane's synthesized netlist
+  and the chip's placed netlist against the grade's RTL.
+
+make signoff builds the grade as a part of its own beside the released
+parts, with the lane's sign-off run before the chip's. The locked limits are
+doune_fbc4's and fbc_lane_lp's but for the func CLK period, so the outline,
+power and cell limits of both levels stay theirs.
+
+First figures of the work build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the first work build of the grade (commit
+b0ac654), from synthesis's own reports and the flow's own timing reports.
+They are not sign-off's figures, which are in the grade's run records.
+
+Synthesis, with the same script as doune_fbc4 and fbc_lane_lp at 8.50 ns,
+gives both levels a few more cells for the shorter period and the same
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - doune_fbc4_133, chip level
+     - fbc_lane_133
+   * - Cells (registers)
+     - 20,763 (3,211), 461 cells more than doune_fbc4
+     - 5,759 (941), 146 cells more than fbc_lane_lp's 5,613
+   * - Area, SRAMs and the chip's pads included (um2)
+     - 1,454,809, 3,268 more
+     - 143,190, 1,190 more
+   * - Synthesis's own estimate of the layout
+     - misses 7.50 ns by 0.02 ns, from the RX_D[0] pad to lane 0's scan_in,
+       as doune_fbc4's synthesis did at 8.50 ns on RX_D[1]
+     - meets 7.50 ns with 0.07 ns to spare (contrib_i to sum_out_i),
+       against 0.13 ns at 8.50 ns
+
+The cell counts are synthesis's own totals, which take in every cell of the
+netlist, the SRAM, buffers and ties among them, at both levels and in both
+releases. Section Size at four lanes counts the lane without its SRAM,
+buffers and ties. Counted that way fbc_lane_133 has 5,606 cells, 131 more
+than fbc_lane_lp.
+
+The size stage counts 372,707 um2 of chip cells with flops at their scan
+size and 425,549 um2 for the four lanes' cells, 1,322,611 um2 flat with the
+SRAMs. That is 50.5% of doune_fbc4's core of 1,617.84 um square, within the
+floorplan check's 52% +- 2, so the core, the die and the macro arrangement
+stay doune_fbc4's.
+
+.. list-table:: Worst slack in the flow's own reports (ns)
+   :header-rows: 1
+
+   * - Stage
+     - doune_fbc4_133
+     - fbc_lane_133
+   * - Placement, before timing repair, ideal clocks, slow corner
+     - -3.68, symbol timing's comparator (best_metric to greater)
+     - -0.54, accumulate_first to accum_i
+   * - Clock tree, slow corner
+     - +0.21, residual SRAM to old_raw_i
+     - +0.53
+   * - Routed setup, slow corner, the flow's extraction
+     - +0.23, residual SRAM to old_raw_i
+     - +0.65, word to term_q (the multiply)
+   * - Routed hold, fast corner
+     - +0.07, capture_word to capture B's data input
+     - +0.10
+   * - Routed bounds of one CLK period
+     - +2.49, RST_N to the rx_clk reset synchronizer's bypass
+     -
+
+At placement the timing-driven placer had rebuffered the comparator's path
+into a chain of buffers, with 10.54 ns of arrival. The clock tree stage's
+repair removed 7,777 of the placer's buffers, inserted 1,037 and rebuilt 276
+cones of logic, and no comparator path is among the five worst after it.
+Release 1.6's own placement read -4.86 ns on the same path. The routed
+chip's worst setup path is the residual read, as section Timing budgets at
+7.50 ns expects. The route stage's repair aims 0.6 ns above zero, which that
+path cannot reach, since it is set by the SRAM's own delay and its clock
+lead. The detailed route closed with no violation and no antenna net.
+
+Power at 7.50 ns
+~~~~~~~~~~~~~~~~
+
+The estimate starts from release 1.6's sign-off power check on the
+workload (run record of the four-lane derivative, section Power by lane),
+which counts each lane copy at fbc_lane_lp's own run. We split it further
+with the instance tables of the same check on the released layouts of both
+levels. Clock trees and registers that are clocked in every cycle scale with
+CLK, by 8.50 / 7.50. SRAM accesses, the pads and the logic that works once a
+sample scale with the sample rate, which does not change. We count every
+register that draws 2 uW or more in the workload as clocked in every cycle,
+which overstates a little, since a few gated registers open in most cycles
+of a sweep.
+
+.. list-table:: Power on the workload (mW), an estimate at 7.50 ns
+   :header-rows: 1
+
+   * - Group
+     - Release 1.6
+     - Scales with
+     - At 7.50 ns
+   * - Chip's clock network
+     - 3.26
+     - CLK
+     - 3.70
+   * - Chip's registers of 2 uW or more (839)
+     - 3.98
+     - CLK
+     - 4.51
+   * - Chip's other registers (2,420)
+     - 0.68
+     - samples
+     - 0.68
+   * - Chip's combinational logic
+     - 1.46
+     - samples
+     - 1.46
+   * - Chip's five SRAMs
+     - 1.97
+     - samples
+     - 1.97
+   * - Pads
+     - 4.51
+     - samples
+     - 4.51
+   * - Lane's clock network
+     - 0.63
+     - CLK
+     - 0.71
+   * - Lane's registers of 2 uW or more (260)
+     - 1.35
+     - CLK
+     - 1.53
+   * - Lane's other registers (681)
+     - 0.32
+     - samples
+     - 0.32
+   * - Lane's combinational logic
+     - 1.80
+     - samples
+     - 1.80
+   * - Lane's SRAM
+     - 0.70
+     - samples
+     - 0.70
+   * - Lane, against at most 6.7
+     - 4.81
+     -
+     - 5.07
+   * - Chip with four lane copies, against at most 38.0
+     - 35.08
+     -
+     - 37.1
+
+This estimate leaves the chip 0.9 mW (2.4%) under its limit and the lane
+1.6 mW under its own. The margin at the chip is small. If every group but
+the SRAMs and the pads scaled with CLK, the chip would draw 38.5 mW, so the
+grade's own sign-off power check at 7.50 ns decides. The chip's core
+supply current rises with the power outside the pads, by about 7%, so
+release 1.6's static drop of 0.26% should become about 0.28% against 2.0%.
+The lane's current rises by about 5%, and its 0.027% stays about 0.03%
+against 1.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Names
+   * - Levels
+     - doune_fbc4_133 (release 1.7, four fbc_lane_133) and fbc_lane_133, with
+       all earlier levels as released
+   * - Sources
+     - the locked patches of eco/, doune_fbc3/, doune_fbc3_eco/ and
+       doune_fbc4/, and the grade's own rtl.patch and tb.patch in
+       doune_fbc4_133/
+   * - Clocks
+     - clk (7.50 ns in func, 40 ns in shift and capture), rx_clk, tx_clk,
+       sck
+   * - Modes
+     - func, shift, capture
+   * - Setting
+     - CLK_PERIOD_NS, 7.5 for the grade

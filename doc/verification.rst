@@ -1009,3 +1009,293 @@ frame, pred moving backwards in tracking, and the scan output multiplexer.
 None is in the logic that release 1.6 changes. The other
 sign-off checks of doune_fbc4, gate-level simulation among them, need its
 netlists and layout and were not run here.
+
+Speed grade bench
+-----------------
+
+doune_fbc4_133 (release 1.7) is verified with doune_fbc4's cases and model
+and with doune_fbc4's bench under one patch of the grade's own.
+`make fbc4-133-sources` copies rtl/ and tb/ to build/fbc4_133/src and
+applies doune_fbc4's whole patch series, then doune_fbc4_133/rtl.patch,
+which only renames the lane module to fbc_lane_133, and
+doune_fbc4_133/tb.patch, which places the CLK stops that end in a restart
+(below). The design files are designs/doune_fbc4_133.json and
+designs/fbc_lane_133.json. The bench reads tests/cases/lanes4 and
+tests/cases/clip4, and `make fbc4-sources` gives the four-lane model and the
+four-lane copy of the slow workload bench. The lane is tested where it
+stands, so fbc_lane_133's bench is the same chip bench with the same runs.
+
+Clock period
+~~~~~~~~~~~~
+
+The bench takes its CLK period from the plusarg +period_ns and prints it in
+the first line of every run (``INFO test workload, CLK period 8.500 ns``).
+The sign-off command adds +period_ns with the design's own period, 7.5, as
+the last plusarg of every run. The simulator takes the first of two equal
+plusargs. We checked this with Verilator 5.046, the one the sign-off command
+runs, on a module of a few lines that prints what $value$plusargs returns.
+Given ``+period_ns=8.5 +period_ns=7.5`` it printed 8.5, and with the order
+reversed 7.5. A run that names ``+period_ns=8.5`` itself therefore keeps
+8.50 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - CLK period
+   * - fbc_tb, the design file's bench
+     - the twelve runs
+     - 7.50 ns, added by the sign-off command
+   * - slow_workload_tb, an [[extra_bench]] of both levels
+     - ``+rx_period_ns=188 +readback_lead=-8``
+     - 7.50 ns, added by the sign-off command
+   * - fbc_tb, an [[extra_bench]] of both levels
+     - the twelve runs, each with ``+period_ns=8.5``
+     - 8.50 ns
+
+The grade also runs on doune_fbc4's boards at 8.50 ns, where a sample at the
+fastest RX_CLK has 20 CLK cycles, the point that the schedules are built
+for, so every run is repeated there. The runs whose timing is counted in CLK
+cycles need it most: the workload (FIGURE msps, eleven tap updates and their
+swaps, readbacks timed from the MAC), phase (the cancel path at its
+deadline), drift (the swap after an abandoned capture) and the three runs
+that stop CLK. test=rst at 8.50 ns also catches a read pacing counter that
+wraps instead of holding at 31, which the longer sample period hides at
+7.50 ns. An extra bench counts in the coverage and mutant checks only, and
+not at a release run, so these runs are seen in those checks' logs and not
+in the bench check.
+
+First runs at 7.50 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+With doune_fbc4's bench unchanged, nine runs passed at 7.50 ns, and
+test=fullscale (3 errors), test=underrun (180) and test=overrun (125) failed,
+in RTL and, in the sign-off run of the work build, on both netlists. All
+twelve passed at 8.50 ns. These are the three runs in which a CLK stop ends
+in an automatic restart. The overrun run printed:
+
+.. code-block:: text
+
+   INFO CLK stopped before R(3601), runs again after R(3612) at 632155.0 ns
+   INFO LOCK fell 3.5 CLK cycles after CLK ran again
+   645233.0 ns ERROR TX_D sample 3685 I expected 000 seen 1e3
+   645913.0 ns ERROR TX_D sample 3689 I expected 01f seen 020
+   INFO LOCK rose again -0.46 sample periods after sample 5778 was captured
+   BENCH FAIL test overrun, 125 errors
+
+The underrun run failed first at ``TX_D sample 4730 I expected 000 seen
+e3c``, and fullscale at ``IRQ 1 at sample 281 after clips in samples that
+the restart drops or sends quiet``.
+
+Each of these stops ran CLK again 10 ns after its last stopped edge. A probe
+of u_core.u_restart.restart in the overrun run showed the restart beginning
+18.75 ns after CLK ran again and ending 480 ns later, 1.25 ns before
+R(3615), where at 8.50 ns it ends 65.25 ns after that edge. The receive side
+therefore left reset one edge earlier, and new sample 0 came one sample
+earlier than the cases have it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and case
+     - Stop
+     - Restart ends, 8.50 ns
+     - Restart ends, 7.50 ns
+     - New sample 0, case and 8.50 ns
+     - New sample 0, 7.50 ns
+   * - test=overrun, stop_long
+     - R(3601) to R(3612)
+     - 65.25 ns after R(3615)
+     - 1.25 ns before R(3615)
+     - 3,618
+     - 3,617
+   * - test=underrun, second stop of stop_short
+     - R(4651) to R(4657)
+     - 65.25 ns after R(4660)
+     - 1.25 ns before R(4660)
+     - 4,663
+     - 4,662
+   * - test=fullscale, clip case stops
+     - R(201) to R(207)
+     - 65.25 ns after R(210)
+     - 1.25 ns before R(210)
+     - 213
+     - 212
+
+The 68 quiet samples then ended one sample early, so the first nonzero
+sample was one that the case expects as zero (3,685, 4,730 and 280), and in
+fullscale it clipped and raised IRQ while the bench held IRQ low. The chip
+kept the rule of the interface specification (section Overrun). Note that a
+simulation without delays does not say which of the two samples becomes new
+sample 0 in the chip, where the two clocks reach their registers with
+different insertion delays, so the fix belongs in the stops and not in the
+cases.
+
+Restart stops of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+doune_fbc4_133/tb.patch applies on top of doune_fbc4's locked bench, which
+stays as it is, and changes only the task that stops CLK. A stop across
+CROWDED_STOP_EDGES (seven) or more edges ends in a restart, which covers
+the clip case stops of test=fullscale, the second stop of test=underrun and
+the stop of test=overrun (LONG_STOP_EDGES, twelve). For these, CLK runs
+again 40 ns after the last stopped edge instead of 10 ns, so the same
+samples wait and the same ones are dropped, and the cases stay as they are.
+The bench then takes the hold's end as 66 to 68 CLK cycles after CLK runs
+again, at the run's own period, and stops the run with an error if an
+RX_CLK rising edge lies within 20 ns of it. The specification derives where
+the hold ends at both periods (section Pins at 7.50 and 8.50 ns), and the
+interface specification states the rule (section Faster speed grade).
+
+The bad case, `make fbc4-133-restart-bad`, runs test=overrun at 7.00 ns,
+where the hold lands on R(3615), and passes only if the run stops with the
+check's error and BENCH FAIL. It does:
+
+.. code-block:: text
+
+   INFO CLK stopped before R(3601), runs again after R(3612) at 632185.0 ns
+   632185.0 ns ERROR the restart after R(3612) ends 632647.0 to 632661.0 ns, within 20 ns of the RX_CLK edge at 632655.0 ns
+   BENCH FAIL test overrun, 1 errors
+
+.. list-table:: The three restarting runs before and after the patch
+   :header-rows: 1
+
+   * - Run
+     - 7.50 ns, locked bench
+     - 7.50 ns, with the patch
+     - 8.50 ns, with the patch
+   * - test=fullscale
+     - BENCH FAIL, 3 errors
+     - BENCH PASS
+     - BENCH PASS
+   * - test=underrun
+     - BENCH FAIL, 180 errors
+     - BENCH PASS
+     - BENCH PASS
+   * - test=overrun
+     - BENCH FAIL, 125 errors
+     - BENCH PASS
+     - BENCH PASS
+
+The runs also show the outcomes that the interface specification gives for
+the two periods (section Faster speed grade). After the first stop of
+test=underrun, which read pacing recovers, the run prints ``4 of the 14
+samples from 3484 to 3497 sent as zero`` at 7.50 ns and ``8 of the 14`` at
+8.50 ns, and the clip stop of test=fullscale after sample 96 gives the same
+counts for samples 98 to 111. The bench allows any of these samples to be
+zero or its own value, so it passes at both. LOCK's delays after F(L) come
+from test=workload, symsync, drift, underrun and overrun, which check them
+against one RX_CLK period at both periods.
+
+Results
+~~~~~~~
+
+The figures come from two runs on the sources of make fbc4-133-sources,
+which have not changed since d0b1535, at the default seed:
+`signoff run signoff/doune_fbc4_133.toml --only
+lock,design,bench,coverage,mutants --out build/trial133_cov` and the same
+for signoff/fbc_lane_133.toml with ``--out build/trial133_lanecov``. Both gave
+SIGNOFF PARTIAL with every check that they ran passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - doune_fbc4_133
+     - fbc_lane_133
+     - Required
+   * - Bench runs at 7.50 ns
+     - 12 of 12 BENCH PASS (17 of 17 items)
+     - 12 of 12 BENCH PASS (15 of 15 items)
+     - all
+   * - Runs at 8.50 ns, in the coverage check
+     - 12 of 12 BENCH PASS
+     - 12 of 12 BENCH PASS
+     - all
+   * - FIGURE msps (test=workload), at both periods
+     - 5.882
+     - 5.882
+     - at least 5.6
+   * - Lines covered
+     - 99.18% (1,092 of 1,101), 99.2% by the design's own bench alone
+     - 100% (200 of 200), the same by the design's own bench alone
+     - 90%
+   * - Branches covered
+     - 97.63% (412 of 422), 97.6% by the design's own bench alone
+     - 96.55% (56 of 58), 96.6% by the design's own bench alone
+     - 90%
+   * - Mutants caught, all
+     - 96.667% (29 of 30), the same by the design's own bench alone
+     - 96.667% (29 of 30), 93.3% (28 of 30) by the design's own bench
+       alone
+     - 26 of 30
+   * - Mutants caught, control
+     - 85% (17 of 20), 80% (16 of 20) by the design's own bench alone
+     - 90% (18 of 20), the same by the design's own bench alone
+     - 14 of 20
+   * - Simulator time of the twelve runs at 7.50 ns
+     - 7.70 s
+     - 8.60 s
+     -
+
+The design's own bench is what binds at a release. The chip misses the same
+ten branches as doune_fbc4 and as many lines (section Four-lane derivative
+bench), and the lane's two uncovered branches are the zero sum of a sweep made
+during the clear (fbc_lane_133.sv lines 510 and 511), as in fbc_lane_lp.
+
+At the chip level the draw is doune_fbc4's, with mutant 10 (the
+accumulator's read enable) set aside as an idle read and three proved
+equal (29, 93 and 101). Mutant 98, ``'since_read != 5'd31'`` stuck at 1 in
+fbc_restart.sv line 42 (read pacing's counter wraps), is caught only by
+test=rst at 8.50 ns in the extra bench, as doune_fbc4 caught it with its own
+test=rst at 8.50 ns, and this is the one control mutant that the design's
+own bench misses. At the lane the draw is fbc_lane_lp's, with one draw set
+aside and seven proved equal in the 30 and three in the 20. Mutant 34
+(pack_pending stuck at 0, fbc_lane_133.sv line 319) is caught only by the
+slow workload bench at 188 ns, as in fbc_lane_lp. The survivors are those of
+doune_fbc4 and fbc_lane_lp in the same draws, and no run catches any of
+them, at 7.50 ns or at 8.50 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Caught by
+   * - doune_fbc4_133 18: ``'en & ~we'`` stuck at 1 at A_REN of lane 2's
+       coefficient SRAM
+     - fbc_sram_64x64_mask.sv line 14
+     - none, a read that nothing uses (section Four-lane derivative bench)
+   * - doune_fbc4_133 92: ``'!restart'`` stuck at 1 in u_cancel.t_valid
+     - fbc_cancel.sv line 257
+     - none, as in doune_fbc4
+   * - doune_fbc4_133 97: ``'!update_busy'`` stuck at 1 in mac_start
+     - fbc_estimator.sv line 272
+     - none, as in doune_fbc4, and the MAC and update end sooner at
+       7.50 ns
+   * - doune_fbc4_133 108: rd_restart stuck at 0 for the receive FIFO's rd_q
+     - fbc_rx_fifo.sv line 104
+     - none, as in doune_fbc4
+   * - fbc_lane_133 21: sum_out_valid never reset
+     - fbc_lane_133.sv line 486
+     - none, as in fbc_lane_lp (section Release 1.3 bench)
+   * - fbc_lane_133 104: in_valid inverted in the sweep_zero logic
+     - fbc_lane_133.sv line 205
+     - none, as in fbc_lane_lp
+   * - fbc_lane_133 110: sum_add stuck at 1 for sum_out_i
+     - fbc_lane_133.sv line 509
+     - none, as in fbc_lane_lp
+
+While the mutant check still stopped on the three failing runs, we planted
+the fault of the packed coefficient write held to its first slot
+(pack_pending stuck at 0) in a scratch copy of fbc_lane_133 and ran the slow
+workload bench on it. It fails at
+7.50 ns with 11,306 errors from sample 3,456 and at 8.50 ns with 1,491
+errors from sample 6,912, so the extra bench still reaches that slot at the
+grade's period.
+
+Not run for the bench with the grade's patch: gate-level simulation, which
+the next whole sign-off run of both levels makes, and the slow workload
+bench at 8.50 ns. Scan mode is left to the scan shift simulation of the
+final netlist, as for doune_fbc4.

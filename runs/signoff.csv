@@ -55,6 +55,20 @@ doune_fbc4,setup_slack_ns,0.545543
 doune_fbc4,synth_cells,20273
 doune_fbc4,timed_endpoints,25547
 doune_fbc4,wire_length_um,1.93412e+06
+doune_fbc4_133,bench_msps,5.882
+doune_fbc4_133,cell_area_um2,457107
+doune_fbc4_133,core_area_um2,2.61702e+06
+doune_fbc4_133,die_area_um2,5.58736e+06
+doune_fbc4_133,excepted_endpoints,5922
+doune_fbc4_133,exceptions,15
+doune_fbc4_133,hold_slack_ns,0.031041
+doune_fbc4_133,max_delays_ns,117.5
+doune_fbc4_133,period_ns,7.5
+doune_fbc4_133,power_mw,36.2933
+doune_fbc4_133,setup_slack_ns,0.215937
+doune_fbc4_133,synth_cells,20734
+doune_fbc4_133,timed_endpoints,25547
+doune_fbc4_133,wire_length_um,1.91769e+06
 doune_fbc_eco,bench_msps,5.882
 doune_fbc_eco,cell_area_um2,448641
 doune_fbc_eco,core_area_um2,1.95558e+06
@@ -82,6 +96,19 @@ fbc_lane,setup_slack_ns,0.715655
 fbc_lane,synth_cells,5627
 fbc_lane,timed_endpoints,7863
 fbc_lane,wire_length_um,312913
+fbc_lane_133,bench_msps,5.882
+fbc_lane_133,cell_area_um2,119017
+fbc_lane_133,core_area_um2,298723
+fbc_lane_133,die_area_um2,308956
+fbc_lane_133,excepted_endpoints,0
+fbc_lane_133,exceptions,2
+fbc_lane_133,hold_slack_ns,0.086667
+fbc_lane_133,period_ns,7.5
+fbc_lane_133,power_mw,4.94676
+fbc_lane_133,setup_slack_ns,0.629547
+fbc_lane_133,synth_cells,5758
+fbc_lane_133,timed_endpoints,8250
+fbc_lane_133,wire_length_um,346613
 fbc_lane_lp,bench_msps,5.882
 fbc_lane_lp,cell_area_um2,118558
 fbc_lane_lp,core_area_um2,298723

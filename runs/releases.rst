@@ -121,3 +121,23 @@ in between.
        work build. After 094c1e1 the cases check rule of CI, documents and
        run records changed. Verdict lines in runs/signoff_doune_fbc4.txt
        and runs/release_1.6.txt, record in runs/doune_fbc4.rst.
+
+   * - 1.7, the four-lane part's speed grade doune_fbc4_133
+     - 5b6ec45
+     - the commits after it, to the one that adds this row
+     - make signoff from a clean checkout of 5b6ec45 (60.8 minutes, figures
+       recorded): SIGNOFF PASS for fbc_lane (29 passed), doune_fbc (30),
+       fbc_lane_lp (29), doune_fbc3 (30, release 1.4), doune_fbc3_eco (31,
+       release 1.5), doune_fbc4 (30, release 1.6), fbc_lane_133 (29) and
+       doune_fbc4_133 (30), SIGNOFF OPEN for doune_fbc_eco as before, every
+       own check and floorplan check passed on the six chips, and every
+       released level's routed DEF byte for byte that of release 1.6's run
+       at 094c1e1. make release on that build from a checkout of 58ff95e:
+       SIGNOFF PASS for fbc_lane_133 (30 passed) and doune_fbc4_133 (31
+       passed, lock and record among them), power 36.29 mW at 7.50 ns.
+       make handoff HANDOFF_CHIP=doune_fbc4_133 from the same build. The
+       kit's extra DRC rules passed on the work build's layout, whose DEF
+       and GDS are the clean run's but for the GDS dates. After 5b6ec45
+       documents and run records changed. Verdict lines in
+       runs/signoff_doune_fbc4_133.txt, runs/signoff_fbc_lane_133.txt and
+       runs/release_1.7.txt, record in runs/doune_fbc4_133.rst.

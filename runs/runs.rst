@@ -880,3 +880,76 @@ figure that the stage does not give.
      - 0
      -
      - release_1.6.txt, handoff_timing_fbc4.rst
+   * - grade lane, work build
+     - fbc_lane_133
+     - routed at 7.50 ns in 18 s (b0ac654); sign-off FAIL on the bench's
+       three restart runs, every other check passing
+     - +0.630
+     - 0
+     - +0.087
+     -
+     - 0
+     - 308,956 (die)
+     - doune_fbc4_133.rst
+   * - grade chip, work build
+     - doune_fbc4_133 (four fbc_lane_133)
+     - routed at 7.50 ns (b0ac654), placement -3.68 ns before the clock
+       tree's repair; sign-off FAIL on the bench's three restart runs and
+       the lane's run, every other check passing
+     - +0.216
+     - 0
+     - +0.031
+     -
+     - 0
+     - 5,587,361 (die)
+     - doune_fbc4_133.rst
+   * - grade bench with its patch, work build
+     - doune_fbc4_133, fbc_lane_133
+     - --only lock,design,bench,coverage,mutants (d0b1535): 12 of 12 runs
+       at 7.50 ns and 12 at 8.50 ns pass, lines 99.2%, branches 97.6%,
+       mutants 29 of 30 and 17 of 20 at the chip, 29 and 18 at the lane
+     -
+     -
+     -
+     -
+     -
+     -
+     - doune_fbc4_133.rst
+   * - kit's extra DRC rules, grade
+     - doune_fbc4_133
+     - --only drc with the extra rules on the work build's GDS, 18.6
+       minutes, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - doune_fbc4_133.rst
+   * - make signoff, release 1.7
+     - all nine levels
+     - sign-off from a clean checkout at 5b6ec45, figures recorded, 60.8
+       minutes with four parts side by side: PASS at fbc_lane, doune_fbc,
+       fbc_lane_lp, doune_fbc3, doune_fbc3_eco, doune_fbc4, fbc_lane_133
+       and doune_fbc4_133, OPEN at release 1.1's ECO as before, every own
+       check and floorplan check passing on the six chips; every released
+       level's routed DEF byte for byte that of release 1.6's clean run
+     - +0.216 (1.7)
+     - 0
+     - +0.031 (1.7)
+     -
+     - 0
+     - 5,587,361 (die, 1.7)
+     - doune_fbc4_133.rst, signoff_doune_fbc4_133.txt
+   * - make release, release 1.7
+     - fbc_lane_133, doune_fbc4_133
+     - release bars (PASS at both, lock and record among them) on that
+       build from a checkout of 58ff95e, 33.8 minutes; make handoff
+       HANDOFF_CHIP=doune_fbc4_133 after it
+     - +0.216
+     - 0
+     - +0.031
+     -
+     - 0
+     -
+     - release_1.7.txt, handoff_timing_fbc4_133.rst

@@ -2,7 +2,8 @@ Doune-FBC
 =========
 
 Doune-FBC is a single-chip OFDM feedback canceller for WiMAX on-frequency
-repeaters, in IHP SG13G2 at 117.6 MHz. It takes the service-side
+repeaters, in IHP SG13G2 at 117.6 MHz, with a speed grade of its four-lane
+part at 133.3 MHz. It takes the service-side
 transceiver's 12-bit DDR receive bus, subtracts its estimate of the
 repeater's own transmit signal leaking back into the receive antenna, applies
 gain and returns the result on a matching DDR bus exactly four sample periods
@@ -18,17 +19,50 @@ The project holds three parts built around the canceller lane:
 | doune_fbc | 2, 32, 5.7 us | 7 | fbc_lane | 1.0, and 1.1 by functional ECO (design name doune_fbc_eco) |
 | doune_fbc3 | 3, 48, 8.6 us | 8 | fbc_lane_lp since 1.3 | 1.2, a derivative built in full from its RTL; 1.3, its low-power revision; 1.4, with spare cells; 1.5 by metal-only ECO on 1.4 (design name doune_fbc3_eco) |
 | doune_fbc4 | 4, 64, 11.4 us | 9 | fbc_lane_lp | 1.6, a derivative built in full from its RTL, with release 1.5's CLIPPED in its RTL and release 1.4's spare cells |
+| doune_fbc4_133 | 4, 64, 11.4 us | 9 | fbc_lane_133 | 1.7, doune_fbc4's function with CLK at 133.3 MHz (7.50 ns), built and signed off in full from its RTL |
 
-![The routed four-lane chip](doc/layout_fbc4.png)
+![The routed four-lane chip at 133.3 MHz](doc/layout_fbc4_133.png)
 
-The picture is release 1.6's routed doune_fbc4, made from the DEF of the
-clean `make signoff` run by `make readme-picture-fbc4`. Release 1.5's chip
-is in doc/layout_fbc3.png and release 1.1's in doc/layout.png.
+The picture is release 1.7's routed doune_fbc4_133, made from the DEF of
+the clean `make signoff` run by `make readme-picture-fbc4-133`. Release
+1.6's chip is in doc/layout_fbc4.png, release 1.5's in doc/layout_fbc3.png
+and release 1.1's in doc/layout.png.
 
 Status
 ------
 
-**Release 1.6, doune_fbc4, is signed off.** It is doune_fbc3's latest
+**Release 1.7, doune_fbc4_133, is signed off.** It is doune_fbc4's
+function with CLK at 133.3 MHz (7.50 ns) instead of 117.6 MHz, so that the
+estimator's MAC and tap update leave about 78 samples of each symbol to
+spare at the fastest RX_CLK, against 28.5 at 117.6 MHz (the specification,
+section Faster speed grade of the four-lane part). Its RTL is doune_fbc4's
+with one patch of its own in doune_fbc4_133/, which renames the lane module
+to fbc_lane_133, a new hardened partition with fbc_lane_lp's function,
+outline and settings, closed at 7.50 ns and placed four times. The chip
+keeps doune_fbc4's pads, floorplan, macro arrangement, spares, scan and
+constraints but for the CLK period, and was placed and routed afresh. No
+path needed an RTL change for timing. The testbench is doune_fbc4's with
+the grade's own patch: its three CLK stops that end in a restart now run CLK
+again 40 ns after an RX_CLK edge instead of 10 ns, because at 7.50 ns the
+restart's 64-cycle hold ended 1.25 ns before an edge, where the
+specification leaves new sample 0 one edge either way, and the three runs
+failed on the four-lane cases (runs/doune_fbc4_133.rst, design review R9-2).
+Every run of the bench also runs at 8.50 ns, on which the grade works as
+doune_fbc4 does. `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+at commit 5b6ec45 gave SIGNOFF PASS for fbc_lane_133 (29 checks passed) and
+doune_fbc4_133 (30), and every own check and the floorplan check passed on
+it (60.8 minutes, the released parts, the three- and four-lane parts and
+the grade side by side, four threads a step). The same run rebuilt every
+released level, with SIGNOFF PASS at each as before and OPEN at release
+1.1's ECO, and their routed DEFs are byte for byte those of release 1.6's
+run. `make release` on that build, from a checkout of 58ff95e, gave SIGNOFF
+PASS for fbc_lane_133 (30 passed) and doune_fbc4_133 (31, the lock and the
+record among them), and `make handoff HANDOFF_CHIP=doune_fbc4_133` wrote
+1.7's views at 7.50 ns (runs/release_1.7.txt,
+runs/handoff_timing_fbc4_133.rst). The kit's extra DRC rules pass on the
+grade's layout. After 58ff95e only documents and run records changed.
+
+**Release 1.6, doune_fbc4, stays signed off.** It is doune_fbc3's latest
 function at four lanes (64 taps, lags 4 to 67): release 1.0's RTL with the
 patches of releases 1.1 to 1.3, release 1.5's CLIPPED built into its RTL,
 LANES = 4 and its own patch in doune_fbc4/, which raises the last lane's sum
@@ -128,6 +162,29 @@ Timing is the sign-off command's, with extracted parasitics, 5% OCV and the
 specification's uncertainty (setup 255 ps, hold 50 ps). Every figure comes
 from the run named in its row.
 
+doune_fbc4_133, release 1.7, from the clean `make signoff` at 5b6ec45 unless the row names another run (runs/doune_fbc4_133.rst):
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| CLK, slow corner (1.08 V, 125 C) | 7.50 ns | setup slack +0.216 ns chip (the residual SRAM's read), +0.630 ns lane | make signoff |
+| Hold, fast corner | no violation | +0.031 ns chip, +0.087 ns lane, every mode | make signoff |
+| Scan modes (CLK 40 ns) | met at both corners | setup +2.719 ns, hold +0.031 ns | make signoff |
+| Power on the workload | chip at most 38.0 mW, lane at most 6.7 mW | chip 36.29 mW, lane 4.95 mW, at 7.50 ns | make signoff (goals) |
+| Throughput | 5.6 MSps | 5.882 MSps at the fastest RX_CLK (170 ns), at 7.50 and at 8.50 ns | bench run test=workload |
+| Pin-to-pin latency | 4 RX_CLK periods, every sample | 4 periods on every sample sent, in all twelve runs at 7.50 ns and again at 8.50 ns | bench |
+| Update margin at the fastest RX_CLK | the taps updated before the swap | 77.5 samples to spare by the schedule; the estimator's assertion held in every run | specification, bench |
+| Cancel path | at most 6 CLK cycles | 6 register stages | own check (figures) |
+| SRAM read registers at the pins | within 100 um | chip SRAMs at most 19.3 um, the lane's 39.1 um | own check (figures) |
+| TX_D launch registers beside their pads | within 250 um | at most 78.1 um | own check (figures) |
+| SRAM clock order | no SRAM after its output registers | every SRAM ahead, 0.13 to 0.20 ns | own check (flat timing) |
+| Spare flops within reach | every register of the chip's own logic within 300 um of an idle spare flop | 295.7 um | own check (figures) |
+| Outline | die at most 5,650,000 um2, lane at most 309,000 um2 | 5,587,361 um2, lane 308,956 um2 | make signoff (goals) |
+| Starting utilization | 52% +- 2, flat | 50.3% at the floorplan | own check (floorplan) |
+| Cells at the chip level | at most 42,000 | 20,734 at synthesis | make signoff (size) |
+| Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | 0.29% chip (sign-off), 0.32% on the worse rail with the lane (own check) | make signoff, own check (figures) |
+| DRC, LVS, antenna | clean | clean; the kit's extra DRC rules clean too | make signoff; extra rules on the work build's layout, whose DEF and GDS are the clean run's apart from the GDS dates |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | chip lines 99.2%, branches 97.6%, mutants 29 of 30 and 17 of 20 (16 of 20 by the design's own bench); lane lines 100%, branches 96.6%, mutants 29 of 30 (28 by the design's own bench) and 18 of 20 | make signoff |
+
 doune_fbc4, release 1.6, from the clean `make signoff` at 094c1e1 unless the row names another run (runs/doune_fbc4.rst):
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -209,6 +266,8 @@ Layout
 
 | Level | Outline (um) | Cells | Registers | SRAMs |
 |---|---|---|---|---|
+| doune_fbc4_133, release 1.7 | as doune_fbc4 | 19,805 logic cells (20,734 at synthesis), and 528 spares and 168 ties beside them; 42,229 cells over both levels at synthesis | 3,211, and 48 spare flops | 5 |
+| fbc_lane_133, placed four times in doune_fbc4_133 | 950.40 x 325.08 | 5,606 | 941 | 1 |
 | doune_fbc4, release 1.6 | die 2,363.76 square, core 1,617.60 x 1,617.84 | 19,313 logic cells (20,273 at synthesis), and 528 spares and 168 ties beside them; 41,213 cells over both levels at synthesis | 3,211, and 48 spare flops | 5 |
 | fbc_lane_lp, placed four times in doune_fbc4 | 950.40 x 325.08 | 5,475 | 941 | 1 |
 | doune_fbc3, release 1.4 | die 2,250.36 square, core 1,504.32 x 1,504.44 | 19,239 logic cells as in 1.3 (35,664 over both levels), and 528 spares and 168 ties beside them | 3,200, and 48 spare flops | 5 |
@@ -216,6 +275,11 @@ Layout
 | fbc_lane_lp, placed three times in doune_fbc3 | 950.40 x 325.08 | 5,475 | 941 | 1 |
 | doune_fbc, release 1.1 | die 2,144.52 square, core 1,398.24 x 1,398.60 | 21,107 logic cells (32,027 over both levels) | 3,191 | 5 |
 | fbc_lane, placed twice in doune_fbc | 950.40 x 325.08 | 5,460 | 921 | 1 |
+
+doune_fbc4_133 keeps doune_fbc4's floorplan, macro arrangement, grid and
+spare plan below. Its own placement put symbol timing's multipliers under
+the residual SRAM and the MAC's sums under the accumulator, so its bus plan
+is its own (doc/bus_plan_fbc4_133.rst).
 
 In doune_fbc4 the four lanes stand in a stack east of the hub column with
 their pins toward it and a 76 um column for the TX_D launch registers east
@@ -257,27 +321,28 @@ versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at both lanes, the three chips and both ECOs' patched copies, the four-lane cases and their bad case, the flow through global placement and the spare stage of doune_fbc, doune_fbc3 and doune_fbc4 with the lanes' views, equivalence, early constraint checks, the floorplan checks, and the bad cases of the spare figure, the spare mapping and doune_fbc4's own checks |
-| `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO of 1.1 on its routed database, fbc_lane_lp, doune_fbc3 with its spares, the ECO of 1.5 on its routed database, doune_fbc4), the whole sign-off run at each, and the own checks and floorplan checks on the five chips, releases 1.0 and 1.1, the three-lane part and the four-lane part side by side (`SIGNOFF_ARGS=--record` records the figures) |
-| `make release` | the release bars at the releases' lane and chips (`RELEASE_CHIP`, doune_fbc4 with fbc_lane_lp for release 1.6; `RELEASE_CHIP='doune_fbc3 doune_fbc3_eco'` for releases 1.4 and 1.5; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc4` for release 1.6 (with fbc_lane_lp, its pad list and bus plan), `HANDOFF_CHIP=doune_fbc3_eco` for release 1.5 and `HANDOFF_CHIP=doune_fbc3` for release 1.4 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
+| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at the three lanes, the four chips and both ECOs' patched copies, the four-lane cases and their bad case, the flow through global placement and the spare stage of doune_fbc, doune_fbc3, doune_fbc4 and doune_fbc4_133 with the lanes' views, equivalence, early constraint checks, the floorplan checks, and the bad cases of the spare figure, the spare mapping, doune_fbc4's own checks and the grade's restart check |
+| `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO of 1.1 on its routed database, fbc_lane_lp, doune_fbc3 with its spares, the ECO of 1.5 on its routed database, doune_fbc4, fbc_lane_133, doune_fbc4_133), the whole sign-off run at each, and the own checks and floorplan checks on the six chips, releases 1.0 and 1.1, the three-lane part, the four-lane part and its speed grade side by side (`SIGNOFF_ARGS=--record` records the figures) |
+| `make release` | the release bars at the releases' lane and chips (`RELEASE_CHIP`, doune_fbc4_133 with fbc_lane_133 for release 1.7; `RELEASE_CHIP=doune_fbc4` for release 1.6 with fbc_lane_lp; `RELEASE_CHIP='doune_fbc3 doune_fbc3_eco'` for releases 1.4 and 1.5; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc4_133` for release 1.7 (with fbc_lane_133, its pad list and bus plan, at 7.50 ns), `HANDOFF_CHIP=doune_fbc4` for release 1.6 (with fbc_lane_lp, its pad list and bus plan), `HANDOFF_CHIP=doune_fbc3_eco` for release 1.5 and `HANDOFF_CHIP=doune_fbc3` for release 1.4 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
 | `make eco3-sources`, `make eco3-final` | release 1.5's patched RTL, testbench and model in build/eco3, and the ECO from its patch on 1.4's routed chip to GDS (`eco3-map`, `eco3-patch`, `eco3-equiv-patch`, `eco3-route`, `eco3-gds` for its stages, `eco3-map-bad-placed`, `eco3-check-bad` and `eco3-xor-bad` for its bad cases) |
 | `make lane-lp`, `make equiv-lane-lp` | fbc_lane_lp from its patched RTL to GDS, LEF and Liberty in build/fbc_lane_lp, and its equivalence with its RTL (`make lane`, `make equiv-lane` for fbc_lane) |
 | `make fbc4-sources`, `make fbc4-place`, `make fbc4-final`, `make fbc4-equiv` | doune_fbc4's patched RTL, testbench and model in build/fbc4, its layout through the spare stage and to GDS, and the equivalence of its placed netlist |
+| `make fbc4-133-sources`, `make lane-133`, `make fbc4-133-place`, `make fbc4-133-final`, `make equiv-lane-133`, `make fbc4-133-equiv` | release 1.7's patched RTL and testbench in build/fbc4_133, fbc_lane_133 to GDS, LEF and Liberty at 7.50 ns, the chip through the spare stage and to GDS, and the equivalence of both levels' netlists; `make fbc4-133-restart-bad` is the bad case of the bench's restart check |
 | `make fbc3-sources`, `make fbc3-final` | doune_fbc3's patched RTL and testbench in build/fbc3/src, and its layout from synthesis to GDS |
 | `make eco-sources`, `make eco-final` | the ECO's patched RTL and testbench in build/eco/src, and the ECO from its patch to GDS |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-fbc3`, `make own-checks-eco3`, `make own-checks-fbc4` | scan shift and reset-X simulations, flat timing, figures (with the spare figure on doune_fbc3 and its ECO, and `spares-figure-bad`), the bus plan and the pad list, on each chip |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-fbc3`, `make own-checks-eco3`, `make own-checks-fbc4`, `make own-checks-fbc4-133` | scan shift and reset-X simulations, flat timing, figures (with the spare figure on doune_fbc3 and its ECO, and `spares-figure-bad`), the bus plan and the pad list, on each chip |
 | `make restart-check` | the restart count of fbc_restart at four lanes (68 quiet samples), with `restart-check-bad` on the unsized count |
 | `make power-estimate` | the workload power of a layout stage before routing (`POWER_LEVEL`, `POWER_STAGE`), from a sign-off run's activity |
 | `make power-lanes-activity`, `make power-lanes` | each lane copy's power on its routed layout from its own activity in the chip's workload run (`POWER_CHIP=doune_fbc4` for the four-lane part) |
-| `make bus-plan-doc-eco3`, `make bus-plan-doc-fbc3`, `make pad-list-update-fbc3` | regenerate the bus plans of releases 1.5 and 1.4 and the pad list from their routed chips (`bus-plan-doc-eco`, `pad-list-update` for release 1.1's) |
+| `make bus-plan-doc-fbc4-133`, `make pad-list-update-fbc4-133`, `make bus-plan-doc-eco3`, `make bus-plan-doc-fbc3`, `make pad-list-update-fbc3` | regenerate the bus plans and pad lists of releases 1.7, 1.5 and 1.4 from their routed chips (`bus-plan-doc-fbc4`, `pad-list-update-fbc4` for 1.6's, `bus-plan-doc-eco`, `pad-list-update` for release 1.1's) |
 | `make cases`, `make fbc3-cases`, `make fbc4-cases` | the test cases from the reference model, at two, three and four lanes |
 
 build/ should be a link to a folder outside the work tree; CI makes its own.
-The test command passed its 39 steps in 22.1 minutes on a clean clone of
-be17dfd, with an empty HOME, while the release run used eight of the
-machine's cores beside it (30 steps took 15.4 minutes at release 1.5 on a
-quiet machine); after be17dfd only documents and run records changed.
+The test command passed its 50 steps in 34.7 minutes on a clean clone of
+58ff95e, with an empty HOME, while release 1.7's `make release` ran beside
+it (39 steps took 22.1 minutes at release 1.6); after 58ff95e only
+documents and run records changed.
 
 Releases 1.2 and 1.3 of doune_fbc3 are rebuilt from checkouts of their
 commits 632a3ba and 079c425: `make signoff` there builds each with releases
@@ -289,14 +354,18 @@ Documents
 * doc/plan.rst: the specification, with schedules, memories, clocking,
   resets, floorplan, power, margins, the RTL freeze, the ECO, the
   three-lane derivative, its power recovery, its spare cells and
-  metal-only ECO, and the four-lane derivative.
+  metal-only ECO, the four-lane derivative and its 133.3 MHz speed grade.
 * doc/interface.rst: pins, SPI and registers, underrun and overrun, power-up
   and resets, enough to verify from, what differs at three and four lanes,
-  and release 1.5's CLIPPED.
+  release 1.5's CLIPPED and what the pins show differently at 133.3 MHz.
 * doc/verification.rst: the reference model, case files, bench runs and
   mutants at two, three and four lanes, release 1.3's added bench, release
-  1.5's clip cases and the four-lane part's clip steps.
+  1.5's clip cases, the four-lane part's clip steps and the speed grade's
+  bench at 7.50 and 8.50 ns.
 * doc/design_review.rst: the review findings and what covers each.
+* doc/bus_plan_fbc4_133.rst and doc/pad_list_fbc4_133.rst: release 1.7's
+  bus plan and pad ring, generated from its routed chip
+  (flow/doune_fbc4_133/bus_plan.toml).
 * doc/bus_plan_fbc4.rst and doc/pad_list_fbc4.rst: release 1.6's bus plan
   and pad ring, generated from its routed chip (flow/doune_fbc4/bus_plan.toml).
 * doc/bus_plan.rst and doc/bus_plan_fbc3.rst: the bus plans against the

@@ -840,8 +840,8 @@ gave no case.
        new sample 0 where the cases have it, in the bench, coverage and
        mutant checks of both levels; make fbc4-133-restart-bad
        (test=overrun at 7.00 ns must stop with the check's error, and
-       does). Open for gate-level simulation with the patch, which the next
-       whole sign-off run makes.
+       does). Gate-level simulation with the patch passed every run from
+       every start in the clean make signoff at 5b6ec45.
    * - R9-3
      - minor
      - The interface gave LOCK 0.68 periods after F(L) at 170 ns, and the
@@ -869,11 +869,11 @@ gave no case.
        at the A_CLK slews that the routed chip's SRAMs see and at 4 to
        10 fF, with the routed read slack of each SRAM beside it. The design
        is unchanged, so the fix is in the documents only.
-     - The sign-off run of the work build at 0ea3b60: the residual read is
-       the chip's worst setup path at +0.216 ns, with the macro's arc at
+     - The sign-off run of the work build at 0ea3b60 and the clean make
+       signoff at 5b6ec45, whose routed DEF is the same: the residual read
+       is the chip's worst setup path at +0.216 ns, with the macro's arc at
        the Liberty's figure, and flat timing with sign-off's parasitics
-       lists each SRAM's A_CLK ahead of its output registers. The release
-       run is still to be made.
+       lists each SRAM's A_CLK ahead of its output registers.
    * - R9-5
      - minor
      - The grade's table counted fbc_lane_133 146 cells above fbc_lane_lp,

@@ -2768,8 +2768,9 @@ build the clock tree stage put the five chip SRAMs 0.10 to 0.16 ns ahead
 (capture B behind one delay cell), the residual SRAM 0.12 ns ahead, and the
 lane's SRAM 0.16 ns ahead. The residual read had +0.21 ns at that stage.
 
-The sign-off run of the work build at 0ea3b60, which is not yet the release
-run, gives the routed chip +0.216 ns of setup slack at the slow corner, and
+The sign-off run of the work build at 0ea3b60, and the clean make signoff
+at 5b6ec45 on the same routed DEF, give the routed chip +0.216 ns of setup
+slack at the slow corner, and
 its worst path is the residual read (u_residual to symbol timing's
 old_raw_i[15]). The macro's arc on that path is 6.772 ns with derate, at
 0.190 ns of slew on A_CLK and 6.3 fF on the data pin, as in the table.

@@ -1196,7 +1196,10 @@ which have not changed since d0b1535, at the default seed:
 `signoff run signoff/doune_fbc4_133.toml --only
 lock,design,bench,coverage,mutants --out build/trial133_cov` and the same
 for signoff/fbc_lane_133.toml with ``--out build/trial133_lanecov``. Both gave
-SIGNOFF PARTIAL with every check that they ran passed.
+SIGNOFF PARTIAL with every check that they ran passed. The clean make
+signoff at 5b6ec45 gave the same figures at both levels in their whole
+sign-off runs, where gate-level simulation on both netlists also passed
+every run from every start.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,8 @@ hardened canceller lanes of 16 taps each, and the taps are learned blindly
 from the OFDM cyclic prefix (5 MHz profile: 5.6 MSps, 512-point FFT, 64-sample
 prefix). The chip has 56 pads.
 
-The project holds three parts built around the canceller lane:
+The project holds three parts and a speed grade of the four-lane part, built
+around the canceller lane:
 
 | Part | Lanes, taps, echo span | SRAMs | Lane | Releases |
 |---|---|---|---|---|

@@ -340,10 +340,12 @@ versions and steps.
 | `make cases`, `make fbc3-cases`, `make fbc4-cases` | the test cases from the reference model, at two, three and four lanes |
 
 build/ should be a link to a folder outside the work tree; CI makes its own.
-The test command passed its 50 steps in 34.7 minutes on a clean clone of
-58ff95e, with an empty HOME, while release 1.7's `make release` ran beside
-it (39 steps took 22.1 minutes at release 1.6); after 58ff95e only
-documents and run records changed.
+The test command passed its 50 steps in 33.1 minutes on a clean clone of
+4b53716 with an empty HOME on an otherwise quiet machine, and in 34.7
+minutes on a clone of 58ff95e while release 1.7's `make release` ran beside
+it. The speed grade's steps take about 12 of those minutes, most of them
+its two levels' coverage and mutant checks (39 steps took 22.1 minutes at
+release 1.6). After 4b53716 only the README changed.
 
 Releases 1.2 and 1.3 of doune_fbc3 are rebuilt from checkouts of their
 commits 632a3ba and 079c425: `make signoff` there builds each with releases

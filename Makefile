@@ -242,6 +242,9 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 # Release 1.7, the four-lane part's 133.3 MHz speed grade with its own lane
 -include flow/doune_fbc4_133/doune_fbc4_133.mk
 
+# Release 1.8, the metal-only ECO on release 1.6's routed doune_fbc4
+-include flow/doune_fbc4_eco/sources.mk
+
 # Own checks beside sign-off
 include scripts/checks.mk
 

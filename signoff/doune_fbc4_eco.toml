@@ -1,0 +1,27 @@
+# Release 1.8: the metal-only ECO on release 1.6's routed doune_fbc4
+include = "signoff/doune_fbc4.common.toml"
+name = "doune_fbc4_eco"
+design = "designs/doune_fbc4_eco.json"
+patience = 3
+
+# The kit's extra DRC rules run on their own, as for doune_fbc4.
+[decks]
+extra_rules = false
+
+[files]
+synth = "build/doune_fbc4_eco/1_synth.v"
+def = "build/doune_fbc4_eco/final.def"
+gds = "build/doune_fbc4_eco/final.gds"
+
+# Tap updates whose writes meet a shift in a lane, as for doune_fbc4
+[[extra_bench]]
+top = "slow_workload_tb"
+files = ["build/fbc4/bench/slow_workload_tb.sv"]
+plusargs = ["+rx_period_ns=188 +readback_lead=-8"]
+
+# The ECO's start is release 1.6's routed chip. Its wires may change on
+# Metal1 to Metal3 and their vias alone, so every layer above is held.
+[frozen]
+start = "build/doune_fbc4/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]

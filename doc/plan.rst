@@ -3014,3 +3014,192 @@ against 1.0%.
      - func, shift, capture
    * - Setting
      - CLK_PERIOD_NS, 7.5 for the grade
+
+Update deadline guard as a metal-only ECO on the four-lane part
+---------------------------------------------------------------
+
+doune_fbc4_eco (release 1.8) is release 1.6's routed doune_fbc4 with one
+fix built from its spare cells in metal alone, in the way release 1.5 added
+CLIPPED to doune_fbc3. It changes no cell, place or fill of the base layers,
+and it places the same four fbc_lane_lp lanes. The fix protects the tap
+update when CLK is too slow for it. At four lanes the estimator's MAC and
+update pass fit between a symbol's last tail word and the swap at sym_pos
+572 only while a sample period holds 18.7 CLK cycles or more (section
+Schedules at four lanes). Below that an update ends after its swap position,
+the next MAC starts at once and its update writes the bank that is pending,
+and the late swap then makes active a bank that is still being written. The
+taps stop following the reference model, nothing at the pins shows it, and
+the canceller adds an echo of its own. Release 1.8 holds the MAC back while a
+swap is pending and reports a late update to the host as a new event,
+UPDATE_LATE. The RTL change is doune_fbc4_eco/rtl.patch on release 1.6's
+series, and the bench and model changes are the other patches in
+doune_fbc4_eco/. doune_fbc4 (release 1.6) and doune_fbc4_133 (release 1.7)
+stay as released.
+
+The guard
+~~~~~~~~~
+
+The estimator starts a MAC on a full capture buffer only while no MAC or
+update pass runs and no bank swap is pending. When both buffers are full,
+buffer A goes first, as in release 1.6. Nothing else in the estimator
+changes:
+
+* A capture starts at sym_pos 577 - 16 LANES (513) of the symbol before its
+  prefix, in the buffer after the one that the last start chose. The choice
+  alternates even when a start is skipped. A start that finds its buffer
+  not idle is skipped, as before. With the guard that buffer can only be
+  full and waiting for its MAC, never under a MAC, which the estimator's
+  capture_skip_full assertion checks.
+* The update pass raises swap_pending when it writes its last tap, and the
+  lanes swap banks at the next locked sample at sym_pos 572, as before. The
+  MAC may start in the cycle after swap_pending falls.
+* The estimator's no_update_while_pending assertion checks that no MAC or
+  update pass runs while a swap is pending, and swap_after_update that no
+  swap is taken while an update pass runs. The old update_before_swap
+  assertion becomes the event below, since with the guard a late update is
+  handled rather than forbidden.
+
+Every update is therefore whole and starts from the taps that are active
+when its MAC starts, and the pending bank is written only while it is
+inactive and no swap is waiting for it.
+
+UPDATE_LATE
+~~~~~~~~~~~
+
+UPDATE_LATE is IRQ_PENDING bit 5. It is set when a locked sample at sym_pos
+572 finds a MAC or an update pass running or a capture buffer full, which is
+the condition of release 1.6's update_before_swap assertion. The estimator
+tests it in the cycle after it loads that sample (t_valid of the sample),
+and the bit reads set from the next cycle, with IRQ one cycle later when
+IRQ_ENABLE bit 5 is set. It is cleared by writing one to IRQ_PENDING bit 5,
+and an event in the cycle of a clearing write keeps the bit set, as for the
+other bits. RST_N clears both bits, and DP_RESET leaves them as they are.
+IRQ_PENDING and IRQ_ENABLE read bits 5:0, so a write of 0xFFFF to
+IRQ_ENABLE reads back 0x003F. The event tells the host that CLK is too slow
+for an update every symbol, or that readbacks or CLK stops have taken the
+update's margin. It is not an error: the taps are still right, and they are
+updated every second symbol while the condition lasts.
+
+Schedule with the guard
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With c CLK cycles a sample period, the MAC takes 8,329 / c sample periods
+from its start to its last accumulator write and frees its buffer then, and
+the update pass takes 128 more (one coefficient access a sample period, and
+one more for each readback that takes an access slot). A symbol's last tail
+word comes at sym_pos 575, and the swap position is 573 samples later.
+
+At c >= 18.7 (CLK of 110.1 MHz or faster at the fastest RX_CLK, no
+readback) every update ends before its swap position, so the previous swap
+has always been taken when a capture becomes full, and no MAC waits. Every
+sample, tap and register read is release 1.6's, cycle for cycle.
+
+Below that, an update from the capture of symbol k ends after sym_pos 572 of
+symbol k + 1, and UPDATE_LATE is set there. Its swap waits for sym_pos 572 of
+symbol k + 2. The capture of symbol k + 1 became full at the end of symbol
+k + 1 and waits, and the capture that would start at sym_pos 513 of symbol
+k + 2 in that buffer is skipped. At the swap the MAC starts on the waiting
+buffer, and its update ends 8,329 / c + 128 samples later, which for any c
+from 17 to 18.59 is after sym_pos 572 of symbol k + 3. Its swap is taken at
+sym_pos 572 of symbol k + 4, so the taps step every second symbol. Every
+second symbol position then finds a buffer full or the MAC running, so
+UPDATE_LATE is set again each time until CLK is fast enough. Each update
+correlates a capture that was made one or two symbols before it starts,
+with the taps of that time, while it steps the taps that are active at its
+start. That is a delayed gradient step, which at the step sizes in use
+converges as the undelayed one does. The reference model computes the same
+schedule.
+
+Between 18.59 and 18.7 cycles a sample the update that starts at a swap ends
+within 576 samples, before the next swap position, so after one late update
+the taps may step in consecutive symbols again for a while before the next
+late one. The model follows these cases too, since it applies the same rules
+to the same cycle counts.
+
+The lowest CLK is set by the per-sample schedule, not by the estimator. Read
+pacing keeps up with RX_CLK only down to 17 cycles a sample (READ_GAP), which
+is 100.0 MHz (10.0 ns) at the fastest RX_CLK and 95.2 MHz at the nominal
+178.6 ns. At 17 cycles the MAC takes 490 sample periods, and the buffer that
+it reads is next written 514 sample periods after its last tail word when
+the MAC starts at once, or 517 after a swap when it starts there, so no
+capture ever meets a buffer under the MAC. The estimator alone would carry
+the guard's schedule down to 8,329 / 514 = 16.2 cycles a sample.
+
+.. list-table:: Tap update at the fastest RX_CLK (170 ns), by the schedule
+   :header-rows: 1
+
+   * - CLK
+     - Cycles a sample
+     - MAC and update pass, sample periods
+     - Against the swap, 573 samples after the last tail word
+     - Taps step
+   * - 7.50 ns (133.3 MHz)
+     - 22.7
+     - 495.5
+     - 77.5 to spare
+     - every symbol
+   * - 8.50 ns (117.6 MHz)
+     - 20.0
+     - 544.5
+     - 28.5 to spare
+     - every symbol
+   * - 9.00 ns (111.1 MHz)
+     - 18.9
+     - 569.0
+     - 4.0 to spare
+     - every symbol
+   * - 9.00 ns, a readback every 20 samples
+     - 18.9
+     - about 575.4
+     - about 2.4 late
+     - every second symbol, the model decides each
+   * - 9.08 ns (110.1 MHz)
+     - 18.7
+     - 573.0
+     - 0
+     - every symbol, the limit
+   * - 9.52 ns (105.0 MHz)
+     - 17.9
+     - 594.4
+     - 21.4 late
+     - every second symbol
+   * - 10.0 ns (100.0 MHz)
+     - 17.0
+     - 618.0
+     - 45 late
+     - every second symbol, the lowest CLK
+
+Mode changes with a swap pending
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What happens
+   * - Lock lost
+     - captures under way are abandoned and full buffers wait; the swap
+       waits for lock and the next locked sample at sym_pos 572, and the MAC
+       for the swap. No event is set while unlocked.
+   * - DP_RESET
+     - clears the estimator, the lanes' banks and swap_pending; the captures
+       and the update start again from the next lock. UPDATE_LATE and its
+       enable keep their values.
+   * - Restart after a CLK stop
+     - releases lock and keeps the estimator's state, so it is handled as a
+       lost lock; samples dropped by the restart are never captured.
+   * - Coefficient readback during a late update
+     - goes ahead of the update's accesses as before and delays the update
+       by one access. A read of the pending bank while a swap is pending
+       returns the complete next tap set, because that bank is no longer
+       written.
+   * - A clearing write meets the event
+     - the bit stays set.
+
+Scan and test
+~~~~~~~~~~~~~
+
+The two new registers, the pending and enable bits, are spare scan flops
+with reset, stitched into the scan chains by metal. Scan shift and capture
+treat them as any other register, and the scan shift simulation runs
+through all four chains of the ECO's routed netlist.

@@ -651,3 +651,75 @@ therefore places its stops by this rule:
 * A run stops with an error when the end of a restart's hold, reckoned at
   the run's own CLK period, lies within 20 ns of an RX_CLK rising edge
   (test=overrun, test=underrun and test=fullscale).
+
+Release 1.8
+-----------
+
+Release 1.8 (doune_fbc4_eco) adds one interrupt event to doune_fbc4 and
+protects the tap update when CLK runs below about 110 MHz. Pins, pads, pin
+order, timing at the pins, the other registers and the LANES register (4)
+are those of release 1.6 (section Four-lane derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content in release 1.8
+   * - 0x06
+     - IRQ_PENDING
+     - read, write one to clear
+     - 0x0000
+     - bits 4:0 as in release 1.6, bit 5 UPDATE_LATE
+   * - 0x07
+     - IRQ_ENABLE
+     - read, write
+     - 0x0000
+     - the same bits, bit 5 enabling UPDATE_LATE
+
+UPDATE_LATE is set when a symbol's tap update has not finished by the time
+the symbol's swap position (sym_pos 572) passes the estimator with symbol
+timing locked. It is set about two CLK cycles after the output stage loads
+that sample, and IRQ follows one cycle later, so both come about four RX_CLK
+periods before the sample at sym_pos 572 leaves TX_D. A write of one clears
+it unless the event comes in the same cycle. DP_RESET leaves IRQ_PENDING and
+IRQ_ENABLE as they are, and RST_N clears both. A write of 0xFFFF to
+IRQ_ENABLE reads back 0x003F. SYMBOL_END (0x09) gives the predicted last
+sample of a symbol, from which a host can tell where the swap position lies.
+
+What a board sees at each CLK, with RX_CLK at its fastest (170 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - CLK
+     - Taps
+     - UPDATE_LATE
+     - Samples at TX_D
+   * - 110.1 MHz to 117.6 MHz and above, no readback
+     - updated every symbol, exactly as release 1.6
+     - never set
+     - as release 1.6
+   * - 110.1 to 111.7 MHz with a readback every 20 samples, or after CLK
+       stops that cost the update its margin
+     - updated every symbol or every second symbol
+     - set at each late symbol
+     - exact values of the taps in force
+   * - 100.0 MHz to 110.1 MHz
+     - updated every second symbol, each update whole
+     - set every second symbol, or more often
+     - exact values of the taps in force, no sample late
+   * - below 100.0 MHz
+     - not specified
+     - not specified
+     - read pacing falls behind RX_CLK: samples are late or dropped
+       (sections Underrun and Overrun)
+
+The limits scale with RX_CLK: they are cycles a sample period, 18.7 for an
+update every symbol and 17 for the per-sample schedule, so at the nominal
+178.6 ns the update runs every symbol down to 104.8 MHz and the part works
+down to 95.2 MHz. Below 110.1 MHz the taps follow the reference model with
+the same schedule, stepping half as often. Release 1.6 at the same CLK shows
+no event while its taps stop following the model.

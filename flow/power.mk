@@ -40,9 +40,14 @@ power-estimate:
 # every copy. Here each copy's nets come from a SAIF file of the chip's
 # workload run with the lane's routed netlist in every copy, and the power is
 # taken on the lane's routed layout with sign-off's typical parasitics.
-# POWER_CHIP is a chip of designs/ built from patched sources that places
-# fbc_lane_lp, and the lane count comes from its package unless given.
+# POWER_CHIP is a chip of designs/ built from patched sources, and the lane
+# count comes from its package unless given. The lane and the CLK period are
+# the chip's own, from its design file, so a speed grade runs the workload
+# and times its lane at its own period.
 POWER_CHIP ?= doune_fbc3
+POWER_CHIP_DESIGN = designs/$(POWER_CHIP).json
+POWER_CHIP_LANE ?= $(shell python3 -c "import json; print(*[m for m in json.load(open('$(POWER_CHIP_DESIGN)'))['macros'] if m.startswith('fbc_lane')])")
+POWER_CHIP_PERIOD ?= $(shell python3 -c "import json; print(json.load(open('$(POWER_CHIP_DESIGN)'))['clocks'][0]['period_ns'])")
 POWER_CHIP_RTL = $(shell python3 flow/rtl_files.py $(POWER_CHIP))
 POWER_CHIP_SRC = $(patsubst %/rtl/doune_fbc.sv,%,$(filter %/rtl/doune_fbc.sv,$(POWER_CHIP_RTL)))
 POWER_LANE_COUNT ?= $(shell sed -n 's/^ *localparam int LANES = \([0-9][0-9]*\);.*/\1/p' $(POWER_CHIP_SRC)/rtl/fbc_pkg.sv 2>/dev/null)
@@ -57,14 +62,15 @@ POWER_CELL_MODELS = $(foreach file,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_st
 .PHONY: power-lanes-activity
 power-lanes-activity:
 	@[ -n "$(POWER_CHIP_SRC)" ] || { echo "power-lanes-activity: no patched sources of $(POWER_CHIP) in designs/$(POWER_CHIP).json"; exit 1; }
-	@[ -s $(BUILD)/fbc_lane_lp/final.v ] || { echo "power-lanes-activity: no routed fbc_lane_lp"; exit 1; }
+	@[ -n "$(POWER_CHIP_LANE)" ] && [ -n "$(POWER_CHIP_PERIOD)" ] || { echo "power-lanes-activity: no lane or CLK period in $(POWER_CHIP_DESIGN)"; exit 1; }
+	@[ -s $(BUILD)/$(POWER_CHIP_LANE)/final.v ] || { echo "power-lanes-activity: no routed $(POWER_CHIP_LANE)"; exit 1; }
 	$(MAKE) --no-print-directory $(POWER_CHIP_SRC)/sources.list
 	mkdir -p $(POWER_LANES_OUT)
 	{ echo +define+FUNCTIONAL; \
-	  for file in $(filter-out %/fbc_lane_lp.sv,$(POWER_CHIP_RTL)) $(POWER_CHIP_SRC)/tb/fbc_tb.sv $(BUILD)/fbc_lane_lp/final.v; do \
+	  for file in $(filter-out %/$(POWER_CHIP_LANE).sv,$(POWER_CHIP_RTL)) $(POWER_CHIP_SRC)/tb/fbc_tb.sv $(BUILD)/$(POWER_CHIP_LANE)/final.v; do \
 	    echo $(CURDIR)/$$file; done; \
 	  for model in $(POWER_CELL_MODELS); do echo $$model; done | paste -d' ' - -; } > $(POWER_LANES_OUT)/workload_lanes.f
-	$(SIM) $(SIM_NETLIST_FLAGS) -f $(POWER_LANES_OUT)/workload_lanes.f --top fbc_tb --seed 1 +test=workload \
+	$(SIM) $(SIM_NETLIST_FLAGS) -f $(POWER_LANES_OUT)/workload_lanes.f --top fbc_tb --seed 1 +test=workload +period_ns=$(POWER_CHIP_PERIOD) \
 	  $(call sim_activity,$(POWER_LANES_ACTIVITY),fbc_tb.dut.u_core) > $(POWER_LANES_OUT)/workload_lanes.log 2>&1 \
 	  || { tail -5 $(POWER_LANES_OUT)/workload_lanes.log; exit 1; }
 	grep -q 'BENCH PASS' $(POWER_LANES_OUT)/workload_lanes.log
@@ -73,10 +79,12 @@ power-lanes-activity:
 power-lanes:
 	@[ -s $(POWER_LANES_ACTIVITY) ] || { echo "power-lanes: no activity in $(POWER_LANES_ACTIVITY)"; exit 1; }
 	@[ -n "$(POWER_LANE_COUNT)" ] || { echo "power-lanes: no lane count of $(POWER_CHIP)"; exit 1; }
+	@[ -n "$(POWER_CHIP_LANE)" ] && [ -n "$(POWER_CHIP_PERIOD)" ] || { echo "power-lanes: no lane or CLK period in $(POWER_CHIP_DESIGN)"; exit 1; }
 	@for lane in $$(seq 0 $$(($(POWER_LANE_COUNT) - 1))); do \
 	  echo "lane $$lane"; \
-	  $(MAKE) --no-print-directory power-estimate POWER_LEVEL=fbc_lane_lp POWER_STAGE=final \
+	  $(MAKE) --no-print-directory power-estimate POWER_LEVEL=$(POWER_CHIP_LANE) POWER_STAGE=final \
+	    CLK_PERIOD_NS=$(POWER_CHIP_PERIOD) \
 	    POWER_ACTIVITY=$(POWER_LANES_ACTIVITY) POWER_SCOPE="u_core.g_lane[$$lane].u_lane" \
-	    POWER_SPEF=$(BUILD)/signoff/fbc_lane_lp/parasitics/typ_1p20V_25C.spef \
-	    POWER_OUT=$(POWER_LANES_OUT)/fbc_lane_lp_final_lane$$lane.rpt || exit 1; \
+	    POWER_SPEF=$(BUILD)/signoff/$(POWER_CHIP_LANE)/parasitics/typ_1p20V_25C.spef \
+	    POWER_OUT=$(POWER_LANES_OUT)/$(POWER_CHIP_LANE)_final_lane$$lane.rpt || exit 1; \
 	done

@@ -636,21 +636,19 @@ underrun example, samples k and k+1 miss their transmit FIFO deadline while
 CLK is stopped and go out as zero at any frequency, and every sample from
 k+16 on is sent with its value.
 
-An automatic restart ends its hold 66 to 68 CLK cycles after CLK runs
-again, and new sample 0 is captured on the third RX_CLK rising edge after
-that. Where the hold ends within a few ns of a rising edge, new sample 0 may
-be captured one edge earlier or later. A stop that ends a given time after
-an RX_CLK edge ends its hold at a different phase of RX_CLK at each CLK
-frequency. At 133.3 MHz the overrun example's hold ends within a few ns of
-R(k+15), which is why the table gives two edges there. The testbench
-therefore places its stops by this rule:
-
-* Every stop that ends in an automatic restart runs CLK again 40 ns after
-  its last stopped RX_CLK rising edge, and every other stop 10 ns after it.
-  The same samples wait and the same ones are dropped as with 10 ns.
-* A run stops with an error when the end of a restart's hold, reckoned at
-  the run's own CLK period, lies within 20 ns of an RX_CLK rising edge
-  (test=overrun, test=underrun and test=fullscale).
+An automatic restart ends its hold 66 to 68 CLK cycles after CLK runs again,
+and new sample 0 is captured on the third RX_CLK rising edge after that.
+Where a rising edge R(j) lies within 20 ns of the hold's end, that is from
+20 ns before the 66th cycle to 20 ns after the 68th, R(j) may or may not
+count as the first edge after the hold. New sample 0 is then captured at
+R(j+2) or R(j+3), and at no other edge, and which of the two is not
+specified. The samples are numbered from it either way, so new samples 0 to
+67 go out as zero and every later one is sent with its value, four periods
+after its capture (section Four-lane derivative). A stop that ends a given
+time after an RX_CLK edge ends its hold at a different phase of RX_CLK at
+each CLK frequency. At 133.3 MHz the overrun example's hold ends from 5 ns
+before to 10 ns after R(k+15), which is why the table gives R(k+17) or
+R(k+18) there.
 
 Release 1.8
 -----------

@@ -1302,3 +1302,100 @@ Not run for the bench with the grade's patch: gate-level simulation, which
 the next whole sign-off run of both levels makes, and the slow workload
 bench at 8.50 ns. Scan mode is left to the scan shift simulation of the
 final netlist, as for doune_fbc4.
+
+Listed misses at 7.50 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three runs that fail with doune_fbc4's locked bench at 7.50 ns stay in
+as listed misses beside the patched runs, so that a change that moves them
+is seen. flow/doune_fbc4_133/locked_misses.txt lists each run with its error
+count and first error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Errors
+     - First error
+     - Cause
+   * - test=fullscale
+     - 3
+     - ``IRQ 1 at sample 281 after clips in samples that the restart drops
+       or sends quiet``
+     - new sample 0 at 212, the case's at 213
+   * - test=underrun
+     - 180
+     - ``TX_D sample 4730 I expected 000 seen e3c``
+     - new sample 0 at 4,662, the case's at 4,663
+   * - test=overrun
+     - 125
+     - ``TX_D sample 3685 I expected 000 seen 1e3``
+     - new sample 0 at 3,617, the case's at 3,618
+
+In each, the restart's hold ends within a few ns of an RX_CLK rising edge
+(section First runs at 7.50 ns). `make fbc4-133-locked-misses` runs
+doune_fbc4's bench (build/fbc4/src/tb/fbc_tb.sv) on the grade's RTL at
+7.50 ns and passes only when every listed run fails with exactly its count
+and first error. A pass, another count or another first error fails the
+target. Its bad case, `make fbc4-133-locked-misses-bad`, runs the same list
+on the grade's patched bench, where the three runs pass, and must report all
+three as not failing as listed.
+
+Restart at an RX_CLK edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's bench keeps its stops clear of the window in which new sample 0
+may come at either of two edges, but a board cannot choose where CLK stops.
+tests/restart_window/fbc_tb.patch, applied on top of the grade's bench
+copy, adds test=restart_window for that window. It runs the stop_long case
+to its stop, stops CLK from 30 ns before R(k+1) as test=overrun does, and
+runs it again at an offset after R(k+12), given as +restart_offset_ns or
+else chosen so that the middle of the hold falls on the next edge. The hold
+is taken as 66 to 68 CLK cycles after CLK runs, at the run's own period. If
+no RX_CLK rising edge R(j) lies within 20 ns of it, the run stops with an
+error, since it would check nothing.
+
+New sample 0 is found at the pins. From the stop to new sample 67 every
+sample goes out as zero, and new samples 68 to 71 are sent exactly as
+received (t = rx), because their estimates see only quiet samples and the
+case's GAIN is 1.0. The first nonzero sample at TX_D is therefore new
+sample 68. The run checks that the sample before it was not received as
+zero, so that the end of the quiet samples is seen, that the four samples
+from there match RX_D, and that new sample 0 is R(j+2) or R(j+3). Samples
+after new sample 71 depend on the edge and are not compared with the case.
+
+`make fbc4-133-restart-window` runs it at 7.50 ns with CLK running again
+7.5 and 22.5 ns after R(k+12), and at 8.50 ns with 110.5 and 125.5 ns. Each
+pair puts the hold across R(j) and 15 ns later, and in the RTL they take
+the two allowed edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CLK period
+     - Offset (ns)
+     - Hold ends, from R(j)
+     - New sample 0
+   * - 7.50 ns
+     - 7.5
+     - -7.5 to +7.5 ns, R(3615)
+     - R(3617)
+   * - 7.50 ns
+     - 22.5
+     - +7.5 to +22.5 ns, R(3615)
+     - R(3618)
+   * - 8.50 ns
+     - 110.5
+     - -8.5 to +8.5 ns, R(3616)
+     - R(3618)
+   * - 8.50 ns
+     - 125.5
+     - +6.5 to +23.5 ns, R(3616)
+     - R(3619)
+
+The bad case, `make fbc4-133-restart-window-bad`, runs the 7.50 ns run on a
+copy of fbc_restart.sv whose hold is 23 cycles short, about one RX_CLK
+period, and passes only when the run fails with ``new sample 0 at R(3616),
+only R(3617) or R(3618) allowed``. The simulation has no delays, so which of
+the two edges a chip takes for a given stop is not known from it, only that
+the RTL takes one of them.

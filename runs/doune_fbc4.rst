@@ -204,10 +204,13 @@ Layouts on the way
        (0.3 on the others)
      - sign-off setup +0.546 ns, hold +0.031 ns (work build of a1d002f)
 
-The route stage's global route of layout 3 reported 1,201 overflowing edges
-in its own congestion summary, while its tightest cell read 98% and no cell
-of the die was above 100%; the detailed route closed with no violation and
-no antenna net, so the overflow figure is left as a note. The placement
+The route stage's global route of layout 3 reported 1,201 tracks of
+overflow on 859 gcell edges, counted against the capacity that the layer
+adjustments leave, while its tightest cell read 98% of what the detailed
+router can fill and no cell of the die was above 100%; the detailed route
+closed with no violation and no antenna net. Every overflowing edge still
+had free tracks, so the figure is reserve used rather than capacity lost
+(runs/doune_fbc4_133.rst, section Global-route overflow). The placement
 stage's estimate of the same layout reads 2,105 edges, most of them over
 the lanes, where the placer's virtual repair buffers still stand.
 
@@ -432,6 +435,8 @@ What was not run or stays open
   287.4 um on the routed chip, so the clusters leave no margin at placement.
 * No run was made with a slow CLK at four lanes, where the tap update would
   end after its swap (specification, section Schedules at four lanes).
-* The route stage's own global route summary reads 1,201 overflowing edges
-  while no routing cell is above 100% and the detailed route closes clean.
+* The route stage's own global route summary reads 1,201 tracks of overflow
+  on 859 edges, against the adjusted capacity, while no routing cell is
+  above 100% and the detailed route closes clean (reserve used, not
+  capacity lost).
 * The lanes carry no spares, so a fix inside a lane needs every mask.

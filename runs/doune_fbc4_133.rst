@@ -278,9 +278,9 @@ The power is 1.21 mW above release 1.6's, less than the specification's
 estimate of 2.0 mW. The chip's clock network rises from 3.26 to 3.66 mW and
 its registers from 4.66 to 5.11 mW, the macros, lanes included, from 21.19
 to 21.57 mW (each lane 4.95 mW against 4.81), and the pads stay at 4.5 mW,
-since they follow the sample rate. The per-copy power of the lanes from
-their own activity (make power-lanes) was not run for the grade, so each
-copy counts at the lane's own sign-off figure.
+since they follow the sample rate. Sign-off counts each lane copy at the
+lane's own figure. The copies from their own activity came later (section
+Power of each lane copy).
 
 Release
 -------
@@ -296,8 +296,394 @@ runs/handoff_timing_fbc4_133.rst, whose figures agree with sign-off's. The
 test command passed its 50 steps in 34.7 minutes on a clean clone of
 58ff95e while the release run used the machine beside it.
 
-What was left alone: the lanes' per-copy power from their own activity was
-not run; lane 0's run counts for every copy. The SRAM clock leads are 0.13
-to 0.20 ns, below the flow's aim of 0.4 ns, and the residual read keeps
-+0.216 ns with them. The farthest register from an idle spare flop is
-295.7 um against the limit of 300 um, a margin of 4.3 um.
+What was left alone at the release: the lanes' per-copy power from their
+own activity, run since (section Power of each lane copy). The SRAM clock
+leads are 0.13 to 0.20 ns, below the flow's aim of 0.4 ns, and the residual
+read keeps +0.216 ns with them. The farthest register from an idle spare
+flop is 295.7 um on the routed chip against the limit of 300 um, a margin of
+4.3 um (288.2 um at the spare stage, section Spare figure at the spare
+stage).
+
+Global-route overflow
+---------------------
+
+doune_fbc4's record gave its route stage 1,201 overflowing edges beside no
+routing cell above 100%, and this record gave no figure for the grade. Both
+of doune_fbc4's figures come from the route stage's own global route, and
+they measure different things. The global router counts overflow against
+the capacity that is left after the layer adjustments of
+flow/common/layers.tcl, which keep 80% of Metal1, 65% of Metal2, 50% of
+Metal3, 30% of TopMetal1 and 15% of Metal4 and Metal5 free for pin access.
+The 1,201 is tracks, not edges: demand above that capacity on 859 gcell
+edges, and the router reports that every one of those edges still has free
+tracks. Its other figure compares demand with what the detailed router can
+fill. The tightest 28.8 um square reaches 98% there, and no part of the die
+is above 100%. The right figure for lost capacity is therefore the second
+one. The first says how much of the pin-access reserve the route takes and
+where. The grade reads the same way, with more of the reserve used:
+
+.. code-block:: text
+
+   doune_fbc4, build/doune_fbc4/5_route.log, first global route
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   Metal2          205799         43203           20.99%             0 /  6 / 577
+   Metal3          364847         64919           17.79%             4 /  0 / 233
+   Total          1982189        291592           14.71%            10 /  9 / 1201
+
+   doune_fbc4_133, build/doune_fbc4_133/5_route.log, first global route
+   Metal2          205799         45589           22.15%             0 /  6 / 737
+   Metal3          364847         64093           17.57%             6 /  0 / 332
+   Total          1981716        292215           14.75%            14 /  9 / 1587
+
+.. list-table:: Overflow by layer, tracks above the adjusted capacity (make route-overflow)
+   :header-rows: 1
+
+   * - Layer
+     - doune_fbc4 (1.6)
+     - doune_fbc4_133 (1.7)
+   * - Metal1
+     - 151
+     - 183
+   * - Metal2
+     - 577
+     - 737
+   * - Metal3
+     - 233
+     - 332
+   * - Metal4
+     - 60
+     - 82
+   * - Metal5
+     - 44
+     - 56
+   * - TopMetal1
+     - 136
+     - 197
+   * - All, on gcell edges
+     - 1,201 on 859
+     - 1,587 on 1,125
+   * - Tightest area, of what the detailed router can fill
+     - 98%, (878.4, 1612.8) to (907.2, 1641.6) um
+     - 101%, (878.4, 1627.2) to (907.2, 1656.0) um
+   * - Die above 100%
+     - 0.0%
+     - 0.0%, that one area
+   * - Detailed route
+     - 0 violations
+     - 0 violations
+
+``make route-overflow`` (scripts/route_overflow.py) puts each overflowing
+gcell of the route stage's congestion report beside its nearest macro. Two
+places take 70% of it on both chips, and they are the same two:
+
+.. list-table:: Overflow by place, tracks above the adjusted capacity
+   :header-rows: 1
+
+   * - Place
+     - doune_fbc4
+     - doune_fbc4_133
+   * - Hub column's north end, between the residual SRAM's east edge and
+       lane 3's pin edge
+     - 531 (44%)
+     - 639 (40%)
+   * - Estimator band under lane 0, at the mouth of the channel between the
+       capture buffers
+     - 315 (26%)
+     - 471 (30%)
+   * - Over the capture buffers and the residual SRAM
+     - 128 (11%)
+     - 190 (12%)
+   * - Symbol band, north of lane 3 and under the accumulator and window
+     - 89 (7%)
+     - 77 (5%)
+   * - Pin edges of lanes 0 to 2
+     - 43 (4%)
+     - 69 (4%)
+   * - Elsewhere, among it the core ring's gap under capture B
+     - 95 (8%)
+     - 141 (9%)
+
+The first place is where layout 3 of doune_fbc4 detoured a symbol-timing net
+round the residual SRAM (runs/doune_fbc4.rst, section Layouts on the way),
+and the grade's tightest area lies in it.
+
+We ran the global route alone on copies of both chips' clock tree stage,
+loaded and set up as the route stage does, to see whether real tracks carry
+the routes. The first row gives the route stage's own figures again, to the
+byte of its congestion report:
+
+.. list-table:: Global route trials on the clock tree stage
+   :header-rows: 1
+
+   * - Trial
+     - doune_fbc4
+     - doune_fbc4_133
+   * - As the route stage
+     - 1,201 tracks on 859 edges, all with free tracks, tightest 98%
+     - 1,587 on 1,125, all with free tracks, tightest 101%
+   * - Kept to the tracks
+     - 623 on 375, all with free tracks, tightest 93%, 4.3% more wire
+     - 1,032 on 606, all with free tracks, tightest 99%, 4.2% more wire
+   * - No layer adjustment
+     - no overflow, tightest 119%, 0.8% of the die above 100%
+     - no overflow, tightest 121%, 0.9% of the die above 100%
+   * - Every layer cut by 93%, a die far too full
+     - 185,212 tracks, tightest 143%, the route goes on
+     -
+   * - The same, kept to the tracks
+     - stops: Global routing finished with congestion
+     -
+
+In their first passes both route stages ran short of tracks, and the router
+then routed the upper layers off their tracks at the least pitch that the
+rules allow (Metal4 rises from 626,564 to 723,946 tracks). Kept to the real
+tracks, both chips still route with every edge below its track count and
+their tightest areas under 100%, at about 4% more wire. Without the layer
+adjustments the router finds room everywhere but packs the areas around the
+pins beyond what detailed routing can fill, which is what the adjustments
+are there to prevent. No capacity is lost on either chip, so the route stage
+gets no stop on this figure, and the released layouts keep their routes.
+
+The trials show a weakness all the same. With the closer upper-layer tracks
+the router reports free tracks on every edge, even at 143% in the trial
+with every layer cut, so the route stage as written goes on into detailed
+routing whatever the overflow. Only a global route kept to the tracks stops
+on it, and that changes the routes. The figures of every released layout:
+
+.. list-table:: Route stage's global route of each released layout
+   :header-rows: 1
+
+   * - Layout
+     - Tracks above the adjusted capacity
+     - Tightest area
+     - Upper layers off their tracks
+   * - doune_fbc (1.0)
+     - 17 on 14 edges
+     - 84%
+     - no
+   * - doune_fbc_eco (1.1), incremental route
+     - 3 on 3 edges
+     -
+     - no
+   * - doune_fbc3 (1.4)
+     - 211 on 100 edges
+     - 96%
+     - no
+   * - doune_fbc3_eco (1.5), route of the changed nets
+     - 0
+     - 38%
+     - no
+   * - doune_fbc4 (1.6)
+     - 1,201 on 859 edges
+     - 98%
+     - yes
+   * - doune_fbc4_133 (1.7)
+     - 1,587 on 1,125 edges
+     - 101%
+     - yes
+   * - fbc_lane, fbc_lane_lp, fbc_lane_133
+     - 0, 2 on 2 edges, 0
+     - 91%, 97%, 82%
+     - no
+
+Every one closed its detailed route with no violation. The four-lane parts
+are the first whose route needed the closer tracks. Not checked: whether
+the detailed router itself used those closer tracks on Metal4, and the
+overflow of the repair's incremental route, which the route stage reports
+only as a count (1,314 tracks on 974 edges on doune_fbc4, 1,458 on 1,049 on
+the grade, again all with free tracks).
+
+Spare figure at the spare stage
+-------------------------------
+
+The figures script judged the grade's spare stage as the own checks judge a
+layout, with the spare limit
+(``python3 scripts/figures.py --only spares --spare-limit --chip-def
+build/doune_fbc4_133/3_4_spares.def``):
+
+.. code-block:: text
+
+   PASS  spare_flop_distance    528 idle spares (...); from 3211 registers the farthest idle spare flop is 288.2 um away, from u_core.u_symsync.low_qq\[14\]$_SDFF_PP0_ (at most 300)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Spare stage (um)
+     - Routed chip (um)
+   * - doune_fbc4 (1.6)
+     - 300.0, u_symsync.greater
+     - 287.4, u_estimator.coef_wdata[20]
+   * - doune_fbc4_133 (1.7)
+     - 288.2, u_symsync.low_qq[14]
+     - 295.7, u_symsync.low_qq[14]
+
+The grade's placement leaves 11.8 um at the spare stage where doune_fbc4
+left none, and the same register is the farthest on both of its stages.
+Repair after the clock tree moves it 7.5 um further from its spare flop.
+
+Power of each lane copy
+-----------------------
+
+``make power-lanes-activity power-lanes POWER_CHIP=doune_fbc4_133`` ran the
+chip's workload bench (test=workload, seed 1) at 7.50 ns with
+fbc_lane_133's routed netlist in all four copies, then priced each copy on
+the lane's routed layout with sign-off's typical parasitics. flow/power.mk
+now takes the lane and the CLK period from the chip's design file
+(bdd4e80), and on doune_fbc4 it gives the four figures of that record
+again. The bench passed with FIGURE msps 5.882. With sign-off's own
+activity file of the lane, the estimate reads 4.359 mW against sign-off's
+4.947 mW, so we scale by 1 / 0.881, as doune_fbc4 did by 1 / 0.887:
+
+.. list-table:: fbc_lane_133 copies from their own activity at 7.50 ns (mW)
+   :header-rows: 1
+
+   * - Copy
+     - Estimate
+     - Against lane 0
+     - Scaled by 1 / 0.881
+     - doune_fbc4's copy, estimate
+   * - lane 0
+     - 4.359
+     - 0
+     - 4.947
+     - 4.260
+   * - lane 1
+     - 4.367
+     - +0.008
+     - 4.956
+     - 4.268
+   * - lane 2
+     - 4.347
+     - -0.012
+     - 4.933
+     - 4.248
+   * - lane 3, the last
+     - 4.308
+     - -0.051
+     - 4.889
+     - 4.208
+   * - four copies
+     - 17.382
+     -
+     - 19.725
+     - 16.984
+
+Each copy draws 0.099 to 0.100 mW more than doune_fbc4's, the clock network
+and the ungated registers at the faster CLK, and the copies differ from one
+another as they do there. Sign-off counts 4 x 4.947 = 19.787 mW for the
+lanes, 0.062 mW more than the copies' own figures, so the chip draws about
+36.23 mW on the workload rather than 36.29 mW, against the goal of 38.0 mW.
+
+Listed misses of doune_fbc4's bench
+-----------------------------------
+
+The three runs that failed with doune_fbc4's locked bench at 7.50 ns stay
+in as listed misses beside the patched runs.
+flow/doune_fbc4_133/locked_misses.txt gives each with its error count and
+first error, and ``make fbc4-133-locked-misses``
+(flow/doune_fbc4_133/restart_runs.mk) runs doune_fbc4's bench without the
+grade's patch on the grade's RTL at 7.50 ns. It passes only when every run
+fails exactly as listed:
+
+.. code-block:: text
+
+   MISS  fullscale  3 errors as listed, first: IRQ 1 at sample 281 after clips in samples that the restart drops or sends quiet
+   MISS  underrun  180 errors as listed, first: TX_D sample 4730 I expected 000 seen e3c
+   MISS  overrun  125 errors as listed, first: TX_D sample 3685 I expected 000 seen 1e3
+   listed misses of doune_fbc4's bench: each failed as listed
+
+The cause is the one of section The testbench at 7.50 ns. The restart's hold
+ends within a few ns of an RX_CLK rising edge, new sample 0 comes one edge
+before the one that the four-lane cases give, and the chip's first sample
+after the quiet ones is one that the case expects as zero. Its bad case,
+``make fbc4-133-locked-misses-bad``, runs the same list on the grade's
+patched bench, where each run passes, and must see all three reported as
+not failing as listed. It does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Locked bench, 7.50 ns (listed miss)
+     - Grade's bench, 7.50 ns
+     - Grade's bench, 8.50 ns
+   * - test=fullscale
+     - 3 errors
+     - BENCH PASS
+     - BENCH PASS
+   * - test=underrun
+     - 180 errors
+     - BENCH PASS
+     - BENCH PASS
+   * - test=overrun
+     - 125 errors
+     - BENCH PASS
+     - BENCH PASS
+
+Restart at an RX_CLK edge
+-------------------------
+
+A board cannot choose where CLK stops, so the grade now has runs whose
+restart's hold ends at an RX_CLK rising edge R(j), where the grade's own
+bench stops a run. tests/restart_window/fbc_tb.patch, applied on top of the
+grade's bench copy, adds test=restart_window. It stops CLK as test=overrun
+does and runs it again so that the hold, 66 to 68 cycles later, lies across
+R(j). New sample 0 is read from TX_D: samples go out as zero up to new
+sample 67, and new samples 68 to 71 are sent as received, because their
+estimates see only quiet samples and GAIN is 1.0. The run passes only if
+new sample 0 is R(j+2) or R(j+3). ``make fbc4-133-restart-window`` runs it
+twice at each period, with CLK running again at two offsets after
+R(k+12):
+
+.. code-block:: text
+
+   INFO hold ends -7.5 to 7.5 ns from R(3615)
+   INFO new sample 0 at R(3617), R(3617) or R(3618) allowed
+   INFO hold ends 7.5 to 22.5 ns from R(3615)
+   INFO new sample 0 at R(3618), R(3617) or R(3618) allowed
+
+.. list-table::
+   :header-rows: 1
+
+   * - CLK period, offset after R(k+12)
+     - Hold ends, from R(j)
+     - New sample 0
+     - Run
+   * - 7.50 ns, 7.5 ns
+     - -7.5 to +7.5 ns, R(3615)
+     - R(3617)
+     - BENCH PASS
+   * - 7.50 ns, 22.5 ns
+     - +7.5 to +22.5 ns, R(3615)
+     - R(3618)
+     - BENCH PASS
+   * - 8.50 ns, 110.5 ns
+     - -8.5 to +8.5 ns, R(3616)
+     - R(3618)
+     - BENCH PASS
+   * - 8.50 ns, 125.5 ns
+     - +6.5 to +23.5 ns, R(3616)
+     - R(3619)
+     - BENCH PASS
+
+A sweep of the offset at 7.50 ns gave R(3617) up to 7.5 ns and R(3618)
+from 12.5 ns on, and at 8.50 ns R(3618) at 100.5 ns and R(3619) from
+115.5 ns on, so both allowed edges occur at both periods and no other. The
+bad case, ``make fbc4-133-restart-window-bad``, shortens the hold by 23
+cycles in a copy of fbc_restart.sv, about one RX_CLK period at 7.50 ns, and
+the run must fail on the check:
+
+.. code-block:: text
+
+   646425.0 ns ERROR new sample 0 at R(3616), only R(3617) or R(3618) allowed
+   BENCH FAIL test restart_window, 1 errors
+
+The specification's rule, an edge earlier or later where the hold ends
+within a few ns of an edge, gives neither the width of that window nor the
+two edges, so the check takes the window of the grade's bench (20 ns either
+side of the hold) and the two edges that the interface specification now
+states (section Faster speed grade). The simulation has no delays, so it
+shows where the RTL changes over between the two edges, not where a chip
+does. These runs are not in the sign-off bench, and the samples after new
+sample 71 are not compared with the case, since they depend on the edge.

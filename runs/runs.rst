@@ -953,3 +953,66 @@ figure that the stage does not give.
      - 0
      -
      - release_1.7.txt, handoff_timing_fbc4_133.rst
+   * - route stage overflow, released four-lane layouts
+     - doune_fbc4, doune_fbc4_133
+     - the route stage's own global route read again by make route-overflow,
+       and global routes alone on copies of the clock tree stage (kept to
+       the tracks: 623 and 1,032 tracks, all edges with free tracks;
+       without layer adjustments: no overflow, tightest 119% and 121%);
+       reserve used, no capacity lost, detailed routes with 0 violations
+     -
+     -
+     -
+     - 1,201 tracks on 859 edges (1.6), 1,587 on 1,125 (1.7), tightest 98%
+       and 101%
+     - 0
+     -
+     - doune_fbc4_133.rst
+   * - grade spare figure at the spare stage
+     - doune_fbc4_133
+     - figures.py --only spares --spare-limit on 3_4_spares.def: PASS,
+       farthest idle spare flop 288.2 um from u_symsync.low_qq[14] (295.7 um
+       routed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - doune_fbc4_133.rst
+   * - grade lane copies from their own activity
+     - doune_fbc4_133 (four fbc_lane_133)
+     - make power-lanes-activity power-lanes POWER_CHIP=doune_fbc4_133 at
+       7.50 ns: 4.359, 4.367, 4.347 and 4.308 mW on the estimate, 0.881 of
+       sign-off's 4.947 on lane 0; 4.947, 4.956, 4.933 and 4.889 mW scaled
+     -
+     -
+     -
+     -
+     -
+     -
+     - doune_fbc4_133.rst
+   * - doune_fbc4's bench on the grade, listed misses
+     - doune_fbc4_133
+     - make fbc4-133-locked-misses at 7.50 ns: test=fullscale, underrun and
+       overrun fail with 3, 180 and 125 errors as listed; its bad case on
+       the grade's patched bench (all three pass) fails as it should
+     -
+     -
+     -
+     -
+     -
+     -
+     - doune_fbc4_133.rst
+   * - grade restart at an RX_CLK edge
+     - doune_fbc4_133
+     - make fbc4-133-restart-window: four runs at 7.50 and 8.50 ns with the
+       hold across R(j), new sample 0 at R(j+2) twice and R(j+3) twice, all
+       BENCH PASS; its bad case (hold 23 cycles short) fails on the check
+     -
+     -
+     -
+     -
+     -
+     -
+     - doune_fbc4_133.rst

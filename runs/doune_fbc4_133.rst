@@ -311,12 +311,11 @@ doune_fbc4's record gave its route stage 1,201 overflowing edges beside no
 routing cell above 100%, and this record gave no figure for the grade. Both
 of doune_fbc4's figures come from the route stage's own global route, and
 they measure different things. The global router counts overflow against
-the capacity that is left after the layer adjustments of
-flow/common/layers.tcl, which keep 80% of Metal1, 65% of Metal2, 50% of
-Metal3, 30% of TopMetal1 and 15% of Metal4 and Metal5 free for pin access.
-The 1,201 is tracks, not edges: demand above that capacity on 859 gcell
-edges, and the router reports that every one of those edges still has free
-tracks. Its other figure compares demand with what the detailed router can
+the capacity that is left after the route stage's layer adjustments, which
+keep 80% of Metal1, 65% of Metal2, 50% of Metal3, 30% of TopMetal1 and 15%
+of Metal4 and Metal5 free for pin access. The 1,201 counts tracks, not
+edges. It is the demand above that capacity on 859 gcell edges, and the
+router reports that every one of those edges still has free tracks. Its other figure compares demand with what the detailed router can
 fill. The tightest 28.8 um square reaches 98% there, and no part of the die
 is above 100%. The right figure for lost capacity is therefore the second
 one. The first says how much of the pin-access reserve the route takes and
@@ -439,9 +438,9 @@ then routed the upper layers off their tracks at the least pitch that the
 rules allow (Metal4 rises from 626,564 to 723,946 tracks). Kept to the real
 tracks, both chips still route with every edge below its track count and
 their tightest areas under 100%, at about 4% more wire. Without the layer
-adjustments the router finds room everywhere but packs the areas around the
-pins beyond what detailed routing can fill, which is what the adjustments
-are there to prevent. No capacity is lost on either chip, so the route stage
+adjustments the router finds room on every edge but packs 0.8% and 0.9% of
+the die beyond what detailed routing can fill, which is what the
+adjustments are there to prevent. No capacity is lost on either chip, so the route stage
 gets no stop on this figure, and the released layouts keep their routes.
 
 The trials show a weakness all the same. With the closer upper-layer tracks

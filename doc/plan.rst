@@ -3085,8 +3085,11 @@ Schedule with the guard
 
 With c CLK cycles a sample period, the MAC takes 8,329 / c sample periods
 from its start to its last accumulator write and frees its buffer then, and
-the update pass takes 128 more (one coefficient access a sample period, and
-one more for each readback that takes an access slot). A symbol's last tail
+the update pass takes 128 more at 20 cycles a sample or fewer (one
+coefficient access a sample period). A readback of the lane that the update
+is accessing takes that lane's slot and costs the update one more sample
+period. A readback of another lane may be served in the same sample period,
+since the lanes' sweeps are staggered, and costs it none or one. A symbol's last tail
 word comes at sym_pos 575, and the swap position is 573 samples later.
 
 At c >= 18.7 (CLK of 110.1 MHz or faster at the fastest RX_CLK, no
@@ -3203,3 +3206,124 @@ The two new registers, the pending and enable bits, are spare scan flops
 with reset, stitched into the scan chains by metal. Scan shift and capture
 treat them as any other register, and the scan shift simulation runs
 through all four chains of the ECO's routed netlist.
+
+Building the guard from spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL was synthesized with doune_fbc4's script and settings:
+20,319 cells and 3,213 registers at the chip level, against 20,302 and
+3,211, with every register of release 1.6 under its name. The netlist
+comparison of release 1.5 (section Building the change from spares) finds 19
+changed endpoints and two new registers, irq_pending[5] and irq_enable[5].
+Seventeen of the changed endpoints are the MAC's control registers
+(mac_busy, mac_buffer, mac_issuing, mac_kind, mac_i and mac_k), because
+synthesis folds the start condition into each counter's next state. Copying
+those cones whole gave 81 cells, and five of them found no free spare of
+their master within 300 um. The comparison therefore takes two more
+options. One puts a single gate on an existing routed net inside the cones
+of several changed endpoints when that gate alone makes all of them right:
+the net of release 1.6's start condition, which has one load, becomes the
+OR of itself and swap_pending's output, in one or2. The other taps an
+existing net only where its cone has the structure of release 1.6's net of
+that name, because placement repair in 1.6 swapped an inverter pair and left
+one net carrying the complement of its synthesized namesake. The remaining
+changed endpoints are irq and rdata[5] in the register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Cells of the patch
+     - Existing nets it reads
+   * - MAC start held while a swap is pending
+     - 1 or2
+     - the start condition's net, swap_pending
+   * - UPDATE_LATE, irq_pending[5] and irq_enable[5] with their next state,
+       irq and rdata[5]
+     - 2 flops and 31 gates
+     - the estimator's sample_valid, sample_locked, sample_pos,
+       update_state, mac_busy and capture states, the IRQ_PENDING write
+       strobe, access_wdata[5], the address decodes, the settings gate's
+       clock, the pending and enable terms of bits 0 to 4 and the read
+       multiplexer's nets
+
+The 34 cells map onto 44 spares in seven clusters, because two a22oi, two
+nand4 and a nor4 are rebuilt from two-input gates (an a22oi as an and2 of
+two nand2, a nand4 as an or2 of two nand2, a nor4 as an and2 of two nor2)
+and buf_1 and buf_4 become buf_2. By master the spares used are 11 nand2,
+6 nor2, 5 and2, 4 or2, 4 inv, 3 buf_2, 3 a22oi, 2 nand3, 2 nand2b, one each
+of nor3 and nor2b, and 2 sdfrbpq. The clusters used are spare_00 (10 cells,
+at the register block), spare_11 (11), spare_17 (8), spare_21 (6), spare_15
+(4), spare_13 (3) and spare_01 (2, at the estimator's control). The mean
+distance from a spare to the centre of the pins it joins is 153.0 um and the
+largest 286.1 um, within the reach of 300 um. Four cells of release 1.6 are
+left in place with no load, and one tie of cluster 11 with no input on it.
+The check of the patched database against the patched RTL proves them
+equal before any wire is drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New flop
+     - Spare
+     - Clock leaf
+     - Scan chain
+   * - irq_enable[5]
+     - spare_00_sdfrbpq_1_0, 100.4 um from its pins
+     - a leaf of the settings gate's tree, beside peak_min[0]
+     - chain 1, between step[0] and access_wdata[4]
+   * - irq_pending[5]
+     - spare_11_sdfrbpq_1_1, 286.1 um from its pins
+     - a leaf of the free-running CLK tree, beside the estimator's e_q[9]
+     - chain 0, between the estimator's e_i[5] and e_q[1]
+
+The chains held 1,743, 1,744, 1,744 and 1,744 flops in release 1.6 and hold
+1,744, 1,745, 1,744 and 1,744 after the ECO. The figures of this section
+come from the ECO's work build (make eco4-map, eco4-patch and
+eco4-equiv-patch) and are repeated by every make signoff.
+
+The ECO's targets at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These were set from the patch before the first ECO route. No cell is added,
+removed or moved, and the [frozen] table keeps the ports, pins, pin order,
+outline and base layers of release 1.6's routed chip. Wires change on Metal1
+to Metal3 with Via1 and Via2 alone, for the reasons given for release 1.5,
+and Via3 to TopMetal2 are held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - nets that the patch touches: 44 new nets on spare outputs, and 80 of
+       release 1.6's that gain or lose a pin, the spares' tie nets, clock
+       leaves, scan enable and chain links among them
+     - 124
+   * - held nets released on Metal1 to Metal3 where a spare pin is covered
+       by another net's Metal2, as release 1.5 needed (20 at 42 spares)
+     - about 20
+   * - neighbours that the detailed router moves aside
+     - 0, since every other net is held as it was
+   * - total
+     - about 144, and the ceiling is 150
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Names
+   * - Levels
+     - doune_fbc4_eco (release 1.8, on release 1.6's routed doune_fbc4, four
+       fbc_lane_lp as released), with all earlier levels as released
+   * - Sources
+     - release 1.6's series (the locked patches of eco/, doune_fbc3/,
+       doune_fbc3_eco/ and doune_fbc4/) and the ECO's own rtl.patch,
+       tb.patch and model.patch in doune_fbc4_eco/
+   * - Registers
+     - IRQ_PENDING bit 5 UPDATE_LATE, IRQ_ENABLE bit 5
+   * - Clocks, modes
+     - as doune_fbc4, clk at 8.50 ns in func
+   * - ECO figures
+     - cells_added, cells_removed and cells_moved at most 0, nets_rerouted
+       at most 150, Metal1 to Metal3 and Via1 and Via2 alone

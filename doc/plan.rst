@@ -632,9 +632,12 @@ sample, where pacing gains least. Let CLK run again at time T.
   after T. The rx_clk side leaves reset on the second rising edge after
   that and captures new sample 0 on the third, at most 7 periods after T.
   New sample 16 LANES + 4, the first one sent normally, is captured at most
-  11 + 16 LANES periods after T, 43 at LANES = 2. Where the hold ends within
-  a few ns of a rising edge, new sample 0 may be captured one edge earlier
-  or later, so a testbench places its stops away from that.
+  11 + 16 LANES periods after T, 43 at LANES = 2. The hold ends 66 to 68
+  CLK cycles after CLK runs again. Where an RX_CLK rising edge R(j) lies
+  from 20 ns before the 66th cycle to 20 ns after the 68th, R(j) may or may
+  not count as the first edge after the hold, so new sample 0 is captured
+  at R(j+2) or R(j+3) and at no other edge. The samples are numbered from
+  it either way.
 
 So from the sample captured 48 RX_CLK periods after CLK runs at 117.6 MHz
 again (at LANES = 2; 16 LANES + 16 in general), every sample leaves TX_D
@@ -2690,9 +2693,9 @@ Samples sent as zero after a stop
 Where a restart ends
     The restart holds for 64 cycles, 480 ns at 7.50 ns against 544 ns, and
     its hold ends 66 to 68 CLK cycles after CLK runs again. The rx_clk side
-    captures new sample 0 on the third RX_CLK rising edge after that, or an
-    edge earlier or later where the hold ends within a few ns of an edge
-    (section Recovery after a CLK stop). A stop that ends a set time after
+    captures new sample 0 on the third RX_CLK rising edge after that. Where
+    an edge R(j) lies within 20 ns of the hold's end, new sample 0 comes at
+    R(j+2) or R(j+3) (section Recovery after a CLK stop). A stop that ends a set time after
     an RX_CLK edge therefore ends its hold at a different phase of RX_CLK
     at each period.
 

@@ -1399,3 +1399,302 @@ period, and passes only when the run fails with ``new sample 0 at R(3616),
 only R(3617) or R(3618) allowed``. The simulation has no delays, so which of
 the two edges a chip takes for a given stop is not known from it, only that
 the RTL takes one of them.
+
+Release 1.8 bench
+-----------------
+
+doune_fbc4_eco (release 1.8) is doune_fbc4 with the update deadline guard
+and the UPDATE_LATE event (specification, section Update deadline guard as
+a metal-only ECO on the four-lane part). `make eco4-sources` copies rtl/ and
+tb/ to build/eco4/src and applies doune_fbc4's whole series, then
+doune_fbc4_eco/rtl.patch and doune_fbc4_eco/tb.patch, and writes the model
+with doune_fbc4_eco/model.patch to build/eco4/model (design file
+designs/doune_fbc4_eco.json). The twelve runs keep their names and still
+read tests/cases/lanes4 and tests/cases/clip4 at 8.50 ns.
+
+Model
+~~~~~
+
+Until release 1.6 the model stepped the taps a fixed number of samples
+after each capture, which was safe only while every update ended well
+before its swap. The ECO's patch gives it the estimator's schedule in CLK
+cycles, so that it decides which swap each update reaches and where
+UPDATE_LATE is set. A model is made for a CLK period and an RX_CLK period
+(8.50 and 170 ns unless given), and sample n is handled at n times their
+ratio, in cycles. The rules are those of the specification's schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule in the model
+   * - Capture start at sym_pos 513
+     - in the buffer after the last one chosen, even when that start was
+       skipped; skipped unless the buffer is idle
+   * - Buffer full
+     - at the last tail word (sym_pos 575); it waits for the MAC
+   * - MAC start
+     - on a full buffer, A first, once no MAC or update runs and no swap is
+       pending, at the later of the buffer's last word and the cycle that
+       freed the estimator
+   * - MAC
+     - 2 x 64 x 16 LANES + 128 + 9 = 8,329 cycles at four lanes, after which
+       the buffer is idle again
+   * - Update
+     - 2 x 16 LANES accesses, one a sample period, plus one period for each
+       readback of the lane that it is accessing
+   * - Swap
+     - at the next locked sample at sym_pos 572 after the update's end
+   * - UPDATE_LATE
+     - at a locked sample at sym_pos 572 that finds the MAC or the update
+       running or a buffer full
+   * - Lock loss and restart
+     - captures under way are abandoned, full buffers, the MAC, the update
+       and a pending swap are kept
+
+With ``guard=False`` the model starts a MAC whatever the swap, which is
+release 1.6's schedule. It then gives the swap positions, the late samples
+and the first swap taken while an update runs (corrupt_from), but not the
+taps after that swap, which depend on the order of the update's writes.
+
+Two things are left out. A CLK stop that read pacing recovers takes up to
+five sample periods from the MAC and the update, and the model's clock does
+not stop. Above 20 cycles a sample a lane's free stretch can take a second
+access, so the update is shorter than the model's 128 periods and the
+model's end is only a bound (at 7.50 ns the update takes 95.8 periods). The
+late cases stay at 20 cycles a sample or less, and the generator refuses a
+case above that.
+
+The model's own test (`make eco4-model-test`) adds the schedule at four
+lanes: updates 28.55 samples early at 8.50 ns and 4.05 at 9.00 ns, 21.42
+late at 9.52 ns with later ones 18.42 late and swaps every second symbol,
+release 1.6's schedule at 9.52 ns with each update later than the last and
+a swap into an update under way at sample 4,028, six readbacks in an update
+at 9.00 ns, and a CLK period below read pacing's floor refused. Its digest
+of an unchanged run leaves out the schedule's own records, and is the same
+from release 1.6's model.
+
+Tolerance
+~~~~~~~~~
+
+The design's update ends within one sample period of the model's end. The
+MAC starts one or two cycles after the cycle that frees it, and its last
+accumulator write can fall anywhere in a sample period. The update's first
+access then waits for the lane's next free stretch, and each later access
+takes the next one, so the end moves with the phase of that stretch by up to
+a period. Read pacing moves single samples by a cycle and adds nothing over
+the 128 accesses. We measured the design against the model with the
+monitor of the limit runs:
+
+.. list-table:: Update end against its swap position, design and model
+   :header-rows: 1
+
+   * - Run
+     - Design (samples)
+     - Model (samples)
+     - Design earlier by
+   * - doune_fbc4_eco, test=workload, 8.50 ns
+     - 28.6 early
+     - 28.55 early
+     - 0.05
+   * - doune_fbc4_eco, test=workload, 9.00 ns
+     - 4.6 early
+     - 4.05 early
+     - 0.55
+   * - doune_fbc4_eco, test=late, 9.52 ns, first and later updates
+     - 21.5 and 18.5 late
+     - 21.42 and 18.42 late
+     - -0.08
+   * - doune_fbc4, test=workload, 9.52 ns, second update (no guard)
+     - 39.5 late
+     - 39.85 late
+     - 0.35
+   * - doune_fbc4_eco, test=late_readback, 9.00 ns, seven readbacks
+     - 2.4 late
+     - 2.95 late
+     - 0.55
+
+A readback of another lane than the one under update can be served in the
+same sample period, since the lanes' sweeps are staggered along the chain,
+so it takes between none and one period from the update. With readbacks
+cycling through the four lanes, seven readbacks in the first update at
+9.00 ns cost it 4.9 periods and left it 0.4 samples late, against 2.95 in
+the model. The late cases therefore read the lane under update. A readback
+within one sample period of an update's start or end may fall either side
+of it.
+
+The rule for a late case follows: every update must end more than one
+sample period from its swap position in the model, and no readback may fall
+within one sample period of an update's start or end. The generator asserts
+both. The bench then holds the design's swap positions to the model's
+exactly, since TX_D carries the taps in force at every sample and IRQ shows
+each late swap position.
+
+Cases
+~~~~~
+
+`make eco4-cases` writes tests/cases/late4 with ``--late`` from the patched
+model, with the workload's echo and settings (STEP 3). Each case has a
+``.late`` file of one digit a sample (bit 0 where the swap position is late,
+bit 1 where the taps swap). cfg word 14 holds the CLK period in ps, and the
+bench refuses a run at another period. `make eco4-cases-check` holds the
+committed cases and release 1.6's lanes4 and clip4 cases to what the
+patched model writes, so the patch changes none of the locked cases.
+`make eco4-cases-check-bad` puts the workload's taps in late.taps and must
+fail on that file alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - CLK
+     - What it holds
+   * - late, 14,020 samples
+     - 9.52 ns
+     - lock at 1,728, then every swap position from 3,452 late (19 of
+       them), swaps at 4,028 and every 1,152 samples after it, updates 21.42
+       and then 18.42 samples late, ten captures skipped
+   * - late_readback, 6,400 samples
+     - 9.00 ns
+     - 24 readbacks from sample 3,000 (cfg word 15 holds the first sample
+       and the count), seven of them in the first update, which ends 2.95
+       samples late; the next two updates end 7.05 samples early, since
+       their MAC starts at the swap, and the last 4.05 early; late at 3,452,
+       4,028 and 4,604 (a full buffer waits at the last two); two captures
+       skipped
+
+The readback case has a ``.read`` file with each readback's sample and
+COEF_SELECT value. Readbacks every 20.4 periods over the whole case would
+leave the updates after the first late one 0.05 to 1.05 samples early, inside
+the tolerance, so the readbacks stop after the first update.
+
+Runs
+~~~~
+
+The bench's patch changes two expected values and adds two runs. IRQ_ENABLE
+reads 0x003F after 0xFFFF is written (test=spi and the clipped steps of
+test=fullscale), and test=silence enables all six events. The new runs are
+an [[extra_bench]] of the ECO's sign-off configuration, each with its
+period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=late +period_ns=9.52``
+     - Every sample of case late exactly, so the taps step every second
+       symbol as the model's do, and five taps read back at the end. The
+       first late swap position sets UPDATE_LATE with bit 5 masked (0x0020
+       read, IRQ low), setting IRQ_ENABLE bit 5 raises IRQ and a clear drops
+       it. From then on IRQ is held against the model's late samples at
+       every RX_CLK falling edge: a late sample n must show by F(n+3) and
+       nothing may show before n enters the receive FIFO. A clearing write
+       then moves one CLK cycle a late symbol across the event over 16
+       symbols. Before the event IRQ drops for a pulse that shrinks by one
+       cycle a symbol, in exactly one symbol the clear meets the event and
+       IRQ stays high, and after it IRQ falls for good.
+   * - ``+test=late_readback +period_ns=9.0``
+     - Back-to-back COEF_SELECT writes from 15 ns after R(3,000), each in
+       the sample period that the case gives, every sample exactly, IRQ
+       against the late samples, IRQ_PENDING 0x0021 after the last one and
+       zero after the clears, and the taps at the end.
+
+Both pass on the ECO's RTL. In test=late the clear met the event at phase 5,
+five cycles after R(n+1) of the late sample n. The sign-off command's bench
+check of the ECO's sources (`signoff run signoff/doune_fbc4_eco.toml -j 4
+--only design,bench --out build/verif/so_bench`) passes 17 of 17 items at
+8.50 ns, FIGURE msps 5.882, where test=spi and test=fullscale failed on the
+reserved bits before the patch.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+`signoff run signoff/doune_fbc4_eco.toml -j 4 --only
+lock,design,bench,coverage,mutants --out build/verif/so_full` on the ECO's
+sources gave SIGNOFF PARTIAL with every check that it ran passed (17 of 17
+bench items, coverage in 369 s, mutants in 617 s). The extra benches are
+the slow workload bench and the two late runs. They count in coverage and
+mutants but not at a release, where the design's own twelve runs at 8.50 ns
+bind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - All benches
+     - The design's own bench alone
+     - Required
+   * - Lines covered
+     - 99.36% (1,094 of 1,101)
+     - 99.2%
+     - 90%
+   * - Branches covered
+     - 97.87% (413 of 422)
+     - 97.4%
+     - 90%
+   * - Mutants caught, all
+     - 96.7% (29 of 30)
+     - 96.7%
+     - 26 of 30
+   * - Mutants caught, control
+     - 90% (18 of 20)
+     - 85% (17 of 20)
+     - 14 of 20
+
+The nine points that no run reaches are the abandon of a capture in its
+prefix region (fbc_estimator.sv line 191), the zero answer of a readback
+that is not answered (line 793), the lane's zero sum during a clear
+(fbc_lane_lp.sv lines 510 and 511), two readback branches of fbc_regs.sv
+(lines 246 and 276), a cut frame's bit count (fbc_spi.sv line 39), a step
+of pred down (fbc_symsync.sv line 419) and scan mode at TX_D (fbc_tx_if.sv
+line 79). All are doune_fbc4's. The ECO's new logic is reached only at
+9.00 and 9.52 ns, so the design's own bench leaves the skipped capture start
+and a MAC held by a pending swap to the extra benches.
+
+The draw is doune_fbc4's. Ten mutants were set aside as idle RAM pins,
+unused reads or scan mode and drawn again, and one of the 30 and two of the
+20 were proved equal. Mutant 101, ``'!update_busy'``
+stuck at 1 in mac_start (fbc_estimator.sv line 275), survived in doune_fbc4
+and doune_fbc4_133 and is now caught by test=late_readback at 9.00 ns, where
+a MAC that starts during an update overwrites the update's pending bank. It
+is the control mutant that the design's own bench misses. The survivors are
+doune_fbc4's: 18 (a read enable that nothing uses), 92 (``'!restart'`` in
+u_cancel.t_valid) and 108 (rd_restart of the receive FIFO).
+
+The draw takes no mutant in the guard or the event, so we made both by hand
+in copies of build/eco4/src (build/verif18/mutants) and ran the bench on
+them with the simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - test=late, 9.52 ns
+     - test=late_readback, 9.00 ns
+     - Twelve runs, 8.50 ns
+   * - Guard removed: ``!swap_pending`` dropped from the MAC start
+       (fbc_estimator.sv line 275)
+     - BENCH FAIL, TX_D first differs at sample 4,032,
+       no_update_while_pending, swap_after_update and capture_skip_full
+       fire
+     - BENCH FAIL, TX_D first differs at sample 4,032,
+       no_update_while_pending fires
+     - all pass
+   * - Event removed: update_late held at zero (line 846)
+     - BENCH FAIL, ``register 06 after the first late swap position:
+       expected 0020 read 0000``
+     - BENCH FAIL, ``IRQ 0 at F(3455), though a swap position from 0 to
+       3452 was late``
+     - all pass
+
+Both are caught without the assertions too, since the samples or the
+registers differ. Neither is reached by the design's own bench, because at
+8.50 ns no MAC waits on a swap and no swap position is late.
+
+Not covered: the guard with a CLK stop or a restart during a late update,
+DP_RESET with a swap pending, a readback of another lane than the one under
+update (whose cost the model does not follow), lock lost with a full buffer
+waiting, gate-level runs of the late cases, and RX_CLK other than 170 ns at
+the slow CLK periods. The CLK limit runs are recorded in the run record of
+the CLK limit runs of the four-lane parts.

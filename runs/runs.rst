@@ -1016,3 +1016,35 @@ figure that the stage does not give.
      -
      -
      - doune_fbc4_133.rst
+   * - CLK limit runs, release 1.8
+     - doune_fbc4, doune_fbc4_133
+     - make fbc4-limits on the released sources at 86d6b13, the locked
+       bench at the fastest RX_CLK with the update margin monitor: 12 of 12
+       pass at 8.50 and 9.00 ns (updates 28.6 and 4.6 samples early), 7 of
+       12 at 9.52 ns (first update 21.5 samples late, update_before_swap,
+       first sample error at 3,456), 12 of 12 for doune_fbc4_133 at 7.50 ns
+       (109.8 samples early, not 77.5); make fbc4-limit-952 passes on the
+       recorded failure and fails on the ECO's sources
+     -
+     -
+     -
+     -
+     -
+     -
+     - limits_1.8.rst
+   * - ECO bench, release 1.8
+     - doune_fbc4_eco
+     - sources of make eco4-sources at 86d6b13 with the ECO's bench patch:
+       signoff --only design,bench 17 of 17 at 8.50 ns (build/verif/so_bench),
+       and --only lock,design,bench,coverage,mutants (build/verif/so_full):
+       lines 99.36%, branches 97.87%, mutants 29 of 30 and 18 of 20 (99.2%,
+       97.4%, 29 of 30 and 17 of 20 by the design's own bench); test=late at
+       9.52 ns and test=late_readback at 9.00 ns pass; hand-made mutants of
+       the guard and the event caught by both
+     -
+     -
+     -
+     -
+     -
+     -
+     - limits_1.8.rst

@@ -1,0 +1,187 @@
+CLK limit runs of the four-lane parts
+=====================================
+
+At four lanes the estimator's MAC and tap update must end between a
+symbol's last tail word and the swap at sym_pos 572, 573 samples later. The
+specification derives how much of that is left at each CLK period from the
+MAC's 8,329 cycles and the update's 128 sample periods (section Update
+deadline guard as a metal-only ECO on the four-lane part): 28.5 samples at
+8.50 ns, 4.1 at 9.00 ns, 77.5 at 7.50 ns, and an update that ends about 22
+samples after its swap position at 9.52 ns, where release 1.6 corrupts its
+taps. Release 1.6 lists this as a known limit that no run had shown. This
+record covers the runs that show it on the released sources and that
+measure the margin at each period, and the runs of release 1.8's guard that
+follow from them.
+
+Command
+-------
+
+The locked bench runs beside a monitor of our own (tests/limits), which
+watches the estimator through hierarchical references. For every update it
+prints the samples between swap_pending rising and the locked sample at
+sym_pos 572 that takes the swap, negative when that position passed with
+the MAC or the update still running. It also prints each tap write and each
+swap. All runs are at the fastest RX_CLK (170 ns) and take the CLK period
+from +period_ns, on build/fbc4/src and build/fbc4_133/src as released:
+
+.. code-block:: text
+
+   make fbc4-limits        # doune_fbc4 at 8.50, 9.00 and 9.52 ns, doune_fbc4_133 at 7.50 ns, 48 runs, 1.9 minutes
+   make fbc4-limit-952     # the known limit, passes only on its recorded failure
+   make fbc4-limit-952-bad # the same check on the ECO's sources, which must fail it
+
+Figures
+-------
+
+.. list-table:: Update end before its swap position, by the monitor (make fbc4-limits)
+   :header-rows: 1
+
+   * - Level and CLK
+     - Derivation
+     - test=workload, eleven updates
+     - Other runs with updates
+     - Bench
+   * - doune_fbc4, 8.50 ns
+     - 28.5
+     - 28.6, and 26.6 for the first, which the readbacks meet
+     - drift 29.6, underrun 26.6 after its three-edge stop, overrun 28.6
+     - 12 of 12 pass
+   * - doune_fbc4, 9.00 ns
+     - 4.1
+     - 4.6, and 3.5 for the first
+     - drift 5.6, underrun 1.5 after its stop, overrun 4.6
+     - 12 of 12 pass
+   * - doune_fbc4, 9.52 ns
+     - about -22
+     - -21.5 for the first, then -39.5, -57.5, -75.5 and -93.5
+     - drift -20.5, underrun -21.6 to -57.7, overrun -21.6
+     - 7 of 12 pass
+   * - doune_fbc4_133, 7.50 ns
+     - 77.5
+     - 109.8
+     - drift 110.8, underrun 106.8 to 110.8, overrun 110.8
+     - 12 of 12 pass
+
+At 8.50, 9.00 and 9.52 ns the MAC took 8,326 cycles from its start to the
+update's first cycle and the update 127.5 to 128.2 sample periods, as the
+derivation has them. The three-edge stop of test=underrun took 2.0 samples
+from the update after it at 8.50 ns and 3.1 at 9.00 ns (its MAC ran 8,370
+and 8,368 cycles), inside the specification's allowance of five.
+
+Release 1.6 at 9.52 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first update ends 21.5 samples after its swap position at sample 3,452.
+The bench's first error is the estimator's assertion, and TX_D first
+differs from the case at sample 3,456, where the model takes its first new
+taps, while the chip keeps the old ones for another symbol:
+
+.. code-block:: text
+
+   Scope: limits_tb.bench.dut.u_core.u_estimator.update_before_swap
+   MARGIN update 1 at sample 3452: -21.5 samples, MAC 8326 cycles, update 128.2 samples
+   606303.0 ns ERROR TX_D sample 3456 I expected f55 seen f5d
+   FIRST TAP update 2 lane 0 tap 0: model 008ed8001c4d, run ffd6f500006f
+   BENCH FAIL test workload, 11361 errors
+
+The next MAC starts as the late update ends, so the second update starts
+before the first swap and steps the bank that is still active, the old
+taps, into the pending bank. Its first write already differs from the
+model's (FIRST TAP, from tests/limits/first_tap.py against the release 1.6
+model on the workload case). The swap at 4,028 then makes active a bank that
+this update is still writing, and each later update ends 18 samples later
+than the one before it, until one misses two swap positions and the chain
+starts again at 7,484. Over the five runs that fail, update_before_swap
+fired 14 times, swap_after_update 9 and capture_buffer_free 3.
+test=workload, drift, underrun and overrun fail on their samples from 3,456
+or 3,457 on.
+
+The ECO's model without the guard (``guard=False``) gives the same swaps
+(4,028, 4,604, 5,180, 5,756, 6,332, 8,060, 8,636) and updates 21.42, 39.85,
+58.27, 76.70 and 95.12 samples late, against 21.5 to 93.5 measured, and the
+first swap taken while an update runs at 4,028. The limit is therefore the
+schedule that the specification derives, and the corruption the one that
+it describes.
+
+test=fullscale also fails at 9.52 ns, for another reason. After the
+three-edge CLK stop at sample 96 of the clip case stops, samples 112 to 129
+still go out as zero, where the bench allows zero only up to 111 (k + 15).
+At 17.9 cycles a sample read pacing gains only 0.9 cycles a sample on the
+waiting samples, against 3 at 8.50 ns, so the recovery takes about three
+times as many samples. The interface specification's bound of k + 16 for
+the first exact sample after a recovered stop holds from 7.50 to 8.50 ns
+and not at 105 MHz.
+
+Release 1.7 at 7.50 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The margin at 7.50 ns is 109.8 samples, 32 more than derived. The MAC is as
+derived, but the update takes 95.8 sample periods instead of 128, three
+periods for every four accesses. At 22.7 cycles a sample a lane's free
+stretch after its 16-cycle sweep is 6.7 cycles, long enough for a second
+access in some periods. The rule of one coefficient access a sample period
+holds up to 20 cycles a sample. We checked the trend with the same monitor
+on doune_fbc4's test=workload at 7.80, 8.00 and 8.20 ns (runs outside make
+fbc4-limits), where the later updates took 125.1, 124.4 and 124.6 periods
+and left 65.8, 56.7 and 46.7 samples against 62.9, 53.1 and 43.3 derived. The 7.50 ns row of the specification's table
+(495.5 sample periods, 77.5 to spare) is a bound, and the measured figure
+is 109.8. This only widens the speed grade's margin.
+
+Known limit in CI
+-----------------
+
+`make fbc4-limit-952` runs test=workload of release 1.6's sources at 9.52
+ns and passes only when the first assertion to fire is update_before_swap,
+the first sample error is ``TX_D sample 3456 I expected f55 seen f5d``, the
+first update ends 21.5 samples after sample 3,452 and the first tap that
+differs is update 2's lane 0 tap 0, as above. It took 8 s. On the ECO's
+sources (`make fbc4-limit-952-bad`) no assertion fires, the first update
+still ends 21.5 samples late and TX_D still first differs at 3,456, but the
+first tap that differs is update 3's, so the check fails as it must:
+
+.. code-block:: text
+
+   first assertion:
+   first sample: TX_D sample 3456 I expected f55 seen f5d
+   first margin: MARGIN update 1 at sample 3452: -21.5 samples
+   FIRST TAP update 3 lane 0 tap 0: model 007b3b000057, run 005fa4ffa732
+   BENCH FAIL test workload, 11365 errors
+   fbc4-limit-952 fails on the ECO's sources, as it must
+
+Release 1.8 at the limit
+------------------------
+
+With the guard the second MAC waits for the swap at 4,028, and the taps step
+every second symbol, each update whole. The ECO's model gives the same
+schedule, and the ECO's bench runs it against the model (section Release 1.8
+bench of the verification plan):
+
+.. list-table:: Before and after the guard, at 9.52 ns and 9.00 ns
+   :header-rows: 1
+
+   * - Run
+     - doune_fbc4 (release 1.6)
+     - doune_fbc4_eco (release 1.8)
+   * - test=workload at 9.52 ns, release 1.6's case
+     - BENCH FAIL, 11,361 errors, update_before_swap and swap_after_update
+       fire, taps written from the wrong bank from update 2 on
+     - BENCH FAIL, 11,365 errors against release 1.6's case, no assertion,
+       taps every second symbol
+   * - test=late at 9.52 ns, the ECO's case
+     - not run (no UPDATE_LATE)
+     - BENCH PASS, updates 21.5 then 18.5 samples late against 21.42 and
+       18.42 in the model, every sample and tap as the model's
+   * - test=workload at 9.00 ns
+     - BENCH PASS, 4.6 samples early
+     - BENCH PASS, 4.6 samples early
+   * - test=late_readback at 9.00 ns
+     - not run
+     - BENCH PASS, first update 2.4 samples late (model 2.95) with seven
+       readbacks, then 7.6, 7.6 and 4.6 early (model 7.05, 7.05, 4.05)
+   * - The twelve runs at 8.50 ns
+     - 12 of 12 pass
+     - 12 of 12 pass, updates 28.6 samples early as before
+
+Not run: the limit runs on the netlists (the monitor's references name RTL
+signals), and any run at RX_CLK other than 170 ns. Release 1.7's speed
+grade was run at 7.50 ns only.

@@ -708,7 +708,8 @@ What a board sees at each CLK, with RX_CLK at its fastest (170 ns):
    * - 100.0 MHz to 110.1 MHz
      - updated every second symbol, each update whole
      - set every second symbol, or more often
-     - exact values of the taps in force, no sample late
+     - exact values of the taps in force, no sample late in operation;
+       after a CLK stop, see below
    * - below 100.0 MHz
      - not specified
      - not specified
@@ -719,5 +720,14 @@ The limits scale with RX_CLK: they are cycles a sample period, 18.7 for an
 update every symbol and 17 for the per-sample schedule, so at the nominal
 178.6 ns the update runs every symbol down to 104.8 MHz and the part works
 down to 95.2 MHz. Below 110.1 MHz the taps follow the reference model with
-the same schedule, stepping half as often. Release 1.6 at the same CLK shows
+the same schedule, stepping half as often.
+
+The recovery bounds after a CLK stop (sections Underrun and Four-lane
+derivative) hold with CLK at 117.6 MHz or faster on both sides of the stop.
+Read pacing gains c - 17 cycles a sample on the waiting samples, 3 at
+117.6 MHz but 0.9 at 105 MHz, so at a slower CLK a stop that pacing
+recovers sends more samples as zero before every sample is exact again. In
+the testbench's three-edge stop at 105 MHz, samples up to k+33 went out as
+zero, against k+15 at 117.6 MHz. Each sample is still sent as its own
+value or as zero. Release 1.6 at the same CLK shows
 no event while its taps stop following the model.

@@ -2651,7 +2651,11 @@ the swap at sym_pos 572:
      - 84
 
 The 8.50 ns column is that of section Schedules at four lanes, whose
-simulation of the estimator was not repeated at 7.50 ns. The estimator's
+simulation of the estimator was not repeated at 7.50 ns. The monitor of
+release 1.8's limit runs later measured 109.8 samples to spare at 7.50 ns,
+because the update took 95.8 sample periods and not 128 (section Update
+deadline guard as a metal-only ECO on the four-lane part), so the 7.50 ns
+columns are bounds. The estimator's
 update_before_swap assertion checks the deadline in every bench run.
 
 The grade's function and cycle counts are doune_fbc4's, so its lowest CLK for
@@ -3131,49 +3135,74 @@ the MAC starts at once, or 517 after a swap when it starts there, so no
 capture ever meets a buffer under the MAC. The estimator alone would carry
 the guard's schedule down to 8,329 / 514 = 16.2 cycles a sample.
 
-.. list-table:: Tap update at the fastest RX_CLK (170 ns), by the schedule
+.. list-table:: Tap update at the fastest RX_CLK (170 ns), by the schedule and by the monitor of make fbc4-limits (test=workload, later updates)
    :header-rows: 1
 
    * - CLK
      - Cycles a sample
      - MAC and update pass, sample periods
      - Against the swap, 573 samples after the last tail word
+     - Measured
      - Taps step
    * - 7.50 ns (133.3 MHz)
      - 22.7
-     - 495.5
+     - 495.5, a bound
      - 77.5 to spare
+     - 109.8 to spare (doune_fbc4_133)
      - every symbol
    * - 8.50 ns (117.6 MHz)
      - 20.0
      - 544.5
      - 28.5 to spare
+     - 28.6 to spare (doune_fbc4 and the ECO)
      - every symbol
    * - 9.00 ns (111.1 MHz)
      - 18.9
      - 569.0
      - 4.0 to spare
+     - 4.6 to spare
      - every symbol
-   * - 9.00 ns, a readback every 20 samples
+   * - 9.00 ns, seven readbacks of the lane under update over the first
+       update
      - 18.9
-     - about 575.4
-     - about 2.4 late
-     - every second symbol, the model decides each
+     - 575.95
+     - 2.95 late
+     - 2.4 late (test=late_readback)
+     - every second symbol while late
    * - 9.08 ns (110.1 MHz)
      - 18.7
      - 573.0
      - 0
+     -
      - every symbol, the limit
    * - 9.52 ns (105.0 MHz)
      - 17.9
      - 594.4
      - 21.4 late
+     - 21.5 late, then 18.5 with the guard (test=late)
      - every second symbol
    * - 10.0 ns (100.0 MHz)
      - 17.0
      - 618.0
      - 45 late
+     - not run
      - every second symbol, the lowest CLK
+
+The monitor of make fbc4-limits watches the estimator beside the bench and
+gives each update's end against its swap position (runs/limits_1.8.rst).
+At 8.50 to 9.52 ns the MAC took 8,326 cycles from its start to the update's
+first cycle and the update 127.5 to 128.2 sample periods, as derived. At
+7.50 ns the update took only 95.8 sample periods. A lane's free stretch after
+its sweep is then 6.7 cycles, long enough for a second access in some
+periods, so one access a sample period is a bound above 20 cycles a sample
+and the grade's margin is 109.8 samples rather than 77.5. At 9.52 ns
+release 1.6's first update ends 21.5 samples after its swap position, its
+update_before_swap assertion fires, its second update is written from the
+old bank, and TX_D first differs from the model at sample 3,456, as the
+failing case at the head of this section describes. The bench holds the
+design's update ends to the model's within one sample period, the largest
+difference seen being 0.55 sample periods (section Release 1.8 bench of the
+verification plan).
 
 Mode changes with a swap pending
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

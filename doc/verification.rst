@@ -1593,7 +1593,9 @@ period:
        then moves one CLK cycle a late symbol across the event over 16
        symbols. Before the event IRQ drops for a pulse that shrinks by one
        cycle a symbol, in exactly one symbol the clear meets the event and
-       IRQ stays high, and after it IRQ falls for good.
+       IRQ stays high, and after it IRQ falls for good. At the end DP_RESET
+       keeps UPDATE_LATE and its enable (and sets lock lost), and RST_N
+       clears both.
    * - ``+test=late_readback +period_ns=9.0``
      - Back-to-back COEF_SELECT writes from 15 ns after R(3,000), each in
        the sample period that the case gives, every sample exactly, IRQ
@@ -1611,9 +1613,10 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 `signoff run signoff/doune_fbc4_eco.toml -j 4 --only
-lock,design,bench,coverage,mutants --out build/verif/so_full` on the ECO's
-sources gave SIGNOFF PARTIAL with every check that it ran passed (17 of 17
-bench items, coverage in 369 s, mutants in 617 s). The extra benches are
+lock,design,bench,coverage,mutants --out build/verif/so_full2` on the ECO's
+sources at b602956 gave SIGNOFF PARTIAL with every check that it ran passed
+(17 of 17 bench items, mutants in 612 s). The same run before the last
+steps of test=late (build/verif/so_full) gave the same figures. The extra benches are
 the slow workload bench and the two late runs. They count in coverage and
 mutants but not at a release, where the design's own twelve runs at 8.50 ns
 bind.
@@ -1693,7 +1696,8 @@ registers differ. Neither is reached by the design's own bench, because at
 8.50 ns no MAC waits on a swap and no swap position is late.
 
 Not covered: the guard with a CLK stop or a restart during a late update,
-DP_RESET with a swap pending, a readback of another lane than the one under
+the estimator after a DP_RESET with a swap pending (test=late sets it only
+at the end and checks the registers), a readback of another lane than the one under
 update (whose cost the model does not follow), lock lost with a full buffer
 waiting, gate-level runs of the late cases, and RX_CLK other than 170 ns at
 the slow CLK periods. The CLK limit runs are recorded in the run record of

@@ -110,7 +110,9 @@ At 17.9 cycles a sample read pacing gains only 0.9 cycles a sample on the
 waiting samples, against 3 at 8.50 ns, so the recovery takes about three
 times as many samples. The interface specification's bound of k + 16 for
 the first exact sample after a recovered stop holds from 7.50 to 8.50 ns
-and not at 105 MHz.
+and not at 105 MHz. The ECO, which leaves the per-sample path alone, gives
+the same 36 errors there (``14 of the 14 samples from 98 to 111 sent as
+zero``, then ``TX_D sample 112 I expected 7ff seen 000``).
 
 Release 1.7 at 7.50 ns
 ~~~~~~~~~~~~~~~~~~~~~~

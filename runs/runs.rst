@@ -1034,9 +1034,10 @@ figure that the stage does not give.
      - limits_1.8.rst
    * - ECO bench, release 1.8
      - doune_fbc4_eco
-     - sources of make eco4-sources at 86d6b13 with the ECO's bench patch:
-       signoff --only design,bench 17 of 17 at 8.50 ns (build/verif/so_bench),
-       and --only lock,design,bench,coverage,mutants (build/verif/so_full):
+     - sources of make eco4-sources with the ECO's bench patch: signoff
+       --only design,bench 17 of 17 at 8.50 ns at 86d6b13
+       (build/verif/so_bench), and --only lock,design,bench,coverage,mutants
+       at b602956 (build/verif/so_full2):
        lines 99.36%, branches 97.87%, mutants 29 of 30 and 18 of 20 (99.2%,
        97.4%, 29 of 30 and 17 of 20 by the design's own bench); test=late at
        9.52 ns and test=late_readback at 9.00 ns pass; hand-made mutants of

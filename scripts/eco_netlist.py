@@ -957,13 +957,22 @@ class Patch:
 
     PAIR_NETS = 48
 
-    def __init__(self, start, new, routed, matcher, prefix, reuse):
+    INSIDE_CONE = 300
+    INSIDE_FANOUT = 2000
+
+    def __init__(self, start, new, routed, matcher, prefix, reuse, inside=False, max_fanout=None, check_taps=False):
         self.start = start
         self.new = new
         self.routed = routed
         self.matcher = matcher
         self.prefix = prefix
         self.reuse = reuse
+        self.inside = inside
+        self.max_fanout = max_fanout
+        self.routed_hashes = routed.cone_hashes() if check_taps else None
+        self.start_hashes = start.cone_hashes() if check_taps else None
+        self.inside_fixes = []
+        self.modified = set()
         self.refs = {}
         self.new_nets = []
         self.new_instances = []
@@ -997,14 +1006,31 @@ class Patch:
 
     def tappable(self, net):
         """A 1.0 net that the routed database holds under its own name."""
+        if net in self.modified:
+            return False
+        # Repair may reorder an inverter pair, so that a routed net carries
+        # the complement of the 1.0 net of its name. With check_taps a net is
+        # tapped only where its cone has the structure of the 1.0 net's.
+        if self.routed_hashes is not None and self.routed_hashes.get(net) != self.start_hashes.get(net):
+            return False
         driver = self.routed.driver.get(net)
+        if self.max_fanout is not None and driver is not None:
+            loads = [load for load in self.routed.loads.get(net, []) if self.routed.classes[load[0]] != "passive"]
+            if len(loads) + len(self.routed.port_loads.get(net, [])) + self.taps[("net", net)] >= self.max_fanout:
+                return False
         return driver is not None and driver[0] not in ("port", "const") and \
             self.routed.classes[driver[0]] in ("gate", "buffer", "inverter")
 
     def resolve(self, net, context):
         """Routed net, or new net, that carries a net of the patched netlist."""
         if net in self.refs:
-            return self.refs[net]
+            ref = self.refs[net]
+            if self.max_fanout is None or ref[0] != "net":
+                return ref
+            if self.tappable(ref[1]):
+                self.taps[ref] += 1
+                return ref
+            del self.refs[net]
         start = self.new.start_point(net)
         match = self.matcher.partner.get(net) if self.reuse else None
         if match is not None and start is None and self.start.start_point(match) is not None:
@@ -1080,6 +1106,127 @@ class Patch:
                     return self.fix(old_net, realized, gates, condition_nets, context)
                 break
         return None
+
+    def fanout(self, root):
+        """1.0 nets that a net reaches through gates, in evaluation order."""
+        start = self.start
+        nets = {root}
+        pending = [root]
+        while pending and len(nets) <= self.INSIDE_FANOUT:
+            net = pending.pop()
+            for instance, _ in start.loads.get(net, []):
+                if start.classes[instance] not in ("gate", "buffer", "inverter"):
+                    continue
+                for _, output in start.outputs(instance):
+                    if output not in nets:
+                        nets.add(output)
+                        pending.append(output)
+        if len(nets) > self.INSIDE_FANOUT:
+            return None
+        return sorted(nets, key=self.position.__getitem__)
+
+    def forced(self, nets, value):
+        """Words of a fanout with its root net held at one value."""
+        start = self.start
+        values = collections.ChainMap({nets[0]: value}, self.matcher.start_values)
+        for net in nets[1:]:
+            instance, pin = start.driver[net]
+            values[net] = start.evaluate(instance, pin, values, self.matcher.mask)
+        return values
+
+    def inside_candidates(self, points, start_points):
+        """Gate nets of the 1.0 cones of changed endpoints, nearest first."""
+        found = []
+        seen = set()
+        for point in points:
+            pending = collections.deque([start_points[point]])
+            count = 0
+            while pending and count < self.INSIDE_CONE:
+                net = pending.popleft()
+                if net in seen:
+                    continue
+                seen.add(net)
+                if self.start.start_point(net) is not None:
+                    continue
+                count += 1
+                found.append(net)
+                pending.extend(input_net for _, input_net in self.start.inputs(self.start.driver[net][0]))
+        return found
+
+    def inside_fix(self, changed, new_points, start_points):
+        """One gate on a 1.0 net inside the cones of several changed endpoints.
+
+        A new condition on a shared control net, such as a start or an
+        enable, changes every register behind it, and synthesis then redraws
+        each register's next state. A gate on that routed net, with one net of
+        the patched netlist, replaces all those copies where simulation shows
+        that every endpoint behind the net then takes its new word. The net
+        that serves the most changed endpoints with the fewest routed loads is
+        taken, and the equivalence check of the patched database decides.
+        """
+        matcher = self.matcher
+        mask = matcher.mask
+        by_net = collections.defaultdict(list)
+        for point, net in start_points.items():
+            by_net[net].append(point)
+        pending = {point for point in changed if point in start_points}
+        conditions = []
+        for point in sorted(pending):
+            for net in self.conditions(new_points[point]):
+                if net not in conditions and self.new.start_point(net) is not None:
+                    conditions.append(net)
+        best = None
+        for net in self.inside_candidates(sorted(pending), start_points):
+            if net in self.modified or not self.tappable(net):
+                continue
+            loads = [load for load in self.routed.loads.get(net, []) if self.routed.classes[load[0]] != "passive"]
+            if not loads:
+                continue
+            nets = self.fanout(net)
+            if nets is None or self.modified.intersection(nets):
+                continue
+            points = [point for fan_net in nets for point in by_net.get(fan_net, [])]
+            fixed = [point for point in points if point in pending]
+            if not fixed or (best is not None and (len(fixed), -len(loads)) <= (len(best[1]), -len(best[2]))):
+                continue
+            low = self.forced(nets, 0)
+            high = self.forced(nets, mask)
+            value = 0
+            care = 0
+            for point in points:
+                if point not in new_points:
+                    break
+                target = matcher.new_values[new_points[point]]
+                out0 = low[start_points[point]]
+                out1 = high[start_points[point]]
+                sensitive = out0 ^ out1
+                if (mask ^ sensitive) & (out0 ^ target):
+                    break
+                want = (mask ^ (out1 ^ target)) & sensitive
+                if care & sensitive & (value ^ want):
+                    break
+                value |= want
+                care |= sensitive
+            else:
+                old = matcher.start_values[net] & care
+                for condition in conditions:
+                    required = required_table(old, [matcher.new_values[condition] & care], value, care)
+                    if required is None:
+                        continue
+                    table, rows = required
+                    gate = next((entry for entry in self.rectifiers[2] if not (entry[0] ^ table) & rows), None)
+                    if gate is not None:
+                        best = (net, fixed, loads, nets, condition, gate)
+                        break
+        if best is None:
+            return []
+        net, fixed, loads, nets, condition, (table, gates) = best
+        self.modified.update(nets)
+        output = self.fix(net, table, gates, (condition,), f"gate on net {net}")
+        for load in loads:
+            self.connections.append((load, output))
+        self.inside_fixes.append((net, condition, gates[0][0][0], len(loads), fixed))
+        return fixed
 
     def copy_cost(self, net, limit=64):
         """Cells that a copy of a net's logic adds, counted up to a limit."""
@@ -1174,8 +1321,18 @@ class Patch:
             connections += [(pin, self.resolve(net, f"input {pin} of new cell {instance}")) for pin, net in self.new.inputs(instance)]
             self.new_instances.append((self.instance_name(instance), self.new.types[instance], sorted(connections)))
 
-        # Changed endpoints on 1.0 cells
+        # Gates inside the old cones, then changed endpoints on 1.0 cells
+        inside = set()
+        if self.inside:
+            self.position = {net: index for index, net in enumerate(self.start.order)}
+            while True:
+                fixed = self.inside_fix([point for point in changed if point not in inside], new_points, start_points)
+                if not fixed:
+                    break
+                inside.update(fixed)
         for point in changed:
+            if point in inside:
+                continue
             context = "cone of endpoint " + "/".join(point)
             net = new_points[point]
             ref = None
@@ -1356,6 +1513,13 @@ def main():
                         help="an endpoint whose extra start points do not change it in simulation keeps its function")
     parser.add_argument("--no-reuse", action="store_true",
                         help="copy every changed cone back to its start points")
+    parser.add_argument("--max-fanout", type=int,
+                        help="a routed net with this many loads, each use by the patch included, is not tapped again, "
+                        "and its gate is copied")
+    parser.add_argument("--check-taps", action="store_true",
+                        help="tap a routed net only where its cone has the structure of the 1.0 net of its name")
+    parser.add_argument("--inside", action="store_true",
+                        help="first gate one 1.0 net inside the cones of several changed endpoints where that serves")
     args = parser.parse_args()
 
     try:
@@ -1366,7 +1530,8 @@ def main():
                 if kind == "boundary" and cell_class(library, start.types[name]) != "boundary"}
         routed = Design(Netlist(args.routed), library, kept=kept)
         matcher = Matcher(start, new, loose_support=args.loose_support)
-        patch = Patch(start, new, routed, matcher, args.prefix, not args.no_reuse)
+        patch = Patch(start, new, routed, matcher, args.prefix, not args.no_reuse, inside=args.inside,
+                      max_fanout=args.max_fanout, check_taps=args.check_taps)
         result = patch.build()
         patch.write(args.patch)
     except NetlistError as error:
@@ -1398,6 +1563,10 @@ def main():
         "removed_cells": sorted(patch.start_names[key] for key in result["removed"]),
         "changed_cells": changed_cells,
     }
+    if args.inside:
+        summary["inside_fixes"] = [{"net": net, "condition": condition, "cell": cell, "routed_loads": loads,
+                                    "endpoints": ["/".join(point) for point in fixed]}
+                                   for net, condition, cell, loads, fixed in patch.inside_fixes]
     pathlib.Path(args.summary).write_text(json.dumps(summary, indent=2) + "\n")
 
     for label, key in (("endpoints compared", "endpoints_compared"), ("endpoints changed", "endpoints_changed"),
@@ -1412,6 +1581,9 @@ def main():
     print(f"{'nets matched':24s}{matched['by_structure']} by structure, {matched['by_proof']} by proof, "
           f"{matched['unmatched']} new")
     print(f"{'equal by simulation':24s}{matcher.simulated_only} endpoints, left to the equivalence check")
+    for net, condition, cell, loads, fixed in patch.inside_fixes:
+        print(f"{'gate inside the cones':24s}{cell} on {net} ({loads} routed loads) with {condition}, "
+              f"for {len(fixed)} changed endpoints")
     print(f"patch written to {args.patch}")
 
 

@@ -134,13 +134,14 @@ def touch(first, second):
             and first[2] <= second[4] and second[2] <= first[4])
 
 
-def trim(text, lost, library, allowed, windows=()):
+def trim(text, lost, library, allowed, windows=(), cut_vias=False):
     """A net's wiring cut back to the pins that stay. Every line at a lost
     pin goes, every line on the ECO's layers within the windows too, and
     then every dead end on the ECO's layers. Pins that stay but are cut off
     from the rest of the net come back as orphans, to be joined again by a
-    branch. Returns the kept lines, the removed lines' shapes, the orphans
-    and a fault or None."""
+    branch. With cut_vias, a via with nothing left below it goes even where
+    its top lies on the landing of a via of other layers. Returns the kept
+    lines, the removed lines' shapes, the orphans and a fault or None."""
     head, wiring = def_text.split_net(text)
     rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
     rule = rule.group(1) if rule else None
@@ -182,7 +183,12 @@ def trim(text, lost, library, allowed, windows=()):
         # keeps its metal there. A via is a dead end when nothing is left
         # on one of its sides, even where wires meet on the other.
         touching = neighbours[index] & alive
-        if at_pin[index] or not movable(index) or not all(movable(other) for other in touching):
+        if at_pin[index] or not movable(index):
+            return False
+        if cut_vias and len(shapes[index]) == 3 and \
+                not any(touches(shapes[index][:1], shapes[other]) for other in touching):
+            return True
+        if not all(movable(other) for other in touching):
             return False
         if len(touching) <= 1:
             return True

@@ -7,8 +7,13 @@ set dbu [$block getDbUnitsPerMicron]
 set eco_build $::env(ECO3_BUILD)
 file mkdir $eco_build
 
-# Loads of one net, the kit's fanout limit
+# Loads of one net, the kit's fanout limit. A patch of a placed chip for
+# its proof alone sets ECO_MAX_FANOUT, because its clock nets have no
+# leaves before the tree is built.
 set max_fanout 8
+if {[info exists ::env(ECO_MAX_FANOUT)]} {
+  set max_fanout $::env(ECO_MAX_FANOUT)
+}
 
 # Patch lines, each a Tcl list
 set patch_file [open $::env(ECO3_SPARES)]

@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--route-def", required=True, help="DEF for the routing session")
     parser.add_argument("--trimmed", required=True, help="shapes cut from the touched nets")
     parser.add_argument("--release", help="held nets that may be routed again, one a line")
+    parser.add_argument("--cut-vias", action="store_true",
+                        help="a cut-back via with nothing below it goes, even on the landing of a via of other layers")
     options = parser.parse_args()
 
     base = def_text.Def(options.base)
@@ -82,7 +84,8 @@ def main():
             rows.append(("route", name, []))
             continue
         if lost:
-            kept, removed, orphans, fault = net_trim.trim(base_nets[name], lost, library, allowed)
+            kept, removed, orphans, fault = net_trim.trim(base_nets[name], lost, library, allowed,
+                                                          cut_vias=options.cut_vias)
             added = sorted(set(added) | set(orphans))
             if fault:
                 faults.append(f"net {name} lost pins and cannot be cut back: {fault}, "
@@ -115,7 +118,8 @@ def main():
         if used <= allowed:
             rows.append(("route", name, []))
             continue
-        kept, removed, orphans, fault = net_trim.trim(base_nets[name], set(), library, allowed, windows)
+        kept, removed, orphans, fault = net_trim.trim(base_nets[name], set(), library, allowed, windows,
+                                                      cut_vias=options.cut_vias)
         if fault:
             faults.append(f"released net {name} cannot be cut near the changed pins: {fault}")
             continue

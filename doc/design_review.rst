@@ -898,3 +898,97 @@ gave no case.
        fails with the period left unset (CLK 8.50 ns, the design's
        7.50 ns); the timing checks of the work build's sign-off run, which
        took CLK at 7.50 ns in func mode.
+
+Update deadline guard
+---------------------
+
+The R10 cases come from a review of release 1.8's guard, made on the
+requirements, the specification (section Update deadline guard as a
+metal-only ECO on the four-lane part, with the estimator's and the four-lane
+part's schedules), the interface (section Release 1.8) and the RTL patch
+alone, before the ECO's routing was final. The reviewer ran release 1.6's
+and the patched estimator side by side with four lanes and a cancel path
+that takes the swap as the chip does, at 8.50 to 10.0 ns. At 8.50 ns the
+two gave the same coefficient port and event traces cycle for cycle, with no
+readback, a readback every 20 samples, a recovered CLK stop, lock loss,
+prediction steps and ADAPT_EN cleared. The schedule table, the 110.1 MHz
+limit (on time at 9.083 ns, late at 9.084 ns), the 18.59 and 16.2 cycle
+figures, the capture buffer rule, the bank rule, the register's set and
+clear timing and the reset behaviour were recomputed or simulated and gave
+no case. A restart during a late update was checked by reading the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R10-1
+     - minor
+     - The specification said that UPDATE_LATE is set at every second
+       symbol position and the interface that the taps step every second
+       symbol from 100 to 110.1 MHz. At 9.52 and 10.0 ns the event is set at
+       every locked sym_pos 572 (38 of 38 in 40 symbols), also at the one
+       whose swap is taken, because the next buffer is full there, while
+       the taps step at 19. At 9.115 ns (18.65 cycles a sample) the taps
+       step in the pattern step, step, step, none, none.
+     - The interface gives the event's exact condition, sets it at every
+       swap position below 109.4 MHz and gives the band from 109.4 to
+       110.1 MHz its own row. The specification describes the band with
+       the pattern. The design is unchanged.
+     - test=late at 9.52 ns, which checks IRQ against the model's late swap
+       positions at every RX_CLK falling edge and every tap and sample
+       exactly; the band's run of the ECO's extra bench (verification
+       plan, section Release 1.8).
+   * - R10-2
+     - minor
+     - CANCEL_EN or ADAPT_EN cleared while a buffer waits below 110.1 MHz:
+       the full buffer is not abandoned and the swap ignores the enables,
+       so in a 10.0 ns case the pending swap was taken 500 samples after
+       the clear and the waiting buffer's update swapped 1,652 samples
+       after it, with UPDATE_LATE set twice meanwhile. Release 1.6 at
+       8.50 ns changes the taps once after a clear.
+     - The specification's table of mode changes and the interface say
+       that the taps can change twice after a clear, the last time at the
+       second locked swap position after it, and that a host waits that
+       long before it reads still taps. Gating the MAC start with the
+       enables would take more spares for a case that only delays the
+       freeze, so the design is unchanged.
+     - The ECO's extra bench run that clears ADAPT_EN at 10.0 ns with a
+       buffer waiting and a swap pending (verification plan, section
+       Release 1.8).
+   * - R10-3
+     - serious
+     - The specification gave no gate list, no spares in reach and no
+       ceiling on rerouted nets for the ECO, and the first spare mapping
+       failed: resynthesis had folded the new start condition into each
+       MAC counter, the comparison copied 81 cells, and one cell's pins
+       centred 343.6 um inside the lane stack, out of every spare's reach.
+       Counted as release 1.5's were, that patch would also reroute about
+       217 nets.
+     - The netlist comparison takes two new options: one gate on release
+       1.6's routed start net (an or2 with swap_pending) in place of the
+       copied counter cones, and a tap of an existing net only where its
+       cone matches release 1.6's net of that name. The patch is then 34
+       cells on 44 spares in seven clusters, at most 286.1 um from their
+       pins, with 124 touched nets, and the specification gives the gate
+       list, the clusters, the new flops' leaves and chains, and the
+       ECO's targets (section Building the guard from spares).
+     - make eco4-map with every cell mapped, the proof of the patched
+       database against the patched RTL, and the ECO's sign-off run with
+       its frozen, goals and equivalence checks (runs/doune_fbc4_eco.rst).
+   * - R10-4
+     - minor
+     - The specification named no chain, link or chain lengths for the two
+       new flops, and the scan checks leave the idle spare flops out by
+       name, so the two spares that become used must leave that list or
+       the chain lengths come out one short.
+     - The specification gives each flop's leaf, chain and link and the
+       chains' lengths (1,744, 1,745, 1,744 and 1,744 flops). The scan
+       checks take the ECO's used spares from its mapping.
+     - The scan shift simulation through all four chains of the ECO's
+       routed netlist and the floorplan check's chain check (make
+       own-checks-eco4, check-floorplan-eco4).

@@ -503,8 +503,9 @@ pad list), and its bus plan from the same database (Doune-FBC4 bus plan).
 CLK must stay within about 6% of 117.6 MHz. At four lanes the tap update
 takes 128 sample periods and finishes before its bank swap only while CLK
 gives at least about 18.7 cycles a sample (specification, section
-Schedules at four lanes). A slower CLK raises no event, but the taps then
-go wrong.
+Schedules at four lanes), which is 110.1 MHz at the fastest RX_CLK. A
+slower CLK raises no event in releases 1.6 and 1.7, but the taps then go
+wrong (runs/limits_1.8.rst, at 105 MHz). Release 1.8 removes this limit.
 
 ``make handoff HANDOFF_CHIP=doune_fbc4`` writes its views in the same set as
 for doune_fbc3, named doune_fbc4, with fbc_lane_lp's views beside them.
@@ -535,3 +536,26 @@ pads, pin order, converter and SPI timing, output loads, supplies, register
 map and test are as for doune_fbc4. The chip draws a little more power at
 the faster CLK (specification, section Faster speed grade of the four-lane
 part).
+
+Update deadline guard
+---------------------
+
+doune_fbc4_eco (release 1.8) is release 1.6's chip with a fix in metal
+alone, so it fits doune_fbc4's board and package as they are, with the same
+die, pads, pin order and timing at the pins. It holds the estimator's MAC
+while a bank swap is pending and sets UPDATE_LATE (IRQ_PENDING bit 5,
+enabled by IRQ_ENABLE bit 5) when a symbol's tap update has not finished by
+its swap position (interface specification, section Release 1.8). CLK may
+then run from 100.0 MHz up at the fastest RX_CLK (95.2 MHz at the nominal
+178.6 ns): from 110.1 MHz up the part is release 1.6 cycle for cycle, and
+below it the taps step every second symbol. A board that sees UPDATE_LATE in
+operation has a CLK below the limit, or readbacks or CLK stops that take
+the update's margin. Below 117.6 MHz a recovered CLK stop sends more samples
+as zero than the bounds of section Underrun of the interface.
+
+The fix uses 44 of the 528 spare cells in seven clusters, two of the 48
+spare flops among them, and changes wiring on Metal1 to Metal3 and their
+vias alone. ``make handoff HANDOFF_CHIP=doune_fbc4_eco`` writes its views
+under the name doune_fbc4, with fbc_lane_lp's views beside them, from the
+ECO's routed database. The lanes are unchanged and still carry no spares.
+

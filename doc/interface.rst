@@ -677,9 +677,10 @@ are those of release 1.6 (section Four-lane derivative).
      - 0x0000
      - the same bits, bit 5 enabling UPDATE_LATE
 
-UPDATE_LATE is set when a symbol's tap update has not finished by the time
-the symbol's swap position (sym_pos 572) passes the estimator with symbol
-timing locked. It is set about two CLK cycles after the output stage loads
+UPDATE_LATE is set when a locked sample at a symbol's swap position
+(sym_pos 572) finds the estimator's MAC or update pass running or a capture
+buffer full, that is, when an update has not finished by its swap position
+or a capture waits for one that has not. It is set about two CLK cycles after the output stage loads
 that sample, and IRQ follows one cycle later, so both come about four RX_CLK
 periods before the sample at sym_pos 572 leaves TX_D. A write of one clears
 it unless the event comes in the same cycle. DP_RESET leaves IRQ_PENDING and
@@ -705,9 +706,13 @@ What a board sees at each CLK, with RX_CLK at its fastest (170 ns):
      - updated every symbol or every second symbol
      - set at each late symbol
      - exact values of the taps in force
-   * - 100.0 MHz to 110.1 MHz
+   * - 109.4 MHz to 110.1 MHz
+     - updated at about three swap positions in five, each update whole
+     - set at each late swap position
+     - exact values of the taps in force, no sample late in operation
+   * - 100.0 MHz to 109.4 MHz
      - updated every second symbol, each update whole
-     - set every second symbol, or more often
+     - set at every swap position
      - exact values of the taps in force, no sample late in operation;
        after a CLK stop, see below
    * - below 100.0 MHz
@@ -715,6 +720,12 @@ What a board sees at each CLK, with RX_CLK at its fastest (170 ns):
      - not specified
      - read pacing falls behind RX_CLK: samples are late or dropped
        (sections Underrun and Overrun)
+
+Clearing ADAPT_EN or CANCEL_EN stops new captures at once. Below
+110.1 MHz a pending swap and a capture that waits for the MAC still take
+effect, so the taps can change twice more, the last time at the second
+locked swap position after the clear. A host that needs the taps still
+waits that long, about three symbols, before reading them.
 
 The limits scale with RX_CLK: they are cycles a sample period, 18.7 for an
 update every symbol and 17 for the per-sample schedule, so at the nominal

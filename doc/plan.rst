@@ -3111,20 +3111,24 @@ k + 1 and waits, and the capture that would start at sym_pos 513 of symbol
 k + 2 in that buffer is skipped. At the swap the MAC starts on the waiting
 buffer, and its update ends 8,329 / c + 128 samples later, which for any c
 from 17 to 18.59 is after sym_pos 572 of symbol k + 3. Its swap is taken at
-sym_pos 572 of symbol k + 4, so the taps step every second symbol. Every
-second symbol position then finds a buffer full or the MAC running, so
-UPDATE_LATE is set again each time until CLK is fast enough. Each update
+sym_pos 572 of symbol k + 4, so the taps step every second symbol. At
+every symbol's swap position in between, the update is still running or a
+capture buffer is full (at the swap that is taken, the buffer of the
+symbol after it), so UPDATE_LATE is set at every locked sym_pos 572 until
+CLK is fast enough, while the taps step at every second one. Each update
 correlates a capture that was made one or two symbols before it starts,
 with the taps of that time, while it steps the taps that are active at its
-start. That is a delayed gradient step, which at the step sizes in use
-converges as the undelayed one does. The reference model computes the same
-schedule.
+start, which is a delayed gradient step. The reference model computes the
+same schedule, and the testbench compares the taps with it word for word.
 
-Between 18.59 and 18.7 cycles a sample the update that starts at a swap ends
-within 576 samples, before the next swap position, so after one late update
-the taps may step in consecutive symbols again for a while before the next
-late one. The model follows these cases too, since it applies the same rules
-to the same cycle counts.
+Between 18.59 and 18.7 cycles a sample (109.4 to 110.1 MHz at the fastest
+RX_CLK) the update that starts at a swap ends within 576 samples, before
+the next swap position, so after one late update the taps step at
+consecutive swap positions for a while before the next late one. At
+9.115 ns the taps step in the pattern step, step, step, none, none, 23 of
+38 swap positions. Readbacks of the lane under update every 20 samples at
+9.00 ns give a similar mix, about three steps in five. The model follows
+these cases too, since it applies the same rules to the same cycle counts.
 
 The lowest CLK is set by the per-sample schedule, not by the estimator. Read
 pacing keeps up with RX_CLK only down to 17 cycles a sample (READ_GAP), which
@@ -3168,7 +3172,7 @@ the guard's schedule down to 8,329 / 514 = 16.2 cycles a sample.
      - 575.95
      - 2.95 late
      - 2.4 late (test=late_readback)
-     - every second symbol while late
+     - the late update's swap a symbol later, then every symbol
    * - 9.08 ns (110.1 MHz)
      - 18.7
      - 573.0
@@ -3228,6 +3232,14 @@ Mode changes with a swap pending
        by one access. A read of the pending bank while a swap is pending
        returns the complete next tap set, because that bank is no longer
        written.
+   * - CANCEL_EN or ADAPT_EN cleared
+     - captures under way are abandoned, as in release 1.6, but a full
+       buffer is not, and the swap does not look at the enables. A pending
+       swap is still taken and a waiting buffer still goes through the MAC
+       and its update. Below 110.1 MHz the taps can therefore change twice
+       after the clear, the last time at the second locked sym_pos 572
+       after it (2.9 symbols after the clear in a 10.0 ns case), against
+       once in release 1.6. UPDATE_LATE can be set in that time.
    * - A clearing write meets the event
      - the bit stays set.
 

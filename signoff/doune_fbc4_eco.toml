@@ -20,11 +20,14 @@ files = ["build/fbc4/bench/slow_workload_tb.sv"]
 plusargs = ["+rx_period_ns=188 +readback_lead=-8"]
 
 # Late updates below the update's CLK limit: taps every second symbol and
-# UPDATE_LATE at 9.52 ns, and readbacks over an update at 9.00 ns
+# UPDATE_LATE at 9.52 ns, readbacks over an update at 9.00 ns, DP_RESET, a
+# restart and ADAPT_EN cleared with a swap pending at 9.52 ns, and the band
+# of three swaps in five at 9.115 ns
 [[extra_bench]]
 top = "fbc_tb"
 files = ["build/eco4/src/tb/fbc_tb.sv"]
-plusargs = ["+test=late +period_ns=9.52", "+test=late_readback +period_ns=9.0"]
+plusargs = ["+test=late +period_ns=9.52", "+test=late_readback +period_ns=9.0", "+test=late_modes +period_ns=9.52",
+  "+test=late_band +period_ns=9.115"]
 
 # The ECO's start is release 1.6's routed chip. Its wires may change on
 # Metal1 to Metal3 and their vias alone, so every layer above is held.

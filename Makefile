@@ -244,6 +244,8 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 
 # Release 1.8, the metal-only ECO on release 1.6's routed doune_fbc4
 -include flow/doune_fbc4_eco/sources.mk
+-include flow/doune_fbc4_eco/patch.mk
+-include flow/doune_fbc4_eco/route.mk
 
 # Own checks beside sign-off
 include scripts/checks.mk

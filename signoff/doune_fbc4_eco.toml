@@ -35,3 +35,21 @@ plusargs = ["+test=late +period_ns=9.52", "+test=late_readback +period_ns=9.0", 
 start = "build/doune_fbc4/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# Targets of the ECO, from the patch (specification, section Update deadline
+# guard as a metal-only ECO on the four-lane part)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150

@@ -140,8 +140,10 @@ def trim(text, lost, library, allowed, windows=(), cut_vias=False):
     then every dead end on the ECO's layers. Pins that stay but are cut off
     from the rest of the net come back as orphans, to be joined again by a
     branch. With cut_vias, a via with nothing left below it goes even where
-    its top lies on the landing of a via of other layers. Returns the kept
-    lines, the removed lines' shapes, the orphans and a fault or None."""
+    its top lies on the landing of a via of other layers, and a patch on a
+    kept wire of its layer stays, since a landing may need its area. Returns
+    the kept lines, the removed lines' shapes, the orphans and a fault or
+    None."""
     head, wiring = def_text.split_net(text)
     rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
     rule = rule.group(1) if rule else None
@@ -184,6 +186,10 @@ def trim(text, lost, library, allowed, windows=(), cut_vias=False):
         # on one of its sides, even where wires meet on the other.
         touching = neighbours[index] & alive
         if at_pin[index] or not movable(index):
+            return False
+        if cut_vias and "RECT" in lines[index] and any(
+                len(shapes[other]) == 1 and "RECT" not in lines[other] and shapes[other][0][0] == shapes[index][0][0]
+                for other in touching):
             return False
         if cut_vias and len(shapes[index]) == 3 and \
                 not any(touches(shapes[index][:1], shapes[other]) for other in touching):

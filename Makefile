@@ -309,14 +309,16 @@ FORCE:
 # check reads that run. Release 1.7's speed grade builds its own lane and
 # runs that lane's sign-off before the chip's, as a fourth part. Its sources
 # come first, since they also make doune_fbc4's model and slow workload
-# bench, which the four-lane part reads only after its layout.
+# bench, which the four-lane part reads only after its layout. Release 1.8's
+# metal-only ECO runs in the four-lane part, after doune_fbc4's sign-off run,
+# since it patches doune_fbc4's routed database.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS_RELEASED := lane-signoff chip-signoff eco-signoff own-checks own-checks-eco \
   check-floorplan check-floorplan-eco
 SIGNOFF_STEPS_FBC3 := lane-lp-signoff-marked fbc3-signoff eco3-signoff own-checks-fbc3 own-checks-eco3 \
   check-floorplan-fbc3 check-floorplan-eco3
-SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff own-checks-fbc4 \
-  check-floorplan-fbc4
+SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff eco4-signoff own-checks-fbc4 \
+  own-checks-eco4 check-floorplan-fbc4 check-floorplan-eco4
 SIGNOFF_STEPS_FBC4_133 := fbc4-133-sources lane-133 fbc4-133-final lane-133-signoff fbc4-133-signoff \
   own-checks-fbc4-133 check-floorplan-fbc4-133
 SIGNOFF_PARTS := released fbc3 fbc4 fbc4_133
@@ -369,14 +371,15 @@ $(addprefix signoff-part-,$(SIGNOFF_PARTS)):
 	echo $$status > $(BUILD)/signoff_$(@:signoff-part-%=%).status
 
 # Lane of each chip: doune_fbc3 and its ECO place fbc_lane_lp since release
-# 1.3, as doune_fbc4 does, the speed grade places its own fbc_lane_133, and
-# release 1.0's chip and its ECO place fbc_lane.
-chip_lane = $(if $(filter doune_fbc4_133,$(1)),fbc_lane_133,$(if $(filter doune_fbc3 doune_fbc3_eco doune_fbc4,$(1)),$(FBC3_LANE),fbc_lane))
+# 1.3, as doune_fbc4 and its ECO do, the speed grade places its own
+# fbc_lane_133, and release 1.0's chip and its ECO place fbc_lane.
+chip_lane = $(if $(filter doune_fbc4_133,$(1)),fbc_lane_133,$(if $(filter doune_fbc3 doune_fbc3_eco doune_fbc4 doune_fbc4_eco,$(1)),$(FBC3_LANE),fbc_lane))
 
 # Release
 # The release bars on the build that make signoff left, at the releases'
 # lane and chips. Release 1.7 is doune_fbc4_133 with fbc_lane_133.
-# RELEASE_CHIP=doune_fbc4 gives release 1.6 with fbc_lane_lp,
+# RELEASE_CHIP=doune_fbc4_eco gives release 1.8 with fbc_lane_lp,
+# RELEASE_CHIP=doune_fbc4 release 1.6 with the same lane,
 # RELEASE_CHIP='doune_fbc3 doune_fbc3_eco' releases 1.4 and 1.5 with
 # the same lane, and RELEASE_CHIP=doune_fbc_eco release 1.1's with fbc_lane.
 # Releases 1.2 and 1.3 are built from their release commits. The lane goes first, since
@@ -415,8 +418,9 @@ HANDOFF_RUN ?= the sign-off build in $(BUILD)
 # Release 1.1 hands off the chip after its ECO. HANDOFF_CHIP=doune_fbc gives
 # release 1.0's chip, HANDOFF_CHIP=doune_fbc3 release 1.4's three-lane part
 # HANDOFF_CHIP=doune_fbc3_eco release 1.5's, HANDOFF_CHIP=doune_fbc4
-# release 1.6's four-lane part and HANDOFF_CHIP=doune_fbc4_133 release
-# 1.7's speed grade, each with the lane that it places.
+# release 1.6's four-lane part, HANDOFF_CHIP=doune_fbc4_133 release 1.7's
+# speed grade and HANDOFF_CHIP=doune_fbc4_eco release 1.8's ECO on the
+# four-lane part, each with the lane that it places.
 HANDOFF_CHIP ?= doune_fbc_eco
 HANDOFF_TOP := $(BUILD)/$(HANDOFF_CHIP)
 HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT_DIR)/$(HANDOFF_CHIP)
@@ -431,10 +435,19 @@ HANDOFF_LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_VIEWS)/$(HA
 # three-lane part's files and libraries are named doune_fbc3 so that they
 # cannot be mistaken for theirs, and its pad list is checked against its own
 # routed chip. Release 1.5, the ECO doune_fbc3_eco, is handed off under the
-# name doune_fbc3 too, with the bus plan of its own routed chip.
+# name doune_fbc3 too, with the bus plan of its own routed chip. Release
+# 1.8, the ECO doune_fbc4_eco, is handed off under the name doune_fbc4 in
+# the same way, with doune_fbc4's pad list.
 # The bus plan is not checked here, because its slack comes from the flat
 # timing of the own checks, which hold it to the routed chip in make signoff.
-ifeq ($(HANDOFF_CHIP),doune_fbc4_133)
+ifeq ($(HANDOFF_CHIP),doune_fbc4_eco)
+HANDOFF_NAME := doune_fbc4
+HANDOFF_DOCUMENTS := doc/pad_list_fbc4.rst doc/bus_plan_fbc4_eco.rst
+HANDOFF_PAD_CHECK = $(ECO4_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
+HANDOFF_TIMING_RECORD ?= runs/handoff_timing_fbc4_eco.rst
+HANDOFF_TIMING_TITLE := Hand-off timing of doune_fbc4_eco
+HANDOFF_COMMAND := make handoff HANDOFF_CHIP=doune_fbc4_eco
+else ifeq ($(HANDOFF_CHIP),doune_fbc4_133)
 HANDOFF_NAME := doune_fbc4_133
 HANDOFF_DOCUMENTS := doc/pad_list_fbc4_133.rst doc/bus_plan_fbc4_133.rst
 HANDOFF_PAD_CHECK = $(FBC4_133_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def

@@ -1451,6 +1451,10 @@ ratio, in cycles. The rules are those of the specification's schedule:
    * - Lock loss and restart
      - captures under way are abandoned, full buffers, the MAC, the update
        and a pending swap are kept
+   * - CTRL write
+     - between two samples; with an enable clear a capture under way is
+       abandoned at the next sample, and full buffers, the MAC, the update
+       and a pending swap are kept
 
 With ``guard=False`` the model starts a MAC whatever the swap, which is
 release 1.6's schedule. It then gives the swap positions, the late samples
@@ -1463,16 +1467,26 @@ not stop. Above 20 cycles a sample a lane's free stretch can take a second
 access, so the update is shorter than the model's 128 periods and the
 model's end is only a bound (at 7.50 ns the update takes 95.8 periods). The
 late cases stay at 20 cycles a sample or less, and the generator refuses a
-case above that.
+case above that. Across a restart the model's clock skips the dropped
+samples, while the chip's MAC and update stop only while CLK does, so the
+chip runs ahead of the model by the dropped samples less the stopped time
+(about seven periods in case late_modes). A case therefore places a restart
+where the update across it ends while lock is released and no MAC runs
+before the first swap after the relock, which the generator asserts.
 
 The model's own test (`make eco4-model-test`) adds the schedule at four
 lanes: updates 28.55 samples early at 8.50 ns and 4.05 at 9.00 ns, 21.42
 late at 9.52 ns with later ones 18.42 late and swaps every second symbol,
 release 1.6's schedule at 9.52 ns with each update later than the last and
 a swap into an update under way at sample 4,028, six readbacks in an update
-at 9.00 ns, and a CLK period below read pacing's floor refused. Its digest
-of an unchanged run leaves out the schedule's own records, and is the same
-from release 1.6's model.
+at 9.00 ns, and a CLK period below read pacing's floor refused. At 10.0 ns
+it clears ADAPT_EN from the first sample with a swap pending and a full
+buffer waiting (4,647), after which the taps change at 5,180 and 6,332, the
+first and third locked swap positions after the clear (2.93 symbols later),
+and the estimator is idle. At 9.115 ns it gives swaps at 4,028, 4,604,
+5,180, 6,908, 7,484 and 8,060, with updates 1.42 samples early and 1.58
+late. Its digest of an unchanged run leaves out the schedule's own records,
+and is the same from release 1.6's model.
 
 Tolerance
 ~~~~~~~~~
@@ -1562,16 +1576,57 @@ fail on that file alone.
        their MAC starts at the swap, and the last 4.05 early; late at 3,452,
        4,028 and 4,604 (a full buffer waits at the last two); two captures
        skipped
+   * - late_modes, 10,400 samples
+     - 9.52 ns
+     - late at 3,452, 4,028 and 4,604; DP_RESET written from 3,700 with the
+       first update's swap pending and the capture of 2,817 full; a CLK stop
+       from 4,608 while the second update runs late and the capture of
+       3,393 waits, new sample 0 at 4,627 and relock at 6,931 (pred 556);
+       swap at 7,484 and late there and at 8,060; ADAPT_EN cleared from
+       8,520 with the fourth update's swap pending and the capture of 7,425
+       full, the capture begun at 8,001 abandoned in its tail; swaps at
+       8,636 and 9,788, late at 8,636 and 9,212, then 612 samples with the
+       taps still
+   * - late_band, 12,350 samples
+     - 9.115 ns
+     - late at 3,452, then swaps in the pattern step, step, step, none,
+       none from 4,028 (9 of 16 swap positions), late at 10 of them;
+       updates 1.42 samples early or 1.58 late; six captures skipped
 
 The readback case has a ``.read`` file with each readback's sample and
 COEF_SELECT value. Readbacks every 20.4 periods over the whole case would
 leave the updates after the first late one 0.05 to 1.05 samples early, inside
 the tolerance, so the readbacks stop after the first update.
 
+Case late_modes has a ``.events`` file (the samples at which DP_RESET is
+written, CLK stops, new sample 0 is captured, lock is regained and ADAPT_EN
+is cleared, and CTRL after the clear) and a ``.other`` file with the taps of
+the bank that is not in force at the end. The bench starts each write in
+the period of its sample, and the write takes effect about 21 samples
+later. The generator asserts the state that each write must meet over 24
+samples from its start, so the sample at which the chip takes it does not
+matter. For the ADAPT_EN clear that includes a sym_pos between 451 and 511,
+where the capture under way is in its tail region and no capture starts or
+fills.
+
+The restart's stop holds twelve edges, R(k+1) to R(k+12), and CLK runs again
+43 ns before R(k+13). With a CLK period p the hold then ends 66 p - 383 to
+68 p - 383 ns after R(k+15), which is 75 to 94 ns after R(k+16) at 9.52 ns.
+No edge lies within 20 ns of it, so new sample 0 is captured at R(k+19)
+(interface specification, section Faster speed grade). The 10 ns after
+R(k+12) of the other stop cases would leave R(k+16) only 2.6 ns outside
+that window at 9.52 ns.
+
+The band's period of 9.115 ns (18.65 cycles a sample) puts each update 1.42
+samples before or 1.58 samples after its swap position. The margins are
+largest near 9.113 ns, and 9.10 or 9.125 ns would leave 0.85 or 0.93
+samples, inside the tolerance. The case runs 16 swap positions from the
+first late one, three periods of the pattern and one more position.
+
 Runs
 ~~~~
 
-The bench's patch changes two expected values and adds two runs. IRQ_ENABLE
+The bench's patch changes two expected values and adds four runs. IRQ_ENABLE
 reads 0x003F after 0xFFFF is written (test=spi and the clipped steps of
 test=fullscale), and test=silence enables all six events. The new runs are
 an [[extra_bench]] of the ECO's sign-off configuration, each with its
@@ -1601,9 +1656,32 @@ period:
        the sample period that the case gives, every sample exactly, IRQ
        against the late samples, IRQ_PENDING 0x0021 after the last one and
        zero after the clears, and the taps at the end.
+   * - ``+test=late_modes +period_ns=9.52``
+     - The case's first 3,700 samples and a read of the pending bank, which
+       must not be zero. While DP_RESET is set, IRQ_PENDING reads 0x0022
+       (UPDATE_LATE kept, lock lost), IRQ_ENABLE 0x0020 and IRQ is high.
+       After it both banks of the largest tap read zero and the case runs
+       again from sample 0, so a swap, a full buffer or a tap kept through
+       DP_RESET would show at TX_D or in the bank read at the end. LOCK
+       rises at 1,728, falls after CLK runs again and rises again at 6,931.
+       At new sample 0 IRQ_PENDING reads 0x002E (UPDATE_LATE, lock lost,
+       underrun and overrun) and STATUS zero. After ADAPT_EN is cleared CTRL
+       reads 0x0001. UPDATE_LATE is cleared 150 samples after each late
+       swap position, IRQ is held against the model at every RX_CLK
+       falling edge, and every sample is exact, so both swaps after the
+       clear and the still taps after them show at TX_D. Five taps of each
+       bank are read at the end.
+   * - ``+test=late_band +period_ns=9.115``
+     - Every sample exactly, IRQ at every RX_CLK falling edge, and
+       IRQ_PENDING read 288 samples after each of 15 swap positions:
+       0x0020 at the 9 late ones, which are then cleared, and zero at the
+       others. Five taps at the end.
 
-Both pass on the ECO's RTL. In test=late the clear met the event at phase 5,
-five cycles after R(n+1) of the late sample n. The sign-off command's bench
+All four pass on the ECO's RTL, with the simulator and in the sign-off
+command's coverage and mutant runs. test=late_modes and test=late_band take
+5.8 and 5.2 s with the simulator, against 5.3 s for test=late. In test=late
+the clear met the event at phase 5, five cycles after R(n+1) of the late
+sample n. The sign-off command's bench
 check of the ECO's sources (`signoff run signoff/doune_fbc4_eco.toml -j 4
 --only design,bench --out build/verif/so_bench`) passes 17 of 17 items at
 8.50 ns, FIGURE msps 5.882, where test=spi and test=fullscale failed on the
@@ -1613,47 +1691,54 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 `signoff run signoff/doune_fbc4_eco.toml -j 4 --only
-lock,design,bench,coverage,mutants --out build/verif/so_full2` on the ECO's
-sources at b602956 gave SIGNOFF PARTIAL with every check that it ran passed
-(17 of 17 bench items, mutants in 612 s). The same run before the last
-steps of test=late (build/verif/so_full) gave the same figures. The extra benches are
-the slow workload bench and the two late runs. They count in coverage and
-mutants but not at a release, where the design's own twelve runs at 8.50 ns
-bind.
+lock,design,bench,coverage,mutants --out build/verif2/so_full` on the ECO's
+sources at 1c68241, with the four late runs, gave SIGNOFF PARTIAL with every
+check that it ran passed (17 of 17 bench items in 298 s, coverage in 298 s,
+mutants in 557 s). The extra benches are the slow workload bench and the
+four late runs. They count in coverage and mutants but not at a release,
+where the design's own twelve runs at 8.50 ns bind.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - All benches
+     - All benches, four late runs (build/verif2/so_full)
+     - All benches, two late runs at b602956 (build/verif/so_full2)
      - The design's own bench alone
      - Required
    * - Lines covered
+     - 99.55% (1,096 of 1,101)
      - 99.36% (1,094 of 1,101)
      - 99.2%
      - 90%
    * - Branches covered
+     - 98.10% (414 of 422)
      - 97.87% (413 of 422)
      - 97.4%
      - 90%
    * - Mutants caught, all
      - 96.7% (29 of 30)
+     - 96.7% (29 of 30)
      - 96.7%
      - 26 of 30
    * - Mutants caught, control
      - 90% (18 of 20)
+     - 90% (18 of 20)
      - 85% (17 of 20)
      - 14 of 20
 
-The nine points that no run reaches are the abandon of a capture in its
-prefix region (fbc_estimator.sv line 191), the zero answer of a readback
-that is not answered (line 793), the lane's zero sum during a clear
-(fbc_lane_lp.sv lines 510 and 511), two readback branches of fbc_regs.sv
-(lines 246 and 276), a cut frame's bit count (fbc_spi.sv line 39), a step
-of pred down (fbc_symsync.sv line 419) and scan mode at TX_D (fbc_tx_if.sv
-line 79). All are doune_fbc4's. The ECO's new logic is reached only at
-9.00 and 9.52 ns, so the design's own bench leaves the skipped capture start
-and a MAC held by a pending swap to the extra benches.
+The ADAPT_EN clear of test=late_modes abandons a capture in its tail region
+(fbc_estimator.sv lines 191 and 192), which no earlier run reached. The
+eight points that no run reaches are the zero answer of a readback that is
+not answered (line 793), the lane's zero sum during a clear (fbc_lane_lp.sv
+lines 510 and 511), two readback branches of fbc_regs.sv (lines 246 and
+276), a cut frame's bit count (fbc_spi.sv line 39), a step of pred down
+(fbc_symsync.sv line 419) and scan mode at TX_D (fbc_tx_if.sv line 79). All
+are doune_fbc4's. The ECO's new logic is reached only at 9.00 ns and below,
+so the design's own bench leaves the skipped capture start and a MAC held
+by a pending swap to the extra benches. The new runs catch no drawn mutant
+that the other runs miss. Their checks are of values and events, which the
+hand-made mutants below exercise.
 
 The draw is doune_fbc4's. Ten mutants were set aside as idle RAM pins,
 unused reads or scan mode and drawn again, and one of the 30 and two of the
@@ -1695,10 +1780,55 @@ Both are caught without the assertions too, since the samples or the
 registers differ. Neither is reached by the design's own bench, because at
 8.50 ns no MAC waits on a swap and no swap position is late.
 
-Not covered: the guard with a CLK stop or a restart during a late update,
-the estimator after a DP_RESET with a swap pending (test=late sets it only
-at the end and checks the registers), a readback of another lane than the one under
-update (whose cost the model does not follow), lock lost with a full buffer
-waiting, gate-level runs of the late cases, and RX_CLK other than 170 ns at
-the slow CLK periods. The CLK limit runs are recorded in the run record of
-the CLK limit runs of the four-lane parts.
+For the two mode-change runs we made three more by hand in the same way
+(build/verif2/mutants), each of a rule that the specification's table of
+mode changes gives, and ran the guard and event mutants on them too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - test=late_modes, 9.52 ns
+     - test=late_band, 9.115 ns
+   * - Guard removed, as above
+     - BENCH FAIL, TX_D first differs at sample 4,032,
+       no_update_while_pending and swap_after_update fire
+     - BENCH FAIL, TX_D first differs at sample 4,032,
+       no_update_while_pending and swap_after_update fire
+   * - Event without its full-buffer term (line 847)
+     - BENCH FAIL, ``IRQ 0 at F(4031), though a swap position from 3621
+       to 4028 was late``
+     - BENCH FAIL, ``IRQ 0 at F(4031), though a swap position from 3779
+       to 4028 was late``
+   * - A full buffer dropped when CANCEL_EN or ADAPT_EN is clear
+     - BENCH FAIL, ``IRQ 0 at F(8639)``, and the second change after the
+       clear is missing
+     - not run
+   * - The estimator reset by a restart (its reset ANDed with restart in
+       fbc_core.sv)
+     - BENCH FAIL, ``IRQ 0 at F(7487)``, TX_D first differs at sample
+       7,488, since the update across the restart is lost
+     - not run
+   * - The estimator reset by RST_N alone, so DP_RESET keeps its state
+     - BENCH FAIL, ``IRQ 1 at F(2302)`` in the second pass, where the kept
+       full buffer and swap act
+     - not run
+
+The ADAPT_EN clear takes effect at about 8,541, and the taps change at
+8,636 and 9,788, the first and third locked swap positions after it, 2.16
+symbols later. Note that the specification's table of mode changes and the
+interface say the second. Their schedule puts the waiting buffer's update
+after the second swap position below 109.4 MHz, as it does for every update
+that starts at a swap (594.4 samples at 9.52 ns, 618 at 10.0 ns), and the
+2.9 symbols that the specification gives at 10.0 ns also reach the third.
+The model and the design agree on the third.
+
+Not covered: a CLK stop that read pacing recovers during a late update
+(the model's clock does not stop), CANCEL_EN cleared (the run clears
+ADAPT_EN, and both feed the same capture enable), ADAPT_EN cleared at
+10.0 ns, which only the model's own test has, since the run that clears it
+also takes the restart at 9.52 ns, a readback of another lane than the one
+under update (whose cost the model does not follow), gate-level runs of the
+late cases, and RX_CLK other than 170 ns at the slow CLK periods. The CLK
+limit runs are recorded in the run record of the CLK limit runs of the
+four-lane parts.

@@ -183,7 +183,24 @@ bench of the verification plan):
    * - The twelve runs at 8.50 ns
      - 12 of 12 pass
      - 12 of 12 pass, updates 28.6 samples early as before
+   * - test=late_modes at 9.52 ns: DP_RESET, a restart and ADAPT_EN
+       cleared, each with a swap pending
+     - not run
+     - BENCH PASS, DP_RESET keeps UPDATE_LATE and clears both banks, the
+       swap after the restart follows the relock at 6,931, and the taps
+       change at 8,636 and 9,788 after the clear and then stay still
+   * - test=late_band at 9.115 ns
+     - not run
+     - BENCH PASS, the taps step at 9 of 16 swap positions (step, step,
+       step, none, none) and UPDATE_LATE is set at the 10 late ones, as
+       in the model
+
+The two mode-change runs are described in the verification plan (section
+Release 1.8 bench). The clear of ADAPT_EN is the only one that the
+specification words differently: its table of mode changes puts the last
+change at the second locked swap position after the clear, while its
+schedule, the model and the design put it at the third.
 
 Not run: the limit runs on the netlists (the monitor's references name RTL
-signals), and any run at RX_CLK other than 170 ns. Release 1.7's speed
-grade was run at 7.50 ns only.
+signals), any run at RX_CLK other than 170 ns, and the ECO's bench at
+10.0 ns. Release 1.7's speed grade was run at 7.50 ns only.

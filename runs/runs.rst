@@ -1049,3 +1049,21 @@ figure that the stage does not give.
      -
      -
      - limits_1.8.rst
+   * - ECO bench, late mode changes and band, release 1.8
+     - doune_fbc4_eco
+     - sources of make eco4-sources at 1c68241: test=late_modes at 9.52 ns
+       (DP_RESET with a swap pending, a restart during a late update,
+       ADAPT_EN cleared with a swap pending, the taps changing at the first
+       and third swap positions after it) and test=late_band at 9.115 ns
+       (9 swaps in 16 positions, 10 late) pass; signoff --only
+       lock,design,bench,coverage,mutants (build/verif2/so_full): lines
+       99.55%, branches 98.10%, mutants 29 of 30 and 18 of 20 (99.2%,
+       97.4%, 29 of 30 and 17 of 20 by the design's own bench); five
+       hand-made mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - limits_1.8.rst

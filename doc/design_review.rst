@@ -941,8 +941,9 @@ no case. A restart during a late update was checked by reading the RTL.
        the pattern. The design is unchanged.
      - test=late at 9.52 ns, which checks IRQ against the model's late swap
        positions at every RX_CLK falling edge and every tap and sample
-       exactly; the band's run of the ECO's extra bench (verification
-       plan, section Release 1.8).
+       exactly; test=late_band at 9.115 ns, which checks the step pattern
+       and IRQ_PENDING at 15 swap positions (verification plan, section
+       Release 1.8).
    * - R10-2
      - minor
      - CANCEL_EN or ADAPT_EN cleared while a buffer waits below 110.1 MHz:
@@ -953,13 +954,14 @@ no case. A restart during a late update was checked by reading the RTL.
        8.50 ns changes the taps once after a clear.
      - The specification's table of mode changes and the interface say
        that the taps can change twice after a clear, the last time at the
-       second locked swap position after it, and that a host waits that
+       third locked swap position after it, and that a host waits that
        long before it reads still taps. Gating the MAC start with the
        enables would take more spares for a case that only delays the
        freeze, so the design is unchanged.
-     - The ECO's extra bench run that clears ADAPT_EN at 10.0 ns with a
-       buffer waiting and a swap pending (verification plan, section
-       Release 1.8).
+     - test=late_modes at 9.52 ns, which clears ADAPT_EN with a buffer
+       waiting and a swap pending and checks both swaps, every sample and
+       the taps staying still after them; the model's test at 10.0 ns
+       (verification plan, section Release 1.8).
    * - R10-3
      - serious
      - The specification gave no gate list, no spares in reach and no

@@ -723,7 +723,7 @@ What a board sees at each CLK, with RX_CLK at its fastest (170 ns):
 
 Clearing ADAPT_EN or CANCEL_EN stops new captures at once. Below
 110.1 MHz a pending swap and a capture that waits for the MAC still take
-effect, so the taps can change twice more, the last time at the second
+effect, so the taps can change twice more, the last time at the third
 locked swap position after the clear. A host that needs the taps still
 waits that long, about three symbols, before reading them.
 

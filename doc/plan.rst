@@ -3237,7 +3237,7 @@ Mode changes with a swap pending
        buffer is not, and the swap does not look at the enables. A pending
        swap is still taken and a waiting buffer still goes through the MAC
        and its update. Below 110.1 MHz the taps can therefore change twice
-       after the clear, the last time at the second locked sym_pos 572
+       after the clear, the last time at the third locked sym_pos 572
        after it (2.9 symbols after the clear in a 10.0 ns case), against
        once in release 1.6. UPDATE_LATE can be set in that time.
    * - A clearing write meets the event

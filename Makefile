@@ -20,7 +20,8 @@ cases:
 # The committed cases must be what their generator makes now, at the lane
 # count of rtl/, at the derivative's three lanes in lanes3/, and the clip
 # cases of release 1.5 in clip3/ from the model with its patch. The
-# four-lane cases have their own check, fbc4-cases-check.
+# four-lane cases have their own check, fbc4-cases-check, and release 1.8's
+# late update cases theirs, eco4-cases-check.
 CASES_CHECK_IN ?= tests/cases
 CASES_CHECK_OUT ?= $(BUILD)/cases
 
@@ -29,7 +30,7 @@ cases-check: $(BUILD)/eco3/model/fbc_model.py
 	python3 model/make_cases.py --out $(CASES_CHECK_OUT) > /dev/null
 	python3 model/make_cases.py --lanes 3 --out $(CASES_CHECK_OUT)/lanes3 > /dev/null
 	python3 $(BUILD)/eco3/model/make_cases.py --clip --lanes 3 --out $(CASES_CHECK_OUT)/clip3 > /dev/null
-	diff -r -x '*_bad' -x lanes4 -x clip4 $(CASES_CHECK_IN) $(CASES_CHECK_OUT)
+	diff -r -x '*_bad' -x lanes4 -x clip4 -x late4 $(CASES_CHECK_IN) $(CASES_CHECK_OUT)
 
 # A copy of the cases with the two-lane stop_long.cfg in lanes3/ must fail
 # on that file alone.
@@ -241,17 +242,22 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 
 # Release 1.7, the four-lane part's 133.3 MHz speed grade with its own lane
 -include flow/doune_fbc4_133/doune_fbc4_133.mk
+-include flow/doune_fbc4_133/restart_runs.mk
 
 # Release 1.8, the metal-only ECO on release 1.6's routed doune_fbc4
 -include flow/doune_fbc4_eco/sources.mk
 -include flow/doune_fbc4_eco/patch.mk
 -include flow/doune_fbc4_eco/route.mk
+-include flow/doune_fbc4_eco/limits.mk
 
 # Own checks beside sign-off
 include scripts/checks.mk
 
 # Restart count at four lanes
 include scripts/restart.mk
+
+# Global-route overflow of a routed chip by layer and place
+include scripts/route_overflow.mk
 
 # Workload power of a layout stage, before detailed routing
 include flow/power.mk

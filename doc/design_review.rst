@@ -975,8 +975,8 @@ no case. A restart during a late update was checked by reading the RTL.
        1.6's routed start net (an or2 with swap_pending) in place of the
        copied counter cones, and a tap of an existing net only where its
        cone matches release 1.6's net of that name. The patch is then 34
-       cells on 44 spares in seven clusters, at most 286.1 um from their
-       pins, with 124 touched nets, and the specification gives the gate
+       cells on 43 spares in seven clusters, at most 283.4 um from their
+       pins, with 123 touched nets, and the specification gives the gate
        list, the clusters, the new flops' leaves and chains, and the
        ECO's targets (section Building the guard from spares).
      - make eco4-map with every cell mapped, the proof of the patched

@@ -553,7 +553,7 @@ operation has a CLK below the limit, or readbacks or CLK stops that take
 the update's margin. Below 117.6 MHz a recovered CLK stop sends more samples
 as zero than the bounds of section Underrun of the interface.
 
-The fix uses 44 of the 528 spare cells in seven clusters, two of the 48
+The fix uses 43 of the 528 spare cells in seven clusters, two of the 48
 spare flops among them, and changes wiring on Metal1 to Metal3 and their
 vias alone. ``make handoff HANDOFF_CHIP=doune_fbc4_eco`` writes its views
 under the name doune_fbc4, with fbc_lane_lp's views beside them, from the

@@ -3291,19 +3291,21 @@ changed endpoints are irq and rdata[5] in the register block.
        clock, the pending and enable terms of bits 0 to 4 and the read
        multiplexer's nets
 
-The 34 cells map onto 44 spares in seven clusters, because two a22oi, two
-nand4 and a nor4 are rebuilt from two-input gates (an a22oi as an and2 of
-two nand2, a nand4 as an or2 of two nand2, a nor4 as an and2 of two nor2)
-and buf_1 and buf_4 become buf_2. By master the spares used are 11 nand2,
-6 nor2, 5 and2, 4 or2, 4 inv, 3 buf_2, 3 a22oi, 2 nand3, 2 nand2b, one each
-of nor3 and nor2b, and 2 sdfrbpq. The clusters used are spare_00 (10 cells,
-at the register block), spare_11 (11), spare_17 (8), spare_21 (6), spare_15
-(4), spare_13 (3) and spare_01 (2, at the estimator's control). The mean
-distance from a spare to the centre of the pins it joins is 153.0 um and the
-largest 286.1 um, within the reach of 300 um. Four cells of release 1.6 are
-left in place with no load, and one tie of cluster 11 with no input on it.
-The check of the patched database against the patched RTL proves them
-equal before any wire is drawn.
+The 34 cells map onto 43 spares in seven clusters. Cells that the mix
+lacks, or that run short within reach, are rebuilt first, each checked over
+its whole truth table: two nand4 (as an and2 with a nand3, and as an or2 of
+two nand2), a nor4 (as an and2 of two nor2), two a22oi (as a mux2 with an
+a21oi, and as an and2 of two nand2), an and2 (as an inv with a nor2b), and
+buf_1 and buf_4 (as a buf_2 and an and2 with both inputs on one net). By
+master the spares used are 7 nand2, 6 nor2, 5 inv, 5 and2, 3 or2, 3 nand3,
+3 a22oi, 2 nor2b, 2 nand2b, 2 buf_2, one each of nor3, mux2 and a21oi, and
+2 sdfrbpq. The clusters used are spare_21 (12 cells), spare_11 (8),
+spare_17 (7), spare_00 (6, at the register block), spare_01 (5, at the
+estimator's control), spare_15 (3) and spare_13 (2). The mean distance from
+a spare to the centre of the pins it joins is 117.8 um and the largest
+283.4 um (irq_pending[5]), within the reach of 300 um. Four cells of release
+1.6 are left in place with no load. The check of the patched database
+against the patched RTL proves them equal before any wire is drawn.
 
 .. list-table::
    :header-rows: 1
@@ -3313,11 +3315,11 @@ equal before any wire is drawn.
      - Clock leaf
      - Scan chain
    * - irq_enable[5]
-     - spare_00_sdfrbpq_1_0, 100.4 um from its pins
-     - a leaf of the settings gate's tree, beside peak_min[0]
-     - chain 1, between step[0] and access_wdata[4]
+     - spare_21_sdfrbpq_1_1, 61.4 um from its pins
+     - a leaf of the settings gate's tree, the leaf of coef_select[2]
+     - chain 1, between coef_select[2] and rb_word[0]
    * - irq_pending[5]
-     - spare_11_sdfrbpq_1_1, 286.1 um from its pins
+     - spare_11_sdfrbpq_1_1, 283.4 um from its pins
      - a leaf of the free-running CLK tree, beside the estimator's e_q[9]
      - chain 0, between the estimator's e_i[5] and e_q[1]
 
@@ -3340,17 +3342,17 @@ and Via3 to TopMetal2 are held.
 
    * - Nets
      - Count
-   * - nets that the patch touches: 44 new nets on spare outputs, and 80 of
+   * - nets that the patch touches: 43 new nets on spare outputs, and 80 of
        release 1.6's that gain or lose a pin, the spares' tie nets, clock
        leaves, scan enable and chain links among them
-     - 124
+     - 123
    * - held nets released on Metal1 to Metal3 where a spare pin is covered
        by another net's Metal2, as release 1.5 needed (20 at 42 spares)
      - about 20
    * - neighbours that the detailed router moves aside
      - 0, since every other net is held as it was
    * - total
-     - about 144, and the ceiling is 150
+     - about 143, and the ceiling is 150
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,10 @@ SIM := poppy sim
 SIM_RTL_FLAGS := --threads $(THREADS)
 SIM_NETLIST_FLAGS := -nospecify --threads $(THREADS)
 
+# Flops of a netlist started at all ones, or drawn from a seed, in place of X
+SIM_START_ONES := -initreg 1
+sim_start_random = -initreg random:$(1)
+
 # Command of an RTL bench run: top, files
 sim_rtl = $(SIM) $(SIM_RTL_FLAGS) --top $(1) $(2)
 

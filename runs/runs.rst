@@ -1067,3 +1067,64 @@ figure that the stage does not give.
      -
      -
      - limits_1.8.rst
+   * - release 1.8 netlist patch, release 1.5's options
+     - doune_fbc4_eco
+     - patch of 81 cells (14 MAC counter cones copied); the spare mapping
+       found no free spare in reach for five of them
+     -
+     -
+     -
+     -
+     -
+     -
+     - doune_fbc4_eco.rst
+   * - release 1.8 patch with one gate inside the MAC's cones
+     - doune_fbc4_eco
+     - 34 cells on 43 spares; the first proof failed at irq_enable[5] (a
+       tapped net that placement repair had inverted), EQUIVALENT once taps
+       were held to their cone's structure
+     -
+     -
+     -
+     -
+     -
+     -
+     - doune_fbc4_eco.rst
+   * - release 1.8 ECO routes 1 to 6
+     - doune_fbc4_eco
+     - ECO detailed route on Metal1 to Metal3 stopped with 15, 10, 7, 5, 2
+       and 4 violations at spare pins as nets were released and spares left
+       out
+     -
+     -
+     -
+     -
+     - 15 to 2
+     -
+     - doune_fbc4_eco.rst
+   * - release 1.8 ECO route 7 and work sign-off
+     - doune_fbc4_eco
+     - ECO route closed (five Metal1 minimum-area faults at branch anchors
+       cut by the dead-end cleanup); signoff run --out
+       build/signoff_work/doune_fbc4_eco passed every check but the record,
+       144 nets rerouted of at most 150; own checks and floorplan check
+       passed
+     - +0.546
+     - 0
+     - +0.031
+     -
+     - 0
+     - 455,984 (cells)
+     - doune_fbc4_eco.rst
+   * - release 1.8 CI flow on 1.6's placement
+     - doune_fbc4_eco
+     - make eco4-ci: 30 cells on 40 spares of the spare stage's DEF, the
+       patched placed netlist EQUIVALENT to the ECO's RTL; make
+       eco4-map-bad-placed failed as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     - doune_fbc4_eco.rst

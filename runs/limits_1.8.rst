@@ -204,3 +204,79 @@ schedule, the model and the design put it at the third.
 Not run: the limit runs on the netlists (the monitor's references name RTL
 signals), any run at RX_CLK other than 170 ns, and the ECO's bench at
 10.0 ns. Release 1.7's speed grade was run at 7.50 ns only.
+
+Release 1.8 late runs on the routed netlists
+--------------------------------------------
+
+The sign-off command's gate-level check runs only the design's twelve runs,
+so the late runs had been simulated on the RTL alone. `make
+eco4-gatesim-late` runs them on the ECO's routed chip netlist
+(build/doune_fbc4_eco/final.v of 04:44, md5 92056fd3e63c), with the routed
+fbc_lane_lp netlist in place of the lane's RTL, the kit's cell and SRAM
+models, the ECO's bench and no timing. The flops start at X and leave it
+through RST_N. test=late also runs with every flop started at one and with
+flops drawn from seed 7. A run passes on BENCH PASS with no line of error,
+failure or assertion in its log. At 0104f35, on 4 threads
+(build/gatesim_eco4):
+
+.. list-table:: Late runs on the routed netlists
+   :header-rows: 1
+
+   * - Run
+     - CLK period (ns)
+     - Flops at start
+     - Result
+     - Run time (s)
+   * - test=late
+     - 9.52
+     - X
+     - BENCH PASS
+     - 11.3
+   * - test=late_readback
+     - 9.00
+     - X
+     - BENCH PASS
+     - 5.7
+   * - test=late_modes
+     - 9.52
+     - X
+     - BENCH PASS
+     - 10.9
+   * - test=late_band
+     - 9.115
+     - X
+     - BENCH PASS
+     - 13.0
+   * - test=late
+     - 9.52
+     - all ones
+     - BENCH PASS
+     - 13.1
+   * - test=late
+     - 9.52
+     - seed 7
+     - BENCH PASS
+     - 11.5
+
+The netlist's test=late prints the same INFO lines as the RTL's, among them
+the five tap readbacks, IRQ checked against UPDATE_LATE at 13,966 RX_CLK
+falling edges and the echo power of 8,813 before and 1,299 after
+cancellation. On the RTL that run takes 5.0 s.
+
+The bad case, `make eco4-gatesim-late-bad`, runs test=late at 9.52 ns on
+release 1.6's routed chip (build/doune_fbc4/final.v), which has neither the
+guard nor UPDATE_LATE. It must end in the bench's BENCH FAIL, and it does,
+in 11.8 s with 20,601 errors. The first is the IRQ_PENDING read after the
+first late swap position, and 37 of the 40 errors shown are IRQ low at an
+RX_CLK falling edge after it:
+
+.. code-block:: text
+
+   609095.0 ns ERROR register 06 after the first late swap position: expected 0020 read 0000
+   612850.0 ns ERROR IRQ 0 at F(3498), though a swap position from 0 to 3495 was late
+   BENCH FAIL test late, 20601 errors
+
+Not run: the netlist runs with SDF timing, and the monitor of the limit runs,
+whose references name RTL signals. The bench shows only its first 40 errors,
+so the bad case does not say from which sample TX_D differs. The all-ones and
+seeded starts set the flops alone, and the SRAMs start as their models do.

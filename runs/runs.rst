@@ -1128,3 +1128,18 @@ figure that the stage does not give.
      -
      -
      - doune_fbc4_eco.rst
+   * - ECO late runs on the routed netlists, release 1.8
+     - doune_fbc4_eco
+     - routed chip and lane netlists with the ECO's bench, make
+       eco4-gatesim-late at 0104f35 (build/gatesim_eco4): test=late at
+       9.52 ns from X, from all ones and from seed 7, test=late_readback at
+       9.00 ns, test=late_modes at 9.52 ns and test=late_band at 9.115 ns
+       pass, 6 of 6 in 66 s; test=late on release 1.6's routed chip fails
+       (make eco4-gatesim-late-bad, 20,601 errors)
+     -
+     -
+     -
+     -
+     -
+     -
+     - limits_1.8.rst

@@ -249,6 +249,7 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 -include flow/doune_fbc4_eco/patch.mk
 -include flow/doune_fbc4_eco/route.mk
 -include flow/doune_fbc4_eco/limits.mk
+-include flow/doune_fbc4_eco/gatesim.mk
 
 # Own checks beside sign-off
 include scripts/checks.mk

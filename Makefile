@@ -318,14 +318,16 @@ FORCE:
 # come first, since they also make doune_fbc4's model and slow workload
 # bench, which the four-lane part reads only after its layout. Release 1.8's
 # metal-only ECO runs in the four-lane part, after doune_fbc4's sign-off run,
-# since it patches doune_fbc4's routed database.
+# since it patches doune_fbc4's routed database, and its late update runs
+# follow on its routed netlist, which the sign-off command's gate-level
+# check leaves out as an extra bench.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS_RELEASED := lane-signoff chip-signoff eco-signoff own-checks own-checks-eco \
   check-floorplan check-floorplan-eco
 SIGNOFF_STEPS_FBC3 := lane-lp-signoff-marked fbc3-signoff eco3-signoff own-checks-fbc3 own-checks-eco3 \
   check-floorplan-fbc3 check-floorplan-eco3
-SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff eco4-signoff own-checks-fbc4 \
-  own-checks-eco4 check-floorplan-fbc4 check-floorplan-eco4
+SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff eco4-signoff eco4-gatesim-late \
+  own-checks-fbc4 own-checks-eco4 check-floorplan-fbc4 check-floorplan-eco4
 SIGNOFF_STEPS_FBC4_133 := fbc4-133-sources lane-133 fbc4-133-final lane-133-signoff fbc4-133-signoff \
   own-checks-fbc4-133 check-floorplan-fbc4-133
 SIGNOFF_PARTS := released fbc3 fbc4 fbc4_133

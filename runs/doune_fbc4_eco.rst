@@ -124,7 +124,10 @@ The last route closed, but the final stage's rule check found five Metal1
 minimum-area faults. Each was a via stack that the router had dropped onto
 a branch's anchor, left with nothing below it once the branch was joined to
 its net. A cleanup of dead ends in the spliced wiring (clean_ends.py) took
-40 shapes off six nets, and the check then passed with no violation.
+40 shapes off six nets, and the check then passed with no violation. The
+route stages run again at four threads, as ``make signoff`` runs them (from
+the same patched DEF, in build/eco4_t4), gave the same final.def byte for
+byte (MD5 b3cbf7dd4fb8).
 
 .. list-table:: The ECO against its targets (sign-off's frozen and goals checks, 3_4_check.rpt, 3_7_xor.rpt)
    :header-rows: 1
@@ -222,7 +225,9 @@ What failed or was not run
   violations, as above.
 * The messages of release 1.5's scripts name the start as 1.4 (for example
   ``FAIL held net _00001_ differs from 1.4``), since the scripts are shared.
-* The kit's extra DRC rules (signoff/doune_fbc4_eco_extra.toml) were started
-  on this layout; their result is in the run table.
+* The kit's extra DRC rules ran through signoff/doune_fbc4_eco_extra.toml
+  with ``--only drc -j 4`` on this layout and passed (3 of 3 items, 20.0
+  minutes). As on doune_fbc4, 746 markers where a bond pad meets its I/O
+  cell lie inside the kit's black boxes and are not counted.
 * The clean ``make signoff``, the hand-off views and ``make power-lanes``
   for the ECO were not run.

@@ -1143,3 +1143,14 @@ figure that the stage does not give.
      -
      -
      - limits_1.8.rst
+   * - release 1.8 extra DRC rules
+     - doune_fbc4_eco
+     - signoff run signoff/doune_fbc4_eco_extra.toml --only drc on the
+       work build's layout: 3 of 3 items passed in 20.0 minutes
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - doune_fbc4_eco.rst

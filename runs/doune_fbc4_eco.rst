@@ -229,5 +229,36 @@ What failed or was not run
   with ``--only drc -j 4`` on this layout and passed (3 of 3 items, 20.0
   minutes). As on doune_fbc4, 746 markers where a bond pad meets its I/O
   cell lie inside the kit's black boxes and are not counted.
-* The clean ``make signoff``, the hand-off views and ``make power-lanes``
-  for the ECO were not run.
+* The clean ``make signoff`` and the hand-off views are recorded in
+  runs/releases.rst and runs/release_1.8.txt.
+
+Power by lane
+-------------
+
+make power-lanes-activity power-lanes POWER_CHIP=doune_fbc4_eco (work
+build, the ECO's bench on the workload at 8.50 ns with the lane's routed
+netlist in every copy, each copy priced on fbc_lane_lp's routed layout with
+sign-off's typical parasitics) gives the same four figures as release 1.6,
+since the lanes, the workload and its timing are release 1.6's:
+
+.. list-table:: Lane copies from their own activity
+   :header-rows: 1
+
+   * - Copy
+     - Estimate (mW)
+     - Scaled by 1 / 0.887 (mW)
+   * - lane 0
+     - 4.260
+     - 4.802
+   * - lane 1
+     - 4.268
+     - 4.812
+   * - lane 2
+     - 4.248
+     - 4.789
+   * - lane 3, the last
+     - 4.208
+     - 4.744
+
+The scale is release 1.6's ratio of the estimate to the lane's sign-off
+figure (runs/doune_fbc4.rst, section Power by lane).

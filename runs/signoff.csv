@@ -69,6 +69,20 @@ doune_fbc4_133,setup_slack_ns,0.215937
 doune_fbc4_133,synth_cells,20734
 doune_fbc4_133,timed_endpoints,25547
 doune_fbc4_133,wire_length_um,1.91769e+06
+doune_fbc4_eco,bench_msps,5.882
+doune_fbc4_eco,cell_area_um2,455984
+doune_fbc4_eco,core_area_um2,2.61702e+06
+doune_fbc4_eco,die_area_um2,5.58736e+06
+doune_fbc4_eco,excepted_endpoints,5886
+doune_fbc4_eco,exceptions,15
+doune_fbc4_eco,hold_slack_ns,0.030978
+doune_fbc4_eco,max_delays_ns,118.5
+doune_fbc4_eco,period_ns,8.5
+doune_fbc4_eco,power_mw,35.0967
+doune_fbc4_eco,setup_slack_ns,0.545546
+doune_fbc4_eco,synth_cells,20290
+doune_fbc4_eco,timed_endpoints,25565
+doune_fbc4_eco,wire_length_um,1.95063e+06
 doune_fbc_eco,bench_msps,5.882
 doune_fbc_eco,cell_area_um2,448641
 doune_fbc_eco,core_area_um2,1.95558e+06

@@ -386,15 +386,15 @@ chip_lane = $(if $(filter doune_fbc4_133,$(1)),fbc_lane_133,$(if $(filter doune_
 
 # Release
 # The release bars on the build that make signoff left, at the releases'
-# lane and chips. Release 1.7 is doune_fbc4_133 with fbc_lane_133.
-# RELEASE_CHIP=doune_fbc4_eco gives release 1.8 with fbc_lane_lp,
-# RELEASE_CHIP=doune_fbc4 release 1.6 with the same lane,
+# lane and chips. Release 1.8 is doune_fbc4_eco with fbc_lane_lp.
+# RELEASE_CHIP=doune_fbc4_133 gives release 1.7 with fbc_lane_133,
+# RELEASE_CHIP=doune_fbc4 release 1.6 with fbc_lane_lp,
 # RELEASE_CHIP='doune_fbc3 doune_fbc3_eco' releases 1.4 and 1.5 with
 # the same lane, and RELEASE_CHIP=doune_fbc_eco release 1.1's with fbc_lane.
 # Releases 1.2 and 1.3 are built from their release commits. The lane goes first, since
 # the chips take the lane's passing run as the proof that its GDS is clean,
 # and the chips then run side by side, each with its log in the build folder.
-RELEASE_CHIP ?= doune_fbc4_133
+RELEASE_CHIP ?= doune_fbc4_eco
 RELEASE_LANE ?= $(call chip_lane,$(firstword $(RELEASE_CHIP)))
 .PHONY: release
 release:

@@ -141,3 +141,26 @@ in between.
        documents and run records changed. Verdict lines in
        runs/signoff_doune_fbc4_133.txt, runs/signoff_fbc_lane_133.txt and
        runs/release_1.7.txt, record in runs/doune_fbc4_133.rst.
+
+   * - 1.8, the metal-only ECO doune_fbc4_eco on release 1.6's routed
+       doune_fbc4
+     - bc4f1f1
+     - the commits after it, to the one that adds this row
+     - make signoff from a clean checkout of bc4f1f1 (85.1 minutes, figures
+       recorded): SIGNOFF PASS for fbc_lane (29 passed), doune_fbc (30),
+       fbc_lane_lp (29), doune_fbc3 (30, release 1.4), doune_fbc3_eco (31,
+       release 1.5), doune_fbc4 (30, release 1.6), doune_fbc4_eco (31, the
+       frozen and goals checks among them), fbc_lane_133 (29) and
+       doune_fbc4_133 (30, release 1.7), SIGNOFF OPEN for doune_fbc_eco as
+       before, the late update runs on 1.8's routed netlist passing, every
+       own check and floorplan check passed on the seven chips, and every
+       released level's routed DEF byte for byte that of release 1.7's run
+       at 5b6ec45. make release on that build from a checkout of 41c8c64:
+       SIGNOFF PASS for fbc_lane_lp (30 passed) and doune_fbc4_eco (32
+       passed, lock and record among them), power 35.10 mW. make handoff
+       HANDOFF_CHIP=doune_fbc4_eco from the same build. The kit's extra DRC
+       rules passed on the work build's layout, whose DEF is the clean
+       run's. After bc4f1f1 documents, run records, the test command's list
+       of steps and make release's default chip changed. Verdict lines in
+       runs/signoff_doune_fbc4_eco.txt and runs/release_1.8.txt, records in
+       runs/doune_fbc4_eco.rst and runs/limits_1.8.rst.

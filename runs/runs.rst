@@ -1154,3 +1154,31 @@ figure that the stage does not give.
      - 0
      -
      - doune_fbc4_eco.rst
+   * - make signoff, release 1.8
+     - all ten levels
+     - sign-off from a clean checkout at bc4f1f1, figures recorded, 85.1
+       minutes with four parts side by side: PASS at fbc_lane, doune_fbc,
+       fbc_lane_lp, doune_fbc3, doune_fbc3_eco, doune_fbc4, doune_fbc4_eco,
+       fbc_lane_133 and doune_fbc4_133, OPEN at release 1.1's ECO as before,
+       the late update runs on 1.8's routed netlist and every own check and
+       floorplan check passing on the seven chips; every released level's
+       routed DEF byte for byte that of release 1.7's clean run
+     - +0.546 (1.8)
+     - 0
+     - +0.031 (1.8)
+     -
+     - 0
+     - 5,587,361 (die, 1.8)
+     - doune_fbc4_eco.rst, signoff_doune_fbc4_eco.txt
+   * - make release, release 1.8
+     - fbc_lane_lp, doune_fbc4_eco
+     - release bars (PASS at both, lock and record among them) on that
+       build from a checkout of 41c8c64, 35.5 minutes; make handoff
+       HANDOFF_CHIP=doune_fbc4_eco after it
+     - +0.546
+     - 0
+     - +0.031
+     -
+     - 0
+     -
+     - release_1.8.txt, handoff_timing_fbc4_eco.rst

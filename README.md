@@ -3,7 +3,8 @@ Doune-FBC
 
 Doune-FBC is a single-chip OFDM feedback canceller for WiMAX on-frequency
 repeaters, in IHP SG13G2 at 117.6 MHz, with a speed grade of its four-lane
-part at 133.3 MHz. It takes the service-side
+part at 133.3 MHz and a metal-only revision of that part that keeps its tap
+update right down to 100 MHz. It takes the service-side
 transceiver's 12-bit DDR receive bus, subtracts its estimate of the
 repeater's own transmit signal leaking back into the receive antenna, applies
 gain and returns the result on a matching DDR bus exactly four sample periods
@@ -19,23 +20,70 @@ around the canceller lane:
 |---|---|---|---|---|
 | doune_fbc | 2, 32, 5.7 us | 7 | fbc_lane | 1.0, and 1.1 by functional ECO (design name doune_fbc_eco) |
 | doune_fbc3 | 3, 48, 8.6 us | 8 | fbc_lane_lp since 1.3 | 1.2, a derivative built in full from its RTL; 1.3, its low-power revision; 1.4, with spare cells; 1.5 by metal-only ECO on 1.4 (design name doune_fbc3_eco) |
-| doune_fbc4 | 4, 64, 11.4 us | 9 | fbc_lane_lp | 1.6, a derivative built in full from its RTL, with release 1.5's CLIPPED in its RTL and release 1.4's spare cells |
+| doune_fbc4 | 4, 64, 11.4 us | 9 | fbc_lane_lp | 1.6, a derivative built in full from its RTL, with release 1.5's CLIPPED in its RTL and release 1.4's spare cells; 1.8 by metal-only ECO on 1.6, the update deadline guard and UPDATE_LATE (design name doune_fbc4_eco) |
 | doune_fbc4_133 | 4, 64, 11.4 us | 9 | fbc_lane_133 | 1.7, doune_fbc4's function with CLK at 133.3 MHz (7.50 ns), built and signed off in full from its RTL |
 
-![The routed four-lane chip at 133.3 MHz](doc/layout_fbc4_133.png)
+![The routed four-lane chip after release 1.8's metal-only ECO](doc/layout_fbc4_eco.png)
 
-The picture is release 1.7's routed doune_fbc4_133, made from the DEF of
-the clean `make signoff` run by `make readme-picture-fbc4-133`. Release
-1.6's chip is in doc/layout_fbc4.png, release 1.5's in doc/layout_fbc3.png
-and release 1.1's in doc/layout.png.
+The picture is release 1.8's routed doune_fbc4_eco, made by `make
+readme-picture-eco4` from the DEF of its work build, which is byte for byte
+the DEF of the clean `make signoff` run. Release 1.7's chip is in
+doc/layout_fbc4_133.png, release 1.6's in doc/layout_fbc4.png, release
+1.5's in doc/layout_fbc3.png and release 1.1's in doc/layout.png.
 
 Status
 ------
 
-**Release 1.7, doune_fbc4_133, is signed off.** It is doune_fbc4's
+**Release 1.8, doune_fbc4_eco, is signed off.** It is release 1.6's routed
+doune_fbc4 with an update deadline guard built from 43 of its 528 spare
+cells in seven clusters, in Metal1 to Metal3 and their vias alone, with no
+cell added, removed or moved (the specification, section Update deadline
+guard as a metal-only ECO on the four-lane part). At four lanes the
+estimator's MAC and tap update fit before the bank swap only while a sample
+period holds 18.7 CLK cycles, 110.1 MHz at the fastest RX_CLK. Below that,
+releases 1.6 and 1.7 corrupt their taps with no event: at 9.52 ns release
+1.6's first update ends 21.5 samples after its swap position, its second is
+written from the wrong bank, and TX_D leaves the model at sample 3,456
+(runs/limits_1.8.rst, `make fbc4-limit-952`, which CI keeps as release 1.6's
+listed limit). Release 1.8 holds the MAC while a swap is pending, so below
+110.1 MHz the taps step every second symbol, each update whole, down to the
+per-sample schedule's floor of 100.0 MHz, and it sets UPDATE_LATE
+(IRQ_PENDING and IRQ_ENABLE bit 5) at a late swap position. From 110.1 MHz
+up it is release 1.6 cycle for cycle. Its RTL, bench and model changes are
+the patches in doune_fbc4_eco/ on release 1.6's series, with late update
+cases from the model in tests/cases/late4, run at 9.52, 9.115 and 9.00 ns
+beside the twelve runs at 8.50 ns, and on the routed netlist
+(`make eco4-gatesim-late`). `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout at commit bc4f1f1 gave SIGNOFF PASS for doune_fbc4_eco
+(31 checks passed, the frozen and goals checks among them), and
+every own check and floorplan check passed on it (85.1 minutes, four
+parts side by side, four threads a step). The same run rebuilt every
+released level with SIGNOFF PASS at each as before and OPEN at release
+1.1's ECO, and their routed DEFs are byte for byte those of release 1.7's
+run at 5b6ec45. `make release` on that build, from a checkout of 41c8c64,
+gave SIGNOFF PASS for fbc_lane_lp (30 passed) and doune_fbc4_eco
+(32, the lock and the record among them), and `make handoff
+HANDOFF_CHIP=doune_fbc4_eco` wrote 1.8's views (runs/release_1.8.txt,
+runs/handoff_timing_fbc4_eco.rst). The kit's extra DRC rules pass on the
+ECO's layout. The run record is runs/doune_fbc4_eco.rst.
+
+Known limits of each release of the four-lane part:
+
+| Release | CLK range at the fastest RX_CLK (170 ns) | What stays listed |
+|---|---|---|
+| 1.6, doune_fbc4 | 110.1 MHz (9.08 ns) up to 117.6 MHz; below 110.1 MHz the taps go wrong with no event (111.7 MHz with a readback every 20 samples) | lanes without spares; the farthest register from an idle spare flop is 300.0 um at the spare stage, at its limit; the ECO mapping is not timing-aware |
+| 1.7, doune_fbc4_133 | 110.1 MHz up to 133.3 MHz, with the same fault below 110.1 MHz; 109.8 samples to spare at 133.3 MHz | as 1.6; the locked four-lane bench's test=fullscale, underrun and overrun fail at 7.50 ns where a restart's hold ends near an RX_CLK edge, listed in CI (`make fbc4-133-locked-misses`) |
+| 1.8, doune_fbc4_eco | 100.0 MHz (10.0 ns) up to 117.6 MHz; taps every symbol from 110.1 MHz, every second symbol below it, with UPDATE_LATE | lanes without spares; 144 of the ceiling of 150 nets rerouted, so a later metal fix has little room left in this count; below 117.6 MHz a recovered CLK stop sends more samples as zero than the interface's bound (k+33 at 105 MHz); the late update runs are an extra bench, so the design's own bench, which binds at a release, does not reach the guard |
+
+The limits scale with RX_CLK, since they are cycles a sample period: at
+the nominal 178.6 ns release 1.8 updates every symbol down to 104.8 MHz
+and works down to 95.2 MHz (interface specification, section Release 1.8).
+
+**Release 1.7, doune_fbc4_133, stays signed off.** It is doune_fbc4's
 function with CLK at 133.3 MHz (7.50 ns) instead of 117.6 MHz, so that the
-estimator's MAC and tap update leave about 78 samples of each symbol to
-spare at the fastest RX_CLK, against 28.5 at 117.6 MHz (the specification,
+estimator's MAC and tap update leave 109.8 samples of each symbol to
+spare at the fastest RX_CLK, against 28.6 at 117.6 MHz, as release 1.8's
+limit runs measured them (77.5 and 28.5 by the specification's bound,
 section Faster speed grade of the four-lane part). Its RTL is doune_fbc4's
 with one patch of its own in doune_fbc4_133/, which renames the lane module
 to fbc_lane_133, a new hardened partition with fbc_lane_lp's function,
@@ -163,6 +211,25 @@ Timing is the sign-off command's, with extracted parasitics, 5% OCV and the
 specification's uncertainty (setup 255 ps, hold 50 ps). Every figure comes
 from the run named in its row.
 
+doune_fbc4_eco, release 1.8, from the clean `make signoff` at bc4f1f1 unless the row names another run (runs/doune_fbc4_eco.rst, runs/limits_1.8.rst):
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| CLK, slow corner (1.08 V, 125 C) | 8.50 ns | setup slack +0.546 ns chip, the path of release 1.6; the ECO's new logic +1.658 ns at worst (rdata[5]); +0.965 ns lane | make signoff |
+| Hold, fast corner | no violation | +0.031 ns chip, every mode | make signoff |
+| Scan modes (CLK 40 ns) | met at both corners | setup +3.290 ns, hold +0.031 ns | make signoff |
+| Power on the workload | chip at most 38.0 mW | 35.10 mW (1.6: 35.08 mW); lane copies 4.74 to 4.81 mW, as release 1.6 from their own activity | make signoff (goals), make power-lanes POWER_CHIP=doune_fbc4_eco |
+| Tap update against its swap | no update writes a pending bank; UPDATE_LATE at a late swap position | 28.6 samples to spare at 8.50 ns as in 1.6; at 9.52 ns updates 21.5 then 18.5 samples late, taps every second symbol and every sample as the model's; at 9.00 ns with readbacks, at 9.115 ns and with DP_RESET, a restart and ADAPT_EN cleared during late updates as the model gives them; the same four runs pass on the routed netlist | make fbc4-limits; extra bench of the ECO's sign-off run; make eco4-gatesim-late |
+| Throughput | 5.6 MSps | 5.882 MSps at the fastest RX_CLK (170 ns) | bench run test=workload |
+| Pin-to-pin latency | 4 RX_CLK periods, every sample | 4 periods on every sample sent in all twelve runs | bench |
+| ECO's own targets | cells added, removed and moved 0, nets rerouted at most 150, Metal1 to Metal3 alone | 0, 0, 0, 144; every other layer of the GDS as release 1.6's | make signoff (frozen, goals), the ECO's XOR check |
+| Spare flops within reach | every register of the chip's own logic within 300 um of an idle spare flop | 287.4 um, 46 spare flops left idle | own check (figures) |
+| SRAM read registers, TX_D launch registers, SRAM clock order, cancel path | as release 1.6 | as release 1.6, with the same cells and places | own checks (figures, flat timing) |
+| Outline | die at most 5,650,000 um2 | 5,587,361 um2, as release 1.6 | make signoff (goals) |
+| Static IR drop, per rail | 3% (chip 2.0%, lane 1.0%) | 0.26% chip | make signoff |
+| DRC, LVS, antenna | clean | clean; the kit's extra DRC rules clean too | make signoff; extra rules on the work build's layout, whose DEF is the clean run's |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 99.5%, branches 98.1%, mutants 29 of 30 and 18 of 20; by the design's own bench alone, which binds at a release, 99.2%, 97.4%, 29 of 30 and 17 of 20 | make signoff |
+
 doune_fbc4_133, release 1.7, from the clean `make signoff` at 5b6ec45 unless the row names another run (runs/doune_fbc4_133.rst):
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -170,15 +237,15 @@ doune_fbc4_133, release 1.7, from the clean `make signoff` at 5b6ec45 unless the
 | CLK, slow corner (1.08 V, 125 C) | 7.50 ns | setup slack +0.216 ns chip (the residual SRAM's read), +0.630 ns lane | make signoff |
 | Hold, fast corner | no violation | +0.031 ns chip, +0.087 ns lane, every mode | make signoff |
 | Scan modes (CLK 40 ns) | met at both corners | setup +2.719 ns, hold +0.031 ns | make signoff |
-| Power on the workload | chip at most 38.0 mW, lane at most 6.7 mW | chip 36.29 mW, lane 4.95 mW, at 7.50 ns | make signoff (goals) |
+| Power on the workload | chip at most 38.0 mW, lane at most 6.7 mW | chip 36.29 mW, lane 4.95 mW, at 7.50 ns; lane copies 4.89 to 4.96 mW from their own activity (the project's estimate scaled by its ratio of 0.881 to sign-off) | make signoff (goals), make power-lanes POWER_CHIP=doune_fbc4_133 (runs/doune_fbc4_133.rst) |
 | Throughput | 5.6 MSps | 5.882 MSps at the fastest RX_CLK (170 ns), at 7.50 and at 8.50 ns | bench run test=workload |
 | Pin-to-pin latency | 4 RX_CLK periods, every sample | 4 periods on every sample sent, in all twelve runs at 7.50 ns and again at 8.50 ns | bench |
-| Update margin at the fastest RX_CLK | the taps updated before the swap | 77.5 samples to spare by the schedule; the estimator's assertion held in every run | specification, bench |
+| Update margin at the fastest RX_CLK | the taps updated before the swap | 109.8 samples to spare, measured (77.5 by the schedule's bound, since a lane's longer free stretch at 7.50 ns serves a second access); the estimator's assertion held in every run | make fbc4-limits (runs/limits_1.8.rst), bench |
 | Cancel path | at most 6 CLK cycles | 6 register stages | own check (figures) |
 | SRAM read registers at the pins | within 100 um | chip SRAMs at most 19.3 um, the lane's 39.1 um | own check (figures) |
 | TX_D launch registers beside their pads | within 250 um | at most 78.1 um | own check (figures) |
 | SRAM clock order | no SRAM after its output registers | every SRAM ahead, 0.13 to 0.20 ns | own check (flat timing) |
-| Spare flops within reach | every register of the chip's own logic within 300 um of an idle spare flop | 295.7 um | own check (figures) |
+| Spare flops within reach | every register of the chip's own logic within 300 um of an idle spare flop | 295.7 um routed, 288.2 um at the spare stage | own check (figures), figures script on the spare stage's DEF (runs/doune_fbc4_133.rst) |
 | Outline | die at most 5,650,000 um2, lane at most 309,000 um2 | 5,587,361 um2, lane 308,956 um2 | make signoff (goals) |
 | Starting utilization | 52% +- 2, flat | 50.3% at the floorplan | own check (floorplan) |
 | Cells at the chip level | at most 42,000 | 20,734 at synthesis | make signoff (size) |
@@ -267,6 +334,7 @@ Layout
 
 | Level | Outline (um) | Cells | Registers | SRAMs |
 |---|---|---|---|---|
+| doune_fbc4_eco, release 1.8 | as doune_fbc4 | release 1.6's cells, places and fill; 43 spares in use | 3,213, and 46 spare flops | 5 |
 | doune_fbc4_133, release 1.7 | as doune_fbc4 | 19,805 logic cells (20,734 at synthesis), and 528 spares and 168 ties beside them; 42,229 cells over both levels at synthesis | 3,211, and 48 spare flops | 5 |
 | fbc_lane_133, placed four times in doune_fbc4_133 | 950.40 x 325.08 | 5,606 | 941 | 1 |
 | doune_fbc4, release 1.6 | die 2,363.76 square, core 1,617.60 x 1,617.84 | 19,313 logic cells (20,273 at synthesis), and 528 spares and 168 ties beside them; 41,213 cells over both levels at synthesis | 3,211, and 48 spare flops | 5 |
@@ -322,21 +390,25 @@ versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at the three lanes, the four chips and both ECOs' patched copies, the four-lane cases and their bad case, the flow through global placement and the spare stage of doune_fbc, doune_fbc3, doune_fbc4 and doune_fbc4_133 with the lanes' views, equivalence, early constraint checks, the floorplan checks, and the bad cases of the spare figure, the spare mapping, doune_fbc4's own checks and the grade's restart check |
-| `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO of 1.1 on its routed database, fbc_lane_lp, doune_fbc3 with its spares, the ECO of 1.5 on its routed database, doune_fbc4, fbc_lane_133, doune_fbc4_133), the whole sign-off run at each, and the own checks and floorplan checks on the six chips, releases 1.0 and 1.1, the three-lane part, the four-lane part and its speed grade side by side (`SIGNOFF_ARGS=--record` records the figures) |
-| `make release` | the release bars at the releases' lane and chips (`RELEASE_CHIP`, doune_fbc4_133 with fbc_lane_133 for release 1.7; `RELEASE_CHIP=doune_fbc4` for release 1.6 with fbc_lane_lp; `RELEASE_CHIP='doune_fbc3 doune_fbc3_eco'` for releases 1.4 and 1.5; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc4_133` for release 1.7 (with fbc_lane_133, its pad list and bus plan, at 7.50 ns), `HANDOFF_CHIP=doune_fbc4` for release 1.6 (with fbc_lane_lp, its pad list and bus plan), `HANDOFF_CHIP=doune_fbc3_eco` for release 1.5 and `HANDOFF_CHIP=doune_fbc3` for release 1.4 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
+| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at the three lanes, the four chips and the three ECOs' patched copies, the four-lane cases and their bad case, the flow through global placement and the spare stage of doune_fbc, doune_fbc3, doune_fbc4 and doune_fbc4_133 with the lanes' views, equivalence, early constraint checks, the floorplan checks, release 1.8's patch on release 1.6's placed chip with its proof (`make eco4-ci`), its model test and late cases, release 1.6's listed limit at 9.52 ns (`make fbc4-limit-952`), release 1.7's listed misses and restart window runs, and the bad cases of the spare figure, both ECOs' spare mappings, doune_fbc4's own checks, the grade's restart checks, the late cases and the limit run |
+| `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO of 1.1 on its routed database, fbc_lane_lp, doune_fbc3 with its spares, the ECO of 1.5 on its routed database, doune_fbc4, the ECO of 1.8 on its routed database, fbc_lane_133, doune_fbc4_133), the whole sign-off run at each, the late update runs on 1.8's routed netlist, and the own checks and floorplan checks on the seven chips, releases 1.0 and 1.1, the three-lane part, the four-lane part with its ECO and its speed grade side by side (`SIGNOFF_ARGS=--record` records the figures) |
+| `make release` | the release bars at the releases' lane and chips (`RELEASE_CHIP`, doune_fbc4_eco with fbc_lane_lp for release 1.8; `RELEASE_CHIP=doune_fbc4_133` for release 1.7 with fbc_lane_133; `RELEASE_CHIP=doune_fbc4` for release 1.6 with fbc_lane_lp; `RELEASE_CHIP='doune_fbc3 doune_fbc3_eco'` for releases 1.4 and 1.5; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc4_eco` for release 1.8 (named doune_fbc4, with fbc_lane_lp, doune_fbc4's pad list and the ECO's bus plan), `HANDOFF_CHIP=doune_fbc4_133` for release 1.7 (with fbc_lane_133, its pad list and bus plan, at 7.50 ns), `HANDOFF_CHIP=doune_fbc4` for release 1.6 (with fbc_lane_lp, its pad list and bus plan), `HANDOFF_CHIP=doune_fbc3_eco` for release 1.5 and `HANDOFF_CHIP=doune_fbc3` for release 1.4 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
 | `make eco3-sources`, `make eco3-final` | release 1.5's patched RTL, testbench and model in build/eco3, and the ECO from its patch on 1.4's routed chip to GDS (`eco3-map`, `eco3-patch`, `eco3-equiv-patch`, `eco3-route`, `eco3-gds` for its stages, `eco3-map-bad-placed`, `eco3-check-bad` and `eco3-xor-bad` for its bad cases) |
+| `make eco4-sources`, `make eco4-final` | release 1.8's patched RTL, testbench and model in build/eco4, and the ECO from its patch on 1.6's routed chip to GDS (`eco4-synth`, `eco4-map`, `eco4-patch`, `eco4-equiv-patch`, `eco4-route`, `eco4-gds` for its stages, `eco4-ci` for CI, `eco4-map-bad`, `eco4-map-bad-placed`, `eco4-check-bad` and `eco4-xor-bad` for its bad cases) |
+| `make fbc4-limits`, `make fbc4-limit-952`, `make eco4-cases`, `make eco4-cases-check`, `make eco4-model-test`, `make eco4-gatesim-late` | the tap update's end against its swap position at 7.50 to 9.52 ns on releases 1.6 and 1.7, release 1.6's listed limit at 9.52 ns, release 1.8's late update cases from its model and their check, the model's test, and the late runs on 1.8's routed netlist (each with a `-bad` case) |
+| `make fbc4-133-locked-misses`, `make fbc4-133-restart-window` | release 1.7's listed misses (doune_fbc4's locked bench at 7.50 ns) and the runs whose restart's hold ends at an RX_CLK edge, each with a `-bad` case |
+| `make route-overflow ROUTE_OVERFLOW_BUILD=build/CHIP` | the route stage's global-route overflow of a routed chip by layer and by place |
 | `make lane-lp`, `make equiv-lane-lp` | fbc_lane_lp from its patched RTL to GDS, LEF and Liberty in build/fbc_lane_lp, and its equivalence with its RTL (`make lane`, `make equiv-lane` for fbc_lane) |
 | `make fbc4-sources`, `make fbc4-place`, `make fbc4-final`, `make fbc4-equiv` | doune_fbc4's patched RTL, testbench and model in build/fbc4, its layout through the spare stage and to GDS, and the equivalence of its placed netlist |
 | `make fbc4-133-sources`, `make lane-133`, `make fbc4-133-place`, `make fbc4-133-final`, `make equiv-lane-133`, `make fbc4-133-equiv` | release 1.7's patched RTL and testbench in build/fbc4_133, fbc_lane_133 to GDS, LEF and Liberty at 7.50 ns, the chip through the spare stage and to GDS, and the equivalence of both levels' netlists; `make fbc4-133-restart-bad` is the bad case of the bench's restart check |
 | `make fbc3-sources`, `make fbc3-final` | doune_fbc3's patched RTL and testbench in build/fbc3/src, and its layout from synthesis to GDS |
 | `make eco-sources`, `make eco-final` | the ECO's patched RTL and testbench in build/eco/src, and the ECO from its patch to GDS |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-fbc3`, `make own-checks-eco3`, `make own-checks-fbc4`, `make own-checks-fbc4-133` | scan shift and reset-X simulations, flat timing, figures (with the spare figure on doune_fbc3 and its ECO, and `spares-figure-bad`), the bus plan and the pad list, on each chip |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-fbc3`, `make own-checks-eco3`, `make own-checks-fbc4`, `make own-checks-eco4`, `make own-checks-fbc4-133` | scan shift and reset-X simulations, flat timing, figures (with the spare figure on doune_fbc3 and its ECO, and `spares-figure-bad`), the bus plan and the pad list, on each chip |
 | `make restart-check` | the restart count of fbc_restart at four lanes (68 quiet samples), with `restart-check-bad` on the unsized count |
 | `make power-estimate` | the workload power of a layout stage before routing (`POWER_LEVEL`, `POWER_STAGE`), from a sign-off run's activity |
-| `make power-lanes-activity`, `make power-lanes` | each lane copy's power on its routed layout from its own activity in the chip's workload run (`POWER_CHIP=doune_fbc4` for the four-lane part) |
-| `make bus-plan-doc-fbc4-133`, `make pad-list-update-fbc4-133`, `make bus-plan-doc-eco3`, `make bus-plan-doc-fbc3`, `make pad-list-update-fbc3` | regenerate the bus plans and pad lists of releases 1.7, 1.5 and 1.4 from their routed chips (`bus-plan-doc-fbc4`, `pad-list-update-fbc4` for 1.6's, `bus-plan-doc-eco`, `pad-list-update` for release 1.1's) |
+| `make power-lanes-activity`, `make power-lanes` | each lane copy's power on its routed layout from its own activity in the chip's workload run (`POWER_CHIP=doune_fbc4`, `doune_fbc4_eco` or `doune_fbc4_133` for the four-lane parts) |
+| `make bus-plan-doc-eco4`, `make bus-plan-doc-fbc4-133`, `make pad-list-update-fbc4-133`, `make bus-plan-doc-eco3`, `make bus-plan-doc-fbc3`, `make pad-list-update-fbc3` | regenerate the bus plans and pad lists of releases 1.8, 1.7, 1.5 and 1.4 from their routed chips (`bus-plan-doc-fbc4`, `pad-list-update-fbc4` for 1.6's, `bus-plan-doc-eco`, `pad-list-update` for release 1.1's) |
 | `make cases`, `make fbc3-cases`, `make fbc4-cases` | the test cases from the reference model, at two, three and four lanes |
 
 build/ should be a link to a folder outside the work tree; CI makes its own.
@@ -357,15 +429,21 @@ Documents
 * doc/plan.rst: the specification, with schedules, memories, clocking,
   resets, floorplan, power, margins, the RTL freeze, the ECO, the
   three-lane derivative, its power recovery, its spare cells and
-  metal-only ECO, the four-lane derivative and its 133.3 MHz speed grade.
+  metal-only ECO, the four-lane derivative, its 133.3 MHz speed grade and
+  its update deadline guard as a metal-only ECO.
 * doc/interface.rst: pins, SPI and registers, underrun and overrun, power-up
   and resets, enough to verify from, what differs at three and four lanes,
-  release 1.5's CLIPPED and what the pins show differently at 133.3 MHz.
+  release 1.5's CLIPPED, what the pins show differently at 133.3 MHz, and
+  release 1.8's UPDATE_LATE with what a board sees at each CLK.
 * doc/verification.rst: the reference model, case files, bench runs and
   mutants at two, three and four lanes, release 1.3's added bench, release
-  1.5's clip cases, the four-lane part's clip steps and the speed grade's
-  bench at 7.50 and 8.50 ns.
+  1.5's clip cases, the four-lane part's clip steps, the speed grade's
+  bench at 7.50 and 8.50 ns, and release 1.8's late update runs and the
+  CLK limit runs.
 * doc/design_review.rst: the review findings and what covers each.
+* doc/bus_plan_fbc4_eco.rst: release 1.8's bus plan, generated from its
+  routed chip (flow/doune_fbc4/bus_plan.toml); its pad ring is release
+  1.6's.
 * doc/bus_plan_fbc4_133.rst and doc/pad_list_fbc4_133.rst: release 1.7's
   bus plan and pad ring, generated from its routed chip
   (flow/doune_fbc4_133/bus_plan.toml).

@@ -96,6 +96,11 @@ again 40 ns after an RX_CLK edge instead of 10 ns, because at 7.50 ns the
 restart's 64-cycle hold ended 1.25 ns before an edge, where the
 specification leaves new sample 0 one edge either way, and the three runs
 failed on the four-lane cases (runs/doune_fbc4_133.rst, design review R9-2).
+Those three runs of the locked bench stay in CI as listed misses with 3,
+180 and 125 errors (`make fbc4-133-locked-misses`), and since a board
+cannot choose where CLK stops, runs whose restart's hold ends at an RX_CLK
+edge R(j) check at 7.50 and 8.50 ns that new sample 0 comes at R(j+2) or
+R(j+3) and nowhere else (`make fbc4-133-restart-window`).
 Every run of the bench also runs at 8.50 ns, on which the grade works as
 doune_fbc4 does. `make signoff SIGNOFF_ARGS=--record` from a clean checkout
 at commit 5b6ec45 gave SIGNOFF PASS for fbc_lane_133 (29 checks passed) and
@@ -412,12 +417,18 @@ versions and steps.
 | `make cases`, `make fbc3-cases`, `make fbc4-cases` | the test cases from the reference model, at two, three and four lanes |
 
 build/ should be a link to a folder outside the work tree; CI makes its own.
-The test command passed its 50 steps in 33.1 minutes on a clean clone of
-4b53716 with an empty HOME on an otherwise quiet machine, and in 34.7
-minutes on a clone of 58ff95e while release 1.7's `make release` ran beside
-it. The speed grade's steps take about 12 of those minutes, most of them
-its two levels' coverage and mutant checks (39 steps took 22.1 minutes at
-release 1.6). After 4b53716 only the README changed.
+The test command makes the patched sources first and then runs four lanes
+of steps side by side: the layout of releases 1.0 to 1.6 with release 1.8's
+patch on the placed four-lane chip, the model, case, document and
+simulation checks with the speed grade's layout, the speed grade's lane's
+sign-off run, and a lane of sign-off runs alone. Each lane then takes the
+sign-off command's runs of the levels' sources from a queue, longest first.
+Layout, synthesis, equivalence and simulation steps run at four threads and
+each sign-off run at its lane's 4, 4, 4 or 3 cores, so CI holds at most 15
+cores. It passed its 63 steps in 21.6 minutes on a clean clone of 6f9e160
+with an empty HOME on an otherwise quiet machine, against 33.1 minutes for
+50 steps one after another at release 1.7. After 6f9e160 only the README
+changed.
 
 Releases 1.2 and 1.3 of doune_fbc3 are rebuilt from checkouts of their
 commits 632a3ba and 079c425: `make signoff` there builds each with releases

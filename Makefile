@@ -251,6 +251,10 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 -include flow/doune_fbc4_eco/limits.mk
 -include flow/doune_fbc4_eco/gatesim.mk
 
+# 10 MHz profile derivative doune_fbc10 and its lane fbc_lane10
+-include flow/doune_fbc10/sources.mk
+-include $(filter-out flow/doune_fbc10/sources.mk,$(sort $(wildcard flow/doune_fbc10/*.mk)))
+
 # Own checks beside sign-off
 include scripts/checks.mk
 

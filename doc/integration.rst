@@ -440,6 +440,11 @@ within 80 um of their pads, where doune_fbc's lie up to 1,950 um away, which
 shortens TX_D's internal path by its wire and repeaters but leaves the
 window at the pins to the 28 delay cells of each bit.
 
+The chip recovers from a CLK stop on its own, as in releases 1.1 and 1.2.
+From the sample captured 16 LANES + 16 RX_CLK periods after CLK runs at
+117.6 MHz again (64 at three lanes, 48 at two), every sample leaves TX_D
+four periods after its capture with the reference model's value.
+
 ``make handoff HANDOFF_CHIP=doune_fbc3`` writes release 1.3's views, as
 listed above, under the name doune_fbc3 (gds/doune_fbc3.gds,
 lib/doune_fbc3_CORNER.lib and so on), with the lane's as fbc_lane_lp
@@ -466,6 +471,9 @@ fix inside fbc_lane_lp needs the lane's layout again, and with it every mask
 of the chip. The same holds for a fix that needs more cells of one kind than
 the clusters within reach hold, or a cell that the mix lacks and cannot be
 built from it.
+
+Release 1.4 changes nothing at the pins, and release 1.5 adds only CLIPPED
+(interface specification, section Release 1.5).
 
 Release 1.5 is handed off under the name doune_fbc3, as release 1.4 is, by
 ``make handoff HANDOFF_CHIP=doune_fbc3_eco``, with the bus plan of its own

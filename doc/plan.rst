@@ -3373,3 +3373,933 @@ and Via3 to TopMetal2 are held.
    * - ECO figures
      - cells_added, cells_removed and cells_moved at most 0, nets_rerouted
        at most 150, Metal1 to Metal3 and Via1 and Via2 alone
+
+10 MHz profile derivative
+-------------------------
+
+doune_fbc10 (release 1.9) is the four-lane part for the WiMAX 10 MHz
+profile: 11.2 MSps, a 1024-point FFT and a 128-sample prefix, so symbols of
+1,152 samples (102.9 us). It keeps doune_fbc4's 64 taps at lags 4 to 67,
+which now span 5.7 us of echo, and doune_fbc4's pads, pins, pin sides,
+modes, scan chains, uncertainty, output loads, IR split and SPI, with CLK at
+117.6 MHz (8.50 ns) from its pad. Samples still leave TX_D exactly four
+RX_CLK periods after their capture. The function is release 1.8's, with the
+update deadline guard and UPDATE_LATE built by synthesis, and the derivative's
+own patches in doune_fbc10/ on top of release 1.8's series (make
+fbc10-sources). The lane is a new hardened partition, fbc_lane10, with two
+complex multipliers and spare cells of its own. Every released level stays
+buildable as released.
+
+Doubling the sample rate halves every per-sample budget, so most of this
+section is schedules. At the fastest RX_CLK of 85.0 ns a sample period is 10
+CLK cycles, and two receive FIFO reads can come 9 cycles apart with a cycle
+of synchronizer jitter. Every per-sample schedule below is built for 9
+cycles between reads, and the per-symbol figures are given at 9 cycles a
+sample as a bound and at 10 as the sustained rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - doune_fbc4 and its ECO
+     - doune_fbc10
+   * - Sample rate, FFT, prefix, symbol
+     - 5.6 MSps, 512, 64, 576
+     - 11.2 MSps, 1024, 128, 1,152
+   * - RX_CLK fastest, nominal, slowest
+     - 170.0, 178.6, 188.0 ns
+     - 85.0, 89.29, 94.0 ns
+   * - CLK cycles a sample at the fastest RX_CLK
+     - 20, 19 between reads
+     - 10, 9 between reads
+   * - Positions (pos, pred, sym_pos)
+     - 10 bits, 0 to 575
+     - 11 bits, 0 to 1,151 (POS_W = 11)
+   * - Moving sum P, metric M
+     - 38 + 38 bits, 39 bits
+     - 39 + 39 bits, 40 bits (METRIC_W = 40)
+   * - Residual SRAM, product window
+     - 512 words, 64 words
+     - 1,024 words in two banks, 128 words
+   * - Capture region, accumulator
+     - 127 words, one 64x64
+     - 191 words, two 2-port 64x32
+   * - Swap position, capture start
+     - sym_pos 572, 513
+     - sym_pos 1,148, 1,089
+
+The formats of section Formats hold, except that P has 39 bits a part and M
+40, since the window sums 128 products of 32 bits, and that the transmit and
+residual mismatches of the estimator have 13 bits a part.
+
+Transmit FIFO deadline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slot of sample n must be in the transmit FIFO when its written count
+passes the synchronizer ahead of the check and read at F(n+3). In release
+1.8 both synchronizer stages are on rising edges, so the write must land
+before R(n+2), one period after the receive FIFO write at R(n+1). At 10
+cycles a period the budget of section Schedules and budgets fills that
+period exactly: 4 cycles for the receive pointer synchronizer and read, and
+6 for the cancel path and its slot write, with nothing left for the
+crossing's wire or for any station.
+
+doune_fbc10 therefore takes the first stage of the written count's
+synchronizer on the falling edge of rx_clk (rx_clk_n) and the second on the
+rising edge. The check and read stay at F(n+3), so the count must reach the
+first stage by F(n+2), 1.5 periods (15 cycles) after R(n+1). fbc_tx_fifo
+today sends wr_gray through fbc_sync on rx_clk, and rd_ok is formed from the
+second stage and rd_count (rx_clk_n) between R(n+3) and F(n+3). Only the
+first stage's clock changes. The synchronizer is still two flops with
+nothing between them, the second stage now has half a period (42.5 ns) to
+settle, and rx_clk_n belongs to rx_clk's domain for the crossing check, as
+the read count already does. In test mode both stages are on clk, as every
+rx_clk and rx_clk_n register is.
+
+Sample n, at the fastest RX_CLK, with times from R(n):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (ns)
+     - Edge or cycle
+     - Step
+   * - 0
+     - R(n)
+     - I captured
+   * - 42.5
+     - F(n)
+     - Q captured
+   * - 85.0
+     - R(n+1)
+     - written into the receive FIFO, its write pointer moves
+   * - 119.0 at the latest
+     - 4 cycles later
+     - in the receive FIFO output register
+   * - 144.5 to 161.5 in the RTL, 170.0 by the budget
+     - 5 cycles after the read (6 budgeted)
+     - slot written and the written count moved
+   * - 170.0
+     - R(n+2)
+     - a rising-edge first stage could miss it here
+   * - 212.5
+     - F(n+2)
+     - first stage takes the count
+   * - 255.0
+     - R(n+3)
+     - second stage
+   * - 297.5
+     - F(n+3)
+     - slot n checked and read, I launched
+   * - 340.0, 382.5
+     - R(n+4), F(n+4)
+     - TX_CLK edges for I and Q, four periods after capture
+
+The RTL's cancel path reaches the slot 5 cycles after the receive FIFO
+output register (fetch, subtract and clip, gain, round and clip, slot), so
+the slot is written 7 or 8 cycles after the first CLK edge that follows
+R(n+1), that is 144.5 to 161.5 ns after R(n). The budget's 10 cycles end at
+170.0 ns. From there to F(n+2) are 42.5 ns, 5 cycles. The constraints bound
+the count's crossing at one CLK period, so 4 cycles (34 ns) remain for any
+station that a layout needs on the cancel path or the transmit side. A
+count never reaches the first stage as early as F(n+1) (127.5 ns), and if
+it did the reader would still take slot n only at F(n+3), because it reads
+the slots in order by its own count.
+
+So the pin-to-pin latency stays exactly four periods, and a sample is late
+only when its slot is written after F(n+2) less the crossing.
+
+Lane sweep
+~~~~~~~~~~
+
+fbc_lane10 has fbc_lane_lp's ports (``smp_``, ``sum_`` and ``coef_``, with the bank tag),
+its SRAM map (banks in words 0 to 31, the packed copy in words 32 to 47,
+two taps a word), its clear of 48 words after reset, its swap at a sweep
+boundary and its 24-bit sum cascade. It differs in the sweep. Each cycle of
+a sweep reads one packed word of its bank, and two complex multipliers take
+taps 2i and 2i+1 from word i, so the 16 taps are read in 8 cycles. Each
+multiplier forms the product of fbc_lane_lp exactly, and the accumulate
+stage adds both products, so the contribution ``A >>> 11`` is unchanged.
+
+With the sample valid at the lane's input registers in cycle v and the shift
+at the edge that ends cycle v + 1 (edge V):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+     - Edge
+   * - smp_in_valid, input registers load
+     - v
+     - V - 1
+   * - in_valid, delay line shifts, sweep starts
+     - v + 1
+     - V
+   * - smp_out_valid to the next lane
+     - v + 2
+     -
+   * - SRAM reads of packed words 0 to 7
+     - v + 2 to v + 9
+     - V + 1 to V + 8
+   * - read word and taps 2i, 2i + 1 registered
+     - v + 3 to v + 10
+     - V + 2 to V + 9
+   * - two products registered
+     - v + 4 to v + 11
+     -
+   * - accumulate both products
+     - v + 5 to v + 12
+     -
+   * - accum_done, contribution loads
+     - v + 13
+     -
+
+Tap 15 is taken at V + 9. The next shift moves the delay line at the edge
+that ends its own cycle v + 1, so a shift 9 cycles after the last one moves
+it at V + 9, and tap 15 still takes its old value there. A shift 8 cycles
+after the last would move it at V + 8 and start its reads while word 7 is
+still needed. The least shift spacing is therefore 9 cycles, both for the
+taps and for the SRAM port, and the lane's own assertion holds shifts at
+least 9 cycles apart (SHIFT_GAP = 9).
+
+A sample period of S cycles between shifts leaves S - 8 free SRAM cycles
+after each sweep, 1 at 9 cycles, 2 at 10 and 3 at 11. The coefficient port
+is served only in those cycles. A read takes one free cycle and answers two
+cycles later, as in fbc_lane_lp. A write takes two free cycles, the full
+word and then its masked packed half, and answers two cycles after the
+packed half. Since the 8 sweep reads come back to back, the packed half of
+a write served in the last free cycle of a period waits for the first free
+cycle of the next. The estimator keeps one request outstanding for each
+lane. An answer is seen 3 cycles after the free cycle that served it, and a
+request raised within 5 cycles of the answer is registered by the lane in
+time for the next free cycle, 9 or more cycles on. The estimator must meet
+that, so that no free cycle is lost:
+
+.. list-table:: Port cycles a lane, at the fastest RX_CLK
+   :header-rows: 1
+
+   * - Cycles between shifts
+     - Free port cycles a period
+     - Read
+     - Write
+   * - 9
+     - 1
+     - 1 sample period
+     - 2 sample periods
+   * - 10
+     - 2
+     - 1 sample period
+     - 1 sample period
+   * - 11
+     - 3
+     - 1 sample period
+     - 1 sample period
+
+A coefficient access therefore waits at most two sweeps (about 18 cycles)
+and never delays a sweep. A readback answers within about 30 cycles of its
+COEF_SELECT write reaching the estimator, well under the 1 us of
+STATUS.COEF_BUSY.
+
+Sum cascade and the estimate queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cascade keeps fbc_lane_lp's two cycles a lane: a lane adds its
+contribution in the first cycle in which a contribution is pending and its
+registered sum input is valid, and drives sum_out_valid in the next. Lane k
+sees its sample in cycle v = 2k after the cancel path's t_valid (cycle 0).
+The chip raises the last lane's sum_in_valid in the cycle of that lane's
+accum_done, as doune_fbc4 does, which is now 11 cycles after the sample
+leaves the last lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - accum_done
+     - sum_add
+     - sum_out_valid
+   * - 3
+     - 19
+     - 20
+     - 21
+   * - 2
+     - 17
+     - 22
+     - 23
+   * - 1
+     - 15
+     - 24
+     - 25
+   * - 0
+     - 13
+     - 26
+     - 27
+
+Lane 0's sum for index m + 4 is valid in cycle 27 after t_valid of sample m
+and enters the estimate queue at the end of that cycle. Sample m was read in
+cycle -4, so sample m + 4 finds its estimate if it is read 32 or more cycles
+after sample m. Four reads are at least 39 cycles apart at the fastest
+RX_CLK (four periods of 10 cycles less one of jitter), and 36 after a
+backlog that read pacing spaces by 9 cycles, which leaves 7 and 4 cycles.
+
+The cascade has one hazard that fbc_lane_lp never met. Lane 0 holds its
+contribution from cycle 14 until it adds it in cycle 26, 13 cycles, while
+its next accum_done comes 9 cycles after the last, in cycle 22. Lane 1 waits
+from 16 to 24 and meets its next accum_done in cycle 24. With
+fbc_lane_lp's single contribution register, lanes 0 and 1 would overwrite a
+contribution before adding it (the sum_order assertion), and a single
+register only works with shifts 14 or more cycles apart. fbc_lane10
+therefore holds two contributions: an accum_done that finds one pending
+loads the second, and each sum_add takes the older. Lane 0 waits 13 cycles
+at most, under two shift spacings of 9, so two are always enough, and lanes
+2 and 3 never use the second. Its assertion holds that no accum_done finds
+both full. The last lane's sum valid pulse in fbc_core must likewise survive
+a new sample leaving the last lane before the previous pulse (the next
+sample leaves at cycle 17, the pulse is due at cycle 19), as tail_late does.
+
+Four lanes of contributions of at most 2^20 stay within 2^22, so the 24-bit
+sums still need no saturation.
+
+Symbol timing
+~~~~~~~~~~~~~
+
+For residual sample n:
+
+* ``old[n] = r16[n-1024]``, read from address n mod 1024 of the residual
+  memory, or zero for n below 1024, and r16[n] is then written there.
+* ``p[n] = r16[n] * conj(old[n])``, 32 bits a part as before.
+* p[n-128] is read from address n mod 128 of the window, or zero for n
+  below 128, and p[n] is written there.
+* ``P[n] = P[n-1] + p[n] - p[n-128]`` and ``M[n] = |P.i[n]| + |P.q[n]|``.
+
+The peak marks the last sample of a symbol as before. pos[n] = n mod 1152,
+a peak counts if M is at least PEAK_MIN * 65,536, and the distance between
+positions a and b is ``min(abs(a - b), 1152 - abs(a - b))``. Acquisition
+searches end at pos 1,151, and lock takes ACQ_AGREEMENTS = 2 agreements
+within ACQ_TOLERANCE = 2. A tracking search ends at the first sample whose
+pos is (pred + 576) mod 1152 and that comes more than 576 samples after the
+previous end, the peak's offset is ``((pk - pred + 576) mod 1152) - 576``, a
+hit lies within TRACK_TOLERANCE = 8, the offset sum moves pred at +-8
+(TRACK_STEP_SUM) and the fourth miss in a row (TRACK_MISSES) releases lock.
+While locked, ``sym_pos[n] = (pos[n] - pred - 1) mod 1152``. For example,
+with a prefix at samples 2,000 to 2,127 and its copy at 3,024 to 3,151, the
+peak is at 3,151 (pos 847), pred = 847, the tracking search ends at pos 271
+and sample 3,152 has sym_pos 0.
+
+The residual memory is two RM_IHPSG13_1P_512x32 banks. Address bit 9
+chooses the bank, and only that bank is enabled, for both the read and the
+write-back of a sample. Each bank's read data goes straight into a register
+at its own pins, and a 2:1 select after those registers passes the bank
+that was read. No path is multicycle. The window is one
+RM_IHPSG13_1P_256x64 of which words 0 to 127 are used.
+
+In doune_fbc4 symbol timing loads its outputs for the next sample 15 cycles
+after r_valid, which the 17-cycle read pacing covers. At 9 cycles between
+samples the cancel path's output stage reads sym_pos_next and locked for
+sample n + 1 in cycle 8 after sample n's r_valid, so the state for n + 1,
+which depends on the search that sample n may end, must be loaded at the
+latest at the edge that ends cycle 7. The pipeline is therefore 7 stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (cycles after r_valid)
+     - Work
+     - SRAM access
+   * - 1
+     - r16 held, address n mod 1024 and n mod 128
+     - residual bank and window read
+   * - 2
+     - read registers at the pins
+     - residual bank write of r16[n]
+   * - 3
+     - bank select, the four 16 x 16 cross products
+     -
+   * - 4
+     - p[n] and P[n] from P, p[n] and p[n-128]
+     -
+   * - 5
+     - M[n]
+     - window write of p[n]
+   * - 6
+     - peak comparison against PEAK_MIN and the search's best
+     -
+   * - 7
+     - search end, lock, agreements, offset, pred, pos and the outputs for
+       n + 1
+     -
+
+Each memory makes two accesses a sample, both within stages 1 to 5, so
+samples 9 cycles apart never meet on a port. Neither memory feeds the
+metric before it has been written since reset, as before.
+
+Estimator
+~~~~~~~~~
+
+For a prefix at sym_pos 0 to 127, ``e[n] = r12[n] - r12[n+1024]`` and
+``u[m] = t[m] - t[m+1024]``, and for d = 4 to 67
+
+``C[d] = sum over n = 0 to 127 of e[n] * conj(u[n-d])``.
+
+Capture
+    Capture buffers A and B are one RM_IHPSG13_1P_256x64 each, used ping-pong
+    as before, each with one region of 191 words (128 + 16 LANES - 1). The
+    word written for sample n pairs t[n-4] with r12[n], in bits 47:36 t.i,
+    35:24 t.q, 23:12 r.i and 11:0 r.q. A capture writes the samples with
+    sym_pos 1,089 of the previous symbol to 127 at address
+    ``a = (sym_pos - 1089) mod 1152``, so addresses 0 to 190. In the tail,
+    sym_pos 961 to 1,151, each sample reads word a = sym_pos - 961 back and
+    writes the mismatch in its place, 13 bits a part: ``u = t_word - t[n-4]``
+    in bits 51:39 (u.i) and 38:26 (u.q), ``e = r_word - r12[n]`` in bits
+    25:13 (e.i) and 12:0 (e.q). Since the tail sample at sym_pos s + 1024
+    uses the address of the prefix sample at s, word a then holds e[a - 63]
+    and u[a - 67], counted from the prefix's first sample. The MAC never
+    reads the tail and never forms a difference.
+
+    A capture starts at sym_pos 1,089 while locked with CANCEL_EN and
+    ADAPT_EN set, in the buffer after the one that the last start chose, and
+    is abandoned if lock is lost, pred changes or an enable is cleared at
+    any sample up to its last tail word. A start that finds its buffer full
+    and waiting is skipped, and when both are full A goes first, as in
+    release 1.8. The capture of one symbol's tail (sym_pos 1,089 to 1,151)
+    runs beside the next capture's first 63 words, in the other buffer.
+
+MAC
+    Once the last tail word is written, for n = 0 to 127 and, inside it,
+    k = 0 to 63 (d = 4 + k), one product a cycle: read capture word
+    n + 63 - k, which holds u[n - d]. The first read of each n (k = 0, word
+    n + 63) also holds e[n], which is kept in a register for that n's 64
+    products. ``C[k].i += e.i*u.i + e.q*u.q`` and
+    ``C[k].q += e.q*u.i - e.i*u.q``, each product exact, each sum clipped to
+    32 bits after every addition, and n = 0 writes without reading. The MAC
+    issues 8,192 products and writes its last sum about 4 cycles after the
+    last issue, about 8,200 cycles from its start.
+
+Accumulator
+    Two RM_IHPSG13_2P_64x32_c2 behind one wrapper, fbc_sram_2p_64x64, hold
+    C.i (bits 63:32 of the wrapper's word) and C.q. Port A reads word k as
+    the product is issued and port B writes word k four cycles later, in
+    step. A word is read again only 64 products later, so the two ports
+    never meet on a word, which the macro's own logic would not resolve.
+    Both A_DLY and B_DLY are tied high, and port A's data goes straight into
+    a register at its pins.
+
+Update
+    For tap j = 0 to 15, the estimator reads word j of the active bank from
+    all four lanes (requests to lanes 0 to 3 in successive cycles on the
+    shared bus, each lane holding its own request), then writes
+    ``w_new = sat_24(w + (C[16 l + j] >>> mu))`` to word j of the other bank
+    of lane l, the same way. A lane's write is issued as soon as that lane's
+    read has answered, without waiting for the other lanes, so each lane
+    moves through its 16 taps at its own pace, three port cycles a tap.
+    When tap 15 of every lane is written, a swap is pending. Readback
+    requests go ahead of update accesses, as before.
+
+Swap
+    The bank tag flips with the first locked transmit sample at sym_pos
+    1,148 (SYMBOL_LEN - FIRST_LAG) while a swap is pending. Its sweep serves
+    index n + 4, the next prefix's first sample.
+
+Release 1.8's guard stays: no MAC starts while a MAC or update runs or a
+swap is pending, and UPDATE_LATE is set when a locked sample at sym_pos
+1,148 finds a MAC or update running or a capture buffer full.
+
+Schedules at 10 MHz
+~~~~~~~~~~~~~~~~~~~
+
+Per sample, at 9 cycles between receive FIFO reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Receive pointer synchronizer and FIFO read
+     - 4
+   * - Cancel path to the transmit FIFO slot
+     - 6 at most (5 in the RTL)
+   * - Slot write to the count's first stage at F(n+2)
+     - 5, one of them the crossing's bound, so 4 for stations
+   * - Lane sweep after the shift, 8 reads
+     - 8, leaving 1 free port cycle (2 at 10 cycles a sample)
+   * - Sum cascade, 2 cycles a lane, to lane 0's sum
+     - 27 after t_valid, so sample m + 4 needs 32 cycles after sample m's
+       read and comes 36 or more
+   * - Symbol timing, outputs for the next sample
+     - 7 stages, two accesses of each memory
+   * - Capture, prefix region
+     - one write
+   * - Capture, tail region
+     - a read and a write of the same word
+
+Per symbol, from the last tail word (sym_pos 1,151):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - At 9 cycles a sample
+     - At 10 cycles a sample
+   * - MAC, about 8,200 cycles
+     - 911 samples
+     - 820 samples
+   * - Update, 16 taps of 3 port cycles a lane
+     - 48 sample periods (1 free cycle a period)
+     - 32 sample periods (2 free cycles a period)
+   * - Swap position, 1,149 samples later (sym_pos 1,148)
+     - 190 samples to spare
+     - 297 samples to spare
+   * - In operation, less 2 for readbacks and 5 for a CLK stop that read
+       pacing recovers
+     - 183 samples to spare
+     - 290 samples to spare
+   * - Buffer free, 1,090 samples after its last tail word (sym_pos 1,089 of
+       the next symbol)
+     - 179 samples to spare
+     - 270 samples to spare
+
+At least 58 samples (5% of a symbol) must be left before the swap position,
+so the MAC and update meet their deadline with three times that at the
+bound. Sustained reads 9 cycles apart cannot happen, since the fastest
+RX_CLK averages 10.0 cycles, so the 10-cycle column is what the monitor of a
+limit run should measure. A readback takes one port cycle from the lane it
+reads, and 10 MHz SPI frames allow one readback every 3.4 us, 40 samples, so
+at most two fall in an update of 48 sample periods. A CLK stop that read
+pacing recovers holds back at most 5 samples (section Recovery at 10 MHz),
+in which the MAC and update get no cycles. The round overhead of the update
+(the accumulator read and the new weight ahead of each write) lies inside
+the 5 cycles of turnaround of section Lane sweep and costs no port cycle.
+
+The sums of the MAC need the clip of section Estimator. A mismatch of 13
+bits is at most 4,095 in magnitude, so a product pair reaches 2^25, and 128
+of them can pass 2^31.
+
+Update deadline guard at 10 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With c CLK cycles a sample, the MAC and update take 8,200 / c + U of the
+1,149 samples before the swap position, where U is the update's sample
+periods. At one free port cycle a sample U is at most 48, so the estimator
+alone would keep an update every symbol down to
+8,200 / (1,149 - 48) = 7.45 cycles a sample, 87.6 MHz at 85.0 ns. That
+figure lies below the per-sample floor. The lanes accept shifts 9 cycles
+apart and no closer, read pacing holds reads 9 cycles apart (READ_GAP), and
+symbol timing's 7 stages need the same 9, so the part works only at 9 or
+more cycles a sample, CLK at 105.9 MHz (9.44 ns) or faster at the fastest
+RX_CLK, 100.8 MHz at the nominal 89.29 ns. Below 9 cycles a lane has no
+free port cycle at all, and read pacing falls behind RX_CLK, so samples are
+late or dropped and restarts release lock, before the update could run out
+of time.
+
+At the floor the MAC and update end 190 samples before the swap position,
+183 in operation. A capture buffer is then never full at a swap position,
+because the next capture ends at sym_pos 1,151, three samples after it. So
+with readbacks at the SPI's rate and CLK stops that read pacing recovers,
+UPDATE_LATE cannot be set at any CLK that the per-sample schedule carries,
+and the guard of release 1.8 stays in the RTL only as the protection that
+it is. The taps step every symbol at every CLK from 105.9 to 117.6 MHz at
+the fastest RX_CLK. No bench run can set UPDATE_LATE by CLK alone, and the
+late-update cases of release 1.8 have no counterpart at this profile.
+
+Memories at 10 MHz
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Size (um)
+     - Words used
+     - Clock-to-output (ns)
+     - Left of 8.50 ns (ns)
+   * - lane k coefficients, in fbc_lane10
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 48 of 64
+     - 5.15
+     - 2.52
+   * - residual banks 0 and 1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist, two
+     - 416.64 x 191.34 each
+     - 512 each
+     - 6.38
+     - 1.22
+   * - product window
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 128 of 256
+     - 5.15
+     - 2.52
+   * - capture A and B
+     - RM_IHPSG13_1P_256x64_c2_bm_bist, two
+     - 784.48 x 118.78 each
+     - 191 of 256, 52 of 64 bits
+     - 5.15
+     - 2.52
+   * - accumulator, C.i and C.q
+     - RM_IHPSG13_2P_64x32_c2, two
+     - 702.83 x 74.87 each
+     - 64 each
+     - 5.21
+     - 2.45
+
+The clock-to-output figures are the first entries of the kit's slow-corner
+Liberty (1.08 V, 125 C), and the last column takes off the 5% derate, the
+setup uncertainty of 0.255 ns and 0.32 ns of register setup (the figure that
+the timing reports of the 7.50 ns grade give for these read registers). At
+the clock slew of the routed chips (about 0.19 ns) and their 4 to 10 fF
+each figure is 0.05 to 0.08 ns longer. The sizes are the kit's LEF, and
+every macro has its signal pins along one long edge on Metal2.
+
+A single RM_IHPSG13_1P_1024x32 (416.64 x 336.46 um) would hold the residual
+in one macro, but its clock-to-output is 7.25 ns, which leaves 0.31 ns of
+the period for clock skew and wire, and 0.24 ns at the routed clock slew.
+The two 512-word banks leave 1.22 ns, the residual read's figure of
+doune_fbc4, and cost one 2:1 select after the read registers. We use the
+banks.
+
+The chip holds seven SRAMs and the four lanes one each, eleven in all. Every
+SRAM output goes straight into a register at its pins, both residual banks
+and the accumulator's port A included, and no SRAM is clocked later than its
+read registers or more than 0.4 ns ahead of them (section Registers at the
+SRAM pins and TX_D at four lanes). The 2-port macro has no bit mask and no
+BIST port, and its wrapper ties A_DLY and B_DLY high. The 1-port macros
+keep their bit masks open, except for the lane's packed writes, as before.
+
+Converter timing at 10 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RX_D changes 5 to 20 ns after each RX_CLK edge and is taken at the next
+edge, 42.5 ns later at the fastest RX_CLK, so it keeps 22.5 ns of setup less
+the difference between its pad path and the RX_CLK insertion to the capture
+registers. In doune_fbc4 that difference was 0.48 ns in RX_D's favour (45.23
+ns of setup slack against 45 ns), so about 22.7 ns is expected. Hold does
+not depend on the period, and the minimum input delay stays 5 ns, so the
+hold slack stays doune_fbc4's, 2.48 ns at the slow corner and 3.91 ns at the
+fast one (its sign-off timing in the clean make signoff of release 1.8).
+
+TX_D must change between 5 and 22.5 ns after each TX_CLK edge at the pins,
+at every corner, into 10 pF. With the setup and hold uncertainty that is
+5.05 to 22.245 ns. The change at the pins is the launch register's clock
+against TX_CLK at its pin, the register, the DDR XOR, the 28-stage
+fbc_delay chain and the pad. doune_fbc4's routed chip gives these windows
+(its timing check in the clean make signoff of release 1.8, earliest and
+latest change after the edge, derates included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - TX_D[11:4] (ns)
+     - TX_D[3:0] (ns)
+     - Required at doune_fbc10 (ns)
+   * - slow, 1.08 V, 125 C
+     - 15.3 to 20.5
+     - 19.6 to 24.2
+     - 5.05 to 22.245
+   * - typical, 1.20 V, 25 C
+     - 9.7 to 12.7
+     - 12.3 to 15.0
+     - 5.05 to 22.245
+   * - fast, 1.32 V, -40 C
+     - 6.4 to 8.6
+     - 8.1 to 10.1
+     - 5.05 to 22.245
+
+A delay stage takes 0.63 ns late at the slow corner and 0.24 ns early at the
+fast one in that layout. Bits 11 to 4 carry nothing but the chain between
+the XOR and the pad, and they fit with 1.72 ns of setup at the slow corner
+and 1.33 ns of hold at the fast one. N stages fit from 23 to 30, and the
+two margins are equal at 28.4, so the chain stays at 28 stages and
+fbc_delay is unchanged.
+
+Bits 3 to 0 in doune_fbc4 carry the scan output multiplexers and six more
+delay cells that hold repair put between the XOR and the RTL's test
+multiplexer. The flow closes the chain's nets to repair by walking back
+from each pad, and that walk stops at the test multiplexer, so the nets in
+front of it stayed open. The six cells add 3.7 ns at the slow corner, and
+24.2 ns misses 22.245 ns. The
+derivative's flow must therefore close the whole path from the DDR XOR to
+the pad to repair, test multiplexers included, so that bits 3 to 0 differ
+from the others only by their multiplexers (about 0.3 ns). The TX_D launch
+registers stay within 250 um of their pad pins, as in doune_fbc4, and the
+sign-off timing check holds the window of every bit at every corner.
+
+The output delays in the locked limits (20 ns setup, -5 ns hold, both edges)
+state the same window, and the cancel path's 6 cycles are 51 ns at 8.50 ns.
+The latency is four periods, 340 ns at 85.0 ns and 357.2 ns at the nominal
+89.29 ns.
+
+Recovery at 10 MHz
+~~~~~~~~~~~~~~~~~~
+
+Read pacing
+    READ_GAP falls from 17 to 9, the least spacing that the lanes, symbol
+    timing and the estimator's tail accesses accept. Normal reads come 9 to
+    11 cycles apart at the fastest RX_CLK and 10 to 12 at the slowest, so
+    pacing never holds one back. The five-bit interval count is unchanged.
+
+Hold
+    The restart's hold must let every lane sum already under way reach the
+    estimate queue while its pointers are held. A t_valid in the hold's
+    first cycle gives its sum in cycle 27 of the hold, so 28 cycles would
+    do. HOLD_CYCLES stays 64, which leaves 36 cycles and keeps the restart's
+    count and its six-bit width as they are. The hold then lasts 6.4 RX_CLK
+    periods at the fastest RX_CLK instead of 3.2. A hold of 32 cycles would
+    shorten the bound below by about three periods but leave only 4 cycles
+    over the lane sums, which a lane pipeline a stage or two longer than
+    planned would take.
+
+Quiet samples
+    The lanes hold 16 LANES = 64 transmit samples from before the stop, and
+    an estimate uses lags up to 67, so new samples 0 to 66 would need a zero
+    estimate and the rule of 16 LANES + 4 = 68 samples holds as before,
+    with its seven-bit count.
+
+The bound of section Recovery after a CLK stop follows at 10 cycles a
+sample, where pacing gains least, with CLK running again at time T. A
+sample normally reaches its slot 9 cycles after it enters the receive FIFO,
+and its deadline is F(n+2) less the crossing, 14 cycles, so a sample may be
+read 5 cycles late and still be sent. The j-th waiting sample is read
+3 + 9 j cycles after T, and with W waiting it is read up to
+10 (W - 1) + 10 - j cycles late, since pacing gains one cycle a sample. At
+W = 5 every sample from j = 45 on is on time, and it is captured at most 40
+RX_CLK periods after T. A restart holds from cycle 3 to cycle 66, 561 ns or
+6.6 periods after T. The rx_clk side leaves reset on the second rising edge
+after that, new sample 0 is captured on the third, at most 10 periods after
+T, and new sample 68 at most 78 periods after T. So from the sample captured
+80 RX_CLK periods (16 LANES + 16) after CLK runs again, every sample leaves
+TX_D exactly four periods after its capture with the reference model's
+value, the same count as doune_fbc4 and half its time.
+
+The hold ends 66 to 68 CLK cycles after CLK runs again. Where an RX_CLK
+rising edge R(j) lies from 20 ns before the 66th cycle to 20 ns after the
+68th, new sample 0 is captured at R(j+2) or R(j+3). That window is 57 ns of
+the 85 ns period, so a testbench that checks where new sample 0 comes must
+place its stops so that the hold ends at least 20 ns clear of every edge.
+
+A stop recovered by pacing costs the tap update one sample of its margin
+for each sample that waited, 5 at most, which the table of section Schedules
+at 10 MHz takes off.
+
+Registers at 10 MHz
+~~~~~~~~~~~~~~~~~~~
+
+The register map is doune_fbc4_eco's (release 1.8), with UPDATE_LATE at
+IRQ_PENDING and IRQ_ENABLE bit 5, and the ID register unchanged (0xFBC1).
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - doune_fbc4_eco
+     - doune_fbc10
+   * - 0x08
+     - LANES
+     - reads 4
+     - reads 4
+   * - 0x09
+     - SYMBOL_END
+     - pred, bits 9:0, 0 to 575
+     - pred, bits 10:0, 0 to 1,151
+   * - 0x0F
+     - PROFILE
+     - unlisted, reads 0 and ignores writes
+     - read only, reads 10 (0x000A), the channel bandwidth in MHz; writes
+       are ignored
+
+fbc_regs answers every unlisted address with zero from the default of its
+read multiplexer and ignores writes there from the default of its write
+decode, so every five-MHz part reads 0 at 0x0F and software can tell the
+profiles apart by that register alone.
+
+Spare cells at 10 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's own logic carries clusters of release 1.4's 22 cells, placed by
+the same stage and rule, the first two at the register block and the cancel
+path's output stage. doune_fbc4 reached 291.8 um with 24 clusters, and the
+chip's own logic here spreads over about 1.9 mm2 against 1.4 mm2, so
+doune_fbc10 starts with 32 clusters: 704 spare cells and 224 ties,
+11,960 um2, 0.35% of the core. The count is raised at the first placement
+if the largest distance from a register of the chip's own logic to an idle
+spare flop exceeds 300 um.
+
+fbc_lane10 is the first lane with spares of its own, so that a fix inside a
+lane can be made in metal. Its registers lie under the SRAM in a band about
+260 um tall, so a cluster at mid-height reaches about 170 um along the lane
+each way within 300 um, and four clusters cover a lane 1,150 um long: 88
+spare cells and about 28 ties. The first is placed at the coefficient port's
+request registers and the others at the registers farthest from those
+chosen, as at the chip. Two figures of the lane's own checks hold them:
+
+* every lane register within 300 um of an idle spare flop;
+* every input and output pin of every spare reachable on Metal1 to Metal3,
+  with no other net's wire over its access. The lane's router keeps its
+  Metal2 and Metal3 off the clusters except for their own ties, since
+  release 1.5's ECO found seven spare pins under other nets' Metal2.
+
+The chip applies the second rule to its own clusters too. Spare flops have
+their clocks tied and stay off the scan chains, and the chip's stitching
+takes each lane's segment length from fbc_lane10's netlist without them.
+
+Size at 10 MHz
+~~~~~~~~~~~~~~
+
+The cell counts are estimates from doune_fbc4's first synthesis, corrected
+at the derivative's first synthesis: about 24,000 cells at the chip level
+without its lanes (doune_fbc4's 20,302, with the 11-bit positions, the
+40-bit metric, the residual banks' registers and select, the tail
+mismatches, the 2-port accumulator and PROFILE), and about 7,500 for
+fbc_lane10 with its spares (fbc_lane_lp's 5,475, with the second pair of
+complex products and its adders, the second contribution register and 88
+spares). The locked ceilings are twice these, 48,000 and 15,000. Areas take
+doune_fbc4's 18.20 um2 a chip cell and 19.22 um2 a lane cell, flops at their
+scan size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Chip cells, about 24,000
+     - 436,700
+   * - Chip SRAMs (two 512x32, three 256x64, two 2-port 64x32)
+     - 544,200
+   * - Lane cells, four lanes of about 7,500
+     - 576,400
+   * - Lane SRAMs, four 64x64
+     - 202,000
+   * - Total
+     - 1,759,300
+
+At 52% that asks for a core of 1,839.4 um square, which 487 rows and 3,833
+sites round to 1,839.84 x 1,840.86 um (51.9% from these figures, 52.3% with
+the chip's spares). A core of about 1,780 um would put the same contents at
+55.5%, outside the floorplan check's 52 +- 2. With the core ring gap, pad
+cells, bond pads and seal ring the die grows by 746.16 um as in doune_fbc4,
+to about 2,586 um square (6.69 mm2). Fifteen pads of 80 um fit each side
+between the corner cells. The outline goal is set from the first full pass.
+
+fbc_lane10 is sized at 52% of its own contents, about 194,600 um2 of cells
+and SRAM. We keep fbc_lane_lp's height of 325.08 um, so four stacked lanes
+are 1,300.32 um tall as in doune_fbc4, and widen it to about 1,150.4 um
+(374,000 um2, 52.0%). The lane's first synthesis sets the figure.
+
+Floorplan at 10 MHz
+~~~~~~~~~~~~~~~~~~~
+
+The four fbc_lane10 stand unrotated in one stack against the launch column,
+lane 0 at the bottom, with their pins on the west edge toward the hub. Each
+lane's SRAM lies along its north edge with its pins down into its own logic
+and its read word register at its pins. The hub column west of the stack
+(x 0 to 649.1 um) holds the receive interface and FIFO beside RX_D, the
+cancel path at its south end next to lane 0, the registers and SPI and the
+estimator's update and port logic. The launch column east of the stack
+(40.3 um) holds the transmit interface with the TX_D launch registers
+beside their pads. Every chip SRAM has its pin edge toward its own logic and
+its read registers in the rows in front of its pins. Across the stack's
+height of 1,300.32 um the core leaves 540.5 um for every other row of
+macros and bands, which the two candidates below share out differently.
+Both are placed from the first synthesis and judged at placement as
+doune_fbc4's trials were (worst slack by unit, global route overflow, the
+register distances and the spare figure), before the floorplan scripts are
+final.
+
+South
+    doune_fbc4's arrangement with the accumulator moved under the stack.
+    Captures A and B lie along the south edge (MX, pins north into the
+    estimator band), and the two accumulator banks sit above that band,
+    aligned with the stack's east edge (R0, pins south into the same band),
+    40 um below lane 0. The window lies along the north edge over the
+    stack's east part (R0, pins south into the symbol-timing band), and the
+    residual banks stand one above the other in the hub column's north end
+    with a band between them (R0, pins south). t and r leave the cancel path
+    about 150 um from the capture word register, and r climbs the hub column
+    to symbol timing, as in doune_fbc4.
+
+North
+    The mirror for the estimator: captures A and B along the north edge
+    (R0, pins south into the estimator band) and the accumulator banks under
+    that band, over the stack (MX, pins north). The window lies along the
+    south edge under the stack (MX, pins north into the symbol-timing band),
+    and the residual banks stand at the hub column's south end (MX, pins
+    north), so that r runs a short way from the cancel path to symbol
+    timing while t and r climb about 1,400 um to the captures, and the
+    estimator's update logic sits nearest lane 3.
+
+.. list-table:: Macros of the two candidates, core coordinates (um, origin south-west)
+   :header-rows: 1
+
+   * - Instance
+     - South, x
+     - South, y
+     - North, x
+     - North, y
+   * - capture A
+     - 0 to 784.48
+     - 0 to 118.78
+     - 0 to 784.48
+     - 1,722.08 to 1,840.86
+   * - capture B
+     - 824.48 to 1,608.96
+     - 0 to 118.78
+     - 824.48 to 1,608.96
+     - 1,722.08 to 1,840.86
+   * - accumulator C.i, C.q
+     - 353.86 to 1,056.69, 1,096.69 to 1,799.52
+     - 212.78 to 287.65
+     - 353.86 to 1,056.69, 1,096.69 to 1,799.52
+     - 1,553.21 to 1,628.08
+   * - lanes 0 to 3
+     - 649.12 to 1,799.52
+     - 327.65 + 325.08 k
+     - 649.12 to 1,799.52
+     - 212.89 + 325.08 k
+   * - product window
+     - 1,015.04 to 1,799.52
+     - 1,722.08 to 1,840.86
+     - 1,015.04 to 1,799.52
+     - 0 to 118.78
+   * - residual banks 0, 1
+     - 0 to 416.64
+     - 1,398.18 to 1,589.52, 1,649.52 to 1,840.86
+     - 0 to 416.64
+     - 0 to 191.34, 251.34 to 442.68
+
+In both the estimator and symbol-timing bands are 94.0 and 94.1 um, wider
+than one and a half channels, so they keep no soft blockage, while the
+40 um channels between macros do. The accumulator banks stop 353.86 um short
+of the west edge, so the hub column stays open to the estimator band over
+that width. The residual banks' 60 um band holds the read registers of the
+bank that faces it and the bank select. The limits on register distances are doune_fbc4's: chip SRAM read
+registers within 100 um of their pins, TX_D launch registers within 250 um
+of their pad pins, and every register within 300 um of an idle spare flop,
+in the chip and in each lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Names
+   * - Levels
+     - doune_fbc10 (release 1.9, four fbc_lane10) and fbc_lane10, with all
+       earlier levels as released
+   * - Sources
+     - release 1.8's series and the derivative's chip.patch, lane.patch,
+       estimator.patch, symsync.patch, model.patch and tb.patch in
+       doune_fbc10/
+   * - Clocks
+     - clk (8.50 ns in func, 40 ns in shift and capture), rx_clk and tx_clk
+       (85.0 ns), sck (100 ns)
+   * - Modes, lane port prefixes
+     - func, shift, capture; ``smp_``, ``sum_``, ``coef_``, ``scan_``
+   * - Figures
+     - bench_msps from the workload run, at least 11.2
+   * - Build folders
+     - build/fbc10, build/doune_fbc10, build/fbc_lane10,
+       build/synth/doune_fbc10, build/synth/fbc_lane10

@@ -742,3 +742,136 @@ the testbench's three-edge stop at 105 MHz, samples up to k+33 went out as
 zero, against k+15 at 117.6 MHz. Each sample is still sent as its own
 value or as zero. Release 1.6 at the same CLK shows
 no event while its taps stop following the model.
+
+10 MHz profile derivative
+-------------------------
+
+doune_fbc10 (release 1.9) runs the WiMAX 10 MHz profile: 11.2 MSps, a
+1024-point FFT, a 128-sample prefix and symbols of 1,152 samples. It has
+the pins, pads, pin order, SPI, resets and register map of release 1.8
+(doune_fbc4_eco), four lanes with 64 taps at lags 4 to 67 (5.7 us of echo),
+and sample values as the reference model gives them at this profile. What
+differs follows from the doubled sample rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - doune_fbc4_eco
+     - doune_fbc10
+   * - RX_CLK, fastest to slowest (nominal)
+     - 170.0 to 188.0 ns (178.6 ns), 5.32 to 5.88 MHz
+     - 85.0 to 94.0 ns (89.29 ns), 10.64 to 11.76 MHz
+   * - RX_D change after each RX_CLK edge
+     - 5 to 40 ns
+     - 5 to 20 ns
+   * - TX_D change after each TX_CLK edge at the pins
+     - 5 to 45 ns (40 ns setup, 5 ns hold)
+     - 5 to 22.5 ns (20 ns setup, 5 ns hold)
+   * - Pin-to-pin latency
+     - four RX_CLK periods
+     - four RX_CLK periods, 340 ns at 85.0 ns
+   * - CLK
+     - 117.6 MHz, the update late below about 110 MHz
+     - 105.9 to 117.6 MHz at the fastest RX_CLK
+   * - Samples sent as zero after an automatic restart
+     - new samples 0 to 67
+     - new samples 0 to 67
+   * - Every sample exact after CLK runs again, from the sample captured
+     - 80 RX_CLK periods later
+     - 80 RX_CLK periods later
+   * - LOCK after F(L) or F(U)
+     - within one RX_CLK period
+     - within 1.5 RX_CLK periods
+
+Both converter buses keep 10 pF on each pin. I of sample n is still meant
+for the TX_CLK rising edge exactly four RX_CLK periods after the rising
+edge that captured its I, and Q for the falling edge after that.
+
+CLK
+~~~
+
+The lowest CLK is a number of cycles a sample period, 9, which the lanes,
+read pacing and symbol timing all need: 105.9 MHz at the fastest RX_CLK,
+100.8 MHz at the nominal 89.29 ns and 95.7 MHz at the slowest 94.0 ns. A
+CLK stop is recovered only with CLK above that figure, since read pacing
+gains on RX_CLK only there. From the lowest CLK to 117.6 MHz the taps are
+updated every symbol, UPDATE_LATE is never set in operation, and every
+sample leaves TX_D with its value at its time. Below it the part is not
+specified: read pacing falls behind RX_CLK, so samples are late or dropped
+and the datapath restarts. The guard of release 1.8 and UPDATE_LATE stay,
+with the bit and its enable as in section Release 1.8.
+
+Underrun and recovery
+~~~~~~~~~~~~~~~~~~~~~
+
+Sample n enters the receive FIFO at R(n+1), and the core must write it into
+the transmit FIFO before F(n+2), one and a half RX_CLK periods later. It
+normally takes about 9 CLK cycles. A sample written later is sent as zero
+and raises the underrun event, as in section Underrun.
+
+After a CLK stop, read pacing reads waiting samples 9 CLK cycles apart and
+so gains one cycle a sample at the fastest RX_CLK, and recovers four or
+fewer waiting samples alone, as before. For example, with CLK stopped from
+30 ns before R(k+1) until 10 ns after R(k+3), three samples wait, some of
+samples k to k+15 go out as zero (k and k+1 always, since their deadlines
+pass while CLK is stopped), and every sample from k+16 on must be sent with
+its value. With six or more waiting the chip restarts. The restart holds for
+64 CLK cycles (544 ns, 6.4 periods at 85.0 ns), new sample 0 is captured on
+the third RX_CLK rising edge after it ends, new samples 0 to 67 go out as
+zero, and every later one is sent with its value.
+
+The hold ends 66 to 68 CLK cycles after CLK runs again, and where a rising
+edge R(j) lies from 20 ns before the 66th cycle to 20 ns after the 68th,
+new sample 0 is captured at R(j+2) or R(j+3), which is not specified. That
+window covers 57 ns of the 85 ns period. For example, with CLK stopped from
+30 ns before R(k+1) until 65 ns after R(k+12), samples k to k+7 wait, k+8 to
+k+12 are dropped, the hold ends 31 to 48 ns after R(k+19), clear of both
+edges, new sample 0 is captured at R(k+22) and R(k+90) captures new sample
+68, the first sent with its value. With CLK running again 10 ns after
+R(k+12), as in section Overrun, the hold ends 7 to 24 ns before R(k+19), and
+new sample 0 comes at R(k+21) or R(k+22).
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content in doune_fbc10
+   * - 0x08
+     - LANES
+     - read
+     - 0x0004
+     - lane count, 4
+   * - 0x09
+     - SYMBOL_END
+     - read
+     - 0x0000
+     - pred, bits 10:0, the predicted position of a symbol's last sample,
+       0 to 1,151
+   * - 0x0F
+     - PROFILE
+     - read
+     - 0x000A
+     - the channel bandwidth in MHz, 10; writes are ignored
+
+Every five-MHz part reads 0 at 0x0F, since an unlisted address reads zero,
+so software tells the profiles apart by PROFILE alone. The ID register stays
+0xFBC1, and every other register and field is as in release 1.8, UPDATE_LATE
+at IRQ_PENDING and IRQ_ENABLE bit 5 included. A symbol's swap position is
+sym_pos 1,148, four samples before its last, and UPDATE_LATE would be tested
+there.
+
+LOCK rises 15 to 16 CLK cycles after R(L), the rising edge at which sample
+L - 1 enters the receive FIFO, that is 85 to 94 ns after F(L) at 117.6 MHz
+and 85.0 ns, and falls the same count after R(U). With CLK at 105.9 MHz it
+comes at most 109 ns after F(L), so the bound is 1.5 RX_CLK periods after
+F(L) or F(U). A clip lands between R(n+1) and R(n+2) in operation, as in
+section Release 1.5. A coefficient readback still completes within 1 us of
+its COEF_SELECT write, and SPI frames allow one every 3.4 us, about 40
+samples.

@@ -120,6 +120,9 @@ LANE_LP_FLOORPLAN_SCRIPTS := flow/lane/read_registers.tcl
 
 # Rules of one lane: its name, the prefix of its variables and of its targets.
 # A speed grade's lane sets its CLK period for every stage in $(2)_CLOCK.
+# A lane of another outline names its own floorplan script in
+# $(2)_FLOORPLAN, and a lane with spare cells its plan in $(2)_SPARE_PLAN,
+# whose spares go in after placement, in a session of their own.
 define lane_flow
 $(2)_ENV = DESIGN=$(1) RESULTS=$($(2)) SDC_FILE=$(SDC_LANE) MACROS='$(MACROS_LANE)' $($(2)_CLOCK) $($(2)_SETTINGS)
 $(2)_STAMP_TEXT := $(if $($(2)_SETTINGS),--text "$($(2)_SETTINGS)") $(if $($(2)_CLOCK),--text "$($(2)_CLOCK)")
@@ -137,12 +140,12 @@ $($(2))/1_synth.v: $(SYNTH_DIR)/$(1).stamp
 $(3): $(3)-gds $(3)-lef $(3)-views
 
 $($(2))/2_floorplan.stamp: FORCE | $($(2))/1_synth.v
-	@$$(STAMP) $$@ $($(2))/1_synth.v $(SDC_LANE) $(COMMON_TCL) flow/lane/floorplan.tcl \
+	@$$(STAMP) $$@ $($(2))/1_synth.v $(SDC_LANE) $(COMMON_TCL) $(or $($(2)_FLOORPLAN),flow/lane/floorplan.tcl) \
 	  flow/lane/pins.tcl flow/lane/pdn.tcl flow/lane/scan_swap.tcl $$($(2)_FLOORPLAN_SCRIPTS) $$($(2)_STAMP_TEXT)
 
 $($(2))/2_floorplan.odb: $($(2))/2_floorplan.stamp
 	mkdir -p $($(2))/logs $($(2))/reports
-	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/2_floorplan.log flow/lane/floorplan.tcl
+	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/2_floorplan.log $(or $($(2)_FLOORPLAN),flow/lane/floorplan.tcl)
 
 $($(2))/3_1_scan.stamp: FORCE | $($(2))/2_floorplan.odb
 	@$$(STAMP) $$@ $($(2))/2_floorplan.odb $(SDC_LANE) flow/lane/scan_stitch.tcl $$($(2)_STAMP_TEXT)
@@ -151,10 +154,11 @@ $($(2))/3_1_scan.odb: $($(2))/3_1_scan.stamp
 	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/3_1_scan.log flow/lane/scan_stitch.tcl
 
 $($(2))/3_place.stamp: FORCE | $($(2))/3_1_scan.odb
-	@$$(STAMP) $$@ $($(2))/3_1_scan.odb $(SDC_LANE) flow/lane/place.tcl $$($(2)_STAMP_TEXT)
+	@$$(STAMP) $$@ $($(2))/3_1_scan.odb $(SDC_LANE) flow/lane/place.tcl $$($(2)_STAMP_TEXT)$(if $($(2)_SPARE_PLAN), flow/lane/spares.tcl $($(2)_SPARE_PLAN))
 
 $($(2))/3_place.odb: $($(2))/3_place.stamp
 	$$($(2)_ENV) $$(PNR) -log $($(2))/logs/3_place.log flow/lane/place.tcl
+	$(if $($(2)_SPARE_PLAN),$$($(2)_ENV) LANE_SPARE_PLAN=$($(2)_SPARE_PLAN) $$(PNR) -log $($(2))/logs/3_2_spares.log flow/lane/spares.tcl)
 
 $($(2))/3_place.v: $($(2))/3_place.odb
 

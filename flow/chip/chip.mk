@@ -12,6 +12,7 @@ LANE_LIB ?= $(LANE_VIEWS)/$(CHIP_LANE)_slow.lib
 LANE_NETLIST ?= $(CHIP_LANE_BUILD)/1_synth.v
 LANE_GDS ?= $(CHIP_LANE_BUILD)/final.gds
 CHIP_MACRO_PLAN ?= flow/chip/arrange.tcl
+CHIP_MACRO_SCRIPT ?= flow/chip/macros.tcl
 CHIP_PIN_REGISTERS ?= 0
 CHIP_TEST_HOLD ?= 0
 CHIP_SRAM_CLOCK_LEAD ?=
@@ -35,10 +36,11 @@ CHIP_ENV = THREADS=$(THREADS) CHIP_BUILD=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_NETLI
   CHIP_TEST_HOLD=$(CHIP_TEST_HOLD) CHIP_SRAM_CLOCK_LEAD='$(CHIP_SRAM_CLOCK_LEAD)' CHIP_SRAM_CLOCK_DELAY=$(CHIP_SRAM_CLOCK_DELAY) \
   CHIP_ROUTE_SETUP_MARGIN='$(CHIP_ROUTE_SETUP_MARGIN)' CHIP_SPARE_PLAN=$(CHIP_SPARE_PLAN)
 
-# stage: name of the output, script, name of the input
+# stage: name of the output, script, name of the input, and a script of the
+# chip's own in place of flow/chip/SCRIPT.tcl
 define chip_stage
 	mkdir -p $(CHIP_BUILD)
-	$(CHIP_ENV) $(if $(3),STAGE_IN=$(3)) $(PNR) flow/chip/$(2).tcl > $(CHIP_BUILD)/$(1).log 2>&1 \
+	$(CHIP_ENV) $(if $(3),STAGE_IN=$(3)) $(PNR) $(or $(4),flow/chip/$(2).tcl) > $(CHIP_BUILD)/$(1).log 2>&1 \
 	  || { tail -20 $(CHIP_BUILD)/$(1).log; exit 1; }
 endef
 
@@ -65,8 +67,10 @@ $(CHIP_BUILD)/2_1_floorplan.odb: $(CHIP_BUILD)/size.tcl $(CHIP_SDC) $(CHIP_BUILD
 $(CHIP_BUILD)/2_2_scan_swap.odb: $(CHIP_BUILD)/2_1_floorplan.odb flow/chip/scan_swap.tcl
 	$(call chip_stage,2_2_scan_swap,scan_swap,2_1_floorplan)
 
-$(CHIP_BUILD)/2_3_macros.odb: $(CHIP_BUILD)/2_2_scan_swap.odb flow/chip/macros.tcl $(CHIP_MACRO_PLAN)
-	$(call chip_stage,2_3_macros,macros,2_2_scan_swap)
+# A chip whose memories differ from release 1.0's finds them by a script of
+# its own.
+$(CHIP_BUILD)/2_3_macros.odb: $(CHIP_BUILD)/2_2_scan_swap.odb $(CHIP_MACRO_SCRIPT) $(CHIP_MACRO_PLAN)
+	$(call chip_stage,2_3_macros,macros,2_2_scan_swap,$(CHIP_MACRO_SCRIPT))
 
 $(CHIP_BUILD)/2_4_pdn.odb: $(CHIP_BUILD)/2_3_macros.odb flow/chip/pdn.tcl
 	$(call chip_stage,2_4_pdn,pdn,2_3_macros)

@@ -1,0 +1,41 @@
+# Spare cells of fbc_lane10: clusters over the lane's registers and the cells of each
+
+set spare_clusters 8
+
+# Groups of registers that get the first clusters; none, so the first sits
+# at the registers' mean and the rest farthest-first
+set spare_seeds {}
+
+# master count, in every cluster, as on the chip
+set spare_mix {
+  sg13g2_sdfrbpq_1     2
+  sg13g2_nand2_1       2
+  sg13g2_nor2_1        2
+  sg13g2_nand2b_1      1
+  sg13g2_nor2b_1       1
+  sg13g2_nand3_1       1
+  sg13g2_nor3_1        1
+  sg13g2_and2_1        1
+  sg13g2_or2_1         1
+  sg13g2_a21oi_1       1
+  sg13g2_o21ai_1       1
+  sg13g2_a22oi_1       1
+  sg13g2_mux2_1        1
+  sg13g2_xor2_1        1
+  sg13g2_xnor2_1       1
+  sg13g2_inv_1         2
+  sg13g2_buf_2         1
+  sg13g2_dlygate4sd3_1 1
+}
+
+# Loads of one tie cell, the kit's fanout limit
+set max_tie_fanout 8
+
+# Empty sites on each side of a spare, and the room kept clear below the
+# SRAM's pin edge and beside the lane's pin edge (um)
+set spare_padding 2
+set spare_mouth 20.0
+set spare_edge 20.0
+
+# Every lane register must have an idle spare flop within this distance (um).
+set spare_reach 300.0

@@ -223,8 +223,10 @@ What failed or was not run
 * The first comparison (81 cells) did not fit the spares, the first proof
   failed on the swapped inverter pair, and six routes stopped on
   violations, as above.
-* The messages of release 1.5's scripts name the start as 1.4 (for example
+* The messages of release 1.5's scripts named the start as 1.4 (for example
   ``FAIL held net _00001_ differs from 1.4``), since the scripts are shared.
+  Each make rule now passes the start's name to them, so this release's
+  messages read ``release 1.6``.
 * The kit's extra DRC rules ran through signoff/doune_fbc4_eco_extra.toml
   with ``--only drc -j 4`` on this layout and passed (3 of 3 items, 20.0
   minutes). As on doune_fbc4, 746 markers where a bond pad meets its I/O

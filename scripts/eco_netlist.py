@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of the routed chip, from the 1.0 and the patched netlists."""
+"""Functional patch of the routed chip, from the start design's and the patched netlists."""
 
 import argparse
 import collections
@@ -960,8 +960,10 @@ class Patch:
     INSIDE_CONE = 300
     INSIDE_FANOUT = 2000
 
-    def __init__(self, start, new, routed, matcher, prefix, reuse, inside=False, max_fanout=None, check_taps=False):
+    def __init__(self, start, new, routed, matcher, prefix, reuse, base_name, inside=False, max_fanout=None,
+                 check_taps=False):
         self.start = start
+        self.base_name = base_name
         self.new = new
         self.routed = routed
         self.matcher = matcher
@@ -1364,7 +1366,7 @@ class Patch:
 
         # Every cell that bounds a cone in 1.0 must be in the routed database.
         for key in set(self.start_names) - set(removed):
-            self.routed_instance(key, "1.0 cell")
+            self.routed_instance(key, f"{self.base_name} cell")
         return {"changed": changed, "dropped": dropped, "added": added, "removed": removed,
                 "endpoints": len(new_points)}
 
@@ -1502,9 +1504,11 @@ class Patch:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--start", required=True, help="synthesized netlist of 1.0")
+    parser.add_argument("--start", required=True, help="synthesized netlist of the start design")
+    parser.add_argument("--base-name", required=True,
+                        help="the start design as messages name it, such as 'release 1.0'")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--routed", required=True, help="netlist written from the routed 1.0 database")
+    parser.add_argument("--routed", required=True, help="netlist written from the start design's routed database")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--summary", required=True)
@@ -1517,9 +1521,9 @@ def main():
                         help="a routed net with this many loads, each use by the patch included, is not tapped again, "
                         "and its gate is copied")
     parser.add_argument("--check-taps", action="store_true",
-                        help="tap a routed net only where its cone has the structure of the 1.0 net of its name")
+                        help="tap a routed net only where its cone has the structure of the start design's net of its name")
     parser.add_argument("--inside", action="store_true",
-                        help="first gate one 1.0 net inside the cones of several changed endpoints where that serves")
+                        help="first gate one start net inside the cones of several changed endpoints where that serves")
     args = parser.parse_args()
 
     try:
@@ -1530,7 +1534,7 @@ def main():
                 if kind == "boundary" and cell_class(library, start.types[name]) != "boundary"}
         routed = Design(Netlist(args.routed), library, kept=kept)
         matcher = Matcher(start, new, loose_support=args.loose_support)
-        patch = Patch(start, new, routed, matcher, args.prefix, not args.no_reuse, inside=args.inside,
+        patch = Patch(start, new, routed, matcher, args.prefix, not args.no_reuse, args.base_name, inside=args.inside,
                       max_fanout=args.max_fanout, check_taps=args.check_taps)
         result = patch.build()
         patch.write(args.patch)
@@ -1575,7 +1579,7 @@ def main():
                        ("registers added", "registers_added"), ("registers removed", "registers_removed"),
                        ("cells added", "cells_added"), ("cells removed", "cells_removed"),
                        ("nets added", "nets_added"), ("nets removed", "nets_removed"),
-                       ("nets touched", "nets_touched"), ("1.0 nets reused", "nets_reused")):
+                       ("nets touched", "nets_touched"), (f"{args.base_name} nets reused", "nets_reused")):
         print(f"{label:24s}{summary[key]}")
     matched = summary["nets_matched"]
     print(f"{'nets matched':24s}{matched['by_structure']} by structure, {matched['by_proof']} by proof, "

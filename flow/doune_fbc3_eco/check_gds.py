@@ -1,4 +1,4 @@
-"""XOR of the ECO's GDS against 1.4's on every layer outside the ECO's layers, which must be empty."""
+"""XOR of the ECO's GDS against the start design's on every layer outside the ECO's layers, which must be empty."""
 
 import argparse
 import os
@@ -35,7 +35,9 @@ def texts(layout, top, info):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="1.4's final GDS")
+    parser.add_argument("--base", required=True, help="final GDS of the start design")
+    parser.add_argument("--base-name", required=True,
+                        help="the start design as messages name it, such as 'release 1.4'")
     parser.add_argument("--eco", required=True)
     parser.add_argument("--layers", required=True, help="layers that the ECO may change")
     parser.add_argument("--map", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2",
@@ -80,8 +82,8 @@ def main():
                      f"{where.bottom * base.dbu:.2f}) to ({where.right * base.dbu:.2f}, {where.top * base.dbu:.2f})")
 
     outside = sum(1 for key in infos if key[0] not in changed)
-    lines.append(f"{'FAIL' if faults else 'PASS'} XOR of {options.eco} against {options.base}: {outside} layers "
-                 f"outside the ECO's, {faults} differ, {time.time() - start:.0f} s")
+    lines.append(f"{'FAIL' if faults else 'PASS'} XOR of {options.eco} against {options.base_name} ({options.base}): "
+                 f"{outside} layers outside the ECO's, {faults} differ, {time.time() - start:.0f} s")
     with open(options.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if not line.startswith("same")))

@@ -1,4 +1,4 @@
-"""Held wiring of the ECO's DEF against 1.4's, and its changed wiring against the ECO's layers."""
+"""Held wiring of the ECO's DEF against the start design's, and changed wiring against the ECO's layers."""
 
 import argparse
 import collections
@@ -20,7 +20,9 @@ def paths(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="1.4's routed DEF")
+    parser.add_argument("--base", required=True, help="routed DEF of the start design")
+    parser.add_argument("--base-name", required=True,
+                        help="the start design as messages name it, such as 'release 1.4'")
     parser.add_argument("--eco", required=True)
     parser.add_argument("--nets", required=True, help="touched nets, one a line")
     parser.add_argument("--layers", required=True, help="layers that the ECO may change")
@@ -28,6 +30,7 @@ def main():
     parser.add_argument("--released", help="held nets that were let go, one a line")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
+    base_name = options.base_name
 
     base = def_text.Def(options.base)
     eco = def_text.Def(options.eco)
@@ -54,7 +57,7 @@ def main():
     eco_vias = eco.items("VIAS")
     for name, text in base_vias.items():
         if eco_vias.get(name) != text:
-            faults.append(f"via {name} of 1.4 differs or is gone")
+            faults.append(f"via {name} of {base_name} differs or is gone")
 
     # Held nets, byte for byte
     base_nets = base.items("NETS")
@@ -67,7 +70,7 @@ def main():
         if name not in eco_nets:
             faults.append(f"held net {name} is gone")
         elif eco_nets[name] != text:
-            faults.append(f"held net {name} differs from 1.4")
+            faults.append(f"held net {name} differs from {base_name}")
     for name in eco_nets:
         if name not in base_nets and name not in touched:
             faults.append(f"net {name} is new but not in the touched list")
@@ -107,13 +110,14 @@ def main():
         after = eco_fill.get(layer, [])
         if layer in allowed:
             common = len(set(before) & set(after))
-            lines.append(f"fill on {layer}: {len(before)} shapes in 1.4, {len(after)} now, {common} of them unchanged")
+            lines.append(f"fill on {layer}: {len(before)} shapes in {base_name}, {len(after)} now, "
+                         f"{common} of them unchanged")
         elif before != after:
             faults.append(f"fill on {layer}, outside the ECO's layers, differs")
 
     lines[:0] = [
         f"held nets compared: {held}, touched nets: {len(touched)}, released held nets: {len(released - touched)}, "
-        f"{rewired} of these with changed wiring ({kept} keep every line of 1.4's wiring)",
+        f"{rewired} of these with changed wiring ({kept} keep every line of {base_name}'s wiring)",
         f"layers of the changed wiring: {' '.join(name for name in stack if name in used)}",
         f"layers allowed: {options.layers}",
     ]

@@ -1,4 +1,4 @@
-"""Fill of the ECO's layers: 1.4's fill, cut where the changed wiring needs the room, and new fill there."""
+"""Fill of the ECO's layers: the start design's fill, cut where the changed wiring needs room, and new fill there."""
 
 import argparse
 import json
@@ -7,7 +7,7 @@ import klayout.db as db
 
 import def_text
 
-# 1.4's fill is taken out this far around every changed wire, and the new
+# The old fill is taken out this far around every changed wire, and the new
 # fill is taken there wherever it keeps its spacing to the fill that stays.
 MARGIN_UM = 5.0
 
@@ -75,8 +75,8 @@ def cut(options):
         fits = {box_of(polygon) for polygon in raw_region(new_boxes).interacting(area).not_interacting(near).each()}
         drawn = [fill for fill in new_boxes if fill[1] in fits]
         by_layer[layer] = stay + drawn
-        report.append(f"{layer}: {len(taken)} of 1.4's {len(old_boxes)} fill shapes taken out, {len(drawn)} drawn, "
-                      f"over {area.area() / dbu / dbu:.0f} um2")
+        report.append(f"{layer}: {len(taken)} of {options.base_name}'s {len(old_boxes)} fill shapes taken out, "
+                      f"{len(drawn)} drawn, over {area.area() / dbu / dbu:.0f} um2")
     kept = [fill for fills in by_layer.values() for fill in fills]
 
     with open(options.output, "w") as handle:
@@ -92,8 +92,9 @@ def main():
     rules.add_argument("--rules", required=True)
     rules.add_argument("--layers", required=True)
     rules.add_argument("--output", required=True)
-    cutting = commands.add_parser("cut", help="1.4's fill cut around the changed wiring, with new fill there")
+    cutting = commands.add_parser("cut", help="the start design's fill cut around the changed wiring, new fill there")
     cutting.add_argument("--spliced", required=True)
+    cutting.add_argument("--base-name", required=True, help="the start design as messages name it")
     cutting.add_argument("--rules", required=True)
     cutting.add_argument("--new", required=True, help="fill drawn anew on the ECO's layers")
     cutting.add_argument("--old-shapes", action="append", required=True)

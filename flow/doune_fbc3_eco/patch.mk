@@ -4,6 +4,7 @@ ECO3_BUILD ?= $(BUILD)/doune_fbc3_eco
 ECO3_START ?= $(FBC3_BUILD)
 ECO3_LANE ?= $(FBC3_LANE)
 ECO3_LANE_BUILD ?= $(BUILD)/$(ECO3_LANE)
+ECO3_BASE_NAME ?= release 1.4
 ECO3_LANE_VIEWS = $(ECO3_LANE_BUILD)/views
 ECO3_SYNTH_DIR := $(SYNTH_DIR)/doune_fbc3_eco
 
@@ -39,8 +40,8 @@ ECO3_LIBS = $(LIBS_TOP) $(ECO3_LANE_VIEWS)/$(ECO3_LANE)_slow.lib
 eco3-netlist-patch: $(ECO3_BUILD)/1_patch.txt
 
 $(ECO3_BUILD)/1_patch.txt: $(ECO3_BUILD)/1_synth.v $(ECO3_BUILD)/start.stamp scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py --loose-support --start $(ECO3_START)/1_synth.v --new $(ECO3_BUILD)/1_synth.v \
-	  --routed $(ECO3_START)/final.v $(foreach lib,$(ECO3_LIBS),--liberty $(lib)) \
+	python3 scripts/eco_netlist.py --loose-support --start $(ECO3_START)/1_synth.v --base-name '$(ECO3_BASE_NAME)' \
+	  --new $(ECO3_BUILD)/1_synth.v --routed $(ECO3_START)/final.v $(foreach lib,$(ECO3_LIBS),--liberty $(lib)) \
 	  --patch $@ --summary $(ECO3_BUILD)/1_patch_summary.json
 
 # Mapping onto the spares
@@ -78,7 +79,8 @@ ECO3_PLACED := $(BUILD)/eco3_placed
 .PHONY: eco3-map-bad-placed
 eco3-map-bad-placed: $(ECO3_BUILD)/1_synth.v
 	mkdir -p $(ECO3_PLACED)
-	python3 scripts/eco_netlist.py --loose-support --start $(ECO3_START)/1_synth.v --new $(ECO3_BUILD)/1_synth.v \
+	python3 scripts/eco_netlist.py --loose-support --start $(ECO3_START)/1_synth.v --base-name '$(ECO3_BASE_NAME)' \
+	  --new $(ECO3_BUILD)/1_synth.v \
 	  --routed $(ECO3_START)/3_3_place.v $(foreach lib,$(ECO3_LIBS),--liberty $(lib)) \
 	  --patch $(ECO3_PLACED)/1_patch.txt --summary $(ECO3_PLACED)/1_patch_summary.json
 	$(MAKE) --no-print-directory eco3-map-bad ECO3_BUILD=$(ECO3_PLACED) \
@@ -88,7 +90,7 @@ eco3-map-bad-placed: $(ECO3_BUILD)/1_synth.v
 ECO3_PATCH_ENV = THREADS=$(THREADS) CHIP_BUILD=$(ECO3_START) STAGE_IN=final CHIP_SDC=$(SDC_TOP) \
   CHIP_MACROS='$(MACROS_TOP)' CHIP_LANE=$(ECO3_LANE) LANE_LEF=$(ECO3_LANE_VIEWS)/$(ECO3_LANE).lef \
   LANE_LIB=$(ECO3_LANE_VIEWS)/$(ECO3_LANE)_slow.lib LANE_NETLIST=$(ECO3_LANE_BUILD)/1_synth.v \
-  ECO3_BUILD=$(ECO3_BUILD) ECO3_SPARES=$(ECO3_BUILD)/1_spares.txt
+  ECO3_BUILD=$(ECO3_BUILD) ECO3_SPARES=$(ECO3_BUILD)/1_spares.txt ECO3_BASE_NAME='$(ECO3_BASE_NAME)'
 
 eco3-patch: $(ECO3_BUILD)/2_patch.odb
 

@@ -1,4 +1,4 @@
-# Patch of release 1.4's routed chip on its spare cells, in metal alone
+# Patch of a routed chip on its spare cells, in metal alone
 
 source flow/chip/load.tcl
 
@@ -655,7 +655,7 @@ say "cells left without loads, in place: [expr {[llength $dead_cells] ? [join $d
 say "ties left without loads, in place: [expr {[llength $idle_ties] ? [join [lsort $idle_ties] {, }] : {none}}]"
 say "nets touched: [llength $touched_names] ([llength $added_nets] new), widest $widest loads"
 set kept_nets [lmap name $touched_names {expr {$name in $added_nets ? [continue] : $name}}]
-say "nets of 1.4 touched ([llength $kept_nets]):"
+say "nets of $::env(ECO3_BASE_NAME) touched ([llength $kept_nets]):"
 for {set index 0} {$index < [llength $kept_nets]} {incr index 6} {
   say "  [join [lrange $kept_nets $index [expr {$index + 5}]] { }]"
 }

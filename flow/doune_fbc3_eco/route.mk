@@ -5,6 +5,7 @@ ECO3_START ?= $(FBC3_BUILD)
 ECO3_PATCH ?= $(ECO3_BUILD)/2_patch
 ECO3_LANE ?= $(FBC3_LANE)
 ECO3_LANE_BUILD ?= $(BUILD)/$(ECO3_LANE)
+ECO3_BASE_NAME ?= release 1.4
 
 # Layers that the ECO may change. The router takes the metals of this list,
 # which must follow each other in the stack, and the fill, the checks and
@@ -31,7 +32,8 @@ ifneq ($(CHIP_BUILD),$(ECO3_GDS_DIR))
 
 ECO3_ENV = THREADS=$(THREADS) ECO3_BUILD=$(ECO3_BUILD) ECO3_LAYERS='$(ECO3_LAYERS)' CHIP_MACROS='$(MACROS_TOP)' \
   LANE_LEF=$(ECO3_LANE_BUILD)/views/$(ECO3_LANE).lef LANE_LIB=$(ECO3_LANE_BUILD)/views/$(ECO3_LANE)_slow.lib \
-  CHIP_SDC=$(SDC_TOP) ECO3_HOOKS=$(ECO3_HOOKS) ECO3_NETS=$(ECO3_PATCH)_nets.txt ECO3_RELEASE=$(ECO3_RELEASE)
+  CHIP_SDC=$(SDC_TOP) ECO3_HOOKS=$(ECO3_HOOKS) ECO3_NETS=$(ECO3_PATCH)_nets.txt ECO3_RELEASE=$(ECO3_RELEASE) \
+  ECO3_BASE_NAME='$(ECO3_BASE_NAME)'
 
 # stage: log name, script
 define eco3_session
@@ -54,7 +56,8 @@ $(ECO3_BUILD)/3_1_route.stamp: FORCE
 	  $(ECO3_FLOW)/net_trim.py $(ECO3_FLOW)/def_text.py $(ECO3_FLOW)/route.tcl $(ECO3_RELEASE) --text "$(ECO3_LAYERS)"
 
 $(ECO3_BUILD)/3_1_route.def: $(ECO3_BUILD)/3_1_route.stamp
-	python3 $(ECO3_FLOW)/route_plan.py --base $(ECO3_START)/final.def --patched $(ECO3_PATCH).def \
+	python3 $(ECO3_FLOW)/route_plan.py --base $(ECO3_START)/final.def --base-name '$(ECO3_BASE_NAME)' \
+	  --patched $(ECO3_PATCH).def \
 	  --nets $(ECO3_PATCH)_nets.txt --layers '$(ECO3_LAYERS)' $(foreach lef,$(ECO3_ROUTE_LEFS),--lef $(lef)) \
 	  --plan $(ECO3_BUILD)/3_1_route_plan.txt --route-def $(ECO3_BUILD)/3_1_route_in.def \
 	  --trimmed $(ECO3_BUILD)/3_1_route_trimmed.txt $(if $(ECO3_RELEASE),--release $(ECO3_RELEASE))
@@ -76,15 +79,16 @@ $(ECO3_BUILD)/final.def: $(ECO3_BUILD)/3_2_splice.def $(ECO3_FLOW)/route_fill.tc
 	if [ -z "$$layers" ]; then cp $< $@; exit 0; fi; \
 	$(ECO3_ENV) ECO3_FILL_LAYERS="$$layers" $(PNR) $(ECO3_FLOW)/route_fill.tcl > $(ECO3_BUILD)/3_3_fill.log 2>&1 \
 	  || { tail -20 $(ECO3_BUILD)/3_3_fill.log; exit 1; }; \
-	python3 $(ECO3_FLOW)/fill_cut.py cut --spliced $< --rules $(ECO3_BUILD)/3_3_fill_rules.json \
+	python3 $(ECO3_FLOW)/fill_cut.py cut --spliced $< --base-name '$(ECO3_BASE_NAME)' \
+	  --rules $(ECO3_BUILD)/3_3_fill_rules.json \
 	  --new $(ECO3_BUILD)/3_3_fill_new.txt --old-shapes $(ECO3_BUILD)/3_1_route_old_shapes.txt \
 	  --old-shapes $(ECO3_BUILD)/3_1_route_trimmed.txt --new-shapes $(ECO3_BUILD)/3_1_route_shapes.txt --output $@
 
 # Held wiring against 1.4's DEF: every net that is not touched, the cells,
 # pins, grid and fill outside the ECO's layers
 $(ECO3_BUILD)/3_4_check.rpt: $(ECO3_BUILD)/final.def $(ECO3_FLOW)/check_held.py
-	python3 $(ECO3_FLOW)/check_held.py --base $(ECO3_START)/final.def --eco $< --nets $(ECO3_PATCH)_nets.txt \
-	  $(ECO3_LAYER_ARGS) --report $@
+	python3 $(ECO3_FLOW)/check_held.py --base $(ECO3_START)/final.def --base-name '$(ECO3_BASE_NAME)' \
+	  --eco $< --nets $(ECO3_PATCH)_nets.txt $(ECO3_LAYER_ARGS) --report $@
 
 # Database, netlist, rule and wiring checks, parasitics and timing
 $(ECO3_BUILD)/final.odb: $(ECO3_BUILD)/final.def $(ECO3_BUILD)/3_4_check.rpt $(ECO3_FLOW)/route_final.tcl $(ECO3_HOOKS)
@@ -108,11 +112,12 @@ $(ECO3_GDS_DIR)/final.gds: $(ECO3_BUILD)/final.odb flow/chip/gds.py flow/chip/fi
 	  -o $(ECO3_GDS_DIR)/final.odb $@
 
 $(ECO3_BUILD)/final.gds: $(ECO3_GDS_DIR)/final.gds $(ECO3_START)/final.gds $(ECO3_FLOW)/splice_gds.py
-	python3 $(ECO3_FLOW)/splice_gds.py --base $(ECO3_START)/final.gds --new $< --layers '$(ECO3_LAYERS)' --output $@
+	python3 $(ECO3_FLOW)/splice_gds.py --base $(ECO3_START)/final.gds --base-name '$(ECO3_BASE_NAME)' \
+	  --new $< --layers '$(ECO3_LAYERS)' --output $@
 
 $(ECO3_BUILD)/3_7_xor.rpt: $(ECO3_BUILD)/final.gds $(ECO3_FLOW)/check_gds.py
-	python3 $(ECO3_FLOW)/check_gds.py --base $(ECO3_START)/final.gds --eco $< --layers '$(ECO3_LAYERS)' \
-	  --threads $(THREADS) --report $@
+	python3 $(ECO3_FLOW)/check_gds.py --base $(ECO3_START)/final.gds --base-name '$(ECO3_BASE_NAME)' \
+	  --eco $< --layers '$(ECO3_LAYERS)' --threads $(THREADS) --report $@
 
 $(ECO3_BUILD)/final.png: $(ECO3_BUILD)/final.odb flow/chip/picture.tcl
 	THREADS=$(THREADS) CHIP_MACROS='$(MACROS_TOP)' LANE_LEF=$(ECO3_LANE_BUILD)/views/$(ECO3_LANE).lef \
@@ -127,15 +132,17 @@ $(ECO3_BUILD)/final.png: $(ECO3_BUILD)/final.odb flow/chip/picture.tcl
 eco3-check-bad: $(ECO3_BUILD)/3_4_check.rpt
 	@net=$$(python3 $(ECO3_FLOW)/bad_cases.py def --input $(ECO3_BUILD)/final.def --nets $(ECO3_PATCH)_nets.txt \
 	  --output $(ECO3_BUILD)/3_4_check_bad.def) || exit 1; \
-	out=$$(python3 $(ECO3_FLOW)/check_held.py --base $(ECO3_START)/final.def --eco $(ECO3_BUILD)/3_4_check_bad.def \
+	out=$$(python3 $(ECO3_FLOW)/check_held.py --base $(ECO3_START)/final.def --base-name '$(ECO3_BASE_NAME)' \
+	  --eco $(ECO3_BUILD)/3_4_check_bad.def \
 	  --nets $(ECO3_PATCH)_nets.txt $(ECO3_LAYER_ARGS) --report $(ECO3_BUILD)/3_4_check_bad.rpt); status=$$?; \
 	echo "$$out"; [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL held net' <<< "$$out")" -eq 1 ] \
-	  && grep -qF "FAIL held net $$net differs from 1.4" <<< "$$out"
+	  && grep -qF "FAIL held net $$net differs from $(ECO3_BASE_NAME)" <<< "$$out"
 
 eco3-xor-bad: $(ECO3_BUILD)/3_7_xor.rpt
 	@layer=$$(python3 $(ECO3_FLOW)/bad_cases.py gds --input $(ECO3_BUILD)/final.gds --layer 50/0 \
 	  --output $(ECO3_BUILD)/3_7_xor_bad.gds) || exit 1; \
-	out=$$(python3 $(ECO3_FLOW)/check_gds.py --base $(ECO3_START)/final.gds --eco $(ECO3_BUILD)/3_7_xor_bad.gds \
+	out=$$(python3 $(ECO3_FLOW)/check_gds.py --base $(ECO3_START)/final.gds --base-name '$(ECO3_BASE_NAME)' \
+	  --eco $(ECO3_BUILD)/3_7_xor_bad.gds \
 	  --layers '$(ECO3_LAYERS)' --threads $(THREADS) --report $(ECO3_BUILD)/3_7_xor_bad.rpt); status=$$?; \
 	echo "$$out"; [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL  ' <<< "$$out")" -eq 1 ] && grep -q "^FAIL    $$layer:" <<< "$$out"
 

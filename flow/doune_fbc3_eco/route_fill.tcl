@@ -35,4 +35,4 @@ foreach fill [$block getFills] {
   }
 }
 close $channel
-puts "fill on $layers: 1.4's $removed shapes taken out, $added drawn anew"
+puts "fill on $layers: $::env(ECO3_BASE_NAME)'s $removed shapes taken out, $added drawn anew"

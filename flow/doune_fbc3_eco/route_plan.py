@@ -1,4 +1,4 @@
-"""How each touched net of the ECO is routed, from 1.4's routed DEF and the patched one."""
+"""How each touched net of the ECO is routed, from the start design's routed DEF and the patched one."""
 
 import argparse
 import sys
@@ -9,7 +9,9 @@ import net_trim
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="1.4's routed DEF")
+    parser.add_argument("--base", required=True, help="routed DEF of the start design")
+    parser.add_argument("--base-name", required=True,
+                        help="the start design as messages name it, such as 'release 1.4'")
     parser.add_argument("--patched", required=True)
     parser.add_argument("--nets", required=True, help="touched nets, one a line")
     parser.add_argument("--layers", required=True, help="layers that the ECO may change")
@@ -21,6 +23,7 @@ def main():
     parser.add_argument("--cut-vias", action="store_true",
                         help="a cut-back via with nothing below it goes, even on the landing of a via of other layers")
     options = parser.parse_args()
+    base_name = options.base_name
 
     base = def_text.Def(options.base)
     patched = def_text.Def(options.patched)
@@ -40,10 +43,10 @@ def main():
                      if name not in base_nets
                      or def_text.connections(text) != def_text.connections(base_nets[name]))
     for name in sorted(set(changed) - set(touched)):
-        faults.append(f"net {name} has other pins than in 1.4 but is not in the touched list")
+        faults.append(f"net {name} has other pins than in {base_name} but is not in the touched list")
     for name in sorted(set(base_nets) - set(patched_nets)):
         if name not in touched:
-            faults.append(f"net {name} of 1.4 is gone from the patch but is not in the touched list")
+            faults.append(f"net {name} of {base_name} is gone from the patch but is not in the touched list")
 
     # New nets are routed whole, and so are nets that lost pins or were
     # released and lie on the ECO's layers alone. A net that lost pins and
@@ -64,7 +67,8 @@ def main():
                 continue
             used = def_text.wiring_layers(def_text.split_net(base_nets[name])[1], layer_names, vias)
             if used - allowed:
-                faults.append(f"net {name} is gone and its 1.4 wiring uses {' '.join(sorted(used - allowed))}")
+                faults.append(f"net {name} is gone and its wiring in {base_name} uses "
+                              f"{' '.join(sorted(used - allowed))}")
             rows.append(("removed", name, []))
             continue
         now = def_text.connections(patched_nets[name])
@@ -89,7 +93,7 @@ def main():
             added = sorted(set(added) | set(orphans))
             if fault:
                 faults.append(f"net {name} lost pins and cannot be cut back: {fault}, "
-                              f"and its 1.4 wiring uses {' '.join(sorted(used - allowed))}")
+                              f"and its wiring in {base_name} uses {' '.join(sorted(used - allowed))}")
                 continue
             trimmed += [(name, shape) for shape in removed]
         wirings[name] = net_trim.wiring_text(kept)
@@ -112,7 +116,7 @@ def main():
         if name in touched:
             continue
         if name not in base_nets or name not in patched_nets:
-            faults.append(f"released net {name} is not a net of 1.4 and of the patch")
+            faults.append(f"released net {name} is not a net of {base_name} and of the patch")
             continue
         used = def_text.wiring_layers(def_text.split_net(base_nets[name])[1], layer_names, vias)
         if used <= allowed:

@@ -1,4 +1,4 @@
-"""1.4's GDS with the ECO's layers taken from a GDS of the ECO's DEF."""
+"""The start design's GDS with the ECO's layers taken from a GDS of the ECO's DEF."""
 
 import argparse
 import os
@@ -48,7 +48,9 @@ def placements(cell, keep):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="1.4's final GDS")
+    parser.add_argument("--base", required=True, help="final GDS of the start design")
+    parser.add_argument("--base-name", required=True,
+                        help="the start design as messages name it, such as 'release 1.4'")
     parser.add_argument("--new", required=True, help="GDS made from the ECO's DEF")
     parser.add_argument("--layers", required=True, help="layers that the ECO may change")
     parser.add_argument("--map", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2",
@@ -132,7 +134,7 @@ def main():
 
     base.write(options.output)
     print(f"splice: GDS layers {' '.join(str(number) for number in sorted(changed))} from {options.new}, "
-          f"{replaced} cell layers replaced, {removed} placements of 1.4 taken out, {added} put in, "
+          f"{replaced} cell layers replaced, {removed} placements of {options.base_name} taken out, {added} put in, "
           f"{len(base_mixed)} mixed placements the same")
 
 

@@ -5,6 +5,7 @@ ECO4_BUILD ?= $(BUILD)/doune_fbc4_eco
 ECO4_START ?= $(FBC4_BUILD)
 ECO4_LANE ?= $(FBC4_LANE)
 ECO4_LANE_BUILD ?= $(BUILD)/$(ECO4_LANE)
+ECO4_BASE_NAME ?= release 1.6
 ECO4_LANE_VIEWS = $(ECO4_LANE_BUILD)/views
 ECO4_SYNTH_DIR := $(SYNTH_DIR)/doune_fbc4_eco
 
@@ -40,7 +41,8 @@ $(ECO4_BUILD)/start.stamp: FORCE
 # net is tapped only where its cone has the structure of the net of its name
 # in 1.6's synthesized netlist (--check-taps).
 ECO4_LIBS = $(LIBS_TOP) $(ECO4_LANE_VIEWS)/$(ECO4_LANE)_slow.lib
-ECO4_NETLIST_ARGS = --loose-support --inside --check-taps --max-fanout 7 --start $(ECO4_START)/1_synth.v --new $(ECO4_BUILD)/1_synth.v \
+ECO4_NETLIST_ARGS = --loose-support --inside --check-taps --max-fanout 7 --start $(ECO4_START)/1_synth.v \
+  --base-name '$(ECO4_BASE_NAME)' --new $(ECO4_BUILD)/1_synth.v \
   $(foreach lib,$(ECO4_LIBS),--liberty $(lib))
 
 eco4-netlist-patch: $(ECO4_BUILD)/1_patch.txt
@@ -101,7 +103,8 @@ ECO4_MAX_FANOUT ?=
 ECO4_PATCH_ENV = THREADS=$(THREADS) CHIP_BUILD=$(ECO4_START) STAGE_IN=$(ECO4_STAGE_IN) CHIP_SDC=$(SDC_TOP) \
   CHIP_MACROS='$(MACROS_TOP)' CHIP_LANE=$(ECO4_LANE) LANE_LEF=$(ECO4_LANE_VIEWS)/$(ECO4_LANE).lef \
   LANE_LIB=$(ECO4_LANE_VIEWS)/$(ECO4_LANE)_slow.lib LANE_NETLIST=$(ECO4_LANE_BUILD)/1_synth.v \
-  ECO3_BUILD=$(ECO4_BUILD) ECO3_SPARES=$(ECO4_BUILD)/1_spares.txt $(if $(ECO4_MAX_FANOUT),ECO_MAX_FANOUT=$(ECO4_MAX_FANOUT))
+  ECO3_BUILD=$(ECO4_BUILD) ECO3_SPARES=$(ECO4_BUILD)/1_spares.txt ECO3_BASE_NAME='$(ECO4_BASE_NAME)' \
+  $(if $(ECO4_MAX_FANOUT),ECO_MAX_FANOUT=$(ECO4_MAX_FANOUT))
 
 eco4-patch: $(ECO4_BUILD)/2_patch.odb
 

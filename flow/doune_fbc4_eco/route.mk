@@ -6,6 +6,7 @@ ECO4_START ?= $(FBC4_BUILD)
 ECO4_PATCH ?= $(ECO4_BUILD)/2_patch
 ECO4_LANE ?= $(FBC4_LANE)
 ECO4_LANE_BUILD ?= $(BUILD)/$(ECO4_LANE)
+ECO4_BASE_NAME ?= release 1.6
 
 ECO4_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
 
@@ -26,7 +27,8 @@ ifneq ($(CHIP_BUILD),$(ECO4_GDS_DIR))
 
 ECO4_ENV = THREADS=$(THREADS) ECO3_BUILD=$(ECO4_BUILD) ECO3_LAYERS='$(ECO4_LAYERS)' CHIP_MACROS='$(MACROS_TOP)' \
   LANE_LEF=$(ECO4_LANE_BUILD)/views/$(ECO4_LANE).lef LANE_LIB=$(ECO4_LANE_BUILD)/views/$(ECO4_LANE)_slow.lib \
-  CHIP_SDC=$(SDC_TOP) ECO3_HOOKS=$(ECO3_HOOKS) ECO3_NETS=$(ECO4_PATCH)_nets.txt ECO3_RELEASE=$(ECO4_RELEASE)
+  CHIP_SDC=$(SDC_TOP) ECO3_HOOKS=$(ECO3_HOOKS) ECO3_NETS=$(ECO4_PATCH)_nets.txt ECO3_RELEASE=$(ECO4_RELEASE) \
+  ECO3_BASE_NAME='$(ECO4_BASE_NAME)'
 
 # stage: log name, script
 define eco4_session
@@ -47,7 +49,8 @@ $(ECO4_BUILD)/3_1_route.stamp: FORCE
 	  $(ECO3_FLOW)/net_trim.py $(ECO3_FLOW)/def_text.py $(ECO3_FLOW)/route.tcl $(ECO4_RELEASE) --text "$(ECO4_LAYERS)"
 
 $(ECO4_BUILD)/3_1_route.def: $(ECO4_BUILD)/3_1_route.stamp
-	python3 $(ECO3_FLOW)/route_plan.py --base $(ECO4_START)/final.def --patched $(ECO4_PATCH).def \
+	python3 $(ECO3_FLOW)/route_plan.py --base $(ECO4_START)/final.def --base-name '$(ECO4_BASE_NAME)' \
+	  --patched $(ECO4_PATCH).def \
 	  --nets $(ECO4_PATCH)_nets.txt --layers '$(ECO4_LAYERS)' $(foreach lef,$(ECO4_ROUTE_LEFS),--lef $(lef)) \
 	  --plan $(ECO4_BUILD)/3_1_route_plan.txt --route-def $(ECO4_BUILD)/3_1_route_in.def \
 	  --trimmed $(ECO4_BUILD)/3_1_route_trimmed.txt $(if $(ECO4_RELEASE),--release $(ECO4_RELEASE)) --cut-vias
@@ -73,14 +76,15 @@ $(ECO4_BUILD)/final.def: $(ECO4_BUILD)/3_2_splice.def $(ECO3_FLOW)/route_fill.tc
 	if [ -z "$$layers" ]; then cp $< $@; exit 0; fi; \
 	$(ECO4_ENV) ECO3_FILL_LAYERS="$$layers" $(PNR) $(ECO3_FLOW)/route_fill.tcl > $(ECO4_BUILD)/3_3_fill.log 2>&1 \
 	  || { tail -20 $(ECO4_BUILD)/3_3_fill.log; exit 1; }; \
-	python3 $(ECO3_FLOW)/fill_cut.py cut --spliced $< --rules $(ECO4_BUILD)/3_3_fill_rules.json \
+	python3 $(ECO3_FLOW)/fill_cut.py cut --spliced $< --base-name '$(ECO4_BASE_NAME)' \
+	  --rules $(ECO4_BUILD)/3_3_fill_rules.json \
 	  --new $(ECO4_BUILD)/3_3_fill_new.txt --old-shapes $(ECO4_BUILD)/3_1_route_old_shapes.txt \
 	  --old-shapes $(ECO4_BUILD)/3_1_route_trimmed.txt --new-shapes $(ECO4_BUILD)/3_1_route_shapes.txt --output $@
 
 # Held wiring against 1.6's DEF
 $(ECO4_BUILD)/3_4_check.rpt: $(ECO4_BUILD)/final.def $(ECO3_FLOW)/check_held.py
-	python3 $(ECO3_FLOW)/check_held.py --base $(ECO4_START)/final.def --eco $< --nets $(ECO4_PATCH)_nets.txt \
-	  $(ECO4_LAYER_ARGS) --report $@
+	python3 $(ECO3_FLOW)/check_held.py --base $(ECO4_START)/final.def --base-name '$(ECO4_BASE_NAME)' \
+	  --eco $< --nets $(ECO4_PATCH)_nets.txt $(ECO4_LAYER_ARGS) --report $@
 
 # Database, netlist, rule and wiring checks, parasitics and timing
 $(ECO4_BUILD)/final.odb: $(ECO4_BUILD)/final.def $(ECO4_BUILD)/3_4_check.rpt $(ECO3_FLOW)/route_final.tcl $(ECO3_HOOKS)
@@ -102,11 +106,12 @@ $(ECO4_GDS_DIR)/final.gds: $(ECO4_BUILD)/final.odb flow/chip/gds.py flow/chip/fi
 	  -o $(ECO4_GDS_DIR)/final.odb $@
 
 $(ECO4_BUILD)/final.gds: $(ECO4_GDS_DIR)/final.gds $(ECO4_START)/final.gds $(ECO3_FLOW)/splice_gds.py
-	python3 $(ECO3_FLOW)/splice_gds.py --base $(ECO4_START)/final.gds --new $< --layers '$(ECO4_LAYERS)' --output $@
+	python3 $(ECO3_FLOW)/splice_gds.py --base $(ECO4_START)/final.gds --base-name '$(ECO4_BASE_NAME)' \
+	  --new $< --layers '$(ECO4_LAYERS)' --output $@
 
 $(ECO4_BUILD)/3_7_xor.rpt: $(ECO4_BUILD)/final.gds $(ECO3_FLOW)/check_gds.py
-	python3 $(ECO3_FLOW)/check_gds.py --base $(ECO4_START)/final.gds --eco $< --layers '$(ECO4_LAYERS)' \
-	  --threads $(THREADS) --report $@
+	python3 $(ECO3_FLOW)/check_gds.py --base $(ECO4_START)/final.gds --base-name '$(ECO4_BASE_NAME)' \
+	  --eco $< --layers '$(ECO4_LAYERS)' --threads $(THREADS) --report $@
 
 $(ECO4_BUILD)/final.png: $(ECO4_BUILD)/final.odb flow/chip/picture.tcl
 	THREADS=$(THREADS) CHIP_MACROS='$(MACROS_TOP)' LANE_LEF=$(ECO4_LANE_BUILD)/views/$(ECO4_LANE).lef \
@@ -121,15 +126,17 @@ $(ECO4_BUILD)/final.png: $(ECO4_BUILD)/final.odb flow/chip/picture.tcl
 eco4-check-bad: $(ECO4_BUILD)/3_4_check.rpt
 	@net=$$(python3 $(ECO3_FLOW)/bad_cases.py def --input $(ECO4_BUILD)/final.def --nets $(ECO4_PATCH)_nets.txt \
 	  --output $(ECO4_BUILD)/3_4_check_bad.def) || exit 1; \
-	out=$$(python3 $(ECO3_FLOW)/check_held.py --base $(ECO4_START)/final.def --eco $(ECO4_BUILD)/3_4_check_bad.def \
+	out=$$(python3 $(ECO3_FLOW)/check_held.py --base $(ECO4_START)/final.def --base-name '$(ECO4_BASE_NAME)' \
+	  --eco $(ECO4_BUILD)/3_4_check_bad.def \
 	  --nets $(ECO4_PATCH)_nets.txt $(ECO4_LAYER_ARGS) --report $(ECO4_BUILD)/3_4_check_bad.rpt); status=$$?; \
 	echo "$$out"; [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL held net' <<< "$$out")" -eq 1 ] \
-	  && grep -qF "FAIL held net $$net differs from 1.4" <<< "$$out"
+	  && grep -qF "FAIL held net $$net differs from $(ECO4_BASE_NAME)" <<< "$$out"
 
 eco4-xor-bad: $(ECO4_BUILD)/3_7_xor.rpt
 	@layer=$$(python3 $(ECO3_FLOW)/bad_cases.py gds --input $(ECO4_BUILD)/final.gds --layer 50/0 \
 	  --output $(ECO4_BUILD)/3_7_xor_bad.gds) || exit 1; \
-	out=$$(python3 $(ECO3_FLOW)/check_gds.py --base $(ECO4_START)/final.gds --eco $(ECO4_BUILD)/3_7_xor_bad.gds \
+	out=$$(python3 $(ECO3_FLOW)/check_gds.py --base $(ECO4_START)/final.gds --base-name '$(ECO4_BASE_NAME)' \
+	  --eco $(ECO4_BUILD)/3_7_xor_bad.gds \
 	  --layers '$(ECO4_LAYERS)' --threads $(THREADS) --report $(ECO4_BUILD)/3_7_xor_bad.rpt); status=$$?; \
 	echo "$$out"; [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL  ' <<< "$$out")" -eq 1 ] && grep -q "^FAIL    $$layer:" <<< "$$out"
 

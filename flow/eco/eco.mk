@@ -65,7 +65,8 @@ ECO_ENV = THREADS=$(THREADS) CHIP_BUILD=$(ECO_START) STAGE_IN=final CHIP_SDC=$(S
 eco-patch: $(ECO_BUILD)/1_patch.odb
 
 $(ECO_BUILD)/1_patch.txt: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/start.stamp scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py --start $(ECO_START)/1_synth.v --new $(ECO_BUILD)/1_synth.v \
+	python3 scripts/eco_netlist.py --start $(ECO_START)/1_synth.v --base-name 'release 1.0' \
+	  --new $(ECO_BUILD)/1_synth.v \
 	  --routed $(ECO_START)/final.v $(foreach lib,$(ECO_LIBS),--liberty $(lib)) \
 	  --patch $@ --summary $(ECO_BUILD)/1_patch_summary.json
 

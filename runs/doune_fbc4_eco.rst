@@ -264,3 +264,56 @@ since the lanes, the workload and its timing are release 1.6's:
 
 The scale is release 1.6's ratio of the estimate to the lane's sign-off
 figure (runs/doune_fbc4.rst, section Power by lane).
+
+Rerun after the message and comment fixes
+-----------------------------------------
+
+The shared ECO scripts now take the start design's name from their make
+rule, and the comment of flow/doune_fbc4_eco/released_nets.txt lost a line
+break that had left "# stays, and" on a line of its own. Neither should
+change a layout, so we reran the ECO from release 1.6's routed chip in a
+work tree of its own, with both changes on 0cfa145. Its build folder held
+copies of the clean run's doune_fbc4, fbc_lane_lp, eco4 and synth folders
+and the ECO's synthesized netlist and start stamp, and nothing else of the
+ECO's build::
+
+  make eco4-route eco4-final THREADS=4          13.8 minutes
+  make eco4-check-bad eco4-xor-bad eco4-map-bad eco4-map-bad-placed eco4-ci THREADS=4
+
+Release 1.5's ECO was rerun the same way from copies of doune_fbc3, eco3
+and fbc3 (``make eco3-route eco3-final``, 11.2 minutes, then
+``eco3-check-bad`` and ``eco3-xor-bad``).
+
+.. list-table:: Rerun against the clean run at bc4f1f1
+   :header-rows: 1
+
+   * - Output
+     - Compared by
+     - Result
+   * - doune_fbc4_eco final.def
+     - cmp
+     - byte for byte as released (MD5 b3cbf7dd4fb8)
+   * - 1_patch.txt, 1_spares.txt, 2_patch.def, 2_patch.v, 3_1_route_plan.txt,
+       3_1_route.def, 3_2_splice.def, final.v, final.spef
+     - cmp
+     - the same
+   * - final.gds
+     - XOR on every layer against the released GDS
+     - 58 layers, 0 differ
+   * - 2_patch_summary.txt, 3_4_check.rpt, 3_7_xor.rpt
+     - diff
+     - only the start's name, ``release 1.6`` for ``1.4``
+   * - doune_fbc3_eco final.def (release 1.5)
+     - cmp
+     - byte for byte as released (MD5 30602eeaecac)
+
+The bad cases failed as they must, now on the new message::
+
+  FAIL held net _00001_ differs from release 1.6
+  FAIL    50/0: XOR 2 polygons, 28.68 um2, within (867.73, 1115.84) to (868.41, 1187.66)
+  FAIL held net _00001_ differs from release 1.4
+
+``eco4-map-bad`` and ``eco4-map-bad-placed`` named the nearest spare flops
+as before, and ``eco4-ci`` proved the placed patch EQUIVALENT with the same
+patched DEF. The release runs and the sign-off command were not rerun,
+since no input of theirs changed.

@@ -994,3 +994,80 @@ no case. A restart during a late update was checked by reading the RTL.
      - The scan shift simulation through all four chains of the ECO's
        routed netlist and the floorplan check's chain check (make
        own-checks-eco4, check-floorplan-eco4).
+
+10 MHz profile derivative
+-------------------------
+
+The R11 cases come from a review of doune_fbc10 made on the requirements,
+the specification (section 10 MHz profile derivative at 0bcec9f, with the
+sections it builds on), the interface (section 10 MHz profile derivative),
+the kit's SRAM Liberty and LEF, and release 1.8's RTL of the units that the
+derivative keeps. Nothing was simulated. The reviewer worked through a
+sample 9 cycles after the last with a readback and an update in flight in
+one lane, the transmit deadline edge by edge at 85.0 and 89.29 ns with the
+falling-edge first stage and the cancel path at 6 cycles, the TX_D window at
+the slow and fast corners, the sum cascade and its second contribution
+register, the MAC, the update and the buffer window against the swap at 9
+and 10 cycles a sample, the guard's limit, the SRAM read paths, a CLK stop
+that pacing recovers and one that restarts (with both examples of the
+interface), DP_RESET, lock loss and ADAPT_EN cleared with a swap pending,
+the size, die and both floorplan candidates, and the registers. The port
+schedule (a readback waits at most 19 cycles, the update loses one sample
+period to it), the cascade, the estimate queue (7 and 4 cycles to spare),
+the estimator and the guard (190 and 183 samples, 179 for the buffer), the
+SRAM figures (1.22 ns for the residual banks, 0.31 ns for a 1024x32), the
+TX_D window (1.7 ns of setup and 1.3 ns of hold), the restart counts, the
+mode changes, the area table, the macro coordinates and the registers gave
+no case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11-1
+     - serious
+     - Symbol timing's stage 3 formed the four whole 16 x 16 cross products
+       behind the new bank select in one 8.50 ns cycle. Release 1.8's
+       symbol timing splits each product into two 16 x 8 halves because a
+       whole product missed 8.5 ns by 0.55 ns once placed, before any
+       select was put in front of it.
+     - Stage 3 forms the eight halves behind the bank select, and stage 4
+       adds them into p[n] and, with P and p[n-128], into P[n], so the
+       pipeline keeps its 7 stages and its outputs at cycle 7.
+     - Placed timing of the trial netlist at 8.50 ns, slow corner, with
+       the paths into symbol timing's stage 3 and stage 4 registers in the
+       run record; test=symsync and test=workload against the model.
+   * - R11-2
+     - minor
+     - The 4 cycles for stations on the cancel path or the transmit side
+       hold at 117.6 MHz only. At 105.9 MHz (9.44 ns), which the
+       specification allows, the 10-cycle budget ends at 179.4 ns and the
+       crossing at 188.9 ns, 23.6 ns before F(n+2) at 212.5 ns, so a
+       layout with 3 or 4 stations sends every sample as zero there.
+     - The specification limits stations to 2, derived at the lowest CLK,
+       in section Transmit FIFO deadline and its schedule table.
+     - The bus plan's station count on the cancel path and the transmit
+       side; test=workload at 9.44 ns and the fastest RX_CLK, which checks
+       the latency of every sample.
+   * - R11-3
+     - serious
+     - The recovery bound of 80 RX_CLK periods was derived at 10 cycles a
+       sample as the case in which pacing gains least, but below
+       117.6 MHz pacing gains c - 9 cycles a sample. With five samples
+       waiting at 9.00 ns (9.44 cycles a sample) every sample is on time
+       only from j = 97, captured 92 periods after CLK runs again. At
+       105.9 MHz a backlog of four starts no restart and is never worked
+       off, so every sample goes out as zero.
+     - The specification gives the bound in c, which holds the 80 periods
+       from about 112 MHz (8.93 ns), and the interface says so, with
+       92 periods at 9.00 ns and the lasting backlog at the lowest CLK.
+       The design is unchanged, since the part's CLK is 117.6 MHz and the
+       lanes accept no shorter read gap.
+     - test=underrun at 8.50 ns as now, and at 9.00 ns with five samples
+       waiting, which checks every sample from 92 periods after the stop
+       against the model.

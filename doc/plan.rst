@@ -3500,8 +3500,11 @@ output register (fetch, subtract and clip, gain, round and clip, slot), so
 the slot is written 7 or 8 cycles after the first CLK edge that follows
 R(n+1), that is 144.5 to 161.5 ns after R(n). The budget's 10 cycles end at
 170.0 ns. From there to F(n+2) are 42.5 ns, 5 cycles. The constraints bound
-the count's crossing at one CLK period, so 4 cycles (34 ns) remain for any
-station that a layout needs on the cancel path or the transmit side. A
+the count's crossing at one CLK period, so 4 cycles (34 ns) remain at
+117.6 MHz. The part must also work at the lowest CLK of section Update
+deadline guard at 10 MHz, 105.9 MHz (9.44 ns), where the budget's 10 cycles
+end at 179.4 ns and the crossing at 188.9 ns, 23.6 ns before F(n+2). A layout
+may therefore add at most 2 stations on the cancel path or the transmit side. A
 count never reaches the first stage as early as F(n+1) (127.5 ns), and if
 it did the reader would still take slot n only at F(n+3), because it reads
 the slots in order by its own count.
@@ -3714,10 +3717,10 @@ latest at the edge that ends cycle 7. The pipeline is therefore 7 stages:
      - read registers at the pins
      - residual bank write of r16[n]
    * - 3
-     - bank select, the four 16 x 16 cross products
+     - bank select, the eight 16 x 8 halves of the four cross products
      -
    * - 4
-     - p[n] and P[n] from P, p[n] and p[n-128]
+     - p[n] from the halves, and P[n] from P, the halves and p[n-128]
      -
    * - 5
      - M[n]
@@ -3730,7 +3733,10 @@ latest at the edge that ends cycle 7. The pipeline is therefore 7 stages:
        n + 1
      -
 
-Each memory makes two accesses a sample, both within stages 1 to 5, so
+Each cross product is formed as two 16 x 8 halves, on old's unsigned low
+byte and its signed high byte, as in release 1.8, because a whole 16 x 16
+product missed 8.5 ns by 0.55 ns once placed, and the halves are added in
+stage 4. Each memory makes two accesses a sample, both within stages 1 to 5, so
 samples 9 cycles apart never meet on a port. Neither memory feeds the
 metric before it has been written since reset, as before.
 
@@ -3820,7 +3826,8 @@ Per sample, at 9 cycles between receive FIFO reads:
    * - Cancel path to the transmit FIFO slot
      - 6 at most (5 in the RTL)
    * - Slot write to the count's first stage at F(n+2)
-     - 5, one of them the crossing's bound, so 4 for stations
+     - 5, one of them the crossing's bound, so 4 for stations at 117.6 MHz
+       and 2 at 105.9 MHz, which is the limit
    * - Lane sweep after the shift, 8 reads
      - 8, leaving 1 free port cycle (2 at 10 cycles a sample)
    * - Sum cascade, 2 cycles a lane, to lane 0's sum
@@ -4058,8 +4065,8 @@ Quiet samples
     estimate and the rule of 16 LANES + 4 = 68 samples holds as before,
     with its seven-bit count.
 
-The bound of section Recovery after a CLK stop follows at 10 cycles a
-sample, where pacing gains least, with CLK running again at time T. A
+The bound of section Recovery after a CLK stop follows at 117.6 MHz and the
+fastest RX_CLK, 10 cycles a sample, with CLK running again at time T. A
 sample normally reaches its slot 9 cycles after it enters the receive FIFO,
 and its deadline is F(n+2) less the crossing, 14 cycles, so a sample may be
 read 5 cycles late and still be sent. The j-th waiting sample is read
@@ -4073,6 +4080,16 @@ T, and new sample 68 at most 78 periods after T. So from the sample captured
 80 RX_CLK periods (16 LANES + 16) after CLK runs again, every sample leaves
 TX_D exactly four periods after its capture with the reference model's
 value, the same count as doune_fbc4 and half its time.
+
+Pacing gains less at a lower CLK. With c cycles a sample it gains c - 9
+cycles a sample, a sample may be read 1.5 c - 10 cycles late, and with five
+waiting every sample from j = (3.5 c + 10) / (c - 9) on is on time. The bound
+of 80 periods therefore holds with CLK at about 112 MHz (8.93 ns) or faster
+at the fastest RX_CLK. At 9.00 ns (9.44 cycles a sample) pacing puts every
+sample on time only from j = 97, captured 92 periods after T. At the lowest
+CLK of 105.9 MHz pacing gains nothing, so a backlog of up to four samples,
+which starts no restart, is never worked off, and every sample is sent as
+zero until a restart or DP_RESET.
 
 The hold ends 66 to 68 CLK cycles after CLK runs again. Where an RX_CLK
 rising edge R(j) lies from 20 ns before the 66th cycle to 20 ns after the

@@ -1832,3 +1832,256 @@ under update (whose cost the model does not follow), gate-level runs of the
 late cases, and RX_CLK other than 170 ns at the slow CLK periods. The CLK
 limit runs are recorded in the run record of the CLK limit runs of the
 four-lane parts.
+
+10 MHz derivative bench
+-----------------------
+
+doune_fbc10 (release 1.9) is verified with release 1.8's bench under
+doune_fbc10/tb.patch, which `make fbc10-sources` applies after the
+derivative's RTL patches (design file designs/doune_fbc10.json). The bench
+reads every case from tests/cases/lanes10, the clip cases included, and the
+twelve runs keep their names. Release 1.8's four late runs are gone, since
+no CLK that the per-sample schedule carries makes an update late
+(specification, section Update deadline guard at 10 MHz). Instead three runs
+enable UPDATE_LATE alone and fail if IRQ rises at any time, so every swap
+position is watched, and read IRQ_PENDING at the end.
+
+Pins and timing
+~~~~~~~~~~~~~~~
+
+The bench acts as the transceiver of the interface specification (section
+10 MHz profile derivative):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What the bench does
+   * - RX_D
+     - Holds each value to 5 ns after the edge, drives its inverse from 5 to
+       20 ns and the next value from 20 ns on, so that a capture anywhere in
+       the window fails. The workload run changes RX_D once, at 20 ns,
+       because its activity gives the power figure.
+   * - TX_D
+     - Taken 20 ns before each RX_CLK edge. A change less than 20 ns before
+       a TX_CLK edge or up to 5 ns after it fails, except in the edge's own
+       time step, where a run without cell delays launches the next value.
+       Changes while RST_N is low, and for two periods after DP_RESET is
+       set, are not held to the window.
+   * - Latency
+     - Every sample of every run four RX_CLK periods after its capture.
+   * - LOCK
+     - 15 to 16 CLK cycles after R(n), n being the model's first sample in
+       the new state, and at most 1.5 periods after F(n). One sample early
+       or late falls outside the cycle count.
+   * - CLK stops
+     - CLK stops 5 ns before R(k+1). A stop that ends in a restart runs CLK
+       again 65 ns after its last edge, and the bench derives new sample 0
+       from the hold's end at 66 to 68 cycles, failing if any edge lies
+       within 20 ns of it (k+17 for seven edges, k+22 for twelve).
+   * - Restart
+     - LOCK low 7 CLK cycles after CLK runs again, new samples 0 to 67 zero
+       and new sample 68, which the case must send nonzero, exact.
+
+The interface specification's stop examples start 30 ns before R(k+1). At
+85.0 ns the slot of sample k - 1 is written 59.5 to 76.5 ns after R(k)
+(specification, section Transmit FIFO deadline), after such a stop has
+begun, so k - 1 goes out as zero as well, which neither the examples nor
+the model's stop cases allow. With 30 ns the derivative's RTL sent samples
+6,921 and 9,299 of test=underrun and 6,999 of test=overrun as zero. From 5 ns
+before R(k+1) the outcomes of the examples hold.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RX_CLK, CLK (ns)
+     - What changes from release 1.8
+   * - test=workload
+     - 85.0, 8.50
+     - Case workload (16,128 samples, 9 swaps). UPDATE_LATE watched. One
+       readback selection lands in the middle of the first update (expected
+       from sample 6,579 for 32 periods), after five selections of lane 0,
+       since a frame spans 41 samples. LOCK, SYMBOL_END (1,151, so bit 10
+       counts), IRQ_PENDING 0x0001 and seven taps, at least one in every
+       lane, at the end. FIGURE msps must reach 11.2.
+   * - test=slow
+     - 94.0, 8.50
+     - Case slow at the slowest RX_CLK.
+   * - test=phase
+     - 85.0, 9.44
+     - Case workload at the lowest CLK. A sample period is 9.004 cycles, so
+       the receive pointer crosses 0.04 ns later each sample and sweeps the
+       cycle every 236 samples. Every sample and its latency, UPDATE_LATE
+       watched through nine updates, LOCK, SYMBOL_END and the taps. The
+       model gives the same stream there, 191 samples before each swap.
+   * - test=rst
+     - 89.29, 8.50
+     - RST_N rises 60 ns after an edge, then the ID read in the first frame.
+   * - test=dp_reset
+     - 89.29, 8.50
+     - As before.
+   * - test=spi
+     - 85.0, 8.50
+     - PROFILE reads 0x000A at reset, after writes of 0x0000 and 0xFFFF and
+       after RST_N. LANES must read 4.
+   * - test=symsync
+     - 85.0, 8.50
+     - The STATUS read is placed 11 samples ahead of lock, so that bit 24
+       still comes 150 ns before F(4,608).
+   * - test=fullscale
+     - 85.0, 8.50
+     - Release 1.5's and 1.6's clip steps on the layout below.
+   * - test=drift
+     - 85.0, 8.50
+     - UPDATE_LATE watched across the capture that pred's move abandons.
+   * - test=silence
+     - 85.0, 8.50
+     - As before, all six events enabled.
+   * - test=underrun
+     - 85.0, 8.50 and 9.00
+     - A second stop recovered by pacing: five edges from sample 7,338, with
+       CLK at 9.00 ns until the backlog is gone. Samples k to k+2 zero, k+3
+       to k+96 zero or their value, every later one exact (specification,
+       section Recovery at 10 MHz, j = 97), underrun alone pending and LOCK
+       held. The restarting stop follows at 9,300.
+   * - test=overrun
+     - 85.0, 8.50
+     - New sample 0 at k+22, and the first exact one at k+90.
+
+The clip cases keep release 1.5's pattern, but an SPI frame spans twice as
+many samples at 85.0 ns, so every slot counted in samples is doubled. The
+sweep's phases count CLK cycles and stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot (samples)
+     - Five MHz
+     - 10 MHz
+   * - edges lead (cfg word 14), cancel_off lead
+     - 64, 128
+     - 128, 256
+   * - probe slot, probe at
+     - 32, 26
+     - 64, 52
+   * - gap, stretch, tail
+     - 32, 96, 40
+     - 64, 192, 80
+   * - sweep slot, setter at, probe at, lead
+     - 24, 4, 20, 20
+     - 48, 8, 40, 40
+   * - stops: late, dropped
+     - 96, 200
+     - 192, 400
+   * - stops: probe after the quiet samples, last after the probe, tail,
+       replay
+     - 28, 96, 40, 64
+     - 64, 192, 80, 128
+
+Results
+~~~~~~~
+
+Against the derivative's RTL before its patches were committed, with the
+committed cases and with clip cases made by the derivative's generator on
+the layout above, every run passes with Verilator and the simulator. With
+Verilator (one thread each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seconds
+     - Figures
+   * - test=workload
+     - 2.58
+     - FIGURE msps 11.765, LOCK 15.50 cycles after R(3,456), readback
+       selected at sample 6,595
+   * - test=slow
+     - 0.38
+     -
+   * - test=phase
+     - 2.52
+     - LOCK 15.42 cycles after R(3,456), 103.0 ns after F(3,456)
+   * - test=rst
+     - 0.39
+     -
+   * - test=dp_reset
+     - 0.48
+     -
+   * - test=spi
+     - 0.96
+     -
+   * - test=symsync
+     - 1.17
+     - LOCK rose and fell 15.50 cycles after R(4,608) and R(9,892)
+   * - test=fullscale
+     - 1.12
+     - the sweep's clear met the clip at phase 3
+   * - test=drift
+     - 1.34
+     -
+   * - test=silence
+     - 0.52
+     -
+   * - test=underrun
+     - 1.63
+     - 12 of 14 and 70 of 94 samples sent as zero after the two recovered
+       stops, LOCK fell 3.5 cycles after CLK ran again
+   * - test=overrun
+     - 1.90
+     - LOCK rose again 15.15 cycles after R(11,542)
+   * - total
+     - 15.0
+     -
+
+The committed clip cases keep the five-MHz layout, and test=fullscale stops
+at its layout check on them (sample 90 of case edges must not clip).
+
+We planted faults in scratch copies of that RTL and ran the simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Result
+   * - TX_D 25 ns after the edge
+     - test=rst
+     - fails on the 20 ns setup at 89.29 ns (it passes test=slow, where 25 ns
+       is inside the window of a 94 ns period)
+   * - TX_D 3 ns after the edge
+     - test=slow
+     - fails on the 5 ns hold
+   * - TX_D 10 ns after the edge
+     - test=slow
+     - passes
+   * - RX_CLK 8 ns late inside the chip
+     - test=slow
+     - fails from sample 0 on the inverted RX_D
+   * - RX_CLK 3 ns late inside the chip
+     - test=slow
+     - passes
+   * - PROFILE reads 0
+     - test=spi
+     - fails
+   * - SYMBOL_END of 10 bits
+     - test=workload
+     - fails, 0x007F read for 0x047F
+   * - LOCK one CLK cycle late
+     - test=symsync
+     - fails, 16.50 cycles after R(4,608)
+   * - 69 quiet samples
+     - test=overrun
+     - fails at new sample 68
+   * - UPDATE_LATE raised with lock gained
+     - test=drift, test=phase
+     - fails at sample 3,457 and on IRQ_PENDING 0x0021
+
+Not covered: a backlog at the lowest CLK, which is never worked off and
+sends every sample as zero, a stop at 9.00 ns that ends in a restart, and
+UPDATE_LATE being set, which no run at a CLK that the schedule carries can
+do.

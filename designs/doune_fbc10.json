@@ -4,7 +4,6 @@
     "build/fbc10/src/rtl/fbc_pkg.sv",
     "build/fbc10/src/rtl/fbc_sram_64x64.sv",
     "build/fbc10/src/rtl/fbc_sram_64x64_mask.sv",
-    "build/fbc10/src/rtl/fbc_sram_256x48.sv",
     "build/fbc10/src/rtl/fbc_sram_512x32.sv",
     "build/fbc10/src/rtl/fbc_sram_256x64.sv",
     "build/fbc10/src/rtl/fbc_sram_2p_64x64.sv",
@@ -12,6 +11,7 @@
     "build/fbc10/src/rtl/fbc_clock_mux.sv",
     "build/fbc10/src/rtl/fbc_clock_inv.sv",
     "build/fbc10/src/rtl/fbc_sync.sv",
+    "build/fbc10/src/rtl/fbc_sync_fall.sv",
     "build/fbc10/src/rtl/fbc_reset_sync.sv",
     "build/fbc10/src/rtl/fbc_delay.sv",
     "build/fbc10/src/rtl/fbc_pad_in.sv",

@@ -23,13 +23,13 @@
     "top": "fbc_tb",
     "files": [
       "build/fbc10/src/rtl/fbc_sram_64x64.sv",
-      "build/fbc10/src/rtl/fbc_sram_256x48.sv",
       "build/fbc10/src/rtl/fbc_sram_512x32.sv",
       "build/fbc10/src/rtl/fbc_sram_256x64.sv",
       "build/fbc10/src/rtl/fbc_sram_2p_64x64.sv",
       "build/fbc10/src/rtl/fbc_clock_mux.sv",
       "build/fbc10/src/rtl/fbc_clock_inv.sv",
       "build/fbc10/src/rtl/fbc_sync.sv",
+      "build/fbc10/src/rtl/fbc_sync_fall.sv",
       "build/fbc10/src/rtl/fbc_reset_sync.sv",
       "build/fbc10/src/rtl/fbc_delay.sv",
       "build/fbc10/src/rtl/fbc_pad_in.sv",

@@ -4202,6 +4202,17 @@ cells, bond pads and seal ring the die grows by 746.16 um as in doune_fbc4,
 to about 2,586 um square (6.69 mm2). Fifteen pads of 80 um fit each side
 between the corner cells. The outline goal is set from the first full pass.
 
+The first synthesis of the derivative's patched RTL (synthesis script of
+every level, 8.50 ns, run record runs/doune_fbc10.rst) gave 21,286 cells at
+the chip level without its lanes, 3,362 of them registers, and 9,297 cells
+in fbc_lane10 without its spares, 1,071 of them registers. The chip comes in
+about 11% under the estimate and the lane about 24% over it, about 9,400
+with its 88 spares, since each of its two complex multipliers is as large as
+fbc_lane_lp's one and the second contribution register and its adders come
+on top. Both stay well inside the locked ceilings. The lane's cells and
+SRAM come to about 198,700 um2 at scan size, 2% over the estimate, so its
+outline grows with them at the first full pass.
+
 fbc_lane10 is sized at 52% of its own contents, about 194,600 um2 of cells
 and SRAM. We keep fbc_lane_lp's height of 325.08 um, so four stacked lanes
 are 1,300.32 um tall as in doune_fbc4, and widen it to about 1,150.4 um

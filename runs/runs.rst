@@ -1182,3 +1182,13 @@ figure that the stage does not give.
      - 0
      -
      - release_1.8.txt, handoff_timing_fbc4_eco.rst
+   * - first synthesis, 2ffe093
+     - doune_fbc10 and fbc_lane10
+     - synthesis
+     - -2.22 (TX_D, ideal TX_CLK)
+     -
+     -
+     -
+     -
+     - 1,720,592 flat
+     - doune_fbc10.rst

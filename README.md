@@ -22,6 +22,7 @@ around the canceller lane:
 | doune_fbc3 | 3, 48, 8.6 us | 8 | fbc_lane_lp since 1.3 | 1.2, a derivative built in full from its RTL; 1.3, its low-power revision; 1.4, with spare cells; 1.5 by metal-only ECO on 1.4 (design name doune_fbc3_eco) |
 | doune_fbc4 | 4, 64, 11.4 us | 9 | fbc_lane_lp | 1.6, a derivative built in full from its RTL, with release 1.5's CLIPPED in its RTL and release 1.4's spare cells; 1.8 by metal-only ECO on 1.6, the update deadline guard and UPDATE_LATE (design name doune_fbc4_eco) |
 | doune_fbc4_133 | 4, 64, 11.4 us | 9 | fbc_lane_133 | 1.7, doune_fbc4's function with CLK at 133.3 MHz (7.50 ns), built and signed off in full from its RTL |
+| doune_fbc10 | 4, 64, 5.7 us at 11.2 MSps | 11 | fbc_lane10 | 1.9 in development: the 10 MHz profile, built in full from its RTL |
 
 ![The routed four-lane chip after release 1.8's metal-only ECO](doc/layout_fbc4_eco.png)
 
@@ -35,8 +36,19 @@ Status
 ------
 
 **Release 1.8, doune_fbc4_eco, is signed off**, and so is every earlier
-release but 1.1. The 10 MHz profile part doune_fbc10 is in development, with
-no figures yet.
+release but 1.1.
+
+The 10 MHz profile part doune_fbc10 (11.2 MSps, 1,152-sample symbols, four
+fbc_lane10 lanes with two complex multipliers each, release 1.9 when it
+closes) is in development and not signed off. Its specification and design
+review R11, model, RTL patches in doune_fbc10/ and bench are in, and at
+commit 2ffe093 the sign-off command's source checks pass (bench_msps
+11.765, lines 99.07%, branches 98.05%, mutants 26 of 30 and 16 of 20). Its
+first synthesis gave 21,286 cells at the chip level and 9,297 in the lane,
+for a core of about 1,822 um square at 52% flat. The floorplan trials and
+the first full pass have not been run (runs/doune_fbc10.rst). `make
+fbc10-sources`, `make fbc10-synth`, `make lane10-equiv` and the fbc10- and
+lane10- layout targets build it.
 
 Each release was signed off by a clean `make signoff` of the commit in its
 row. runs/releases.rst keeps each release's runs, verdicts, design story

@@ -21,7 +21,8 @@ cases:
 # count of rtl/, at the derivative's three lanes in lanes3/, and the clip
 # cases of release 1.5 in clip3/ from the model with its patch. The
 # four-lane cases have their own check, fbc4-cases-check, and release 1.8's
-# late update cases theirs, eco4-cases-check.
+# late update cases theirs, eco4-cases-check, as the 10 MHz cases have
+# fbc10-cases-check.
 CASES_CHECK_IN ?= tests/cases
 CASES_CHECK_OUT ?= $(BUILD)/cases
 
@@ -30,7 +31,7 @@ cases-check: $(BUILD)/eco3/model/fbc_model.py
 	python3 model/make_cases.py --out $(CASES_CHECK_OUT) > /dev/null
 	python3 model/make_cases.py --lanes 3 --out $(CASES_CHECK_OUT)/lanes3 > /dev/null
 	python3 $(BUILD)/eco3/model/make_cases.py --clip --lanes 3 --out $(CASES_CHECK_OUT)/clip3 > /dev/null
-	diff -r -x '*_bad' -x lanes4 -x clip4 -x late4 $(CASES_CHECK_IN) $(CASES_CHECK_OUT)
+	diff -r -x '*_bad' -x lanes4 -x clip4 -x late4 -x lanes10 $(CASES_CHECK_IN) $(CASES_CHECK_OUT)
 
 # A copy of the cases with the two-lane stop_long.cfg in lanes3/ must fail
 # on that file alone.

@@ -1985,10 +1985,11 @@ sweep's phases count CLK cycles and stay.
 Results
 ~~~~~~~
 
-Against the derivative's RTL before its patches were committed, with the
-committed cases and with clip cases made by the derivative's generator on
-the layout above, every run passes with Verilator and the simulator. With
-Verilator (one thread each):
+`signoff run signoff/doune_fbc10.toml --only design,bench -j 3` on the
+sources of `make fbc10-sources` at 2ffe093 gave SIGNOFF PARTIAL with design
+(14 of 14) and bench (17 of 17) passed in 55 s, bench_msps 11.765, and RX_CLK
+applied at 85.0, 89.29 and 94.0 ns and CLK at 8.5 and 9.44 ns. The twelve
+runs took, under Verilator:
 
 .. list-table::
    :header-rows: 1
@@ -1997,51 +1998,51 @@ Verilator (one thread each):
      - Seconds
      - Figures
    * - test=workload
-     - 2.58
+     - 2.37
      - FIGURE msps 11.765, LOCK 15.50 cycles after R(3,456), readback
        selected at sample 6,595
    * - test=slow
-     - 0.38
+     - 0.37
      -
    * - test=phase
-     - 2.52
+     - 1.78
      - LOCK 15.42 cycles after R(3,456), 103.0 ns after F(3,456)
    * - test=rst
-     - 0.39
-     -
-   * - test=dp_reset
      - 0.48
      -
+   * - test=dp_reset
+     - 0.43
+     -
    * - test=spi
-     - 0.96
+     - 0.83
      -
    * - test=symsync
      - 1.17
      - LOCK rose and fell 15.50 cycles after R(4,608) and R(9,892)
    * - test=fullscale
-     - 1.12
+     - 1.03
      - the sweep's clear met the clip at phase 3
    * - test=drift
-     - 1.34
+     - 0.92
      -
    * - test=silence
-     - 0.52
+     - 0.47
      -
    * - test=underrun
-     - 1.63
+     - 1.16
      - 12 of 14 and 70 of 94 samples sent as zero after the two recovered
        stops, LOCK fell 3.5 cycles after CLK ran again
    * - test=overrun
-     - 1.90
+     - 1.48
      - LOCK rose again 15.15 cycles after R(11,542)
    * - total
-     - 15.0
-     -
+     - 12.48
+     - rtl_simulation_s of the sign-off command
 
-The committed clip cases keep the five-MHz layout, and test=fullscale stops
-at its layout check on them (sample 90 of case edges must not clip).
+The same runs passed with the simulator, and on the derivative's RTL before
+its patches were committed.
 
-We planted faults in scratch copies of that RTL and ran the simulator:
+We planted faults in scratch copies of the RTL and ran the simulator:
 
 .. list-table::
    :header-rows: 1

@@ -1052,8 +1052,8 @@ no case.
      - The specification limits stations to 2, derived at the lowest CLK,
        in section Transmit FIFO deadline and its schedule table.
      - The bus plan's station count on the cancel path and the transmit
-       side; test=workload at 9.44 ns and the fastest RX_CLK, which checks
-       the latency of every sample.
+       side; test=phase, the workload case at 9.44 ns and the fastest
+       RX_CLK, which checks the latency of every sample.
    * - R11-3
      - serious
      - The recovery bound of 80 RX_CLK periods was derived at 10 cycles a

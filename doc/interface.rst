@@ -817,10 +817,12 @@ and raises the underrun event, as in section Underrun.
 After a CLK stop, read pacing reads waiting samples 9 CLK cycles apart and
 so gains one cycle a sample at the fastest RX_CLK, and recovers four or
 fewer waiting samples alone, as before. For example, with CLK stopped from
-30 ns before R(k+1) until 10 ns after R(k+3), three samples wait, some of
+5 ns before R(k+1) until 10 ns after R(k+3), three samples wait, some of
 samples k to k+15 go out as zero (k and k+1 always, since their deadlines
 pass while CLK is stopped), and every sample from k+16 on must be sent with
-its value. With six or more waiting the chip restarts. The restart holds for
+its value. A stop that begins earlier in the period can also take sample
+k-1, whose slot is written 59.5 to 76.5 ns after R(k). With six or more
+waiting the chip restarts. The restart holds for
 64 CLK cycles (544 ns, 6.4 periods at 85.0 ns), new sample 0 is captured on
 the third RX_CLK rising edge after it ends, new samples 0 to 67 go out as
 zero, and every later one is sent with its value.
@@ -829,7 +831,7 @@ The hold ends 66 to 68 CLK cycles after CLK runs again, and where a rising
 edge R(j) lies from 20 ns before the 66th cycle to 20 ns after the 68th,
 new sample 0 is captured at R(j+2) or R(j+3), which is not specified. That
 window covers 57 ns of the 85 ns period. For example, with CLK stopped from
-30 ns before R(k+1) until 65 ns after R(k+12), samples k to k+7 wait, k+8 to
+5 ns before R(k+1) until 65 ns after R(k+12), samples k to k+7 wait, k+8 to
 k+12 are dropped, the hold ends 31 to 48 ns after R(k+19), clear of both
 edges, new sample 0 is captured at R(k+22) and R(k+90) captures new sample
 68, the first sent with its value. With CLK running again 10 ns after

@@ -130,7 +130,7 @@ versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at the three lanes, the four chips and the three ECOs' patched copies, the four-lane cases and their bad case, the flow through global placement and the spare stage of doune_fbc, doune_fbc3, doune_fbc4 and doune_fbc4_133 with the lanes' views, equivalence, early constraint checks, the floorplan checks, release 1.8's patch on release 1.6's placed chip with its proof (`make eco4-ci`), its model test and late cases, release 1.6's listed limit at 9.52 ns (`make fbc4-limit-952`), release 1.7's listed misses and restart window runs, and the bad cases of the spare figure, both ECOs' spare mappings, doune_fbc4's own checks, the grade's restart checks, the late cases and the limit run |
+| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at the three lanes, the four chips and the three ECOs' patched copies, the four-lane cases and their bad case, the flow through global placement and the spare stage of doune_fbc, doune_fbc3, doune_fbc4 and doune_fbc4_133 with the lanes' views, equivalence, early constraint checks, the floorplan checks, release 1.8's patch on release 1.6's placed chip with its proof (`make eco4-ci`), its model test and late cases, release 1.6's listed limit at 9.52 ns (`make fbc4-limit-952`), release 1.7's listed misses and restart window runs, doune_fbc10's and fbc_lane10's sources, bench, coverage and mutants, the derivative's model test, cases check, synthesis and lane equivalence, and the bad cases of the spare figure, both ECOs' spare mappings, doune_fbc4's own checks, the grade's restart checks, the late cases and the limit run |
 | `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, the ECO of 1.1 on its routed database, fbc_lane_lp, doune_fbc3 with its spares, the ECO of 1.5 on its routed database, doune_fbc4, the ECO of 1.8 on its routed database, fbc_lane_133, doune_fbc4_133), the whole sign-off run at each, the late update runs on 1.8's routed netlist, and the own checks and floorplan checks on the seven chips, releases 1.0 and 1.1, the three-lane part, the four-lane part with its ECO and its speed grade side by side (`SIGNOFF_ARGS=--record` records the figures) |
 | `make release` | the release bars at the releases' lane and chips (`RELEASE_CHIP`, doune_fbc4_eco with fbc_lane_lp for release 1.8; `RELEASE_CHIP=doune_fbc4_133` for release 1.7 with fbc_lane_133; `RELEASE_CHIP=doune_fbc4` for release 1.6 with fbc_lane_lp; `RELEASE_CHIP='doune_fbc3 doune_fbc3_eco'` for releases 1.4 and 1.5; `RELEASE_CHIP=doune_fbc_eco` gives release 1.1's with fbc_lane) |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports and the pad list in build/handoff/, from a finished sign-off build, with the chip's own lane; release 1.1's chip by default, `HANDOFF_CHIP=doune_fbc4_eco` for release 1.8 (named doune_fbc4, with fbc_lane_lp, doune_fbc4's pad list and the ECO's bus plan), `HANDOFF_CHIP=doune_fbc4_133` for release 1.7 (with fbc_lane_133, its pad list and bus plan, at 7.50 ns), `HANDOFF_CHIP=doune_fbc4` for release 1.6 (with fbc_lane_lp, its pad list and bus plan), `HANDOFF_CHIP=doune_fbc3_eco` for release 1.5 and `HANDOFF_CHIP=doune_fbc3` for release 1.4 (with fbc_lane_lp and the bus plan) and `HANDOFF_CHIP=doune_fbc` for release 1.0's |
@@ -156,7 +156,11 @@ build/ should be a link to a folder outside the work tree; CI makes its own.
 build/ should be a link to a folder outside the work tree; CI makes its own.
 The test command runs its steps in four lanes side by side and holds at most
 15 cores. runs/releases.rst, section The test command, gives its lanes and
-its time on a clean clone.
+its time on a clean clone. With doune_fbc10's sources, model, cases,
+synthesis, lane equivalence and the sign-off command's source checks of
+doune_fbc10 and fbc_lane10 added, a clean clone of becce8e passed 71
+steps in 20.6 minutes with an empty HOME, on a machine that other runs
+were also loading.
 
 Documents
 ---------

@@ -181,6 +181,9 @@ class Layout:
 
 # Channels of the floorplan, each a list of boxes, found from the macros by role
 def channels(layout):
+    # doune_fbc10 has two residual banks and a two-port accumulator.
+    if layout.macros(r"^RM_IHPSG13_2P_64x32", r"u_estimator\."):
+        return tiled(layout, profile10_channels(layout))
     lanes = layout.macros(rf"^{LANE_MASTER}$", "")
     residual = layout.macros(r"^RM_IHPSG13_1P_512x32", r"u_symsync\.")
     window = layout.macros(r"^RM_IHPSG13_1P_64x64", r"u_symsync\.")
@@ -251,6 +254,62 @@ def north_row_channels(core, lanes, stack, residual, window, accumulator, captur
         "over the residual SRAM": [residual],
         "over the product window": [window],
     }
+
+
+def profile10_channels(layout):
+    """Channels of doune_fbc10's arrangements: the capture buffers and the accumulator halves face each other
+    across the estimator band at one edge, the residual banks and the window face the symbol timing band at the
+    other, and the stack stands between them east of the hub column. With the estimator at the north edge the
+    macros are mirrored north to south, channels and all."""
+    lanes = layout.macros(rf"^{LANE_MASTER}$", "")
+    residual = layout.macros(r"^RM_IHPSG13_1P_512x32", r"u_symsync\.")
+    window = layout.macros(r"^RM_IHPSG13_1P_256x64", r"u_symsync\.")
+    captures = layout.macros(r"^RM_IHPSG13_1P_256x64", r"u_estimator\.")
+    accumulator = layout.macros(r"^RM_IHPSG13_2P_64x32", r"u_estimator\.")
+    for role, boxes, count in [("lane", lanes, 0), ("residual", residual, 2), ("window", window, 1),
+                               ("capture", captures, 2), ("accumulator", accumulator, 2)]:
+        if not boxes or (count and len(boxes) != count):
+            raise Unreadable(f"{layout.definition.path}: {len(boxes)} {role} macros, so no channels")
+    west, south, east, north = layout.core
+    mirrored = min(box[1] for box in captures) > min(box[1] for box in residual)
+
+    def flip(box):
+        return (box[0], south + north - box[3], box[2], south + north - box[1]) if mirrored else box
+
+    lanes, residual, window, captures, accumulator = ([flip(box) for box in boxes]
+                                                      for boxes in (lanes, residual, window, captures, accumulator))
+    stack = (min(box[0] for box in lanes), min(box[1] for box in lanes),
+             max(box[2] for box in lanes), max(box[3] for box in lanes))
+    capture_a, capture_b = sorted(captures)
+    accumulator_i, accumulator_q = sorted(accumulator)
+    residual_0, residual_1 = sorted(residual)
+    window = window[0]
+    capture_top = max(capture_a[3], capture_b[3])
+    accumulator_bottom = min(accumulator_i[1], accumulator_q[1])
+    accumulator_top = max(accumulator_i[3], accumulator_q[3])
+    north_row = min(residual_0[1], residual_1[1])
+
+    # The corners east of the capture row, the accumulator row and the north
+    # row are there only when those rows stop short of the core's east edge.
+    regions = {
+        "hub column": [(west, accumulator_top, stack[0], north_row)],
+        "estimator band": [(west, capture_top, east, accumulator_bottom), (capture_b[2], south, east, capture_top),
+                           (accumulator_q[2], accumulator_bottom, east, stack[1])],
+        "accumulator channel": [(stack[0], accumulator_top, accumulator_q[2], stack[1])],
+        "launch column": [(stack[2], stack[1], east, stack[3])],
+        "symbol timing band": [(stack[0], stack[3], east, north_row), (window[0], north_row, window[2], window[1]),
+                               (window[2], north_row, east, north)],
+        "capture gap": [(capture_a[2], south, capture_b[0], capture_top)],
+        "accumulator gap": [(accumulator_i[2], accumulator_bottom, accumulator_q[0], accumulator_top)],
+        "residual gap": [(residual_0[2], north_row, residual_1[0], north)],
+        "window gap": [(residual_1[2], north_row, window[0], north)],
+        "over the lanes": lanes,
+        "over the accumulator": [accumulator_i, accumulator_q],
+        "over the capture buffers": [capture_a, capture_b],
+        "over the residual SRAM": [residual_0, residual_1],
+        "over the product window": [window],
+    }
+    return {name: [flip(box) for box in boxes] for name, boxes in regions.items()}
 
 
 def tiled(layout, regions):

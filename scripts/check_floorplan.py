@@ -230,6 +230,12 @@ def cell_area(definition, masters, lane_master=LANE_MASTER):
     return cells, blocks
 
 
+def idle_spares(definition):
+    """Spare flops whose clock is still tied, which belong to no chain until an ECO takes them."""
+    return {name for name in definition.components if name.startswith("spare_")
+            and definition.net_of.get((name, "CLK"), "").startswith("spare_")}
+
+
 def gap(first, second):
     dx = max(0.0, second[0] - first[2], first[0] - second[2])
     dy = max(0.0, second[1] - first[3], first[1] - second[3])
@@ -393,16 +399,24 @@ def check(args, report):
                 f"{len(macros)} macros, narrowest channel {nearest if nearest is not None else 0:.1f} um (at least {CHANNEL_UM:g})" +
                 (": " + "; ".join(narrow[:3]) if narrow else ""))
 
-    # Macro orientations
+    # Macro orientations: the capture buffers mirrored, or the macros that
+    # the arrangement names, so that every pin edge faces its logic
+    if args.mirrored:
+        flipped = [name for name in macros if re.search(args.mirrored, name.replace("\\", ""))]
+        what = f"{len(flipped)} macros matching {args.mirrored} MX"
+        enough = len(flipped) == args.mirrored_count
+    else:
+        flipped = [name for name in macros if chip.components[name]["master"] == MIRRORED_MACRO]
+        what = f"{len(flipped)} capture buffers MX"
+        enough = len(flipped) == 2
     wrong = []
     for name in macros:
         orient = chip.components[name]["at"][2]
-        wanted = "FS" if chip.components[name]["master"] == MIRRORED_MACRO else "N"
+        wanted = "FS" if name in flipped else "N"
         if orient != wanted:
             wrong.append(f"{name} {orient} (wanted {wanted})")
-    mirrored = sum(chip.components[name]["master"] == MIRRORED_MACRO for name in macros)
-    report.line(not wrong and mirrored == 2, "macro_orientation",
-                f"{mirrored} capture buffers MX, {len(macros) - mirrored} others R0" + (": " + "; ".join(wrong[:3]) if wrong else ""))
+    report.line(not wrong and enough, "macro_orientation",
+                f"{what}, {len(macros) - len(flipped)} others R0" + (": " + "; ".join(wrong[:3]) if wrong else ""))
 
     # Lane stack: unrotated, in index order from the bottom, pins toward the hub
     stack = []
@@ -472,12 +486,14 @@ def check(args, report):
                 f"{signal_pins - len(off)} of {signal_pins} signal pins on the west edge" + (": " + ", ".join(off[:3]) if off else ""))
 
     # Scan chains
-    lane_flops = sum(bool(SCAN_FLOP.match(component["master"])) for component in lane.components.values())
+    lane_idle = idle_spares(lane)
+    lane_flops = sum(bool(SCAN_FLOP.match(component["master"])) for name, component in lane.components.items()
+                     if name not in lane_idle)
     lane_plain = sum(bool(PLAIN_FLOP.match(component["master"])) for component in lane.components.values())
     lane_length, fault = trace(lane, masters, lane.net_of.get(("PIN", "scan_in")), "scan_out", 0, lane_master)
     ok = fault is None and lane_length == lane_flops and lane_plain == 0
     report.line(ok, "lane_chain", f"scan_in to scan_out through {lane_length} of {lane_flops} scan flops, {lane_plain} plain flops"
-                + (f"; {fault}" if fault else ""))
+                + (f", {len(lane_idle)} idle spare flops left out" if lane_idle else "") + (f"; {fault}" if fault else ""))
 
     lengths, faults = [], []
     for chain in range(CHAINS):
@@ -492,19 +508,16 @@ def check(args, report):
         lengths.append(length)
         if fault:
             faults.append(f"chain {chain}: {fault}")
-    # A spare flop whose clock is still tied belongs to no chain until an ECO
-    # takes it.
-    idle_spares = {name for name in chip.components if name.startswith("spare_")
-                   and chip.net_of.get((name, "CLK"), "").startswith("spare_")}
+    chip_idle = idle_spares(chip)
     top_flops = sum(bool(SCAN_FLOP.match(component["master"])) for name, component in chip.components.items()
-                    if name not in idle_spares)
+                    if name not in chip_idle)
     top_plain = sum(bool(PLAIN_FLOP.match(component["master"])) for component in chip.components.values())
     total = top_flops + len(lanes) * lane_flops
     spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
     ok = not faults and sum(lengths) == total and top_plain == 0 and spread <= CHAIN_SPREAD
     report.line(ok, "chip_chains",
                 f"RX_D[k] to TX_D[k] lengths {', '.join(map(str, lengths))} of {total} flops, spread {100 * spread:.1f}% "
-                f"(at most {100 * CHAIN_SPREAD:g}), {top_plain} plain flops, {len(idle_spares)} idle spare flops left out"
+                f"(at most {100 * CHAIN_SPREAD:g}), {top_plain} plain flops, {len(chip_idle)} idle spare flops left out"
                 + (f"; {'; '.join(faults[:2])}" if faults else ""))
 
     # Routing layers, settings and database
@@ -545,6 +558,9 @@ def main():
     parser.add_argument("--lane-lef", default="build/fbc_lane/views/fbc_lane.lef", help="the lane's abstract as the chip reads it")
     parser.add_argument("--lane-master", default=LANE_MASTER, help="the lane's module, as the chip instantiates it")
     parser.add_argument("--lef", action="append", default=[], help="another LEF beside the kit's")
+    parser.add_argument("--mirrored", help="pattern of the macro instances that must be mirrored (MX), "
+                        "the two capture buffers by their master unless given")
+    parser.add_argument("--mirrored-count", type=int, default=0, help="how many macros the --mirrored pattern must match")
     parser.add_argument("--hub", default=HUB,
                         help="name prefix of the cells that the lanes' pin edge must face, the whole cancel path unless named")
     args = parser.parse_args()

@@ -323,8 +323,10 @@ LANE_SIGNOFF_SPEF := $(SIGNOFF_OUT)/$(CHECK_LANE)/parasitics
 # flat timing holds the period that they give to the design's own.
 CHECK_CLOCK ?=
 CHECK_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(CHECK_DESIGN)'))['clocks'][0]['period_ns'])")
+# A chip with constraints of its own names them in CHECK_SDC.
+CHECK_SDC ?= constraints/doune_fbc.sdc
 FLAT_ENV = THREADS=$(THREADS) FLAT_OUT=$(FLAT) CHIP_MACROS='$(CHECK_MACROS)' FLAT_LANE_MASTER=$(CHECK_LANE) \
-  FLAT_DESIGN_PERIOD=$(CHECK_PERIOD) $(CHECK_CLOCK)
+  FLAT_DESIGN_PERIOD=$(CHECK_PERIOD) FLAT_SDC=$(CHECK_SDC) $(CHECK_CLOCK)
 
 $(FLAT)/parasitics.env: FORCE
 	mkdir -p $(FLAT)

@@ -406,6 +406,9 @@ def main():
     parser.add_argument("--spare-limit", type=float, nargs="?", const=SPARE_FLOP_LIMIT_UM,
                         help="hold the largest distance from a register to an idle spare flop to this limit (um), "
                              "for a chip with spares")
+    parser.add_argument("--lane-spare-limit", type=float, nargs="?", const=SPARE_FLOP_LIMIT_UM,
+                        help="hold the largest distance from a lane register to an idle spare flop of the lane to "
+                             "this limit (um), for a lane with spares")
     parser.add_argument("--clk-period", type=float, default=CLK_PERIOD_NS,
                         help=f"functional CLK period in ns ({CLK_PERIOD_NS:g} unless a speed grade gives its own)")
     parser.add_argument("--only", choices=["utilization", "clocks", "cancel", "ir", "sram", "launch", "spares"],
@@ -522,6 +525,21 @@ def main():
                     f"is {distance:.1f} um away, from {name} (at most {args.spare_limit:g})")
     except (Unreadable, KeyError, ValueError) as error:
         report.line(False, "spare_flop_distance", f"cannot read: {error}")
+    except Skipped:
+        pass
+
+    # Spare cells of the lane, judged on a lane that has a limit for them
+    try:
+        if "spares" not in wanted or args.lane_spare_limit is None:
+            raise Skipped
+        idle, count, (distance, name) = spare_cells(args.lane_def)
+        kinds = ", ".join(f"{number} {master.replace('sg13g2_', '')}" for master, number in sorted(idle.items()))
+        flops = sum(number for master, number in idle.items() if FLOP.match(master))
+        report.line(flops > 0 and distance <= args.lane_spare_limit, "lane_spare_flop_distance",
+                    f"{sum(idle.values())} idle spares in the lane ({kinds}); from {count} registers the farthest idle "
+                    f"spare flop is {distance:.1f} um away, from {name} (at most {args.lane_spare_limit:g})")
+    except (Unreadable, KeyError, ValueError) as error:
+        report.line(False, "lane_spare_flop_distance", f"cannot read: {error}")
     except Skipped:
         pass
 

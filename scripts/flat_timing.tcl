@@ -63,9 +63,14 @@ regexp {Found (\d+) unannotated} $annotation -> unannotated
 puts "note  $unannotated drivers without parasitics ($::env(FLAT_PARASITICS))"
 puts $results "FIGURE $mode/unannotated_drivers $unannotated"
 
-# Constraints of the mode, with the tree propagated once it is built
+# Constraints of the mode, the chip's own where it has them, with the tree
+# propagated once it is built
 set ::clock_tree_built $::env(FLAT_PROPAGATED)
-read_sdc constraints/doune_fbc.sdc
+set sdc constraints/doune_fbc.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set sdc $::env(FLAT_SDC)
+}
+read_sdc $sdc
 
 # The constraints take CLK at 8.5 ns unless a speed grade sets its period, so
 # the period read is held to the design's own.

@@ -87,10 +87,14 @@ def chains(chip_path, lane_path, lane_master, report):
     lane_flat = Flat(lane_module, cells)
     chip_flat = Flat(chip_modules["doune_fbc"], cells, {lane_master: lane_module})
 
-    lane_flops = sum(bool(SCAN_FLOP.match(master)) for master in lane_flat.master.values())
+    # A lane with spare cells leaves its idle spare flops out as the chip does.
+    lane_idle = {name for name in lane_flat.master if name.startswith("spare_")
+                 and (lane_flat.net(name, "CLK") or "").startswith("spare_")}
+    lane_flops = sum(bool(SCAN_FLOP.match(master)) for name, master in lane_flat.master.items() if name not in lane_idle)
     length, inverted, _, fault = trace(lane_flat, "scan_in", "scan_out", (0, False), lane_master)
     report.line(fault is None and length == lane_flops, "lane_chain",
-                f"scan_in to scan_out through {length} of {lane_flops} scan flops" + (f"; {fault}" if fault else ""))
+                f"scan_in to scan_out through {length} of {lane_flops} scan flops"
+                + (f", {len(lane_idle)} idle spare flops left out" if lane_idle else "") + (f"; {fault}" if fault else ""))
     lane = (length, inverted)
 
     found, chained_lanes = [], []

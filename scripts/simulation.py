@@ -7,7 +7,8 @@ import subprocess
 from check_floorplan import Unreadable
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-SRAMS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist")
+SRAMS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
+         "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_64x32_c2")
 
 
 def kit_models():
@@ -16,6 +17,7 @@ def kit_models():
         f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
         f"{KIT}/sg13g2_io/verilog/sg13g2_io.v",
         f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_ideal.v",
     ] + [f"{KIT}/sg13g2_sram/verilog/{name}.v" for name in SRAMS]
     for path in models:
         if not os.path.exists(path):

@@ -102,3 +102,68 @@ fbc10-equiv: fbc10-place
 	rm -rf $(EQUIV_ROOT)/doune_fbc10
 	mkdir -p $(EQUIV_ROOT)/doune_fbc10
 	$(call run_equiv,$(EQUIV_ROOT)/doune_fbc10,doune_fbc,$(FBC10_LIBS),$(FBC10_RTL) --blackbox $(FBC10_LANE),,$(realpath $(FBC10_BUILD)/3_3_place.v),$(FBC10_SYNTH_DIR)/stages,CLK RX_CLK SCK,SCAN_EN=0 TEST_MODE=0)
+
+# Own checks
+# doune_fbc4's checks and limits on the derivative's own layout, lane,
+# memories and constraints, with the lane's spares held like the chip's.
+# Slack comes from sign-off's parasitics once a whole run has written them,
+# and from the flow's extraction until then.
+FBC10_CHECK_OUT ?= $(BUILD)/checks/fbc10
+FBC10_CHECKS = CHECK_BUILD=$(FBC10_BUILD) CHECK_SIGNOFF=$(BUILD)/signoff/doune_fbc10 CHECKS=$(FBC10_CHECK_OUT) \
+  CHECK_LANE=$(FBC10_LANE) CHECK_DESIGN=designs/doune_fbc10.json CHECK_MACROS='$(FBC10_MACROS)' CHECK_SDC=$(FBC10_SDC) \
+  BUS_PLAN=flow/doune_fbc10/bus_plan.toml BUS_PLAN_DOC=doc/bus_plan_fbc10.rst BUS_PLAN_DOC_TARGET=bus-plan-doc-fbc10 \
+  BUS_PLAN_FLAT_PARASITICS=1 PAD_LIST=doc/pad_list_fbc10.rst PAD_LIST_TARGET=pad-list-update-fbc10 \
+  PAD_LIST_TITLE='Doune-FBC10 pad list' \
+  FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100 --spare-limit --lane-spare-limit'
+
+.PHONY: own-checks-fbc10 check-floorplan-fbc10 bus-plan-doc-fbc10 pad-list-update-fbc10 lane10-spare-access \
+  own-checks-cases-fbc10
+own-checks-fbc10:
+	@status=0; \
+	for target in $(OWN_CHECKS) lane10-spare-access; do \
+	  $(CHECKS_MAKE) $(FBC10_CHECKS) $$target || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks of doune_fbc10: all passed"; else echo "own checks of doune_fbc10: some failed"; fi; \
+	exit $$status
+
+bus-plan-doc-fbc10:
+	-@$(CHECKS_MAKE) $(FBC10_CHECKS) flat-timing
+	@$(CHECKS_MAKE) $(FBC10_CHECKS) bus-plan-doc
+
+pad-list-update-fbc10:
+	@$(CHECKS_MAKE) $(FBC10_CHECKS) pad-list-update
+
+# Every pin of every spare in the routed lane must take a Via1 clear of other
+# nets' Metal2, and no cell may stand within the plan's two sites of a spare.
+LANE10_SPARE_PADDING := 2
+lane10-spare-access:
+	python3 scripts/spare_access.py --def $(LANE10)/final.def --padding $(LANE10_SPARE_PADDING)
+
+# Each arrangement mirrors the macros whose pins face north: the capture
+# buffers in the south estimator, the residual banks, the window and the
+# accumulator halves in the north one.
+FBC10_MIRRORED = $(if $(findstring arrange_north,$(FBC10_MACRO_PLAN)),--mirrored 'u_symsync\.|u_estimator\.u_accumulator' \
+  --mirrored-count 5,--mirrored 'u_estimator\.u_capture_' --mirrored-count 2)
+
+check-floorplan-fbc10:
+	python3 scripts/check_floorplan.py --chip-build $(FBC10_BUILD) --chip-def $(FBC10_BUILD)/3_4_spares.def \
+	  --lane-master $(FBC10_LANE) --hub 'u_core.u_cancel.t_' $(FBC10_MIRRORED) \
+	  --lane-def $(LANE10)/3_place.def --lane-floorplan $(LANE10)/3_1_scan.def \
+	  --lane-lef $(LANE10)/views/$(FBC10_LANE).lef
+
+# Bad cases of the derivative's own checks of the lane's spares: the spare
+# figure without the spare flops of half the clusters, and the access check
+# with a Metal2 wire of another net laid over a spare's output.
+FBC10_CASES_OUT := $(FBC10_CHECK_OUT)/cases
+
+own-checks-cases-fbc10:
+	mkdir -p $(FBC10_CASES_OUT)
+	grep -Ev '^ *- spare_0[0-3]_sdfrbpq_' $(LANE10)/3_place.def > $(FBC10_CASES_OUT)/lane_spares_bad.def
+	@out=$$(python3 scripts/figures.py --only spares --lane-spare-limit --lane-def $(FBC10_CASES_OUT)/lane_spares_bad.def); \
+	  status=$$?; echo "$$out" | grep lane_spare; [ $$status -eq 1 ] && grep -q '^FAIL  lane_spare_flop_distance' <<< "$$out"
+	python3 scripts/spare_access.py --def $(LANE10)/final.def --cover spare_00_inv_1_0/Y \
+	  --write $(FBC10_CASES_OUT)/lane_access_bad.def > /dev/null
+	@out=$$(python3 scripts/spare_access.py --def $(FBC10_CASES_OUT)/lane_access_bad.def --padding $(LANE10_SPARE_PADDING) \
+	  --list); status=$$?; grep -E '^(FAIL|PASS) ' <<< "$$out"; \
+	  [ $$status -eq 1 ] && grep -q '^spare_00_inv_1_0/Y under' <<< "$$out"
+	@echo "bad cases of doune_fbc10: every check failed on its own"

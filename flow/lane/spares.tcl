@@ -199,15 +199,20 @@ foreach centre $centres {
   }
 
   # Ties, one row under the cluster
+  # Every input of one spare goes to the same tie, because two tie nets on
+  # the close pins of an a22oi left Metal1 spacing faults there.
   set tie_count 0
   set tie_loads 0
   set tie_net NULL
   foreach inst $cells {
+    set inputs {}
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
       }
-      if {$tie_net eq "NULL" || $tie_loads == $max_tie_fanout} {
+    }
+    foreach iterm $inputs {
+      if {$tie_net eq "NULL" || ($iterm eq [lindex $inputs 0] && $tie_loads + [llength $inputs] > $max_tie_fanout)} {
         set tie [odb::dbInst_create $block $tie_master "${prefix}_tielo_$tie_count"]
         $tie setLocation [expr {$centre_x - $row_width / 2 + $tie_count * 2 * $site}] \
           [expr {$centre_y - (($row + 2) / 2 + 1) * $row_height}]
@@ -243,41 +248,43 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# Legalized with their padding, then fixed
+# Legalized with their padding, then fixed. The ties are padded as well,
+# since two abutting ties or a tie beside a spare left Metal1 spacing faults
+# at their pins.
+set padded [lsort -unique [concat $spares $kept]]
 set spare_names {}
-foreach inst $spares {
+foreach inst $padded {
   lappend spare_names [$inst getName]
 }
 set_placement_padding -instances [get_cells $spare_names] -left $spare_padding -right $spare_padding
 detailed_placement
 check_placement -verbose
-foreach inst [concat $spares $kept] {
+foreach inst $padded {
   $inst setPlacementStatus FIRM
 }
 
 # Later legalization keeps its distance too: the padding sites beside each
-# spare become placement blockages, since the padding itself is not kept in
+# spare and tie become placement blockages, since the padding itself is not kept in
 # the database.
 set pad_width [expr {$spare_padding * $site}]
-foreach inst $spares {
+foreach inst $padded {
   set box [$inst getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - $pad_width}] [$box yMin] [$box xMin] [$box yMax]
   odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $pad_width}] [$box yMax]
 }
 
 # No signal wire may pass over a spare's open output on Metal2, where an ECO
-# must drop its via, so each output gets a Metal2 obstruction a spacing wider
-# than the pin. The inputs keep their tie's own via until an ECO takes them.
+# must drop its via, so each output's shape gets a Metal2 obstruction. It is
+# no wider than the pin, since an obstruction a spacing wider closed the
+# a22oi's inputs beside its output to the tie's via. The inputs keep their
+# tie's own via until an ECO takes them.
 set metal2 [[ord::get_db_tech] findLayer Metal2]
-set metal2_spacing [$metal2 getSpacing]
 set outputs 0
 foreach inst $spares {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set box [$iterm getBBox]
-      odb::dbObstruction_create $block $metal2 [expr {[$box xMin] - $metal2_spacing}] \
-        [expr {[$box yMin] - $metal2_spacing}] [expr {[$box xMax] + $metal2_spacing}] \
-        [expr {[$box yMax] + $metal2_spacing}]
+      odb::dbObstruction_create $block $metal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       incr outputs
     }
   }
@@ -304,7 +311,7 @@ foreach register $registers name $register_names {
   }
 }
 set spare_area 0.0
-foreach inst [lsort -unique [concat $spares $kept]] {
+foreach inst $padded {
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }

@@ -19,10 +19,11 @@ FBC10_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist R
 # Lane
 # fbc_lane_lp's settings and stage scripts, with an outline of its own and
 # spare cells. Four lanes stand in the chip's stack, so the lane is low
-# enough to leave the estimator and symbol timing bands about 85 um each in
-# the chip's core of about 1,837 um. The width then puts the estimated
-# 142,500 um2 of cells and spares and the 50,489 um2 SRAM at 52% of 80 rows;
-# the first synthesis fixes both figures.
+# enough to leave the estimator and symbol timing bands about 75 um each in
+# the chip's core of 1,822 um. At 80 rows the lane's first synthesis puts its
+# 144,390 um2 of cells, 2,990 um2 of spares and the 50,489 um2 SRAM at 53.3%
+# of this width. 81 rows at 52.0% would leave the bands 71 um and the launch
+# column 54 um.
 RTL_LANE10 := $(shell python3 flow/rtl_files.py fbc_lane10)
 LANE10_SOURCES := $(FBC10_SRC)/sources.list
 LANE10_SPARE_PLAN := flow/doune_fbc10/lane_spare_plan.tcl

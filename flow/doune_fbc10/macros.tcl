@@ -74,6 +74,26 @@ proc down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# Read data that no logic takes
+# The capture buffers are 64 bits wide for words of 52, and synthesis keeps
+# a net without loads on each bit left over. Those pins are left open, so
+# that every read bit still on a net meets its register at the pins.
+set open_bits 0
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+      incr open_bits
+    }
+  }
+}
+puts "SRAM outputs left open: $open_bits"
+
 # Positions of the arrangement that the chip's settings name
 set channel 40.0
 source $::env(CHIP_MACRO_PLAN)

@@ -43,8 +43,8 @@ reason = "the automatic restart asserts the rx_clk side's reset at once and is r
 # Supplies enter through the core supply pads alone, at each pad's own link
 # to the core ring (VDD on TopMetal2 19.25 um and VSS on TopMetal1 10 um
 # inside the pad's core edge, at the pad's centre), here for the die of
-# 2,583 um around a core of 1,837.08 um. A new core side moves the pads, and
-# these points with them.
+# 2,567.88 um around the first synthesis's core of 1,821.96 um. A new core
+# side moves the pads, and these points with them.
 [power]
-sources.VDD = [["TopMetal2", 568.00, 2282.25], ["TopMetal2", 1864.00, 2282.25], ["TopMetal2", 568.00, 300.75], ["TopMetal2", 1864.00, 300.75]]
-sources.VSS = [["TopMetal1", 712.00, 2273.00], ["TopMetal1", 1720.00, 2273.00], ["TopMetal1", 712.00, 310.00], ["TopMetal1", 1720.00, 310.00]]
+sources.VDD = [["TopMetal2", 566.00, 2266.25], ["TopMetal2", 1853.00, 2266.25], ["TopMetal2", 566.00, 300.75], ["TopMetal2", 1853.00, 300.75]]
+sources.VSS = [["TopMetal1", 709.00, 2257.00], ["TopMetal1", 1710.00, 2257.00], ["TopMetal1", 709.00, 310.00], ["TopMetal1", 1710.00, 310.00]]

@@ -84,8 +84,9 @@ Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA.
 Converter ports
 ---------------
 
-RX_D changes 5 to 40 ns after each RX_CLK edge. I of sample n is taken at
-a rising edge and Q at the following falling edge.
+RX_CLK has a 50% duty cycle. RX_D changes 5 to 40 ns after each RX_CLK
+edge. I of sample n is taken at a rising edge and Q at the following falling
+edge.
 
 TX_D changes between 5 and 45 ns after each TX_CLK edge at the pins. I of
 sample n is meant for the TX_CLK rising edge exactly four RX_CLK periods after
@@ -145,7 +146,8 @@ drops while CLK is stopped would not show.
 When the core finds six or more samples waiting, or sees a dropped sample,
 it restarts its datapath on its own. The restart takes 64 CLK cycles, in which
 the receive and transmit sides are held in reset, TX_D is zero and received
-samples are dropped, and it raises the underrun event. The taps, the
+samples are dropped, and it raises the underrun event in each of its 64
+cycles, so a clearing write made in them leaves the bit set. The taps, the
 coefficient banks, the registers and the SPI port are kept. Lock is released,
 so LOCK falls within 4 CLK cycles and the lock lost event is raised if lock
 was held, and acquisition starts again. Samples are then numbered from a new
@@ -315,7 +317,8 @@ cleared by DP_RESET and by a restart, so neither event is taken from them
 while DP_RESET is set or a restart is under way.
 
 Words 0 to 15 of a lane are coefficient bank 0 and words 16 to 31 bank 1, for
-taps at lags 4 + 16 lane to 19 + 16 lane. STATUS.COEF_BUSY is set from the
+taps at lags 4 + 16 lane to 19 + 16 lane. Bank 0 is active after RST_N and
+DP_RESET, so the first update writes bank 1. STATUS.COEF_BUSY is set from the
 COEF_SELECT write until the four COEF registers hold the new word, which takes
 under 1 us. A lane number of LANES or more reads as zero at once, without a
 lane request. The lane field has two bits, so word numbers run 0 to 31.
@@ -355,13 +358,15 @@ Each reset acts alone as follows.
        (cleared again after release)
      - registers, interrupt state, SPI
      - TX_D zero, LOCK low, received samples dropped, coefficient readbacks
-       answer zero at once
+       answer zero at once, SYMBOL_END reads 0, lock lost is raised if lock
+       was held
      - test=dp_reset (in mid-traffic, readback answers zero while set, GAIN
        kept, samples from the new sample 0), test=workload (both banks of a
        learned tap read zero after it), test=overrun (after an automatic
        restart and relock: LOCK low while set, readback zero, 600 samples
        from the new sample 0, both banks of a learned tap zero, nothing
-       pending)
+       pending after the replay once the bits raised up to the release are
+       cleared)
    * - Automatic restart after a CLK stop
      - receive and transmit interfaces, both FIFOs, the cancel path's
        pipeline and estimate queue, lock
@@ -404,6 +409,9 @@ Where requests meet
    * - Register write during a tap update
      - GAIN, CTRL and STEP take effect at the next sample. A STEP write during
        an update may apply to some taps of that update and not others.
+   * - CTRL write while a sample passes through the core
+     - Each unit takes a CTRL write at its own next sample, so the estimator
+       may act on it one sample before the cancel path.
    * - Event and clearing write in one cycle
      - The pending bit stays set.
    * - Frame and RST_N

@@ -532,9 +532,12 @@ Automatic restart
     once, through the rx_clk reset synchronizer, as under DP_RESET. On the clk
     side the restart clears the read side of the receive FIFO, the written
     count of the transmit FIFO, the cancel path's pipeline and the estimate
-    queue's pointers, which start again with four entries. A sample read in
-    the restart's first cycle is cleared from the cancel path before it
-    reaches the lanes, symbol timing or the estimator. The lanes, their taps
+    queue's pointers, which start again with four entries. Every cancel
+    path stage is cleared while the restart holds, so a sample still in the
+    cancel path when the restart begins (one read in its first cycle or up
+    to three cycles before it) is cleared from it before it reaches the
+    lanes, symbol timing or the estimator, and symbol timing never counts
+    it. The lanes, their taps
     and delay lines, the bank tag, the estimator, the registers and the SPI
     port are kept. Symbol timing keeps its sample count, memories and search,
     and releases lock as at a fourth miss, clearing the agreements and the

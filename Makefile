@@ -20,8 +20,8 @@ cases:
 # The committed cases must be what their generator makes now, at the lane
 # count of rtl/, at the derivative's three lanes in lanes3/, and the clip
 # cases of release 1.5 in clip3/ from the model with its patch. The
-# four-lane cases have their own check, fbc4-cases-check, and release 1.8's
-# late update cases theirs, eco4-cases-check, as the 10 MHz cases have
+# four-lane cases have their own check, fbc4-cases-check, and the update
+# deadline guard's late cases theirs, fbc4-late-cases-check, as the 10 MHz cases have
 # fbc10-cases-check.
 CASES_CHECK_IN ?= tests/cases
 CASES_CHECK_OUT ?= $(BUILD)/cases
@@ -72,6 +72,9 @@ RTL_LANE := $(shell python3 flow/rtl_files.py fbc_lane)
 RTL_LANE_LP := $(shell python3 flow/rtl_files.py fbc_lane_lp)
 RTL_TOP := $(shell python3 flow/rtl_files.py doune_fbc)
 LANE_LP_SOURCES := $(BUILD)/fbc3/src/sources.list
+
+# The SPI access handshake, which every part revised since release 1.8 carries
+SPI_CROSSING_PATCHES := spi_crossing/rtl.patch $(wildcard spi_crossing/tb.patch)
 
 SDC_LANE := constraints/fbc_lane.sdc
 SDC_TOP := constraints/doune_fbc.sdc
@@ -240,8 +243,8 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 -include flow/doune_fbc3_eco/patch.mk
 -include flow/doune_fbc3_eco/route.mk
 
-# Release 1.6, the four-lane derivative, built from its RTL through the chip's
-# own stages
+# The four-lane part, release 1.10: release 1.8's function with the SPI
+# access handshake, built from its RTL through the chip's own stages
 -include flow/doune_fbc4/doune_fbc4.mk
 -include flow/doune_fbc4/cases.mk
 
@@ -249,12 +252,12 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 -include flow/doune_fbc4_133/doune_fbc4_133.mk
 -include flow/doune_fbc4_133/restart_runs.mk
 
-# Release 1.8, the metal-only ECO on release 1.6's routed doune_fbc4
--include flow/doune_fbc4_eco/sources.mk
--include flow/doune_fbc4_eco/patch.mk
--include flow/doune_fbc4_eco/route.mk
--include flow/doune_fbc4_eco/limits.mk
--include flow/doune_fbc4_eco/gatesim.mk
+# The four-lane part's CLK limit runs, its late update cases and model test,
+# and the late update runs on its routed netlist. The scripts of release
+# 1.8's metal-only ECO on release 1.6 (flow/doune_fbc4_eco/) run from
+# release 1.8's commit.
+-include flow/doune_fbc4/limits.mk
+-include flow/doune_fbc4/gatesim.mk
 
 # 10 MHz profile derivative doune_fbc10 and its lane fbc_lane10
 -include flow/doune_fbc10/sources.mk
@@ -312,7 +315,7 @@ FORCE:
 # Every level is rebuilt from its sources to GDS: release 1.0's chip and its
 # lane, release 1.1's ECO on its routed database, release 1.4's doune_fbc3
 # with its spare cells and its low-power lane from their own RTL, release
-# 1.5's metal-only ECO on 1.4's routed database, and release 1.6's
+# 1.5's metal-only ECO on 1.4's routed database, and release 1.10's
 # doune_fbc4 from its own RTL. The sign-off command runs at both lanes and at
 # the five chips, the low-power lane ahead of the chips that place it, and
 # the own checks and floorplan checks follow on the five chips. Each step
@@ -325,18 +328,16 @@ FORCE:
 # check reads that run. Release 1.7's speed grade builds its own lane and
 # runs that lane's sign-off before the chip's, as a fourth part. Its sources
 # come first, since they also make doune_fbc4's model and slow workload
-# bench, which the four-lane part reads only after its layout. Release 1.8's
-# metal-only ECO runs in the four-lane part, after doune_fbc4's sign-off run,
-# since it patches doune_fbc4's routed database, and its late update runs
-# follow on its routed netlist, which the sign-off command's gate-level
-# check leaves out as an extra bench.
+# bench, which the four-lane part reads only after its layout. The four-lane
+# part's late update runs follow its sign-off run on its routed netlist,
+# which the sign-off command's gate-level check leaves out as an extra bench.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS_RELEASED := lane-signoff chip-signoff eco-signoff own-checks own-checks-eco \
   check-floorplan check-floorplan-eco
 SIGNOFF_STEPS_FBC3 := lane-lp-signoff-marked fbc3-signoff eco3-signoff own-checks-fbc3 own-checks-eco3 \
   check-floorplan-fbc3 check-floorplan-eco3
-SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff eco4-signoff eco4-gatesim-late \
-  own-checks-fbc4 own-checks-eco4 check-floorplan-fbc4 check-floorplan-eco4
+SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff fbc4-gatesim-late \
+  own-checks-fbc4 check-floorplan-fbc4
 SIGNOFF_STEPS_FBC4_133 := fbc4-133-sources lane-133 fbc4-133-final lane-133-signoff fbc4-133-signoff \
   own-checks-fbc4-133 check-floorplan-fbc4-133
 SIGNOFF_PARTS := released fbc3 fbc4 fbc4_133
@@ -389,21 +390,21 @@ $(addprefix signoff-part-,$(SIGNOFF_PARTS)):
 	echo $$status > $(BUILD)/signoff_$(@:signoff-part-%=%).status
 
 # Lane of each chip: doune_fbc3 and its ECO place fbc_lane_lp since release
-# 1.3, as doune_fbc4 and its ECO do, the speed grade places its own
+# 1.3, as doune_fbc4 does, the speed grade places its own
 # fbc_lane_133, and release 1.0's chip and its ECO place fbc_lane.
-chip_lane = $(if $(filter doune_fbc4_133,$(1)),fbc_lane_133,$(if $(filter doune_fbc3 doune_fbc3_eco doune_fbc4 doune_fbc4_eco,$(1)),$(FBC3_LANE),fbc_lane))
+chip_lane = $(if $(filter doune_fbc4_133,$(1)),fbc_lane_133,$(if $(filter doune_fbc3 doune_fbc3_eco doune_fbc4,$(1)),$(FBC3_LANE),fbc_lane))
 
 # Release
 # The release bars on the build that make signoff left, at the releases'
-# lane and chips. Release 1.8 is doune_fbc4_eco with fbc_lane_lp.
+# lane and chips. Release 1.10 is doune_fbc4 with fbc_lane_lp.
 # RELEASE_CHIP=doune_fbc4_133 gives release 1.7 with fbc_lane_133,
-# RELEASE_CHIP=doune_fbc4 release 1.6 with fbc_lane_lp,
 # RELEASE_CHIP='doune_fbc3 doune_fbc3_eco' releases 1.4 and 1.5 with
-# the same lane, and RELEASE_CHIP=doune_fbc_eco release 1.1's with fbc_lane.
-# Releases 1.2 and 1.3 are built from their release commits. The lane goes first, since
-# the chips take the lane's passing run as the proof that its GDS is clean,
-# and the chips then run side by side, each with its log in the build folder.
-RELEASE_CHIP ?= doune_fbc4_eco
+# fbc_lane_lp, and RELEASE_CHIP=doune_fbc_eco release 1.1's with fbc_lane.
+# Releases 1.2, 1.3, 1.6 and 1.8 are built from their release commits.
+# The lane goes first, since the chips take the lane's passing run as the
+# proof that its GDS is clean, and the chips then run side by side, each
+# with its log in the build folder.
+RELEASE_CHIP ?= doune_fbc4
 RELEASE_LANE ?= $(call chip_lane,$(firstword $(RELEASE_CHIP)))
 .PHONY: release
 release:
@@ -436,9 +437,8 @@ HANDOFF_RUN ?= the sign-off build in $(BUILD)
 # Release 1.1 hands off the chip after its ECO. HANDOFF_CHIP=doune_fbc gives
 # release 1.0's chip, HANDOFF_CHIP=doune_fbc3 release 1.4's three-lane part
 # HANDOFF_CHIP=doune_fbc3_eco release 1.5's, HANDOFF_CHIP=doune_fbc4
-# release 1.6's four-lane part, HANDOFF_CHIP=doune_fbc4_133 release 1.7's
-# speed grade and HANDOFF_CHIP=doune_fbc4_eco release 1.8's ECO on the
-# four-lane part, each with the lane that it places.
+# release 1.10's four-lane part and HANDOFF_CHIP=doune_fbc4_133 release
+# 1.7's speed grade, each with the lane that it places.
 HANDOFF_CHIP ?= doune_fbc_eco
 HANDOFF_TOP := $(BUILD)/$(HANDOFF_CHIP)
 HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT_DIR)/$(HANDOFF_CHIP)
@@ -453,19 +453,10 @@ HANDOFF_LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_VIEWS)/$(HA
 # three-lane part's files and libraries are named doune_fbc3 so that they
 # cannot be mistaken for theirs, and its pad list is checked against its own
 # routed chip. Release 1.5, the ECO doune_fbc3_eco, is handed off under the
-# name doune_fbc3 too, with the bus plan of its own routed chip. Release
-# 1.8, the ECO doune_fbc4_eco, is handed off under the name doune_fbc4 in
-# the same way, with doune_fbc4's pad list.
+# name doune_fbc3 too, with the bus plan of its own routed chip.
 # The bus plan is not checked here, because its slack comes from the flat
 # timing of the own checks, which hold it to the routed chip in make signoff.
-ifeq ($(HANDOFF_CHIP),doune_fbc4_eco)
-HANDOFF_NAME := doune_fbc4
-HANDOFF_DOCUMENTS := doc/pad_list_fbc4.rst doc/bus_plan_fbc4_eco.rst
-HANDOFF_PAD_CHECK = $(ECO4_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
-HANDOFF_TIMING_RECORD ?= runs/handoff_timing_fbc4_eco.rst
-HANDOFF_TIMING_TITLE := Hand-off timing of doune_fbc4_eco
-HANDOFF_COMMAND := make handoff HANDOFF_CHIP=doune_fbc4_eco
-else ifeq ($(HANDOFF_CHIP),doune_fbc4_133)
+ifeq ($(HANDOFF_CHIP),doune_fbc4_133)
 HANDOFF_NAME := doune_fbc4_133
 HANDOFF_DOCUMENTS := doc/pad_list_fbc4_133.rst doc/bus_plan_fbc4_133.rst
 HANDOFF_PAD_CHECK = $(FBC4_133_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def

@@ -149,7 +149,7 @@ check-floorplan-fbc3:
 	  --lane-def $(FBC3_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC3_CHECK_LANE_BUILD)/3_1_scan.def \
 	  --lane-lef $(FBC3_CHECK_LANE_BUILD)/views/$(FBC3_CHECK_LANE).lef
 
-# Release 1.6, the four-lane derivative
+# The four-lane part, release 1.10
 # Its RTL is the patched copy from make fbc4-sources, and its layout is
 # checked as far as it has got, with doune_fbc3's limits. The bus plan finds
 # the channels of its own macro arrangement. Its slack comes from sign-off's
@@ -269,39 +269,6 @@ check-floorplan-fbc4-133:
 	  --lane-master $(FBC4_133_CHECK_LANE) --hub 'u_core.u_cancel.t_' \
 	  --lane-def $(FBC4_133_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC4_133_CHECK_LANE_BUILD)/3_1_scan.def \
 	  --lane-lef $(FBC4_133_CHECK_LANE_BUILD)/views/$(FBC4_133_CHECK_LANE).lef
-
-# Release 1.8, the metal-only ECO on 1.6's routed doune_fbc4
-# Its RTL is the patched copy from make eco4-sources, and only its routed
-# views are checked, against 1.6's starting floorplan, with doune_fbc4's
-# limits, bus plan and pad list. The bus plan document is the ECO's own,
-# since its slack comes from the ECO's routed chip.
-ECO4_CHECK_BUILD ?= build/doune_fbc4_eco
-ECO4_CHECK_OUT ?= build/checks/eco4
-ECO4_CHECKS = CHECK_BUILD=$(ECO4_CHECK_BUILD) CHECK_SIGNOFF=build/signoff/doune_fbc4_eco CHECKS=$(ECO4_CHECK_OUT) \
-  CHECK_LANE=$(FBC4_CHECK_LANE) CHECK_DESIGN=designs/doune_fbc4_eco.json CHECK_FLOORPLAN=build/doune_fbc4/2_2_scan_swap.def \
-  CHECK_NETLIST_STAGES=final CHECK_LAYOUT_STAGES=final BUS_PLAN=flow/doune_fbc4/bus_plan.toml \
-  BUS_PLAN_DOC=doc/bus_plan_fbc4_eco.rst BUS_PLAN_DOC_TARGET=bus-plan-doc-eco4 BUS_PLAN_FLAT_PARASITICS=1 \
-  PAD_LIST=doc/pad_list_fbc4.rst PAD_LIST_TARGET=pad-list-update-fbc4 PAD_LIST_TITLE='Doune-FBC4 pad list' \
-  FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100 --spare-limit'
-
-.PHONY: own-checks-eco4 check-floorplan-eco4 bus-plan-doc-eco4
-own-checks-eco4:
-	@status=0; \
-	for target in $(OWN_CHECKS); do \
-	  $(CHECKS_MAKE) $(ECO4_CHECKS) $$target || status=1; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "own checks of doune_fbc4_eco: all passed"; else echo "own checks of doune_fbc4_eco: some failed"; fi; \
-	exit $$status
-
-bus-plan-doc-eco4:
-	-@$(CHECKS_MAKE) $(ECO4_CHECKS) flat-timing
-	@$(CHECKS_MAKE) $(ECO4_CHECKS) bus-plan-doc
-
-check-floorplan-eco4:
-	python3 scripts/check_floorplan.py --chip-def $(ECO4_CHECK_BUILD)/final.def \
-	  --chip-floorplan build/doune_fbc4/2_2_scan_swap.def --lane-master $(FBC4_CHECK_LANE) --hub 'u_core.u_cancel.t_' \
-	  --lane-def $(FBC4_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC4_CHECK_LANE_BUILD)/3_1_scan.def \
-	  --lane-lef $(FBC4_CHECK_LANE_BUILD)/views/$(FBC4_CHECK_LANE).lef
 
 scan-sim:
 	mkdir -p $(CHECKS)

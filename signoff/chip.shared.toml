@@ -1,6 +1,9 @@
 # Settings shared by every chip: SRAMs, scan, crossings, pad corners and the
 # pad ring's views. Each chip names its own lane, and its modes come from
 # signoff/chip.modes.toml, or from its own file where its CLK period differs.
+# The SPI access's held fields and read data are in signoff/spi_handshake.toml
+# for the parts with the access handshake and in signoff/spi_released.toml
+# for those without it.
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -43,17 +46,6 @@ reason = "single toggles into two-stage synchronizers: the SPI request, underrun
 scheme = "qualified"
 from = ["u_core.u_rx_fifo.entry*", "u_core.u_tx_fifo.slot_i*", "u_core.u_tx_fifo.slot_q*"]
 reason = "FIFO words, read only once the synchronized pointer shows them written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.req_read", "u_core.u_spi.req_addr*", "u_core.u_spi.req_wdata*"]
-reason = "SPI command, address and data, held from the request toggle until the next frame's request"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_regs.rdata*"]
-to = ["u_core.u_spi.miso_bits*"]
-reason = "read data is written two clk cycles after the synchronized request and loaded at bit 16 of the frame, eight SCK periods after bit 24"
 
 [[crossing]]
 scheme = "other"

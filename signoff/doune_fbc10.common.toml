@@ -2,7 +2,7 @@
 # the kit's extra DRC rules: the locked limits, the settings of every chip,
 # its memories and lane, its own constraints, the automatic restart's reset
 # and the supply pads of its ring
-include = ["signoff/doune_fbc10.limits.toml", "signoff/chip.shared.toml"]
+include = ["signoff/doune_fbc10.limits.toml", "signoff/chip.shared.toml", "signoff/spi_handshake.toml"]
 
 # Memories beside release 1.6's: the product window and both capture
 # buffers, and the two halves of the two-port accumulator

@@ -4,11 +4,13 @@ FBC10_DIR ?= $(BUILD)/fbc10
 FBC10_SRC := $(FBC10_DIR)/src
 FBC10_MODEL := $(FBC10_DIR)/model
 
-# Release 1.8's series with the derivative's own patches on top. A patch
-# that is not written yet is left out, so that each unit can land alone.
+# Release 1.8's series with the derivative's own patches on top, and the SPI
+# access handshake last. A patch that is not written yet is left out, so that
+# each unit can land alone.
 FBC10_RTL_PATCHES := $(wildcard $(addprefix doune_fbc10/,chip.patch lane.patch estimator.patch symsync.patch))
-FBC10_PATCHES := $(ECO4_PATCHES) $(FBC10_RTL_PATCHES) $(wildcard doune_fbc10/tb.patch)
-FBC10_MODEL_PATCHES := $(ECO4_MODEL_PATCHES) $(wildcard doune_fbc10/model.patch)
+FBC10_PATCHES := $(FBC4_RELEASED_PATCHES) $(FBC4_GUARD_PATCHES) $(FBC10_RTL_PATCHES) \
+  $(wildcard doune_fbc10/tb.patch) $(SPI_CROSSING_PATCHES)
+FBC10_MODEL_PATCHES := $(FBC4_MODEL_PATCHES) $(wildcard doune_fbc10/model.patch)
 
 .PHONY: fbc10-sources fbc10-model
 

@@ -8,8 +8,8 @@ FBC4_133_DIR ?= $(BUILD)/fbc4_133
 FBC4_133_SRC := $(FBC4_133_DIR)/src
 FBC4_133_SYNTH_DIR := $(SYNTH_DIR)/doune_fbc4_133
 
-# doune_fbc4's series with the grade's own patches on top
-FBC4_133_PATCHES := $(FBC4_PATCHES) $(sort $(wildcard doune_fbc4_133/*.patch))
+# Release 1.6's series with the grade's own patches on top
+FBC4_133_PATCHES := $(FBC4_RELEASED_PATCHES) $(sort $(wildcard doune_fbc4_133/*.patch))
 
 .PHONY: fbc4-133-sources fbc4-133-synth fbc4-133-place fbc4-133-final fbc4-133-signoff fbc4-133-equiv \
   lane-133 lane-133-lef lane-133-views lane-133-gds lane-133-signoff equiv-lane-133

@@ -1,8 +1,8 @@
-# Release 1.8: the late update runs on the ECO's routed netlists
+# The update deadline guard's late update runs on the four-lane part's
+# routed netlists
 
-GATESIM_DIR ?= $(BUILD)/gatesim_eco4
-GATESIM_LANE := $(BUILD)/fbc_lane_lp/final.v
-GATESIM_BENCH := $(ECO4_SRC)/tb/fbc_tb.sv
+GATESIM_DIR ?= $(BUILD)/gatesim_fbc4
+GATESIM_BENCH := $(FBC4_SRC)/tb/fbc_tb.sv
 GATESIM_SEED ?= 7
 
 # Runs as test:period:start, where the flops start at X unless the start is
@@ -11,14 +11,14 @@ GATESIM_SEED ?= 7
 GATESIM_RUNS := late:9.52:x late_readback:9.0:x late_modes:9.52:x late_band:9.115:x \
   late:9.52:ones late:9.52:seed
 
-.PHONY: eco4-gatesim-late eco4-gatesim-late-bad
+.PHONY: fbc4-gatesim-late fbc4-gatesim-late-bad
 
-# File list of the bench on a chip netlist and the lane's routed netlist:
-# folder, chip netlist
+# File list of the bench on a chip netlist and its lane's routed netlist:
+# folder, chip netlist, lane netlist
 define gatesim_sources
 	mkdir -p $(1)
 	python3 -c "import sys; sys.path.insert(0, 'scripts'); from simulation import write_sources; \
-	  write_sources('$(1)', 'bench', '$(2) $(GATESIM_LANE) $(GATESIM_BENCH)'.split())"
+	  write_sources('$(1)', 'bench', '$(2) $(3) $(GATESIM_BENCH)'.split())"
 endef
 
 # Bench runs on a file list: folder, runs. A run passes on BENCH PASS with no
@@ -50,19 +50,19 @@ define gatesim_runs
 	exit $$status
 endef
 
-eco4-gatesim-late: eco4-sources
-	$(call gatesim_sources,$(GATESIM_DIR),$(BUILD)/doune_fbc4_eco/final.v)
+fbc4-gatesim-late: fbc4-sources
+	$(call gatesim_sources,$(GATESIM_DIR),$(BUILD)/doune_fbc4/final.v,$(BUILD)/fbc_lane_lp/final.v)
 	@$(call gatesim_runs,$(GATESIM_DIR),$(GATESIM_RUNS))
 
-# Release 1.6's routed chip has neither the guard nor UPDATE_LATE, so the late
+# Release 1.7's routed chip has neither the guard nor UPDATE_LATE, so the late
 # run must fail there. A run that fails without the bench's verdict has not
 # run, and does not count.
 GATESIM_BAD_DIR := $(GATESIM_DIR)/bad
 
-eco4-gatesim-late-bad: eco4-sources
-	$(call gatesim_sources,$(GATESIM_BAD_DIR),$(BUILD)/doune_fbc4/final.v)
+fbc4-gatesim-late-bad: fbc4-sources
+	$(call gatesim_sources,$(GATESIM_BAD_DIR),$(BUILD)/doune_fbc4_133/final.v,$(BUILD)/fbc_lane_133/final.v)
 	@if ( $(call gatesim_runs,$(GATESIM_BAD_DIR),late:9.52:x) ); then \
-	  echo "the late run passed on release 1.6's netlist"; exit 1; \
+	  echo "the late run passed on release 1.7's netlist"; exit 1; \
 	fi; \
 	grep -m1 '^BENCH FAIL' $(GATESIM_BAD_DIR)/late_9.52_x.log && \
-	echo "the late run fails on release 1.6's netlist, as it must"
+	echo "the late run fails on release 1.7's netlist, as it must"

@@ -187,24 +187,70 @@ A frame is 32 bits, most significant first:
      - 1 for a read, 0 for a write
    * - 30:24
      - register address
-   * - 23:16
+   * - 23
+     - ignored on MOSI, BUSY on MISO
+   * - 22:17
      - ignored on MOSI, zero on MISO
+   * - 16
+     - ignored on MOSI, NO_DATA on MISO in a read, zero in a write
    * - 15:0
      - write data on MOSI, read data on MISO
 
 A read is made when bit 24 has been received, and its data goes out on MISO
 in bits 15 to 0. A write is made when bit 0 has been received. A frame cut
 short by CS_N rising before its access bit makes no access, and the next frame
-starts afresh. Every complete frame makes exactly one access, and a frame cut
-short after bit 24 of a read has made its read. MISO is low outside bits 15
-to 0 of a read.
+starts afresh. Every complete frame that does not show BUSY makes exactly one
+access, and a frame cut short after bit 24 of a read has made its read. MISO
+is low outside bits 23, 16 and 15 to 0.
+
+Access handshake
+~~~~~~~~~~~~~~~~
+
+The port holds one access at a time. The access crosses into the CLK domain,
+is made there, and is acknowledged back to the port once the write is done or
+the read value is held for MISO. The port takes no new access until it has
+seen that acknowledge. While CLK runs the acknowledge is back within 5 CLK
+cycles of the access bit, long before the next frame can need it, so BUSY and
+NO_DATA stay low. They go high only around a CLK stop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - MISO
+     - Access
+   * - The last access is not acknowledged at bit 24 of a frame
+     - BUSY high in bit 23; in a read NO_DATA high in bit 16 and bits 15:0
+       zero
+     - none, the frame is to be repeated
+   * - A read taken at bit 24 is not acknowledged by bit 17
+     - NO_DATA high in bit 16, bits 15:0 zero
+     - the read is made once CLK runs, and its value is not returned
+
+An acknowledge that comes before the SCK rising edge of bit 26 is seen at
+bit 24, and one that comes after the rising edge of bit 25 is not. In the
+same way a read's acknowledge is seen at bit 17 when it comes before the
+rising edge of bit 18, and not when it comes after that of bit 17. In
+between, either can happen.
+
+While CLK is stopped, the first frame's access waits and is made once CLK
+runs again, after a restart too. Every later frame in the stop shows BUSY and
+makes no access, and a read taken in the stop shows NO_DATA. No access is
+lost without BUSY, made twice or made with another frame's fields, and no
+read returns another access's value. Reads have no side effects, so a host
+repeats a frame that showed BUSY or NO_DATA (test=spi_stop).
+
+The parts released before release 1.10 have no handshake. Their BUSY and
+NO_DATA read zero, two frames in one CLK stop can leave both accesses unmade
+or make one with the other frame's fields, and a read whose bits 24 to 16
+fall in a stop returns the previous read's value.
 
 Reads
 ~~~~~
 
-A read returns the register's value when bit 24 was received, even if the
-register changes before bit 15 goes out on MISO (test=symsync reads STATUS
-across the LOCK rise).
+A read returns the register's value when it is made, a few CLK cycles after
+bit 24, even if the register changes before bit 15 goes out on MISO
+(test=symsync reads STATUS across the LOCK rise).
 
 Registers
 ---------
@@ -424,7 +470,8 @@ Where requests meet
        core restarts its datapath once CLK runs (test=overrun).
    * - CLK stop with a readback or an SPI access pending
      - The access is made and the readback finishes once CLK runs again,
-       after a restart too. Not tested.
+       after a restart too. Later frames in the stop show BUSY (section
+       Access handshake, test=spi_stop). The readback is not tested.
    * - Register write during a backlog after a stop
      - GAIN, CTRL and STEP take effect at the next sample read, which may be
        one captured several periods earlier. Not tested.

@@ -115,7 +115,10 @@ capture, so a late sample is never sent in a later period.
 
 In operation this happens only when CLK stops, or slows far below
 117.6 MHz, while RX_CLK runs. Samples that arrive meanwhile wait in the
-receive FIFO. When CLK runs again with four or fewer waiting, the core reads
+receive FIFO. In the examples, CLK stops low at the end of the cycle under
+way, and it runs again at T with a low half period, so its first rising edge
+comes p/2 after T (p the CLK period). Times after CLK runs again count from
+T. When CLK runs again with four or fewer waiting, the core reads
 them 17 CLK cycles apart, faster than they arrive, and processes every one
 of them in order, so the cancellation, symbol timing, lock and the taps go
 on as if there had been no stop. Samples that reach the transmit FIFO too
@@ -572,7 +575,7 @@ past R(n+2). A clearing write whose frame ends during the stop is made a few
 CLK cycles after CLK runs, inside the window of every sample that waited, so
 the order is free there too. In the example of section Underrun, a clearing
 write whose frame ends at R(k+2) is made a few cycles after CLK runs, and
-sample k, if it clips, does so about 8 CLK cycles after CLK runs, so CLIPPED
+sample k, if it clips, does so about 7 CLK cycles after CLK runs, so CLIPPED
 may stay set. From the recovery bound of section Underrun on, every window
 ends before R(n+2) again. Samples dropped by an automatic restart never
 clip.
@@ -789,14 +792,20 @@ down to 95.2 MHz. Below 110.1 MHz the taps follow the reference model with
 the same schedule, stepping half as often.
 
 The recovery bounds after a CLK stop (sections Underrun and Four-lane
-derivative) hold with CLK at 117.6 MHz or faster on both sides of the stop.
-Read pacing gains c - 17 cycles a sample on the waiting samples, 3 at
+derivative) are given for CLK at 117.6 MHz or faster on both sides of the
+stop. Read pacing gains c - 17 cycles a sample on the waiting samples, 3 at
 117.6 MHz but 0.9 at 105 MHz, so at a slower CLK a stop that pacing
-recovers sends more samples as zero before every sample is exact again. In
-the testbench's three-edge stop at 105 MHz, samples up to k+33 went out as
-zero, against k+15 at 117.6 MHz. Each sample is still sent as its own
-value or as zero. Release 1.6 at the same CLK shows
-no event while its taps stop following the model.
+recovers sends more samples as zero before every sample is exact again. The
+bound of 80 RX_CLK periods holds down to 106.7 MHz (9.37 ns) at the fastest
+RX_CLK, and at 105 MHz it is 107 periods (specification, section Recovery
+after a stop below 117.6 MHz). In the testbench's three-edge stop at
+105 MHz, samples up to k+33 go out as zero (k+31 in 20 of 96 CLK phases,
+runs/limits_1.8.rst), against k+9 at 117.6 MHz. At 17 cycles a sample (100.0 MHz at the fastest
+RX_CLK) pacing gains nothing, so a stop that leaves samples waiting is not
+recovered, and every later sample is sent as zero while RX_CLK stays that
+fast, until a restart or DP_RESET. Each sample is still sent as its own
+value or as zero. Release 1.6 at the same CLK shows no event while its taps
+stop following the model.
 
 10 MHz profile derivative
 -------------------------

@@ -608,8 +608,9 @@ Across the gap:
 
 Which mechanism acts depends on W, the number of samples waiting in the
 receive FIFO when CLK runs again. The read side sees them in the second CLK
-cycle after CLK runs and reads the first in the third. A write that lands in
-the first cycles after that can raise the count it sees to W + 1. So W of four
+cycle after CLK runs and reads the first in the third, or later where read
+pacing holds it back (see below). A write that lands in the first cycles
+after that can raise the count it sees to W + 1. So W of four
 or fewer is recovered by pacing alone, W of six or more by a restart in the
 third cycle, and W of five by either. Samples are dropped only while CLK is
 stopped, when more than eight arrive, or with eight waiting when a write
@@ -621,16 +622,23 @@ spans, and one that begins within three CLK cycles after a rising edge may
 leave one more.
 
 The bound follows for each mechanism at the fastest RX_CLK, 20 CLK cycles a
-sample, where pacing gains least. Let CLK run again at time T.
+sample, where pacing gains least. Let CLK run again at time T, with a low
+half period first, so that its first rising edge comes half a cycle after T
+(interface specification, section Underrun). Cycle m is the one that the
+m-th rising edge after T begins.
 
 * Pacing. Normally a sample reaches the transmit FIFO about 10 cycles after it
   enters the receive FIFO, and the deadline is one period later (less the
   synchronizer's setup), so a sample may be read up to about 10 cycles late
-  and still be sent. The j-th waiting sample is read 3 + 17 j cycles after T.
-  With W waiting and the last written up to 20 cycles before T, it is read up
-  to 20 (W - 1) + 20 - 3 j cycles late. At W = 5 every sample from j = 30 on
-  is on time, and that sample is captured at most 25 RX_CLK periods after T.
-* Restart. The read side sees the waiting samples 2 cycles after T, and the
+  and still be sent. The first waiting sample is read in cycle 3, unless
+  pacing, whose interval counts running cycles across the stop, holds it
+  back until 17 cycles after the last read before the stop, so in cycle 17
+  at the latest. The j-th waiting sample (from j = 0) is read at most
+  17 + 17 j cycles after T. With W waiting and the last written up to
+  20 cycles before T, it is read up to 20 (W - 1) + 34 - 3 j cycles late.
+  At W = 5 every sample from j = 35 on is on time, and that sample is
+  captured at most 30 RX_CLK periods after T.
+* Restart. The read side sees the waiting samples in cycle 2, and the
   restart holds from cycle 3 to cycle 66, until about 3.4 RX_CLK periods
   after T. The rx_clk side leaves reset on the second rising edge after
   that and captures new sample 0 on the third, at most 7 periods after T.
@@ -1195,7 +1203,7 @@ The mechanisms of section Recovery after a CLK stop are unchanged, and the
 bound follows from the same derivation. After a restart the first
 16 LANES + 4 = 52 samples are sent as zero. New sample 52, the first one sent
 normally, is captured at most 11 + 16 LANES = 59 RX_CLK periods after CLK runs
-again. Pacing alone puts every sample on time from 25 periods. So from the
+again. Pacing alone puts every sample on time from 30 periods. So from the
 sample captured 64 RX_CLK periods (16 LANES + 16) after CLK runs at
 117.6 MHz again, every sample leaves TX_D exactly four periods after its
 capture with the reference model's value. The read-pacing weakness covers up
@@ -2512,7 +2520,7 @@ restart the first 16 LANES + 4 = 68 samples are sent as zero, which needs
 the seven-bit quiet count of section Restart count at four lanes (make
 restart-check). New sample 68, the first one sent normally, is captured at
 most 11 + 16 LANES = 75 RX_CLK periods after CLK runs again, and pacing
-alone puts every sample on time from 25 periods. So from the sample
+alone puts every sample on time from 30 periods. So from the sample
 captured 80 RX_CLK periods (16 LANES + 16) after CLK runs at 117.6 MHz
 again, every sample leaves TX_D exactly four periods after its capture with
 the reference model's value. The read-pacing weakness covers up to
@@ -3210,6 +3218,81 @@ failing case at the head of this section describes. The bench holds the
 design's update ends to the model's within one sample period, the largest
 difference seen being 0.55 sample periods (section Release 1.8 bench of the
 verification plan).
+
+Recovery after a stop below 117.6 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Below 117.6 MHz read pacing works off a backlog more slowly. With c cycles a
+sample it gains c - 17 cycles a sample, and a sample may be read c - 10
+cycles late. By the derivation of section Recovery after a CLK stop, the
+j-th of W waiting samples is read up to c W + 14 - (c - 17) j cycles late, so
+every sample from j = (c (W - 1) + 24) / (c - 17) on is on time. At W = 5
+that sample is captured at most (109 - c) / (c - 17) RX_CLK periods after T.
+A restart's hold still ends within four periods of T at 17 cycles a sample,
+so new sample 68 comes within 75 periods at any CLK the part runs at. The
+bound of 80 periods (section Recovery at four lanes) therefore holds down
+to 18.14 cycles a sample, 106.7 MHz (9.37 ns) at the fastest RX_CLK, and at
+105.0 MHz it is 107 periods. At 17 cycles a sample pacing gains nothing. A
+backlog of up to four samples, which starts no restart, is then never worked
+off, and every later sample is sent as zero while RX_CLK stays that fast,
+until a restart or DP_RESET.
+
+Because pacing counts its interval across the stop, where the last read
+before the stop falls moves the whole backlog by whole cycles. The
+testbench's three-edge stop shows it, timed here as the RTL runs, with no
+setup at the synchronizers. Sample k - 1 is read on the third CLK
+rising edge after R(k), a + 2 p after it, where a (0 < a <= p) is the time
+from R(k) to the next rising edge. CLK stops after its last rising edge
+before R(k) + 140 ns + p / 2, which is q rising edges after that read, with
+q the integer part of (140 - a) / p - 1.5. The first read after T comes on
+rising edge f = max(3, 17 - q), and sample k + j is read on rising edge
+f + 17 j, (f + 17 j - 0.5) p after T. Its count reaches the transmit FIFO
+five cycles later and must do so before R(k + j + 2), 170 j - 180 ns after
+T, so sample k + j is sent as zero for every j up to
+(180 + (f + 4.5) p) / (170 - 17 p) (p in ns).
+
+.. list-table:: Three-edge stop of test=underrun at the fastest RX_CLK, by the derivation and by the CLK phase sweep (runs/limits_1.8.rst)
+   :header-rows: 1
+
+   * - CLK
+     - a
+     - q
+     - f
+     - Last sample sent as zero
+     - CLK phases of 96 in the sweep
+   * - 8.50 ns (117.6 MHz)
+     - up to 8.25 ns, above
+     - 14, 13
+     - 3, 4
+     - k+9, k+9
+     - 93, 3
+   * - 9.00 ns (111.1 MHz)
+     - up to 0.50 ns, above
+     - 14, 13
+     - 3, 4
+     - k+14, k+15
+     - 5, 91
+   * - 9.52 ns (105.0 MHz)
+     - up to 1.96 ns, above
+     - 13, 12
+     - 4, 5
+     - k+31, k+33
+     - 20, 76
+   * - 9.80 ns (102.0 MHz)
+     - up to 7.70 ns, above
+     - 12, 11
+     - 5, 6
+     - k+80, k+83
+     - 75, 21
+   * - 10.0 ns (100.0 MHz)
+     - any
+     - 11 or 12
+     - 5 or 6
+     - none recovered
+     - 4 of 4, every sample from k to k+1,156 zero and no restart
+
+At 9.00 ns every sample from k+16 on is still sent with its value, as the
+interface specification's example has it at 117.6 MHz.
 
 Mode changes with a swap pending
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

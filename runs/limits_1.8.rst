@@ -280,3 +280,108 @@ Not run: the netlist runs with SDF timing, and the monitor of the limit runs,
 whose references name RTL signals. The bench shows only its first 40 errors,
 so the bad case does not say from which sample TX_D differs. The all-ones and
 seeded starts set the flops alone, and the SRAMs start as their models do.
+
+Stop recovery by CLK phase
+--------------------------
+
+Release 1.8 runs down to 100.0 MHz, but its recovery after a CLK stop had
+been derived at 117.6 MHz only and measured once at 105 MHz, in
+test=fullscale (section Release 1.6 at 9.52 ns). Read pacing reads a
+backlog 17 cycles apart and counts that interval in running CLK cycles
+across the stop, so the last read before a stop sets the rising edge on
+which the backlog is first read again. These runs measure which samples the
+testbench's three-edge stop sends as zero at each CLK period and phase, and
+where CLK's first rising edge lies after it runs again at T.
+
+The bench runs as released (test=underrun, the stop_short case, k = 3,482)
+on the sources of make eco4-sources, with a wrapper of our own written by
+scripts/stop_sweep.py. The wrapper holds CLK low once during RST_N for
+i p / 96 ns (i = 0 to 95), which moves every later CLK edge against RX_CLK
+by that much, so i = 0 is the bench as released. It counts the flips of the
+transmit interface's underrun toggle, one at F(n + 3) for every sample n
+sent as zero, and notes the rising edges from the last read before the stop
+to the stop, the first read after T and CLK's first rising edge after T. A
+run ends 100 RX_CLK periods after the stop, before the bench's verdict. All
+runs are at RX_CLK 170 ns, one at a time on four threads:
+
+.. code-block:: text
+
+   python3 scripts/stop_sweep.py --periods 8.5 9.0 9.52 9.8                          # 384 runs, 11 minutes
+   python3 scripts/stop_sweep.py --periods 10.0 --phases 4 --watch 1160              # 4 runs, 8 s
+   python3 scripts/stop_sweep.py --test fullscale --periods 8.5 9.52 --phases 1 --watch 40
+
+.. code-block:: text
+
+   SWEEP offset 0.0000 period 9.520 k 3482 phase 1.360 rises_after_read 13 first_rise 4.760 first_read 4 zeros 32 first 0 last 31 restart 0
+   SWEEP offset 3.9667 period 9.520 k 3482 phase 5.327 rises_after_read 12 first_rise 4.760 first_read 5 zeros 34 first 0 last 33 restart 0
+   SWEEP offset 2.5000 period 10.000 k 3482 phase 2.500 rises_after_read 12 first_rise 5.000 first_read 5 zeros 1157 first 0 last 1156 restart 0
+
+.. list-table:: Samples sent as zero after the three-edge stop of test=underrun, by CLK phase
+   :header-rows: 1
+
+   * - CLK
+     - Rising edges from the last read to the stop
+     - First read after T, rising edge
+     - Last sample sent as zero, derived
+     - Runs
+   * - 8.50 ns
+     - 14, 13
+     - 3, 4
+     - k+9, k+9
+     - 93 and 3 of 96, k+9
+   * - 9.00 ns
+     - 14, 13
+     - 3, 4
+     - k+14, k+15
+     - 5 of 96 k+14, 91 k+15
+   * - 9.52 ns
+     - 13, 12
+     - 4, 5
+     - k+31, k+33
+     - 20 of 96 k+31, 76 k+33
+   * - 9.80 ns
+     - 12, 11
+     - 5, 6
+     - k+80, k+83
+     - 75 of 96 k+80, 21 k+83
+   * - 10.0 ns
+     - 11 or 12
+     - 5 or 6
+     - none recovered
+     - 4 of 4, every sample from k to k+1,156, no restart
+
+In all 388 runs of test=underrun CLK's first rising edge came p/2 after T,
+and the samples sent as zero ran from k without a gap. At each period the
+outcome took exactly the two values that the specification derives (section
+Recovery after a stop below 117.6 MHz), in the share of phases that its
+thresholds on a give (2.8, 5.3, 19.8 and 75.4 of 96). A phase in which
+CLK's first rising edge comes soon after R(k) leaves one more edge after
+the read of sample k - 1, so pacing lets the first read after T come a cycle
+earlier and fewer samples go out as zero. No run at 9.52 ns sent a sample
+after k+33 as zero. test=fullscale, whose stop comes at sample 96, sent up
+to k+33 at 9.52 ns and k+9 at 8.50 ns, first reading on rising edges 5
+and 3. At 10.0 ns, 17 cycles a sample, reads come exactly one an RX_CLK
+period, so the backlog of three never drains and no restart is made, and
+the runs end 8 periods before the bench's second stop.
+
+The interface specification had let a stop that pacing recovers be
+recovered anywhere down to 100 MHz, only with more samples sent as zero,
+which is false at 100.0 MHz, and it quoted k+33 at 105 MHz, which holds in
+76 phases of 96. Its section Release 1.8, the specification's
+section Recovery after a stop below 117.6 MHz and the README's known limits
+now give the derived bounds with these figures, and the interface
+specification says where CLK's first rising edge lies after T. The
+derivation of section Recovery after a CLK stop now lets pacing hold the
+first read back until cycle 17, so pacing alone puts every sample on time
+from 30 RX_CLK periods rather than 25. The bounds of 48, 64 and 80 periods
+at 117.6 MHz stand.
+
+Not run: any RX_CLK but 170 ns; any stop but the bench's three-edge stop,
+so the bound's worst case (five waiting, the last written a period before
+T, a read just before the stop) and the 80-period bound at 106.7 MHz are
+derived only; the netlists; the bench's verdicts at these periods, which at
+9.52 and 9.80 ns fail from sample 3,457 on because the stop_short case is
+made at 8.50 ns and the taps there step every second symbol. At 10.0 ns
+with i = 0, CLK's rising edges fall on RX_CLK's rising edges before the
+stop, an order that the simulator settles one way. That run gives the same
+outcome as the other three.

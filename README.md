@@ -60,7 +60,7 @@ commits 632a3ba and 079c425, where `make signoff` builds each with releases
 
 | Release | Part | State | Commit | Known limits |
 |---|---|---|---|---|
-| 1.8 | doune_fbc4_eco, metal-only ECO on 1.6 | signed off | bc4f1f1 | CLK 100.0 MHz (10.0 ns) up to 117.6 MHz at the fastest RX_CLK (170 ns), taps every symbol from 110.1 MHz and every second symbol below it, with UPDATE_LATE; lanes without spares; 144 of the ceiling of 150 nets rerouted, so a later metal fix has little room left in this count; below 117.6 MHz a recovered CLK stop sends more samples as zero than the interface's bound (k+33 at 105 MHz); the late update runs are an extra bench, so the design's own bench, which binds at a release, does not reach the guard |
+| 1.8 | doune_fbc4_eco, metal-only ECO on 1.6 | signed off | bc4f1f1 | CLK 100.0 MHz (10.0 ns) up to 117.6 MHz at the fastest RX_CLK (170 ns), taps every symbol from 110.1 MHz and every second symbol below it, with UPDATE_LATE; lanes without spares; 144 of the ceiling of 150 nets rerouted, so a later metal fix has little room left in this count; below 117.6 MHz a CLK stop that read pacing recovers sends more samples as zero (the three-edge stop up to k+33 at 105 MHz, k+31 in 20 of 96 CLK phases), and the bound of 80 RX_CLK periods holds down to 106.7 MHz; at 17 cycles a sample (100.0 MHz at the fastest RX_CLK) pacing gains nothing, so a stop that leaves samples waiting is not recovered and every later sample is sent as zero while RX_CLK stays that fast; the late update runs are an extra bench, so the design's own bench, which binds at a release, does not reach the guard |
 | 1.7 | doune_fbc4_133 | signed off | 5b6ec45 | CLK 110.1 MHz up to 133.3 MHz, with 1.6's fault below 110.1 MHz; 109.8 samples to spare at 133.3 MHz; as 1.6 otherwise; the locked four-lane bench's test=fullscale, underrun and overrun fail at 7.50 ns where a restart's hold ends near an RX_CLK edge, listed in CI (`make fbc4-133-locked-misses`) |
 | 1.6 | doune_fbc4 | signed off | 094c1e1 | CLK 110.1 MHz (9.08 ns) up to 117.6 MHz; below 110.1 MHz the taps go wrong with no event (111.7 MHz with a readback every 20 samples); lanes without spares; the farthest register from an idle spare flop is 300.0 um at the spare stage, at its limit; the ECO mapping is not timing-aware |
 | 1.5 | doune_fbc3_eco, metal-only ECO on 1.4 | signed off | 74beb5f | lanes without spares; net _17572_ keeps 78.4 um of wiring with no load (doc/integration.rst) |

@@ -294,8 +294,9 @@ testbench's three-edge stop sends as zero at each CLK period and phase, and
 where CLK's first rising edge lies after it runs again at T.
 
 The bench runs as released (test=underrun, the stop_short case, k = 3,482)
-on the sources of make eco4-sources, with a wrapper of our own written by
-scripts/stop_sweep.py. The wrapper holds CLK low once during RST_N for
+on release 1.8's sources in build/eco4/src, which make eco4-sources makes
+at release 1.8's commit bc4f1f1 (the patch series is unchanged since), with
+a wrapper of our own written by scripts/stop_sweep.py. The wrapper holds CLK low once during RST_N for
 i p / 96 ns (i = 0 to 95), which moves every later CLK edge against RX_CLK
 by that much, so i = 0 is the bench as released. It counts the flips of the
 transmit interface's underrun toggle, one at F(n + 3) for every sample n

@@ -203,8 +203,8 @@ A read is made when bit 24 has been received, and its data goes out on MISO
 in bits 15 to 0. A write is made when bit 0 has been received. A frame cut
 short by CS_N rising before its access bit makes no access, and the next frame
 starts afresh. Every complete frame that does not show BUSY makes exactly one
-access, and a frame cut short after bit 24 of a read has made its read. MISO
-is low outside bits 23, 16 and 15 to 0.
+access, and a read frame cut short after bit 24 has made its read unless it
+shows BUSY. MISO is low outside bits 23, 16 and 15 to 0.
 
 Access handshake
 ~~~~~~~~~~~~~~~~
@@ -212,9 +212,13 @@ Access handshake
 The port holds one access at a time. The access crosses into the CLK domain,
 is made there, and is acknowledged back to the port once the write is done or
 the read value is held for MISO. The port takes no new access until it has
-seen that acknowledge. While CLK runs the acknowledge is back within 5 CLK
-cycles of the access bit, long before the next frame can need it, so BUSY and
-NO_DATA stay low. They go high only around a CLK stop:
+seen that acknowledge. The acknowledge comes with the fourth CLK rising edge
+after the access bit, or the fifth when the first synchronizer stage is late,
+counting only edges while CLK runs, and the read value is the register's at
+that edge. The port sees the acknowledge on its own SCK rising edges. At
+10 MHz SCK that leaves 6 SCK periods before it is needed, so with CLK running
+at a period below 120 ns BUSY and NO_DATA stay low. They go high only around
+a CLK stop:
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +226,7 @@ NO_DATA stay low. They go high only around a CLK stop:
    * - Case
      - MISO
      - Access
-   * - The last access is not acknowledged at bit 24 of a frame
+   * - The last access taken is not acknowledged at bit 24 of a frame
      - BUSY high in bit 23; in a read NO_DATA high in bit 16 and bits 15:0
        zero
      - none, the frame is to be repeated
@@ -230,15 +234,17 @@ NO_DATA stay low. They go high only around a CLK stop:
      - NO_DATA high in bit 16, bits 15:0 zero
      - the read is made once CLK runs, and its value is not returned
 
-An acknowledge that comes before the SCK rising edge of bit 26 is seen at
-bit 24, and one that comes after the rising edge of bit 25 is not. In the
-same way a read's acknowledge is seen at bit 17 when it comes before the
-rising edge of bit 18, and not when it comes after that of bit 17. In
-between, either can happen.
+An acknowledge that comes before the SCK rising edge that samples bit 26 is
+seen at bit 24, and one that comes after it is not. In the same way a read's
+acknowledge is seen at bit 17 when it comes before the rising edge that
+samples bit 18, and not when it comes after it. Only an acknowledge that
+meets that edge itself can go either way.
 
-While CLK is stopped, the first frame's access waits and is made once CLK
-runs again, after a restart too. Every later frame in the stop shows BUSY and
-makes no access, and a read taken in the stop shows NO_DATA. No access is
+While CLK is stopped, the last access taken waits and is made once CLK runs
+again, after a restart too. That is the first frame's in the stop, or the
+frame's just before the stop when its acknowledge had not come. Every later
+frame in the stop shows BUSY and makes no access, and a read taken in the
+stop shows NO_DATA. No access is
 lost without BUSY, made twice or made with another frame's fields, and no
 read returns another access's value. Reads have no side effects, so a host
 repeats a frame that showed BUSY or NO_DATA (test=spi_stop).
@@ -251,8 +257,9 @@ fall in a stop returns the previous read's value.
 Reads
 ~~~~~
 
-A read returns the register's value when it is made, a few CLK cycles after
-bit 24, even if the register changes before bit 15 goes out on MISO
+A read returns the register's value when it is made, at the acknowledge's
+CLK edge (section Access handshake), even if the register changes before
+bit 15 goes out on MISO
 (test=symsync reads STATUS across the LOCK rise).
 
 Registers

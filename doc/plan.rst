@@ -439,8 +439,9 @@ Clocks
      - SPI shifter, both edges
 
 The crossings are the two FIFOs (Gray pointers, words qualified by the
-synchronized pointers), the SPI register access (a toggle with its fields
-held), the reset synchronizers, the underrun and overrun toggles, and the
+synchronized pointers), the SPI register access (a request toggle with its
+fields held, and from release 1.10 an acknowledge toggle back into sck), the
+reset synchronizers, the underrun and overrun toggles, and the
 asynchronous RST_N, IRQ and LOCK.
 
 Resets
@@ -456,13 +457,14 @@ datapath (receive and transmit interfaces, the FIFOs' rx_clk sides), but not
 the registers or the SPI port. The rx_clk side is released two RX_CLK edges
 after the bit clears, so it always starts after the clk side.
 
-The sck domain has no synchronizer, since SCK runs only while CS_N is low and
-a synchronizer there would eat the first bits of a frame. Its bit counter and
+The sck domain has no reset synchronizer, since SCK runs only while CS_N is
+low and a synchronizer there would eat the first bits of a frame. Its bit counter and
 shifter are cleared while RST_N is low or CS_N is high and released by CS_N
 falling, at least 15 ns before the first SCK rising edge, which is timed as
 recovery. The request toggle and the held command, address and data are
-cleared by RST_N alone, so CS_N rising never makes a second access. CS_N must
-be high while RST_N rises.
+cleared by RST_N alone, so CS_N rising never makes a second access, and so is
+the acknowledge's synchronizer in the parts with the access handshake. CS_N
+must be high while RST_N rises.
 
 What each reset does alone:
 
@@ -593,7 +595,9 @@ Across the gap:
        locked sample with sym_pos 572 after lock is gained again
    * - SPI, coefficient readback
      - an access made during the stop is served once CLK runs, and a
-       readback finishes within 1 us of running CLK
+       readback finishes within 1 us of running CLK; with the access
+       handshake later frames in the stop show BUSY (section SPI access
+       handshake)
      - the same, since the registers, the lanes and the estimator are kept
    * - Register writes
      - GAIN, CTRL and STEP take effect at the next sample read, which during
@@ -3459,6 +3463,62 @@ and Via3 to TopMetal2 are held.
    * - ECO figures
      - cells_added, cells_removed and cells_moved at most 0, nets_rerouted
        at most 150, Metal1 to Metal3 and Via1 and Via2 alone
+
+SPI access handshake
+--------------------
+
+In the parts released before 1.10 the SPI port flips its request toggle and
+overwrites the held command, address and data at every access bit, and the
+register file takes an access when the synchronized toggle changes. Nothing
+comes back. While CLK runs the next request is always hundreds of
+nanoseconds away, but while CLK is stopped two frames flip the toggle twice
+and neither access is made, an odd number makes one access with the last
+frame's fields, and a read made in the stop shifts out rdata as it stood,
+which is the previous read's value.
+
+The fix is the acknowledge that the architecture plans. The register file
+copies the access's toggle into ack_toggle in the cycle in which the write
+is made or rdata is written, the fourth CLK edge after the access bit. The
+SPI port synchronizes it on SCK (u_spi.u_ack_sync, cleared by RST_N alone)
+and holds an access as pending while req_toggle and the synchronized
+acknowledge differ. At the edge that samples bit 24 a frame that finds an
+access pending is refused. It makes no request, and MISO shows BUSY in bit
+23. A read taken at bit 24 whose acknowledge has not been seen by the edge
+that samples bit 17 shows NO_DATA in bit 16, and rdata is loaded into the
+shifter only when NO_DATA is low. So one access is held at a time, and the
+held fields and rdata stay still from the request to the load that uses
+them, with CLK running or stopped. The interface specification, section
+Access handshake, gives what the host sees.
+
+While CLK runs the acknowledge takes at most 5 CLK cycles. A read needs it
+by the edge that samples bit 18, 6 SCK periods after bit 24, and the next
+frame needs a write's by the edge that samples bit 26, at least the 200 ns
+gap and 5 SCK periods after its bit 0, so BUSY and NO_DATA stay low at any
+CLK period below 120 ns. The register file's
+assertion checks that no request meets an unacknowledged access. It can only
+see two requests that reach CLK a cycle apart, so the bench's test=spi_stop
+checks the handshake at the pins: each frame's BUSY, NO_DATA and data
+against the outcomes that the CLK edges since the last access bit allow, and
+the registers read back once CLK runs. test=spi runs it after its own frames.
+
+The change is spi_crossing/rtl.patch, with the bench in spi_crossing/tb.patch
+(spi_crossing/tb_eco.patch on release 1.1's bench, whose context differs).
+One RTL patch applies to every part's series. The crossing waivers of the
+parts with the handshake are in signoff/spi_handshake.toml, and the parts
+built as released keep theirs in signoff/spi_released.toml.
+
+Four-lane part with the guard and the handshake
+-----------------------------------------------
+
+Release 1.10 is doune_fbc4 built in full from release 1.6's series with
+release 1.8's update deadline guard (doune_fbc4_eco/rtl.patch, with its bench
+and model patches) and the SPI access handshake, so that both are in the RTL
+and the layout is made once. Everything else is release 1.6's: pads, pins,
+floorplan scripts, macro arrangement, spare plan, lanes, modes, limits and
+flow settings. The guard's late update runs are an extra bench of its
+sign-off run and run again on its routed netlist (make fbc4-gatesim-late),
+as they did for release 1.8. Releases 1.6 and 1.8 are built from release
+1.8's commit, with the ECO scripts in flow/doune_fbc4_eco/.
 
 10 MHz profile derivative
 -------------------------

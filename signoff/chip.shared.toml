@@ -52,7 +52,7 @@ scheme = "other"
 from = ["RST_N"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
-reason = "the SPI registers are cleared by RST_N directly and have no synchronizer, since SCK is idle whenever RST_N rises (CS_N must be high then)"
+reason = "the SPI registers are cleared by RST_N directly and have no reset synchronizer, since SCK is idle whenever RST_N rises (CS_N must be high then)"
 
 [[crossing]]
 scheme = "reset"

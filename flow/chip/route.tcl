@@ -56,15 +56,36 @@ puts [read [open $build/5_route_groute.rpt]]
 # Repair on the global routes
 # Extraction reads setup up to 0.3 ns worse than these routes, on the
 # multiplier paths of symbol timing, so repair aims that far above zero. A
-# chip may ask for more where its detailed routes detour further.
+# chip may ask for more where its detailed routes detour further, and for a
+# slew margin in percent where they load a weak driver more.
 set route_setup_margin 0.3
 if {[info exists ::env(CHIP_ROUTE_SETUP_MARGIN)] && $::env(CHIP_ROUTE_SETUP_MARGIN) ne ""} {
   set route_setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 }
 global_route -start_incremental
-repair_design
+if {[info exists ::env(CHIP_ROUTE_SLEW_MARGIN)] && $::env(CHIP_ROUTE_SLEW_MARGIN) ne ""} {
+  repair_design -slew_margin $::env(CHIP_ROUTE_SLEW_MARGIN)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 0.1
+
+# Hold in the scan modes on the global routes
+# A chip that asks for it repeats the clock tree stage's scan-mode hold
+# repair here, since paths from the rx_clk and sck registers into clk
+# registers can lose the margin that placement's estimate gave them.
+if {[info exists ::env(CHIP_ROUTE_TEST_HOLD)] && $::env(CHIP_ROUTE_TEST_HOLD)} {
+  foreach mode {shift capture} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(CHIP_SDC)
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin 0.1
+  }
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(CHIP_SDC)
+  estimate_parasitics -global_routing
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
 

@@ -1192,3 +1192,23 @@ figure that the stage does not give.
      -
      - 1,720,592 flat
      - doune_fbc10.rst
+   * - release 1.10 first route, 2b7c8bc
+     - doune_fbc4 with the guard and the SPI handshake
+     - sign-off, FAIL at slack (scan-mode hold) and electrical (slew)
+     - +0.718
+     - 0
+     - -0.005 (shift)
+     -
+     - 0
+     - 5,587,361 (die)
+     - spi_handshake.rst
+   * - release 1.10 work build, f18cdec
+     - doune_fbc4 with the guard and the SPI handshake
+     - sign-off PASS, own checks and floorplan check passed
+     - +1.215
+     - 0
+     - +0.085
+     - 831 edges, all with free tracks
+     - 0
+     - 5,587,361 (die)
+     - spi_handshake.rst

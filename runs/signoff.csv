@@ -42,19 +42,19 @@ doune_fbc3_eco,synth_cells,20334
 doune_fbc3_eco,timed_endpoints,25065
 doune_fbc3_eco,wire_length_um,1.60109e+06
 doune_fbc4,bench_msps,5.882
-doune_fbc4,cell_area_um2,455984
+doune_fbc4,cell_area_um2,460333
 doune_fbc4,core_area_um2,2.61702e+06
 doune_fbc4,die_area_um2,5.58736e+06
-doune_fbc4,excepted_endpoints,5878
+doune_fbc4,excepted_endpoints,5838
 doune_fbc4,exceptions,15
-doune_fbc4,hold_slack_ns,0.030978
+doune_fbc4,hold_slack_ns,0.084753
 doune_fbc4,max_delays_ns,118.5
 doune_fbc4,period_ns,8.5
-doune_fbc4,power_mw,35.0834
-doune_fbc4,setup_slack_ns,0.545543
-doune_fbc4,synth_cells,20273
-doune_fbc4,timed_endpoints,25547
-doune_fbc4,wire_length_um,1.93412e+06
+doune_fbc4,power_mw,35.2036
+doune_fbc4,setup_slack_ns,1.21511
+doune_fbc4,synth_cells,20270
+doune_fbc4,timed_endpoints,25601
+doune_fbc4,wire_length_um,1.92699e+06
 doune_fbc4_133,bench_msps,5.882
 doune_fbc4_133,cell_area_um2,457107
 doune_fbc4_133,core_area_um2,2.61702e+06

@@ -71,6 +71,13 @@ SYNTH_DIR := $(BUILD)/synth
 RTL_LANE := $(shell python3 flow/rtl_files.py fbc_lane)
 RTL_LANE_LP := $(shell python3 flow/rtl_files.py fbc_lane_lp)
 RTL_TOP := $(shell python3 flow/rtl_files.py doune_fbc)
+
+# Release 1.13's chip is release 1.1's function, the automatic restart
+# included, with the SPI access handshake, built in full from a patched copy
+# of the frozen RTL. fbc_lane reads the frozen RTL itself.
+TOP_DIR := $(BUILD)/fbc_part
+TOP_SRC := $(TOP_DIR)/src
+TOP_PATCHES := eco/rtl.patch eco/tb.patch spi_crossing/rtl.patch spi_crossing/tb_eco.patch
 LANE_LP_SOURCES := $(BUILD)/fbc3/src/sources.list
 
 # The SPI access handshake, which every part revised since release 1.8 carries
@@ -90,7 +97,24 @@ MACROS_TOP := $(SRAM_64) RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2
 # are in the lane section.
 synth: $(LANE)/1_synth.v $(TOP)/1_synth.v
 
-$(SYNTH_DIR)/doune_fbc.stamp: FORCE
+.PHONY: top-sources
+top-sources: $(TOP_SRC)/sources.list
+
+$(TOP_DIR)/sources.stamp: FORCE
+	@mkdir -p $(TOP_DIR)
+	@$(STAMP) $@ $(wildcard rtl/*.sv) tb/fbc_tb.sv $(TOP_PATCHES)
+
+$(TOP_SRC)/sources.list: $(TOP_DIR)/sources.stamp
+	rm -rf $(TOP_SRC)
+	mkdir -p $(TOP_SRC)/rtl $(TOP_SRC)/tb
+	cp rtl/*.sv $(TOP_SRC)/rtl/
+	cp tb/fbc_tb.sv $(TOP_SRC)/tb/
+	for patch in $(TOP_PATCHES); do \
+	  patch -d $(TOP_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
+	cd $(TOP_SRC) && find rtl tb -type f | sort > sources.list
+
+$(SYNTH_DIR)/doune_fbc.stamp: FORCE | $(TOP_SRC)/sources.list
 	@$(STAMP) $@ $(RTL_TOP) $(SDC_TOP) $(SYNTH_SCRIPT) tools/tools.mk $(COMMON_TCL) \
 	  --text "$(SYNTH_DONT_USE)"
 
@@ -231,17 +255,16 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 # Its stage scripts and rules live in flow/chip/ and define top-place.
 -include flow/chip/chip.mk
 
-# Functional ECO of the routed chip
--include flow/eco/eco.mk
--include flow/eco/layout.mk
+# The scripts of release 1.1's functional ECO on release 1.0
+# (flow/eco/) run from release 1.8's commit.
 
-# Three-lane derivative, built from its RTL through the chip's own stages
+# The three-lane part, release 1.12: release 1.5's function with the SPI
+# access handshake, built from its RTL through the chip's own stages. Release
+# 1.5's series and model are made by flow/doune_fbc3_eco/sources.mk; the
+# scripts of its metal-only ECO on release 1.4 (flow/doune_fbc3_eco/) run
+# from release 1.8's commit.
 -include flow/doune_fbc3/doune_fbc3.mk
-
-# Release 1.5, the metal-only ECO on release 1.4's routed doune_fbc3
 -include flow/doune_fbc3_eco/sources.mk
--include flow/doune_fbc3_eco/patch.mk
--include flow/doune_fbc3_eco/route.mk
 
 # The four-lane part, release 1.10: release 1.8's function with the SPI
 # access handshake, built from its RTL through the chip's own stages
@@ -312,44 +335,36 @@ clean:
 FORCE:
 
 # Sign-off of every level
-# Every level is rebuilt from its sources to GDS: release 1.0's chip and its
-# lane, release 1.1's ECO on its routed database, release 1.4's doune_fbc3
-# with its spare cells and its low-power lane from their own RTL, release
-# 1.5's metal-only ECO on 1.4's routed database, and release 1.10's
-# doune_fbc4 from its own RTL. The sign-off command runs at both lanes and at
-# the five chips, the low-power lane ahead of the chips that place it, and
-# the own checks and floorplan checks follow on the five chips. Each step
-# runs even after one has failed, so that every miss is seen at once.
+# Every level is rebuilt from its sources to GDS: fbc_lane and release
+# 1.13's doune_fbc, fbc_lane_lp and release 1.12's doune_fbc3, release 1.10's
+# doune_fbc4, and release 1.7's fbc_lane_133 and doune_fbc4_133, each chip
+# from its own RTL. The sign-off command runs at the three lanes and the four
+# chips, each lane ahead of the chips that place it, and the own checks and
+# floorplan checks follow on the four chips. Each step runs even after one
+# has failed, so that every miss is seen at once.
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 # The low-power lane's views are built first, since both parts that place
-# it read them. The three parts then run side by side, each part's steps in
+# it read them. The four parts then run side by side, each part's steps in
 # order, with its log in build/signoff_PART.log. The four-lane part waits for
 # the low-power lane's sign-off run before its own, because the chip's levels
 # check reads that run. Release 1.7's speed grade builds its own lane and
-# runs that lane's sign-off before the chip's, as a fourth part. Its sources
-# come first, since they also make doune_fbc4's model and slow workload
-# bench, which the four-lane part reads only after its layout. The four-lane
-# part's late update runs follow its sign-off run on its routed netlist,
-# which the sign-off command's gate-level check leaves out as an extra bench.
+# runs that lane's sign-off before the chip's. Its sources come first, since
+# they also make doune_fbc4's model and slow workload bench, which the
+# four-lane part reads only after its layout. The four-lane part's late
+# update runs follow its sign-off run on its routed netlist, which the
+# sign-off command's gate-level check leaves out as an extra bench.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS_RELEASED := lane-signoff chip-signoff eco-signoff own-checks own-checks-eco \
-  check-floorplan check-floorplan-eco
-SIGNOFF_STEPS_FBC3 := lane-lp-signoff-marked fbc3-signoff eco3-signoff own-checks-fbc3 own-checks-eco3 \
-  check-floorplan-fbc3 check-floorplan-eco3
+SIGNOFF_STEPS_RELEASED := top-sources lane-signoff chip-signoff own-checks check-floorplan
+SIGNOFF_STEPS_FBC3 := lane-lp-signoff-marked fbc3-signoff own-checks-fbc3 check-floorplan-fbc3
 SIGNOFF_STEPS_FBC4 := fbc4-final fbc4-sources lane-lp-signoff-wait fbc4-signoff fbc4-gatesim-late \
   own-checks-fbc4 check-floorplan-fbc4
 SIGNOFF_STEPS_FBC4_133 := fbc4-133-sources lane-133 fbc4-133-final lane-133-signoff fbc4-133-signoff \
   own-checks-fbc4-133 check-floorplan-fbc4-133
 SIGNOFF_PARTS := released fbc3 fbc4 fbc4_133
 LANE_LP_SIGNOFF_DONE := $(BUILD)/signoff_lane_lp.done
-.PHONY: signoff handoff readme-picture readme-picture-fbc3 readme-picture-eco3 readme-picture-fbc4 readme-picture-fbc4-133 eco-signoff eco3-signoff \
+.PHONY: signoff handoff readme-picture readme-picture-fbc3 readme-picture-fbc4 readme-picture-fbc4-133 \
   $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 
-eco-signoff: eco-final eco-sources
-	signoff run signoff/doune_fbc_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
-
-eco3-signoff: eco3-final eco3-sources
-	signoff run signoff/doune_fbc3_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff_*.status $(LANE_LP_SIGNOFF_DONE)
@@ -389,21 +404,21 @@ $(addprefix signoff-part-,$(SIGNOFF_PARTS)):
 	done > $(BUILD)/signoff_$(@:signoff-part-%=%).log 2>&1; \
 	echo $$status > $(BUILD)/signoff_$(@:signoff-part-%=%).status
 
-# Lane of each chip: doune_fbc3 and its ECO place fbc_lane_lp since release
-# 1.3, as doune_fbc4 does, the speed grade places its own
-# fbc_lane_133, and release 1.0's chip and its ECO place fbc_lane.
-chip_lane = $(if $(filter doune_fbc4_133,$(1)),fbc_lane_133,$(if $(filter doune_fbc3 doune_fbc3_eco doune_fbc4,$(1)),$(FBC3_LANE),fbc_lane))
+# Lane of each chip: doune_fbc3 places fbc_lane_lp since release 1.3, as
+# doune_fbc4 does, the speed grade places its own fbc_lane_133, and
+# doune_fbc places fbc_lane.
+chip_lane = $(if $(filter doune_fbc4_133,$(1)),fbc_lane_133,$(if $(filter doune_fbc3 doune_fbc4,$(1)),$(FBC3_LANE),fbc_lane))
 
 # Release
 # The release bars on the build that make signoff left, at the releases'
 # lane and chips. Release 1.10 is doune_fbc4 with fbc_lane_lp.
-# RELEASE_CHIP=doune_fbc4_133 gives release 1.7 with fbc_lane_133,
-# RELEASE_CHIP='doune_fbc3 doune_fbc3_eco' releases 1.4 and 1.5 with
-# fbc_lane_lp, and RELEASE_CHIP=doune_fbc_eco release 1.1's with fbc_lane.
-# Releases 1.2, 1.3, 1.6 and 1.8 are built from their release commits.
-# The lane goes first, since the chips take the lane's passing run as the
-# proof that its GDS is clean, and the chips then run side by side, each
-# with its log in the build folder.
+# RELEASE_CHIP=doune_fbc3 gives release 1.12 with the same lane,
+# RELEASE_CHIP=doune_fbc release 1.13 with fbc_lane, and
+# RELEASE_CHIP=doune_fbc4_133 release 1.7 with fbc_lane_133. Releases 1.0 to
+# 1.6 and 1.8 are built from their release commits. The lane goes first,
+# since the chips take the lane's passing run as the proof that its GDS is
+# clean, and the chips then run side by side, each with its log in the build
+# folder.
 RELEASE_CHIP ?= doune_fbc4
 RELEASE_LANE ?= $(call chip_lane,$(firstword $(RELEASE_CHIP)))
 .PHONY: release
@@ -434,12 +449,11 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
 HANDOFF_RUN ?= the sign-off build in $(BUILD)
 
-# Release 1.1 hands off the chip after its ECO. HANDOFF_CHIP=doune_fbc gives
-# release 1.0's chip, HANDOFF_CHIP=doune_fbc3 release 1.4's three-lane part
-# HANDOFF_CHIP=doune_fbc3_eco release 1.5's, HANDOFF_CHIP=doune_fbc4
-# release 1.10's four-lane part and HANDOFF_CHIP=doune_fbc4_133 release
-# 1.7's speed grade, each with the lane that it places.
-HANDOFF_CHIP ?= doune_fbc_eco
+# HANDOFF_CHIP=doune_fbc gives release 1.13's two-lane chip, doune_fbc3
+# release 1.12's three-lane part, doune_fbc4 release 1.10's four-lane part
+# and doune_fbc4_133 release 1.7's speed grade, each with the lane that it
+# places.
+HANDOFF_CHIP ?= doune_fbc
 HANDOFF_TOP := $(BUILD)/$(HANDOFF_CHIP)
 HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT_DIR)/$(HANDOFF_CHIP)
 HANDOFF_LANE := $(call chip_lane,$(HANDOFF_CHIP))
@@ -449,11 +463,10 @@ HANDOFF_LANE_VIEWS := $(HANDOFF_LANE_BUILD)/views
 HANDOFF_LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_VIEWS)/$(HANDOFF_LANE)_$(corner).lib)
 
 # Names and documents of each chip
-# Releases 1.0 and 1.1 are handed off under the name doune_fbc. The
+# The two-lane chip is handed off under the name doune_fbc. The
 # three-lane part's files and libraries are named doune_fbc3 so that they
 # cannot be mistaken for theirs, and its pad list is checked against its own
-# routed chip. Release 1.5, the ECO doune_fbc3_eco, is handed off under the
-# name doune_fbc3 too, with the bus plan of its own routed chip.
+# routed chip.
 # The bus plan is not checked here, because its slack comes from the flat
 # timing of the own checks, which hold it to the routed chip in make signoff.
 ifeq ($(HANDOFF_CHIP),doune_fbc4_133)
@@ -471,11 +484,11 @@ HANDOFF_PAD_CHECK = $(FBC4_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
 HANDOFF_TIMING_RECORD ?= runs/handoff_timing_fbc4.rst
 HANDOFF_TIMING_TITLE := Hand-off timing of doune_fbc4
 HANDOFF_COMMAND := make handoff HANDOFF_CHIP=doune_fbc4
-else ifneq ($(filter doune_fbc3 doune_fbc3_eco,$(HANDOFF_CHIP)),)
+else ifeq ($(HANDOFF_CHIP),doune_fbc3)
 HANDOFF_NAME := doune_fbc3
-HANDOFF_DOCUMENTS := doc/pad_list_fbc3.rst $(if $(filter doune_fbc3_eco,$(HANDOFF_CHIP)),doc/bus_plan_fbc3.rst,runs/bus_plan_1.4.rst)
+HANDOFF_DOCUMENTS := doc/pad_list_fbc3.rst doc/bus_plan_fbc3.rst
 HANDOFF_PAD_CHECK = $(FBC3_CHECKS) PAD_LIST_DEF=$(HANDOFF_TOP)/final.def
-HANDOFF_TIMING_RECORD ?= $(if $(filter doune_fbc3_eco,$(HANDOFF_CHIP)),runs/handoff_timing_fbc3.rst,runs/handoff_timing_1.4.rst)
+HANDOFF_TIMING_RECORD ?= runs/handoff_timing_fbc3.rst
 HANDOFF_TIMING_TITLE := Hand-off timing of $(HANDOFF_CHIP)
 HANDOFF_COMMAND := make handoff HANDOFF_CHIP=$(HANDOFF_CHIP)
 else
@@ -569,7 +582,7 @@ handoff:
 	  --title '$(HANDOFF_TIMING_TITLE)' --command '$(HANDOFF_COMMAND)'
 	@echo "handoff: views in $(HANDOFF)"; cd $(HANDOFF) && find . -type f ! -path './logs/*' | sort
 
-# Pictures of the routed chips, from a finished build: release 1.1's chip
+# Pictures of the routed chips, from a finished build: the two-lane chip
 # in doc/layout.png, the three-lane part's in doc/layout_fbc3.png and the
 # four-lane part's, which the README shows, in doc/layout_fbc4.png
 readme-picture: $(HANDOFF_TOP)/final.png
@@ -578,13 +591,9 @@ readme-picture: $(HANDOFF_TOP)/final.png
 readme-picture-fbc3: $(FBC3_BUILD)/final.png
 	cp $< doc/layout_fbc3.png
 
-# Release 1.5's routed chip, which the README shows since that release
-readme-picture-eco3: $(ECO3_BUILD)/final.png
-	cp $< doc/layout_fbc3.png
-
 readme-picture-fbc4: $(FBC4_BUILD)/final.png
 	cp $< doc/layout_fbc4.png
 
-# Release 1.7's speed grade, which the README shows since that release
+# Release 1.7's speed grade
 readme-picture-fbc4-133: $(FBC4_133_BUILD)/final.png
 	cp $< doc/layout_fbc4_133.png

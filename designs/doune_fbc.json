@@ -1,31 +1,32 @@
 {
   "top": "doune_fbc",
   "files": [
-    "rtl/fbc_pkg.sv",
-    "rtl/fbc_sram_64x64.sv",
-    "rtl/fbc_sram_256x48.sv",
-    "rtl/fbc_sram_512x32.sv",
-    "rtl/fbc_clock_gate.sv",
-    "rtl/fbc_clock_mux.sv",
-    "rtl/fbc_clock_inv.sv",
-    "rtl/fbc_sync.sv",
-    "rtl/fbc_reset_sync.sv",
-    "rtl/fbc_delay.sv",
-    "rtl/fbc_pad_in.sv",
-    "rtl/fbc_pad_out.sv",
-    "rtl/fbc_pad_supply.sv",
-    "rtl/fbc_rx_if.sv",
-    "rtl/fbc_rx_fifo.sv",
-    "rtl/fbc_cancel.sv",
-    "rtl/fbc_tx_fifo.sv",
-    "rtl/fbc_tx_if.sv",
-    "rtl/fbc_lane.sv",
-    "rtl/fbc_symsync.sv",
-    "rtl/fbc_estimator.sv",
-    "rtl/fbc_spi.sv",
-    "rtl/fbc_regs.sv",
-    "rtl/fbc_core.sv",
-    "rtl/doune_fbc.sv"
+    "build/fbc_part/src/rtl/fbc_pkg.sv",
+    "build/fbc_part/src/rtl/fbc_sram_64x64.sv",
+    "build/fbc_part/src/rtl/fbc_sram_256x48.sv",
+    "build/fbc_part/src/rtl/fbc_sram_512x32.sv",
+    "build/fbc_part/src/rtl/fbc_clock_gate.sv",
+    "build/fbc_part/src/rtl/fbc_clock_mux.sv",
+    "build/fbc_part/src/rtl/fbc_clock_inv.sv",
+    "build/fbc_part/src/rtl/fbc_sync.sv",
+    "build/fbc_part/src/rtl/fbc_reset_sync.sv",
+    "build/fbc_part/src/rtl/fbc_delay.sv",
+    "build/fbc_part/src/rtl/fbc_pad_in.sv",
+    "build/fbc_part/src/rtl/fbc_pad_out.sv",
+    "build/fbc_part/src/rtl/fbc_pad_supply.sv",
+    "build/fbc_part/src/rtl/fbc_rx_if.sv",
+    "build/fbc_part/src/rtl/fbc_rx_fifo.sv",
+    "build/fbc_part/src/rtl/fbc_cancel.sv",
+    "build/fbc_part/src/rtl/fbc_tx_fifo.sv",
+    "build/fbc_part/src/rtl/fbc_tx_if.sv",
+    "build/fbc_part/src/rtl/fbc_lane.sv",
+    "build/fbc_part/src/rtl/fbc_symsync.sv",
+    "build/fbc_part/src/rtl/fbc_estimator.sv",
+    "build/fbc_part/src/rtl/fbc_spi.sv",
+    "build/fbc_part/src/rtl/fbc_regs.sv",
+    "build/fbc_part/src/rtl/fbc_restart.sv",
+    "build/fbc_part/src/rtl/fbc_core.sv",
+    "build/fbc_part/src/rtl/doune_fbc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,7 +54,7 @@
   "bench": {
     "top": "fbc_tb",
     "files": [
-      "tb/fbc_tb.sv"
+      "build/fbc_part/src/tb/fbc_tb.sv"
     ],
     "inc": [],
     "data": [

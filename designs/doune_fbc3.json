@@ -1,33 +1,33 @@
 {
   "top": "doune_fbc",
   "files": [
-    "build/fbc3/src/rtl/fbc_pkg.sv",
-    "build/fbc3/src/rtl/fbc_sram_64x64.sv",
-    "build/fbc3/src/rtl/fbc_sram_64x64_mask.sv",
-    "build/fbc3/src/rtl/fbc_sram_256x48.sv",
-    "build/fbc3/src/rtl/fbc_sram_512x32.sv",
-    "build/fbc3/src/rtl/fbc_clock_gate.sv",
-    "build/fbc3/src/rtl/fbc_clock_mux.sv",
-    "build/fbc3/src/rtl/fbc_clock_inv.sv",
-    "build/fbc3/src/rtl/fbc_sync.sv",
-    "build/fbc3/src/rtl/fbc_reset_sync.sv",
-    "build/fbc3/src/rtl/fbc_delay.sv",
-    "build/fbc3/src/rtl/fbc_pad_in.sv",
-    "build/fbc3/src/rtl/fbc_pad_out.sv",
-    "build/fbc3/src/rtl/fbc_pad_supply.sv",
-    "build/fbc3/src/rtl/fbc_rx_if.sv",
-    "build/fbc3/src/rtl/fbc_rx_fifo.sv",
-    "build/fbc3/src/rtl/fbc_cancel.sv",
-    "build/fbc3/src/rtl/fbc_tx_fifo.sv",
-    "build/fbc3/src/rtl/fbc_tx_if.sv",
-    "build/fbc3/src/rtl/fbc_lane_lp.sv",
-    "build/fbc3/src/rtl/fbc_symsync.sv",
-    "build/fbc3/src/rtl/fbc_estimator.sv",
-    "build/fbc3/src/rtl/fbc_spi.sv",
-    "build/fbc3/src/rtl/fbc_regs.sv",
-    "build/fbc3/src/rtl/fbc_restart.sv",
-    "build/fbc3/src/rtl/fbc_core.sv",
-    "build/fbc3/src/rtl/doune_fbc.sv"
+    "build/fbc3_part/src/rtl/fbc_pkg.sv",
+    "build/fbc3_part/src/rtl/fbc_sram_64x64.sv",
+    "build/fbc3_part/src/rtl/fbc_sram_64x64_mask.sv",
+    "build/fbc3_part/src/rtl/fbc_sram_256x48.sv",
+    "build/fbc3_part/src/rtl/fbc_sram_512x32.sv",
+    "build/fbc3_part/src/rtl/fbc_clock_gate.sv",
+    "build/fbc3_part/src/rtl/fbc_clock_mux.sv",
+    "build/fbc3_part/src/rtl/fbc_clock_inv.sv",
+    "build/fbc3_part/src/rtl/fbc_sync.sv",
+    "build/fbc3_part/src/rtl/fbc_reset_sync.sv",
+    "build/fbc3_part/src/rtl/fbc_delay.sv",
+    "build/fbc3_part/src/rtl/fbc_pad_in.sv",
+    "build/fbc3_part/src/rtl/fbc_pad_out.sv",
+    "build/fbc3_part/src/rtl/fbc_pad_supply.sv",
+    "build/fbc3_part/src/rtl/fbc_rx_if.sv",
+    "build/fbc3_part/src/rtl/fbc_rx_fifo.sv",
+    "build/fbc3_part/src/rtl/fbc_cancel.sv",
+    "build/fbc3_part/src/rtl/fbc_tx_fifo.sv",
+    "build/fbc3_part/src/rtl/fbc_tx_if.sv",
+    "build/fbc3_part/src/rtl/fbc_lane_lp.sv",
+    "build/fbc3_part/src/rtl/fbc_symsync.sv",
+    "build/fbc3_part/src/rtl/fbc_estimator.sv",
+    "build/fbc3_part/src/rtl/fbc_spi.sv",
+    "build/fbc3_part/src/rtl/fbc_regs.sv",
+    "build/fbc3_part/src/rtl/fbc_restart.sv",
+    "build/fbc3_part/src/rtl/fbc_core.sv",
+    "build/fbc3_part/src/rtl/doune_fbc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,11 +55,12 @@
   "bench": {
     "top": "fbc_tb",
     "files": [
-      "build/fbc3/src/tb/fbc_tb.sv"
+      "build/fbc3_part/src/tb/fbc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/lanes3"
+      "tests/cases/lanes3",
+      "tests/cases/clip3"
     ],
     "seconds": 40,
     "plusargs": [
@@ -78,7 +79,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/fbc_model.py",
+  "model": "build/eco3/model/fbc_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",

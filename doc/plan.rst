@@ -3507,18 +3507,46 @@ One RTL patch applies to every part's series. The crossing waivers of the
 parts with the handshake are in signoff/spi_handshake.toml, and the parts
 built as released keep theirs in signoff/spi_released.toml.
 
-Four-lane part with the guard and the handshake
------------------------------------------------
+Parts revised with the handshake
+--------------------------------
 
-Release 1.10 is doune_fbc4 built in full from release 1.6's series with
-release 1.8's update deadline guard (doune_fbc4_eco/rtl.patch, with its bench
-and model patches) and the SPI access handshake, so that both are in the RTL
-and the layout is made once. Everything else is release 1.6's: pads, pins,
-floorplan scripts, macro arrangement, spare plan, lanes, modes, limits and
-flow settings. The guard's late update runs are an extra bench of its
-sign-off run and run again on its routed netlist (make fbc4-gatesim-late),
-as they did for release 1.8. Releases 1.6 and 1.8 are built from release
-1.8's commit, with the ECO scripts in flow/doune_fbc4_eco/.
+Each part in the field is revised by building it in full from its
+release's series with the handshake on top, so that its layout is made once
+with every fix in the RTL. Pads, pins, floorplan scripts, macro arrangement,
+spare plan, lanes, modes, limits and flow settings stay those of the
+release it replaces, and the released parts are built from their release
+commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Part
+     - Series
+     - Replaces
+   * - 1.10
+     - doune_fbc4, four fbc_lane_lp
+     - release 1.6's, release 1.8's update deadline guard
+       (doune_fbc4_eco/ patches) and the handshake
+     - 1.6 and its metal-only ECO 1.8
+   * - 1.12
+     - doune_fbc3, three fbc_lane_lp, with spare cells
+     - release 1.4's, release 1.5's CLIPPED (doune_fbc3_eco/ patches) and
+       the handshake
+     - 1.4 and its metal-only ECO 1.5
+   * - 1.13
+     - doune_fbc, two fbc_lane
+     - the frozen RTL, release 1.1's automatic restart and pacing (eco/
+       patches) and the handshake
+     - 1.0 and its functional ECO 1.1
+
+Release 1.10's guard late update runs are an extra bench of its sign-off
+run and run again on its routed netlist (make fbc4-gatesim-late), as they
+did for release 1.8. Release 1.13 has no spare cells, as release 1.0 had
+none, and its bus plan adds the restart's buses (flow/chip/bus_plan_restart.toml).
+The speed grade doune_fbc4_133 (release 1.7) is not yet revised: its first
+build with the handshake missed setup at 7.50 ns on a symbol timing path
+(runs, record of the SPI access handshake), so it is built as released.
 
 10 MHz profile derivative
 -------------------------

@@ -439,7 +439,90 @@ Targets and results of earlier releases
 
 Timing is the sign-off command's, with extracted parasitics, 5% OCV and the
 specification's uncertainty (setup 255 ps, hold 50 ps). Every figure comes
-from the run named in its row. Release 1.8's table is in the README.
+from the run named in its row.
+
+doune_fbc4_eco, release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from the clean ``make signoff`` at bc4f1f1 unless the row names
+another run (runs/doune_fbc4_eco.rst, runs/limits_1.8.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (the specification's)
+     - Limit
+     - Measured
+     - Run
+   * - CLK, slow corner (1.08 V, 125 C)
+     - 8.50 ns
+     - setup slack +0.546 ns chip, the path of release 1.6; the ECO's new
+       logic +1.658 ns at worst (rdata[5]); +0.965 ns lane
+     - make signoff
+   * - Hold, fast corner
+     - no violation
+     - +0.031 ns chip, every mode
+     - make signoff
+   * - Scan modes (CLK 40 ns)
+     - met at both corners
+     - setup +3.290 ns, hold +0.031 ns
+     - make signoff
+   * - Power on the workload
+     - chip at most 38.0 mW
+     - 35.10 mW (1.6: 35.08 mW); lane copies 4.74 to 4.81 mW, as release 1.6
+       from their own activity
+     - make signoff (goals), make power-lanes POWER_CHIP=doune_fbc4_eco
+   * - Tap update against its swap
+     - no update writes a pending bank; UPDATE_LATE at a late swap position
+     - 28.6 samples to spare at 8.50 ns as in 1.6; at 9.52 ns updates 21.5
+       then 18.5 samples late, taps every second symbol and every sample as
+       the model's; at 9.00 ns with readbacks, at 9.115 ns and with DP_RESET,
+       a restart and ADAPT_EN cleared during late updates as the model gives
+       them; the same four runs pass on the routed netlist
+     - make fbc4-limits; extra bench of the ECO's sign-off run; make
+       eco4-gatesim-late
+   * - Throughput
+     - 5.6 MSps
+     - 5.882 MSps at the fastest RX_CLK (170 ns)
+     - bench run test=workload
+   * - Pin-to-pin latency
+     - 4 RX_CLK periods, every sample
+     - 4 periods on every sample sent in all twelve runs
+     - bench
+   * - ECO's own targets
+     - cells added, removed and moved 0, nets rerouted at most 150, Metal1 to
+       Metal3 alone
+     - 0, 0, 0, 144; every other layer of the GDS as release 1.6's
+     - make signoff (frozen, goals), the ECO's XOR check
+   * - Spare flops within reach
+     - every register of the chip's own logic within 300 um of an idle spare
+       flop
+     - 287.4 um, 46 spare flops left idle
+     - own check (figures)
+   * - SRAM read registers, TX_D launch registers, SRAM clock order, cancel
+       path
+     - as release 1.6
+     - as release 1.6, with the same cells and places
+     - own checks (figures, flat timing)
+   * - Outline
+     - die at most 5,650,000 um2
+     - 5,587,361 um2, as release 1.6
+     - make signoff (goals)
+   * - Static IR drop, per rail
+     - 3% (chip 2.0%, lane 1.0%)
+     - 0.26% chip
+     - make signoff
+   * - DRC, LVS, antenna
+     - clean
+     - clean; the kit's extra DRC rules clean too
+     - make signoff; extra rules on the work build's layout, whose DEF is the
+       clean run's
+   * - Coverage, mutants
+     - 90%; 26 of 30, 14 of 20
+     - lines 99.5%, branches 98.1%, mutants 29 of 30 and 18 of 20; by the
+       design's own bench alone, which binds at a release, 99.2%, 97.4%, 29
+       of 30 and 17 of 20
+     - make signoff
 
 doune_fbc4_133, release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1212,3 +1212,43 @@ figure that the stage does not give.
      - 0
      - 5,587,361 (die)
      - spi_handshake.rst
+   * - release 1.12 work build
+     - doune_fbc3 with CLIPPED and the SPI handshake
+     - sign-off PASS, own checks and floorplan check passed
+     - +1.030
+     - 0
+     - +0.050
+     -
+     - 0
+     - 5,064,100 (die)
+     - spi_handshake.rst
+   * - release 1.13 first build
+     - doune_fbc with the restart and the SPI handshake
+     - sign-off, FAIL at goals (die area)
+     - +0.917
+     - 0
+     - +0.068
+     -
+     -
+     - 4,615,200 (die)
+     - spi_handshake.rst
+   * - release 1.13 work build
+     - doune_fbc with the restart and the SPI handshake, release 1.0's core
+     - sign-off PASS, own checks and floorplan check passed
+     - +1.073
+     - 0
+     - +0.077
+     -
+     - 0
+     - 4,598,966 (die)
+     - spi_handshake.rst
+   * - release 1.11 first build
+     - doune_fbc4_133 with the SPI handshake
+     - route; sign-off slack FAIL at 7.50 ns
+     - -0.266
+     - -0.382
+     -
+     -
+     -
+     -
+     - spi_handshake.rst

@@ -1,32 +1,32 @@
 name,figure,value
 doune_fbc,bench_msps,5.882
-doune_fbc,cell_area_um2,444486
+doune_fbc,cell_area_um2,443214
 doune_fbc,core_area_um2,1.95558e+06
 doune_fbc,die_area_um2,4.59897e+06
-doune_fbc,excepted_endpoints,5606
+doune_fbc,excepted_endpoints,5762
 doune_fbc,exceptions,15
-doune_fbc,hold_slack_ns,0.037382
+doune_fbc,hold_slack_ns,0.077204
 doune_fbc,max_delays_ns,118.5
 doune_fbc,period_ns,8.5
-doune_fbc,power_mw,34.1035
-doune_fbc,setup_slack_ns,1.11389
-doune_fbc,synth_cells,22143
-doune_fbc,timed_endpoints,24304
-doune_fbc,wire_length_um,1.45889e+06
+doune_fbc,power_mw,33.8668
+doune_fbc,setup_slack_ns,1.0733
+doune_fbc,synth_cells,22390
+doune_fbc,timed_endpoints,24520
+doune_fbc,wire_length_um,1.46122e+06
 doune_fbc3,bench_msps,5.882
-doune_fbc3,cell_area_um2,444575
+doune_fbc3,cell_area_um2,444599
 doune_fbc3,core_area_um2,2.26316e+06
 doune_fbc3,die_area_um2,5.06412e+06
-doune_fbc3,excepted_endpoints,5760
+doune_fbc3,excepted_endpoints,5792
 doune_fbc3,exceptions,15
-doune_fbc3,hold_slack_ns,0.068615
+doune_fbc3,hold_slack_ns,0.049883
 doune_fbc3,max_delays_ns,118.5
 doune_fbc3,period_ns,8.5
-doune_fbc3,power_mw,28.95
-doune_fbc3,setup_slack_ns,0.698352
-doune_fbc3,synth_cells,20215
-doune_fbc3,timed_endpoints,25047
-doune_fbc3,wire_length_um,1.58318e+06
+doune_fbc3,power_mw,28.9732
+doune_fbc3,setup_slack_ns,1.02946
+doune_fbc3,synth_cells,20428
+doune_fbc3,timed_endpoints,25101
+doune_fbc3,wire_length_um,1.56156e+06
 doune_fbc3_eco,bench_msps,5.882
 doune_fbc3_eco,cell_area_um2,444575
 doune_fbc3_eco,core_area_um2,2.26316e+06

@@ -134,3 +134,118 @@ bus-plan-doc-fbc4). The late update runs on the routed netlist (make
 fbc4-gatesim-late) passed all six, and the floorplan check passed. These
 figures are the work build's; the release's are those of the clean make
 signoff in runs/releases.rst.
+
+Release 1.12, doune_fbc3
+------------------------
+
+The three-lane part is built in full from release 1.4's series with release
+1.5's CLIPPED patches and the handshake, with release 1.4's settings and
+spare plan, in a copy of its own (build/fbc3_part), since fbc_lane_lp and
+its bench keep release 1.4's series. The first build signed off (30 checks)
+with setup +1.030 ns and hold +0.050 ns, 20,428 cells at synthesis and
+28.97 mW on the workload. The route stage reported +1.02 ns and no
+violation of its own. The own checks passed: the spare figure gives 241.6
+um to the farthest idle spare flop (at most 300), the four chains hold
+3,206 flops and the three lanes with 48 idle spare flops left out, and the
+floorplan check passed. Only the bus plan document differed from the new
+routed chip and was written again (make bus-plan-doc-fbc3).
+
+Release 1.13, doune_fbc
+-----------------------
+
+The two-lane chip is built in full from the frozen RTL with release 1.1's
+patches and the handshake (build/fbc_part), with release 1.0's settings, and
+release 1.1's functional ECO and its open target on rerouted nets are no
+longer built. The first build sized its core from the netlists, 1,402.38 um
+at 51.7% flat, and sign-off failed one goal:
+
+.. code-block:: text
+
+   FAIL  goals  1 of 2 items passed
+     fail die_area_um2: 4.6152e+06 (at most 4.6e+06)
+
+The restart and the handshake add cells to release 1.0's netlist, which
+asked for a core 4 um wider. The chip flow now keeps release 1.0's core of
+1,398.60 um for doune_fbc (flat utilization 52.0%), so that the die, pad
+ring and supply points stay where they were, and the second build signed
+off (30 checks): setup +1.073 ns, hold +0.077 ns, 33.87 mW, die 4,598,966
+um2, 22,390 cells at synthesis. The own checks then failed one bus plan row:
+
+.. code-block:: text
+
+   FAIL  u_regs.irq_enable  4 bits, 1073 um, ... channels 58%, setup 6.378, hold 0.169;
+         58% of the wire in the planned channels
+
+The interrupt enable bits run 37% of their wire in the accumulator channel,
+where placement put part of the interrupt logic and the read multiplexer.
+They change only on an SPI write and IRQ is asynchronous at the pin, so the
+plan gives them a row of their own with that channel (flow/chip/bus_plan.toml),
+and the plan and its document (make bus-plan-doc) then pass. The restart's
+buses come from flow/chip/bus_plan_restart.toml. Every own check and the
+floorplan check passed on the second build: four chains of 3,195 flops and
+the two lanes, reset X runs, flat timing (setup +0.716 ns, hold +0.077 ns).
+
+.. list-table:: Work builds of release 1.13
+   :header-rows: 1
+
+   * - Figure
+     - Core sized from the netlists
+     - Release 1.0's core kept
+   * - Core side, flat utilization
+     - 1,402.38 um, 51.7%
+     - 1,398.60 um, 52.0%
+   * - Die area
+     - 4,615,200 um2 (limit 4,600,000)
+     - 4,598,966 um2
+   * - Setup, slow corner
+     - +0.917 ns
+     - +1.073 ns
+   * - Hold, fast corner
+     - +0.068 ns
+     - +0.077 ns
+   * - Power on the workload
+     - 33.88 mW
+     - 33.87 mW
+   * - Sign-off
+     - FAIL (goals)
+     - PASS, 30 checks
+
+Mutants that survive
+--------------------
+
+The sign-off mutant runs of releases 1.10, 1.12 and 1.13 leave survivors
+of the same kinds as earlier releases, none in the handshake: the
+coefficient SRAM's read enable stuck at 1 (lane 2; 1.10, 1.12), '!restart'
+stuck at 1 in the cancel path's t_valid (all three), the receive FIFO's
+rd_restart stuck at 0 (1.10), '!update_busy' stuck at 1 in the estimator's
+MAC start (1.12, 1.13), SCAN_EN's pad stuck at 0 and the lane's
+port_pending never reset (1.13). They have no better test yet.
+
+Release 1.11, doune_fbc4_133, not built
+---------------------------------------
+
+The speed grade with the handshake (release 1.7's series and settings) was
+built once and missed setup at 7.50 ns. The flow's route reports gave
+-0.12 ns, and sign-off's slack check:
+
+.. code-block:: text
+
+   FAIL  slack  65 of 66 items passed
+     fail setup/func/slow_1p08V_125C: -0.26576 ns (at least 0),
+       u_core.u_symsync.magnitude_i[0]$_DFF_P_/Q to u_core.u_symsync.metric[26]$_DFF_P_/D;
+       3 of 7257 endpoints miss, by 0.3823 ns in all
+
+The path's last gate, an a21oi_1 at (1926.2, 1765.3) um, drives metric[26]
+at (1173.1, 1890.0) um, 0.15 pF at a slew of 1.88 ns, so that one stage
+takes 1.50 ns and the flop's setup 0.67 ns. Symbol timing's registers are
+spread along the north band from x 899 to 1973 um, and the router's
+extraction notes places where every signal layer along one direction is
+closed. A second build with release 1.10's route settings (slew margin and
+scan-mode hold repair) gave the same -0.12 ns. The repair on the routed
+database with its extracted parasitics, tried outside the flow, made no
+change: every buffering and sizing step was taken back as costing more than
+it gained, also with a higher weight on timing against area. The cause is
+the register's placement, 750 um from its cone, which the route stage
+cannot mend. No placement change was tried. Release 1.7 stays as released,
+without the handshake, and the grade's flow settings and sources are
+unchanged.

@@ -1,11 +1,11 @@
 # Own checks beside sign-off: scan shift, reset X, flat timing, figures, the bus plan and the pad list
 
-.PHONY: own-checks own-checks-eco own-checks-fbc3 own-checks-cases scan-sim xprop-sim flat-timing figures bus-plan \
-  bus-plan-doc bus-plan-doc-eco bus-plan-doc-fbc3 pad-list-update-fbc3 check-floorplan-eco check-floorplan-fbc3
+.PHONY: own-checks own-checks-fbc3 own-checks-cases scan-sim xprop-sim flat-timing figures bus-plan \
+  bus-plan-doc bus-plan-doc-fbc3 pad-list-update-fbc3 check-floorplan-fbc3
 
-# Chip under check, 1.0's unless set otherwise (see ECO_CHECKS and
-# FBC3_CHECKS), and the lane that it places: fbc_lane in releases 1.0 and
-# 1.1, fbc_lane_lp in doune_fbc3 since release 1.3.
+# Chip under check, doune_fbc's unless set otherwise (see FBC3_CHECKS), and
+# the lane that it places: fbc_lane in doune_fbc, fbc_lane_lp in doune_fbc3
+# since release 1.3.
 CHECK_BUILD ?= build/doune_fbc
 CHECK_LANE ?= fbc_lane
 CHECK_LANE_BUILD ?= build/$(CHECK_LANE)
@@ -43,34 +43,6 @@ own-checks:
 	if [ $$status -eq 0 ]; then echo "own checks: all passed"; else echo "own checks: some failed"; fi; \
 	exit $$status
 
-# The ECO's chip
-# Its RTL is the patched copy, and only its routed views are checked. The ECO
-# keeps 1.0's floorplan, so the starting utilization is taken from 1.0's.
-# Its own bus plan is the released one, while 1.0's stays in runs/.
-ECO_CHECK_BUILD ?= build/doune_fbc_eco
-ECO_CHECK_SIGNOFF ?= build/signoff/doune_fbc_eco
-ECO_CHECK_OUT ?= build/checks/eco
-ECO_BUS_PLAN_DOC ?= doc/bus_plan.rst
-ECO_CHECKS = CHECK_BUILD=$(ECO_CHECK_BUILD) CHECK_SIGNOFF=$(ECO_CHECK_SIGNOFF) CHECKS=$(ECO_CHECK_OUT) \
-  CHECK_DESIGN=designs/doune_fbc_eco.json CHECK_FLOORPLAN=build/doune_fbc/2_2_scan_swap.def \
-  CHECK_NETLIST_STAGES=final CHECK_LAYOUT_STAGES=final \
-  BUS_PLAN_DOC=$(ECO_BUS_PLAN_DOC) BUS_PLAN_DOC_TARGET=bus-plan-doc-eco BUS_PLAN_EXTRA=flow/eco/bus_plan.toml
-
-own-checks-eco:
-	@status=0; \
-	for target in $(OWN_CHECKS); do \
-	  $(CHECKS_MAKE) $(ECO_CHECKS) $$target || status=1; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "own checks of the ECO: all passed"; else echo "own checks of the ECO: some failed"; fi; \
-	exit $$status
-
-# The ECO is placed and routed in one database, so its routed chip is held to
-# the floorplan targets, against 1.0's starting floorplan and its own routing
-# layers.
-check-floorplan-eco:
-	python3 scripts/check_floorplan.py --chip-def $(ECO_CHECK_BUILD)/final.def \
-	  --chip-floorplan build/doune_fbc/2_2_scan_swap.def --chip-settings flow/eco/route.tcl
-
 # The three-lane derivative
 # Its RTL is the patched copy from make fbc3-sources, and its layout is checked
 # as far as it has got. It has its own bus plan and documents, and its SRAM
@@ -89,9 +61,7 @@ FBC3_CHECKS = CHECK_BUILD=$(FBC3_CHECK_BUILD) CHECK_SIGNOFF=$(FBC3_CHECK_SIGNOFF
   PAD_LIST=doc/pad_list_fbc3.rst PAD_LIST_TARGET=pad-list-update-fbc3 PAD_LIST_TITLE='Doune-FBC3 pad list' \
   FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100 --spare-limit'
 
-# Release 1.5 hands off the ECO's chip, so doc/bus_plan_fbc3.rst is the
-# ECO's, and 1.4's document is kept in runs/.
-FBC3_BUS_PLAN_DOC ?= runs/bus_plan_1.4.rst
+FBC3_BUS_PLAN_DOC ?= doc/bus_plan_fbc3.rst
 
 own-checks-fbc3:
 	@status=0; \
@@ -112,36 +82,7 @@ spares-figure-bad:
 	@out=$$(python3 scripts/figures.py --only spares --spare-limit --chip-def $(SPARES_BAD)); status=$$?; echo "$$out"; \
 	  [ $$status -eq 1 ] && grep -q '^FAIL  spare_flop_distance' <<< "$$out"
 
-# Release 1.5, the metal-only ECO on 1.4's routed doune_fbc3
-# Its RTL is the patched copy from make eco3-sources, and only its routed
-# views are checked, against 1.4's starting floorplan. The spare flops that
-# the ECO leaves idle are held to the same limit as 1.4's.
-ECO3_CHECK_BUILD ?= build/doune_fbc3_eco
-ECO3_CHECKS = CHECK_BUILD=$(ECO3_CHECK_BUILD) CHECK_SIGNOFF=build/signoff/doune_fbc3_eco CHECKS=build/checks/eco3 \
-  CHECK_LANE=$(FBC3_CHECK_LANE) CHECK_DESIGN=designs/doune_fbc3_eco.json CHECK_FLOORPLAN=build/doune_fbc3/2_2_scan_swap.def \
-  CHECK_NETLIST_STAGES=final CHECK_LAYOUT_STAGES=final BUS_PLAN=flow/doune_fbc3/bus_plan.toml \
-  BUS_PLAN_DOC=doc/bus_plan_fbc3.rst BUS_PLAN_DOC_TARGET=bus-plan-doc-eco3 \
-  PAD_LIST=doc/pad_list_fbc3.rst PAD_LIST_TARGET=pad-list-update-fbc3 PAD_LIST_TITLE='Doune-FBC3 pad list' \
-  FIGURE_LIMITS='--sram-limit --launch-limit --lane-sram-limit 100 --spare-limit'
-
-.PHONY: own-checks-eco3 check-floorplan-eco3 bus-plan-doc-eco3
-own-checks-eco3:
-	@status=0; \
-	for target in $(OWN_CHECKS); do \
-	  $(CHECKS_MAKE) $(ECO3_CHECKS) $$target || status=1; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "own checks of doune_fbc3_eco: all passed"; else echo "own checks of doune_fbc3_eco: some failed"; fi; \
-	exit $$status
-
-bus-plan-doc-eco3:
-	@$(CHECKS_MAKE) $(ECO3_CHECKS) bus-plan-doc
-
 FBC3_CHECK_LANE_BUILD = build/$(FBC3_CHECK_LANE)
-check-floorplan-eco3:
-	python3 scripts/check_floorplan.py --chip-def $(ECO3_CHECK_BUILD)/final.def \
-	  --chip-floorplan build/doune_fbc3/2_2_scan_swap.def --lane-master $(FBC3_CHECK_LANE) \
-	  --lane-def $(FBC3_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC3_CHECK_LANE_BUILD)/3_1_scan.def \
-	  --lane-lef $(FBC3_CHECK_LANE_BUILD)/views/$(FBC3_CHECK_LANE).lef
 
 check-floorplan-fbc3:
 	python3 scripts/check_floorplan.py --chip-build $(FBC3_CHECK_BUILD) --chip-def $(FBC3_CHECK_BUILD)/3_4_spares.def \
@@ -370,16 +311,16 @@ figures:
 
 # Bus plan
 # The routed chip is held against the plan, and its released document must be
-# the one that the routed chip gives. Release 1.1 hands off the ECO's chip, so
-# doc/bus_plan.rst is the ECO's, and 1.0's document is kept in runs/. Slack
-# comes from the flat timing of the same layout with sign-off's parasitics, so
-# those files must be there.
+# the one that the routed chip gives. doune_fbc's plan adds the automatic
+# restart's buses (flow/chip/bus_plan_restart.toml). Slack comes from the flat
+# timing of the same layout with sign-off's parasitics, so those files must be
+# there.
 BUS_PLAN ?= flow/chip/bus_plan.toml
-BUS_PLAN_DOC ?= runs/bus_plan_1.0.rst
+BUS_PLAN_DOC ?= doc/bus_plan.rst
 BUS_PLAN_DOC_TARGET ?= bus-plan-doc
 BUS_PLAN_PARASITICS := $(foreach folder,$(CHIP_SIGNOFF_SPEF) $(LANE_SIGNOFF_SPEF),\
   $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(folder)/$(corner).spef))
-BUS_PLAN_EXTRA ?=
+BUS_PLAN_EXTRA ?= $(if $(filter build/doune_fbc,$(CHECK_BUILD)),flow/chip/bus_plan_restart.toml)
 # A chip with BUS_PLAN_FLAT_PARASITICS set takes the parasitics that its flat
 # timing read, which the recipes load from parasitics.env. The file itself is
 # listed too, so that the plan stops when flat timing has not run.
@@ -408,15 +349,12 @@ bus-plan:
 	exit $$status
 
 # The released plan, written from the routed chip even where it misses the plan.
-# The ECO's needs its flat timing first, from make own-checks-eco.
+# It needs the chip's flat timing first, from its own checks.
 bus-plan-doc:
 	@set -a; . $(FLAT)/parasitics.env 2> /dev/null; set +a; \
 	python3 scripts/bus_plan.py $(BUS_PLAN_ARGS) --slack-source "the parasitics of the $${FLAT_PARASITICS:-unknown}" \
 	  --output $(BUS_PLAN_DOC); \
 	[ $$? -le 1 ]
-
-bus-plan-doc-eco:
-	@$(CHECKS_MAKE) $(ECO_CHECKS) bus-plan-doc
 
 bus-plan-doc-fbc3:
 	@$(CHECKS_MAKE) $(FBC3_CHECKS) bus-plan-doc

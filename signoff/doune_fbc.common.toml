@@ -1,7 +1,7 @@
 # Settings of release 1.0's chip, shared by its layout and the 1.1 ECO: the
 # locked limits, the settings of every chip, its lane and the supply pads of
 # its ring
-include = ["signoff/doune_fbc.limits.toml", "signoff/chip.shared.toml", "signoff/spi_released.toml", "signoff/chip.modes.toml"]
+include = ["signoff/doune_fbc.limits.toml", "signoff/chip.shared.toml", "signoff/spi_handshake.toml", "signoff/chip.modes.toml"]
 
 [[macro]]
 name = "fbc_lane"

@@ -1,3 +1,5 @@
+# Two-lane part doune_fbc (release 1.13): release 1.1's function with the SPI
+# access handshake, built in full from its RTL
 include = "signoff/doune_fbc.common.toml"
 name = "doune_fbc"
 design = "designs/doune_fbc.json"
@@ -13,3 +15,10 @@ extra_rules = false
 synth = "build/doune_fbc/1_synth.v"
 def = "build/doune_fbc/final.def"
 gds = "build/doune_fbc/final.gds"
+
+# The automatic restart holds the rx_clk side in reset as DP_RESET does.
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_restart.restart"]
+modes = ["func"]
+reason = "the automatic restart asserts the rx_clk side's reset at once and is released through the rx_clk reset synchronizer, as DP_RESET is"

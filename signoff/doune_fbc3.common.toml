@@ -2,7 +2,7 @@
 # of the kit's extra DRC rules: the locked limits, the settings of every chip,
 # its low-power lane, the automatic restart's reset and the supply pads of
 # its ring
-include = ["signoff/doune_fbc3.limits.toml", "signoff/chip.shared.toml", "signoff/spi_released.toml", "signoff/chip.modes.toml"]
+include = ["signoff/doune_fbc3.limits.toml", "signoff/chip.shared.toml", "signoff/spi_handshake.toml", "signoff/chip.modes.toml"]
 
 [[macro]]
 name = "fbc_lane_lp"

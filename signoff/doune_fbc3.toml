@@ -1,4 +1,5 @@
-# Three-lane part: release 1.1's chip at three lanes with the low-power lane, built in full
+# Three-lane part doune_fbc3 (release 1.12): release 1.5's function with the
+# SPI access handshake, with the low-power lane and spare cells, built in full
 include = "signoff/doune_fbc3.common.toml"
 name = "doune_fbc3"
 design = "designs/doune_fbc3.json"

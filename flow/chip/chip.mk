@@ -20,7 +20,9 @@ CHIP_SRAM_CLOCK_DELAY ?= 0
 CHIP_ROUTE_SETUP_MARGIN ?=
 CHIP_ROUTE_SLEW_MARGIN ?=
 CHIP_ROUTE_TEST_HOLD ?= 0
-CHIP_CORE_SIDE ?=
+# doune_fbc keeps release 1.0's core, so that its die, pad ring and supply
+# points stay where they were, and every other chip names its own.
+CHIP_CORE_SIDE ?= 1398.60
 CHIP_SPARE_PLAN ?=
 
 # The clock tree starts from the spare stage where the chip has spares.

@@ -8,6 +8,14 @@ FBC3_SYNTH_DIR := $(SYNTH_DIR)/doune_fbc3
 FBC3_PATCHES := eco/rtl.patch eco/tb.patch doune_fbc3/rtl.patch doune_fbc3/tb.patch \
   doune_fbc3/restart.patch doune_fbc3/lane_lp.patch doune_fbc3/chip_gates.patch doune_fbc3/reset_gates.patch
 
+# Release 1.12 is release 1.5's series (release 1.4's with CLIPPED) with the
+# SPI access handshake, built in full as doune_fbc3 with release 1.4's
+# settings and spares, in a copy of its own. fbc_lane_lp and its bench keep
+# release 1.4's series in build/fbc3/src.
+FBC3_PART_DIR ?= $(BUILD)/fbc3_part
+FBC3_PART_SRC := $(FBC3_PART_DIR)/src
+FBC3_PART_PATCHES = $(ECO3_PATCHES) $(SPI_CROSSING_PATCHES)
+
 # Release 1.3 places the low-power lane, and keeps release 1.2's core, so
 # that the die, the pad ring and the supply sources stay where they were
 # (specification, section Layout of the revision).
@@ -20,7 +28,9 @@ FBC3_CORE_SIDE := 1504.44
 # Patched sources
 # The frozen RTL and testbench take release 1.1's patches, then the
 # derivative's own: three lanes, and the bench reading the three-lane cases.
-fbc3-sources: $(FBC3_SRC)/sources.list
+# The part's own copy adds release 1.5's and the handshake's patches, and its
+# bench reads release 1.5's model.
+fbc3-sources: $(FBC3_SRC)/sources.list $(FBC3_PART_SRC)/sources.list eco3-model
 
 $(FBC3_DIR)/sources.stamp: FORCE
 	@$(STAMP) $@ $(wildcard rtl/*.sv) tb/fbc_tb.sv $(FBC3_PATCHES)
@@ -35,6 +45,20 @@ $(FBC3_SRC)/sources.list: $(FBC3_DIR)/sources.stamp
 	done
 	cd $(FBC3_SRC) && find rtl tb -type f | sort > sources.list
 
+$(FBC3_PART_DIR)/sources.stamp: FORCE
+	@mkdir -p $(FBC3_PART_DIR)
+	@$(STAMP) $@ $(wildcard rtl/*.sv) tb/fbc_tb.sv $(FBC3_PART_PATCHES)
+
+$(FBC3_PART_SRC)/sources.list: $(FBC3_PART_DIR)/sources.stamp
+	rm -rf $(FBC3_PART_SRC)
+	mkdir -p $(FBC3_PART_SRC)/rtl $(FBC3_PART_SRC)/tb
+	cp rtl/*.sv $(FBC3_PART_SRC)/rtl/
+	cp tb/fbc_tb.sv $(FBC3_PART_SRC)/tb/
+	for patch in $(FBC3_PART_PATCHES); do \
+	  patch -d $(FBC3_PART_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
+	cd $(FBC3_PART_SRC) && find rtl tb -type f | sort > sources.list
+
 # Three-lane cases from the reference model, beside the two-lane ones
 fbc3-cases:
 	python3 model/make_cases.py --lanes 3 --out tests/cases/lanes3
@@ -44,7 +68,7 @@ FBC3_RTL = $(shell python3 flow/rtl_files.py doune_fbc3)
 
 fbc3-synth: $(FBC3_BUILD)/1_synth.v
 
-$(SYNTH_DIR)/doune_fbc3.stamp: FORCE | $(FBC3_SRC)/sources.list
+$(SYNTH_DIR)/doune_fbc3.stamp: FORCE | $(FBC3_PART_SRC)/sources.list
 	@$(STAMP) $@ designs/doune_fbc3.json $(FBC3_RTL) $(SDC_TOP) $(SYNTH_SCRIPT) tools/tools.mk $(COMMON_TCL) \
 	  --text "$(SYNTH_DONT_USE) $(FBC3_LANE)"
 

@@ -1833,6 +1833,51 @@ late cases, and RX_CLK other than 170 ns at the slow CLK periods. The CLK
 limit runs are recorded in the run record of the CLK limit runs of the
 four-lane parts.
 
+SPI access across a CLK stop
+----------------------------
+
+The parts with the SPI access handshake (releases 1.10, 1.12, 1.13 and the
+10 MHz part) take spi_crossing/tb.patch on their bench, and release 1.13's
+takes spi_crossing/tb_eco.patch, which adds the same lines to release 1.1's
+bench. test=spi runs the stop cases after its own frames, and test=spi_stop
+runs them alone. The cases drive their own frames, keep all 32 MISO bits and
+count CLK rising edges at every SCK rising edge. Each frame's BUSY and
+NO_DATA must be what the interface specification, section Access
+handshake, allows for those edges: low once the access's acknowledge had its
+CLK edges before the deciding SCK edge, high when no CLK edge came in time,
+either one in between, which the case then takes as MISO shows it. The
+registers are read back once CLK runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Checked
+   * - 1
+     - a read of GAIN, then a stop of 15 RX_CLK edges: a write of GAIN 0x00F5
+       200 ns into it and a read of ID 1,020 ns later; then back-to-back
+       frames (write, two reads, write, two reads) across stops of 9 and 10
+       edges
+     - the ID read shows BUSY and NO_DATA with zero data; GAIN reads 0x00F5
+       after the restart; every write is made once, with its own fields
+   * - 2
+     - PEAK_MIN written with 0x1804 and read; a read of ID with bit 24 300 ns
+       into a 12-edge stop
+     - NO_DATA and zero data; ID reads 0xFBC1 and PEAK_MIN 0x1804 once CLK
+       runs
+   * - 3
+     - a write of GAIN 50 ns into a stop, and a read of GAIN 1,020 ns later,
+       with CLK running again 700 ns and, in a second run, 800 ns after the
+       write
+     - the write is made; the read returns 0x00F5, or shows BUSY where the
+       edges allow it and its repeat returns 0x00F5; no assertion fires
+
+Stops are given at 170 ns and scaled to the part's own RX_CLK, so that they
+last as long on the 10 MHz part. On every released part the cases fail:
+the write in case 1 is lost, the reads return 0x0100 and 0x1804, and
+one_access_per_frame fires (runs/spi_handshake.rst).
+
 10 MHz derivative bench
 -----------------------
 

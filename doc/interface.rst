@@ -567,7 +567,7 @@ The CLK cycle of a clip is not visible at the pins, so a clip and a clearing
 write are ordered only outside a window. Sample n is written into the
 receive FIFO at R(n+1). The core reads it once the write pointer has passed
 the two-stage synchronizer, and the output stage loads it four cancel path
-stages later, about 8 CLK cycles after R(n+1). In operation that is always
+stages later, 6 to 7 CLK cycles after R(n+1). In operation that is always
 before R(n+2), or the sample would be late. So the clip of sample n lands
 between R(n+1) and R(n+2), one to two RX_CLK periods after its capture. A
 clearing write whose frame ends in that window may or may not leave CLIPPED

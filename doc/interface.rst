@@ -850,7 +850,7 @@ differs follows from the doubled sample rate.
      - new samples 0 to 67
    * - Every sample exact after CLK runs again, from the sample captured
      - 80 RX_CLK periods later
-     - 80 RX_CLK periods later, with CLK at about 112 MHz or faster
+     - 80 RX_CLK periods later, with CLK at about 113 MHz or faster
    * - LOCK after F(L) or F(U)
      - within one RX_CLK period
      - within 1.5 RX_CLK periods
@@ -866,8 +866,8 @@ The lowest CLK is a number of cycles a sample period, 9, which the lanes,
 read pacing and symbol timing all need: 105.9 MHz at the fastest RX_CLK,
 100.8 MHz at the nominal 89.29 ns and 95.7 MHz at the slowest 94.0 ns. Read
 pacing gains on RX_CLK only above that figure, so the bound of 80 RX_CLK
-periods after a CLK stop holds only with CLK at about 112 MHz (8.93 ns) or
-faster at the fastest RX_CLK. At 9.00 ns it is 92 periods, and at the lowest
+periods after a CLK stop holds only with CLK at about 113 MHz (8.87 ns) or
+faster at the fastest RX_CLK. At 9.00 ns it is 106 periods, and at the lowest
 CLK a backlog of up to four samples is never worked off, so every sample
 goes out as zero until a restart or DP_RESET. From the lowest CLK to
 117.6 MHz the taps are updated every symbol, UPDATE_LATE is never set in

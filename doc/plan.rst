@@ -3650,7 +3650,7 @@ Sample n, at the fastest RX_CLK, with times from R(n):
    * - 119.0 at the latest
      - 4 cycles later
      - in the receive FIFO output register
-   * - 144.5 to 161.5 in the RTL, 170.0 by the budget
+   * - 144.5 to 153.0 in the RTL, 170.0 by the budget
      - 5 cycles after the read (6 budgeted)
      - slot written and the written count moved
    * - 170.0
@@ -3669,19 +3669,26 @@ Sample n, at the fastest RX_CLK, with times from R(n):
      - R(n+4), F(n+4)
      - TX_CLK edges for I and Q, four periods after capture
 
-The RTL's cancel path reaches the slot 5 cycles after the receive FIFO
-output register (fetch, subtract and clip, gain, round and clip, slot), so
-the slot is written 7 or 8 cycles after the first CLK edge that follows
-R(n+1), that is 144.5 to 161.5 ns after R(n). The budget's 10 cycles end at
-170.0 ns. From there to F(n+2) are 42.5 ns, 5 cycles. The constraints bound
-the count's crossing at one CLK period, so 4 cycles (34 ns) remain at
-117.6 MHz. The part must also work at the lowest CLK of section Update
-deadline guard at 10 MHz, 105.9 MHz (9.44 ns), where the budget's 10 cycles
-end at 179.4 ns and the crossing at 188.9 ns, 23.6 ns before F(n+2). A layout
-may therefore add at most 2 stations on the cancel path or the transmit side. A
-count never reaches the first stage as early as F(n+1) (127.5 ns), and if
-it did the reader would still take slot n only at F(n+3), because it reads
-the slots in order by its own count.
+The receive FIFO output register loads two cycles after the first stage of
+its pointer synchronizer takes the new write pointer, and the RTL's cancel
+path reaches the slot 5 cycles after that (fetch, subtract and clip, gain,
+round and clip, slot). In the RTL the first stage takes the pointer at the
+first CLK edge after R(n+1), so the slot is written 7 cycles after that
+edge, 144.5 to 153.0 ns after R(n). Measured on the RTL in the testbench's
+phase case, whose CLK of 9.44 ns sweeps that edge across the whole cycle,
+every slot is written 7.00 to 8.00 cycles after the receive FIFO write. A
+pointer that changes too close to the edge can be taken one edge later in
+silicon, which puts the slot at 161.5 ns at the latest, and the budget's 4
+cycles for the synchronizer and read include that cycle. The budget's 10
+cycles end at 170.0 ns. From there to F(n+2) are 42.5 ns, 5 cycles. The
+constraints bound the count's crossing at one CLK period, so 4 cycles (34
+ns) remain at 117.6 MHz. The part must also work at the lowest CLK of
+section Update deadline guard at 10 MHz, 105.9 MHz (9.44 ns), where the
+budget's 10 cycles end at 179.4 ns and the crossing at 188.9 ns, 23.6 ns
+before F(n+2). A layout may therefore add at most 2 stations on the cancel
+path or the transmit side. A count never reaches the first stage as early as
+F(n+1) (127.5 ns), and if it did the reader would still take slot n only at
+F(n+3), because it reads the slots in order by its own count.
 
 So the pin-to-pin latency stays exactly four periods, and a sample is late
 only when its slot is written after F(n+2) less the crossing.
@@ -3865,10 +3872,10 @@ peak is at 3,151 (pos 847), pred = 847, the tracking search ends at pos 271
 and sample 3,152 has sym_pos 0.
 
 The residual memory is two RM_IHPSG13_1P_512x32 banks. Address bit 9
-chooses the bank, and only that bank is enabled, for both the read and the
-write-back of a sample. Each bank's read data goes straight into a register
-at its own pins, and a 2:1 select after those registers passes the bank
-that was read. No path is multicycle. The window is one
+chooses the bank, and each access enables only the bank that holds its
+address. Each bank's read data goes straight into a register at its own
+pins, and a 2:1 select after those registers passes the bank that was
+read. No path is multicycle. The window is one
 RM_IHPSG13_1P_256x64 of which words 0 to 127 are used.
 
 In doune_fbc4 symbol timing loads its outputs for the next sample 15 cycles
@@ -3876,7 +3883,10 @@ after r_valid, which the 17-cycle read pacing covers. At 9 cycles between
 samples the cancel path's output stage reads sym_pos_next and locked for
 sample n + 1 in cycle 8 after sample n's r_valid, so the state for n + 1,
 which depends on the search that sample n may end, must be loaded at the
-latest at the edge that ends cycle 7. The pipeline is therefore 7 stages:
+latest at the edge that ends cycle 7. So the memories are read a sample
+ahead: after its own writes, sample n reads old[n+1] and p[n+1-128] into
+registers, and sample n + 1 starts its products in its first stage. The
+pipeline is 7 stages, each loading at the edge that ends its cycle:
 
 .. list-table::
    :header-rows: 1
@@ -3885,34 +3895,38 @@ latest at the edge that ends cycle 7. The pipeline is therefore 7 stages:
      - Work
      - SRAM access
    * - 1
-     - r16 held, address n mod 1024 and n mod 128
-     - residual bank and window read
+     - the eight 16 x 8 halves of the four cross products, from r16[n] and
+       old[n]
+     - residual write of r16[n] at n mod 1024
    * - 2
-     - read registers at the pins
-     - residual bank write of r16[n]
+     - p[n] from the halves
+     - residual read of old[n+1] at (n+1) mod 1024, and its bank registered
    * - 3
-     - bank select, the eight 16 x 8 halves of the four cross products
-     -
+     - P[n] from P[n-1], p[n] and p[n-128]
+     - window write of p[n] at n mod 128, and the residual word into the
+       register at its bank's pins
    * - 4
-     - p[n] from the halves, and P[n] from P, the halves and p[n-128]
-     -
+     - M[n], and the bank select of old[n+1] into its register
+     - window read of p[n+1-128] at (n+1) mod 128
    * - 5
-     - M[n]
-     - window write of p[n]
-   * - 6
      - peak comparison against PEAK_MIN and the search's best
+     - the window word into the register at its pins
+   * - 6
+     - best so far, and at a search end lock, agreements, misses, offset
+       and pred
      -
    * - 7
-     - search end, lock, agreements, offset, pred, pos and the outputs for
-       n + 1
+     - pos and the outputs for n + 1
      -
 
 Each cross product is formed as two 16 x 8 halves, on old's unsigned low
 byte and its signed high byte, as in release 1.8, because a whole 16 x 16
 product missed 8.5 ns by 0.55 ns once placed, and the halves are added in
-stage 4. Each memory makes two accesses a sample, both within stages 1 to 5, so
-samples 9 cycles apart never meet on a port. Neither memory feeds the
-metric before it has been written since reset, as before.
+stage 2. Each memory makes its two accesses a sample in adjacent stages,
+the residual in stages 1 and 2 and the window in stages 3 and 4, so samples
+9 cycles apart never meet on a port, and the module's own assertion holds
+r_valid at least 9 cycles apart. Neither memory feeds the metric before it
+has been written since reset, as before.
 
 Estimator
 ~~~~~~~~~
@@ -3953,13 +3967,18 @@ MAC
     products. ``C[k].i += e.i*u.i + e.q*u.q`` and
     ``C[k].q += e.q*u.i - e.i*u.q``, each product exact, each sum clipped to
     32 bits after every addition, and n = 0 writes without reading. The MAC
-    issues 8,192 products and writes its last sum about 4 cycles after the
-    last issue, about 8,200 cycles from its start.
+    starts 6 cycles after the sample at sym_pos 1,151 leaves the cancel path,
+    once that sample's tail word is written, and issues its 8,192 products
+    in as many cycles. Each product passes the capture word at the pins,
+    e and u, the partial products, the product pair and the sum, so the last
+    sum is written 6 cycles after the last issue, 8,204 cycles after that
+    sample.
 
 Accumulator
     Two RM_IHPSG13_2P_64x32_c2 behind one wrapper, fbc_sram_2p_64x64, hold
-    C.i (bits 63:32 of the wrapper's word) and C.q. Port A reads word k as
-    the product is issued and port B writes word k four cycles later, in
+    C.i (bits 63:32 of the wrapper's word) and C.q. Port A reads word k
+    three cycles after its product is issued, beside the partial products,
+    and port B writes the new sum to word k three cycles after that read, in
     step. A word is read again only 64 products later, so the two ports
     never meet on a word, which the macro's own logic would not resolve.
     Both A_DLY and B_DLY are tied high, and port A's data goes straight into
@@ -4022,35 +4041,42 @@ Per symbol, from the last tail word (sym_pos 1,151):
    * - Step
      - At 9 cycles a sample
      - At 10 cycles a sample
-   * - MAC, about 8,200 cycles
-     - 911 samples
-     - 820 samples
+   * - MAC, 8,204 cycles
+     - 912 samples
+     - 821 samples
    * - Update, 16 taps of 3 port cycles a lane
      - 48 sample periods (1 free cycle a period)
      - 32 sample periods (2 free cycles a period)
    * - Swap position, 1,149 samples later (sym_pos 1,148)
-     - 190 samples to spare
-     - 297 samples to spare
+     - 189 samples to spare
+     - 296 samples to spare
    * - In operation, less 2 for readbacks and 5 for a CLK stop that read
        pacing recovers
-     - 183 samples to spare
-     - 290 samples to spare
+     - 182 samples to spare
+     - 289 samples to spare
    * - Buffer free, 1,090 samples after its last tail word (sym_pos 1,089 of
        the next symbol)
-     - 179 samples to spare
-     - 270 samples to spare
+     - 178 samples to spare
+     - 269 samples to spare
 
-At least 58 samples (5% of a symbol) must be left before the swap position,
-so the MAC and update meet their deadline with three times that at the
-bound. Sustained reads 9 cycles apart cannot happen, since the fastest
-RX_CLK averages 10.0 cycles, so the 10-cycle column is what the monitor of a
-limit run should measure. A readback takes one port cycle from the lane it
-reads, and 10 MHz SPI frames allow one readback every 3.4 us, 40 samples, so
-at most two fall in an update of 48 sample periods. A CLK stop that read
-pacing recovers holds back at most 5 samples (section Recovery at 10 MHz),
-in which the MAC and update get no cycles. The round overhead of the update
-(the accumulator read and the new weight ahead of each write) lies inside
-the 5 cycles of turnaround of section Lane sweep and costs no port cycle.
+These figures rest on the MAC's 8,204 cycles (section Estimator), on an
+update that uses every free port cycle of its lanes, and on samples exactly
+9 or 10 cycles apart. Measured on the RTL, the testbench's phase case (CLK
+9.44 ns, 9.004 cycles a sample) ends each update 189 samples before its swap
+position (190 in one symbol), and its workload case (8.50 ns, 10 cycles)
+296. The update takes 48.9 and 32.7 sample periods there from the last sum,
+its start and end included, and 33.1 with a readback. At least 58 samples
+(5% of a symbol) must be left before the swap position, so the MAC and
+update meet their deadline with three times that at the bound. Sustained
+reads 9 cycles apart cannot happen, since the fastest RX_CLK averages 10.0
+cycles, so the 10-cycle column is what the monitor of a limit run should
+measure. A readback takes one port cycle from the lane it reads, and 10 MHz
+SPI frames allow one readback every 3.4 us, 40 samples, so at most two fall
+in an update of 48 sample periods. A CLK stop that read pacing recovers
+holds back at most 5 samples (section Recovery at 10 MHz), in which the MAC
+and update get no cycles. The round overhead of the update (the accumulator
+read and the new weight ahead of each write) lies inside the 5 cycles of
+turnaround of section Lane sweep and costs no port cycle.
 
 The sums of the MAC need the clip of section Estimator. A mismatch of 13
 bits is at most 4,095 in magnitude, so a product pair reaches 2^25, and 128
@@ -4059,11 +4085,11 @@ of them can pass 2^31.
 Update deadline guard at 10 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With c CLK cycles a sample, the MAC and update take 8,200 / c + U of the
+With c CLK cycles a sample, the MAC and update take 8,204 / c + U of the
 1,149 samples before the swap position, where U is the update's sample
 periods. At one free port cycle a sample U is at most 48, so the estimator
 alone would keep an update every symbol down to
-8,200 / (1,149 - 48) = 7.45 cycles a sample, 87.6 MHz at 85.0 ns. That
+8,204 / (1,149 - 48) = 7.45 cycles a sample, 87.7 MHz at 85.0 ns. That
 figure lies below the per-sample floor. The lanes accept shifts 9 cycles
 apart and no closer, read pacing holds reads 9 cycles apart (READ_GAP), and
 symbol timing's 7 stages need the same 9, so the part works only at 9 or
@@ -4073,8 +4099,8 @@ free port cycle at all, and read pacing falls behind RX_CLK, so samples are
 late or dropped and restarts release lock, before the update could run out
 of time.
 
-At the floor the MAC and update end 190 samples before the swap position,
-183 in operation. A capture buffer is then never full at a swap position,
+At the floor the MAC and update end 189 samples before the swap position,
+182 in operation. A capture buffer is then never full at a swap position,
 because the next capture ends at sym_pos 1,151, three samples after it. So
 with readbacks at the SPI's rate and CLK stops that read pacing recovers,
 UPDATE_LATE cannot be set at any CLK that the per-sample schedule carries,
@@ -4241,29 +4267,40 @@ Quiet samples
 
 The bound of section Recovery after a CLK stop follows at 117.6 MHz and the
 fastest RX_CLK, 10 cycles a sample, with CLK running again at time T. A
-sample normally reaches its slot 9 cycles after it enters the receive FIFO,
-and its deadline is F(n+2) less the crossing, 14 cycles, so a sample may be
-read 5 cycles late and still be sent. The j-th waiting sample is read
-3 + 9 j cycles after T, and with W waiting it is read up to
-10 (W - 1) + 10 - j cycles late, since pacing gains one cycle a sample. At
-W = 5 every sample from j = 45 on is on time, and it is captured at most 40
-RX_CLK periods after T. A restart holds from cycle 3 to cycle 66, 561 ns or
-6.6 periods after T. The rx_clk side leaves reset on the second rising edge
-after that, new sample 0 is captured on the third, at most 10 periods after
-T, and new sample 68 at most 78 periods after T. So from the sample captured
-80 RX_CLK periods (16 LANES + 16) after CLK runs again, every sample leaves
-TX_D exactly four periods after its capture with the reference model's
-value, the same count as doune_fbc4 and half its time.
+sample normally reaches its slot at most 9 cycles after it enters the
+receive FIFO (161.5 ns after R(n), section Transmit FIFO deadline), and its
+deadline is F(n+2) less the crossing, 14 cycles, so a sample may be read 5
+cycles late and still be sent. The first waiting sample is read in cycle 3,
+unless pacing, whose interval counts running cycles across the stop, holds
+it back until 9 cycles after the last read before the stop, so in cycle 9 at
+the latest. The j-th waiting sample is read at most 9 + 9 j cycles after T,
+and with W waiting it is read up to 10 (W - 1) + 16 - j cycles late, since
+pacing gains one cycle a sample. At W = 5 every sample from j = 51 on is on
+time, and it is captured at most 46 RX_CLK periods after T. A restart holds
+from cycle 3 to cycle 66, 561 ns or 6.6 periods after T. The rx_clk side
+leaves reset on the second rising edge after that, new sample 0 is captured
+on the third, at most 10 periods after T, and new sample 68 at most 78
+periods after T. So from the sample captured 80 RX_CLK periods (16 LANES +
+16) after CLK runs again, every sample leaves TX_D exactly four periods
+after its capture with the reference model's value, the same count as
+doune_fbc4 and half its time.
 
 Pacing gains less at a lower CLK. With c cycles a sample it gains c - 9
 cycles a sample, a sample may be read 1.5 c - 10 cycles late, and with five
-waiting every sample from j = (3.5 c + 10) / (c - 9) on is on time. The bound
-of 80 periods therefore holds with CLK at about 112 MHz (8.93 ns) or faster
+waiting every sample from j = (3.5 c + 16) / (c - 9) on is on time. The bound
+of 80 periods therefore holds with CLK at about 113 MHz (8.87 ns) or faster
 at the fastest RX_CLK. At 9.00 ns (9.44 cycles a sample) pacing puts every
-sample on time only from j = 97, captured 92 periods after T. At the lowest
+sample on time only from j = 111, captured 106 periods after T. At the lowest
 CLK of 105.9 MHz pacing gains nothing, so a backlog of up to four samples,
 which starts no restart, is never worked off, and every sample is sent as
 zero until a restart or DP_RESET.
+
+These bounds are derived, and no testbench case reaches them. Its stops
+begin 5 ns before an RX_CLK edge, about 6.5 cycles after the last read, so
+pacing holds no read back there. In its underrun case the waiting samples
+are read in cycles 3 + 9 j after each stop that pacing recovers, and after
+the five-edge stop with CLK at 9.00 ns every sample from j = 73 on is sent
+on time, inside the bound of 111.
 
 The hold ends 66 to 68 CLK cycles after CLK runs again. Where an RX_CLK
 rising edge R(j) lies from 20 ns before the 66th cycle to 20 ns after the

@@ -165,6 +165,32 @@ in between.
        runs/signoff_doune_fbc4_eco.txt and runs/release_1.8.txt, records in
        runs/doune_fbc4_eco.rst and runs/limits_1.8.rst.
 
+   * - 1.10, doune_fbc4 with release 1.8's guard and the SPI access
+       handshake, built in full
+     - 9b471f6
+     - the commits after it, to the one that adds this row
+     - make signoff from a clean checkout of 9b471f6 (50 minutes, figures
+       recorded, the lock compared): SIGNOFF PASS for fbc_lane (29 passed),
+       doune_fbc (30, release 1.13), fbc_lane_lp (29), doune_fbc3 (30,
+       release 1.12), doune_fbc4 (30), fbc_lane_133 (29) and doune_fbc4_133
+       (30, release 1.7), the late update runs on doune_fbc4's routed netlist
+       passing, and every own check and floorplan check passed on the four
+       chips. Every routed DEF is byte for byte that of the work builds.
+       make release on that build: SIGNOFF PASS for fbc_lane_lp (30 passed), doune_fbc4 (31, lock and record among them) and doune_fbc3 (31), and for fbc_lane (30) and doune_fbc (31). make handoff for the three chips from their work builds, whose DEFs are the clean run's. Verdict lines in runs/signoff_doune_fbc4_1.10.txt and
+       runs/release_1.10_1.12_1.13.txt, record in runs/spi_handshake.rst.
+   * - 1.12, doune_fbc3 with release 1.5's CLIPPED and the handshake, built
+       in full
+     - 9b471f6
+     - as 1.10
+     - the same make signoff and make release. Verdict lines in
+       runs/signoff_doune_fbc3_1.12.txt.
+   * - 1.13, doune_fbc with release 1.1's restart and the handshake, built
+       in full
+     - 9b471f6
+     - as 1.10
+     - the same make signoff and make release. Verdict lines in
+       runs/signoff_doune_fbc_1.13.txt.
+
 Release notes
 -------------
 

@@ -6,11 +6,30 @@
 # error count and first error of its record, and any other outcome fails the
 # target, a pass included.
 FBC4_133_LOCKED_OUT ?= $(BUILD)/checks/fbc4_133/locked_bench
-FBC4_133_LOCKED_BENCH ?= $(FBC4_SRC)/tb/fbc_tb.sv
+FBC4_133_LOCKED_BENCH ?= $(FBC4_RELEASED_SRC)/tb/fbc_tb.sv
 FBC4_133_LOCKED_PERIOD := 7.5
 FBC4_133_LOCKED_MISSES := flow/doune_fbc4_133/locked_misses.txt
 
 .PHONY: fbc4-133-locked-misses fbc4-133-locked-misses-bad
+
+# doune_fbc4's bench as release 1.6 has it, from release 1.6's series in a
+# copy of its own, since doune_fbc4's own sources have moved on
+FBC4_RELEASED_DIR ?= $(BUILD)/fbc4_released
+FBC4_RELEASED_SRC := $(FBC4_RELEASED_DIR)/src
+
+$(FBC4_RELEASED_DIR)/sources.stamp: FORCE
+	@mkdir -p $(FBC4_RELEASED_DIR)
+	@$(STAMP) $@ $(wildcard rtl/*.sv) tb/fbc_tb.sv $(FBC4_RELEASED_PATCHES)
+
+$(FBC4_RELEASED_SRC)/sources.list: $(FBC4_RELEASED_DIR)/sources.stamp
+	rm -rf $(FBC4_RELEASED_SRC)
+	mkdir -p $(FBC4_RELEASED_SRC)/rtl $(FBC4_RELEASED_SRC)/tb
+	cp rtl/*.sv $(FBC4_RELEASED_SRC)/rtl/
+	cp tb/fbc_tb.sv $(FBC4_RELEASED_SRC)/tb/
+	for patch in $(FBC4_RELEASED_PATCHES); do \
+	  patch -d $(FBC4_RELEASED_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
+	cd $(FBC4_RELEASED_SRC) && find rtl tb -type f | sort > sources.list
 
 # sources: output folder, bench file; each run: output folder, test
 define fbc4_133_locked_sources
@@ -42,7 +61,7 @@ else echo "listed misses of doune_fbc4's bench: some did not fail as listed"; fi
 exit $$status
 endef
 
-fbc4-133-locked-misses: $(FBC4_SRC)/sources.list $(FBC4_133_SRC)/sources.list
+fbc4-133-locked-misses: $(FBC4_RELEASED_SRC)/sources.list $(FBC4_133_SRC)/sources.list
 	$(call fbc4_133_locked_sources,$(FBC4_133_LOCKED_OUT),$(FBC4_133_LOCKED_BENCH))
 	@$(call fbc4_133_locked_runs,$(FBC4_133_LOCKED_OUT))
 

@@ -153,11 +153,8 @@ versions and steps.
 build/ should be a link to a folder outside the work tree; CI makes its own.
 The test command runs its steps in four lanes side by side and holds at most
 15 cores. runs/releases.rst, section The test command, gives its lanes and
-its time on a clean clone. With doune_fbc10's sources, model, cases,
-synthesis, lane equivalence and the sign-off command's source checks of
-doune_fbc10 and fbc_lane10 added, a clean clone of becce8e passed 71
-steps in 20.6 minutes with an empty HOME, on a machine that other runs
-were also loading.
+its time on a clean clone. A clean clone of 4c30c73 passed 61 steps in
+22.1 minutes with an empty HOME.
 
 Documents
 ---------

@@ -178,6 +178,9 @@ in between.
        chips. Every routed DEF is byte for byte that of the work builds.
        make release on that build: SIGNOFF PASS for fbc_lane_lp (30 passed), doune_fbc4 (31, lock and record among them) and doune_fbc3 (31), and for fbc_lane (30) and doune_fbc (31). make handoff for the three chips from their work builds, whose DEFs are the clean run's. Verdict lines in runs/signoff_doune_fbc4_1.10.txt and
        runs/release_1.10_1.12_1.13.txt, record in runs/spi_handshake.rst.
+       After 9b471f6 documents, run records and the rule of release 1.7's
+       listed misses, which now makes release 1.6's bench in a copy of its
+       own, changed; no stage input of a signed-off level did.
    * - 1.12, doune_fbc3 with release 1.5's CLIPPED and the handshake, built
        in full
      - 9b471f6

@@ -2,9 +2,15 @@
 
 set spare_clusters 8
 
-# Groups of registers that get the first clusters; none, so the first sits
-# at the registers' mean and the rest farthest-first
-set spare_seeds {}
+# The first cluster sits at the coefficient port's request registers, the
+# rest farthest-first
+set spare_seeds {req*}
+
+# The SRAM stands at the lane's east end, and its read registers along its
+# pin edge run about 330 um east of every other register, all inside the
+# mouth keep-out. So the farthest register may be one of those, and its
+# cluster stands on the nearest clear point below the mouth.
+set spare_free_centres 1
 
 # master count, in every cluster, as on the chip
 set spare_mix {

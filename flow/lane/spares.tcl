@@ -131,15 +131,58 @@ foreach register $registers {
   }
   lappend nearest_distance $distance
 }
+
+# A plan that sets spare_free_centres also takes the registers inside the
+# keep-outs as the farthest, and centres their cluster on the nearest point
+# clear of the keep-outs instead of on a register. Read registers along a
+# macro's pin edge can otherwise lie farther from every clear register than
+# the plan's reach, however many clusters it has.
+set free_centres [expr {[info exists spare_free_centres] && $spare_free_centres}]
+proc nearest_clear {point} {
+  global keep_outs cluster_width core dbu
+  set half [um [expr {$cluster_width / 2 + 5}]]
+  set rise [um 10]
+  lassign $point x y
+  set x [expr {min(max($x, [$core xMin] + $half), [$core xMax] - $half)}]
+  set y [expr {min(max($y, [$core yMin] + $rise), [$core yMax] - $rise)}]
+  foreach box $keep_outs {
+    if {[clear_of_keep_outs [list $x $y]]} {
+      break
+    }
+    lassign $box bx0 by0 bx1 by1
+    if {$x - $half >= $bx1 || $x + $half <= $bx0 || $y - $rise >= $by1 || $y + $rise <= $by0} {
+      continue
+    }
+    set moves {}
+    foreach candidate [list [list [expr {$bx0 - $half}] $y] [list [expr {$bx1 + $half}] $y] \
+        [list $x [expr {$by0 - $rise}]] [list $x [expr {$by1 + $rise}]]] {
+      if {[clear_of_keep_outs $candidate]} {
+        lappend moves [list [manhattan $candidate [list $x $y]] $candidate]
+      }
+    }
+    if {[llength $moves] > 0} {
+      lassign [lindex [lsort -real -index 0 $moves] 0 1] x y
+    }
+  }
+  if {![clear_of_keep_outs [list $x $y]]} {
+    error "no point clear of the keep-outs near [format {(%.1f, %.1f)} [expr {[lindex $point 0] / double($dbu)}] \
+      [expr {[lindex $point 1] / double($dbu)}]] um"
+  }
+  return [list $x $y]
+}
+
 while {[llength $centres] < $spare_clusters} {
   set farthest -1
   for {set index 0} {$index < [llength $registers]} {incr index} {
-    if {[lindex $clear $index] && ($farthest < 0 ||
+    if {($free_centres || [lindex $clear $index]) && ($farthest < 0 ||
         [lindex $nearest_distance $index] > [lindex $nearest_distance $farthest])} {
       set farthest $index
     }
   }
   set centre [lindex $registers $farthest]
+  if {$free_centres} {
+    set centre [nearest_clear $centre]
+  }
   lappend centres $centre
   set updated {}
   foreach register $registers distance $nearest_distance {

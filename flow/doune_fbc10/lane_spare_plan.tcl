@@ -37,6 +37,21 @@ set spare_mix {
 # Loads of one tie cell, the kit's fanout limit
 set max_tie_fanout 8
 
+# Other nets keep off each spare input's Metal2 track. The first route
+# reached 24 of the 424 inputs from a via beside the pin and ran another
+# net's Metal2 along the pin's own track.
+set spare_input_obstructions 1
+
+# Inputs closed in by the cell's own Metal1, which a via on their own track
+# alone can reach
+set spare_open_inputs {
+  sg13g2_sdfrbpq_1/CLK
+  sg13g2_sdfrbpq_1/RESET_B
+  sg13g2_sdfrbpq_1/SCE
+  sg13g2_mux2_1/S
+  sg13g2_or2_1/B
+}
+
 # Empty sites on each side of a spare, and the room kept clear below the
 # SRAM's pin edge and beside the lane's pin edge (um)
 set spare_padding 2

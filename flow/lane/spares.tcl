@@ -321,14 +321,37 @@ foreach inst $padded {
 # no wider than the pin, since an obstruction a spacing wider closed the
 # a22oi's inputs beside its output to the tie's via. The inputs keep their
 # tie's own via until an ECO takes them.
+# A plan that sets spare_input_obstructions also keeps other nets off each
+# input's Metal2 track, since the router may reach an input from a via beside
+# it over a Metal1 stub and then run another net's Metal2 along the input's
+# own track. The obstruction is one wire wide on the track nearest the pin's
+# centre, so the tie's via can still stand on the next track. Pins that the
+# tie can reach only on their own track are named in spare_open_inputs
+# (master/pin) and stay open, since the tie's via then holds the track.
+set cover_inputs [expr {[info exists spare_input_obstructions] && $spare_input_obstructions}]
+set open_inputs [expr {[info exists spare_open_inputs] ? $spare_open_inputs : {}}]
 set metal2 [[ord::get_db_tech] findLayer Metal2]
+set track_pitch [um 0.48]
+set strip_half [um 0.1]
 set outputs 0
+set inputs 0
 foreach inst $spares {
   foreach iterm [$inst getITerms] {
+    set box [$iterm getBBox]
     if {[$iterm isOutputSignal]} {
-      set box [$iterm getBBox]
       odb::dbObstruction_create $block $metal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       incr outputs
+    } elseif {$cover_inputs && [$iterm isInputSignal] &&
+        [lsearch -exact $open_inputs "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"] < 0} {
+      set track [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $track_pitch) * $track_pitch}]
+      if {$track < [$box xMin] || $track > [$box xMax]} {
+        set track [expr {int(ceil(double([$box xMin]) / $track_pitch)) * $track_pitch}]
+      }
+      if {$track <= [$box xMax]} {
+        odb::dbObstruction_create $block $metal2 [expr {$track - $strip_half}] [$box yMin] \
+          [expr {$track + $strip_half}] [$box yMax]
+        incr inputs
+      }
     }
   }
 }
@@ -360,6 +383,9 @@ foreach inst $padded {
 }
 puts [format "spares: %d cells and %d ties in %d clusters, %.0f um2, %d outputs under Metal2 obstructions" \
   [llength $spares] $tie_total [llength $centres] $spare_area $outputs]
+if {$cover_inputs} {
+  puts [format "spare inputs with their Metal2 track kept clear: %d" $inputs]
+}
 puts [format "spare flops: %d idle; from %d registers the farthest lies %.1f um from one (%s), at most %.0f um" \
   [llength $flops] [llength $registers] [expr {$worst / $dbu}] $worst_name $spare_reach]
 if {$worst > [um $spare_reach]} {

@@ -1,9 +1,7 @@
 # Settings shared by every chip: SRAMs, scan, crossings, pad corners and the
 # pad ring's views. Each chip names its own lane, and its modes come from
 # signoff/chip.modes.toml, or from its own file where its CLK period differs.
-# The SPI access's held fields and read data are in signoff/spi_handshake.toml
-# for the parts with the access handshake and in signoff/spi_released.toml
-# for those without it.
+# The SPI access's held fields and read data are in signoff/spi_handshake.toml.
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -2,7 +2,7 @@
 # the kit's extra DRC rules: the locked limits, the settings of every chip, its
 # lane, its modes at its own CLK period, the automatic restart's reset and the
 # supply pads of its ring
-include = ["signoff/doune_fbc4_133.limits.toml", "signoff/chip.shared.toml", "signoff/spi_released.toml"]
+include = ["signoff/doune_fbc4_133.limits.toml", "signoff/chip.shared.toml", "signoff/spi_handshake.toml"]
 
 [[macro]]
 name = "fbc_lane_133"

@@ -20,6 +20,7 @@ CHIP_SRAM_CLOCK_DELAY ?= 0
 CHIP_ROUTE_SETUP_MARGIN ?=
 CHIP_ROUTE_SLEW_MARGIN ?=
 CHIP_ROUTE_TEST_HOLD ?= 0
+CHIP_ROUTE_LAYER_RC ?=
 # doune_fbc keeps release 1.0's core, so that its die, pad ring and supply
 # points stay where they were, and every other chip names its own.
 CHIP_CORE_SIDE ?= 1398.60
@@ -39,7 +40,7 @@ CHIP_ENV = THREADS=$(THREADS) CHIP_BUILD=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_NETLI
   LANE_NETLIST=$(LANE_NETLIST) CHIP_MACRO_PLAN=$(CHIP_MACRO_PLAN) CHIP_PIN_REGISTERS=$(CHIP_PIN_REGISTERS) \
   CHIP_TEST_HOLD=$(CHIP_TEST_HOLD) CHIP_SRAM_CLOCK_LEAD='$(CHIP_SRAM_CLOCK_LEAD)' CHIP_SRAM_CLOCK_DELAY=$(CHIP_SRAM_CLOCK_DELAY) \
   CHIP_ROUTE_SETUP_MARGIN='$(CHIP_ROUTE_SETUP_MARGIN)' CHIP_ROUTE_SLEW_MARGIN='$(CHIP_ROUTE_SLEW_MARGIN)' \
-  CHIP_ROUTE_TEST_HOLD=$(CHIP_ROUTE_TEST_HOLD) CHIP_SPARE_PLAN=$(CHIP_SPARE_PLAN)
+  CHIP_ROUTE_TEST_HOLD=$(CHIP_ROUTE_TEST_HOLD) CHIP_ROUTE_LAYER_RC=$(CHIP_ROUTE_LAYER_RC) CHIP_SPARE_PLAN=$(CHIP_SPARE_PLAN)
 
 # stage: name of the output, script, name of the input, and a script of the
 # chip's own in place of flow/chip/SCRIPT.tcl
@@ -136,7 +137,7 @@ $(CHIP_BUILD)/4_cts.odb: $(CHIP_BUILD)/$(CHIP_CTS_IN).odb flow/chip/cts.tcl flow
 	$(call chip_late_stage,4_cts,cts,$(CHIP_CTS_IN))
 
 $(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/4_cts.odb flow/chip/route.tcl flow/common/layers.tcl \
-    flow/lane/metal_fill.json
+    flow/lane/metal_fill.json $(CHIP_ROUTE_LAYER_RC)
 	$(call chip_late_stage,5_route,route,4_cts)
 
 

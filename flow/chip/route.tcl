@@ -45,6 +45,16 @@ foreach bterm [$block getBTerms] {
 }
 puts "signal pins moved to TopMetal1: $moved_pins"
 
+# Layer capacitance of the chip's own extraction
+# The platform's values give Metal1 no capacitance and Metal5 about 60% of
+# what extraction finds, while the global router takes long runs along the
+# core's edge on Metal1 and the detailed router moves them to Metal5. A chip
+# that asks for it times the global routes with the extracted values, so
+# that repair sees those wires' load.
+if {[info exists ::env(CHIP_ROUTE_LAYER_RC)] && $::env(CHIP_ROUTE_LAYER_RC) ne ""} {
+  source $::env(CHIP_ROUTE_LAYER_RC)
+}
+
 # Global route, judged before anything is repaired on it
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -8,8 +8,9 @@ FBC4_133_DIR ?= $(BUILD)/fbc4_133
 FBC4_133_SRC := $(FBC4_133_DIR)/src
 FBC4_133_SYNTH_DIR := $(SYNTH_DIR)/doune_fbc4_133
 
-# Release 1.6's series with the grade's own patches on top
-FBC4_133_PATCHES := $(FBC4_RELEASED_PATCHES) $(sort $(wildcard doune_fbc4_133/*.patch))
+# Release 1.6's series with the grade's own patches on top, and the SPI
+# access handshake last
+FBC4_133_PATCHES := $(FBC4_RELEASED_PATCHES) $(sort $(wildcard doune_fbc4_133/*.patch)) $(SPI_CROSSING_PATCHES)
 
 .PHONY: fbc4-133-sources fbc4-133-synth fbc4-133-place fbc4-133-final fbc4-133-signoff fbc4-133-equiv \
   lane-133 lane-133-lef lane-133-views lane-133-gds lane-133-signoff equiv-lane-133
@@ -72,7 +73,7 @@ FBC4_133_SETTINGS = $(FBC4_133_CLOCK) CHIP_BUILD=$(FBC4_133_BUILD) CHIP_NETLIST=
   CHIP_LANE=$(FBC4_133_LANE) CHIP_LANE_BUILD=$(LANE_133) CHIP_CORE_SIDE=$(FBC4_133_CORE_SIDE) \
   CHIP_MACRO_PLAN=$(FBC4_133_MACRO_PLAN) CHIP_PIN_REGISTERS=1 CHIP_TEST_HOLD=1 \
   CHIP_SRAM_CLOCK_LEAD=0.4 CHIP_SRAM_CLOCK_DELAY=1 CHIP_ROUTE_SETUP_MARGIN=0.6 \
-  CHIP_SPARE_PLAN=flow/doune_fbc4/spare_plan.tcl
+  CHIP_ROUTE_TEST_HOLD=1 CHIP_ROUTE_LAYER_RC=flow/chip/layer_rc.tcl CHIP_SPARE_PLAN=flow/doune_fbc4/spare_plan.tcl
 fbc4_133_chip_make = $(MAKE) --no-print-directory $(FBC4_133_SETTINGS) $(1)
 
 fbc4-133-place: $(FBC4_133_BUILD)/1_synth.v

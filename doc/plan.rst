@@ -4190,8 +4190,8 @@ fast one (its sign-off timing in the clean make signoff of release 1.8).
 TX_D must change between 5 and 22.5 ns after each TX_CLK edge at the pins,
 at every corner, into 10 pF. With the setup and hold uncertainty that is
 5.05 to 22.245 ns. The change at the pins is the launch register's clock
-against TX_CLK at its pin, the register, the DDR XOR, the 28-stage
-fbc_delay chain and the pad. doune_fbc4's routed chip gives these windows
+against TX_CLK at its pin, the register, the DDR XOR, the fbc_delay chain
+and the pad. doune_fbc4's routed chip gives these windows
 (its timing check in the clean make signoff of release 1.8, earliest and
 latest change after the edge, derates included):
 
@@ -4217,10 +4217,20 @@ latest change after the edge, derates included):
 
 A delay stage takes 0.63 ns late at the slow corner and 0.24 ns early at the
 fast one in that layout. Bits 11 to 4 carry nothing but the chain between
-the XOR and the pad, and they fit with 1.72 ns of setup at the slow corner
-and 1.33 ns of hold at the fast one. N stages fit from 23 to 30, and the
-two margins are equal at 28.4, so the chain stays at 28 stages and
-fbc_delay is unchanged.
+the XOR and the pad, and with doune_fbc4's 28 stages they fit with 1.72 ns
+of setup at the slow corner and 1.33 ns of hold at the fast one, so a routed
+chip takes from 23 to 30 stages.
+
+Timing before the clock tree is built allows fewer. Synthesis and placement
+take TX_CLK as an ideal clock at its pin, without the 4.46 ns of its own
+output pad, while the TX_D path carries its pad, so launch register, XOR,
+chain and pad must fit in 22.245 ns at the slow corner. With 28 stages
+they arrived at 24.47 ns at synthesis and missed by 1.10 ns at placement.
+A stage takes 0.68 ns at synthesis, whose late derate is 1.10, so 24
+stages are the most that meet there, and doune_fbc10's fbc_delay has 24.
+From the windows above, the routed chip then keeps about 4.3 ns of setup at
+the slow corner and 0.4 ns of hold at the fast one on bits 11 to 4, and
+the multiplexers of bits 3 to 0 move their window about 0.3 ns later.
 
 Bits 3 to 0 in doune_fbc4 carry the scan output multiplexers and six more
 delay cells that hold repair put between the XOR and the RTL's test

@@ -3909,24 +3909,33 @@ pipeline is 7 stages, each loading at the edge that ends its cycle:
      - M[n], and the bank select of old[n+1] into its register
      - window read of p[n+1-128] at (n+1) mod 128
    * - 5
-     - peak comparison against PEAK_MIN and the search's best
+     - M[n] against PEAK_MIN, and each 20-bit half of M[n] against the same
+       half of the search's best
      - the window word into the register at its pins
    * - 6
-     - best so far, and at a search end lock, agreements, misses, offset
-       and pred
+     - the halves joined into the comparison with the best, the peak
+       chosen, best so far, and at a search end lock, agreements, misses,
+       offset and pred
      -
    * - 7
-     - pos and the outputs for n + 1
+     - pos, the outputs for n + 1, and p[n+1-128] from the window word, or
+       zero before the window is full
      -
 
 Each cross product is formed as two 16 x 8 halves, on old's unsigned low
 byte and its signed high byte, as in release 1.8, because a whole 16 x 16
 product missed 8.5 ns by 0.55 ns once placed, and the halves are added in
-stage 2. Each memory makes its two accesses a sample in adjacent stages,
-the residual in stages 1 and 2 and the window in stages 3 and 4, so samples
-9 cycles apart never meet on a port, and the module's own assertion holds
-r_valid at least 9 cycles apart. Neither memory feeds the metric before it
-has been written since reset, as before.
+stage 2. The comparison of the 40-bit metric with the best is split over
+stages 5 and 6 for the same reason, since as one compare and choice in
+stage 5 it missed 8.5 ns by up to 2.83 ns at placement, with the search and
+the metric placed apart. Both memories' read data go straight into registers at their
+pins, and the zero for a word not yet written is chosen after them, in
+stage 4 for the residual and in stage 7 for the window. Each memory makes
+its two accesses a sample in adjacent stages, the residual in stages 1 and
+2 and the window in stages 3 and 4, so samples 9 cycles apart never meet on
+a port, and the module's own assertion holds r_valid at least 9 cycles
+apart. Neither memory feeds the metric before it has been written since
+reset, as before.
 
 Estimator
 ~~~~~~~~~
@@ -4168,12 +4177,13 @@ doune_fbc4, and cost one 2:1 select after the read registers. We use the
 banks.
 
 The chip holds seven SRAMs and the four lanes one each, eleven in all. Every
-SRAM output goes straight into a register at its pins, both residual banks
-and the accumulator's port A included, and no SRAM is clocked later than its
-read registers or more than 0.4 ns ahead of them (section Registers at the
-SRAM pins and TX_D at four lanes). The 2-port macro has no bit mask and no
-BIST port, and its wrapper ties A_DLY and B_DLY high. The 1-port macros
-keep their bit masks open, except for the lane's packed writes, as before.
+SRAM output goes straight into a register at its pins, both residual banks,
+the window and the accumulator's port A included, and no SRAM is clocked
+later than its read registers or more than 0.4 ns ahead of them (section
+Registers at the SRAM pins and TX_D at four lanes). The 2-port macro has no
+bit mask and no BIST port, and its wrapper ties A_DLY and B_DLY high. The
+1-port macros keep their bit masks open, except for the lane's packed
+writes, as before.
 
 Converter timing at 10 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3979,14 +3979,18 @@ MAC
     starts 6 cycles after the sample at sym_pos 1,151 leaves the cancel path,
     once that sample's tail word is written, and issues its 8,192 products
     in as many cycles. Each product passes the capture word at the pins,
-    e and u, the partial products, the product pair and the sum, so the last
+    e and u, the half products, the product pair and the sum, so the last
     sum is written 6 cycles after the last issue, 8,204 cycles after that
-    sample.
+    sample. Each of the four products (e.i*u.i, e.q*u.q, e.q*u.i and
+    e.i*u.q) is formed as two halves, e times the unsigned low 7 bits of u
+    and e times its signed high 6 bits, and the product pair adds the eight
+    halves, since a whole 13 x 13 product in one stage missed 8.5 ns by
+    0.64 ns at placement.
 
 Accumulator
     Two RM_IHPSG13_2P_64x32_c2 behind one wrapper, fbc_sram_2p_64x64, hold
     C.i (bits 63:32 of the wrapper's word) and C.q. Port A reads word k
-    three cycles after its product is issued, beside the partial products,
+    three cycles after its product is issued, beside the half products,
     and port B writes the new sum to word k three cycles after that read, in
     step. A word is read again only 64 products later, so the two ports
     never meet on a word, which the macro's own logic would not resolve.

@@ -4446,7 +4446,9 @@ with its 88 spares, since each of its two complex multipliers is as large as
 fbc_lane_lp's one and the second contribution register and its adders come
 on top. Both stay well inside the locked ceilings. The lane's cells and
 SRAM come to about 198,700 um2 at scan size, 2% over the estimate, so its
-outline grows with them at the first full pass.
+outline grows with them at the first full pass. With the timing fixes of
+the chip's units (run record of doune_fbc10, section Timing of the chip's
+units) the chip level has 21,325 cells, 3,460 of them registers.
 
 fbc_lane10 is sized at 52% of its own contents, about 194,600 um2 of cells
 and SRAM. We keep fbc_lane_lp's height of 325.08 um, so four stacked lanes

@@ -102,6 +102,143 @@ So the core is about 1,822 um square at 52% flat before the spares, and
 the die about 2,568 um square (6.59 mm2), against the specification's
 estimate of 1,840 um and 6.69 mm2.
 
+Timing of the chip's units
+--------------------------
+
+An earlier placement trial of the chip, whose database no longer exists,
+left four faults in the chip's own logic at the slow corner. TX_D missed
+its 22.5 ns window by 1.10 ns, symbol timing's peak search missed 8.50 ns
+by 1.68 and 2.83 ns, and the estimator by 0.64 ns. The product window's
+read data also went through the zero for an unwritten word before its first
+register, while the residual banks' data are registered at their pins. The
+fixes are in chip.patch, symsync.patch and estimator.patch. No latency that
+the specification, the model or the interface specification gives has
+changed, so model.patch and tb.patch stay as they were.
+
+TX_D. Placement, like synthesis, times TX_CLK as an ideal clock at its pin,
+without the 4.46 ns of its own output pad, while the TX_D path carries its
+pad. So the 28 delay stages that a routed chip would carry with 1.72 ns to
+spare miss before the clock tree is built. fbc_delay now has 24 stages, the
+most that meet the window at synthesis, where a stage takes 0.68 ns under
+the 1.10 late derate. Scaled from doune_fbc4's routed windows (specification,
+section Converter timing at 10 MHz), the routed chip keeps about 4.3 ns of
+setup at the slow corner and 0.4 ns of hold at the fast one.
+
+Peak search. Stage 5 compared the 40-bit metric with the search's best and
+chose the five results of the peak in the same cycle, so the comparison's
+result fanned out to about 30 multiplexers. Placed apart, the metric and the
+search could not afford the wire. Stage 5 now registers the comparisons of
+the two 20-bit halves and the PEAK_MIN tests of the sample and of the best,
+and stage 6 joins the halves and chooses the peak ahead of the lock logic,
+which had more than 2 ns to spare. The outputs for the next sample still
+load in stage 7.
+
+Product window. The window word now goes straight into product_old_raw_i
+and product_old_raw_q at the macro's pins in stage 5, and the leaving
+product, or zero before the window is full, is taken from them in stage 7.
+The next sample's moving sum reads it in its own stage 3, at least 12
+cycles after this sample's r_valid.
+
+Estimator. Each 13 x 13 product of the MAC is formed as two halves, e times
+u's unsigned low 7 bits and e times its signed high 6, in the stage that
+formed the whole product, and the product pair adds the eight halves in its
+own stage. The stage count, and so the MAC's 8,204 cycles, are unchanged.
+
+Synthesis builds every operator just fast enough for its own estimate and
+spends the rest of the period on area, and its estimate is much shorter than
+its timing report on these paths (a 13 x 7 half product ends at 4.95 ns by
+the estimate and at 8.66 ns in the report). Paths whose RTL did not change
+move by up to 0.5 ns between builds. The cancel path's scaled_i went from
+-0.50 to -1.03 ns, and the estimator's coefficient write data from -0.42 to
+-0.29 ns. The MAC's gain is about the size of that spread. Built alone with
+the same script settings and its own 8.50 ns clock, the estimator's MAC went
+from -0.41 to -0.15 ns. The peak search and TX_D gained far more than the
+spread.
+
+Synthesis timing (make fbc10-synth, slow corner, the synthesis script's
+1.10 late derate, worst endpoint of each item) before these patches, on
+72e1d86, and after them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Placement trial (ns)
+     - Before (ns)
+     - After (ns)
+   * - TX_D[3:0], TX_D[11:4]
+     - -1.10
+     - -2.22, -2.11
+     - +0.51, +0.62
+   * - peak search, stage 5 and 6
+     - -1.68, -2.83
+     - +0.18 (peak_near)
+     - +1.04 (pred_state), stage 5 +3.53
+   * - estimator MAC
+     - -0.64
+     - -1.25 (partial_iq)
+     - -0.66 (low_qi)
+   * - window read register
+     -
+     - +2.00 (product_old_q, after the zero)
+     - +2.35 (product_old_raw_q, at the pins)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip level without lanes
+     - Cells
+     - Registers
+     - Area (um2)
+     - Worst slack (ns)
+     - Total negative slack (ns)
+   * - before
+     - 21,276
+     - 3,366
+     - 1,689,516
+     - -2.22
+     - -89.13
+   * - after
+     - 21,283
+     - 3,460
+     - 1,693,287
+     - -1.03
+     - -49.00
+
+The chip's worst path at synthesis is now the cancel path (scaled_i,
+-1.03 ns), ahead of symbol timing's products and metric (-0.85 ns), whose
+RTL did not change. The 94 new registers are the window's 64 read bits,
+four more flags in the peak search less the 26 bits of the chosen peak, and
+the halves of the MAC in place of its partial products.
+
+The sign-off command's source checks on these patches (``signoff run
+signoff/doune_fbc10.toml --only lock,design,bench,coverage,mutants -j 4``):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: bench_msps=11.765, lines 99.09%, branches 98.06%,
+            mutants 26 of 30, control mutants 16 of 20
+
+Seven of the eight mutant survivors are those listed above. The window-full
+bit of symbol timing is no longer drawn, and best_counted stuck at 1 in the
+peak's hit test survives in its place, which only a search whose best sample
+lies below PEAK_MIN and within the tracking tolerance would catch. The
+targets fbc10-cases-check and fbc10-model-test pass. A random co-simulation of
+symbol timing before and after the patch (a script in the build folder, not
+kept), with symbols that carry a prefix, drifting symbol lengths, PEAK_MIN
+changes and restarts, gave the same LOCK, sym_pos_next and pred in every
+cycle over six runs of about 67,000 samples each.
+
+Placement was not run, since the lane's views did not exist yet, so none
+of the four items has a placed figure after these patches, and the TX_D
+margins of the routed chip are estimates. Equivalence, clock trees, routing
+and the sign-off timing at both corners were not run either.
+
 What is open
 ------------
 

@@ -150,38 +150,53 @@ its timing report on these paths (a 13 x 7 half product ends at 4.95 ns by
 the estimate and at 8.66 ns in the report). Paths whose RTL did not change
 move by up to 0.5 ns between builds. The cancel path's scaled_i went from
 -0.50 to -1.03 ns, and the estimator's coefficient write data from -0.42 to
--0.29 ns. The MAC's gain is about the size of that spread. Built alone with
-the same script settings and its own 8.50 ns clock, the estimator's MAC went
-from -0.41 to -0.15 ns. The peak search and TX_D gained far more than the
-spread.
+-0.29 ns. At synthesis the MAC's gain is about the size of that spread, and
+at placement it is 0.95 ns. Built alone with the same script settings and
+its own 8.50 ns clock, the estimator's MAC went from -0.41 to -0.15 ns. The
+peak search and TX_D gained far more than the spread.
 
 Synthesis timing (make fbc10-synth, slow corner, the synthesis script's
-1.10 late derate, worst endpoint of each item) before these patches, on
-72e1d86, and after them:
+1.10 late derate) and placement timing (make fbc10-place into
+build/doune_fbc10_rtl, south arrangement, the lane's views of 06:41, slow
+corner with placement parasitics) of each item's worst endpoint, before
+these patches, on 72e1d86, and after them:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Placement trial (ns)
-     - Before (ns)
-     - After (ns)
+     - Synthesis before (ns)
+     - Synthesis after (ns)
+     - Placement before (ns)
+     - Placement after (ns)
    * - TX_D[3:0], TX_D[11:4]
-     - -1.10
      - -2.22, -2.11
      - +0.51, +0.62
-   * - peak search, stage 5 and 6
-     - -1.68, -2.83
+     - -0.82, -0.36
+     - +1.66, +2.22
+   * - peak search, stages 5 and 6
      - +0.18 (peak_near)
-     - +1.04 (pred_state), stage 5 +3.53
+     - +1.04 (pred_state)
+     - -5.67 (offset_sum_next)
+     - +1.34 (metric_counts)
    * - estimator MAC
-     - -0.64
      - -1.25 (partial_iq)
      - -0.66 (low_qi)
+     - -0.92 (partial_iq)
+     - +0.03 (high_ii)
    * - window read register
-     -
      - +2.00 (product_old_q, after the zero)
      - +2.35 (product_old_raw_q, at the pins)
+     - stops the flow
+     - +2.39 (product_old_raw_q)
+
+The netlist before these patches cannot be placed: the stage that puts the
+SRAM read registers at the pins stops with ``u_core.u_symsync.u_window.
+u_macro/A_DOUT[32] drives no register's D``. The placement before is
+therefore that of the same RTL with only the window's register at the pins
+added, placed with the same flow and lane views. Its peak search misses by
+more than the earlier trial's, on a comparison from best_metric whose gates
+the placer spread out, with nets of up to 0.07 pF between them.
 
 .. list-table::
    :header-rows: 1
@@ -190,24 +205,28 @@ Synthesis timing (make fbc10-synth, slow corner, the synthesis script's
      - Cells
      - Registers
      - Area (um2)
-     - Worst slack (ns)
-     - Total negative slack (ns)
+     - Synthesis worst, total (ns)
+     - Placement worst, total (ns)
    * - before
      - 21,276
      - 3,366
      - 1,689,516
-     - -2.22
-     - -89.13
+     - -2.22, -89.13
+     - -5.67, -166.36
    * - after
      - 21,283
      - 3,460
      - 1,693,287
-     - -1.03
-     - -49.00
+     - -1.03, -49.00
+     - -0.44, -1.69
 
 The chip's worst path at synthesis is now the cancel path (scaled_i,
 -1.03 ns), ahead of symbol timing's products and metric (-0.85 ns), whose
-RTL did not change. The 94 new registers are the window's 64 read bits,
+RTL did not change. At placement the worst is symbol timing's product pair
+in stage 2 (product_q, -0.44 ns), which the same RTL gave at +0.15 ns in the
+placement before and +0.10 ns in a trial build with the other form of the
+MAC. Those stages sit within about 0.6 ns of zero either way from one build
+to the next and are left to the repair of the later stages. The 94 new registers are the window's 64 read bits,
 four more flags in the peak search less the 26 bits of the chosen peak, and
 the halves of the MAC in place of its partial products.
 
@@ -234,10 +253,11 @@ kept), with symbols that carry a prefix, drifting symbol lengths, PEAK_MIN
 changes and restarts, gave the same LOCK, sym_pos_next and pred in every
 cycle over six runs of about 67,000 samples each.
 
-Placement was not run, since the lane's views did not exist yet, so none
-of the four items has a placed figure after these patches, and the TX_D
-margins of the routed chip are estimates. Equivalence, clock trees, routing
-and the sign-off timing at both corners were not run either.
+Equivalence of the placed netlist with the patched RTL (make fbc10-equiv on
+build/doune_fbc10_rtl, SCAN_EN and TEST_MODE at 0, the lane and the SRAMs
+compared at their pins) ended EQUIVALENT. Clock trees, routing and the
+sign-off timing at both corners were not run, so hold, the TX_D window at
+the fast corner and the routed margins of TX_D remain estimates.
 
 What is open
 ------------

@@ -52,9 +52,11 @@ set spare_open_inputs {
   sg13g2_or2_1/B
 }
 
-# Empty sites on each side of a spare, and the room kept clear below the
-# SRAM's pin edge and beside the lane's pin edge (um)
+# Sites on each side of a spare, held by fill cells so that the wells run
+# on, and the room kept clear below the SRAM's pin edge and beside the
+# lane's pin edge (um)
 set spare_padding 2
+set spare_padding_fill sg13g2_fill_2
 set spare_mouth 20.0
 set spare_edge 20.0
 

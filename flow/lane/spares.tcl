@@ -309,11 +309,40 @@ foreach inst $padded {
 # Later legalization keeps its distance too: the padding sites beside each
 # spare and tie become placement blockages, since the padding itself is not kept in
 # the database.
+# A plan that names a filler cell in spare_padding_fill fills those sites
+# with it instead, since the router's fill stage leaves a blockage empty and
+# the gaps then broke the kit's Nwell and pSD rules at every cluster.
 set pad_width [expr {$spare_padding * $site}]
-foreach inst $padded {
-  set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $pad_width}] [$box yMin] [$box xMin] [$box yMax]
-  odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $pad_width}] [$box yMax]
+set padding_fill [expr {[info exists spare_padding_fill] ? $spare_padding_fill : ""}]
+if {$padding_fill eq ""} {
+  foreach inst $padded {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $pad_width}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $pad_width}] [$box yMax]
+  }
+} else {
+  set fill_master [$db findMaster $padding_fill]
+  if {$fill_master eq "NULL" || [$fill_master getWidth] != $pad_width} {
+    error "spare_padding_fill $padding_fill is not a cell of $spare_padding sites"
+  }
+  set filled {}
+  foreach inst $padded {
+    set box [$inst getBBox]
+    foreach x [list [expr {[$box xMin] - $pad_width}] [$box xMax]] {
+      set slot [list $x [$box yMin]]
+      if {$x < [$core xMin] || $x + $pad_width > [$core xMax] || [lsearch -exact $filled $slot] >= 0} {
+        continue
+      }
+      set fill [odb::dbInst_create $block $fill_master "padding_fill_[llength $filled]"]
+      $fill setOrient [$inst getOrient]
+      $fill setLocation {*}$slot
+      $fill setPlacementStatus FIRM
+      lappend filled $slot
+    }
+  }
+  global_connect
+  check_placement -verbose
+  puts "padding sites filled with [llength $filled] $padding_fill"
 }
 
 # No signal wire may pass over a spare's open output on Metal2, where an ECO

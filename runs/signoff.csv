@@ -110,6 +110,19 @@ fbc_lane,setup_slack_ns,0.715655
 fbc_lane,synth_cells,5627
 fbc_lane,timed_endpoints,7863
 fbc_lane,wire_length_um,312913
+fbc_lane10,bench_msps,11.765
+fbc_lane10,cell_area_um2,164466
+fbc_lane10,core_area_um2,371009
+fbc_lane10,die_area_um2,383259
+fbc_lane10,excepted_endpoints,0
+fbc_lane10,exceptions,2
+fbc_lane10,hold_slack_ns,0.086059
+fbc_lane10,period_ns,8.5
+fbc_lane10,power_mw,8.56292
+fbc_lane10,setup_slack_ns,0.491964
+fbc_lane10,synth_cells,9296
+fbc_lane10,timed_endpoints,9183
+fbc_lane10,wire_length_um,515750
 fbc_lane_133,bench_msps,5.882
 fbc_lane_133,cell_area_um2,119017
 fbc_lane_133,core_area_um2,298723

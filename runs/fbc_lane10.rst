@@ -175,8 +175,9 @@ What was not run
 
 The sign-off run sits in build/signoff_try/fbc_lane10, so the chip's levels
 check, which looks under build/signoff, will not find it until the lane is
-run there as well. make lane10-equiv, the chip's own checks and floorplan
-check, and a clean make signoff were not run. The sign-off rtl check rests
+run there as well. make lane10-equiv proved the synthesized netlist equal
+to the lane's RTL (exit 0). The chip's own checks and floorplan check, and
+a clean make signoff, were not run. The sign-off rtl check rests
 104 of 3,615 compare points on random cycles (term_even_i[10] and others of
 the multiplier's output), and two mutants survive (sum_out_valid never
 reset, and the SRAM enable held while sweeping).

@@ -2840,8 +2840,8 @@ work build it passes at 7.50 ns and fails with the setting left unset
 The grade's make include (flow/doune_fbc4_133/doune_fbc4_133.mk) builds it
 beside doune_fbc4, in build folders of its own:
 
-* make fbc4-133-sources applies doune_fbc4's series and the grade's patches
-  to a copy in the build folder.
+* make fbc4-133-sources applies release 1.6's series, the grade's patches
+  and the SPI access handshake to a copy in the build folder.
 * make lane-133 builds fbc_lane_133 with the lane's flow and fbc_lane_lp's
   settings (read word registers placed at the SRAM pins, placement density
   0.60, a tree of buffers alone), with CLK_PERIOD_NS at 7.5 in synthesis and
@@ -3503,9 +3503,8 @@ the registers read back once CLK runs. test=spi runs it after its own frames.
 
 The change is spi_crossing/rtl.patch, with the bench in spi_crossing/tb.patch
 (spi_crossing/tb_eco.patch on release 1.1's bench, whose context differs).
-One RTL patch applies to every part's series. The crossing waivers of the
-parts with the handshake are in signoff/spi_handshake.toml, and the parts
-built as released keep theirs in signoff/spi_released.toml.
+One RTL patch applies to every part's series. The crossing waivers, with
+reasons that hold across a CLK stop, are in signoff/spi_handshake.toml.
 
 Parts revised with the handshake
 --------------------------------
@@ -3514,8 +3513,8 @@ Each part in the field is revised by building it in full from its
 release's series with the handshake on top, so that its layout is made once
 with every fix in the RTL. Pads, pins, floorplan scripts, macro arrangement,
 spare plan, lanes, modes, limits and flow settings stay those of the
-release it replaces, and the released parts are built from their release
-commits.
+release it replaces, but for the route settings below, and the released
+parts are built from their release commits.
 
 .. list-table::
    :header-rows: 1
@@ -3539,14 +3538,33 @@ commits.
      - the frozen RTL, release 1.1's automatic restart and pacing (eco/
        patches) and the handshake
      - 1.0 and its functional ECO 1.1
+   * - 1.11
+     - doune_fbc4_133, four fbc_lane_133
+     - release 1.7's (release 1.6's and the grade's doune_fbc4_133/
+       patches) and the handshake
+     - 1.7
 
 Release 1.10's guard late update runs are an extra bench of its sign-off
 run and run again on its routed netlist (make fbc4-gatesim-late), as they
 did for release 1.8. Release 1.13 has no spare cells, as release 1.0 had
 none, and its bus plan adds the restart's buses (flow/chip/bus_plan_restart.toml).
-The speed grade doune_fbc4_133 (release 1.7) is not yet revised: its first
-build with the handshake missed setup at 7.50 ns on a symbol timing path
-(runs, record of the SPI access handshake), so it is built as released.
+Release 1.11 keeps release 1.7's lane fbc_lane_133 as it was signed off,
+since the handshake changes only the chip's own units.
+
+Two revisions take route settings that their releases did not have. Both
+are off by default, so the route stage of the other parts runs as before.
+Release 1.10 keeps a slew margin of 10% in the route stage's design repair,
+and releases 1.10 and 1.11 repeat the clock tree stage's scan-mode hold
+repair on the global routes, since detailed routing took the last 5 to 7 ps
+from a scan path between the rx_clk and clk registers. Release 1.11 also
+times its global routes with the wire capacitance that extraction gives
+(flow/chip/layer_rc.tcl): 0.113 fF/um on Metal1 and 0.134 on Metal5, where
+the platform's values are zero and 0.086. The global router runs some long
+nets on Metal1 along the core's north edge, and the detailed router moves
+them to Metal5, so with the platform's values repair sees a third of those
+nets' load. The values are a least-squares fit of 11,859 routed nets of
+releases 1.10, 1.12 and 1.13 to their extraction (scripts/layer_rc_fit.py),
+which put Metal2 to Metal4 and TopMetal1 within 15% of the platform's own.
 
 10 MHz profile derivative
 -------------------------

@@ -1013,13 +1013,13 @@ netlists and layout and were not run here.
 Speed grade bench
 -----------------
 
-doune_fbc4_133 (release 1.7) is verified with doune_fbc4's cases and model
-and with doune_fbc4's bench under one patch of the grade's own.
+doune_fbc4_133 (releases 1.7 and 1.11) is verified with doune_fbc4's cases
+and model and with doune_fbc4's bench under one patch of the grade's own.
 `make fbc4-133-sources` copies rtl/ and tb/ to build/fbc4_133/src and
-applies doune_fbc4's whole patch series, then doune_fbc4_133/rtl.patch,
+applies release 1.6's patch series, then doune_fbc4_133/rtl.patch,
 which only renames the lane module to fbc_lane_133, and
 doune_fbc4_133/tb.patch, which places the CLK stops that end in a restart
-(below). The design files are designs/doune_fbc4_133.json and
+(below), and spi_crossing's patches last in release 1.11. The design files are designs/doune_fbc4_133.json and
 designs/fbc_lane_133.json. The bench reads tests/cases/lanes4 and
 tests/cases/clip4, and `make fbc4-sources` gives the four-lane model and the
 four-lane copy of the slow workload bench. The lane is tested where it
@@ -1836,7 +1836,7 @@ four-lane parts.
 SPI access across a CLK stop
 ----------------------------
 
-The parts with the SPI access handshake (releases 1.10, 1.12, 1.13 and the
+The parts with the SPI access handshake (releases 1.10 to 1.13 and the
 10 MHz part) take spi_crossing/tb.patch on their bench, and release 1.13's
 takes spi_crossing/tb_eco.patch, which adds the same lines to release 1.1's
 bench. test=spi runs the stop cases after its own frames, and test=spi_stop

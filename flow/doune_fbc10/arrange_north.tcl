@@ -32,8 +32,11 @@ if {$pitches < 0} {
 set hub_column $lane_x
 set launch_column [expr {$core_w - $lane_x - $lane_width}]
 
-# Height left for the two bands, shared evenly, each at least one and a
-# half channels
+# Height left for the two bands, each at least one and a half channels.
+# The symbol timing band takes its least and the estimator band the rest,
+# since the MAC's logic that did not fit between the capture buffers and the
+# accumulator sat under the accumulator, and a22oi_1 drivers of its capture
+# word select then routed round it past their slew limit.
 set band_least [expr {1.5 * $channel + 0.5}]
 set used [expr {[height $capture_a] + [height $accumulator_i] + $channel + $stack_height + [height $residual_0]}]
 set spare [expr {$core_h - $used}]
@@ -54,7 +57,7 @@ if {$window_x + [width $window] > $core_w} {
 place $window $window_x 0 MX
 
 # Lane stack over the symbol timing band, lane 0 at the bottom
-set stack_y [up [expr {[height $residual_0] + $spare / 2}] 3.78]
+set stack_y [up [expr {[height $residual_0] + $band_least}] 3.78]
 foreach lane $lanes {
   if {![regexp {g_lane\\?\[(\d+)\\?\]} [$lane getName] -> index]} {
     error "no lane index in [$lane getName]"

@@ -58,13 +58,23 @@ $(FBC10_NETLIST): $(SYNTH_DIR)/doune_fbc10.stamp
 # memories, lane, macro script and arrangement, and spare plan. The core is
 # the sizing's 52% unless FBC10_CORE_SIDE keeps one. A floorplan trial
 # gives its own FBC10_BUILD and FBC10_MACRO_PLAN and reads the same netlist.
+# The north arrangement is the chip's, since the south one left the
+# estimator's MAC 1.12 ns short after routing (run record of the layout).
 FBC10_CORE_SIDE ?=
-FBC10_MACRO_PLAN ?= flow/doune_fbc10/arrange_south.tcl
+FBC10_MACRO_PLAN ?= flow/doune_fbc10/arrange_north.tcl
 FBC10_SETTINGS = CHIP_BUILD=$(FBC10_BUILD) CHIP_NETLIST=$(FBC10_NETLIST) CHIP_SDC=$(FBC10_SDC) \
   CHIP_MACROS='$(FBC10_MACROS)' CHIP_LANE=$(FBC10_LANE) CHIP_LANE_BUILD=$(LANE10) CHIP_CORE_SIDE=$(FBC10_CORE_SIDE) \
   CHIP_MACRO_SCRIPT=flow/doune_fbc10/macros.tcl CHIP_MACRO_PLAN=$(FBC10_MACRO_PLAN) CHIP_PIN_REGISTERS=1 \
   CHIP_TEST_HOLD=1 CHIP_SRAM_CLOCK_LEAD=0.4 CHIP_SRAM_CLOCK_DELAY=1 CHIP_ROUTE_SETUP_MARGIN=0.6 \
-  CHIP_SPARE_PLAN=flow/doune_fbc10/spare_plan.tcl
+  CHIP_SPARE_PLAN=flow/doune_fbc10/spare_plan.tcl $(FBC10_ROUTE_SETTINGS)
+
+# Route
+# The first route read 12 slew misses (up to 2.746 ns against 2.507) on the
+# estimator's MAC nets, mostly on Metal3 to Metal5, and a scan-mode hold miss
+# of 0.6 ps into the receive FIFO at sign-off. Repair on the global routes
+# therefore takes the extraction's Metal5 capacitance, a 10% slew margin and
+# the scan modes' hold.
+FBC10_ROUTE_SETTINGS ?= CHIP_ROUTE_SLEW_MARGIN=20 CHIP_ROUTE_TEST_HOLD=1 CHIP_ROUTE_LAYER_RC=flow/chip/layer_rc.tcl
 fbc10_chip_make = $(MAKE) --no-print-directory $(FBC10_SETTINGS) $(1)
 
 fbc10-floorplan: $(FBC10_NETLIST)
@@ -81,6 +91,11 @@ fbc10-route: $(FBC10_NETLIST)
 
 fbc10-final: $(FBC10_NETLIST)
 	$(call fbc10_chip_make,top-final)
+
+# Picture of the routed chip for the documents
+.PHONY: readme-picture-fbc10
+readme-picture-fbc10: fbc10-final
+	cp $(FBC10_BUILD)/final.png doc/layout_fbc10.png
 
 # Figures of a placed floorplan trial, as for doune_fbc4's trials
 FBC10_TRIAL_ENV = THREADS=$(THREADS) CHIP_BUILD=$(FBC10_BUILD) CHIP_SDC=$(FBC10_SDC) CHIP_MACROS='$(FBC10_MACROS)' \

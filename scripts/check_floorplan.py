@@ -5,6 +5,7 @@ import argparse
 import glob
 import os
 import re
+import statistics
 import sys
 from collections import defaultdict
 
@@ -426,9 +427,12 @@ def check(args, report):
             raise Unreadable(f"{chip.path}: no lane index in {name}")
         stack.append((int(index[1]), name.replace("\\", ""), chip.components[name]["at"]))
     stack.sort()
+    # The hub stands where most of its cells stand, so that a few registers
+    # placed far off, such as the t_index counter in the estimator band, do
+    # not move it.
     hub = [component["at"][0] for name, component in chip.components.items()
            if name.replace("\\", "").startswith(args.hub) and component["at"]]
-    hub_x = sum(hub) / len(hub) if hub else None
+    hub_x = statistics.median(hub) if hub else None
     faults = [f"{name} {at[2]}" for _, name, at in stack if at[2] != "N"]
     faults += [f"{name} at x {at[0]:.2f}" for _, name, at in stack if abs(at[0] - stack[0][2][0]) > 0.01]
     faults += [f"{upper} not on {lower}" for (_, lower, below), (_, upper, above) in zip(stack, stack[1:])

@@ -211,6 +211,18 @@ check-floorplan-fbc4-133:
 	  --lane-def $(FBC4_133_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC4_133_CHECK_LANE_BUILD)/3_1_scan.def \
 	  --lane-lef $(FBC4_133_CHECK_LANE_BUILD)/views/$(FBC4_133_CHECK_LANE).lef
 
+# Bad case: the transmit FIFO in the south-east corner taken as the hub must
+# fail the lane stack's facing
+.PHONY: check-floorplan-fbc4-133-bad
+check-floorplan-fbc4-133-bad:
+	@mkdir -p $(FBC4_133_CHECK_OUT)
+	@! python3 scripts/check_floorplan.py --chip-build $(FBC4_133_CHECK_BUILD) --chip-def $(FBC4_133_CHECK_BUILD)/3_4_spares.def \
+	  --lane-master $(FBC4_133_CHECK_LANE) --hub 'u_core.u_tx_fifo.' \
+	  --lane-def $(FBC4_133_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC4_133_CHECK_LANE_BUILD)/3_1_scan.def \
+	  --lane-lef $(FBC4_133_CHECK_LANE_BUILD)/views/$(FBC4_133_CHECK_LANE).lef > $(FBC4_133_CHECK_OUT)/floorplan_bad.txt; \
+	grep 'lane_stack' $(FBC4_133_CHECK_OUT)/floorplan_bad.txt; \
+	grep -q '^FAIL  lane_stack .*is not west of the lanes' $(FBC4_133_CHECK_OUT)/floorplan_bad.txt
+
 scan-sim:
 	mkdir -p $(CHECKS)
 	python3 scripts/scan_shift.py --chip $(CHECK_CHIP_V) --lane $(CHECK_LANE_V) --lane-master $(CHECK_LANE) \

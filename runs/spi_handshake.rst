@@ -213,20 +213,23 @@ the two lanes, reset X runs, flat timing (setup +0.716 ns, hold +0.077 ns).
 Mutants that survive
 --------------------
 
-The sign-off mutant runs of releases 1.10, 1.12 and 1.13 leave survivors
-of the same kinds as earlier releases, none in the handshake: the
-coefficient SRAM's read enable stuck at 1 (lane 2; 1.10, 1.12), '!restart'
-stuck at 1 in the cancel path's t_valid (all three), the receive FIFO's
-rd_restart stuck at 0 (1.10), '!update_busy' stuck at 1 in the estimator's
-MAC start (1.12, 1.13), SCAN_EN's pad stuck at 0 and the lane's
-port_pending never reset (1.13). They have no better test yet.
+The sign-off mutant runs of releases 1.10 to 1.13 leave survivors of the
+same kinds as earlier releases, none in the handshake: the coefficient
+SRAM's read enable stuck at 1 (lane 2; 1.10, 1.11, 1.12), '!restart' stuck
+at 1 in the cancel path's t_valid (all four), the receive FIFO's rd_restart
+stuck at 0 (1.10, 1.11), '!update_busy' stuck at 1 in the estimator's MAC
+start (1.11, 1.12, 1.13), SCAN_EN's pad stuck at 0 and the lane's
+port_pending never reset (1.13). Release 1.11's figures come from its work
+build's sign-off run. They have no better test yet.
 
-Release 1.11, doune_fbc4_133, not built
----------------------------------------
+Release 1.11, doune_fbc4_133
+----------------------------
 
-The speed grade with the handshake (release 1.7's series and settings) was
-built once and missed setup at 7.50 ns. The flow's route reports gave
--0.12 ns, and sign-off's slack check:
+The speed grade is built in full from release 1.7's series (release 1.6's
+and the grade's own patches) with the handshake, with release 1.7's
+settings and its lane fbc_lane_133 as signed off. The first build missed
+setup at 7.50 ns. The flow's route reports gave -0.12 ns, and sign-off's
+slack check:
 
 .. code-block:: text
 
@@ -235,17 +238,112 @@ built once and missed setup at 7.50 ns. The flow's route reports gave
        u_core.u_symsync.magnitude_i[0]$_DFF_P_/Q to u_core.u_symsync.metric[26]$_DFF_P_/D;
        3 of 7257 endpoints miss, by 0.3823 ns in all
 
-The path's last gate, an a21oi_1 at (1926.2, 1765.3) um, drives metric[26]
-at (1173.1, 1890.0) um, 0.15 pF at a slew of 1.88 ns, so that one stage
-takes 1.50 ns and the flop's setup 0.67 ns. Symbol timing's registers are
-spread along the north band from x 899 to 1973 um, and the router's
-extraction notes places where every signal layer along one direction is
-closed. A second build with release 1.10's route settings (slew margin and
-scan-mode hold repair) gave the same -0.12 ns. The repair on the routed
-database with its extracted parasitics, tried outside the flow, made no
-change: every buffering and sizing step was taken back as costing more than
-it gained, also with a higher weight on timing against area. The cause is
-the register's placement, 750 um from its cone, which the route stage
-cannot mend. No placement change was tried. Release 1.7 stays as released,
-without the handshake, and the grade's flow settings and sources are
-unchanged.
+The path's last gate, an a21oi_1 at (1926.2, 1765.3) um, drives
+metric[26] at (1173.1, 1890.0) um through 0.15 pF, so that one stage takes
+1.50 ns and the flop's setup 0.67 ns. After the clock tree the gate was an
+a21oi_2. The setup repair on the global routes sized it down, because it
+timed the path at +1.25 ns: the global router had taken the net north to
+the core's edge and 800 um west on Metal1, which the platform's layer
+values give no capacitance, so the estimate saw 0.05 pF. The detailed
+router laid that run on Metal5, which extraction reads at about 0.134 fF/um
+against the platform's 0.086. A second build with release 1.10's route
+settings gave the same -0.12 ns, and a repair on the routed database with
+its extracted parasitics, tried outside the flow, made no change.
+
+A least-squares fit of 11,859 routed nets of releases 1.10, 1.12 and 1.13
+to their extraction (scripts/layer_rc_fit.py on the DEF and SPEF of each
+work build) gives:
+
+.. list-table:: Wire capacitance per layer (fF/um)
+   :header-rows: 1
+
+   * - Layer
+     - Platform
+     - Fit
+   * - Metal1
+     - 0 (1e-7)
+     - 0.113
+   * - Metal2
+     - 0.169
+     - 0.163
+   * - Metal3
+     - 0.183
+     - 0.172
+   * - Metal4
+     - 0.166
+     - 0.143
+   * - Metal5
+     - 0.086
+     - 0.134
+   * - TopMetal1
+     - 0.111 (technology LEF)
+     - 0.131
+
+The route stage takes the fitted Metal1 and Metal5 values for its
+global-route estimates when a chip asks for them (CHIP_ROUTE_LAYER_RC =
+flow/chip/layer_rc.tcl), and the grade does. A trial of the route stage's
+repairs on the first build's clock tree database then timed the same path
+at +0.49 ns before repair and kept the a21oi_2, and the worst slack after
+the setup repair on the global routes rose from 0.331 to 0.447 ns. The
+second build reached +0.29 ns in the flow's extraction, and sign-off's
+slack check failed one scan path by 7 ps:
+
+.. code-block:: text
+
+   fail hold/shift/fast_1p32V_m40C: -0.006939 ns (at least 0),
+     u_core.u_tx_fifo.u_count_sync.sync_stage1[1]$_DFF_PN0_/Q to
+     u_core.u_tx_fifo.wr_gray[0]$_DFFE_PN0P_/SCD; 1 of 7248 endpoints miss
+
+It is the same kind of miss as release 1.10's first route, so the third
+build also repeats the scan-mode hold repair on the global routes
+(CHIP_ROUTE_TEST_HOLD). Its first whole sign-off run failed drc, lvs and
+levels because the lane's own sign-off run was missing from the work build,
+so that the lane was checked flat and its power was unknown. With make
+lane-133-signoff run first (SIGNOFF PASS, 30 checks), every check of the
+chip passed but record, whose figures are release 1.7's: the handshake
+takes the excepted endpoints from 5,922 to 5,844. Power on the workload is
+36.53 mW against release 1.7's 36.29, with 20,807 cells at synthesis. A
+release run records its own figures (make signoff SIGNOFF_ARGS=--record).
+
+.. list-table:: Work builds of release 1.11
+   :header-rows: 1
+
+   * - Figure
+     - First build
+     - Layer capacitance
+     - With scan-mode hold repair
+   * - Setup, slow corner
+     - -0.266 ns
+     - +0.336 ns
+     - +0.336 ns
+   * - Hold, fast corner
+     - met
+     - -0.007 ns (shift, capture)
+     - +0.053 ns
+   * - Sign-off
+     - FAIL (slack)
+     - FAIL (slack)
+     - 30 checks passed, record failed
+
+The own checks then failed three rows of the grade's bus plan. The window
+read's I half runs a fifth of its wire in the channel along the core's north
+edge, the coefficient port's write word coef_wdata now carries the run to
+the lanes with 157 repeaters (release 1.7 measured it as w_new, with 147),
+and six of capture A's data bits sit beside its pins with no repeater. The
+plan (flow/doune_fbc4_133/bus_plan.toml) takes the channel, a row of its
+own for coef_wdata with w_new's repeater range, and a lower bound of zero
+for the capture word, each with its reason, and its document was written
+again (make bus-plan-doc-fbc4-133). The floorplan check then failed its
+lane stack line. It took the hub that the lanes' pin edge faces at the mean
+of the cancel path's t_* registers, and the three t_index counter registers,
+placed 200 to 300 um east in the estimator band, moved that mean to x 965.8
+um, 1.4 um east of the stack's edge, while t_i and t_q, 24 of the 29, stand
+at 944.5 um on average. The check now takes the median of the hub's cells
+(943.2 um here), and a bad case that takes the transmit FIFO as the hub
+fails it (make check-floorplan-fbc4-133-bad). Every own check and the
+floorplan check then passed: four chains of 3,215 flops with the four lanes
+and 48 idle spare flops left out, reset X runs, flat timing (setup +0.337
+ns, hold +0.053 ns at the fast corner in func), SRAM clock order, the bus
+plan and the pad list. These figures are the work
+build's; the release's are those of the clean make signoff in
+runs/releases.rst.

@@ -1252,3 +1252,23 @@ figure that the stage does not give.
      -
      -
      - spi_handshake.rst
+   * - release 1.11 with the fitted layer capacitance
+     - doune_fbc4_133 with the SPI handshake
+     - route; sign-off slack FAIL (scan-mode hold)
+     - +0.336
+     - 0
+     - -0.007 (shift, capture)
+     -
+     -
+     -
+     - spi_handshake.rst
+   * - release 1.11 work build, 901eb61
+     - doune_fbc4_133 with the SPI handshake
+     - sign-off, all passed but record (release 1.7's figures); own checks and floorplan check passed
+     - +0.336
+     - 0
+     - +0.053
+     -
+     - 0
+     - 5,587,361 (die)
+     - spi_handshake.rst

@@ -4400,18 +4400,27 @@ if the largest distance from a register of the chip's own logic to an idle
 spare flop exceeds 300 um.
 
 fbc_lane10 is the first lane with spares of its own, so that a fix inside a
-lane can be made in metal. Its registers lie under the SRAM in a band about
-260 um tall, so a cluster at mid-height reaches about 170 um along the lane
-each way within 300 um, and four clusters cover a lane 1,150 um long: 88
-spare cells and about 28 ties. The first is placed at the coefficient port's
-request registers and the others at the registers farthest from those
-chosen, as at the chip. Two figures of the lane's own checks hold them:
+lane can be made in metal. Its logic lies west of x 885 um, and the SRAM's
+read word registers run along the SRAM's pin edge to the lane's east end,
+inside the keep-out below that edge. The first cluster is placed at the
+coefficient port's request registers and the others at the registers
+farthest from those chosen, as at the chip, and a register inside a
+keep-out gets its cluster at the nearest clear point. Farthest-first puts
+clusters at the lane's ends, where half their reach falls outside it, so
+four clusters would leave a register 335 um from an idle spare flop and the
+lane carries eight: 176 spare cells and 64 ties. Two figures of the lane's
+own checks hold them:
 
 * every lane register within 300 um of an idle spare flop;
-* every input and output pin of every spare reachable on Metal1 to Metal3,
-  with no other net's wire over its access. The lane's router keeps its
-  Metal2 and Metal3 off the clusters except for their own ties, since
-  release 1.5's ECO found seven spare pins under other nets' Metal2.
+* every input and output pin of every spare reachable by a Via1 clear of
+  other nets' Metal2, since release 1.5's ECO found seven spare pins under
+  other nets' Metal2. The spare stage lays a one-wire Metal2 obstruction on
+  the track of each spare pin, except five inputs that the cell's own
+  Metal1 closes in (flop CLK, RESET_B and SCE, mux2 S, or2 B), which only
+  their tie's via reaches.
+
+The two padding sites beside each spare and tie hold sg13g2_fill_2, so that
+the wells of the cells on either side meet.
 
 The chip applies the second rule to its own clusters too. Spare flops have
 their clocks tied and stay off the scan chains, and the chip's stitching
@@ -4468,10 +4477,11 @@ outline grows with them at the first full pass. With the timing fixes of
 the chip's units (run record of doune_fbc10, section Timing of the chip's
 units) the chip level has 21,325 cells, 3,460 of them registers.
 
-fbc_lane10 is sized at 52% of its own contents, about 194,600 um2 of cells
-and SRAM. We keep fbc_lane_lp's height of 325.08 um, so four stacked lanes
-are 1,300.32 um tall as in doune_fbc4, and widen it to about 1,150.4 um
-(374,000 um2, 52.0%). The lane's first synthesis sets the figure.
+fbc_lane10 is sized from its first synthesis. Its outline is 1,236.48 x
+309.96 um, a core of 80 rows of 1,226.88 um, where its 144,390 um2 of cells,
+2,990 um2 of spares and the 50,489 um2 SRAM come to 53.3%. The lane is
+lower than fbc_lane_lp, so that four stacked lanes (1,239.84 um) leave the
+chip's estimator and symbol timing bands about 75 um each.
 
 Floorplan at 10 MHz
 ~~~~~~~~~~~~~~~~~~~

@@ -4468,8 +4468,8 @@ The first synthesis of the derivative's patched RTL (synthesis script of
 every level, 8.50 ns, run record runs/doune_fbc10.rst) gave 21,286 cells at
 the chip level without its lanes, 3,362 of them registers, and 9,297 cells
 in fbc_lane10 without its spares, 1,071 of them registers. The chip comes in
-about 11% under the estimate and the lane about 24% over it, about 9,400
-with its 88 spares, since each of its two complex multipliers is as large as
+about 11% under the estimate and the lane about 24% over it, about 9,470
+with its 176 spares, since each of its two complex multipliers is as large as
 fbc_lane_lp's one and the second contribution register and its adders come
 on top. Both stay well inside the locked ceilings. The lane's cells and
 SRAM come to about 198,700 um2 at scan size, 2% over the estimate, so its

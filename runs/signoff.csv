@@ -13,6 +13,20 @@ doune_fbc,setup_slack_ns,1.0733
 doune_fbc,synth_cells,22390
 doune_fbc,timed_endpoints,24520
 doune_fbc,wire_length_um,1.46122e+06
+doune_fbc10,bench_msps,11.765
+doune_fbc10,cell_area_um2,495779
+doune_fbc10,core_area_um2,3.31888e+06
+doune_fbc10,die_area_um2,6.59401e+06
+doune_fbc10,excepted_endpoints,6418
+doune_fbc10,exceptions,15
+doune_fbc10,hold_slack_ns,0.071422
+doune_fbc10,max_delays_ns,98.5
+doune_fbc10,period_ns,8.5
+doune_fbc10,power_mw,57.4034
+doune_fbc10,setup_slack_ns,1.09306
+doune_fbc10,synth_cells,21252
+doune_fbc10,timed_endpoints,27746
+doune_fbc10,wire_length_um,2.17163e+06
 doune_fbc3,bench_msps,5.882
 doune_fbc3,cell_area_um2,444599
 doune_fbc3,core_area_um2,2.26316e+06

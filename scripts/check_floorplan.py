@@ -240,7 +240,9 @@ def idle_spares(definition):
 def gap(first, second):
     dx = max(0.0, second[0] - first[2], first[0] - second[2])
     dy = max(0.0, second[1] - first[3], first[1] - second[3])
-    overlap = dx == 0.0 and dy == 0.0 and min(first[2], second[2]) > max(first[0], second[0]) and min(first[3], second[3]) > max(first[1], second[1])
+    # Edges that meet within a micro-um (outlines added up in floats) abut.
+    overlap = (dx == 0.0 and dy == 0.0 and min(first[2], second[2]) - max(first[0], second[0]) > 1e-6
+               and min(first[3], second[3]) - max(first[1], second[1]) > 1e-6)
     return -1.0 if overlap else max(dx, dy)
 
 

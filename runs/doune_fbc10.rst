@@ -6,9 +6,9 @@ doune_fbc10 is the four-lane part for the WiMAX 10 MHz profile (11.2 MSps,
 lane, fbc_lane10, with two complex multipliers (specification, section
 10 MHz profile derivative). This record covers the work up to the first
 synthesis: the sources, the bench and the sign-off command's checks of the
-sources, and the first cell counts and size. No floorplan trial, placement,
-route or sign-off of the layout has been run yet, so the run table has no
-row for this part beyond the synthesis.
+sources, the first cell counts and size, and the timing fixes of the chip's
+units. The lane's layout is in runs/fbc_lane10.rst and the chip's in
+runs/doune_fbc10_layout.rst.
 
 Sources and bench
 -----------------
@@ -262,8 +262,6 @@ the fast corner and the routed margins of TX_D remain estimates.
 What is open
 ------------
 
-The lane's layout stopped at its spare stage, where the first spare plan
-left a register 534 um from the nearest idle spare flop against the
-specification's 300 um. The floorplan trials, placement, scan chains,
-clock trees, routing, GDS, the sign-off runs of the layout at both levels,
-flat timing, power and the own checks have not been run for this part.
+The work build of both levels signs off (runs/fbc_lane10.rst,
+runs/doune_fbc10_layout.rst). No clean make signoff, release run or hand-off
+has been made for the part, and its RTL is not yet declared frozen.

@@ -193,6 +193,27 @@ in between.
      - as 1.10
      - the same make signoff and make release. Verdict lines in
        runs/signoff_doune_fbc_1.13.txt.
+   * - 1.11, doune_fbc4_133 with the handshake, built in full
+     - 5d0fd16
+     - the commits after it, to the one that adds this row
+     - make signoff from a clean checkout of 5d0fd16 (50 minutes, figures
+       recorded, the lock compared): SIGNOFF PASS for fbc_lane (29 passed),
+       doune_fbc (30, release 1.13), fbc_lane_lp (29), doune_fbc3 (30,
+       release 1.12), doune_fbc4 (30, release 1.10), fbc_lane_133 (29) and
+       doune_fbc4_133 (30), the late update runs on doune_fbc4's routed
+       netlist passing, and every own check and floorplan check passed on
+       the four chips. Every routed DEF is byte for byte that of the work
+       builds, so releases 1.10, 1.12 and 1.13 were built again unchanged.
+       make release RELEASE_CHIP=doune_fbc4_133 on that build: SIGNOFF PASS
+       for fbc_lane_133 (30 passed) and doune_fbc4_133 (31, lock and record
+       among them). make handoff HANDOFF_CHIP=doune_fbc4_133 from the work
+       build, whose DEF is the clean run's. Verdict lines in
+       runs/signoff_doune_fbc4_133_1.11.txt and runs/release_1.11.txt,
+       record in runs/spi_handshake.rst. After 5d0fd16 documents, run
+       records, the 10 MHz part's files and the floorplan check's test for
+       overlapping macros changed; the check gives the same verdicts on the
+       four released chips, and no stage input of a signed-off level
+       changed.
 
 Release notes
 -------------

@@ -70,19 +70,19 @@ doune_fbc4,synth_cells,20270
 doune_fbc4,timed_endpoints,25601
 doune_fbc4,wire_length_um,1.92699e+06
 doune_fbc4_133,bench_msps,5.882
-doune_fbc4_133,cell_area_um2,457107
+doune_fbc4_133,cell_area_um2,459987
 doune_fbc4_133,core_area_um2,2.61702e+06
 doune_fbc4_133,die_area_um2,5.58736e+06
-doune_fbc4_133,excepted_endpoints,5922
+doune_fbc4_133,excepted_endpoints,5844
 doune_fbc4_133,exceptions,15
-doune_fbc4_133,hold_slack_ns,0.031041
+doune_fbc4_133,hold_slack_ns,0.053215
 doune_fbc4_133,max_delays_ns,117.5
 doune_fbc4_133,period_ns,7.5
-doune_fbc4_133,power_mw,36.2933
-doune_fbc4_133,setup_slack_ns,0.215937
-doune_fbc4_133,synth_cells,20734
-doune_fbc4_133,timed_endpoints,25547
-doune_fbc4_133,wire_length_um,1.91769e+06
+doune_fbc4_133,power_mw,36.5248
+doune_fbc4_133,setup_slack_ns,0.336346
+doune_fbc4_133,synth_cells,20807
+doune_fbc4_133,timed_endpoints,25583
+doune_fbc4_133,wire_length_um,1.8871e+06
 doune_fbc4_eco,bench_msps,5.882
 doune_fbc4_eco,cell_area_um2,455984
 doune_fbc4_eco,core_area_um2,2.61702e+06

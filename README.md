@@ -13,8 +13,8 @@ from the OFDM cyclic prefix (5 MHz profile: 5.6 MSps, 512-point FFT, 64-sample
 prefix). The chip has 56 pads.
 
 The project holds three parts and a speed grade of the four-lane part, built
-around the canceller lane. The parts of releases 1.10, 1.12 and 1.13 carry
-the SPI access handshake, which keeps register access exact across a CLK
+around the canceller lane. The parts of releases 1.10 to 1.13 carry the SPI
+access handshake, which keeps register access exact across a CLK
 stop (interface specification, section Access handshake).
 
 | Part | Lanes, taps, echo span | SRAMs | Lane | Releases |
@@ -22,40 +22,43 @@ stop (interface specification, section Access handshake).
 | doune_fbc | 2, 32, 5.7 us | 7 | fbc_lane | 1.0; 1.1 by functional ECO (doune_fbc_eco); 1.13, 1.1's function with the handshake, built in full |
 | doune_fbc3 | 3, 48, 8.6 us | 8 | fbc_lane_lp since 1.3 | 1.2, a derivative; 1.3, its low-power revision; 1.4, with spare cells; 1.5 by metal-only ECO on 1.4 (doune_fbc3_eco); 1.12, 1.5's function with the handshake, built in full |
 | doune_fbc4 | 4, 64, 11.4 us | 9 | fbc_lane_lp | 1.6, a derivative with release 1.4's spare cells; 1.8 by metal-only ECO on 1.6, the update deadline guard and UPDATE_LATE (doune_fbc4_eco); 1.10, 1.8's function with the handshake, built in full |
-| doune_fbc4_133 | 4, 64, 11.4 us | 9 | fbc_lane_133 | 1.7, doune_fbc4's function with CLK at 133.3 MHz (7.50 ns), built in full |
+| doune_fbc4_133 | 4, 64, 11.4 us | 9 | fbc_lane_133 | 1.7, doune_fbc4's function with CLK at 133.3 MHz (7.50 ns), built in full; 1.11, 1.7's function with the handshake, built in full |
 | doune_fbc10 | 4, 64, 5.7 us at 11.2 MSps | 11 | fbc_lane10 | 1.9 in development: the 10 MHz profile, built in full from its RTL |
 
 ![The routed four-lane chip of release 1.10](doc/layout_fbc4.png)
 
 The picture is release 1.10's routed doune_fbc4, made by `make
 readme-picture-fbc4` from its work build. Release 1.12's chip is in
-doc/layout_fbc3.png, release 1.13's in doc/layout.png and release 1.7's in
+doc/layout_fbc3.png, release 1.13's in doc/layout.png and release 1.11's in
 doc/layout_fbc4_133.png.
 
 Status
 ------
 
-**Releases 1.10 (doune_fbc4), 1.12 (doune_fbc3) and 1.13 (doune_fbc) are
-signed off.** Each is its part built in full from its last release's series
-with the SPI access handshake, which mends access lost, made with another
-frame's fields or answered with an earlier read's value across a CLK stop
-(specification, section SPI access handshake; runs/spi_handshake.rst).
-Release 1.7's speed grade is not yet revised: its build with the handshake
-missed setup at 7.50 ns by 0.266 ns on a symbol timing register placed
-750 um from its logic, so it stays as released.
+**Releases 1.10 (doune_fbc4), 1.11 (doune_fbc4_133), 1.12 (doune_fbc3)
+and 1.13 (doune_fbc) are signed off.** Each is its part built in full from
+its last release's series with the SPI access handshake, which mends access
+lost, made with another frame's fields or answered with an earlier read's
+value across a CLK stop (specification, section SPI access handshake;
+runs/spi_handshake.rst). Release 1.11's route stage times its global routes
+with the Metal1 and Metal5 capacitance that extraction gives, without which
+its first build missed setup at 7.50 ns by 0.266 ns (specification, section
+Parts revised with the handshake).
 
 The 10 MHz profile part doune_fbc10 (11.2 MSps, four fbc_lane10 lanes,
-release 1.9 when it closes) is in development and not signed off. Its
-specification, model, RTL patches in doune_fbc10/ and bench are in, with
-the handshake, and the sign-off command's source checks pass. Its first
-synthesis gave 21,286 cells at the chip level and 9,297 in the lane. The
-floorplan trials and the first full pass have not been run
-(runs/doune_fbc10.rst).
+release 1.9 when it closes) is in development. Its first full pass, in the
+north arrangement, signs off at both levels in the work build of ac44aa7:
+fbc_lane10 with setup +0.492 ns and hold +0.086 ns, doune_fbc10 with setup
++1.093 ns, hold +0.071 ns and 57.40 mW at 8.50 ns, 21,252 cells at the chip
+level and a die of 2,567.88 um square, with every own check passed
+(runs/fbc_lane10.rst, runs/doune_fbc10_layout.rst). It has had no clean
+`make signoff` or release run, its RTL is not frozen, and its TX_D[3:0]
+delay nets are still open to the route stage's hold repair.
 
 Each release was signed off by a clean `make signoff` of the commit in its
 row. runs/releases.rst keeps each release's runs, verdicts and the targets
-tables of earlier releases. `make signoff` rebuilds releases 1.7, 1.10, 1.12
-and 1.13 from this checkout. The older releases are rebuilt from checkouts
+tables of earlier releases. `make signoff` rebuilds releases 1.10 to 1.13
+from this checkout. The older releases are rebuilt from checkouts
 of their commits, releases 1.0, 1.1 and 1.4 to 1.8 all from bc4f1f1, where
 the scripts of their ECOs (flow/eco/, flow/doune_fbc3_eco/,
 flow/doune_fbc4_eco/) run, and 1.2 and 1.3 from 632a3ba and 079c425.
@@ -64,9 +67,10 @@ flow/doune_fbc4_eco/) run, and 1.2 and 1.3 from 632a3ba and 079c425.
 |---|---|---|---|---|
 | 1.13 | doune_fbc, 1.1's function with the handshake | signed off | 9b471f6 | no spare cells; release 1.0's core kept, at 52.0% flat |
 | 1.12 | doune_fbc3, 1.5's function with the handshake | signed off | 9b471f6 | lanes without spares |
+| 1.11 | doune_fbc4_133, 1.7's function with the handshake | signed off | 5d0fd16 | CLK 110.1 MHz up to 133.3 MHz, with 1.6's fault below 110.1 MHz; 109.8 samples to spare at 133.3 MHz; the locked four-lane bench's test=fullscale, underrun and overrun fail at 7.50 ns where a restart's hold ends near an RX_CLK edge, listed in CI (`make fbc4-133-locked-misses`); lanes without spares |
 | 1.10 | doune_fbc4, 1.8's function with the handshake | signed off | 9b471f6 | the CLK limits of 1.8 below; lanes without spares; the late update runs are an extra bench, so the design's own bench, which binds at a release, does not reach the guard |
 | 1.8 | doune_fbc4_eco, metal-only ECO on 1.6 | signed off | bc4f1f1 | SPI access across a CLK stop (fixed in 1.10); CLK 100.0 MHz (10.0 ns) up to 117.6 MHz at the fastest RX_CLK (170 ns), taps every symbol from 110.1 MHz and every second symbol below it, with UPDATE_LATE; below 117.6 MHz a CLK stop that read pacing recovers sends more samples as zero (the three-edge stop up to k+33 at 105 MHz, k+31 in 20 of 96 CLK phases), and the bound of 80 RX_CLK periods holds down to 106.7 MHz; at 17 cycles a sample (100.0 MHz at the fastest RX_CLK) pacing gains nothing, so a stop that leaves samples waiting is not recovered and every later sample is sent as zero while RX_CLK stays that fast |
-| 1.7 | doune_fbc4_133 | signed off | 5b6ec45 | SPI access across a CLK stop, not yet fixed; CLK 110.1 MHz up to 133.3 MHz, with 1.6's fault below 110.1 MHz; 109.8 samples to spare at 133.3 MHz; the locked four-lane bench's test=fullscale, underrun and overrun fail at 7.50 ns where a restart's hold ends near an RX_CLK edge, listed in CI (`make fbc4-133-locked-misses`) |
+| 1.7 | doune_fbc4_133 | signed off | 5b6ec45 | SPI access across a CLK stop (fixed in 1.11); CLK 110.1 MHz up to 133.3 MHz, with 1.6's fault below 110.1 MHz; 109.8 samples to spare at 133.3 MHz; the locked four-lane bench's test=fullscale, underrun and overrun fail at 7.50 ns where a restart's hold ends near an RX_CLK edge, listed in CI (`make fbc4-133-locked-misses`) |
 | 1.6 | doune_fbc4 | signed off | 094c1e1 | SPI access across a CLK stop; below 110.1 MHz the taps go wrong with no event |
 | 1.5, 1.4 | doune_fbc3_eco, metal-only ECO on 1.4; doune_fbc3 with spare cells | signed off | 74beb5f | SPI access across a CLK stop (fixed in 1.12); lanes without spares |
 | 1.3, 1.2 | doune_fbc3 | signed off | 079c425, 632a3ba | SPI access across a CLK stop; no spare cells |
@@ -82,7 +86,7 @@ Pending and listed misses:
 
 * signoff/pending is empty. Release 1.1's open target stays with its
   commit (runs/eco_1.1.rst).
-* Release 1.7's three runs of the locked bench at 7.50 ns fail with 3, 180
+* Release 1.11's three runs of the locked bench at 7.50 ns, as release 1.7's, fail with 3, 180
   and 125 errors (fullscale, underrun and overrun), listed in CI beside the
   restart window runs (`make fbc4-133-restart-window`).
 * Release 1.6's limit at 9.52 ns is shown at bc4f1f1 (`make fbc4-limit-952`,
@@ -120,7 +124,10 @@ doune_fbc4, release 1.10, from the clean `make signoff` at 9b471f6 (runs/spi_han
 Release 1.12 (doune_fbc3) signs off with setup +1.030 ns, hold +0.050 ns,
 28.97 mW and 241.6 um to the farthest idle spare flop, and release 1.13
 (doune_fbc) with setup +1.073 ns, hold +0.077 ns and 33.87 mW, in the
-same run.
+same run. Release 1.11 (doune_fbc4_133) signs off at CLK 7.50 ns with setup
++0.336 ns, hold +0.053 ns, 36.53 mW (limit 38.0) and 251.8 um to the
+farthest idle spare flop, in the clean `make signoff` at 5d0fd16, which
+built releases 1.10, 1.12 and 1.13 again byte for byte.
 
 Building and testing
 --------------------
@@ -134,15 +141,15 @@ versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at the three lanes, the four chips and the 10 MHz part and its lane, the four-lane cases, late cases and model test with their bad cases, the flow through global placement and the spare stage of the four chips with the lanes' views, equivalence, early constraint checks, the floorplan checks, release 1.7's listed misses and restart window runs, the 10 MHz part's sources, model test, cases check, synthesis and lane equivalence, and the bad cases of the spare figure, doune_fbc4's own checks and the grade's restart checks |
+| `bash .ci/run` | the test command: model self-test, cases, documents, the restart count check, sign-off's lock, design, bench, coverage and mutant checks at the three lanes, the four chips and the 10 MHz part and its lane, the four-lane cases, late cases and model test with their bad cases, the flow through global placement and the spare stage of the four chips with the lanes' views, equivalence, early constraint checks, the floorplan checks, release 1.7's listed misses and restart window runs, the 10 MHz part's sources, model test, cases check, synthesis and lane equivalence, and the bad cases of the spare figure, doune_fbc4's own checks and the grade's restart and floorplan checks |
 | `make signoff` | every level from its sources to GDS (fbc_lane, doune_fbc, fbc_lane_lp, doune_fbc3, doune_fbc4, fbc_lane_133, doune_fbc4_133), the whole sign-off run at each, the late update runs on doune_fbc4's routed netlist, and the own checks and floorplan checks on the four chips, the parts side by side (`SIGNOFF_ARGS=--record` records the figures) |
-| `make release` | the release bars at a release's lane and chip (`RELEASE_CHIP`, doune_fbc4 with fbc_lane_lp for release 1.10 by default; doune_fbc3 for 1.12, doune_fbc for 1.13 with fbc_lane, doune_fbc4_133 for 1.7 with fbc_lane_133) |
+| `make release` | the release bars at a release's lane and chip (`RELEASE_CHIP`, doune_fbc4 with fbc_lane_lp for release 1.10 by default; doune_fbc3 for 1.12, doune_fbc for 1.13 with fbc_lane, doune_fbc4_133 for 1.11 with fbc_lane_133) |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, each mode's constraints, timing reports, the pad list and bus plan in build/handoff/, from a finished sign-off build, with the chip's own lane (`HANDOFF_CHIP`, doune_fbc by default, doune_fbc3, doune_fbc4 or doune_fbc4_133) |
-| `make top-sources`, `make fbc3-sources`, `make fbc4-sources`, `make fbc4-133-sources` | each part's patched RTL, testbench and model: build/fbc_part (1.13), build/fbc3_part (1.12, with build/fbc3 for fbc_lane_lp), build/fbc4 (1.10), build/fbc4_133 (1.7) |
+| `make top-sources`, `make fbc3-sources`, `make fbc4-sources`, `make fbc4-133-sources` | each part's patched RTL, testbench and model: build/fbc_part (1.13), build/fbc3_part (1.12, with build/fbc3 for fbc_lane_lp), build/fbc4 (1.10), build/fbc4_133 (1.11) |
 | `make lane`, `make lane-lp`, `make lane-133` | each lane from its RTL to GDS, LEF and Liberty (`equiv-lane`, `equiv-lane-lp`, `equiv-lane-133` for their equivalence) |
 | `make top-final`, `make fbc3-final`, `make fbc4-final`, `make fbc4-133-final` | each chip from synthesis to GDS (`top-place`, `fbc3-place`, `fbc4-place`, `fbc4-133-place` through the spare stage; `equiv`, `fbc3-equiv`, `fbc4-equiv`, `fbc4-133-equiv` for the placed netlist's equivalence) |
 | `make fbc4-limits`, `make fbc4-model-test`, `make fbc4-late-cases-check`, `make fbc4-gatesim-late` | the tap update's end against its swap position at 7.50 to 9.52 ns on doune_fbc4 and the speed grade, the guard's model test and late cases, and the late runs on doune_fbc4's routed netlist (the late cases and late runs each with a `-bad` case) |
-| `make fbc4-133-locked-misses`, `make fbc4-133-restart-window` | release 1.7's listed misses (doune_fbc4's locked bench at 7.50 ns) and the runs whose restart's hold ends at an RX_CLK edge, each with a `-bad` case |
+| `make fbc4-133-locked-misses`, `make fbc4-133-restart-window` | release 1.11's listed misses (doune_fbc4's locked bench at 7.50 ns) and the runs whose restart's hold ends at an RX_CLK edge, each with a `-bad` case |
 | `make own-checks`, `make own-checks-fbc3`, `make own-checks-fbc4`, `make own-checks-fbc4-133` | scan shift and reset-X simulations, flat timing, figures (with the spare figure where the chip has spares, and `spares-figure-bad`), the bus plan and the pad list, on each chip (`bus-plan-doc`, `bus-plan-doc-fbc3`, `bus-plan-doc-fbc4`, `bus-plan-doc-fbc4-133` write the bus plans again) |
 | `make route-overflow ROUTE_OVERFLOW_BUILD=build/CHIP` | the route stage's global-route overflow of a routed chip by layer and by place |
 | `make restart-check` | the restart count of fbc_restart at four lanes (68 quiet samples), with `restart-check-bad` on the unsized count |
@@ -193,6 +200,6 @@ plan with the settings named beside it:
 | Part | Bus plan | Pad ring |
 |---|---|---|
 | doune_fbc4 | 1.10: doc/bus_plan_fbc4.rst (flow/doune_fbc4/bus_plan.toml) | doc/pad_list_fbc4.rst |
-| doune_fbc4_133 | 1.7: doc/bus_plan_fbc4_133.rst (flow/doune_fbc4_133/bus_plan.toml) | doc/pad_list_fbc4_133.rst |
+| doune_fbc4_133 | 1.11: doc/bus_plan_fbc4_133.rst (flow/doune_fbc4_133/bus_plan.toml) | doc/pad_list_fbc4_133.rst |
 | doune_fbc3 | 1.12: doc/bus_plan_fbc3.rst (flow/doune_fbc3/bus_plan.toml) | doc/pad_list_fbc3.rst |
 | doune_fbc | 1.13: doc/bus_plan.rst (flow/chip/bus_plan.toml, flow/chip/bus_plan_restart.toml) | doc/pad_list.rst |

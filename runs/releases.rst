@@ -384,17 +384,20 @@ The test command
 ----------------
 
 ``bash .ci/run`` makes the patched sources first and then runs four lanes
-of steps side by side: the layout of releases 1.0 to 1.6 with release 1.8's
-patch on the placed four-lane chip, the model, case, document and
-simulation checks with the speed grade's layout, the speed grade's lane's
-sign-off run, and a lane of sign-off runs alone. Each lane then takes the
-sign-off command's runs of the levels' sources from a queue, longest first.
+of steps side by side. The first takes the flow through the spare stage of
+releases 1.13, 1.12 and 1.10 with their lanes' views, their equivalence and
+floorplan checks and the four-lane cases. The second takes the model, case,
+document and restart checks, the speed grade's layout, checks and listed
+misses, and the 10 MHz part's model, cases, synthesis and lane
+equivalence. The third starts with the speed grade lane's sign-off run, and
+the fourth takes sign-off runs alone. Each lane then takes the sign-off
+command's runs of the levels' sources from a queue, longest first.
 Layout, synthesis, equivalence and simulation steps run at four threads and
 each sign-off run at its lane's 4, 4, 4 or 3 cores, so CI holds at most 15
-cores. It passed its 63 steps in 21.6 minutes on a clean clone of 6f9e160
+cores. It passed its 62 steps in 20.2 minutes on a clean clone of 8a6bd1c
 with an empty HOME on an otherwise quiet machine, against 33.1 minutes for
-50 steps one after another at release 1.7. After 6f9e160 only the README
-changed.
+50 steps one after another at release 1.7. After 8a6bd1c only the README
+and this record changed.
 
 Layouts
 -------

@@ -4490,18 +4490,20 @@ The four fbc_lane10 stand unrotated in one stack against the launch column,
 lane 0 at the bottom, with their pins on the west edge toward the hub. Each
 lane's SRAM lies along its north edge with its pins down into its own logic
 and its read word register at its pins. The hub column west of the stack
-(x 0 to 649.1 um) holds the receive interface and FIFO beside RX_D, the
+(x 0 to 515.5 um) holds the receive interface and FIFO beside RX_D, the
 cancel path at its south end next to lane 0, the registers and SPI and the
 estimator's update and port logic. The launch column east of the stack
-(40.3 um) holds the transmit interface with the TX_D launch registers
+(69.6 um) holds the transmit interface with the TX_D launch registers
 beside their pads. Every chip SRAM has its pin edge toward its own logic and
 its read registers in the rows in front of its pins. Across the stack's
-height of 1,300.32 um the core leaves 540.5 um for every other row of
-macros and bands, which the two candidates below share out differently.
-Both are placed from the first synthesis and judged at placement as
-doune_fbc4's trials were (worst slack by unit, global route overflow, the
-register distances and the spare figure), before the floorplan scripts are
-final.
+height of 1,239.84 um the core of 1,821.96 um leaves 582.1 um for every
+other row of macros and bands, which the two candidates below share out
+differently. Both were placed from the netlist with the timing fixes of the
+chip's units and judged at placement as doune_fbc4's trials were (worst
+slack by unit, global route overflow, the register distances and the spare
+figure), and after a first route (runs/doune_fbc10_layout.rst). The north
+arrangement is the chip's, since its estimator met after routing where the
+south one's missed by 1.12 ns.
 
 South
     doune_fbc4's arrangement with the accumulator moved under the stack.
@@ -4525,51 +4527,47 @@ North
     timing while t and r climb about 1,400 um to the captures, and the
     estimator's update logic sits nearest lane 3.
 
-.. list-table:: Macros of the two candidates, core coordinates (um, origin south-west)
+.. list-table:: Macros of the north arrangement as routed, core coordinates (um, origin south-west)
    :header-rows: 1
 
    * - Instance
-     - South, x
-     - South, y
-     - North, x
-     - North, y
+     - Orientation
+     - x
+     - y
    * - capture A
+     - R0
      - 0 to 784.48
-     - 0 to 118.78
-     - 0 to 784.48
-     - 1,722.08 to 1,840.86
+     - 1,703.18 to 1,821.96
    * - capture B
-     - 824.48 to 1,608.96
-     - 0 to 118.78
-     - 824.48 to 1,608.96
-     - 1,722.08 to 1,840.86
+     - R0
+     - 824.64 to 1,609.12
+     - 1,703.18 to 1,821.96
    * - accumulator C.i, C.q
-     - 353.86 to 1,056.69, 1,096.69 to 1,799.52
-     - 212.78 to 287.65
-     - 353.86 to 1,056.69, 1,096.69 to 1,799.52
-     - 1,553.21 to 1,628.08
+     - MX
+     - 0 to 702.83, 743.04 to 1,445.87
+     - 1,534.68 to 1,609.55
    * - lanes 0 to 3
-     - 649.12 to 1,799.52
-     - 327.65 + 325.08 k
-     - 649.12 to 1,799.52
-     - 212.89 + 325.08 k
+     - R0
+     - 515.52 to 1,752.00
+     - 253.26 + 309.96 k
    * - product window
-     - 1,015.04 to 1,799.52
-     - 1,722.08 to 1,840.86
-     - 1,015.04 to 1,799.52
+     - MX
+     - 913.92 to 1,698.40
      - 0 to 118.78
    * - residual banks 0, 1
-     - 0 to 416.64
-     - 1,398.18 to 1,589.52, 1,649.52 to 1,840.86
-     - 0 to 416.64
-     - 0 to 191.34, 251.34 to 442.68
+     - MX
+     - 0 to 416.64, 456.96 to 873.60
+     - 0 to 191.34
 
-In both the estimator and symbol-timing bands are 94.0 and 94.1 um, wider
-than one and a half channels, so they keep no soft blockage, while the
-40 um channels between macros do. The accumulator banks stop 353.86 um short
-of the west edge, so the hub column stays open to the estimator band over
-that width. The residual banks' 60 um band holds the read registers of the
-bank that faces it and the bank select. The limits on register distances are doune_fbc4's: chip SRAM read
+The symbol timing band takes its least height, one and a half channels
+(61.9 um), and the estimator band the rest (93.6 um). With the height shared
+evenly the placer split the estimator's multiply-accumulate across the
+accumulator SRAM, and weak drivers routed around it (runs/doune_fbc10_layout.rst,
+section Band split). Both bands are wider than one and a half channels, so
+they keep no soft blockage, while the 40 um channels between macros do.
+The residual banks stand side by side at the south edge, a channel apart,
+with their read registers and the bank select in the symbol timing band in
+front of their pins. The limits on register distances are doune_fbc4's: chip SRAM read
 registers within 100 um of their pins, TX_D launch registers within 250 um
 of their pad pins, and every register within 300 um of an idle spare flop,
 in the chip and in each lane.

@@ -115,13 +115,14 @@ capture, so a late sample is never sent in a later period.
 
 In operation this happens only when CLK stops, or slows far below
 117.6 MHz, while RX_CLK runs. Samples that arrive meanwhile wait in the
-receive FIFO. In the examples, CLK stops low at the end of the cycle under
-way, and it runs again at T with a low half period, so its first rising edge
-comes p/2 after T (p the CLK period). Times after CLK runs again count from
-T. When CLK runs again with four or fewer waiting, the core reads
-them 17 CLK cycles apart, faster than they arrive, and processes every one
-of them in order, so the cancellation, symbol timing, lock and the taps go
-on as if there had been no stop. Samples that reach the transmit FIFO too
+receive FIFO. In the examples, CLK stops low at its first falling edge at
+or after the stop time, so a rising edge due less than half a period after
+that time still comes. It runs again at T with a low half period, so its
+first rising edge comes p/2 after T (p the CLK period). Times after CLK
+runs again count from T. When CLK runs again with four or fewer waiting,
+the core reads them 17 CLK cycles apart, faster than they arrive, and
+processes every one of them in order, so the cancellation, symbol timing,
+lock and the taps go on as if there had been no stop. Samples that reach the transmit FIFO too
 late go out as zero until the backlog is gone, and the underrun event is
 raised. For example, with CLK stopped from 30 ns before R(k+1) until 10 ns
 after R(k+3), three samples wait, samples k to k+9 go out as zero at 170 ns
@@ -806,9 +807,10 @@ recovers sends more samples as zero before every sample is exact again. The
 bound of 80 RX_CLK periods holds down to 106.7 MHz (9.37 ns) at the fastest
 RX_CLK, and at 105 MHz it is 107 periods (specification, section Recovery
 after a stop below 117.6 MHz). In the testbench's three-edge stop at
-105 MHz, samples up to k+33 go out as zero (k+31 in 20 of 96 CLK phases,
-runs/limits_1.8.rst), against k+9 at 117.6 MHz. At 17 cycles a sample (100.0 MHz at the fastest
-RX_CLK) pacing gains nothing, so a stop that leaves samples waiting is not
+105 MHz, samples up to k+33 go out as zero (k+31 in 20 of 96 CLK phases
+in the run record CLK limit runs of the four-lane parts, section Stop
+recovery by CLK phase), against k+9 at 117.6 MHz. At 17 cycles a sample
+(100.0 MHz at the fastest RX_CLK) pacing gains nothing, so a stop that leaves samples waiting is not
 recovered, and every later sample is sent as zero while RX_CLK stays that
 fast, until a restart or DP_RESET. Each sample is still sent as its own
 value or as zero. Release 1.6 at the same CLK shows no event while its taps

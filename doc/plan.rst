@@ -3246,16 +3246,18 @@ before the stop falls moves the whole backlog by whole cycles. The
 testbench's three-edge stop shows it, timed here as the RTL runs, with no
 setup at the synchronizers. Sample k - 1 is read on the third CLK
 rising edge after R(k), a + 2 p after it, where a (0 < a <= p) is the time
-from R(k) to the next rising edge. CLK stops after its last rising edge
-before R(k) + 140 ns + p / 2, which is q rising edges after that read, with
-q the integer part of (140 - a) / p - 1.5. The first read after T comes on
-rising edge f = max(3, 17 - q), and sample k + j is read on rising edge
-f + 17 j, (f + 17 j - 0.5) p after T. Its count reaches the transmit FIFO
+from R(k) to the next rising edge. The stop time is R(k) + 140 ns, 30 ns
+before R(k+1), and CLK stops low at its first falling edge at or after it
+(interface specification, section Underrun). Its last rising edge is
+therefore the last one before R(k) + 140 ns + p / 2, which is q rising edges
+after that read, with q the largest integer below (140 - a) / p - 1.5. The
+first read after T comes on rising edge f = max(3, 17 - q), and sample
+k + j is read on rising edge f + 17 j, (f + 17 j - 0.5) p after T. Its count reaches the transmit FIFO
 five cycles later and must do so before R(k + j + 2), 170 j - 180 ns after
 T, so sample k + j is sent as zero for every j up to
 (180 + (f + 4.5) p) / (170 - 17 p) (p in ns).
 
-.. list-table:: Three-edge stop of test=underrun at the fastest RX_CLK, by the derivation and by the CLK phase sweep (runs/limits_1.8.rst)
+.. list-table:: Three-edge stop of test=underrun at the fastest RX_CLK, by the derivation and by the CLK phase sweep (run record CLK limit runs of the four-lane parts, section Stop recovery by CLK phase)
    :header-rows: 1
 
    * - CLK
@@ -3265,25 +3267,25 @@ T, so sample k + j is sent as zero for every j up to
      - Last sample sent as zero
      - CLK phases of 96 in the sweep
    * - 8.50 ns (117.6 MHz)
-     - up to 8.25 ns, above
+     - below 8.25 ns, from 8.25 ns
      - 14, 13
      - 3, 4
      - k+9, k+9
      - 93, 3
    * - 9.00 ns (111.1 MHz)
-     - up to 0.50 ns, above
+     - below 0.50 ns, from 0.50 ns
      - 14, 13
      - 3, 4
      - k+14, k+15
      - 5, 91
    * - 9.52 ns (105.0 MHz)
-     - up to 1.96 ns, above
+     - below 1.96 ns, from 1.96 ns
      - 13, 12
      - 4, 5
      - k+31, k+33
      - 20, 76
    * - 9.80 ns (102.0 MHz)
-     - up to 7.70 ns, above
+     - below 7.70 ns, from 7.70 ns
      - 12, 11
      - 5, 6
      - k+80, k+83

@@ -365,6 +365,54 @@ and 3. At 10.0 ns, 17 cycles a sample, reads come exactly one an RX_CLK
 period, so the backlog of three never drains and no restart is made, and
 the runs end 8 periods before the bench's second stop.
 
+Where CLK stops decides q. The bench's CLK generator looks at its run flag
+only after each falling edge, so CLK stops low at its first falling edge at
+or after the stop time, and a rising edge due less than p/2 after that time
+still comes. The derivation counts the rising edges before R(k) + 140 ns +
+p/2 for that reason. The sweep's logs give the measured count
+(rises_after_read) and a (phase) of every run, and the count equals the
+derivation's q in 383 of the 384 runs at 8.50 to 9.80 ns. The other run,
+at 9.00 ns with a = 0.500 ns, has a rising edge exactly p/2 after the stop
+time, which did not come (13 edges), as the stop at the falling edge at the
+stop time has it. The derivation had taken the integer part of
+(140 - a) / p - 1.5, 14 there, and now takes the largest integer below it,
+with its table's thresholds on a given as "below". Counted as rising edges
+before the stop time, which is how the interface specification's "at the
+end of the cycle under way" reads with cycles from rising edge to rising
+edge, the count matches in only 190 runs. Counted that way, q at 9.52 ns is
+12 for a below 6.72 ns and 11 from it, the first read after T comes on
+rising edge 6, and samples up to k+34 would go out as zero. The interface
+specification's section Underrun now gives the generator's stop, with which
+every example's figure was made. No run was made for this. The examples
+were checked against the sweep's logs and the derivation:
+
+.. list-table:: Stop examples of the interface specification under its stop definition
+   :header-rows: 1
+
+   * - Example
+     - Figure
+     - Made by
+   * - Underrun, 8.50 ns
+     - k to k+9 zero, every sample from k+16 on exact
+     - this sweep, 96 of 96 phases k+9 (q 14 or 13, f 3 or 4 by the
+       derivation)
+   * - Underrun, 7.50 ns
+     - k to k+5 zero
+     - the derivation alone (q 16 or 17, f 3), since this sweep has no
+       7.50 ns run and no run record gives the figure
+   * - Underrun, 9.00 to 10.0 ns
+     - the table above
+     - this sweep
+   * - Overrun and its restart, all periods
+     - samples waiting and dropped, the hold's end
+     - counted from T and from the RX_CLK edges that the stop spans; the
+       last rising edge comes before R(k+1) - 30 ns + p/2, before sample k
+       enters the FIFO, in either reading
+   * - 10 MHz profile, stops from 5 ns before R(k+1)
+     - some of k to k+15 zero, the restart's edges
+     - the last rising edge comes no later than 0.75 ns before R(k+1) at 8.50 ns,
+       before sample k enters the FIFO, so the same samples wait
+
 The interface specification had let a stop that pacing recovers be
 recovered anywhere down to 100 MHz, only with more samples sent as zero,
 which is false at 100.0 MHz, and it quoted k+33 at 105 MHz, which holds in

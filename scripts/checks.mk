@@ -33,7 +33,7 @@ CHECK_LANE_LIB = $(CHECK_LANE_BUILD)/views/$(CHECK_LANE)_slow.lib
 
 # Every check runs, even after one has failed.
 CHECKS_MAKE ?= $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS := scan-sim xprop-sim flat-timing figures bus-plan pad-list
+OWN_CHECKS := scan-sim xprop-sim flat-timing figures bus-plan pad-list wide-space
 
 own-checks:
 	@status=0; \
@@ -320,6 +320,29 @@ figures:
 	  --lane $(CHECK_LANE_V) --lane-def $(CHECK_LANE_DEF) --lane-floorplan $(CHECK_LANE_FLOORPLAN) \
 	  --lane-lef $(CHECK_LANE_LEF) --lane-master $(CHECK_LANE) --lane-report $(SIGNOFF_OUT)/$(CHECK_LANE)/report.json \
 	  --chip-floorplan $(CHECK_FLOORPLAN) --chip-report $(CHECK_SIGNOFF)/report.json $(FIGURE_LIMITS)
+
+# Space beside wide TopMetal2 lines
+# The kit's rule TM2.bR, which the kit's deck misses where both lines are
+# wide, held on the chip's GDS as the sign-off command checks it.
+.PHONY: wide-space wide-space-bad
+wide-space:
+	python3 scripts/wide_space.py --gds $(CHECK_BUILD)/final.gds
+
+# Each case layout must give its own exit status: 1 for a place that breaks
+# the rule, 0 for one that keeps it, 2 for a layout with no TopMetal2.
+WIDE_SPACE_CASES := $(CHECKS)/cases/wide_space
+wide-space-bad:
+	@rm -rf $(WIDE_SPACE_CASES); mkdir -p $(WIDE_SPACE_CASES)
+	@python3 tests/cases/wide_space_bad/make_cases.py $(WIDE_SPACE_CASES) > $(WIDE_SPACE_CASES).list
+	@failed=0; \
+	while read name expected; do \
+	  python3 scripts/wide_space.py --gds $(WIDE_SPACE_CASES)/$$name.gds > $(WIDE_SPACE_CASES)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq $$expected ]; then echo "PASS  $$name: exit $$status, $$(tail -1 $(WIDE_SPACE_CASES)/$$name.log)"; \
+	  else echo "FAIL  $$name: exit $$status, expected $$expected"; cat $(WIDE_SPACE_CASES)/$$name.log; failed=1; fi; \
+	done < $(WIDE_SPACE_CASES).list; \
+	[ -s $(WIDE_SPACE_CASES).list ] || { echo "FAIL  no case layouts written"; failed=1; }; \
+	if [ $$failed -eq 0 ]; then echo "wide space cases: each gave its expected status"; else exit 1; fi
 
 # Bus plan
 # The routed chip is held against the plan, and its released document must be

@@ -72,9 +72,9 @@ RTL_LANE := $(shell python3 flow/rtl_files.py fbc_lane)
 RTL_LANE_LP := $(shell python3 flow/rtl_files.py fbc_lane_lp)
 RTL_TOP := $(shell python3 flow/rtl_files.py doune_fbc)
 
-# Release 1.13's chip is release 1.1's function, the automatic restart
-# included, with the SPI access handshake, built in full from a patched copy
-# of the frozen RTL. fbc_lane reads the frozen RTL itself.
+# Release 1.17's chip, as release 1.13's, is release 1.1's function, the
+# automatic restart included, with the SPI access handshake, built in full
+# from a patched copy of the frozen RTL. fbc_lane reads the frozen RTL itself.
 TOP_DIR := $(BUILD)/fbc_part
 TOP_SRC := $(TOP_DIR)/src
 TOP_PATCHES := eco/rtl.patch eco/tb.patch spi_crossing/rtl.patch spi_crossing/tb_eco.patch
@@ -258,20 +258,22 @@ $(eval $(call lane_flow,fbc_lane_lp,LANE_LP,lane-lp))
 # The scripts of release 1.1's functional ECO on release 1.0
 # (flow/eco/) run from release 1.8's commit.
 
-# The three-lane part, release 1.12: release 1.5's function with the SPI
-# access handshake, built from its RTL through the chip's own stages. Release
-# 1.5's series and model are made by flow/doune_fbc3_eco/sources.mk; the
-# scripts of its metal-only ECO on release 1.4 (flow/doune_fbc3_eco/) run
-# from release 1.8's commit.
+# The three-lane part, release 1.16: release 1.5's function with the SPI
+# access handshake, as release 1.12, built from its RTL through the chip's
+# own stages. Release 1.5's series and model are made by
+# flow/doune_fbc3_eco/sources.mk; the scripts of its metal-only ECO on
+# release 1.4 (flow/doune_fbc3_eco/) run from release 1.8's commit.
 -include flow/doune_fbc3/doune_fbc3.mk
 -include flow/doune_fbc3_eco/sources.mk
 
-# The four-lane part, release 1.10: release 1.8's function with the SPI
-# access handshake, built from its RTL through the chip's own stages
+# The four-lane part, release 1.14: release 1.8's function with the SPI
+# access handshake, as release 1.10, built from its RTL through the chip's
+# own stages
 -include flow/doune_fbc4/doune_fbc4.mk
 -include flow/doune_fbc4/cases.mk
 
-# Release 1.7, the four-lane part's 133.3 MHz speed grade with its own lane
+# Release 1.15, the four-lane part's 133.3 MHz speed grade with its own lane
+# and the SPI access handshake, as release 1.11
 -include flow/doune_fbc4_133/doune_fbc4_133.mk
 -include flow/doune_fbc4_133/restart_runs.mk
 
@@ -336,8 +338,8 @@ FORCE:
 
 # Sign-off of every level
 # Every level is rebuilt from its sources to GDS: fbc_lane and release
-# 1.13's doune_fbc, fbc_lane_lp and release 1.12's doune_fbc3, release 1.10's
-# doune_fbc4, and release 1.7's fbc_lane_133 and doune_fbc4_133, each chip
+# 1.17's doune_fbc, fbc_lane_lp and release 1.16's doune_fbc3, release 1.14's
+# doune_fbc4, and release 1.15's fbc_lane_133 and doune_fbc4_133, each chip
 # from its own RTL. The sign-off command runs at the three lanes and the four
 # chips, each lane ahead of the chips that place it, and the own checks and
 # floorplan checks follow on the four chips. Each step runs even after one
@@ -411,11 +413,11 @@ chip_lane = $(if $(filter doune_fbc4_133,$(1)),fbc_lane_133,$(if $(filter doune_
 
 # Release
 # The release bars on the build that make signoff left, at the releases'
-# lane and chips. Release 1.10 is doune_fbc4 with fbc_lane_lp.
-# RELEASE_CHIP=doune_fbc3 gives release 1.12 with the same lane,
-# RELEASE_CHIP=doune_fbc release 1.13 with fbc_lane, and
-# RELEASE_CHIP=doune_fbc4_133 release 1.7 with fbc_lane_133. Releases 1.0 to
-# 1.6 and 1.8 are built from their release commits. The lane goes first,
+# lane and chips. Release 1.14 is doune_fbc4 with fbc_lane_lp.
+# RELEASE_CHIP=doune_fbc3 gives release 1.16 with the same lane,
+# RELEASE_CHIP=doune_fbc release 1.17 with fbc_lane, and
+# RELEASE_CHIP=doune_fbc4_133 release 1.15 with fbc_lane_133. Releases 1.0 to
+# 1.13 are built from their release commits. The lane goes first,
 # since the chips take the lane's passing run as the proof that its GDS is
 # clean, and the chips then run side by side, each with its log in the build
 # folder.
@@ -449,9 +451,9 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
 HANDOFF_RUN ?= the sign-off build in $(BUILD)
 
-# HANDOFF_CHIP=doune_fbc gives release 1.13's two-lane chip, doune_fbc3
-# release 1.12's three-lane part, doune_fbc4 release 1.10's four-lane part
-# and doune_fbc4_133 release 1.7's speed grade, each with the lane that it
+# HANDOFF_CHIP=doune_fbc gives release 1.17's two-lane chip, doune_fbc3
+# release 1.16's three-lane part, doune_fbc4 release 1.14's four-lane part
+# and doune_fbc4_133 release 1.15's speed grade, each with the lane that it
 # places.
 HANDOFF_CHIP ?= doune_fbc
 HANDOFF_TOP := $(BUILD)/$(HANDOFF_CHIP)

@@ -851,8 +851,18 @@ Power
 
 The grid has a core ring on TopMetal1 and TopMetal2, TopMetal2 straps across
 and TopMetal1 straps up the core, Metal1 followpins, and Metal5 straps across
-each SRAM's Metal4 supply pins. The eight core supply pads on the north and
-south sides feed the ring through explicit links. The lane routes signals up
+each SRAM's Metal4 supply pins. The ring's VDD and VSS rings, VDD outside,
+run on TopMetal2 along the north and south sides and on TopMetal1 along the
+east and west sides. On TopMetal2 they are 11 um wide and lie 5.0 um apart,
+7 um from the core, since the kit's rule TM2.bR asks for 5.0 um beside a
+TopMetal2 line wider than 5.0 um where two lines run side by side for more
+than 50.0 um. On TopMetal1, which has no such rule, they are 12 um wide and
+lie 4.0 um apart, 6 um from the core. The outer edges of both layers' rings
+lie 18 um (VSS) and 34 um (VDD) from the core, where the straps end. The
+kit's deck, as the sign-off command runs it, does not find a miss of TM2.bR
+between two wide lines, so an own check holds every chip's GDS to it
+(section Parts revised for the core ring's spacing). The eight core supply
+pads on the north and south sides feed the ring through explicit links. The lane routes signals up
 to Metal5 and brings its supplies out on TopMetal1 straps, which the chip's
 TopMetal2 straps join. Signals at the chip use Metal1 to Metal5 and TopMetal1
 between the straps, and TopMetal2 carries power only.
@@ -3567,6 +3577,60 @@ them to Metal5, so with the platform's values repair sees a third of those
 nets' load. The values are a least-squares fit of 11,859 routed nets of
 releases 1.10, 1.12 and 1.13 to their extraction (scripts/layer_rc_fit.py),
 which put Metal2 to Metal4 and TopMetal1 within 15% of the platform's own.
+
+Parts revised for the core ring's spacing
+-----------------------------------------
+
+Releases 1.0 to 1.13 draw the core ring's VDD and VSS rings 12 um wide and
+4.0 um apart on both layers. Their north and south sides, on TopMetal2, run
+the core's whole width side by side, and so break the kit's rule TM2.bR (at
+least 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more
+than 50.0 um) in two places a chip. The sign-off command's DRC passes them,
+because the kit's deck holds TopMetal2 against the wide part of itself, and
+the copy of each ring shields the other ring from the check.
+
+Each part is revised by building it in full from the series of the release
+that it replaces, with the ring's TopMetal2 sides 11 um wide and 5.0 um
+apart (section Power). Their outer edges stay where they were, so the
+TopMetal1 straps keep their ends, the TopMetal1 ring and every shape on the
+layers that signals use stay as they were, and placement and routing follow
+as before. The TopMetal1 to TopMetal2 via arrays on those sides lose a row,
+the VDD supply pad links on TopMetal2 end 1 um sooner, at the narrower
+ring's inner edge, and the VSS supply pad links keep their TopMetal1 strips, with their
+TopVia2 arrays on the north side 1 um further from the core, inside the
+ring. Everything else stays that release's: RTL, lanes, pads, pins,
+floorplan, macro arrangement, spare plan, grid straps, modes, limits and
+flow settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Part
+     - Replaces
+   * - 1.14
+     - doune_fbc4, four fbc_lane_lp
+     - 1.10
+   * - 1.15
+     - doune_fbc4_133, four fbc_lane_133
+     - 1.11
+   * - 1.16
+     - doune_fbc3, three fbc_lane_lp, with spare cells
+     - 1.12
+   * - 1.17
+     - doune_fbc, two fbc_lane
+     - 1.13
+
+An own check among each chip's own checks, make wide-space, holds the chip's
+GDS to the rule: every TopMetal2 edge against the parts of TopMetal2 wider
+than 5.0 um, without shielding, with the rule's values from the kit's rule
+table, and outside inductor markers. Its cases (make wide-space-bad) give a
+miss for two 12 um lines 4 um apart, for a run of 51 um and for a wide line
+beside a narrow one, and none for 5 um, for a run of exactly 50 um, for two
+lines of exactly 5.0 um and under an inductor marker. The lanes have no
+TopMetal2. The 10 MHz part, in development, shares the chip's grid script
+and so takes the same ring from its next build. Its figures of the ac44aa7
+work build were made with the rings 4.0 um apart.
 
 10 MHz profile derivative
 -------------------------

@@ -90,7 +90,7 @@ check-floorplan-fbc3:
 	  --lane-def $(FBC3_CHECK_LANE_BUILD)/3_place.def --lane-floorplan $(FBC3_CHECK_LANE_BUILD)/3_1_scan.def \
 	  --lane-lef $(FBC3_CHECK_LANE_BUILD)/views/$(FBC3_CHECK_LANE).lef
 
-# The four-lane part, release 1.10
+# The four-lane part, release 1.14
 # Its RTL is the patched copy from make fbc4-sources, and its layout is
 # checked as far as it has got, with doune_fbc3's limits. The bus plan finds
 # the channels of its own macro arrangement. Its slack comes from sign-off's

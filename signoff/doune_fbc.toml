@@ -1,4 +1,4 @@
-# Two-lane part doune_fbc (release 1.13): release 1.1's function with the SPI
+# Two-lane part doune_fbc (release 1.17): release 1.1's function with the SPI
 # access handshake, built in full from its RTL
 include = "signoff/doune_fbc.common.toml"
 name = "doune_fbc"

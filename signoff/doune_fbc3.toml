@@ -1,4 +1,4 @@
-# Three-lane part doune_fbc3 (release 1.12): release 1.5's function with the
+# Three-lane part doune_fbc3 (release 1.16): release 1.5's function with the
 # SPI access handshake, with the low-power lane and spare cells, built in full
 include = "signoff/doune_fbc3.common.toml"
 name = "doune_fbc3"

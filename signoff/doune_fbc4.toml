@@ -1,4 +1,4 @@
-# Four-lane part doune_fbc4 (release 1.10), release 1.8's function with the
+# Four-lane part doune_fbc4 (release 1.14), release 1.8's function with the
 # SPI access handshake, built in full from its RTL
 include = "signoff/doune_fbc4.common.toml"
 name = "doune_fbc4"

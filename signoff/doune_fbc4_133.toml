@@ -1,4 +1,5 @@
-# Speed grade doune_fbc4_133 (release 1.7), built in full from its RTL
+# Speed grade doune_fbc4_133 (release 1.15), release 1.7's function with the
+# SPI access handshake, built in full from its RTL
 include = "signoff/doune_fbc4_133.common.toml"
 name = "doune_fbc4_133"
 design = "designs/doune_fbc4_133.json"

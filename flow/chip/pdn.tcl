@@ -3,10 +3,19 @@
 source flow/chip/load.tcl
 source flow/chip/supplies.tcl
 
-# Core ring, 12 um on TopMetal1 and TopMetal2 (see the strap sizes below)
-set ring_width 12.0
-set ring_spacing 4.0
-set ring_offset 6.0
+# Core ring, VDD outside VSS (see the strap sizes below). Its north and
+# south sides are on TopMetal2 and its east and west sides on TopMetal1. On
+# TopMetal2 the two rings are 11 um wide and lie 5.0 um apart, since the
+# kit's rule TM2.bR asks for 5.0 um beside a TopMetal2 line wider than 5.0 um
+# where two lines run side by side for more than 50.0 um, and these sides
+# run the core's whole width. They start 7 um from the core, so that their
+# outer edges lie 18 and 34 um from it, where the TopMetal1 straps end.
+# TopMetal1 has no such rule: its rings are 12 um wide, 4.0 um apart and
+# 6 um from the core, and so the layers that signals use are the same as
+# with 12 um rings 4.0 um apart on both layers.
+array set ring_width {TopMetal1 12.0 TopMetal2 11.0}
+array set ring_spacing {TopMetal1 4.0 TopMetal2 5.0}
+array set ring_offset {TopMetal1 6.0 TopMetal2 7.0}
 
 # Core supply pads to the ring
 # The ring cannot reach these pads' rails on its own, since they lie inside
@@ -24,12 +33,13 @@ proc um {value} {
   return [expr {round($value * $dbu)}]
 }
 
-# Ring edges as add_pdn_ring will draw them, VDD outside VSS
-proc ring_span {net_name south} {
+# Ring edges on a layer as add_pdn_ring will draw them, VDD outside VSS
+proc ring_span {net_name layer_name south} {
   global ring_width ring_spacing ring_offset
   set core [[ord::get_db_block] getCoreArea]
-  set inside [expr {$ring_offset + ($net_name eq "VDD" ? $ring_width + $ring_spacing : 0)}]
-  set outside [expr {$inside + $ring_width}]
+  set width $ring_width($layer_name)
+  set inside [expr {$ring_offset($layer_name) + ($net_name eq "VDD" ? $width + $ring_spacing($layer_name) : 0)}]
+  set outside [expr {$inside + $width}]
   if {$south} {
     return [list [expr {[$core yMin] - [um $outside]}] [expr {[$core yMin] - [um $inside]}]]
   }
@@ -46,14 +56,17 @@ proc draw_link {inst} {
   set sign [expr {$south ? -1 : 1}]
   if {$master eq "sg13g2_IOPadVdd"} {
     set net [$block findNet VDD]
-    lassign [ring_span VDD $south] ring_y0 ring_y1
+    lassign [ring_span VDD TopMetal2 $south] ring_y0 ring_y1
     set layer [$tech findLayer TopMetal2]
     set x0 [expr {[$pad xMin] + [um 7.5]}]
     set x1 [expr {[$pad xMax] - [um 7.5]}]
     set pin_end [expr {$inner + $sign * [um 38.5]}]
   } else {
+    # The link runs on TopMetal1 to where the TopMetal1 ring's inner edge
+    # lies, and its vias stand in the TopMetal2 ring's side that it crosses.
     set net [$block findNet VSS]
-    lassign [ring_span VSS $south] ring_y0 ring_y1
+    lassign [ring_span VSS TopMetal2 $south] via_y0 via_y1
+    lassign [ring_span VSS TopMetal1 $south] ring_y0 ring_y1
     set layer [$tech findLayer TopMetal1]
     set x0 [expr {[$pad xMin] + [um 5.0]}]
     set x1 [expr {[$pad xMax] - [um 5.0]}]
@@ -73,7 +86,7 @@ proc draw_link {inst} {
       [expr {max($pin_end, $ring_end)}] STRIPE
     if {$master eq "sg13g2_IOPadVss"} {
       for {set x [expr {$strip_x0 + [um 1.5]}]} {$x <= $strip_x1 - [um 1.5]} {incr x [um 2.0]} {
-        for {set y [expr {$ring_y0 + [um 1.5]}]} {$y <= $ring_y1 - [um 1.5]} {incr y [um 2.0]} {
+        for {set y [expr {$via_y0 + [um 1.5]}]} {$y <= $via_y1 - [um 1.5]} {incr y [um 2.0]} {
           odb::dbSBox_create $swire $top_via $x $y STRIPE
         }
       }
@@ -115,16 +128,18 @@ foreach inst [$block getInsts] {
 # 16 mA over the 810 um stack, Rs = 0.0145 ohm/sq, w = 10 um and the same
 # pitch that is 16 mA (75.6 / 810) (0.0145 x 950 / 10) / 8 = 0.3 mV.
 #
-# The 12 um ring on both layers carries half a rail's current from two pad
-# feeds about 800 um apart along each of the north and south sides, which
-# adds about 1.1 mV. In all about 4 mV, so the via stacks and Metal1 rails
+# The ring, 11 um on the north and south sides, carries half a rail's
+# current from two pad feeds about 800 um apart along each of those sides,
+# which adds about 1.2 mV. In all about 4 mV, so the via stacks and Metal1 rails
 # have most of the budget, and the power may turn out five times higher.
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width \
-  -spacings $ring_spacing -core_offsets $ring_offset
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
+  -widths [list $ring_width(TopMetal1) $ring_width(TopMetal2)] \
+  -spacings [list $ring_spacing(TopMetal1) $ring_spacing(TopMetal2)] \
+  -core_offsets [list $ring_offset(TopMetal1) $ring_offset(TopMetal2) $ring_offset(TopMetal1) $ring_offset(TopMetal2)]
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -spacing 6.0 -pitch 75.6 \
   -offset 20 -extend_to_core_ring

@@ -8,8 +8,8 @@ FBC3_SYNTH_DIR := $(SYNTH_DIR)/doune_fbc3
 FBC3_PATCHES := eco/rtl.patch eco/tb.patch doune_fbc3/rtl.patch doune_fbc3/tb.patch \
   doune_fbc3/restart.patch doune_fbc3/lane_lp.patch doune_fbc3/chip_gates.patch doune_fbc3/reset_gates.patch
 
-# Release 1.12 is release 1.5's series (release 1.4's with CLIPPED) with the
-# SPI access handshake, built in full as doune_fbc3 with release 1.4's
+# Releases 1.12 and 1.16 are release 1.5's series (release 1.4's with CLIPPED)
+# with the SPI access handshake, built in full as doune_fbc3 with release 1.4's
 # settings and spares, in a copy of its own. fbc_lane_lp and its bench keep
 # release 1.4's series in build/fbc3/src.
 FBC3_PART_DIR ?= $(BUILD)/fbc3_part

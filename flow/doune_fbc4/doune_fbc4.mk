@@ -10,7 +10,7 @@ FBC4_SYNTH_DIR := $(SYNTH_DIR)/doune_fbc4
 # Release 1.6's series is release 1.5's with the derivative's own patches on
 # top, and the speed grade and the 10 MHz part build on it. Release 1.10 adds
 # release 1.8's update deadline guard and the SPI access handshake, and is
-# built in full from that series.
+# built in full from that series, as is release 1.14.
 FBC4_RELEASED_PATCHES := $(ECO3_PATCHES) doune_fbc4/rtl.patch $(wildcard doune_fbc4/tb.patch)
 FBC4_GUARD_PATCHES := doune_fbc4_eco/rtl.patch doune_fbc4_eco/tb.patch
 FBC4_PATCHES := $(FBC4_RELEASED_PATCHES) $(FBC4_GUARD_PATCHES) $(SPI_CROSSING_PATCHES)

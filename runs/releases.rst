@@ -214,12 +214,65 @@ in between.
        overlapping macros changed; the check gives the same verdicts on the
        four released chips, and no stage input of a signed-off level
        changed.
+   * - 1.14, doune_fbc4 with release 1.10's function and the core ring's
+       TopMetal2 sides 5.0 um apart, built in full
+     - 6bf227f
+     - the commits after it, to the one that adds this row
+     - make signoff from a clean checkout of 6bf227f (49.6 minutes, figures
+       recorded, the lock compared): SIGNOFF PASS for fbc_lane (29 passed),
+       doune_fbc (30, release 1.17), fbc_lane_lp (29), doune_fbc3 (30,
+       release 1.16), doune_fbc4 (30), fbc_lane_133 (29) and doune_fbc4_133
+       (30, release 1.15), the late update runs on doune_fbc4's routed
+       netlist passing, and every own check, the TopMetal2 wide-space check
+       among them, and floorplan check passed on the four chips. Every routed
+       DEF is byte for byte that of the work builds, and each chip's differs
+       from that of release 1.10, 1.11, 1.12 or 1.13 as built at 85b905d
+       only in TopMetal2 and TopVia2 shapes. make release on that build, three runs side by
+       side: SIGNOFF PASS for fbc_lane_lp (30 passed), doune_fbc4 (31, lock and
+       record among them) and doune_fbc3 (31), for fbc_lane_133 (30) and
+       doune_fbc4_133 (31), and for fbc_lane (30) and doune_fbc (31). make handoff for the four chips from their work
+       builds, whose DEFs are the clean run's. Verdict lines in
+       runs/signoff_doune_fbc4_1.14.txt and runs/release_1.14_to_1.17.txt,
+       record in runs/ring_spacing.rst. After 6bf227f documents, run
+       records and the hand-off timing records changed; no stage input of a
+       signed-off level did.
+   * - 1.15, doune_fbc4_133 with release 1.11's function and the core
+       ring's TopMetal2 sides 5.0 um apart, built in full
+     - 6bf227f
+     - as 1.14
+     - the same make signoff and make release. Verdict lines in
+       runs/signoff_doune_fbc4_133_1.15.txt.
+   * - 1.16, doune_fbc3 with release 1.12's function and the core ring's
+       TopMetal2 sides 5.0 um apart, built in full
+     - 6bf227f
+     - as 1.14
+     - the same make signoff and make release. Verdict lines in
+       runs/signoff_doune_fbc3_1.16.txt.
+   * - 1.17, doune_fbc with release 1.13's function and the core ring's
+       TopMetal2 sides 5.0 um apart, built in full
+     - 6bf227f
+     - as 1.14
+     - the same make signoff and make release. Verdict lines in
+       runs/signoff_doune_fbc_1.17.txt.
 
 Release notes
 -------------
 
 The notes below say what each release is and how it was built. The verdicts
 of its runs are in the table above.
+
+Releases 1.14 to 1.17
+~~~~~~~~~~~~~~~~~~~~~
+
+Each is the part of release 1.10, 1.11, 1.12 or 1.13, built in full from the
+same series, with the core ring's TopMetal2 sides 11 um wide, 5.0 um apart
+and 7 um from the core. The earlier releases have them 12 um wide and 4.0 um
+apart, and break the kit's rule TM2.bR in 2 places a chip, which the
+sign-off command's DRC does not find (runs/ring_spacing.rst). Placement,
+routing, timing, power and the spare figures are those of the releases that
+they replace. The IR drop at the chip rises by 0.006 to 0.008 points of the
+supply with the narrower ring sides (0.0057 on doune_fbc3 to 0.0077 on
+doune_fbc4_133), to 0.32% on doune_fbc4.
 
 Release 1.8, doune_fbc4_eco
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,6 +546,78 @@ Targets and results of earlier releases
 Timing is the sign-off command's, with extracted parasitics, 5% OCV and the
 specification's uncertainty (setup 255 ps, hold 50 ps). Every figure comes
 from the run named in its row.
+
+doune_fbc4, release 1.10
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from the clean ``make signoff`` at 9b471f6 (runs/spi_handshake.rst).
+Release 1.12 (doune_fbc3) signed off in the same run with setup +1.029 ns,
+hold +0.050 ns, 28.97 mW and 241.6 um to the farthest idle spare flop, and
+release 1.13 (doune_fbc) with setup +1.073 ns, hold +0.077 ns and
+33.87 mW. Release 1.11 (doune_fbc4_133) signed off at CLK 7.50 ns with setup
++0.336 ns, hold +0.053 ns, 36.52 mW (limit 38.0) and 251.8 um to the
+farthest idle spare flop, in the clean ``make signoff`` at 5d0fd16, which
+built releases 1.10, 1.12 and 1.13 again byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (the specification's)
+     - Limit
+     - Measured
+     - Run
+   * - CLK, slow corner (1.08 V, 125 C)
+     - 8.50 ns
+     - setup slack +1.215 ns chip (residual SRAM to old_raw_q), +0.965 ns lane
+     - make signoff
+   * - Hold, fast corner
+     - no violation
+     - +0.086 ns chip in func, +0.085 ns in shift and capture
+     - make signoff
+   * - Scan modes (CLK 40 ns)
+     - met at both corners
+     - setup +29.06 ns, hold +0.085 ns
+     - make signoff
+   * - Power on the workload
+     - chip at most 38.0 mW
+     - 35.20 mW
+     - make signoff (goals)
+   * - Tap update against its swap
+     - no update writes a pending bank; UPDATE_LATE at a late swap position
+     - the guard's four late update runs pass in the sign-off run and on the routed netlist, from X, ones and a random start
+     - extra bench of the sign-off run; make fbc4-gatesim-late
+   * - SPI access across a CLK stop
+     - no access lost, merged or answered with another's value; BUSY and NO_DATA as specified
+     - test=spi's CLK stop cases pass (released RTL: GAIN write lost, ID read returns 0100 and 1804, the old assertion fires)
+     - bench; runs/spi_handshake.rst
+   * - Throughput
+     - 5.6 MSps
+     - 5.882 MSps at the fastest RX_CLK (170 ns)
+     - bench run test=workload
+   * - Pin-to-pin latency
+     - 4 RX_CLK periods, every sample
+     - 4 periods on every sample sent in all twelve runs
+     - bench
+   * - Spare flops within reach
+     - every register of the chip's own logic within 300 um of an idle spare flop
+     - 276.3 um, 48 spare flops left idle
+     - own check (figures)
+   * - Outline
+     - die at most 5,650,000 um2
+     - 5,587,361 um2
+     - make signoff (goals)
+   * - Static IR drop, per rail
+     - 3% (chip 2.0%, lane 1.0%)
+     - 0.31% chip
+     - make signoff
+   * - DRC, LVS, antenna
+     - clean
+     - clean
+     - make signoff
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - lines 99.5%, branches 98.1%, mutants 29 of 30 and 18 of 20
+     - make signoff
 
 doune_fbc4_eco, release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

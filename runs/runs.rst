@@ -1272,3 +1272,43 @@ figure that the stage does not give.
      - 0
      - 5,587,361 (die)
      - spi_handshake.rst
+   * - 85b905d with the wide-space check
+     - doune_fbc, doune_fbc3, doune_fbc4, doune_fbc4_133 (releases 1.13, 1.12, 1.10, 1.11)
+     - sign-off PASS at each; own check wide-space FAIL, TM2.bR in 2 places a chip
+     - +1.073, +1.029, +1.215, +0.336
+     - 0
+     - +0.077, +0.050, +0.085, +0.053
+     -
+     - 0 (sign-off); 2 TM2.bR a chip (own check)
+     -
+     - ring_spacing.rst
+   * - ring 5.0 um apart on both layers
+     - doune_fbc4
+     - sign-off, all passed but record; bus plan missed 3 rows; placement changed
+     - +0.125
+     - 0
+     - +0.015
+     -
+     - 0
+     - 5,587,361 (die)
+     - ring_spacing.rst
+   * - releases 1.14 to 1.17 work build, 6bf227f
+     - doune_fbc4, doune_fbc4_133, doune_fbc3, doune_fbc
+     - sign-off PASS at each; floorplan checks and own checks passed but the bus plan documents, then written again
+     - +1.215, +0.336, +1.029, +1.073
+     - 0
+     - +0.085, +0.053, +0.050, +0.077
+     -
+     - 0; TM2.bR none
+     -
+     - ring_spacing.rst
+   * - releases 1.14 to 1.17 clean make signoff, 6bf227f
+     - doune_fbc4, doune_fbc4_133, doune_fbc3, doune_fbc
+     - sign-off PASS at each; own checks and floorplan checks passed; make release passed
+     - +1.215, +0.336, +1.029, +1.073
+     - 0
+     - +0.085, +0.053, +0.050, +0.077
+     -
+     - 0; TM2.bR none
+     - 5,587,361, 5,587,361, 5,064,120, 4,598,966 (die)
+     - ring_spacing.rst

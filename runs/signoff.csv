@@ -61,7 +61,7 @@ doune_fbc4,core_area_um2,2.61702e+06
 doune_fbc4,die_area_um2,5.58736e+06
 doune_fbc4,excepted_endpoints,5838
 doune_fbc4,exceptions,15
-doune_fbc4,hold_slack_ns,0.084753
+doune_fbc4,hold_slack_ns,0.084756
 doune_fbc4,max_delays_ns,118.5
 doune_fbc4,period_ns,8.5
 doune_fbc4,power_mw,35.2036
@@ -78,7 +78,7 @@ doune_fbc4_133,exceptions,15
 doune_fbc4_133,hold_slack_ns,0.053215
 doune_fbc4_133,max_delays_ns,117.5
 doune_fbc4_133,period_ns,7.5
-doune_fbc4_133,power_mw,36.5248
+doune_fbc4_133,power_mw,36.5247
 doune_fbc4_133,setup_slack_ns,0.336346
 doune_fbc4_133,synth_cells,20807
 doune_fbc4_133,timed_endpoints,25583

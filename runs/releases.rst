@@ -438,18 +438,18 @@ The test command
 
 ``bash .ci/run`` makes the patched sources first and then runs four lanes
 of steps side by side. The first takes the flow through the spare stage of
-releases 1.13, 1.12 and 1.10 with their lanes' views, their equivalence and
+releases 1.17, 1.16 and 1.14 with their lanes' views, their equivalence and
 floorplan checks and the four-lane cases. The second takes the model, case,
-document and restart checks, the speed grade's layout, checks and listed
+document, wide-space and restart checks, the speed grade's layout, checks and listed
 misses, and the 10 MHz part's model, cases, synthesis and lane
 equivalence. The third starts with the speed grade lane's sign-off run, and
 the fourth takes sign-off runs alone. Each lane then takes the sign-off
 command's runs of the levels' sources from a queue, longest first.
 Layout, synthesis, equivalence and simulation steps run at four threads and
 each sign-off run at its lane's 4, 4, 4 or 3 cores, so CI holds at most 15
-cores. It passed its 62 steps in 20.2 minutes on a clean clone of 8a6bd1c
+cores. It passed its 63 steps in 22.7 minutes on a clean clone of 03de32e
 with an empty HOME on an otherwise quiet machine, against 33.1 minutes for
-50 steps one after another at release 1.7. After 8a6bd1c only the README
+50 steps one after another at release 1.7. After 03de32e only the README
 and this record changed.
 
 Layouts

@@ -193,8 +193,8 @@ versions and steps.
 build/ should be a link to a folder outside the work tree; CI makes its own.
 The test command runs its steps in four lanes side by side and holds at most
 15 cores. runs/releases.rst, section The test command, gives its lanes and
-its time on a clean clone. A clean clone of 8a6bd1c passed 62 steps in
-20.2 minutes with an empty HOME.
+its time on a clean clone. A clean clone of 03de32e passed 63 steps in
+22.7 minutes with an empty HOME.
 
 Documents
 ---------
